@@ -78,7 +78,11 @@ otherwise                                          processed at the expected pos
 After a processed beat the expected position moves to the next group, then to the next row, and after row 63,
 group 15 back to row 0, group 0, where a ``pix_sof`` is required. A discarded beat gives no result, reads and
 writes no state word and is no neighbor of any pixel. ``STATUS.FRAMES`` counts processed beats at row 63,
-group 15.
+group 15. ``res_sof`` and ``res_sol`` repeat ``pix_sof`` and ``pix_sol`` of the processed beat as received.
+
+A beat can read its state word before an earlier beat of the same pixel has written it back only when a
+``pix_sof`` restarts the frame within six beats of the previous frame start. The state words of the pixels
+revisited in that way are then not specified, and ``STATUS.SOF_ERR`` shows the fault.
 
 Right neighbor
 ~~~~~~~~~~~~~~
