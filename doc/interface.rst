@@ -172,8 +172,8 @@ The core stops accepting beats before it makes the access. It stops after the la
 cycles with ``pix_ready`` high have passed since the last accepted beat, so that a stop never removes a right
 neighbor. It then waits until every beat whose state word has been read has written it back, makes the access,
 and resumes. Beats frozen by back-pressure after their write-back are not moved. Every beat accepted before the
-stop sees the old word and every beat accepted after it sees the new one. A fill takes 512 cycles of
-``clk_core``.
+stop sees the old word and every beat accepted after it sees the new one. A fill writes one bank of every
+lane a cycle and takes 1,024 cycles of ``clk_core``.
 
 Resets
 ------
@@ -200,8 +200,9 @@ Register reset (``rst_reg_n``)
 Both together
     The effects add. No request is replayed or falsely acknowledged after either reset.
 
-A request raised in the first cycle after ``rst_reg_n`` rises is held by the requester and served once the port
-and the core are ready. A beat offered in the first cycle after ``rst_core_n`` rises is accepted once the core
+A request raised in the first cycle after ``rst_reg_n`` rises is held by the requester and taken once the port is
+out of reset. It is served if the core is ready then, and refused with ``reg_err`` if the core is still in reset or
+not yet ready, as after a reset of both domains together. A beat offered in the first cycle after ``rst_core_n`` rises is accepted once the core
 is ready and ``CONTROL.ENABLE`` is set.
 
 Order where requests meet

@@ -78,8 +78,8 @@ Edge Stage
 1    the bank samples the read (address from the counters, enable from the port register)
 2    capture registers at the macro pins load its output
 3    bank select, transport into the lane, differences to the references, upper neighbor read
-4    candidate scores (the right neighbor of pixel 3 is taken here from the next beat)
-5    choice, write registers load, line buffer write, new pedestal, first half of c' x Q
+4    resolved count (the right neighbor of pixel 3 is taken here from the next beat)
+5    write registers load, line buffer write, new pedestal, first half of c' x Q
 6    the bank samples the write-back (W = 5), second half of c' x Q
 7    sum S
 8, 9 S x G in two stages
@@ -87,24 +87,39 @@ Edge Stage
 11   result register of ``pxc_output``, ``res_valid``
 ==== ==================================================================================================
 
+The score of a candidate falls by one for each reference on its side of c and rises by one for each other
+reference, so c+1 wins exactly when three or four references lie above c, c-1 when three or four lie below, and
+every tie keeps c (a tie between c-1 and c+1 alone cannot occur). The resolver therefore registers the
+comparisons at edge 3 and the resolved count at edge 4.
+
 The write distance W = 5 is odd, so a bank read on one phase is written on the other. ``pxc_pkg`` holds W and
-checks at elaboration that it is odd. A stage added between edges 1 and 6 must come in pairs.
+``pxc_lane`` checks at elaboration that it is odd. A stage added between edges 1 and 6 must come in pairs.
 
 Bank schedule
 ~~~~~~~~~~~~~
 
 Lane l takes column 4g + l. Its bank is g mod 2 and the word address 8y + g/2 (integer division). A phase bit
 toggles at every advance. A beat is issued (its read presented to the bank) only when its bank equals the
-phase, otherwise it waits one cycle in the port register. While no write-back is outstanding, the phase is set to
-the bank of the next beat, so gaps between rows and frames cost nothing. ``pxc_sram`` asserts that its bank is
+phase, otherwise it waits one cycle in the port register. While no beat lies in the edge-1 to edge-5 registers,
+the phase is set to the bank of the next beat, so gaps between rows and frames cost nothing. Each lane has one set
+of write registers for its two banks, since only one of them is written in any cycle. ``pxc_sram`` asserts that its bank is
 never read and written in one cycle.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``pxc_output`` holds the result register and a two-entry skid buffer. The stall register is set when the skid
+buffer's second entry is full, or its first entry is full while a result arrives, and never from ``res_ready``
+alone. A set stall closes every lane gate and lowers ``pix_ready`` in the same cycle, and the skid buffer takes
+the result still in flight. The stall costs at most one extra cycle when back-pressure ends.
 
 Calibration accesses
 ~~~~~~~~~~~~~~~~~~~~
 
 ``pxc_control`` stops acceptance as the interface document states, waits until no beat lies between edges 1
 and 6, then presents the access to one bank (or, for a fill, to all eight banks, one address a cycle) through the
-memory gate of the lane. A read's word is taken from the capture registers two memory-clock edges later. The
+memory gate of the lane. A read's word is taken from the capture registers two memory-clock edges later. A fill
+writes one bank of every lane a cycle. The
 pipeline gate stays closed, so beats frozen by back-pressure stay where they are.
 
 Clocks and resets
@@ -167,7 +182,8 @@ Module                 Job
 ``pxc_reset_sync``     reset synchronizer with scan bypass
 ====================== ====================================================================================
 
-Only ``LANES`` = 4 is built. The package checks it at elaboration.
+Only ``LANES`` = 4 is built, and ``pxc`` checks it at elaboration. At the first synthesis the four-lane block
+had 23,667 cells, nearer the planned 32,000 than a two-lane build could come.
 
 Lane interface
 ~~~~~~~~~~~~~~
