@@ -1,0 +1,57 @@
+set output [lindex $argv 0]
+set sources [lrange $argv 1 end]
+set_thread_count [expr {min(8, [info exists ::env(THREADS)] ? $::env(THREADS) : 8)}]
+
+# libraries at the slow corner, the macro last
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# Scan flops, the lockup latch and hold delay cells are added in layout, and the RTL instantiates
+# its clock gates, so synthesis maps plain flops of one drive.
+set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1
+    sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# registers keep their names and polarity for the slice placement and the equivalence check
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_slang -top pxc {*}$sources
+link_design pxc
+read_sdc -read_dir /opt/signoff constraints/pxc_func.sdc
+
+synthesize -stages $output/stages
+report_results
+write_netlist $output/pxc.v
+report_cell_usage > $output/cells.rpt
+
+# counts with and without buffers, macros apart
+set file [open $output/cells.rpt]
+set report [read $file]
+close $file
+array set total {cells 0 area 0.0 buffers 0 buffer_area 0.0 macros 0 macro_area 0.0}
+foreach {line count area cell} [regexp -all -inline -line {^\s+(\d+)\s+([\d.]+)\s+(\S+)$} $report] {
+    if {$cell eq "cells"} continue
+    if {[string match RM_* $cell]} {
+        set total(macros) [expr {$total(macros) + $count}]
+        set total(macro_area) [expr {$total(macro_area) + $area}]
+        continue
+    }
+    set total(cells) [expr {$total(cells) + $count}]
+    set total(area) [expr {$total(area) + $area}]
+    if {[string match sg13g2_buf_* $cell]} {
+        set total(buffers) [expr {$total(buffers) + $count}]
+        set total(buffer_area) [expr {$total(buffer_area) + $area}]
+    }
+}
+set summary [format "cells %d area %.0f um2; without buffers %d area %.0f um2; macros %d area %.0f um2" \
+    $total(cells) $total(area) [expr {$total(cells) - $total(buffers)}] [expr {$total(area) - $total(buffer_area)}] \
+    $total(macros) $total(macro_area)]
+set file [open $output/counts.txt w]
+puts $file $summary
+close $file
+puts "synthesis: $summary"

@@ -1,0 +1,13 @@
+# The flow's tools; tools/README.rst gives their versions and steps.
+SYNTHESIS := gatesyn tools/synth.tcl
+LAYOUT := laypnr -exit
+EQUIVALENCE := tools/equivalence.sh
+LOG_CHECK := tools/check_log.sh
+PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads 8
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad
+
+.PHONY: tools-present
+tools-present:
+	for tool in $(TOOL_COMMANDS); do
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }
+	done
