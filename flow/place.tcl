@@ -1,0 +1,34 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_libraries
+read_db build/floorplan/pxc.odb
+read_sdc $sdc
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp*}
+
+# each tied pin gets its own tie cell
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+
+source flow/slice/place_registers.tcl
+source flow/regions.tcl
+
+# The placer's own buffering is left out, since it strung the core reset through a chain of some
+# fifty buffers, 3.9 ns late. repair_design buffers the large nets once the chains are stitched.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+source flow/lane_bands.tcl
+
+source flow/scan_stitch.tcl
+
+# buffer trees on the scan enable, the reset and other high-fanout nets
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+
+source flow/place_checks.tcl
+
+save_stage place
+write_verilog build/place/pxc.v
