@@ -1,0 +1,169 @@
+# the simulator's command lines come from tools/checks.mk
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_TIMER := openroad -no_init -threads 3 -exit
+CHECK_PYTHON := $(PYTHON_EXE)
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECK_CELL_MODELS := \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# the final layout and the sign-off run's own output
+CHECK_DEF ?= $(BUILD)/final/pxc.def
+CHECK_GDS ?= $(BUILD)/final/pxc.gds
+SCAN_NETLIST ?= $(BUILD)/final/pxc.v
+SCAN_LOG ?= $(BUILD)/place/place.log
+SIGNOFF_OUT ?= $(BUILD)/signoff/pxc
+RESET_X_RTL ?= $(RTL)
+
+# targets of the specification
+CLOCK_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_INSERTION_NS := 2.7
+CLOCK_SKEW_NS := 0.6
+CLOCK_PARASITICS ?=
+SCAN_CHAINS := 8
+
+OWN_CHECKS := clock-tree electromigration top-metal2 utilization slice scan-shift reset-x
+PLACED_CHECKS := utilization slice scan-shift reset-x
+
+.PHONY: own-checks own-checks-placed own-checks-bad $(OWN_CHECKS)
+
+# a missing input fails its check
+define need
+for file in $(1); do test -s $$file || { echo "own checks: no $$file"; exit 1; }; done
+endef
+
+# every check on the final layout, each run even when one before it fails
+own-checks:
+	status=0
+	for check in $(OWN_CHECKS); do
+	  $(CHECK_MAKE) $$check || { echo "own checks: $$check FAILS"; status=1; }
+	done
+	exit $$status
+
+# the checks that mean something on the placed design
+own-checks-placed:
+	status=0
+	for check in $(PLACED_CHECKS); do
+	  $(CHECK_MAKE) $$check CHECK_DEF=$(BUILD)/detail/pxc.def SCAN_NETLIST=$(BUILD)/place/pxc.v \
+	    || { echo "own checks: $$check FAILS"; status=1; }
+	done
+	exit $$status
+
+# insertion and skew of clk_core at every corner, from sign-off's parasitics unless CLOCK_PARASITICS
+# names a SPEF or "estimate"
+clock-tree:
+	$(call need,$(CHECK_DEF))
+	mkdir -p $(CHECKS_BUILD)
+	status=0
+	for corner in $(CLOCK_CORNERS); do
+	  parasitics=$(or $(CLOCK_PARASITICS),$(SIGNOFF_OUT)/parasitics/$$corner.spef)
+	  log=$(CHECKS_BUILD)/clock_tree_$$corner.log
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_DEF) CLOCK_PARASITICS=$$parasitics CLOCK_SDC=constraints/pxc_func.sdc \
+	    CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) \
+	    $(CHECK_TIMER) checks/clock_tree.tcl > $$log 2>&1 || status=1
+	  grep '^clock tree:' $$log || tail -n 5 $$log
+	  grep -qx "clock tree: $$corner pass" $$log || status=1
+	done
+	exit $$status
+
+# DC current density of the supply grid from sign-off's grid solution
+electromigration:
+	set -e
+	$(call need,$(CHECK_DEF) $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv)
+	python3 checks/electromigration.py $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_DEF) \
+	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
+	  --macro-lef $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --cell-lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+top-metal2:
+	set -e
+	$(call need,$(CHECK_GDS))
+	$(CHECK_PYTHON) checks/no_top_metal2.py $(CHECK_GDS) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# utilization and aspect are judged by the floorplan check, with the rest of the floorplan
+utilization:
+	set -e
+	$(call need,$(CHECK_DEF))
+	python3 checks/floorplan_check.py flow/settings.tcl $(CHECK_DEF)
+
+slice:
+	set -e
+	$(call need,$(BUILD)/place/slice_sites.txt $(CHECK_DEF))
+	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(CHECK_DEF) $(SLICE_TOLERANCE)
+
+# a known pattern through every chain, at the shift period, with the lengths that stitching printed
+scan-shift:
+	set -e
+	$(call need,$(SCAN_NETLIST) $(SCAN_LOG))
+	mkdir -p $(CHECKS_BUILD)
+	lengths=$$(grep -m1 '^scan: .* chains of' $(SCAN_LOG) | sed 's/.* chains of //; s/ flops.*//; s/,//g')
+	plusargs=
+	chain=0
+	for length in $$lengths; do
+	  plusargs="$$plusargs +length$$chain=$$length"
+	  chain=$$((chain + 1))
+	done
+	test $$chain -eq $(SCAN_CHAINS) || { echo "scan shift: $$chain chain lengths in $(SCAN_LOG)"; exit 1; }
+	$(call NETLIST_SIM,scan_shift_tb,1) $(CHECK_CELL_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $$plusargs \
+	  > $(CHECKS_BUILD)/scan_shift.log 2>&1 || { grep '^scan shift' $(CHECKS_BUILD)/scan_shift.log; tail -n 5 $(CHECKS_BUILD)/scan_shift.log; exit 1; }
+	grep '^scan shift' $(CHECKS_BUILD)/scan_shift.log
+	grep -q '^scan shift: pass' $(CHECKS_BUILD)/scan_shift.log
+
+# no control output unknown after both resets of the shortest length
+reset-x:
+	set -e
+	mkdir -p $(CHECKS_BUILD)
+	$(call FOUR_STATE_SIM,reset_x_tb,1) $(CHECK_CELL_MODELS) $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv \
+	  > $(CHECKS_BUILD)/reset_x.log 2>&1 || { grep '^reset x' $(CHECKS_BUILD)/reset_x.log; tail -n 5 $(CHECKS_BUILD)/reset_x.log; exit 1; }
+	grep '^reset x' $(CHECKS_BUILD)/reset_x.log
+	grep -q '^reset x: pass' $(CHECKS_BUILD)/reset_x.log
+
+# each check given an input that it must refuse: the placed design without a tree or without clock
+# parasitics, a grid over its current limits, a TopMetal2 strap, a die grown by a tenth, a chain one
+# flop short and a register left without reset
+own-checks-bad:
+	$(call need,$(BUILD)/detail/pxc.def $(BUILD)/place/pxc.v $(SCAN_LOG))
+	bad=$(CHECKS_BUILD)/bad
+	rm -rf $$bad
+	mkdir -p $$bad/rtl
+	status=0
+	refuse() {
+	  name=$$1
+	  shift
+	  if "$$@" > $$bad/$$name.log 2>&1; then
+	    echo "own checks: $$name passed a bad input"
+	    status=1
+	  else
+	    echo "own checks: $$name refused its bad input: $$(grep -i 'fail' $$bad/$$name.log | tail -n 1)"
+	  fi
+	}
+	refuse clock-tree $(CHECK_MAKE) clock-tree CHECKS_BUILD=$$bad CHECK_DEF=$(BUILD)/detail/pxc.def \
+	  CLOCK_PARASITICS=estimate CLOCK_CORNERS=slow_1p08V_125C
+	refuse clock-tree-parasitics $(CHECK_MAKE) clock-tree CHECKS_BUILD=$$bad CHECK_DEF=$(BUILD)/detail/pxc.def \
+	  CLOCK_PARASITICS=tests/cases/clock_tree/no_clock_nets.spef CLOCK_CORNERS=fast_1p32V_m40C
+	cases=tests/cases/electromigration
+	for current in over_metal1 over_via1 off_grid short_line; do
+	  refuse electromigration-$$current python3 checks/electromigration.py \
+	    $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $$cases/grid.def $$cases/$$current.csv
+	done
+	$(CHECK_PYTHON) tests/top_metal2/make_gds.py $$bad || status=1
+	refuse top-metal2 $(CHECK_MAKE) top-metal2 CHECKS_BUILD=$$bad CHECK_GDS=$$bad/strapped.gds
+	sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2545488 1447740 ) ;/' \
+	  -e '0,/^ROW /s/^ROW /ROW ROW_wide CoreSite 2535408 15120 FS DO 1 BY 1 STEP 480 0 ;\nROW /' \
+	  $(BUILD)/detail/pxc.def > $$bad/wide.def || status=1
+	refuse utilization $(CHECK_MAKE) utilization CHECKS_BUILD=$$bad CHECK_DEF=$$bad/wide.def
+	lengths=$$(grep -m1 '^scan: .* chains of' $(SCAN_LOG) | sed 's/.* chains of //; s/ flops.*//')
+	echo "$$lengths" | awk -F', ' '{ $$4 = $$4 - 1; printf "scan: %d chains of %s flops\n", NF, $$0 }' OFS=', ' > $$bad/place.log
+	refuse scan-shift $(CHECK_MAKE) scan-shift CHECKS_BUILD=$$bad SCAN_LOG=$$bad/place.log SCAN_NETLIST=$(BUILD)/place/pxc.v
+	cp $(RESET_X_RTL) $$bad/rtl/
+	sed -i "/entry_beat <= '0;/d" $$bad/rtl/pxc_output.sv
+	if cmp -s rtl/pxc_output.sv $$bad/rtl/pxc_output.sv; then
+	  echo "own checks: the unreset register was not made"
+	  status=1
+	else
+	  refuse reset-x $(CHECK_MAKE) reset-x CHECKS_BUILD=$$bad RESET_X_RTL="$(addprefix $$bad/rtl/,$(notdir $(RESET_X_RTL)))"
+	fi
+	exit $$status

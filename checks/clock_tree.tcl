@@ -1,0 +1,121 @@
+proc fail {message} {
+    puts "clock tree: FAIL $message"
+    exit 1
+}
+
+foreach name {CLOCK_CORNER CLOCK_DEF CLOCK_PARASITICS CLOCK_SDC CLOCK_INSERTION_NS CLOCK_SKEW_NS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set corner $::env(CLOCK_CORNER)
+set parasitics $::env(CLOCK_PARASITICS)
+set clock clk_core
+
+# libraries of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
+if {![dict exists $sram_corners $corner]} { fail "no libraries for corner $corner" }
+set files [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/$sram.lef $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib $::env(CLOCK_DEF) $::env(CLOCK_SDC)]
+foreach file $files {
+    if {![file readable $file]} { fail "cannot read $file" }
+}
+lassign $files tech_lef cell_lef sram_lef cell_lib sram_lib
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $cell_lib
+read_liberty $sram_lib
+read_def $::env(CLOCK_DEF)
+
+# the tree counts as built, as for sign-off
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics
+if {$parasitics eq "estimate"} {
+    set_wire_rc -signal -layers {Metal2 Metal3}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+    set origin "placement estimate"
+} else {
+    if {![file readable $parasitics]} { fail "cannot read $parasitics" }
+    read_spef $parasitics
+    set origin $parasitics
+}
+
+# every net of the clock network has parasitics
+set clock_ports {}
+foreach defined [all_clocks] {
+    foreach source [get_property $defined sources] { lappend clock_ports [get_full_name $source] }
+}
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set bare 0
+foreach line [split $text "\n"] {
+    if {[string match Found* $line] || [string trim $line] eq ""} continue
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] eq ""} { fail "no pin or port $name" }
+    if {$name in $clock_ports || ($pin ne "" && [llength [get_property $pin clocks]])} {
+        if {[incr bare] <= 5} { puts "clock tree: no parasitics on the net of $name" }
+    }
+}
+if {$bare} { fail "$bare clock drivers have no parasitics" }
+
+# sinks: every register and macro clock pin, each on one of the block's clocks
+set sinks [all_registers -clock $clock -clock_pins]
+set all_sinks [all_registers -clock_pins]
+set clocked 0
+foreach other [all_clocks] {
+    incr clocked [llength [all_registers -clock $other -clock_pins]]
+}
+if {$clocked != [llength $all_sinks]} {
+    fail "[expr {[llength $all_sinks] - $clocked}] register clock pins have no clock"
+}
+set macros [get_cells -quiet -filter "ref_name == $sram"]
+set macro_sinks 0
+foreach pin $sinks {
+    if {[get_property $pin lib_pin_name] eq "A_CLK"} { incr macro_sinks }
+}
+if {$macro_sinks != [llength $macros] || $macro_sinks == 0} {
+    fail "$macro_sinks of [llength $macros] macro clock pins are on $clock"
+}
+
+# Insertion is the latest late arrival of the rising edge. Skew compares arrivals midway between
+# early and late, so that the derates' spread is not counted as skew.
+set latest -1e9
+set first 1e9
+set last -1e9
+foreach pin $sinks {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        fail "no arrival at [get_full_name $pin]"
+    }
+    set middle [expr {($early + $late) / 2.0}]
+    if {$late > $latest} {
+        set latest $late
+        set latest_pin [get_full_name $pin]
+    }
+    if {$middle < $first} {
+        set first $middle
+        set first_pin [get_full_name $pin]
+    }
+    if {$middle > $last} {
+        set last $middle
+        set last_pin [get_full_name $pin]
+    }
+}
+set skew [expr {$last - $first}]
+
+puts "clock tree: $corner parasitics from $origin"
+puts [format "clock tree: %s %s sinks %d (%d macro clock pins) insertion %.3f ns skew %.3f ns" \
+    $corner $clock [llength $sinks] $macro_sinks $latest $skew]
+puts [format "clock tree: %s latest %s, earliest %s, last %s" $corner $latest_pin $first_pin $last_pin]
+set failures {}
+if {$latest > $::env(CLOCK_INSERTION_NS)} { lappend failures "insertion [format %.3f $latest] ns over $::env(CLOCK_INSERTION_NS)" }
+if {$skew > $::env(CLOCK_SKEW_NS)} { lappend failures "skew [format %.3f $skew] ns over $::env(CLOCK_SKEW_NS)" }
+if {[llength $failures]} { fail "$corner [join $failures {, }]" }
+puts "clock tree: $corner pass"
