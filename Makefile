@@ -1,0 +1,46 @@
+# pxc block: RTL to layout, hand-off views and sign-off
+SHELL := /bin/bash
+.ONESHELL:
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS ?= 8
+CONFIG := signoff/pxc.toml
+
+include tools/tools.mk
+include tools/checks.mk
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+include checks/checks.mk
+
+.PHONY: all ci lock-bench early signoff-run signoff clean
+
+all: detail
+
+# what every landing runs, in about twenty minutes
+ci: model-check lock-bench flow-ci equivalence early floorplan-check own-checks-placed
+
+lock-bench:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+
+early: $(BUILD)/place/pxc.def
+	signoff run $(CONFIG) --early $(BUILD)/place/pxc.def --out $(BUILD)/signoff-early -j $(THREADS)
+
+# the whole sign-off on the final layout, then the project's own checks
+signoff-run:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/pxc -j $(THREADS)
+
+signoff: final
+	status=0
+	$(MAKE) signoff-run || status=1
+	$(MAKE) own-checks SIGNOFF_OUT=$(BUILD)/signoff/pxc || status=1
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/*
+
+# the grid's feed points for the IR-drop check, made anew from the final layout
+.PHONY: power-sources
+power-sources: $(BUILD)/final/pxc.def
+	python3 signoff/power_sources.py $(BUILD)/final/pxc.def signoff/pxc.power.toml
