@@ -171,7 +171,8 @@ if not wire_layers <= {"Metal1", "Metal5", "TopMetal1"}:
     fail(f"grid wires on {sorted(wire_layers)}")
 note(f"grid wires on {sorted(wire_layers)}, nothing on TopMetal2")
 
-# scan chains, traced from scan_in to scan_out through the SCD pins and any buffers
+# scan chains, traced from scan_in to scan_out through the SCD pins, buffers, hold delay cells and the
+# inverter pairs that timing repair leaves
 nets = {}
 pin_net = {}
 for net, body in re.findall(r"^\s*- (\S+)(.*?);", section("NETS"), re.S | re.M):
@@ -184,12 +185,16 @@ masters = {c[0]: c[1] for c in components}
 
 def loads_through_buffers(net):
     found = []
-    pending = [net]
+    pending = [(net, False)]
     while pending:
-        for inst, pin in nets.get(pending.pop(), []):
-            if masters.get(inst, "").startswith("sg13g2_buf") and pin == "A":
-                pending.append(pin_net.get((inst, "X")))
-            else:
+        net, inverted = pending.pop()
+        for inst, pin in nets.get(net, []):
+            master = masters.get(inst, "")
+            if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
+                pending.append((pin_net.get((inst, "X")), inverted))
+            elif master.startswith("sg13g2_inv") and pin == "A":
+                pending.append((pin_net.get((inst, "Y")), not inverted))
+            elif not inverted:
                 found.append((inst, pin))
     return found
 
