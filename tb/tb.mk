@@ -10,12 +10,12 @@ TB_KIT_MODELS := \
 	$(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 TB_RTL := rtl/pxc_pkg.sv $(filter-out rtl/pxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TB_SOURCES := $(TB_RTL) model/pxc_model_pkg.sv tb/pxc_tb.sv
+TB_SOURCES := $(TB_RTL) model/pxc_model_pkg.sv tb/pxc_stimulus_pkg.sv tb/pxc_tb.sv
 TB_DEFINES := +define+FUNCTIONAL
 
 # one entry a run, as the sign-off bench runs them
 TB_RUNS := workload backpressure gaps extremes calibration_stream calibration_stall calibration_read \
-	core_reset resets markers
+	core_reset resets resets_phase markers
 TB_ARGS_workload := +test=workload +seed=1
 TB_ARGS_backpressure := +test=backpressure +seed=2
 TB_ARGS_gaps := +test=gaps +seed=3
@@ -25,6 +25,7 @@ TB_ARGS_calibration_stall := +test=calibration_stall +seed=6
 TB_ARGS_calibration_read := +test=calibration_read +seed=7
 TB_ARGS_core_reset := +test=core_reset +seed=8
 TB_ARGS_resets := +test=resets +seed=9
+TB_ARGS_resets_phase := +test=resets +seed=11
 TB_ARGS_markers := +test=markers +seed=10
 
 TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
@@ -42,16 +43,16 @@ $(TB_BINARY): $(TB_SOURCES)
 tb-run: $(addprefix tb-run-,$(TB_RUNS))
 
 $(addprefix tb-run-,$(TB_RUNS)): tb-run-%: $(TB_BINARY)
-	$(TB_BINARY) $(TB_ARGS_$*) $(TB_PERIOD) > $(TB_BUILD)/$*.log 2>&1; \
-		status=$$?; tail -n 3 $(TB_BUILD)/$*.log; \
-		test $$status -eq 0 && grep -v '^- ' $(TB_BUILD)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
+	@$(TB_BINARY) $(TB_ARGS_$*) $(TB_PERIOD) > $(TB_BUILD)/$*.log 2>&1; \
+		status=$$?; result=$$(grep -v '^- ' $(TB_BUILD)/$*.log | tail -n 1); \
+		echo "$*: $$result"; test $$status -eq 0 && test "$$result" = "BENCH PASS"
 
-# SIMULATE runs the four-state simulator and comes from tools/tools.mk
+# SIMULATE runs the four-state simulator and comes from the tool layer (tools/checks.mk)
 tb-four-state: $(addprefix tb-four-state-,$(TB_RUNS))
 
 $(addprefix tb-four-state-,$(TB_RUNS)): tb-four-state-%:
-	mkdir -p $(TB_BUILD)/four-state
-	$(SIMULATE) $(TB_DEFINES) $(TB_KIT_MODELS) $(TB_SOURCES) --top $(TB_TOP) $(TB_ARGS_$*) $(TB_PERIOD) \
+	@mkdir -p $(TB_BUILD)/four-state
+	@$(SIMULATE) $(TB_DEFINES) $(TB_KIT_MODELS) $(TB_SOURCES) --top $(TB_TOP) $(TB_ARGS_$*) $(TB_PERIOD) \
 		> $(TB_BUILD)/four-state/$*.log 2>&1; \
-		status=$$?; tail -n 3 $(TB_BUILD)/four-state/$*.log; \
-		test $$status -eq 0 && tail -n 1 $(TB_BUILD)/four-state/$*.log | grep -qx 'BENCH PASS'
+		status=$$?; result=$$(tail -n 1 $(TB_BUILD)/four-state/$*.log); \
+		echo "$*: $$result"; test $$status -eq 0 && test "$$result" = "BENCH PASS"
