@@ -4,7 +4,8 @@ LAYOUT := laypnr -exit
 EQUIVALENCE := tools/equivalence.sh
 LOG_CHECK := tools/check_log.sh
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads 8
-TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad
+KLAYOUT := klayout -b
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad klayout
 
 .PHONY: tools-present
 tools-present:
