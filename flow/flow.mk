@@ -67,3 +67,97 @@ place-report: $(BUILD)/detail/pxc.odb
 # the committed register list, made anew from the synthesized netlist
 slice-list: $(BUILD)/synth/pxc.v
 	tclsh flow/slice/generate_list.tcl $(BUILD)/synth/pxc.v flow/slice/registers.txt
+
+# Stages from the clock tree on rerun when the content of their inputs changes, not their dates:
+# each has a checksum stamp that flow/stamp.sh rewrites only when the inputs differ.
+.PHONY: cts groute route eco final views FORCE
+STAMP := flow/stamp.sh
+STAGE_COMMON := flow/settings.tcl constraints/pxc_func.sdc constraints/pxc_shift.sdc /opt/signoff/sdc.tcl \
+	flow/clock_report.tcl flow/timing_report.tcl
+CTS_INPUTS := $(BUILD)/detail/pxc.odb $(BUILD)/place/slice_sites.txt flow/cts.tcl flow/sram_clock.tcl \
+	checks/slice_check.py $(STAGE_COMMON)
+GROUTE_INPUTS := $(BUILD)/cts/pxc.odb $(BUILD)/place/slice_sites.txt flow/groute.tcl checks/slice_check.py \
+	$(STAGE_COMMON)
+ROUTE_INPUTS := $(BUILD)/groute/pxc.odb flow/route.tcl $(STAGE_COMMON)
+ECO_INPUTS := $(BUILD)/route/pxc.odb $(BUILD)/place/slice_sites.txt flow/eco.tcl tools/routed_repair.tcl checks/slice_check.py \
+	$(STAGE_COMMON)
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+KIT_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+FINAL_INPUTS := $(BUILD)/eco/pxc.odb flow/final.tcl flow/gds.py flow/final_picture.tcl flow/settings.tcl
+VIEWS_INPUTS := $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.gds $(BUILD)/final/pxc.v flow/views.tcl \
+	flow/settings.tcl constraints/pxc_func.sdc /opt/signoff/sdc.tcl
+
+$(BUILD)/%/inputs.sha256: FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/cts/inputs.sha256: $(CTS_INPUTS)
+$(BUILD)/groute/inputs.sha256: $(GROUTE_INPUTS)
+$(BUILD)/route/inputs.sha256: $(ROUTE_INPUTS)
+$(BUILD)/eco/inputs.sha256: $(ECO_INPUTS)
+$(BUILD)/final/inputs.sha256: $(FINAL_INPUTS)
+$(BUILD)/views/inputs.sha256: $(VIEWS_INPUTS)
+
+# clock tree, then setup and hold repair at the slow and fast corners
+cts: $(BUILD)/cts/pxc.odb
+$(BUILD)/cts/pxc.odb $(BUILD)/cts/pxc.def &: $(BUILD)/cts/inputs.sha256
+	rm -f $(BUILD)/cts/clock.rpt
+	$(call layout_stage,cts)
+	grep '^clock: clk_[a-z]* [a-z]* sinks\|^timing:' $(BUILD)/cts/cts.log
+	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(BUILD)/cts/pxc.def $(SLICE_TOLERANCE)
+
+# global route, repair on its wires, antennas and fill
+groute: $(BUILD)/groute/pxc.odb
+$(BUILD)/groute/pxc.odb $(BUILD)/groute/pxc.def &: $(BUILD)/groute/inputs.sha256
+	rm -f $(BUILD)/groute/clock.rpt
+	$(call layout_stage,groute)
+	# the routes after repair must not overflow
+	awk '/^groute: repaired/ { final = 1 } final && /GRT-9010/ { print; found = 1 } END { exit found }' \
+		$(BUILD)/groute/groute.log
+	grep '^timing:\|Total  \|ANT-0002' $(BUILD)/groute/groute.log
+	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(BUILD)/groute/pxc.def $(SLICE_TOLERANCE)
+
+route: $(BUILD)/route/pxc.odb
+$(BUILD)/route/pxc.odb $(BUILD)/route/pxc.def &: $(BUILD)/route/inputs.sha256
+	rm -f $(BUILD)/route/clock.rpt
+	$(call layout_stage,route)
+	grep '^route:\|^timing:\|ANT-0002' $(BUILD)/route/route.log
+
+# routed repair of the last setup, hold and limit misses
+eco: $(BUILD)/eco/pxc.odb
+$(BUILD)/eco/pxc.odb $(BUILD)/eco/pxc.def &: $(BUILD)/eco/inputs.sha256
+	rm -f $(BUILD)/eco/clock.rpt
+	$(call layout_stage,eco)
+	grep '^eco:\|^timing:\|ANT-0002' $(BUILD)/eco/eco.log
+	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(BUILD)/eco/pxc.def $(SLICE_TOLERANCE)
+
+# sign-off files: DEF, netlist, GDS with the kit's layouts, picture
+final: $(BUILD)/final/pxc.gds
+$(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def $(BUILD)/final/pxc.v $(BUILD)/final/pxc.gds $(BUILD)/final/pxc.png &: \
+		$(BUILD)/final/inputs.sha256
+	$(call layout_stage,final)
+	$(KLAYOUT) -r flow/gds.py -rd def_file=$(BUILD)/final/pxc.def -rd gds_file=$(BUILD)/final/pxc.gds \
+		-rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" -rd layer_map=$(LAYER_MAP) -rd top=pxc \
+		> $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	tail -1 $(BUILD)/final/gds.log
+	PICTURE_DEF=$(BUILD)/final/pxc.def PICTURE_PNG=$(BUILD)/final/pxc.png \
+		$(PICTURE) -exit flow/final_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/picture.log; exit 1; }
+
+# hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist and SDC
+views: $(BUILD)/views/pxc.lef
+$(BUILD)/views/pxc.lef &: $(BUILD)/views/inputs.sha256
+	set -e
+	mkdir -p $(BUILD)/views
+	grep -v '^set_driving_cell' constraints/pxc_func.sdc > $(BUILD)/views/pxc_model.sdc
+	VIEW_STEP=common $(LAYOUT) flow/views.tcl > $(BUILD)/views/common.log 2>&1 \
+		|| { tail -20 $(BUILD)/views/common.log; exit 1; }
+	for corner in slow fast; do
+	  VIEW_STEP=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/views/$$corner.log; exit 1; }
+	  $(LOG_CHECK) $(BUILD)/views/$$corner.log
+	done
+	cp $(BUILD)/final/pxc.v $(BUILD)/final/pxc.gds $(BUILD)/views/
+	ls -l $(BUILD)/views

@@ -7,11 +7,19 @@ set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set site CoreSite
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# timing corners from the clock tree on: setup at slow, hold at slow and fast
+set corners {slow fast}
+set corner_libs(slow) [list $cell_lib $sram_lib]
+set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
 
 # design
 set top pxc
 set netlist build/synth/pxc.v
 set sdc constraints/pxc_func.sdc
+set shift_sdc constraints/pxc_shift.sdc
 set threads [expr {min(8, [info exists ::env(THREADS)] ? $::env(THREADS) : 8)}]
 
 # floorplan
@@ -45,11 +53,72 @@ set macro_stripe_pitch 20.0
 
 # placement
 set place_density 0.62
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp*}
+
+# keep-out at the west corners of the middle macro rows, width and height
+set corner_keepout {80.0 60.0}
+
+# clock tree
+# The SRAM clock pins are tapped from their lane's memory-gate tree this far ahead of the mean
+# arrival at the lane's capture and write registers (slow corner), for the macro's input hold
+# and its read path. The first level below the gate gives about 0.2 ns.
+set sram_clock_lead 0.2
+set clock_max_skew 0.25
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_buffer sg13g2_buf_8
+
+# global route
+# Crowding Metal2 slows the detailed router most, so the global router leaves it more room. Metal3
+# keeps more of its tracks, because the routes from the west end into band B pass in a narrow
+# corner beside the lane 2 macros and overflowed there at 0.5.
+set layer_adjustments {Metal2 0.55 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# timing repair
+# The margin covers the SRAM input hold, whose tables move most with extraction.
+set hold_margin 0.1
+set setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_setup_margin 0.1
+# The SRAM inputs allow 0.595 ns of slew at the slow corner, and sign-off's extraction there reads
+# longer edges than the flow's own, so repairs keep this share of every slew limit in hand.
+set slew_margin 15
+
+# views
+# The kit's extraction rules are nominal. The slow and fast SPEF take their capacitance 12 % up and
+# down, as sign-off does.
+set rc_spread 0.12
 
 proc read_libraries {} {
     foreach lef [list $::tech_lef $::cell_lef $::sram_lef] { read_lef $lef }
     read_liberty $::cell_lib
     read_liberty $::sram_lib
+}
+
+proc read_corner_libraries {} {
+    define_corners {*}$::corners
+    foreach lef [list $::tech_lef $::cell_lef $::sram_lef] { read_lef $lef }
+    foreach corner $::corners {
+        foreach lib $::corner_libs($corner) { read_liberty -corner $corner $lib }
+    }
+}
+
+# Both modes are timed from the clock tree on: shift mode times the register clock against the
+# core clock, since the tester drives both from one source.
+proc read_constraints {} {
+    set_mode func
+    read_sdc $::sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+    set_mode shift
+    if {![llength [get_scenes -modes shift]]} {
+        foreach corner $::corners { define_scene shift_$corner -mode shift -liberty $::corner_libs($corner) }
+    }
+    read_sdc $::shift_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+    set_mode func
 }
 
 proc save_stage {stage} {

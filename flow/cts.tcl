@@ -1,0 +1,89 @@
+source flow/settings.tcl
+source flow/clock_report.tcl
+set_thread_count $threads
+
+read_corner_libraries
+read_db build/detail/pxc.odb
+read_sdc $sdc
+set_extraction_rules_file $rc_rules
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# lane gates
+# Placement ignores clock nets, so each lane gate stands by its control logic at the west end.
+# It moves to the middle of its own sinks, on the branch of its band.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# The SRAM clock pins leave their memory-gate nets while the tree is built, and get taps of their
+# own after it.
+set sram_insts {}
+set sram_gate_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    regexp {g_lane\[(\d)\]\.u_lane\.u_bank(\d)\.} [string map {\\ {}} [$inst getName]] -> lane bank
+    set iterm [$inst findITerm A_CLK]
+    dict set sram_insts [list $lane $bank] $inst
+    dict set sram_gate_nets [list $lane $bank] [$iterm getNet]
+    $iterm disconnect
+}
+
+# Every port that switches gets a buffer of its own beside its pin.
+buffer_ports -inputs -outputs
+
+# All routes between the bands that pass the west end turn at the west corners of the middle macro
+# rows. Cells there took the tracks that these routes need, and global routing overflowed, so the
+# corners are kept free.
+set dbu [$block getDbUnitsPerMicron]
+lassign $corner_keepout keepout_x keepout_y
+foreach {lane edge} {1 yMin 2 yMax} {
+    set box [[dict get $sram_insts [list $lane 0]] getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box $edge]) / $dbu}]
+    create_blockage -region [list [expr {$x - $keepout_x}] [expr {$y - $keepout_y / 2.0}] $x [expr {$y + $keepout_y / 2.0}]]
+}
+detailed_placement
+
+# tree
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -sink_clustering_size 8
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/sram_clock.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+file delete build/cts/clock_tree.rpt
+report_clock_sinks clk_core build/cts/clock_tree.rpt
+report_clock_sinks clk_reg build/cts/clock_tree.rpt
+
+# repair at both corners, in both modes
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_sinks clk_core build/cts/clock.rpt
+report_clock_sinks clk_reg build/cts/clock.rpt
+source flow/timing_report.tcl
+
+save_stage cts

@@ -1,0 +1,117 @@
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net of its memory-gate
+# tree whose arrival puts the pin sram_clock_lead ahead of the lane's capture and write registers.
+# The tree was built without the SRAM pins, so that it balances the registers alone.
+
+proc middle_arrival {pin scene} {
+    set clock clk_core
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "sram clock: no rising clock arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc tree_nets {root} {
+    set nets [list $root]
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set scene slow
+
+foreach key [lsort [dict keys $sram_gate_nets]] {
+    lassign $key lane bank
+    set sram [dict get $sram_insts $key]
+    set root [dict get $sram_gate_nets $key]
+    set sram_pin [string map {\\ {}} [$sram getName]]/A_CLK
+
+    # mean arrival at the capture registers of the bank and the lane's write registers
+    set times {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set name [get_full_name $pin]
+        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank|write_)" $name]} {
+            lappend times [middle_arrival $name $scene]
+        }
+    }
+    if {![llength $times]} { error "sram clock: lane $lane has no capture or write registers" }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
+
+    # buffer in the first row beyond the pin halo, over the clock pin
+    set clock_iterm [$sram findITerm A_CLK]
+    set pin_box [$clock_iterm getBBox]
+    set sram_box [$sram getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] > ([$sram_box yMin] + [$sram_box yMax]) / 2} {
+        set y [expr {[$sram_box yMax] + int(($pin_halo + 1.0) * $dbu)}]
+    } else {
+        set y [expr {[$sram_box yMin] - int(($pin_halo + 5.0) * $dbu)}]
+    }
+    set name "sram_clock_${lane}_${bank}"
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $clock_iterm connect $net
+    set input [$buffer findITerm A]
+
+    # candidate taps: tree nets with room for one more load, nearest the wanted arrival first
+    set candidates {}
+    foreach tap [tree_nets $root] {
+        if {$tap eq $root} continue
+        if {[llength [$tap getITerms]] > 8} continue
+        set driver [$tap getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+        lappend candidates [list $tap [middle_arrival $driver_pin $scene]]
+    }
+    if {![llength $candidates]} { error "sram clock: no tap on the tree of $sram_pin" }
+
+    set offset 0.25
+    set best {}
+    set tried {}
+    for {set trial 0} {$trial < 5} {incr trial} {
+        set ranked [lsort -real -index 0 [lmap item $candidates {
+            lassign $item tap arrival
+            if {[dict exists $tried $tap]} continue
+            list [expr {abs($arrival + $offset - $target)}] $tap $arrival
+        }]]
+        if {![llength $ranked]} break
+        lassign [lindex $ranked 0] gap tap arrival
+        dict set tried $tap 1
+        $input connect $tap
+        estimate_parasitics -placement
+        set reached [middle_arrival $sram_pin $scene]
+        set offset [expr {$reached - $arrival}]
+        if {![llength $best] || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $tap $reached]
+        }
+        $input disconnect
+        if {abs($reached - $target) < 0.03} break
+    }
+    $input connect [lindex $best 0]
+    set_dont_touch [get_cells ${name}_buffer]
+    puts [format "sram clock: %s tapped from %s, arrival %.3f against %.3f wanted (%d registers)" \
+        $sram_pin [[lindex $best 0] getName] [lindex $best 1] $target [llength $times]]
+}
+estimate_parasitics -placement
