@@ -1,0 +1,51 @@
+Full sign-off of the routed block
+=================================
+
+F1 and F2 ran the whole sign-off command (``signoff run signoff/pxc.toml -j 8``) on the final files of R2. The
+DRC deck with its extra rules takes about 45 minutes of the hour that a run takes.
+
+F1 failed to read the final netlist. The flow had named each SRAM clock buffer and its output net alike
+(``sram_clock_0_0``), which Verilog does not allow::
+
+    ERROR rtl   error run: yosys exited with 1: .../layout/final.v:138992: ERROR: Cannot add cell
+                `\sram_clock_0_0' because a signal with the same name was already created
+
+so rtl, structure, equiv, crossings, power and ir could not run, and the parasitics check found four of those
+eight nets without parasitics. The layout checks that read the DEF and the GDS passed: placement, routing,
+antenna, grid, macros, DRC and LVS. The buffers are now named ``sram_clock_L_B_buffer``, and F2 is the same
+layout with that name alone changed (every stage's figures repeat exactly).
+
+F2 passed 28 checks and failed two::
+
+    PASS  drc          3 of 3 items passed, 2742 s
+    PASS  lvs          10 of 10 items passed, 911 s
+    PASS  ir           2 of 2 items passed: drop/VDD 0.119 % (at most 3), drop/VSS 0.117 %
+    FAIL  gatesim      0 of 20 items passed
+            fail synth/test=workload,seed=1: fails from ones: ... result beat 1 differs from the model
+            fail final/test=workload,seed=1: fails from seed3, ones: ... result beat 1 differs from the model
+    ERROR record       runs/signoff.csv has no row for pxc: run once with --record, and commit it
+
+==================== ============ ==================================================================
+Check                Result       Figures
+==================== ============ ==================================================================
+slack                pass         setup +0.820 ns (slow), recovery +0.491 ns, hold +0.103 ns (fast)
+clocks               pass         mean arrival 1.494 ns (slow), skew 0.235 ns, pin slew 75 ps
+electrical           pass         worst SRAM input slew 0.506 ns against 0.595 ns
+placement, routing   pass         0 router violations, 0 opens, 0 shorts, nothing above Metal5
+antenna, grid        pass         --
+power, ir            pass         41.4 mW (typical, workload), drop 0.12 % on each rail
+drc, lvs             pass         density not checked, the SRAMs as black boxes
+equiv, rtl           pass         88 of 16,642 points rest on random cycles (multiplier bits)
+gatesim              fail         every test, from the all-ones start state, on both netlists
+record               error        no row in runs/signoff.csv
+==================== ============ ==================================================================
+
+The gate simulation fails on the synthesized netlist as on the final one, from the all-ones start state, and
+on the final netlist also from the third random start state. The first result beat comes out saturated::
+
+    expected sof 1 sol 1 | wrap 0 sat 0 energy 1097450 | wrap 0 sat 0 energy 1097870 | ...
+    got      sof 1 sol 1 | wrap 1 sat 1 energy 4194303 | wrap 1 sat 1 energy 4194303 | ...
+
+The netlists are proved equal to the RTL from matching start states (equiv, rtl), so the miss lies in state
+that the RTL leaves unset at reset, or in the testbench's assumption about the SRAM contents at start, not in
+the layout. Density rules were not run, and the SRAMs' insides were not checked.
