@@ -77,10 +77,27 @@ straps of each net every 200 um, offset by 100 um between ``VDD`` and ``VSS``
 Clock tree
 ----------
 
-``clk_core`` is buffered from its pin at the southwest corner up the west end column, with a branch along the
-middle of each band and one to the east column. The branches feed the two gates of each lane and the ungated
-registers of the end columns. Each SRAM's clock pin is tapped from its lane's memory-gate tree about 0.2 ns
-ahead of the mean arrival at the lane's capture and write registers. The lead gives the macro's read path and
-its input hold time, which is 0.8 to 1.1 ns at the slow corner against about 0.35 ns from a register beside the
-pins, the first part of what they need. Delay cells along the pin edges mend the rest of the hold. The tree is
-built with a skew bound of 0.25 ns, under the limit of 0.6 ns, and must keep the insertion within 2.7 ns.
+The plan drew a buffered trunk from the ``clk_core`` pin at the southwest corner up the west end column, with a
+branch along the middle of each band and one to the east column. The tree builder, bounded to a skew of
+0.25 ns and the cells' fanout of 8, instead runs the root from the southwest pin to a buffer near the die centre,
+which branches to the middle of each band, the west column and the east column. It meets both targets, so no
+trunk of its own was drawn. The lane gates are moved to the middle of their own sinks before the tree is built,
+since placement had left them at the west end.
+
+Each SRAM's clock pin is taken out of the tree while it is built, and then gets its own buffer fed from the
+first level below its lane's memory gate. That tap leads the lane's capture and write registers by about 0.2 ns
+at the slow corner, the most that one level gives. The lead helps the macro's read path and its input hold
+time, which is 0.8 to 1.1 ns at the slow corner against about 0.35 ns from a register beside the pins. Hold
+repair adds delay cells for the rest, 542 hold cells in all (353 of them delay cells), fewer than the plan's
+estimate of about 1,100.
+
+================ ============== ============ ===================================
+Corner           Insertion (ns) Skew (ns)    SRAM clock lead (ns)
+================ ============== ============ ===================================
+slow             1.695          0.313        0.19 to 0.23
+typical          1.139          0.206        0.12 to 0.15
+fast             0.809          0.144        0.08 to 0.10
+================ ============== ============ ===================================
+
+These figures are the flow's own report on the routed block (run R2), over every sink of ``clk_core`` with the
+SRAM clock pins. ``clk_reg`` has 0.42 ns of insertion at the slow corner.

@@ -130,21 +130,20 @@ Register map
 All registers are in the core clock domain and are reset by ``rst_core_n`` alone. Bits not listed read 0 and
 ignore writes.
 
-======= ============== ====== ========= ============================================================
-Address Name           Access Reset     Fields
-======= ============== ====== ========= ============================================================
-0x00    ``ID``         RO     0x50584304 block identifier, bits 7:0 give ``LANES``
-0x01    ``CONTROL``    RW     0         bit 0 ENABLE: the input accepts beats
-0x02    ``STATUS``     RW1C   0         bit 0 SOF_ERR, bit 1 SOL_ERR (write 1 to clear),
-                                        bits 31:16 FRAMES (read only)
-0x03    ``THRESH``     RW     0         bits 9:0, residue at the reset threshold
-0x04    ``GUARD``      RW     0         bits 9:0, half width of the guard band
-0x05    ``DARK_MAX``   RW     0         bits 9:0, largest residue of a dark pixel
-0x08    ``CAL_ADDR``   RW     0         bits 11:0, pixel index 64 y + x
-0x09    ``CAL_DATA_LO`` RW    0         state word bits 31:0
-0x0A    ``CAL_DATA_HI`` RW    0         state word bits 63:32
-0x0B    ``CAL_CMD``    RW     0         bits 1:0 OP, bit 2 WHOLE, bit 3 CLEAR_PREV, bit 4 INCREMENT
-======= ============== ====== ========= ============================================================
+======= =============== ====== ========== ==============================================================================
+Address Name            Access Reset      Fields
+======= =============== ====== ========== ==============================================================================
+0x00    ``ID``          RO     0x50584304 block identifier, bits 7:0 give ``LANES``
+0x01    ``CONTROL``     RW     0          bit 0 ENABLE: the input accepts beats
+0x02    ``STATUS``      RW1C   0          bit 0 SOF_ERR, bit 1 SOL_ERR (write 1 to clear), bits 31:16 FRAMES (read only)
+0x03    ``THRESH``      RW     0          bits 9:0, residue at the reset threshold
+0x04    ``GUARD``       RW     0          bits 9:0, half width of the guard band
+0x05    ``DARK_MAX``    RW     0          bits 9:0, largest residue of a dark pixel
+0x08    ``CAL_ADDR``    RW     0          bits 11:0, pixel index 64 y + x
+0x09    ``CAL_DATA_LO`` RW     0          state word bits 31:0
+0x0A    ``CAL_DATA_HI`` RW     0          state word bits 63:32
+0x0B    ``CAL_CMD``     RW     0          bits 1:0 OP, bit 2 WHOLE, bit 3 CLEAR_PREV, bit 4 INCREMENT
+======= =============== ====== ========== ==============================================================================
 
 ``THRESH``, ``GUARD`` and ``DARK_MAX`` should be changed only while no beat is in the pipeline. A change while
 beats are in flight applies to each of them from some point between the request and its acknowledge, and the

@@ -14,22 +14,22 @@ P3    pre-eec6de3   global placement +0.42     0          --     3,492      --  
 P4    pre-eec6de3   global placement +0.40     0          --     244        --    --              placement
 P5    pre-eec6de3   detailed place.  +0.57     0          --     160        --    --              placement
 P6    eec6de3       detailed place.  +0.27     0          --     56         --    --              placement
-C1    eec6de3+      clock tree       -1.95     -48.1      -1.46  --         --    --              clock_tree
-C2    eec6de3+      clock tree       +0.933    0          +0.100 --         --    565,237         clock_tree
-G1    eec6de3+      global route     +0.527    0          +0.100 217        --    573,782         global_route
-G2    eec6de3+      global route     +0.604    0          +0.098 14         --    573,875         global_route
-G3    eec6de3+      global route     +0.528    0          +0.088 0          --    575,938         global_route
-R1    eec6de3+      routed, sign-off +0.862    0          -0.713 0          0     575,987         routing
-G4    eec6de3+      global route     +0.484    0          +0.093 0          --    578,638         global_route
-R2    eec6de3+      routed, sign-off +0.820    0          +0.103 0          0     578,710         routing
-F1    eec6de3+      full sign-off    --        --         --     0          0     578,710         signoff
-F2    eec6de3+      full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
+C1    pre-3d776a8   clock tree       -1.95     -48.1      -1.46  --         --    --              clock_tree
+C2    pre-3d776a8   clock tree       +0.933    0          +0.100 --         --    565,237         clock_tree
+G1    pre-3d776a8   global route     +0.527    0          +0.100 217        --    573,782         global_route
+G2    pre-3d776a8   global route     +0.604    0          +0.098 14         --    573,875         global_route
+G3    pre-3d776a8   global route     +0.528    0          +0.088 0          --    575,938         global_route
+R1    pre-3d776a8   routed, sign-off +0.862    0          -0.713 0          0     575,987         routing
+G4    pre-3d776a8   global route     +0.484    0          +0.093 0          --    578,638         global_route
+R2    pre-3d776a8   routed, sign-off +0.820    0          +0.103 0          0     578,710         routing
+F1    pre-3d776a8   full sign-off    --        --         --     0          0     578,710         signoff
+F2    pre-3d776a8   full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
 Hold was not run before the clock tree.
-``eec6de3+`` marks runs of the layout stages from the clock tree on, added after commit ``eec6de3`` and run on its
-netlist. From C1 on, clocks are propagated, hold is the worst of the slow and fast corners, overflow is that of the
+``pre-3d776a8`` marks runs of the layout stages from the clock tree on, as they stood before commit ``3d776a8``, on
+the netlist of ``eec6de3``. From C1 on, clocks are propagated, hold is the worst of the slow and fast corners, overflow is that of the
 last global route of the stage, DRC is the router's count, and cell area leaves out the SRAMs and fill. C rows
 are timed on placement estimates, G rows on global routes, and R and F rows by the sign-off command on its own
 extraction (setup at slow without recovery, hold over both modes).

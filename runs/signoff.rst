@@ -46,6 +46,18 @@ on the final netlist also from the third random start state. The first result be
     expected sof 1 sol 1 | wrap 0 sat 0 energy 1097450 | wrap 0 sat 0 energy 1097870 | ...
     got      sof 1 sol 1 | wrap 1 sat 1 energy 4194303 | wrap 1 sat 1 energy 4194303 | ...
 
-The netlists are proved equal to the RTL from matching start states (equiv, rtl), so the miss lies in state
-that the RTL leaves unset at reset, or in the testbench's assumption about the SRAM contents at start, not in
-the layout. Density rules were not run, and the SRAMs' insides were not checked.
+The netlists are proved equal to the RTL from matching start states (equiv, rtl), so the layout was not the
+cause. The RTL bench from the all-ones start (``+verilator+rand+reset+1``) failed the same way, and a four-state
+run with the block alone started at ones showed why: until the reset synchronizer acts, the block shows its
+power-up state, ``res_valid`` high with all-ones data, and the bench's sink raised ``res_ready`` at 8.3 ns and
+took that beat at the edge of 12.5 ns as the first result. The lane computed the real first result correctly
+(1,097,450). The bench now holds ``res_ready`` low and judges nothing until the first reset has acted (commit
+``104a8df``). With that, ``signoff run --only design,bench,gatesim,mutants,coverage`` passed gatesim 22 of 22
+and left no surviving mutant::
+
+    PASS  bench        15 of 15 items passed, 30 s
+    PASS  coverage     3 of 3 items passed, 30 s
+    PASS  gatesim      22 of 22 items passed, 101 s
+    PASS  mutants      2 of 2 items passed, 138 s
+
+Density rules were not run, and the SRAMs' insides were not checked.
