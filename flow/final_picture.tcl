@@ -1,4 +1,4 @@
 source flow/settings.tcl
 read_libraries
 read_def $::env(PICTURE_DEF)
-save_image -width 900 $::env(PICTURE_PNG)
+save_image -width 640 $::env(PICTURE_PNG)
