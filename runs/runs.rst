@@ -24,6 +24,8 @@ G4    pre-3d776a8   global route     +0.484    0          +0.093 0          --  
 R2    pre-3d776a8   routed, sign-off +0.820    0          +0.103 0          0     578,710         routing
 F1    pre-3d776a8   full sign-off    --        --         --     0          0     578,710         signoff
 F2    pre-3d776a8   full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
+F3    7564b34       full sign-off    +0.491    0          +0.103 0          0     578,710         signoff
+F4    c5c4374       function checks  --        --         --     --         --    --              signoff
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.

@@ -61,3 +61,23 @@ and left no surviving mutant::
     PASS  mutants      2 of 2 items passed, 138 s
 
 Density rules were not run, and the SRAMs' insides were not checked.
+
+F3 was the whole run with ``--record`` on commit ``7564b34`` (``signoff run signoff/pxc.toml --record --out
+build/signoff/pxc -j 8``, 46 minutes), with the bench that takes no result before the reset has acted::
+
+    PASS  gatesim      22 of 22 items passed, 542 s
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS pxc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its setup slack is +0.491 ns (a recovery path at slow; the worst setup path has +0.820 ns), hold +0.268 ns at slow
+and +0.103 ns at fast, clock skew 0.235 ns by the command's measure, IR drop 0.121%, power 43.8 mW on the
+workload. The project's own checks passed on the same layout and parasitics (``make own-checks``): insertion
+1.770 ns and skew 0.332 ns at slow over all 4,668 sinks with the eight SRAM clock pins, electromigration at 0.167
+of the worst limit, no shape on TopMetal2, utilization 54.4%, every slice register within 5 um, eight scan chains
+of 593 flops, and no unknown control output after reset. A clean clone of ``7564b34`` ran ``make signoff`` from
+synthesis to GDS in 53 minutes and gave the same figures; its record check had no ``runs/signoff.csv`` to compare
+against, since that file comes from F3.
+
+F4 reran lock, design, bench, coverage, mutants and gatesim with ``--record`` after the bench's core-reset case
+was changed to land behind a stopped sink (commit ``c5c4374``). All passed: coverage 100% of lines and 99.1% of
+branches, mutants 30 of 30 and 20 of 20, gatesim 22 of 22.

@@ -1,0 +1,16 @@
+name,figure,value
+pxc,bench_latency_max_cycles,11
+pxc,bench_pixels_per_lane_cycle,1
+pxc,cell_area_um2,578710
+pxc,core_area_um2,3.26897e+06
+pxc,die_area_um2,3.35019e+06
+pxc,excepted_endpoints,164
+pxc,exceptions,12
+pxc,hold_slack_ns,0.103194
+pxc,max_delays_ns,41.666
+pxc,period_ns,8.333
+pxc,power_mw,43.7982
+pxc,setup_slack_ns,0.491041
+pxc,synth_cells,23614
+pxc,timed_endpoints,29400
+pxc,wire_length_um,3.21306e+06

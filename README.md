@@ -7,7 +7,7 @@ pixels, and eight 512 x 64 SRAMs hold a 64-bit calibration and history word for 
 IHP SG13G2 hard macro with a pixel stream on the west edge, a result stream on the east edge and a register
 port on the north edge.
 
-![placed block](doc/pxc_layout.png)
+![routed block, 2314 x 1448 um, four rows of two SRAMs with the lane bands between them](doc/pxc_layout.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the floorplan and clocking in [doc/floorplan.rst](doc/floorplan.rst),
@@ -16,9 +16,39 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 
 ## Status
 
-The block is **not signed off**. Open items stand in `signoff/pending` and `tb/pending` with their figures.
+The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command (`signoff run signoff/pxc.toml
+--record`, run F3 in [runs/](runs/runs.rst), on the layout of commit `7564b34`), and the project's own checks pass
+on it (`make own-checks`). A clean clone of the same commit rebuilt every result with `make signoff` and gave the
+same figures. The bench's later core-reset case (commit `c5c4374`) was rerun through the function checks with
+`--record` (run F4), all passing. One item stays open in `signoff/pending`: the locked limits plan 64,000 cells
+where the specification plans about 32,000. The block is flat, so the command's timing is its flat timing.
+The RTL is frozen at commit `c5c4374` (see RTL freeze below).
 
-TARGETS_TABLE
+| Target (specification) | Result | Run |
+|---|---|---|
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.491 ns worst (recovery), both modes | F3, slack |
+| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | F3, slack |
+| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | F3, sdc and slack |
+| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | F3, `make own-checks` clock tree |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast | F3, `make own-checks` clock tree |
+| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | F4, bench `test=workload`, `test=gaps` |
+| one pixel per lane per cycle | 1.0 | F4, bench `test=workload` |
+| outline 1.6 : 1 at 54% utilization | 2314.08 x 1447.74 um (1.598), 54.4% | F3, placement, and the floorplan check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | F3, routing, and the TopMetal2 check |
+| static IR drop at most 3% a rail | 0.121% | F3, ir |
+| DC electromigration within the technology LEF's limits | worst 0.167 of the limit (Metal1) | F3, `make own-checks` electromigration |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um, after detailed placement and after the ECO | F3, slice check |
+| about 32,000 cells | 23,614 synthesized, 32,357 placed and routed | F3, size and placement |
+| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | F3, drc and lvs |
+| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20 | F4 |
+| power (typical, workload) | 43.8 mW | F3, power |
+
+## RTL freeze
+
+The RTL is frozen at commit `c5c4374`. The outline that 54% utilization gives at the measured area is
+2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um, and the utilization measured by
+`checks/floorplan_check.py` on the routed block is 54.4%. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Building
 
