@@ -19,7 +19,9 @@ include checks/checks.mk
 all: detail
 
 # what every landing runs, in about twenty minutes
-ci: model-check lock-bench flow-ci equivalence early floorplan-check own-checks-placed
+CI_TARGETS := model-check lock-bench flow-ci equivalence early floorplan-check own-checks-placed
+ci: $(CI_TARGETS)
+	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
 lock-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
