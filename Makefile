@@ -13,6 +13,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
+include tests/formal/formal.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 
