@@ -20,8 +20,9 @@ The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command (`
 --record`, run F3 in [runs/](runs/runs.rst), on the layout of commit `7564b34`), and the project's own checks pass
 on it (`make own-checks`). A clean clone of the same commit rebuilt every result with `make signoff` and gave the
 same figures. The bench's later core-reset case (commit `c5c4374`) was rerun through the function checks with
-`--record` (run F4), all passing. One item stays open in `signoff/pending`: the locked limits plan 64,000 cells
-where the specification plans about 32,000. The block is flat, so the command's timing is its flat timing.
+`--record` (run F4), all passing. Two items stay open in `signoff/pending`: the locked limits plan 64,000 cells
+where the specification plans about 32,000, and the formal check of the register handshake across resets
+(`make formal-handshake`, outside CI) has not yet closed its proof. The block is flat, so the command's timing is its flat timing.
 The RTL is frozen at commit `c5c4374` (see RTL freeze below).
 
 | Target (specification) | Result | Run |
@@ -63,6 +64,7 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 | `make final` | clock tree, routing, ECO, GDS and the final netlist |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make formal-handshake` | the formal check of the register handshake across resets, outside CI (long) |
 
 The test command that CI runs is `bash .ci/run`, which calls `make ci`. `build/` may be a link to a cache
 folder; every result is rebuilt from committed files.
