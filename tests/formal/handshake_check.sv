@@ -494,7 +494,9 @@ module handshake_check
       if (watch_take || watch_perform || watch_respond) begin
         assert (watch_state != WATCH_NONE);
       end
-      assert (take_count <= 2'd1 && perform_count <= 2'd1 && respond_count <= 2'd1);
+      assert (take_count <= 2'd1);
+      assert (perform_count <= 2'd1);
+      assert (respond_count <= 2'd1);
 
       // a performed write is the watched one
       if (watch_perform) begin
@@ -509,9 +511,12 @@ module handshake_check
 
     // an answer without reg_err is the core's own, for a write performed once in the same core epoch
     if (REACH == 0 && watch_answer && !reg_err) begin
-      assert (respond_count == 2'd1 && !respond_error && reg_rdata == respond_data);
+      assert (respond_count == 2'd1);
+      assert (!respond_error);
+      assert (reg_rdata == respond_data);
       if (watch_write) begin
-        assert (perform_count == 2'd1 && respond_clean);
+        assert (perform_count == 2'd1);
+        assert (respond_clean);
       end
     end
 

@@ -20,9 +20,10 @@ The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command (`
 --record`, run F3 in [runs/](runs/runs.rst), on the layout of commit `7564b34`), and the project's own checks pass
 on it (`make own-checks`). A clean clone of the same commit rebuilt every result with `make signoff` and gave the
 same figures. The bench's later core-reset case (commit `c5c4374`) was rerun through the function checks with
-`--record` (run F4), all passing. Two items stay open in `signoff/pending`: the locked limits plan 64,000 cells
-where the specification plans about 32,000, and the formal check of the register handshake across resets
-(`make formal-handshake`, outside CI) has not yet closed its proof. The block is flat, so the command's timing is its flat timing.
+`--record` (run F4), all passing. One item stays open in `signoff/pending`: the locked limits plan 64,000 cells
+where the specification plans about 32,000. The formal check of the register handshake across resets
+(`make formal-handshake`, outside CI, about 75 minutes) closed unbounded proofs of its properties with
+synchronizers that resolve after two or three edges (runs/formal_handshake.rst). The block is flat, so the command's timing is its flat timing.
 The RTL is frozen at commit `c5c4374` (see RTL freeze below).
 
 | Target (specification) | Result | Run |
