@@ -50,8 +50,8 @@ S3   A calibration stop in mid-row removed a      medium   Acceptance stops only
                                                            passed
 S4   A core reset's acknowledge toggle could      high     Each side waits one more cycle after a   ``test=resets``. A formal handshake
      arrive a cycle before its ready flag and be           toggle change and acts only if the other check with synchronizers that resolve a
-     taken for a successful acknowledge                    side is still ready                      cycle apart is written, and its proof
-                                                                                                    is still undecided
+     taken for a successful acknowledge                    side is still ready                      cycle apart proves no replay and no
+                                                                                                    false acknowledge (unbounded)
 S5   After a core reset in mid-frame the first    medium   Beats are discarded until ``pix_sof``    ``test=core_reset`` and ``test=markers``
      beats were written to the wrong pixels                after a reset or a marker error
 ==== ============================================ ======== ======================================== ==========================================

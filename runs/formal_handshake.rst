@@ -14,7 +14,7 @@ prove              abc pdr, checked back with z3          PASS         1,544
 live               abc pdr                                PASS         1,071
 bmc                smtbmc z3, 28 steps                    PASS         1,219
 reach (7 cases)    abc pdr                                all reached  about 640
-bad port copy      abc pdr                                fails, step 50   147
+bad port copy      abc pdr                                fails at 50  147
 ================== ====================================== ============ =========
 
 ``prove`` shows, without a bound, that an answer without ``reg_err`` is the core's own response given once, that
