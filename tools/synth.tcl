@@ -24,7 +24,14 @@ read_slang -top pxc {*}$sources
 link_design pxc
 read_sdc -read_dir /opt/signoff constraints/pxc_func.sdc
 
-synthesize -stages $output/stages
+# mapping goal from SYNTH_MAPPING
+set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "balanced"}]
+switch -- $mapping {
+    balanced { synthesize -stages $output/stages }
+    area { synthesize -goal area -stages $output/stages }
+    delay { synthesize -goal speed -stages $output/stages }
+    default { error "SYNTH_MAPPING must be balanced, area or delay, not $mapping" }
+}
 report_results
 write_netlist $output/pxc.v
 report_cell_usage > $output/cells.rpt

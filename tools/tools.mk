@@ -1,5 +1,7 @@
 # The flow's tools; tools/README.rst gives their versions and steps.
-SYNTHESIS := gatesyn tools/synth.tcl
+# mapping goal of synthesis: balanced, area or delay
+SYNTH_MAPPING ?= balanced
+SYNTHESIS = SYNTH_MAPPING=$(SYNTH_MAPPING) gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 EQUIVALENCE := tools/equivalence.sh
 LOG_CHECK := tools/check_log.sh
