@@ -114,6 +114,50 @@ puts "clock tree: $corner parasitics from $origin"
 puts [format "clock tree: %s %s sinks %d (%d macro clock pins) insertion %.3f ns skew %.3f ns" \
     $corner $clock [llength $sinks] $macro_sinks $latest $skew]
 puts [format "clock tree: %s latest %s, earliest %s, last %s" $corner $latest_pin $first_pin $last_pin]
+# arrivals that the chip's tree balances against, midway between early and late
+proc middle {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+proc spread {label pins} {
+    if {![llength $pins]} { fail "no $label" }
+    set times [lsort -real [lmap pin $pins { middle $pin }]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock tree: %s %s %d pins earliest %.3f mean %.3f latest %.3f ns" \
+        $::corner $label [llength $times] [lindex $times 0] $mean [lindex $times end]]
+}
+foreach defined [lsort [lmap item [all_clocks] { get_full_name $item }]] {
+    set registers {}
+    set macro_pins {}
+    foreach pin [all_registers -clock $defined -clock_pins] {
+        if {[get_property $pin lib_pin_name] eq "A_CLK"} {
+            lappend macro_pins $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    spread "$defined registers" $registers
+    if {[llength $macro_pins]} { spread "$defined macro clock pins" $macro_pins }
+}
+
+# lead of each macro's clock over its bank's capture registers and its lane's write registers
+set leads {}
+foreach macro $macros {
+    set name [get_full_name $macro]
+    if {![regexp {^g_lane\[(\d+)\]\.u_lane\.u_bank(\d)\.} $name -> lane bank]} { fail "macro $name has no lane and bank" }
+    set times {}
+    foreach pin $sinks {
+        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank|write_)" [get_full_name $pin]]} {
+            lappend times [middle $pin]
+        }
+    }
+    if {![llength $times]} { fail "macro $name has no capture or write registers" }
+    set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [middle [get_pins $name/A_CLK]]}]
+    lappend leads $lead
+    puts [format "clock tree: %s lead of %s/A_CLK %.3f ns over %d registers" $corner $name $lead [llength $times]]
+}
+set leads [lsort -real $leads]
+puts [format "clock tree: %s SRAM clock lead %.3f to %.3f ns" $corner [lindex $leads 0] [lindex $leads end]]
+
 set failures {}
 if {$latest > $::env(CLOCK_INSERTION_NS)} { lappend failures "insertion [format %.3f $latest] ns over $::env(CLOCK_INSERTION_NS)" }
 if {$skew > $::env(CLOCK_SKEW_NS)} { lappend failures "skew [format %.3f $skew] ns over $::env(CLOCK_SKEW_NS)" }
