@@ -25,8 +25,8 @@ CLOCK_SKEW_NS := 0.6
 CLOCK_PARASITICS ?=
 SCAN_CHAINS := 8
 
-OWN_CHECKS := clock-tree electromigration top-metal2 utilization slice scan-shift reset-x
-PLACED_CHECKS := utilization slice scan-shift reset-x
+OWN_CHECKS := clock-tree electromigration top-metal2 utilization slice slice-names scan-shift reset-x
+PLACED_CHECKS := utilization slice slice-names scan-shift reset-x
 
 .PHONY: own-checks own-checks-placed own-checks-bad $(OWN_CHECKS)
 
@@ -94,6 +94,16 @@ slice:
 	$(call need,$(BUILD)/place/slice_sites.txt $(CHECK_DEF))
 	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(CHECK_DEF) $(SLICE_TOLERANCE)
 
+# every listed slice register found by name in the synthesized netlist and in the checked layout
+SLICE_DESIGNS ?= $(BUILD)/synth/pxc.v $(SCAN_NETLIST) $(CHECK_DEF)
+slice-names:
+	$(call need,flow/slice/registers.txt $(SLICE_DESIGNS))
+	status=0
+	for design in $(SLICE_DESIGNS); do
+	  python3 checks/slice_names.py flow/slice/registers.txt $$design || status=1
+	done
+	exit $$status
+
 # a known pattern through every chain, at the shift period, with the lengths that stitching printed
 scan-shift:
 	set -e
@@ -122,10 +132,10 @@ reset-x:
 	grep -q '^reset x: pass' $(CHECKS_BUILD)/reset_x.log
 
 # each check given an input that it must refuse: the placed design without a tree or without clock
-# parasitics, a grid over its current limits, a TopMetal2 strap, a die grown by a tenth, a chain one
-# flop short and a register left without reset
+# parasitics, a grid over its current limits, a TopMetal2 strap, a die grown by a tenth, a slice
+# register renamed, a chain one flop short and a register left without reset
 own-checks-bad:
-	$(call need,$(BUILD)/detail/pxc.def $(BUILD)/place/pxc.v $(SCAN_LOG))
+	$(call need,$(BUILD)/detail/pxc.def $(BUILD)/place/pxc.v $(BUILD)/synth/pxc.v $(SCAN_LOG))
 	bad=$(CHECKS_BUILD)/bad
 	rm -rf $$bad
 	mkdir -p $$bad/rtl
@@ -155,6 +165,14 @@ own-checks-bad:
 	  -e '0,/^ROW /s/^ROW /ROW ROW_wide CoreSite 2535408 15120 FS DO 1 BY 1 STEP 480 0 ;\nROW /' \
 	  $(BUILD)/detail/pxc.def > $$bad/wide.def || status=1
 	refuse utilization $(CHECK_MAKE) utilization CHECKS_BUILD=$$bad CHECK_DEF=$$bad/wide.def
+	sed 's/^\(\s*sg13g2_\w* \\g_lane\[1\]\.u_lane\.u_combiner\.stage7_gain\)\(\[6\]\$$_\)/\1_reg\2/' \
+	  $(BUILD)/synth/pxc.v > $$bad/renamed.v || status=1
+	if cmp -s $(BUILD)/synth/pxc.v $$bad/renamed.v; then
+	  echo "own checks: the renamed slice register was not made"
+	  status=1
+	else
+	  refuse slice-names $(CHECK_MAKE) slice-names SLICE_DESIGNS=$$bad/renamed.v
+	fi
 	lengths=$$(grep -m1 '^scan: .* chains of' $(SCAN_LOG) | sed 's/.* chains of //; s/ flops.*//')
 	echo "$$lengths" | awk -F', ' '{ $$4 = $$4 - 1; printf "scan: %d chains of %s flops\n", NF, $$0 }' OFS=', ' > $$bad/place.log
 	refuse scan-shift $(CHECK_MAKE) scan-shift CHECKS_BUILD=$$bad SCAN_LOG=$$bad/place.log SCAN_NETLIST=$(BUILD)/place/pxc.v
