@@ -26,6 +26,8 @@ F1    pre-3d776a8   full sign-off    --        --         --     0          0   
 F2    pre-3d776a8   full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
 F3    7564b34       full sign-off    +0.491    0          +0.103 0          0     578,710         signoff
 F4    c5c4374       function checks  --        --         --     --         --    --              signoff
+P7    ae46d01       detailed place.  +0.273    0          --     56         --    550,745         register_names
+P8    ae46d01       detailed place.  +0.957    0          --     165        --    560,523         register_names
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
@@ -35,3 +37,6 @@ the netlist of ``eec6de3``. From C1 on, clocks are propagated, hold is the worst
 last global route of the stage, DRC is the router's count, and cell area leaves out the SRAMs and fill. C rows
 are timed on placement estimates, G rows on global routes, and R and F rows by the sign-off command on its own
 extraction (setup at slow without recovery, hold over both modes).
+
+P7 repeats the flow through detailed placement at ``ae46d01`` with the balanced synthesis mapping, and P8
+with the delay mapping (``SYNTH_MAPPING=delay``). Both give the placed cell area without the SRAMs.
