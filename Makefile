@@ -31,8 +31,9 @@ early: $(BUILD)/place/pxc.def
 	signoff run $(CONFIG) --early $(BUILD)/place/pxc.def --out $(BUILD)/signoff-early -j $(THREADS)
 
 # the whole sign-off on the final layout, then the project's own checks
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/pxc -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
 signoff: final
 	status=0
@@ -44,6 +45,14 @@ clean:
 	rm -rf $(BUILD)/*
 
 # the grid's feed points for the IR-drop check, made anew from the final layout
-.PHONY: power-sources
+.PHONY: power-sources ir-feed
 power-sources: $(BUILD)/final/pxc.def
 	python3 signoff/power_sources.py $(BUILD)/final/pxc.def signoff/pxc.power.toml
+
+# static drop with a sparser feed from the chip's straps, for the integration notes
+IR_PITCH ?= 400
+ir-feed: $(BUILD)/final/pxc.def
+	mkdir -p $(BUILD)/ir-feed-$(IR_PITCH)
+	python3 signoff/power_sources.py --pitch $(IR_PITCH) $(BUILD)/final/pxc.def $(BUILD)/ir-feed-$(IR_PITCH)/pxc.power.toml
+	signoff run $(CONFIG) --only power,ir -D power=$(BUILD)/ir-feed-$(IR_PITCH)/pxc.power.toml \
+	  --out $(BUILD)/ir-feed-$(IR_PITCH)/signoff -j 4

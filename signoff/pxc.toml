@@ -1,4 +1,4 @@
-include = ["signoff/pxc.limits.toml", "signoff/pxc.power.toml"]
+include = ["signoff/pxc.limits.toml", "$power"]
 design = "design.json"
 patience = 3
 
@@ -78,3 +78,7 @@ reason = "request and acknowledge toggles and the ready flags of the register ha
 scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data", "u_regs.response_data", "u_regs.response_error"]
 reason = "request and response words held stable while the toggles differ or agree"
+
+# the chip's feed for the IR-drop check; another feed can be judged with -D power=FILE
+[vars]
+power = "signoff/pxc.power.toml"
