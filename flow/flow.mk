@@ -88,7 +88,8 @@ KIT_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/g
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 FINAL_INPUTS := $(BUILD)/eco/pxc.odb flow/final.tcl flow/gds.py flow/final_picture.tcl flow/settings.tcl
 VIEWS_INPUTS := $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.gds $(BUILD)/final/pxc.v flow/views.tcl \
-	flow/settings.tcl constraints/pxc_func.sdc /opt/signoff/sdc.tcl
+	flow/pin_antenna.tcl flow/settings.tcl constraints/pxc_func.sdc constraints/pxc_shift.sdc /opt/signoff/sdc.tcl \
+	flow/slice/slice_placement.tcl flow/slice/registers.txt $(BUILD)/place/slice_sites.txt
 
 $(BUILD)/%/inputs.sha256: FORCE
 	$(STAMP) $@ $(filter-out FORCE,$^)
@@ -146,18 +147,30 @@ $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def $(BUILD)/final/pxc.v $(BUILD)/fina
 		$(PICTURE) -exit flow/final_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
-# hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist and SDC
+# hand-off views: GDS, LEF abstract with pin antenna areas, netlist, Liberty and SPEF at each corner, an
+# SDC for each mode and the slice placement, with logs and intermediate files in work/
 views: $(BUILD)/views/pxc.lef
 $(BUILD)/views/pxc.lef &: $(BUILD)/views/inputs.sha256
 	set -e
-	mkdir -p $(BUILD)/views
-	grep -v '^set_driving_cell' constraints/pxc_func.sdc > $(BUILD)/views/pxc_model.sdc
-	VIEW_STEP=common $(LAYOUT) flow/views.tcl > $(BUILD)/views/common.log 2>&1 \
-		|| { tail -20 $(BUILD)/views/common.log; exit 1; }
-	for corner in slow fast; do
-	  VIEW_STEP=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/views/$$corner.log; exit 1; }
-	  $(LOG_CHECK) $(BUILD)/views/$$corner.log
+	views=$(BUILD)/views
+	find $$views -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+	mkdir -p $$views/work $$views/slice
+	grep -v '^set_driving_cell' constraints/pxc_func.sdc > $$views/work/pxc_model.sdc
+	for step in common shift slow fast; do
+	  VIEW_STEP=$$step $(LAYOUT) flow/views.tcl > $$views/work/$$step.log 2>&1 \
+	    || { tail -20 $$views/work/$$step.log; exit 1; }
+	  $(LOG_CHECK) $$views/work/$$step.log
 	done
-	cp $(BUILD)/final/pxc.v $(BUILD)/final/pxc.gds $(BUILD)/views/
-	ls -l $(BUILD)/views
+	ANTENNA_DESIGN=$(BUILD)/final/pxc.odb ANTENNA_LEF_IN=$$views/work/pxc_abstract.lef \
+	  ANTENNA_LEF_OUT=$$views/pxc.lef ANTENNA_REPORT=$$views/work/pin_antenna.txt \
+	  $(LAYOUT) flow/pin_antenna.tcl > $$views/work/antenna.log 2>&1 \
+	  || { grep '^pin antenna' $$views/work/antenna.log || tail -20 $$views/work/antenna.log; exit 1; }
+	$(LOG_CHECK) $$views/work/antenna.log
+	grep '^pin antenna' $$views/work/antenna.log
+	cp $(BUILD)/final/pxc.v $(BUILD)/final/pxc.gds $$views/
+	cp flow/slice/slice_placement.tcl flow/slice/registers.txt $$views/slice/
+	cp $(BUILD)/place/slice_sites.txt $$views/slice/sites.txt
+	VIEW_STEP=slice $(LAYOUT) flow/views.tcl > $$views/work/slice.log 2>&1 \
+	  || { grep '^slice' $$views/work/slice.log || tail -20 $$views/work/slice.log; exit 1; }
+	grep '^slice' $$views/work/slice.log
+	ls -l $$views $$views/slice
