@@ -185,3 +185,73 @@ own-checks-bad:
 	  refuse reset-x $(CHECK_MAKE) reset-x CHECKS_BUILD=$$bad RESET_X_RTL="$(addprefix $$bad/rtl/,$(notdir $(RESET_X_RTL)))"
 	fi
 	exit $$status
+
+# the Liberty views against the final layout: each corner's model in a bare top, then the block on
+# its layout with the kit's Liberty and that corner's SPEF, each in a session of its own
+VIEWS_CHECK_CORNERS := slow fast
+VIEWS_CHECK_OUT ?= $(CHECKS_BUILD)/views
+VIEWS_CHECK_INPUTS = $(BUILD)/final/pxc.odb $(BUILD)/views/pxc.lef $(BUILD)/views/work/pxc_model.sdc \
+	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(BUILD)/views/pxc_$(corner).lib $(BUILD)/views/pxc_$(corner).spef)
+
+# $(call views_check_corner,CORNER,LIBERTY,FOLDER)
+define views_check_corner
+VIEWS_DIR=$(BUILD)/views VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=model VIEWS_LIB=$(2) \
+	  $(LAYOUT) checks/views_check.tcl > $(3)/model_$(1).log 2>&1 \
+	  && VIEWS_DIR=$(BUILD)/views VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=block \
+	  $(LAYOUT) checks/views_check.tcl > $(3)/block_$(1).log 2>&1
+endef
+
+.PHONY: views-check views-check-bad pin-antenna-bad
+
+views-check:
+	$(call need,$(VIEWS_CHECK_INPUTS))
+	mkdir -p $(VIEWS_CHECK_OUT)
+	status=0
+	for corner in $(VIEWS_CHECK_CORNERS); do
+	  $(call views_check_corner,$$corner,$(BUILD)/views/pxc_$$corner.lib,$(VIEWS_CHECK_OUT)) || status=1
+	  for side in model block; do
+	    log=$(VIEWS_CHECK_OUT)/$${side}_$$corner.log
+	    if [ -f $$log ]; then grep '^views check' $$log || tail -n 5 $$log; fi
+	  done
+	  grep -qx "views check: $$corner pass" $(VIEWS_CHECK_OUT)/block_$$corner.log 2>/dev/null || status=1
+	done
+	exit $$status
+
+# the slow view against the fast layout must be refused for its arcs, not for a crash
+views-check-bad:
+	$(call need,$(VIEWS_CHECK_INPUTS))
+	bad=$(CHECKS_BUILD)/bad/views
+	rm -rf $$bad
+	mkdir -p $$bad
+	if $(call views_check_corner,fast,$(BUILD)/views/pxc_slow.lib,$$bad); then
+	  echo "views check: the slow view passed against the fast layout"
+	  exit 1
+	fi
+	grep '^views check: largest\|^views check: fast FAIL' $$bad/block_fast.log
+	grep -q '^views check: fast FAIL' $$bad/block_fast.log
+	echo "views check: refused the slow view against the fast layout"
+
+# a cell LEF whose port buffer has no gate area must stop the pin antenna step
+pin-antenna-bad:
+	$(call need,$(BUILD)/final/pxc.def $(BUILD)/views/work/pxc_abstract.lef)
+	bad=$(CHECKS_BUILD)/bad/antenna
+	rm -rf $$bad
+	mkdir -p $$bad
+	awk '/^MACRO sg13g2_buf_1$$/ { cell = 1 } /^END sg13g2_buf_1$$/ { cell = 0 } cell && /PIN A$$/ { pin = 1 } \
+	  cell && /END A$$/ { pin = 0 } !(pin && /ANTENNAGATEAREA/)' \
+	  $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef > $$bad/cells.lef
+	if cmp -s $$bad/cells.lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef; then
+	  echo "pin antenna: the bad cell LEF was not made"
+	  exit 1
+	fi
+	if ANTENNA_DESIGN=$(BUILD)/final/pxc.def \
+	  ANTENNA_CELL_LEFS="$$bad/cells.lef $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	  ANTENNA_LEF_IN=$(BUILD)/views/work/pxc_abstract.lef ANTENNA_LEF_OUT=$$bad/pxc.lef ANTENNA_REPORT=$$bad/pin_antenna.txt \
+	  $(LAYOUT) flow/pin_antenna.tcl > $$bad/antenna.log 2>&1; then
+	  echo "pin antenna: passed a cell LEF without the buffer's gate area"
+	  exit 1
+	fi
+	grep '^pin antenna' $$bad/antenna.log | tail -n 3
+	grep -q '^pin antenna: .* ports without a good value' $$bad/antenna.log
+	test ! -e $$bad/pxc.lef
+	echo "pin antenna: refused a cell LEF without the buffer's gate area"
