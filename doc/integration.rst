@@ -53,3 +53,147 @@ Resets and modes
 Each reset must be held low for at least 8 cycles of ``clk_reg`` (267 ns). In functional operation
 ``scan_mode`` and ``scan_en`` are tied low. Scan shift runs both clocks at 20 MHz with ``scan_mode`` and
 ``scan_en`` high.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set from the final layout into ``build/views``. Every timing view is
+written in a session that holds only its own corner, so that no corner's delays enter another's view.
+
+====================================== ==========================================================================
+File                                   Contents
+====================================== ==========================================================================
+``pxc.gds``                            layout, merged with the kit's cell and SRAM layouts
+``pxc.lef``                            LEF 5.8 abstract with the pin antenna areas given below
+``pxc.v``                              final netlist, without fill cells
+``pxc_slow.lib``, ``pxc_fast.lib``     timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+``pxc_slow.spef``, ``pxc_fast.spef``   parasitics of the final layout, the kit's extraction with its capacitance
+                                       12 % up and down
+``pxc_func.sdc``, ``pxc_shift.sdc``    constraints of the functional and scan shift modes, with the port budgets
+                                       tied to a register clock pin at the mean clock arrival
+``slice/slice_placement.tcl``          slice placement script
+``slice/registers.txt``                the 3,032 slice registers by lane and group
+``slice/sites.txt``                    each slice register's site in microns
+====================================== ==========================================================================
+
+Logs, the constraints that the models are written from and the abstract as first written stay in
+``build/views/work`` and are not part of the set.
+
+The slice placement runs on its own in any session of an OpenROAD-compatible tool that holds the
+block, such as the database of a later ECO read from its DEF. Set ``slice_action`` to ``place`` and
+source ``slice/slice_placement.tcl``, which reads ``registers.txt`` and ``sites.txt`` from its own
+folder. It matches each listed register to a flop of the netlist by name, leaving out the suffix that
+synthesis appends, and stops if a listed register is missing or a lane pipeline flop is not listed.
+It then sets every register on its site and locks it, before the remaining cells are legalized
+around them. Sourced again with the default ``slice_action`` of ``check``, it measures every register
+against its site and fails beyond 5 um. ``make views`` runs the check on the final database. At commit
+``46f01d1`` it matched all 3,032 listed registers with none unmatched and found each on its site.
+
+Pin antenna values
+------------------
+
+Each signal pin of the abstract carries the gate area behind it (inputs) or its driver's diffusion
+area (outputs), so that the chip's router can protect the nets that enter or leave the block. The
+areas are summed from the kit's cell LEF over the cells on each port's net, and are given at the
+highest routing layer that the net reaches inside the block, because the gate joins the pin only once
+that layer is made. ``make views`` fails if a port gets no value or if the abstract writer's own value
+differs from the sum. The partial metal areas and cumulative ratios that the writer adds are kept.
+
+=================================== ========= ===================================== ================
+Pins                                Kind      Area (um2)                            Layer
+=================================== ========= ===================================== ================
+``pix_data[95:0]``                  gate      0.1807, and 0.1092 on bits 33, 34,    Metal3
+                                              59, 61 and 64
+``pix_valid``, ``pix_sof``          gate      0.2132                                Metal3
+``pix_sol``                         gate      0.3146                                Metal3
+``res_ready``, ``rst_reg_n``        gate      0.7254                                Metal3
+``rst_core_n``, ``reg_we``          gate      0.1807                                Metal3
+``reg_req``                         gate      0.1807                                Metal2
+``reg_addr[5:0]``                   gate      0.1807                                Metal2 to Metal4
+``reg_wdata[31:0]``                 gate      0.1807                                Metal2 to Metal4
+``clk_core``                        gate      1.4508                                Metal3
+``clk_reg``                         gate      2.9016                                Metal5
+``scan_en``                         gate      0.1807                                Metal5
+``scan_mode``                       gate      0.4953                                Metal4
+``scan_in[7:0]``                    gate      0.1807 on bits 1 to 6, 0.1092 on      Metal2, Metal3
+                                              bit 0, 1.4508 on bit 7
+every output                        diffusion 0.7086                                Metal2 to Metal4
+=================================== ========= ===================================== ================
+
+The outputs are ``pix_ready``, ``res_*`` (Metal3), ``reg_ack``, ``reg_err`` and ``reg_rdata[31:0]``
+(Metal2 to Metal4) and ``scan_out[7:0]`` (Metal2 and Metal3), each driven by an sg13g2_buf_1. The
+layer of each pin is in the abstract. The values are those of ``make views`` at commit ``46f01d1``.
+``make pin-antenna-bad`` gives the step a cell LEF whose sg13g2_buf_1 has no gate area, and the step
+stops with 140 of the 296 ports without a good value.
+
+Timing models
+-------------
+
+``pxc_slow.lib`` and ``pxc_fast.lib`` give every port arc against the ideal clock at the block's
+clock pin, with the block's insertion delay inside: setup and hold of each input against the clock
+that captures it, and the clock to output delay of each output at its latest and earliest. They are
+written from ``pxc_func.sdc`` without its driving cells, and the figures below take every input with
+an ideal edge and every output at 10 fF. Scan ports are modeled in functional operation, where they
+are timed like the other ports. No model is written for scan shift, whose constraints are in
+``pxc_shift.sdc``. ``scan_en`` and ``scan_mode`` are held by case
+analysis in both modes and have no arc.
+
+The setup and hold values already contain the block's 5 % OCV, and the clock to output tables do
+not. The chip must therefore time the block's instance with the block's cell derates
+(``set_timing_derate -late 1.05 -cell_delay`` and ``-early 0.95``). Without them, the latest clock to
+output reads 5 % short and the earliest 5 % long.
+
+``make views-check`` times each model in a bare top and then the block on its final layout, with the
+kit's Liberty, the SPEF of the same corner and propagated clocks, each corner and each side in a
+session of its own and both under the same constraints and derates. It compares all 581 arcs and
+fails on a difference beyond 2 % or 10 ps, whichever is larger, on a missing arc, on a port without
+an arc and on a value that it cannot read. At commit ``46f01d1`` both corners passed. The largest
+difference was 1.9 ps at the slow corner and 0.7 ps at the fast corner, both on the latest clock to
+output of ``scan_out[4]``. ``make views-check-bad`` checks the slow model against the fast layout,
+which the check refuses with 575 of the 581 arcs outside the limit.
+
+The tables give the worst port of each group, in ns, as the chip sees the model with the block's
+derates applied. The layout's values differ from these by at most 2 ps. A positive setup value is
+the time by which the data must arrive before the clock edge at the block's pin, and a positive hold
+value the time for which it must stay after that edge.
+
+=================== ========== ========== ========= ========== =========
+Inputs              Clock      Setup slow Hold slow Setup fast Hold fast
+=================== ========== ========== ========= ========== =========
+``pix_data[95:0]``  clk_core   1.091      0.730     0.240      0.398
+``pix_valid``       clk_core   2.492      0.552     0.819      0.324
+``pix_sof``         clk_core   2.468      0.422     0.927      0.302
+``pix_sol``         clk_core   2.159      0.502     0.796      0.335
+``res_ready``       clk_core   2.397      0.794     0.827      0.420
+``reg_req``         clk_reg    3.373      -0.552    1.268      -0.179
+``reg_we``          clk_reg    0.941      -0.618    0.315      -0.197
+``reg_addr[5:0]``   clk_reg    1.115      -0.450    0.378      -0.141
+``reg_wdata[31:0]`` clk_reg    1.090      -0.491    0.367      -0.152
+``rst_core_n``      clk_core   -0.161     none      -0.126     none
+``rst_reg_n``       clk_reg    0.318      none      0.116      none
+``scan_in[6:0]``    clk_core   0.009      0.793     -0.132     0.422
+``scan_in[7]``      clk_reg    0.301      none      0.122      none
+=================== ========== ========== ========= ========== =========
+
+=================== ========== ========= ========= ========= =========
+Outputs             Clock      Max slow  Min slow  Max fast  Min fast
+=================== ========== ========= ========= ========= =========
+``pix_ready``       clk_core   2.562     2.166     1.075     0.904
+``res_valid``       clk_core   2.579     2.192     1.097     0.929
+``res_sof``         clk_core   2.548     2.186     1.087     0.927
+``res_sol``         clk_core   2.578     2.209     1.097     0.934
+``res_data[95:0]``  clk_core   2.694     1.903     1.136     0.826
+``reg_ack``         clk_reg    0.934     0.782     0.382     0.320
+``reg_err``         clk_reg    1.011     0.841     0.406     0.338
+``reg_rdata[31:0]`` clk_reg    1.079     0.718     0.426     0.301
+``scan_out[7:0]``   clk_core   3.792     2.316     1.498     0.967
+=================== ========== ========= ========= ========= =========
+
+The block's own constraints bound ``rst_core_n``, ``rst_reg_n`` and the path from ``scan_in[7]`` into
+``clk_reg`` by a maximum delay that leaves out clock latency, and have no hold check on them. A
+Liberty check is always taken against the clock pin, so the models give these arcs with the
+capturing clock's latency inside, like the others, and the check compares them so. A chip constraint
+that also leaves out clock latency on these pins reads them optimistic by that latency, which
+``make views-check`` prints: 1.402 ns (slow) and 0.642 ns (fast) on ``rst_core_n``, 0.229 ns and
+0.107 ns on ``rst_reg_n``, and 0.227 ns and 0.105 ns on ``scan_in[7]``. The path from ``rst_core_n``
+into the scan reset bypass, which ``scan_mode`` holds off in functional operation, has no arc.
