@@ -46,6 +46,11 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set rows [expr {int(ceil(($die_height - 2.0 * $margin_y) / $row_height))}]
 set sites [expr {int(ceil(($aspect * $die_height - 2.0 * $margin_x) / $site_width))}]
+puts "floorplan: this netlist's own estimate is a core of $sites sites by $rows rows"
+
+# The outline was fixed at RTL freeze, so another netlist of the same RTL keeps it and the estimate
+# above is only reported.
+lassign $frozen_core sites rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]

@@ -26,6 +26,8 @@ set threads [expr {min(8, [info exists ::env(THREADS)] ? $::env(THREADS) : 8)}]
 set utilization 0.54
 set aspect 1.6
 set core_margin {10.08 11.34}
+# outline fixed at RTL freeze: a core of 4779 sites by 377 rows, a die of 2314.08 x 1447.74 um
+set frozen_core {4779 377}
 set pin_halo 40.0
 set side_halo 10.0
 # Routes between the two lane bands cross the middle macro rows only at the seam between the banks
