@@ -30,7 +30,7 @@ lock-bench:
 early: $(BUILD)/place/pxc.def
 	signoff run $(CONFIG) --early $(BUILD)/place/pxc.def --out $(BUILD)/signoff-early -j $(THREADS)
 
-# the whole sign-off on the final layout, then the project's own checks
+# the whole sign-off on the final layout, then the project's own checks and the hand-off views
 SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
@@ -39,6 +39,8 @@ signoff: final
 	status=0
 	$(MAKE) signoff-run || status=1
 	$(MAKE) own-checks SIGNOFF_OUT=$(BUILD)/signoff/pxc || status=1
+	$(MAKE) views || status=1
+	$(MAKE) views-check || status=1
 	exit $$status
 
 clean:

@@ -79,6 +79,12 @@ scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data", "u_regs.response_data", "u_regs.response_error"]
 reason = "request and response words held stable while the toggles differ or agree"
 
+# Power and IR drop are judged while the workload's four frames stream back to back, from 31.93 to
+# 66.06 us of that run, and not over the calibration fill ahead of them, which draws less than half.
+[power]
+from_ns = 32000.0
+to_ns = 66000.0
+
 # the chip's feed for the IR-drop check; another feed can be judged with -D power=FILE
 [vars]
 power = "signoff/pxc.power.toml"
