@@ -114,15 +114,31 @@ ends the request. The requester must lower ``reg_req`` in the cycle after ``reg_
 request until it has seen ``reg_req`` low. ``reg_rdata`` holds the read data and ``reg_err`` the error flag in
 the ``reg_ack`` cycle, and both are 0 in every other cycle.
 
-A request is answered with ``reg_err`` in these cases, and then has no effect:
+The port takes a request at the first rising edge of ``clk_reg`` at which ``reg_req`` is high and the port is
+ready, which it is from the second edge after its reset ends. The core answers the request at a rising edge of
+``clk_core``, the fifth after the take, or for a ``CAL_CMD`` write the second after its access to the state
+memory (see Calibration access). ``reg_ack`` rises at the fourth rising edge of ``clk_reg`` after the answer, so
+a request to a register is served in about 6 cycles of ``clk_reg``. These counts allow two edges of the
+receiving clock for each crossing between the clocks. A synchronizer that resolves late adds one edge to its
+crossing.
 
-- its address is not in the register map,
-- it writes ``CAL_CMD`` with OP = 3,
-- the core is in reset or not yet ready when the request is made,
-- the core is reset while the request is pending.
+The core's ready flag falls when a core reset takes effect and rises at the first ``clk_core`` edge after the
+reset ends. The port judges a request by the flag as it stood at the second ``clk_reg`` edge before the take
+(the third if the synchronizer resolves late), not by the state of the core when the request was raised.
 
-A request is served in about 6 cycles of ``clk_reg``, and a ``CAL_CMD`` write also waits for its access to the
-state memory.
+A request ends with ``reg_ack`` and ``reg_err`` in these cases:
+
+====================================================== ==========================================================
+Case                                                   ``reg_ack`` with ``reg_err``
+====================================================== ==========================================================
+the address is not in the register map                 when the core answers, and the request has no effect
+it writes ``CAL_CMD`` with OP = 3                      when the core answers, and the request has no effect
+the ready flag was low at the second ``clk_reg`` edge  at the take edge, and the request has no effect
+before the take
+a core reset takes effect after that edge              at the third ``clk_reg`` edge after the reset takes
+                                                       effect, unless the answer's ``reg_ack`` comes earlier
+                                                       (see Resets)
+====================================================== ==========================================================
 
 Register map
 ~~~~~~~~~~~~
@@ -171,38 +187,73 @@ The core stops accepting beats before it makes the access. It stops after the la
 cycles with ``pix_ready`` high have passed since the last accepted beat, so that a stop never removes a right
 neighbor. It then waits until every beat whose state word has been read has written it back, makes the access,
 and resumes. Beats frozen by back-pressure after their write-back are not moved. Every beat accepted before the
-stop sees the old word and every beat accepted after it sees the new one. A fill writes one bank of every
-lane a cycle and takes 1,024 cycles of ``clk_core``.
+stop sees the old word and every beat accepted after it sees the new one.
+
+A read or write is made at one ``clk_core`` edge, the second before the core answers the request. A fill writes
+pixels 4k to 4k+3 at its k-th edge, over the 1,024 edges that end at the second edge before the answer.
 
 Resets
 ------
 
 Each reset is asserted asynchronously at its pin and acts through its own two-stage synchronizer, so it takes
 effect at the second rising edge of its clock after the pin falls and ends at the second rising edge after the
-pin rises. Each reset must be held low for at least 8 cycles of ``clk_reg`` (267 ns), which also covers 32 cycles
-of ``clk_core``. In ``scan_mode`` the synchronizers are bypassed and the pins act directly.
+pin rises. Until the second edge the domain runs on, so it can still take a beat, offer or hand over a result,
+or raise ``reg_ack``. Just after that edge the synchronized reset clears the outputs of the domain
+asynchronously, and they stay low through the edge at which the reset ends. In ``scan_mode`` the synchronizers
+are bypassed and the pins act directly.
+
+Before the first reset of a domain has acted, its registers hold arbitrary values, so its outputs are unknown and
+can show anything, for example ``res_valid`` high with arbitrary data or ``reg_ack`` high with any ``reg_err`` and
+``reg_rdata``.
+
+======================================== ========== =================== =================== =====================
+Outputs                                  Domain     Power-up, before    Pin low, up to the  From the second edge
+                                                    the first reset     second edge         through the end of
+                                                                                            the reset
+======================================== ========== =================== =================== =====================
+``pix_ready``, ``res_valid``             core       unknown             as in operation     0
+``res_data``, ``res_sof``, ``res_sol``   core       unknown             as in operation     0
+``reg_ack``, ``reg_err``, ``reg_rdata``  register   unknown             as in operation     0
+======================================== ========== =================== =================== =====================
+
+Each reset must be held low for at least 8 cycles of ``clk_reg`` (267 ns), which also covers 32 cycles of
+``clk_core``, with both clocks running, because each reset reaches the other domain through a ready flag. At
+power-up the chip must hold both resets low for that time before it uses either stream or the register port, and
+must ignore every output of the block until then.
 
 Core reset (``rst_core_n``)
     Clears the pipeline, the input position (the input then waits for ``pix_sof``), the result stream and every
-    register of the register map. Beats in flight are lost without results. ``pix_ready`` and ``res_valid`` are
-    low while the core is in reset. An access to the state memory already presented to a bank completes at the
-    first edge of the reset, so the state word of a beat in flight holds either its old or its new value, whole.
-    Every other state word is kept, PREV_VALID included, so the first frame after the reset resolves against
-    the last frame processed before it. A register request pending at the core reset, or made while the core is
-    in reset, ends with ``reg_err``, and a calibration access not yet started is cancelled.
+    register of the register map. Beats in flight are lost without results. An access to the state memory
+    already presented to a bank completes at the first edge of the reset, so the state word of a beat in flight
+    holds either its old or its new value, whole. Every other state word is kept, PREV_VALID included, so the
+    first frame after the reset resolves against the last frame processed before it.
+
+    A register request that the port took with the ready flag high ends at the third rising edge of ``clk_reg``
+    after the core reset takes effect, with ``reg_err``, unless the core answered it before that and the
+    answer's ``reg_ack`` (the fourth ``clk_reg`` edge after the answer) comes earlier. That request ends normally,
+    without ``reg_err`` and with its read data. Where both fall on the same edge, ``reg_err`` is given. A request
+    therefore ends without ``reg_err`` only if the core served it in full before the reset took effect, and a
+    register it wrote is then cleared by the reset. A request taken later is refused at the take while the port
+    sees the flag low (see Register port).
+
+    A ``CAL_CMD`` access not yet made when the core reset takes effect is cancelled. An access already made
+    stands, even where its request ends with ``reg_err``. A write made at or before the ``clk_core`` edge at which
+    the reset takes effect leaves its new word, and a fill leaves the pixels that it wrote up to that edge with
+    the fill's word and the others unchanged.
 
 Register reset (``rst_reg_n``)
-    Clears the register port. ``reg_ack`` is low while the port is in reset. A request pending at the reset is
+    Clears the register port. A request pending at the reset is
     abandoned without ``reg_ack``: a calibration access not yet started is cancelled and one already started
     completes. The core, its registers and both streams are not affected.
 
 Both together
     The effects add. No request is replayed or falsely acknowledged after either reset.
 
-A request raised in the first cycle after ``rst_reg_n`` rises is held by the requester and taken once the port is
-out of reset. It is served if the core is ready then, and refused with ``reg_err`` if the core is still in reset or
-not yet ready, as after a reset of both domains together. A beat offered in the first cycle after ``rst_core_n`` rises is accepted once the core
-is ready and ``CONTROL.ENABLE`` is set.
+A request raised in the first cycle after ``rst_reg_n`` rises is held by the requester and taken at the fourth
+``clk_reg`` edge after the pin rises, once the port is ready. After a reset of both domains it is then served or
+refused by the core's ready flag as the port sees it, so the order in which the two pins rise decides. A beat
+offered in the first cycle after ``rst_core_n`` rises is accepted once the core is ready and ``CONTROL.ENABLE`` is
+set.
 
 Order where requests meet
 -------------------------
@@ -217,4 +268,12 @@ calibration write and pedestal tracking       a tracked pedestal written back be
 two register requests                         served one at a time, in order
 configuration write and beats in flight       order free, see Register map
 core reset and a write-back in flight         the word holds its old or its new value, whole
+core reset and a register request             ``reg_err``, unless the core has answered and the answer's
+                                              ``reg_ack`` comes before the third ``clk_reg`` edge after the
+                                              reset takes effect
+core reset and a ``CAL_CMD`` access           an access made by the edge at which the reset takes effect
+                                              stands even when its request ends with ``reg_err``, and one not
+                                              yet made is cancelled
+core reset and a new register request         refused at the take while the port still sees the ready flag
+                                              low, served once it sees the flag high
 ============================================= ============================================================
