@@ -91,13 +91,17 @@ time, which is 0.8 to 1.1 ns at the slow corner against about 0.35 ns from a reg
 repair adds delay cells for the rest, 542 hold cells in all (353 of them delay cells), fewer than the plan's
 estimate of about 1,100.
 
-================ ============== ============ ===================================
-Corner           Insertion (ns) Skew (ns)    SRAM clock lead (ns)
-================ ============== ============ ===================================
-slow             1.695          0.313        0.19 to 0.23
-typical          1.139          0.206        0.12 to 0.15
-fast             0.809          0.144        0.08 to 0.10
-================ ============== ============ ===================================
+========== ============== ========== ======================= ======================= ===============
+Corner     Insertion (ns) Skew (ns)  Registers (ns)          SRAM clock pins (ns)    SRAM lead (ns)
+========== ============== ========== ======================= ======================= ===============
+slow       1.770          0.332      1.434 / 1.494 / 1.669   1.337 / 1.381 / 1.416   0.195 to 0.239
+typical    1.138          0.205      0.931 / 0.970 / 1.069   0.864 / 0.892 / 0.916   0.118 to 0.146
+fast       0.769          0.135      0.635 / 0.663 / 0.720   0.585 / 0.602 / 0.619   0.075 to 0.094
+========== ============== ========== ======================= ======================= ===============
 
-These figures are the flow's own report on the routed block (run R2), over every sink of ``clk_core`` with the
-SRAM clock pins. ``clk_reg`` has 0.42 ns of insertion at the slow corner.
+These figures are the clock-tree check of ``make own-checks`` (``checks/clock_tree.tcl``) on the parasitics of
+the whole sign-off run F5, over the 4,668 sinks of ``clk_core``. Insertion is the latest late arrival,
+with derates. Skew and the register and SRAM columns (earliest, mean and latest) use arrivals midway between
+early and late, so that the derates' spread is not counted as skew. The lead is the mean arrival at a bank's
+64 capture registers and its lane's 52 write registers less the arrival at the macro's clock pin, over the
+eight macros. ``clk_reg`` reaches its 85 registers at 0.379 to 0.400 ns at the slow corner.

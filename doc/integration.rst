@@ -24,10 +24,31 @@ TopMetal2, which is left to the chip.
 Clocks
 ------
 
-``clk_core`` enters at the southwest corner and must come from the chip's clock pad with the insertion that
-the deserializer and output neighbors use. The block's own insertion from its ``clk_core`` pin to any sink is
-at most 2.7 ns and its skew at most 0.6 ns, macro clock pins included. ``clk_reg`` is asynchronous to
-``clk_core`` and needs no balance against it.
+``clk_core`` enters at the southwest corner and ``clk_reg`` on the north edge. Inside the block the
+insertion from the ``clk_core`` pin to any sink is at most 2.7 ns and the skew at most 0.6 ns, SRAM clock
+pins included. ``clk_reg`` is asynchronous to ``clk_core`` and needs no balance against it.
+
+The port budgets count from the mean arrival of the clock at the block's registers. For them to hold, the
+chip's tree must deliver each clock to the block's pin earlier than to the registers of the neighbors that
+exchange data with the block, by the mean register arrival below at each corner. The figures are the
+clock-tree check of ``make own-checks`` on the parasitics of run F5, as arrivals midway between early
+and late (the derates' spread is not counted), with insertion as the latest late arrival.
+
+========== ======== ========================= ========================= ==============
+Corner     Clock    Registers (ns)            SRAM clock pins (ns)      Insertion (ns)
+                    earliest / mean / latest  earliest / mean / latest
+========== ======== ========================= ========================= ==============
+slow       clk_core 1.434 / 1.494 / 1.669     1.337 / 1.381 / 1.416     1.770
+typical    clk_core 0.931 / 0.970 / 1.069     0.864 / 0.892 / 0.916     1.138
+fast       clk_core 0.635 / 0.663 / 0.720     0.585 / 0.602 / 0.619     0.769
+slow       clk_reg  0.379 / 0.391 / 0.400     --                        --
+typical    clk_reg  0.237 / 0.247 / 0.254     --                        --
+fast       clk_reg  0.154 / 0.164 / 0.170     --                        --
+========== ======== ========================= ========================= ==============
+
+The SRAM clock pins lead their lanes' capture and write registers on purpose, by 0.195 to 0.239 ns at the
+slow corner, 0.118 to 0.146 ns at typical and 0.075 to 0.094 ns at fast (Floorplan and clocking, section Clock tree).
+Skew over all 4,668 ``clk_core`` sinks is 0.332 ns, 0.205 ns and 0.135 ns at the three corners.
 
 Port budgets
 ------------
@@ -47,12 +68,65 @@ Ports                            Clock       Budget outside the block
 Every input is taken as driven by an sg13g2_buf_4 and every output as loaded with 10 fF. ``rst_core_n`` and
 ``rst_reg_n`` are asynchronous.
 
-Resets and modes
-----------------
+Power
+-----
 
-Each reset must be held low for at least 8 cycles of ``clk_reg`` (267 ns). In functional operation
-``scan_mode`` and ``scan_en`` are tied low. Scan shift runs both clocks at 20 MHz with ``scan_mode`` and
-``scan_en`` high.
+The block's supply pins are its vertical TopMetal1 stripes of ``VDD`` and ``VSS`` (Floorplan and clocking,
+section Power grid). The chip feeds them from horizontal TopMetal2 straps, one of each net every 200 um,
+with the ``VSS`` straps offset by 100 um from the ``VDD`` straps, through vias where a strap crosses a stripe
+of its own net. The IR-drop check of sign-off assumes exactly this feed: ``signoff/power_sources.py`` puts
+a feed point at each such crossing of the final layout.
+
+Power at the typical corner (1.20 V, 25 C) is 107.9 mW while the four lanes stream at one pixel a
+cycle, averaged over the four back-to-back frames of the bench's workload run (``test=workload``, seed 1,
+32.0 to 66.0 us of the run, activity from the RTL simulation without cell delays, so glitch power is left
+out). Of this, 60.2 mW is in the eight SRAMs and 9.4 mW in the clock network. Leakage
+is 0.01 mW.
+
+The static drop at that power is the sign-off command's, with the feed points of each strap pitch:
+
+==================== ======================== ========================= ========
+Strap pitch a net    Feed points (VDD / VSS)  Worst drop (VDD / VSS)    Run
+==================== ======================== ========================= ========
+200 um (the plan)    175 / 186                0.160% / 0.153%           W1
+400 um               100 / 79                 0.178% / 0.184%           I1
+800 um               50 / 54                  0.320% / 0.438%           I2
+==================== ======================== ========================= ========
+
+Halving the feed density adds little, since most of the drop lies in the block's own grid (the worst point
+at the planned pitch and at 400 um is the same cell near the die's centre), while at 800 um the drop more
+than doubles. Of the 3% that the specification allows each rail, the block takes 0.5%, which covers
+its drop with straps as sparse as 800 um. The chip's grid from its supply pads to the straps over the block
+may use the remaining 2.5%.
+
+The block draws nothing on TopMetal2, so the chip's straps may cross it anywhere. They must keep the kit's
+TM2.bR rule among themselves: 5 um between TopMetal2 lines where one is wider than 5 um and they run side
+by side for more than 50 um, which applies to power straps and rings too.
+
+Resets and power-up
+-------------------
+
+From power-up until a reset has acted, every output of the block holds an arbitrary value, and
+``res_valid``, ``pix_ready`` and ``reg_ack`` may be high. The chip must hold ``rst_core_n`` and ``rst_reg_n``
+low together, with both clocks running, for at least 8 cycles of ``clk_reg`` (267 ns, which covers 32 cycles
+of ``clk_core``), and must ignore the block's outputs until then. Each reset acts at the second rising edge
+of its clock after its pin falls and ends at the second rising edge after the pin rises. The ports' state
+in and after each reset, and what a reset of one domain alone does, are specified in the interface
+document (Interface, section Resets).
+
+Scan
+----
+
+Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 593 flops each (4,744 in all). Chain 7
+begins with the 85 ``clk_reg`` flops and passes to its ``clk_core`` flops through one lockup latch
+(``scan_lockup``, an sg13g2_dllrq_1 that is open while ``clk_reg`` is low). No chain ends on the first stage
+of a synchronizer. In shift mode (``scan_mode`` and ``scan_en`` high) both clocks run at 20 MHz, the reset
+pins act directly, and every clock gate is held open. The scan ports then have 20 ns each way, 40% of the
+50 ns period, against the clock that serves each chain. In functional operation ``scan_mode`` and
+``scan_en`` must be held low, and ``scan_in`` is ignored.
+
+A shift simulation of the final netlist (``make own-checks``) passes 1,202 cycles at 50 ns through every
+chain and checks 610 bits at each chain's output, none wrong. No ATPG pattern set is delivered.
 
 Hand-off views
 --------------
@@ -197,3 +271,12 @@ that also leaves out clock latency on these pins reads them optimistic by that l
 ``make views-check`` prints: 1.402 ns (slow) and 0.642 ns (fast) on ``rst_core_n``, 0.229 ns and
 0.107 ns on ``rst_reg_n``, and 0.227 ns and 0.105 ns on ``scan_in[7]``. The path from ``rst_core_n``
 into the scan reset bypass, which ``scan_mode`` holds off in functional operation, has no arc.
+
+Not checked
+-----------
+
+- The DRC density rules were not run.
+- The SRAMs are black boxes in LVS, so their insides were not checked. Their timing is the kit's Liberty
+  at each corner.
+- Power leaves out glitches, since the activity comes from a simulation without cell delays.
+- No ATPG was run, so fault coverage is not known.
