@@ -46,8 +46,12 @@ signoff: final
 clean:
 	rm -rf $(BUILD)/*
 
+# excerpt of the worst paths of a whole run: make worst-paths RUN=F6 COMMIT=abc1234
+worst-paths:
+	python3 runs/worst_paths.py $(or $(SIGNOFF_RUN_OUT),$(BUILD)/signoff/pxc) $(RUN) $(COMMIT) runs/worst_paths.rst
+
 # the grid's feed points for the IR-drop check, made anew from the final layout
-.PHONY: power-sources ir-feed
+.PHONY: power-sources ir-feed worst-paths
 power-sources: $(BUILD)/final/pxc.def
 	python3 signoff/power_sources.py $(BUILD)/final/pxc.def signoff/pxc.power.toml
 

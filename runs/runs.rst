@@ -24,10 +24,14 @@ G4    pre-3d776a8   global route     +0.484    0          +0.093 0          --  
 R2    pre-3d776a8   routed, sign-off +0.820    0          +0.103 0          0     578,710         routing
 F1    pre-3d776a8   full sign-off    --        --         --     0          0     578,710         signoff
 F2    pre-3d776a8   full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
-F3    7564b34       full sign-off    +0.491    0          +0.103 0          0     578,710         signoff
+F3    7564b34       full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
 F4    c5c4374       function checks  --        --         --     --         --    --              signoff
 P7    ae46d01       detailed place.  +0.273    0          --     56         --    550,745         register_names
 P8    ae46d01       detailed place.  +0.957    0          --     165        --    560,523         register_names
+F5    00aa03b       full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
+W1    a954460       power and IR     --        --         --     --         --    --              signoff
+I1    a954460       power and IR     --        --         --     --         --    --              signoff
+I2    a954460       power and IR     --        --         --     --         --    --              signoff
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
@@ -40,3 +44,7 @@ extraction (setup at slow without recovery, hold over both modes).
 
 P7 repeats the flow through detailed placement at ``ae46d01`` with the balanced synthesis mapping, and P8
 with the delay mapping (``SYNTH_MAPPING=delay``). Both give the placed cell area without the SRAMs.
+
+F5 is the whole sign-off under the locked outline goal, on F3's layout. W1, I1 and I2 are power and IR runs of
+that layout over the workload's streaming frames, with the chip's straps every 200, 400 and 800 um
+(``make ir-feed IR_PITCH=...``); their power and drop are in the record.

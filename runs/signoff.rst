@@ -81,3 +81,49 @@ against, since that file comes from F3.
 F4 reran lock, design, bench, coverage, mutants and gatesim with ``--record`` after the bench's core-reset case
 was changed to land behind a stopped sink (commit ``c5c4374``). All passed: coverage 100% of lines and 99.1% of
 branches, mutants 30 of 30 and 20 of 20, gatesim 22 of 22.
+
+F5 was the whole run on commit ``00aa03b`` (``signoff run signoff/pxc.toml --out build/signoff-g1 -j 7``,
+43 minutes), after the locked limits gained the outline goal and the planned-cells row left the pending list.
+The layout is that of F3, rebuilt from the same files with equal DEF and GDS checksums::
+
+    PASS  goals        3 of 3 items passed: die_area_um2 3.3502e+06 (at most 3.3502e+06),
+                       bench_pixels_per_lane_cycle 1 (at least 1), bench_latency_max_cycles 11 (at most 14)
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS pxc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal F3's. The worst paths of this layout are in ``runs/worst_paths.rst``.
+
+F5 judged power over the whole workload run, 43.8 mW at typical, of which less than half is streaming: the
+bench first loads all 4,096 state words and calibrates through the register port, and the four frames stream
+from 31.93 to 66.06 us of the 66.74 us run. A power and IR run over 32.0 to 66.0 us alone (W1, ``--only
+power,ir`` with that window) gave 107.9 mW, 60.2 mW of it in the SRAMs, and a drop of 0.160%. Sign-off now
+judges power and IR over that window (``[power]`` in ``signoff/pxc.toml``), so that the drop is taken at the
+current that the chip will draw while frames run. With the chip's straps every 400 um (I1) and 800 um (I2)
+in place of 200 um, the same power dropped 0.184% and 0.438% on the worse rail::
+
+    W1  PASS  ir  drop/VDD 0.15992 %, drop/VSS 0.15325 %  (175 and 186 feed points)
+    I1  PASS  ir  drop/VDD 0.17783 %, drop/VSS 0.18417 %  (100 and 79)
+    I2  PASS  ir  drop/VDD 0.31967 %, drop/VSS 0.43775 %  (50 and 54)
+
+What limits the block
+---------------------
+
+The worst setup path at slow in ``func`` (+0.820 ns) is the gain multiply of lane 2, from ``stage7_gain`` to
+``stage8_product_high``: 29 cells of the multiplier's partial products and carry chain, 6.85 ns from clock
+to data. It would move with a deeper split of the product over the two multiply stages, or with synthesis
+mapping for delay, which gave +0.957 ns against +0.273 ns after placement (runs P8 and P7). The next paths
+start at ``pix_valid``, which arrives 3.3 ns into the cycle and enables the input port's count registers
+(+0.862 ns). Registering the accept one stage earlier would move them, at a cycle of latency.
+
+The worst recovery path (+0.491 ns) carries the synchronized core reset from ``u_core_reset_sync.second`` to
+the line buffer of lane 3, through the scan-mode bypass multiplexer and a chain of 37 buffers that design
+repair added for slew, 6.8 ns from clock to pin. A reset tree built like the clock tree, or a second
+synchronizer stage in each band, would shorten it.
+
+Hold at fast is worst at the SRAM data inputs of lanes 2 and 3 (+0.103 ns in both modes, since the macros are
+clocked in shift too). The macro's input hold at fast is met by the clock lead of 0.075 to 0.094 ns and delay
+cells, and a larger hold margin in repair would add cells there. Scan inputs have at least +0.122 ns.
+
+The SRAM read paths have +1.12 to +1.15 ns in every row. The macro's own clock to output of 6.4 to 6.7 ns at
+slow takes most of the period, and the 0.2 ns lead of the macro clock is what gives these paths their
+margin.
