@@ -39,12 +39,14 @@ quick global route overflow        56                 165                +109
 slice check at 5 um                0 missing, 0 moved 0 missing, 0 moved
 ================================== ================== ================== ==================
 
-The floorplan sizes the die from the synthesized area, so P8's die came out 9.6 um wider and 7.6 um taller
-than the outline frozen with the RTL. Its 3,381,652 um2 is over the limit of 3,350,200 um2, which the
-sign-off configuration holds. A netlist from another mapping therefore needs the frozen outline given to
-the floorplan, which it does not take now. The floorplan check, the scan shift and the four-state reset
-run passed on P8's placed design (``make own-checks-placed``). The floorplan check does not compare the die
-with the frozen figure.
+The floorplan then sized the die from the synthesized area, so P8's die came out 9.6 um wider and 7.6 um
+taller than the outline frozen with the RTL. Its 3,381,652 um2 is over the limit of 3,350,200 um2, which the
+sign-off configuration holds. The floorplan now keeps the frozen core of 4,779 sites by 377 rows for any
+netlist and only reports its own estimate (commit ``bc74486``). P9 repeated P8 on commit ``be055ae``
+(``make detail SYNTH_MAPPING=delay THREADS=4``): its floorplan estimated 4,799 sites by 379 rows and kept
+the frozen die of 2314.08 x 1447.74 um, at 53.9% utilization after placement, and the floorplan check and
+the slice check passed. The floorplan check, the scan shift and the four-state reset run had passed on P8's
+placed design (``make own-checks-placed``).
 
 Register names
 --------------
@@ -63,6 +65,9 @@ normal, detailed (``pxc.def``)     main build, identical to P7 (``ae46d01``) 3,0
 variant, synthesized (``pxc.v``)   P8 (``ae46d01``)                          3,032    3,032    0
 variant, placed (``place/pxc.v``)  P8 (``ae46d01``)                          3,032    3,032    0
 variant, detailed (``pxc.def``)    P8 (``ae46d01``)                          3,032    3,032    0
+variant, synthesized (``pxc.v``)   P9 (``be055ae``)                          3,032    3,032    0
+variant, placed (``place/pxc.v``)  P9 (``be055ae``)                          3,032    3,032    0
+variant, detailed (``pxc.def``)    P9 (``be055ae``)                          3,032    3,032    0
 final netlist (``final/pxc.v``)    main build, written at ``c5c4374``        3,032    3,032    0
 final layout (``final/pxc.def``)   main build, written at ``c5c4374``        3,032    3,032    0
 ================================== ========================================= ======== ======== ==========

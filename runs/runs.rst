@@ -28,6 +28,7 @@ F3    7564b34       full sign-off    +0.820    0          +0.103 0          0   
 F4    c5c4374       function checks  --        --         --     --         --    --              signoff
 P7    ae46d01       detailed place.  +0.273    0          --     56         --    550,745         register_names
 P8    ae46d01       detailed place.  +0.957    0          --     165        --    560,523         register_names
+P9    be055ae       detailed place.  --        --         --     --         --    --              register_names
 F5    00aa03b       full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
 W1    a954460       power and IR     --        --         --     --         --    --              signoff
 I1    a954460       power and IR     --        --         --     --         --    --              signoff
@@ -43,7 +44,8 @@ are timed on placement estimates, G rows on global routes, and R and F rows by t
 extraction (setup at slow without recovery, hold over both modes).
 
 P7 repeats the flow through detailed placement at ``ae46d01`` with the balanced synthesis mapping, and P8
-with the delay mapping (``SYNTH_MAPPING=delay``). Both give the placed cell area without the SRAMs.
+with the delay mapping (``SYNTH_MAPPING=delay``). Both give the placed cell area without the SRAMs. P9 repeats P8
+with the floorplan holding the frozen outline, and was judged by the floorplan, slice and name checks alone.
 
 F5 is the whole sign-off under the locked outline goal, on F3's layout. W1, I1 and I2 are power and IR runs of
 that layout over the workload's streaming frames, with the chip's straps every 200, 400 and 800 um
