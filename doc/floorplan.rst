@@ -100,7 +100,7 @@ fast       0.769          0.135      0.635 / 0.663 / 0.720   0.585 / 0.602 / 0.6
 ========== ============== ========== ======================= ======================= ===============
 
 These figures are the clock-tree check of ``make own-checks`` (``checks/clock_tree.tcl``) on the parasitics of
-the whole sign-off run F5, over the 4,668 sinks of ``clk_core``. Insertion is the latest late arrival,
+the whole sign-off run F6, over the 4,668 sinks of ``clk_core``. Insertion is the latest late arrival,
 with derates. Skew and the register and SRAM columns (earliest, mean and latest) use arrivals midway between
 early and late, so that the derates' spread is not counted as skew. The lead is the mean arrival at a bank's
 64 capture registers and its lane's 52 write registers less the arrival at the macro's clock pin, over the

@@ -31,7 +31,7 @@ pins included. ``clk_reg`` is asynchronous to ``clk_core`` and needs no balance 
 The port budgets count from the mean arrival of the clock at the block's registers. For them to hold, the
 chip's tree must deliver each clock to the block's pin earlier than to the registers of the neighbors that
 exchange data with the block, by the mean register arrival below at each corner. The figures are the
-clock-tree check of ``make own-checks`` on the parasitics of run F5, as arrivals midway between early
+clock-tree check of ``make own-checks`` on the parasitics of run F6, as arrivals midway between early
 and late (the derates' spread is not counted), with insertion as the latest late arrival.
 
 ========== ======== ========================= ========================= ==============
@@ -77,7 +77,7 @@ with the ``VSS`` straps offset by 100 um from the ``VDD`` straps, through vias w
 of its own net. The IR-drop check of sign-off assumes exactly this feed: ``signoff/power_sources.py`` puts
 a feed point at each such crossing of the final layout.
 
-Power at the typical corner (1.20 V, 25 C) is 107.9 mW while the four lanes stream at one pixel a
+Power at the typical corner (1.20 V, 25 C) is 107.9 mW (run F6) while the four lanes stream at one pixel a
 cycle, averaged over the four back-to-back frames of the bench's workload run (``test=workload``, seed 1,
 32.0 to 66.0 us of the run, activity from the RTL simulation without cell delays, so glitch power is left
 out). Of this, 60.2 mW is in the eight SRAMs and 9.4 mW in the clock network. Leakage
@@ -88,7 +88,7 @@ The static drop at that power is the sign-off command's, with the feed points of
 ==================== ======================== ========================= ========
 Strap pitch a net    Feed points (VDD / VSS)  Worst drop (VDD / VSS)    Run
 ==================== ======================== ========================= ========
-200 um (the plan)    175 / 186                0.160% / 0.153%           W1
+200 um (the plan)    175 / 186                0.160% / 0.153%           F6
 400 um               100 / 79                 0.178% / 0.184%           I1
 800 um               50 / 54                  0.320% / 0.438%           I2
 ==================== ======================== ========================= ========
@@ -160,8 +160,8 @@ folder. It matches each listed register to a flop of the netlist by name, leavin
 synthesis appends, and stops if a listed register is missing or a lane pipeline flop is not listed.
 It then sets every register on its site and locks it, before the remaining cells are legalized
 around them. Sourced again with the default ``slice_action`` of ``check``, it measures every register
-against its site and fails beyond 5 um. ``make views`` runs the check on the final database. At commit
-``46f01d1`` it matched all 3,032 listed registers with none unmatched and found each on its site.
+against its site and fails beyond 5 um. ``make views`` runs the check on the final database. In run F6
+it matched all 3,032 listed registers with none unmatched and found each on its site.
 
 Pin antenna values
 ------------------
@@ -196,7 +196,8 @@ every output                        diffusion 0.7086                            
 
 The outputs are ``pix_ready``, ``res_*`` (Metal3), ``reg_ack``, ``reg_err`` and ``reg_rdata[31:0]``
 (Metal2 to Metal4) and ``scan_out[7:0]`` (Metal2 and Metal3), each driven by an sg13g2_buf_1. The
-layer of each pin is in the abstract. The values are those of ``make views`` at commit ``46f01d1``.
+layer of each pin is in the abstract. The values are those of ``make views`` in run F6, the same as at commit
+``46f01d1``.
 ``make pin-antenna-bad`` gives the step a cell LEF whose sg13g2_buf_1 has no gate area, and the step
 stops with 140 of the 296 ports without a good value.
 
@@ -221,7 +222,7 @@ output reads 5 % short and the earliest 5 % long.
 kit's Liberty, the SPEF of the same corner and propagated clocks, each corner and each side in a
 session of its own and both under the same constraints and derates. It compares all 581 arcs and
 fails on a difference beyond 2 % or 10 ps, whichever is larger, on a missing arc, on a port without
-an arc and on a value that it cannot read. At commit ``46f01d1`` both corners passed. The largest
+an arc and on a value that it cannot read. In run F6 both corners passed, as at commit ``46f01d1``. The largest
 difference was 1.9 ps at the slow corner and 0.7 ps at the fast corner, both on the latest clock to
 output of ``scan_out[4]``. ``make views-check-bad`` checks the slow model against the fast layout,
 which the check refuses with 575 of the 581 arcs outside the limit.

@@ -9,7 +9,7 @@ pxc,exceptions,12
 pxc,hold_slack_ns,0.103194
 pxc,max_delays_ns,41.666
 pxc,period_ns,8.333
-pxc,power_mw,43.7982
+pxc,power_mw,107.906
 pxc,setup_slack_ns,0.491041
 pxc,synth_cells,23614
 pxc,timed_endpoints,29400

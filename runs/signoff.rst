@@ -127,3 +127,24 @@ cells, and a larger hold margin in repair would add cells there. Scan inputs hav
 The SRAM read paths have +1.12 to +1.15 ns in every row. The macro's own clock to output of 6.4 to 6.7 ns at
 slow takes most of the period, and the 0.2 ns lead of the macro clock is what gives these paths their
 margin.
+
+F6 closed the block under the final locked limits. A clean clone of commit ``be055ae`` ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in 48 minutes: synthesis to GDS, the whole sign-off run with ``--record``,
+the project's own checks, the hand-off views and their timing-model check. The DEF and GDS equal F5's byte for
+byte, so every timing and layout figure repeats, and power and IR now come from the streaming frames::
+
+    PASS  slack        42 of 42 items passed: setup +0.820 ns, recovery +0.491 ns, hold +0.268 ns (slow),
+                       +0.103 ns (fast)
+    PASS  drc          3 of 3 items passed, 2381 s
+    PASS  power        107.9 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+    PASS  ir           drop/VDD 0.15992 %, drop/VSS 0.15325 % (at most 3)
+    PASS  goals        3 of 3 items passed: die_area_um2 3.3502e+06 (at most 3.3502e+06)
+    SIGNOFF PASS pxc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check is not applicable in a ``--record`` run, which writes ``runs/signoff.csv`` (only the power
+figure changed, from 43.8 to 107.9 mW). The own checks passed on the same layout and parasitics: insertion
+1.770 ns and skew 0.332 ns at slow, SRAM clock lead 0.195 to 0.239 ns, electromigration at 0.188 of the worst
+limit (up from 0.167 with the streaming current), nothing on TopMetal2, utilization 54.4%, every slice register
+on its site and every listed name matched on the synthesized and final netlists, eight scan chains flushed and
+no unknown control output after reset. The timing-model check passed all 581 arcs at both corners (largest
+difference 1.9 ps at slow and 0.7 ps at fast). ``runs/worst_paths.rst`` is F6's excerpt.

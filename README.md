@@ -16,44 +16,58 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 
 ## Status
 
-The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command (`signoff run signoff/pxc.toml
---record`, run F3 in [runs/](runs/runs.rst), on the layout of commit `7564b34`), and the project's own checks pass
-on it (`make own-checks`). A clean clone of the same commit rebuilt every result with `make signoff` and gave the
-same figures. The bench's later core-reset case (commit `c5c4374`) was rerun through the function checks with
-`--record` (run F4), all passing. Nothing stands in `signoff/pending`. The formal check of the register handshake across resets
-(`make formal-handshake`, outside CI, about 75 minutes) closed unbounded proofs of its properties with
-synchronizers that resolve after two or three edges (runs/formal_handshake.rst). The block is flat, so the command's timing is its flat timing.
-The RTL is frozen at commit `c5c4374` (see RTL freeze below).
+The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command under the final locked limits,
+the outline goal included (`signoff run signoff/pxc.toml --record`, run F6 in [runs/](runs/runs.rst), on commit
+`be055ae`, after `make signoff` rebuilt everything on a clean clone of that commit). Nothing stands in
+`signoff/pending`. The project's own checks and the timing-model check of the hand-off views pass on the same
+layout. The formal check of the register handshake across resets (`make formal-handshake`, outside CI, over an
+hour) is recorded in [runs/formal_handshake.rst](runs/formal_handshake.rst). The block is flat, so the
+command's timing is its flat timing. The RTL is frozen at commit `c5c4374`. The worst paths and what limits each
+are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.491 ns worst (recovery), both modes | F3, slack |
-| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | F3, slack |
-| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | F3, sdc and slack |
-| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | F3, `make own-checks` clock tree |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast | F3, `make own-checks` clock tree |
-| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | F4, bench `test=workload`, `test=gaps` |
-| one pixel per lane per cycle | 1.0 | F4, bench `test=workload` |
-| outline 1.6 : 1 at 54% utilization | 2314.08 x 1447.74 um (1.598), 54.4% | F3, placement, and the floorplan check |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | F3, routing, and the TopMetal2 check |
-| static IR drop at most 3% a rail | 0.121% | F3, ir |
-| DC electromigration within the technology LEF's limits | worst 0.167 of the limit (Metal1) | F3, `make own-checks` electromigration |
-| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um, after detailed placement and after the ECO | F3, slice check |
-| about 32,000 cells | 23,614 synthesized, 32,357 placed and routed | F3, size and placement |
-| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | F3, drc and lvs |
-| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20 | F4 |
-| power (typical, workload) | 43.8 mW | F3, power |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.820 ns worst setup, +0.491 ns worst recovery, both modes | F6, slack |
+| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | F6, slack |
+| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | F6, sdc and slack |
+| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | F6, `make own-checks` clock tree |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow | F6, `make own-checks` clock tree |
+| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | F6, bench `test=workload`, `test=gaps` |
+| one pixel per lane per cycle | 1.0 | F6, bench `test=workload` |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | F6, goals, and the floorplan check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | F6, routing, and the TopMetal2 check |
+| static IR drop at most 3% a rail | 0.160% while streaming, straps every 200 um; 0.438% with straps every 800 um | F6, ir; I2 |
+| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | F6, `make own-checks` electromigration |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um, after detailed placement and after the ECO | F6, slice check |
+| register names stable across synthesis runs | 3,032 of 3,032 matched on balanced and delay mappings and on the final netlist | P7 to P9, `make slice-names` |
+| about 32,000 cells | 23,614 synthesized, 32,357 placed and routed | F6, size and placement |
+| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | F6, drc and lvs |
+| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20 | F6 |
+| power (typical, workload) | 107.9 mW while the four lanes stream, 60.2 mW of it in the SRAMs | F6, power |
+| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | F6, `make views-check` |
 
 Size is judged by the sign-off command's size check, which allows synthesized cells up to 1.5 times the locked
 ceiling of 64,000, while the planned size stays the specification's about 32,000 and is compared above with the
 synthesized and routed counts.
 
+Not checked: the DRC density rules, the insides of the SRAMs (black boxes in LVS), glitch power, and fault
+coverage (no ATPG was run). Release notes and known limits are in [doc/release_notes.rst](doc/release_notes.rst).
+
 ## RTL freeze
 
 The RTL is frozen at commit `c5c4374`. The outline that 54% utilization gives at the measured area is
-2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um, and the utilization measured by
-`checks/floorplan_check.py` on the routed block is 54.4%. Later RTL changes need a reason from a report, a review
-or a failing test.
+2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um (4,779 sites by 377 rows), which the
+floorplan keeps for any netlist. The utilization measured by `checks/floorplan_check.py` on the routed block
+is 54.4%. Later RTL changes need a reason from a report, a review or a failing test.
+
+## Hand-off
+
+`make views` builds the hand-off set into `build/views` from the final layout: `pxc.gds`, the LEF abstract
+`pxc.lef` with pin antenna areas, the final netlist `pxc.v`, `pxc_slow.lib` and `pxc_fast.lib`, `pxc_slow.spef`
+and `pxc_fast.spef`, `pxc_func.sdc` and `pxc_shift.sdc`, and `slice/` with the slice placement script, its
+register list and sites. `make views-check` compares each timing model with the layout. What the chip must
+provide (clock arrivals, power feed, TopMetal2 rule, resets, scan) is in
+[doc/integration.rst](doc/integration.rst). No built view is committed.
 
 ## Building
 
@@ -66,8 +80,11 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 | `make ci` | the landing checks: the model's own check, the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off run on the placed design, and the floorplan, slice and scan checks |
 | `make detail` | synthesis, floorplan, grid, scan, placement and slice placement |
 | `make final` | clock tree, routing, ECO, GDS and the final netlist |
-| `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
+| `make views-check` | the timing models against the final layout at slow and fast |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off views with their check (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make ir-feed IR_PITCH=400` | power and IR drop with the chip's straps at another pitch |
+| `make worst-paths RUN=... COMMIT=...` | the worst-path excerpt of a whole run, into `runs/worst_paths.rst` |
 | `make formal-handshake` | the formal check of the register handshake across resets, outside CI (long) |
 
 The test command that CI runs is `bash .ci/run`, which calls `make ci`. `build/` may be a link to a cache
