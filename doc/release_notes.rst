@@ -5,7 +5,8 @@ Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of ``pxc`` to chip integration: the four-lane pixel combiner as one flat
-IHP SG13G2 hard block of 2314.08 x 1447.74 um, signed off at 120 MHz.
+IHP SG13G2 hard block of 2314.08 x 1447.74 um, signed off at 120 MHz. It is commit ``0e0d518``, whose
+release run (F7) gave SIGNOFF PASS with nothing open.
 
 Contents
 ~~~~~~~~
@@ -28,8 +29,8 @@ Contents
 Figures
 ~~~~~~~
 
-The release is signed off by the sign-off command's release run and the whole run named in the README, whose
-table gives every target against its result. In brief: setup slack +0.820 ns at slow (+0.491 ns on the worst
+The release is signed off by the release run F7 and the whole run F6, and the README's table gives every
+target against its result. In brief: setup slack +0.820 ns at slow (+0.491 ns on the worst
 recovery path), hold +0.103 ns at fast, clock insertion 1.770 ns and skew 0.332 ns at slow, latency 11 cycles
 (12 with input gaps) at one pixel per lane per cycle, 107.9 mW at typical while streaming, IR drop 0.160%,
 32,357 cells placed and routed.

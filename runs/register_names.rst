@@ -70,6 +70,8 @@ variant, placed (``place/pxc.v``)  P9 (``be055ae``)                          3,0
 variant, detailed (``pxc.def``)    P9 (``be055ae``)                          3,032    3,032    0
 final netlist (``final/pxc.v``)    main build, written at ``c5c4374``        3,032    3,032    0
 final layout (``final/pxc.def``)   main build, written at ``c5c4374``        3,032    3,032    0
+final netlist (``final/pxc.v``)    F6, clean clone of ``be055ae``            3,032    3,032    0
+final layout (``final/pxc.def``)   F6, clean clone of ``be055ae``            3,032    3,032    0
 ================================== ========================================= ======== ======== ==========
 
 No listed register matched twice, and no netlist held an unlisted lane register. The final netlist and DEF

@@ -34,6 +34,7 @@ W1    a954460       power and IR     --        --         --     --         --  
 I1    a954460       power and IR     --        --         --     --         --    --              signoff
 I2    a954460       power and IR     --        --         --     --         --    --              signoff
 F6    be055ae       full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
+F7    0e0d518       release sign-off +0.820    0          +0.103 0          0     578,710         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
@@ -51,4 +52,5 @@ with the floorplan holding the frozen outline, and was judged by the floorplan, 
 F5 is the whole sign-off under the locked outline goal, on F3's layout. W1, I1 and I2 are power and IR runs of
 that layout over the workload's streaming frames, with the chip's straps every 200, 400 and 800 um
 (``make ir-feed IR_PITCH=...``); their power and drop are in the record. F6 is ``make signoff`` with
-``--record`` on a clean clone, under the final lock and with power judged over the streaming frames.
+``--record`` on a clean clone, under the final lock and with power judged over the streaming frames. F7 is
+``make signoff`` with ``--release`` on a clean clone of release 1.0.

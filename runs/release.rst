@@ -1,0 +1,41 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``0e0d518``. A clean clone of it ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+(run F7, 27 minutes): synthesis to GDS, the sign-off command with the release bars, the project's own checks,
+the hand-off views and the timing-model check. The DEF and GDS equal those of F5 and F6 byte for byte.
+
+The release bars allow nothing open, so ``signoff/pending`` had to be empty and every check pass. At a release
+of over 10,000 cells the command leaves the kit's extra DRC rules out, so the main deck ran alone here. The
+extra rules ran in F6 on the same GDS and found nothing.
+
+Excerpt of the sign-off run::
+
+    signoff run signoff/pxc.toml --release --out build/signoff/pxc -j 8
+    PASS  bench        15 of 15 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 124 s
+    PASS  slack        42 of 42 items passed, 199 s
+    PASS  gatesim      22 of 22 items passed, 549 s
+    PASS  power        4 of 4 items passed, 605 s
+    PASS  mutants      2 of 2 items passed, 670 s
+    PASS  rtl          7 of 7 items passed, 672 s
+    PASS  ir           2 of 2 items passed, 757 s
+    PASS  lvs          10 of 10 items passed, 944 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    PASS  drc          3 of 3 items passed, 956 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_pixels_per_lane_cycle=1 bench_latency_max_cycles=11 synth_cells=23614 die_area_um2=3.3502e+06
+      core_area_um2=3.269e+06 cell_area_um2=5.7871e+05 wire_length_um=3.2131e+06 power_mw=107.91 period_ns=8.333
+      setup_slack_ns=0.49104 hold_slack_ns=0.10319 ...
+    SIGNOFF PASS pxc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check found every main figure within 2% of ``runs/signoff.csv`` from F6. The own checks on the same
+layout passed with F6's figures (clock tree at all three corners, electromigration, TopMetal2, floorplan,
+slice placement, slice register names on the final netlist and DEF, scan shift and four-state reset), and the
+timing-model check passed both corners (largest difference 1.9 ps at slow, 0.7 ps at fast).
+
+Not run at the release: the DRC density rules and the kit's extra DRC rules (see F6 for the latter). The SRAMs
+are black boxes in LVS.

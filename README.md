@@ -16,6 +16,9 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 
 ## Status
 
+**Release 1.0 is commit `0e0d518`.** A clean clone of it ran `make signoff SIGNOFF_FLAGS=--release` and gave
+SIGNOFF PASS with the release bars, nothing open (run F7, [runs/release.rst](runs/release.rst)).
+
 The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command under the final locked limits,
 the outline goal included (`signoff run signoff/pxc.toml --record`, run F6 in [runs/](runs/runs.rst), on commit
 `be055ae`, after `make signoff` rebuilt everything on a clean clone of that commit). Nothing stands in
@@ -31,7 +34,7 @@ are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/wors
 | hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | F6, slack |
 | port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | F6, sdc and slack |
 | clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | F6, `make own-checks` clock tree |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow | F6, `make own-checks` clock tree |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | F6, `make own-checks` clock tree |
 | latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | F6, bench `test=workload`, `test=gaps` |
 | one pixel per lane per cycle | 1.0 | F6, bench `test=workload` |
 | outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | F6, goals, and the floorplan check |
