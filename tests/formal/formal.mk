@@ -4,7 +4,7 @@ FORMAL_REG_PORT ?= rtl/pxc_reg_port.sv
 FORMAL_JOB := tests/formal/handshake.sby
 FORMAL_CHECKS ?= prove live bmc
 FORMAL_REACH ?= reach_answer reach_race reach_abandon reach_late_error reach_confirm_drop \
-	reach_error_after_access reach_answer_across_reset
+	reach_error_after_access reach_answer_across_reset reach_served_after_reset reach_refused_at_take
 
 .PHONY: formal-handshake formal-handshake-bad
 

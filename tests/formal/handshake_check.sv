@@ -21,6 +21,23 @@ module reset_edges (
 
 endmodule
 
+// clock edges since an event, not counting an edge in the event's own step, held at 7
+module edges_since (
+  input  logic       clock_edge,
+  input  logic       event_now,
+  output logic [2:0] edges
+);
+
+  logic [2:0] last_edges;
+
+  assign edges = event_now ? '0 : last_edges + (clock_edge && last_edges != '1);
+
+  for (genvar index = 0; index < 3; index++) begin : g_count
+    step_delay u_count (.d(edges[index]), .q(last_edges[index]));
+  end
+
+endmodule
+
 module handshake_check
   import pxc_pkg::*;
 #(
@@ -477,6 +494,53 @@ module handshake_check
     end
   end
 
+  // clk_reg edges since the core answered the watched request and since a core reset took effect
+  logic last_watch_respond;
+  logic last_core_reset_n;
+  logic answer_now;
+  logic core_reset_falls;
+  logic [2:0] since_answer;
+  logic [2:0] since_core_reset;
+  logic fall_after_take;
+  logic last_fall_after_take;
+
+  step_delay u_last_watch_respond (.d(watch_respond), .q(last_watch_respond));
+  step_delay u_last_core_reset_n (.d(core_reset_n), .q(last_core_reset_n));
+
+  assign answer_now = core_edge && last_watch_respond;
+  assign core_reset_falls = !core_reset_n && last_core_reset_n;
+
+  edges_since u_since_answer (.clock_edge(reg_edge), .event_now(answer_now), .edges(since_answer));
+  edges_since u_since_core_reset (.clock_edge(reg_edge), .event_now(core_reset_falls), .edges(since_core_reset));
+
+  assign fall_after_take = last_fall_after_take
+                           || (core_reset_falls && watch_accepted && watch_state == WATCH_PENDING);
+  step_delay u_fall_after_take (.d(fall_after_take), .q(last_fall_after_take));
+
+  // the core's ready flag at the clk_reg edges before the port takes the watched request
+  logic [2:0] ready_samples = '0;
+  logic [1:0] ready_sample_count = '0;
+  logic refusal_due = 1'b0;
+  logic acceptance_due = 1'b0;
+  logic raised_unready = 1'b0;
+  logic raised_ready = 1'b0;
+
+  always_ff @(posedge clk_reg) begin
+    ready_samples <= {ready_samples[1:0], core_ready};
+    if (ready_sample_count != '1) begin
+      ready_sample_count <= ready_sample_count + 1'b1;
+    end
+    refusal_due <= started && watch_live && u_reg_port.start && ready_sample_count == '1
+                   && !ready_samples[1] && !ready_samples[2];
+    acceptance_due <= started && watch_live && u_reg_port.start && ready_sample_count == '1
+                      && ready_samples[1] && ready_samples[2];
+    // the core's state at the edge that raises reg_req, which may be held a while before the take
+    if (started && watch_state == WATCH_NONE && rst_reg_n && next_req && !reg_req && next_wdata[WATCH_BIT]) begin
+      raised_unready <= !core_ready;
+      raised_ready <= core_ready && core_reset_n;
+    end
+  end
+
   // properties
   logic watch_answer;
 
@@ -525,9 +589,38 @@ module handshake_check
       assert (reg_err);
     end
 
-    // reg_err on a request the core served without error only after a core reset
+    // the core's answer gives reg_ack at the fourth clk_reg edge after it, the fifth with a late crossing
+    if (REACH == 0 && watch_answer && !reg_err) begin
+      assert (since_answer == 3'd4 || since_answer == 3'd5);
+    end
+
+    // a core reset after the take ends the request with reg_err at the third clk_reg edge after it takes
+    // effect (fourth with a late crossing), unless the answer's own reg_ack comes first
+    if (REACH == 0 && watch_answer && fall_after_take) begin
+      if (reg_err && !(respond_count != '0 && respond_error)) begin
+        assert (since_core_reset == 3'd3 || since_core_reset == 3'd4);
+      end
+      if (!reg_err) begin
+        assert (since_core_reset <= 3'd3);
+      end
+    end
+
+    // reg_err on a request the core served without error only through a core reset after the take
     if (REACH == 0 && watch_answer && reg_err && respond_count != '0 && !respond_error) begin
-      assert (reset_while_watched);
+      assert (fall_after_take);
+    end
+
+    // an access made for the request stands, and its reg_err comes only from a later core reset
+    if (REACH == 0 && watch_answer && reg_err && perform_count != '0) begin
+      assert (reset_since_perform);
+    end
+
+    // readiness counts at the take, as the ready flag stood two or three clk_reg edges before it
+    if (REACH == 0 && refusal_due) begin
+      assert (reg_ack && reg_err);
+    end
+    if (REACH == 0 && acceptance_due) begin
+      assert (!reg_ack);
     end
   end
 
@@ -565,7 +658,7 @@ module handshake_check
   endgenerate
 
   // cases that must be reachable, each stated as a false claim so that a counterexample shows it
-  logic [7:1] reached;
+  logic [9:1] reached;
 
   assign reached[1] = watch_answer && !reg_err && watch_write && watch_address == REG_CAL_CMD;
   assign reached[2] = started && u_reg_port.port_state == 2'd2 && !u_reg_port.core_ready_seen
@@ -576,6 +669,8 @@ module handshake_check
   assign reached[5] = started && u_regs.serve_state == 2'd1 && !u_regs.port_ready_seen;
   assign reached[6] = watch_answer && reg_err && perform_count == 2'd1 && watch_address == REG_CAL_CMD;
   assign reached[7] = watch_answer && !reg_err && reset_while_watched;
+  assign reached[8] = watch_answer && !reg_err && raised_unready;
+  assign reached[9] = watch_answer && reg_err && raised_ready && respond_count == '0 && !watch_accepted;
 
   generate
     if (REACH != 0) begin : g_reach
