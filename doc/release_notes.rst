@@ -47,4 +47,7 @@ Known limits
 - The SRAMs are timed with the kit's Liberty views, and their clock lead is 0.2 ns at slow, half the
   plan's allowance.
 - Only the four-lane build exists. A two-lane build was not made.
-- The formal check of the register handshake runs outside CI and takes over an hour.
+- The formal check of the register handshake runs outside CI and takes about 1.7 hours. Its model has no
+  state memory, so that an access already made stands and how a fill is cut are checked by the testbench
+  alone. The testbench forecasts handshake outcomes for synchronizers that resolve in two edges, while the
+  formal model also allows three.

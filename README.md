@@ -23,8 +23,10 @@ The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command un
 the outline goal included (`signoff run signoff/pxc.toml --record`, run F6 in [runs/](runs/runs.rst), on commit
 `be055ae`, after `make signoff` rebuilt everything on a clean clone of that commit). Nothing stands in
 `signoff/pending`. The project's own checks and the timing-model check of the hand-off views pass on the same
-layout. The formal check of the register handshake across resets (`make formal-handshake`, outside CI, over an
-hour) is recorded in [runs/formal_handshake.rst](runs/formal_handshake.rst). The block is flat, so the
+layout. The formal check of the register handshake across resets (`make formal-handshake`, outside CI, about
+1.7 hours) proved every property and reached all nine cover cases on the released RTL, with its properties made
+exact to the interface in commit `b209cf6` after the release
+([runs/formal_handshake.rst](runs/formal_handshake.rst)). The block is flat, so the
 command's timing is its flat timing. The RTL is frozen at commit `c5c4374`. The worst paths and what limits each
 are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
