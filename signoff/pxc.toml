@@ -81,6 +81,7 @@ reason = "request and response words held stable while the toggles differ or agr
 
 # Power and IR drop are judged while the workload's four frames stream back to back, from 31.93 to
 # 66.06 us of that run, and not over the calibration fill ahead of them, which draws less than half.
+# The workload run fails if its frames no longer cover this window.
 [power]
 from_ns = 32000.0
 to_ns = 66000.0
