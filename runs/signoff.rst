@@ -98,7 +98,9 @@ bench first loads all 4,096 state words and calibrates through the register port
 from 31.93 to 66.06 us of the 66.74 us run. A power and IR run over 32.0 to 66.0 us alone (W1, ``--only
 power,ir`` with that window) gave 107.9 mW, 60.2 mW of it in the SRAMs, and a drop of 0.160%. Sign-off now
 judges power and IR over that window (``[power]`` in ``signoff/pxc.toml``), so that the drop is taken at the
-current that the chip will draw while frames run. With the chip's straps every 400 um (I1) and 800 um (I2)
+current that the chip will draw while frames run. The workload run fails if its frames stop covering that
+window (commit ``1f58546``, seen failing with a window that starts at 31 us; with the committed window
+``signoff run --only lock,design,bench,coverage,mutants`` passed with the figures of F6). With the chip's straps every 400 um (I1) and 800 um (I2)
 in place of 200 um, the same power dropped 0.184% and 0.438% on the worse rail::
 
     W1  PASS  ir  drop/VDD 0.15992 %, drop/VSS 0.15325 %  (175 and 186 feed points)

@@ -17,7 +17,10 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 ## Status
 
 **Release 1.0 is commit `0e0d518`.** A clean clone of it ran `make signoff SIGNOFF_FLAGS=--release` and gave
-SIGNOFF PASS with the release bars, nothing open (run F7, [runs/release.rst](runs/release.rst)).
+SIGNOFF PASS with the release bars, nothing open (run F7, [runs/release.rst](runs/release.rst)). Commits after the
+release change records, documents, the formal check's properties and one bench check, which fails the workload
+run if its frames no longer cover the power window that sign-off judges. The RTL, constraints, flow and layout
+are those of the release.
 
 The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command under the final locked limits,
 the outline goal included (`signoff run signoff/pxc.toml --record`, run F6 in [runs/](runs/runs.rst), on commit
@@ -32,24 +35,24 @@ are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/wors
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.820 ns worst setup, +0.491 ns worst recovery, both modes | F6, slack |
-| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | F6, slack |
-| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | F6, sdc and slack |
-| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | F6, `make own-checks` clock tree |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | F6, `make own-checks` clock tree |
-| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | F6, bench `test=workload`, `test=gaps` |
-| one pixel per lane per cycle | 1.0 | F6, bench `test=workload` |
-| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | F6, goals, and the floorplan check |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | F6, routing, and the TopMetal2 check |
-| static IR drop at most 3% a rail | 0.160% while streaming, straps every 200 um; 0.438% with straps every 800 um | F6, ir; I2 |
-| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | F6, `make own-checks` electromigration |
-| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um, after detailed placement and after the ECO | F6, slice check |
-| register names stable across synthesis runs | 3,032 of 3,032 matched on balanced and delay mappings and on the final netlist | P7 to P9, `make slice-names` |
-| about 32,000 cells | 23,614 synthesized, 32,357 placed and routed | F6, size and placement |
-| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | F6, drc and lvs |
-| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20 | F6 |
-| power (typical, workload) | 107.9 mW while the four lanes stream, 60.2 mW of it in the SRAMs | F6, power |
-| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | F6, `make views-check` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.820 ns worst setup, +0.491 ns worst recovery, both modes | F6 (`be055ae`), slack |
+| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | F6 (`be055ae`), slack |
+| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | F6 (`be055ae`), sdc and slack |
+| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | F6 (`be055ae`), `make own-checks` clock tree |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | F6 (`be055ae`), `make own-checks` clock tree |
+| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | F6 (`be055ae`), bench `test=workload`, `test=gaps` |
+| one pixel per lane per cycle | 1.0 | F6 (`be055ae`), bench `test=workload` |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | F6 (`be055ae`), goals, and the floorplan check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | F6 (`be055ae`), routing, and the TopMetal2 check |
+| static IR drop at most 3% a rail | 0.160% while streaming, straps every 200 um; 0.438% with straps every 800 um | F6 (`be055ae`), ir; I2 (`a954460`) |
+| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | F6 (`be055ae`), `make own-checks` electromigration |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um, after detailed placement and after the ECO | F6 (`be055ae`), slice check |
+| register names stable across synthesis runs | 3,032 of 3,032 matched on balanced and delay mappings and on the final netlist | P7 and P8 (`ae46d01`), P9 (`be055ae`), `make slice-names` |
+| about 32,000 cells | 23,614 synthesized, 32,357 placed and routed | F6 (`be055ae`), size and placement |
+| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | F6 (`be055ae`), drc and lvs |
+| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20 | F6 (`be055ae`) |
+| power (typical, workload) | 107.9 mW while the four lanes stream, 60.2 mW of it in the SRAMs | F6 (`be055ae`), power |
+| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | F6 (`be055ae`), `make views-check` |
 
 Size is judged by the sign-off command's size check, which allows synthesized cells up to 1.5 times the locked
 ceiling of 64,000, while the planned size stays the specification's about 32,000 and is compared above with the
