@@ -14,6 +14,7 @@ include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
 include tests/formal/formal.mk
+include eco/change1/change1.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 

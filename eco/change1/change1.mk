@@ -1,0 +1,88 @@
+# Change 1 of release 1.1: a dark pixel needs a valid previous frame. It is made on a patched copy of
+# the RTL, model and bench, and as a scripted edit of the routed layout of release 1.0, whose own
+# sources and scripts stay as they are.
+CHANGE1 := $(BUILD)/change1
+CHANGE1_CONFIG := signoff/pxc_change1.toml
+CHANGE1_PATCHES := $(sort $(wildcard eco/change1/*.patch))
+CHANGE1_SOURCES := $(RTL) $(wildcard model/*.sv tb/*.sv) design.json
+CHANGE1_RTL := $(patsubst rtl/%,$(CHANGE1)/src/rtl/%,$(RTL))
+
+.PHONY: change1-src change1-synth change1 change1-final change1-equivalence change1-lock-bench \
+	change1-signoff-run change1-own-checks
+
+# the patched copy, and a design file that names it
+change1-src: $(CHANGE1)/design.json
+$(CHANGE1)/design.json $(CHANGE1_RTL) &: $(CHANGE1_SOURCES) $(CHANGE1_PATCHES) eco/change1/design.py
+	set -e
+	rm -rf $(CHANGE1)/src
+	mkdir -p $(CHANGE1)/src
+	cp -r rtl model tb design.json $(CHANGE1)/src/
+	for patch in $(CHANGE1_PATCHES); do
+	  patch --quiet --forward -p1 -d $(CHANGE1)/src < $$patch || { echo "change1: $$patch does not apply"; exit 1; }
+	done
+	python3 eco/change1/design.py $(CHANGE1)/src/design.json $(CHANGE1)/src $@
+
+# synthesis of the patched RTL, the reference of the equivalence checks
+change1-synth: $(CHANGE1)/synth/pxc.v
+$(CHANGE1)/synth/pxc.v: $(CHANGE1_RTL) tools/synth.tcl constraints/pxc_func.sdc
+	set -e
+	mkdir -p $(CHANGE1)/synth
+	rm -rf $(CHANGE1)/synth/stages
+	$(SYNTHESIS) $(CHANGE1)/synth $(CHANGE1_RTL) > $(CHANGE1)/synth/synth.log 2>&1 \
+	  || { tail -20 $(CHANGE1)/synth/synth.log; exit 1; }
+	$(LOG_CHECK) $(CHANGE1)/synth/synth.log
+	cat $(CHANGE1)/synth/counts.txt
+
+# the edit of the routed 1.0 database, rerun when its inputs' content changes
+CHANGE1_INPUTS := $(BUILD)/final/pxc.odb eco/change1/change1.tcl $(STAGE_COMMON)
+$(CHANGE1)/layout/inputs.sha256: $(CHANGE1_INPUTS)
+
+change1: $(CHANGE1)/layout/pxc.odb
+$(CHANGE1)/layout/pxc.odb $(CHANGE1)/layout/pxc.def $(CHANGE1)/layout/pxc.v &: $(CHANGE1)/layout/inputs.sha256
+	set -e
+	rm -f $(CHANGE1)/layout/clock.rpt
+	$(LAYOUT) eco/change1/change1.tcl > $(CHANGE1)/layout/change1.log 2>&1 \
+	  || { grep '^change1' $(CHANGE1)/layout/change1.log; tail -20 $(CHANGE1)/layout/change1.log; exit 1; }
+	$(LOG_CHECK) $(CHANGE1)/layout/change1.log
+	grep '^change1:\|^timing:\|ANT-0002' $(CHANGE1)/layout/change1.log
+	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(CHANGE1)/layout/pxc.def $(SLICE_TOLERANCE)
+
+# sign-off files of release 1.1: DEF, database, netlist, GDS and picture
+CHANGE1_FINAL_INPUTS := $(CHANGE1)/layout/pxc.odb $(CHANGE1)/layout/pxc.def $(CHANGE1)/layout/pxc.v flow/gds.py \
+	flow/final_picture.tcl
+$(CHANGE1)/final/inputs.sha256: $(CHANGE1_FINAL_INPUTS)
+
+change1-final: $(CHANGE1)/final/pxc.gds
+$(CHANGE1)/final/pxc.def $(CHANGE1)/final/pxc.v $(CHANGE1)/final/pxc.gds $(CHANGE1)/final/pxc.png &: \
+		$(CHANGE1)/final/inputs.sha256
+	set -e
+	final=$(CHANGE1)/final
+	cp $(CHANGE1)/layout/pxc.odb $(CHANGE1)/layout/pxc.def $(CHANGE1)/layout/pxc.v $$final/
+	$(KLAYOUT) -r flow/gds.py -rd def_file=$$final/pxc.def -rd gds_file=$$final/pxc.gds \
+		-rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" -rd layer_map=$(LAYER_MAP) -rd top=pxc \
+		> $$final/gds.log 2>&1 || { tail -20 $$final/gds.log; exit 1; }
+	tail -1 $$final/gds.log
+	PICTURE_DEF=$$final/pxc.def PICTURE_PNG=$$final/pxc.png \
+		$(PICTURE) -exit flow/final_picture.tcl > $$final/picture.log 2>&1 \
+		|| { tail -20 $$final/picture.log; exit 1; }
+
+# the 1.1 netlist against the patched RTL, with the 1.0 synthesis as hints
+change1-equivalence: $(CHANGE1)/final/pxc.v $(BUILD)/synth/pxc.v $(CHANGE1_RTL)
+	set -e
+	$(EQUIVALENCE) $(CHANGE1)/final/pxc.v $(BUILD)/synth/stages $(CHANGE1)/equivalence $(CHANGE1_RTL) \
+		> $(CHANGE1)/equivalence.log 2>&1 || { tail -20 $(CHANGE1)/equivalence.log; exit 1; }
+	tail -1 $(CHANGE1)/equivalence.log
+
+# the landing checks of the patched RTL and bench
+change1-lock-bench: $(CHANGE1)/design.json
+	signoff run $(CHANGE1_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHANGE1)/signoff-ci -j $(THREADS)
+
+change1-signoff-run: $(CHANGE1)/design.json $(CHANGE1)/synth/pxc.v
+	signoff run $(CHANGE1_CONFIG) $(SIGNOFF_FLAGS) --out $(CHANGE1)/signoff/pxc_change1 -j $(THREADS)
+
+# the project's own checks on the 1.1 layout
+change1-own-checks: $(CHANGE1)/final/pxc.gds $(CHANGE1)/design.json
+	$(CHECK_MAKE) own-checks CHECK_DEF=$(CHANGE1)/final/pxc.def CHECK_GDS=$(CHANGE1)/final/pxc.gds \
+	  SCAN_NETLIST=$(CHANGE1)/final/pxc.v SIGNOFF_OUT=$(CHANGE1)/signoff/pxc_change1 \
+	  RESET_X_RTL="$(CHANGE1_RTL)" CHECKS_BUILD=$(CHANGE1)/checks \
+	  SLICE_DESIGNS="$(CHANGE1)/synth/pxc.v $(CHANGE1)/final/pxc.v $(CHANGE1)/final/pxc.def"

@@ -1,0 +1,40 @@
+Change 1: a dark pixel needs a valid previous frame
+===================================================
+
+Release 1.1 makes one change to the function of release 1.0. A pixel tracks its pedestal only when
+PREV_VALID of its state word as read is 1, so the first frame after a calibration write that clears
+PREV_VALID leaves P as it is. The change is made as an edit of the routed 1.0 database
+(``build/final/pxc.odb``), with the pins, outline, clock tree and every placed cell kept.
+
+Plan
+----
+
+The patched RTL (``eco/change1/rtl.patch``) gives ``stage3_track`` of each lane the term
+``read_word[TRACK_BIT] && read_word[PREV_VALID_BIT]``. In the 1.0 netlist, the D input of
+``g_lane[N].u_lane.stage3_track`` is an inverter on an ``a22oi`` that selects bit 63 of the two capture
+registers by ``stage2_bank``. The resolver already has bit 62 selected the same way, inverted, on an
+``a22oi`` whose selects come from the same bank register at the same polarity. So each lane needs one
+``sg13g2_nor2b_1`` (Y = TRACK and PREV_VALID, from the inverter's output on B_N and the inverted
+PREV_VALID on A) between the inverter and the register, and no new register. Scan chains and the slice
+register list stay as they are.
+
+``eco/change1/change1.tcl`` finds these nets by query and checks the cells and polarities it expects.
+Each gate goes at a fill cell's edge in the run of fill cells nearest the register's D pin. The fill cells
+under it are removed and the rest of their span is filled again. The plan step (``CHANGE1_PLAN=1``,
+before any wire changes) chose:
+
+====== ================= ====================== ============ ================ ========== ===============
+Lane   Gate              Place (um)             From D pin   Fill removed     B_N net    A net
+====== ================= ====================== ============ ================ ========== ===============
+0      change1_track_0   1196.16, 283.50        32.6 um      FILLER_72_2471   _19304_    _17506_
+1      change1_track_1   1173.12, 464.94        19.9 um      FILLER_120_2420  _19306_    _18002_
+2      change1_track_2   1206.72, 1001.70       35.9 um      FILLER_262_2493  _19308_    _18710_
+3      change1_track_3   1188.48, 1168.02       24.4 um      FILLER_306_2455  _19310_    _19126_
+====== ================= ====================== ============ ================ ========== ===============
+
+Each removed cell is a ``sg13g2_fill_8``; the 1.44 um left beside the gate take a ``fill_2`` and a
+``fill_1``. The edit therefore adds 12 cells (4 gates, 8 fill cells), removes 4 fill cells, moves none
+and touches 12 nets: each lane's new net to the register, the inverter's output and the inverted
+PREV_VALID. These are the goals of ``signoff/pxc_change1.toml``. The touched nets are rerouted
+incrementally and the rest of the wiring is left to the router. Timing is repaired only if the
+extracted slack after the edit asks for it.
