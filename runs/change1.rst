@@ -38,3 +38,39 @@ and touches 12 nets: each lane's new net to the register, the inverter's output 
 PREV_VALID. These are the goals of ``signoff/pxc_change1.toml``. The touched nets are rerouted
 incrementally and the rest of the wiring is left to the router. Timing is repaired only if the
 extracted slack after the edit asks for it.
+
+Attempt 1 (commit ``ebc62a7``)
+------------------------------
+
+The edit placed and connected the four gates as planned, and the router's incremental pass went from
+18 violations to none in two iterations, about a minute in all, with no antenna violation. Timing at the
+flow's extraction was that of 1.0 (slow setup +0.560, hold +0.210 slow and +0.084 fast). Two faults
+stopped it from going further:
+
+- Each gate and its output net had the same name (``change1_track_0``), which the sign-off command's
+  netlist reader refuses, so the frozen check could not run. The gates are now ``change1_gate_N`` and
+  their nets ``change1_track_N``.
+- Beside the 8 touched nets and 4 new ones, the router rerouted 9 nets that it had not been asked to
+  (21 against the plan's 12). Four had Metal1 or a Via1 where a gate now stands (``_02863_`` at lane 0,
+  ``_00861_`` at lane 1, two capture bits and ``stage3_decrement_if_below`` at lane 3). The others lay
+  beside the new routes near the drivers of the inverted PREV_VALID (``_17508_``, ``net35832``, a
+  capture bit of lane 3, ``net39203``).
+
+Plan of attempt 2
+-----------------
+
+``eco/change1/clear_sites.py`` reads the routed 1.0 DEF and lists, row by row, where another net's
+Metal1 or Via1 lies, widened by the Metal1 spacing. The script now takes the nearest site clear of those,
+on any site of a fill run, not only at a fill cell's edge. It chose (``make change1-plan``):
+
+====== ================= ====================== ============ ================
+Lane   Gate              Place (um)             From D pin   Fill removed
+====== ================= ====================== ============ ================
+0      change1_gate_0    1194.24, 287.28        34.4 um      FILLER_73_2467
+1      change1_gate_1    1205.76, 442.26        35.4 um      FILLER_114_2491
+2      change1_gate_2    1206.72, 1001.70       35.9 um      FILLER_262_2493
+3      change1_gate_3    1192.80, 1171.80       25.0 um      FILLER_307_2464
+====== ================= ====================== ============ ================
+
+Cells added, removed and moved stay 12, 4 and 0. The nets are the same twelve. Where the new routes
+run beside other wires near the drivers, the router may still move a neighbour.

@@ -102,8 +102,26 @@ proc fill_rows {x y} {
     return $rows
 }
 
-# The gate goes where a run of fill cells is long enough, at a fill cell's edge, nearest the
-# register's D pin. Only the fill cells under it are removed, and the rest of their span is filled again.
+# stretches of each row where another net's Metal1 or Via1 lies, from the routed 1.0 DEF
+set blocked {}
+set file [open build/change1/layout/clear_sites.txt]
+while {[gets $file line] >= 0} {
+    lassign $line row_y start end
+    dict lappend blocked $row_y [list $start $end]
+}
+close $file
+
+proc clear_of_wires {row_y x width} {
+    if {![dict exists $::blocked $row_y]} { return 1 }
+    foreach stretch [dict get $::blocked $row_y] {
+        if {[lindex $stretch 0] < $x + $width && [lindex $stretch 1] > $x} { return 0 }
+    }
+    return 1
+}
+
+# The gate goes on the site nearest the register's D pin where a run of fill cells is long enough
+# and no other net's wire lies on Metal1 or Via1, so that only the touched nets need new wires.
+# Only the fill cells under it are removed, and the rest of their span is filled again.
 proc choose_site {flop} {
     lassign [[$flop findITerm D] getAvgXY] ok pin_x pin_y
     set width [$::gate_master getWidth]
@@ -123,10 +141,8 @@ proc choose_site {flop} {
         lappend runs $run
         foreach run $runs {
             set run_end [lindex $run end 1]
-            set starts [lmap cell $run { lindex $cell 0 }]
-            lappend starts [expr {$run_end - $width}]
-            foreach x $starts {
-                if {$x < [lindex $run 0 0] || $x + $width > $run_end} continue
+            for {set x [lindex $run 0 0]} {$x + $width <= $run_end} {incr x $::site_width} {
+                if {![clear_of_wires $row_y $x $width]} continue
                 set distance [expr {abs($x + $width / 2 - $pin_x) + abs($row_y + $height / 2 - $pin_y)}]
                 if {![llength $best] || $distance < [lindex $best 0]} {
                     set best [list $distance $x $row_y $run]
@@ -188,7 +204,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         odb::dbInst_destroy $fill
     }
 
-    set name "change1_track_$lane"
+    set name "change1_gate_$lane"
     set gate [odb::dbInst_create $block $gate_master $name]
     $gate setOrient $orient
     $gate setLocation $x $y
@@ -198,7 +214,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     fill_gap [expr {$x + $gate_width}] $span_end $orient $lane
 
     # stage3_track takes TRACK and PREV_VALID of the word as read
-    set gate_net [odb::dbNet_create $block $name]
+    set gate_net [odb::dbNet_create $block "change1_track_$lane"]
     set d_pin [$flop findITerm D]
     $d_pin disconnect
     $d_pin connect $gate_net

@@ -1,0 +1,78 @@
+"""Lists the stretches of each cell row that signal wiring on Metal1 and Via1 keeps from a new cell.
+
+usage: clear_sites.py ROUTED.def OUT.txt
+
+A new cell's pins and inner shapes are on Metal1, so a wire of another net there, or a Via1 landing
+on it, has to be rerouted. Each output line is "row_y x_start x_end" in database units, the wires'
+extent widened by the Metal1 spacing.
+"""
+import re
+import sys
+
+M1_HALF_WIDTH = 80
+VIA1_HALF_SIZE = 155
+SPACING = 180
+ROW_HEIGHT = 3780
+
+point_re = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def shapes(statement):
+    """Metal1 and Via1 boxes of one routing statement of a net."""
+    layer_match = re.match(r"\s*(?:\+\s*ROUTED|NEW)\s+(\S+)", statement)
+    if not layer_match:
+        return
+    layer = layer_match.group(1)
+    points = []
+    for x, y in point_re.findall(statement.split("RECT")[0]):
+        last_x, last_y = points[-1] if points else (None, None)
+        points.append((last_x if x == "*" else int(x), last_y if y == "*" else int(y)))
+    if not points:
+        return
+    via = re.search(r"\)\s+(Via\w+)", statement)
+    rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", statement)
+    if layer == "Metal1" and rect:
+        x, y = points[0]
+        left, bottom, right, top = map(int, rect.groups())
+        yield (x + left, y + bottom, x + right, y + top)
+    elif layer == "Metal1" and len(points) >= 2:
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        yield (min(xs) - M1_HALF_WIDTH, min(ys) - M1_HALF_WIDTH, max(xs) + M1_HALF_WIDTH, max(ys) + M1_HALF_WIDTH)
+    if via and via.group(1).startswith("Via1") and layer in ("Metal1", "Metal2"):
+        x, y = points[-1]
+        yield (x - VIA1_HALF_SIZE, y - VIA1_HALF_SIZE, x + VIA1_HALF_SIZE, y + VIA1_HALF_SIZE)
+
+
+def main(def_path, out_path):
+    row_ys = set()
+    blocked = []
+    in_nets = False
+    with open(def_path) as file:
+        for line in file:
+            if line.startswith("ROW "):
+                row_ys.add(int(line.split()[4]))
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                text = line.strip()
+                if text.startswith("+ ROUTED") or text.startswith("NEW"):
+                    blocked.extend(shapes(text))
+    if not row_ys or not blocked:
+        sys.exit(f"clear sites: no rows or no wiring read from {def_path}")
+
+    rows = sorted(row_ys)
+    lines = []
+    for left, bottom, right, top in blocked:
+        for row_y in rows:
+            if row_y < top + SPACING and row_y + ROW_HEIGHT > bottom - SPACING:
+                lines.append(f"{row_y} {left - SPACING} {right + SPACING}")
+    with open(out_path, "w") as file:
+        file.write("\n".join(sorted(set(lines), key=lambda text: tuple(map(int, text.split())))) + "\n")
+    print(f"clear sites: {len(blocked)} Metal1 and Via1 shapes, {len(set(lines))} blocked stretches in {len(rows)} rows")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:3])
