@@ -21,7 +21,7 @@ include eco/change1/change1.mk
 all: detail
 
 # what every landing runs, in about twenty minutes
-CI_TARGETS := model-check lock-bench flow-ci equivalence early floorplan-check own-checks-placed
+CI_TARGETS := model-check lock-bench change1-lock-bench flow-ci equivalence early floorplan-check own-checks-placed
 ci: $(CI_TARGETS)
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
@@ -31,17 +31,25 @@ lock-bench:
 early: $(BUILD)/place/pxc.def
 	signoff run $(CONFIG) --early $(BUILD)/place/pxc.def --out $(BUILD)/signoff-early -j $(THREADS)
 
-# the whole sign-off on the final layout, then the project's own checks and the hand-off views
+# the whole sign-off on the final layout
 SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
-signoff: final
+# Release 1.0 from the sources, then change 1 on its routed database, the sign-off command on both,
+# the project's own checks on each layout, and the hand-off views of both with their checks. The
+# views and checks of release 1.1 are the ones handed off.
+signoff: final change1-final
 	status=0
 	$(MAKE) signoff-run || status=1
+	$(MAKE) change1-signoff-run || status=1
 	$(MAKE) own-checks SIGNOFF_OUT=$(BUILD)/signoff/pxc || status=1
+	$(MAKE) change1-own-checks || status=1
+	$(MAKE) views-1.0 || status=1
+	$(MAKE) views-check-1.0 || status=1
 	$(MAKE) views || status=1
 	$(MAKE) views-check || status=1
+	$(MAKE) change1-views-compare || status=1
 	exit $$status
 
 clean:

@@ -186,18 +186,21 @@ own-checks-bad:
 	fi
 	exit $$status
 
-# the Liberty views against the final layout: each corner's model in a bare top, then the block on
-# its layout with the kit's Liberty and that corner's SPEF, each in a session of its own
+# the Liberty views of the latest release against its final layout: each corner's model in a bare
+# top, then the block on its layout with the kit's Liberty and that corner's SPEF, each in a session
+# of its own
 VIEWS_CHECK_CORNERS := slow fast
 VIEWS_CHECK_OUT ?= $(CHECKS_BUILD)/views
-VIEWS_CHECK_INPUTS = $(BUILD)/final/pxc.odb $(BUILD)/views/pxc.lef $(BUILD)/views/work/pxc_model.sdc \
-	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(BUILD)/views/pxc_$(corner).lib $(BUILD)/views/pxc_$(corner).spef)
+VIEWS_ROOT ?= $(BUILD)/change1/views
+VIEWS_LAYOUT ?= $(BUILD)/change1/final/pxc.odb
+VIEWS_CHECK_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_ROOT)/pxc.lef $(VIEWS_ROOT)/work/pxc_model.sdc \
+	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_ROOT)/pxc_$(corner).lib $(VIEWS_ROOT)/pxc_$(corner).spef)
 
 # $(call views_check_corner,CORNER,LIBERTY,FOLDER)
 define views_check_corner
-VIEWS_DIR=$(BUILD)/views VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=model VIEWS_LIB=$(2) \
+VIEWS_DIR=$(VIEWS_ROOT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=model VIEWS_LIB=$(2) \
 	  $(LAYOUT) checks/views_check.tcl > $(3)/model_$(1).log 2>&1 \
-	  && VIEWS_DIR=$(BUILD)/views VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=block \
+	  && VIEWS_DIR=$(VIEWS_ROOT) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=block \
 	  $(LAYOUT) checks/views_check.tcl > $(3)/block_$(1).log 2>&1
 endef
 
@@ -208,7 +211,7 @@ views-check:
 	mkdir -p $(VIEWS_CHECK_OUT)
 	status=0
 	for corner in $(VIEWS_CHECK_CORNERS); do
-	  $(call views_check_corner,$$corner,$(BUILD)/views/pxc_$$corner.lib,$(VIEWS_CHECK_OUT)) || status=1
+	  $(call views_check_corner,$$corner,$(VIEWS_ROOT)/pxc_$$corner.lib,$(VIEWS_CHECK_OUT)) || status=1
 	  for side in model block; do
 	    log=$(VIEWS_CHECK_OUT)/$${side}_$$corner.log
 	    if [ -f $$log ]; then grep '^views check' $$log || tail -n 5 $$log; fi
@@ -223,7 +226,7 @@ views-check-bad:
 	bad=$(CHECKS_BUILD)/bad/views
 	rm -rf $$bad
 	mkdir -p $$bad
-	if $(call views_check_corner,fast,$(BUILD)/views/pxc_slow.lib,$$bad); then
+	if $(call views_check_corner,fast,$(VIEWS_ROOT)/pxc_slow.lib,$$bad); then
 	  echo "views check: the slow view passed against the fast layout"
 	  exit 1
 	fi

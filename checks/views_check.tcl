@@ -45,7 +45,7 @@ if {$side eq "model"} {
 } else {
     foreach lef [list $tech_lef $cell_lef $sram_lef] { read_lef $lef }
     foreach lib $corner_libs($corner) { read_liberty $lib }
-    read_db build/final/pxc.odb
+    read_db $::env(VIEWS_LAYOUT)
     read_spef $views/pxc_$corner.spef
 }
 

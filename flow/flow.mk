@@ -70,7 +70,7 @@ slice-list: $(BUILD)/synth/pxc.v
 
 # Stages from the clock tree on rerun when the content of their inputs changes, not their dates:
 # each has a checksum stamp that flow/stamp.sh rewrites only when the inputs differ.
-.PHONY: cts groute route eco final views FORCE
+.PHONY: cts groute route eco final views-1.0 FORCE
 STAMP := flow/stamp.sh
 STAGE_COMMON := flow/settings.tcl constraints/pxc_func.sdc constraints/pxc_shift.sdc /opt/signoff/sdc.tcl \
 	flow/clock_report.tcl flow/timing_report.tcl
@@ -149,28 +149,34 @@ $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def $(BUILD)/final/pxc.v $(BUILD)/fina
 
 # hand-off views: GDS, LEF abstract with pin antenna areas, netlist, Liberty and SPEF at each corner, an
 # SDC for each mode and the slice placement, with logs and intermediate files in work/
-views: $(BUILD)/views/pxc.lef
+# $(call hand_off_views,FINAL,VIEWS,SCRIPT): from the layout in FINAL into VIEWS, by SCRIPT
+define hand_off_views
+set -e
+views=$(2)
+find $$views -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+mkdir -p $$views/work $$views/slice
+grep -v '^set_driving_cell' constraints/pxc_func.sdc > $$views/work/pxc_model.sdc
+for step in common shift slow fast; do
+  VIEW_STEP=$$step $(LAYOUT) $(3) > $$views/work/$$step.log 2>&1 \
+    || { tail -20 $$views/work/$$step.log; exit 1; }
+  $(LOG_CHECK) $$views/work/$$step.log
+done
+ANTENNA_DESIGN=$(1)/pxc.odb ANTENNA_LEF_IN=$$views/work/pxc_abstract.lef \
+  ANTENNA_LEF_OUT=$$views/pxc.lef ANTENNA_REPORT=$$views/work/pin_antenna.txt \
+  $(LAYOUT) flow/pin_antenna.tcl > $$views/work/antenna.log 2>&1 \
+  || { grep '^pin antenna' $$views/work/antenna.log || tail -20 $$views/work/antenna.log; exit 1; }
+$(LOG_CHECK) $$views/work/antenna.log
+grep '^pin antenna' $$views/work/antenna.log
+cp $(1)/pxc.v $(1)/pxc.gds $$views/
+cp flow/slice/slice_placement.tcl flow/slice/registers.txt $$views/slice/
+cp $(BUILD)/place/slice_sites.txt $$views/slice/sites.txt
+VIEW_STEP=slice $(LAYOUT) $(3) > $$views/work/slice.log 2>&1 \
+  || { grep '^slice' $$views/work/slice.log || tail -20 $$views/work/slice.log; exit 1; }
+grep '^slice' $$views/work/slice.log
+ls -l $$views $$views/slice
+endef
+
+# the views of release 1.0; make views builds those of the latest release
+views-1.0: $(BUILD)/views/pxc.lef
 $(BUILD)/views/pxc.lef &: $(BUILD)/views/inputs.sha256
-	set -e
-	views=$(BUILD)/views
-	find $$views -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
-	mkdir -p $$views/work $$views/slice
-	grep -v '^set_driving_cell' constraints/pxc_func.sdc > $$views/work/pxc_model.sdc
-	for step in common shift slow fast; do
-	  VIEW_STEP=$$step $(LAYOUT) flow/views.tcl > $$views/work/$$step.log 2>&1 \
-	    || { tail -20 $$views/work/$$step.log; exit 1; }
-	  $(LOG_CHECK) $$views/work/$$step.log
-	done
-	ANTENNA_DESIGN=$(BUILD)/final/pxc.odb ANTENNA_LEF_IN=$$views/work/pxc_abstract.lef \
-	  ANTENNA_LEF_OUT=$$views/pxc.lef ANTENNA_REPORT=$$views/work/pin_antenna.txt \
-	  $(LAYOUT) flow/pin_antenna.tcl > $$views/work/antenna.log 2>&1 \
-	  || { grep '^pin antenna' $$views/work/antenna.log || tail -20 $$views/work/antenna.log; exit 1; }
-	$(LOG_CHECK) $$views/work/antenna.log
-	grep '^pin antenna' $$views/work/antenna.log
-	cp $(BUILD)/final/pxc.v $(BUILD)/final/pxc.gds $$views/
-	cp flow/slice/slice_placement.tcl flow/slice/registers.txt $$views/slice/
-	cp $(BUILD)/place/slice_sites.txt $$views/slice/sites.txt
-	VIEW_STEP=slice $(LAYOUT) flow/views.tcl > $$views/work/slice.log 2>&1 \
-	  || { grep '^slice' $$views/work/slice.log || tail -20 $$views/work/slice.log; exit 1; }
-	grep '^slice' $$views/work/slice.log
-	ls -l $$views $$views/slice
+	$(call hand_off_views,$(BUILD)/final,$(BUILD)/views,flow/views.tcl)

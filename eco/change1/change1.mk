@@ -7,8 +7,9 @@ CHANGE1_PATCHES := $(sort $(wildcard eco/change1/*.patch))
 CHANGE1_SOURCES := $(RTL) $(wildcard model/*.sv tb/*.sv) design.json
 CHANGE1_RTL := $(patsubst rtl/%,$(CHANGE1)/src/rtl/%,$(RTL))
 
-.PHONY: change1-src change1-synth change1-plan change1 change1-final change1-equivalence change1-lock-bench \
-	change1-signoff-run change1-own-checks
+.PHONY: change1-src change1-synth change1-plan change1 change1-final change1-equivalence \
+	change1-equivalence-bad change1-views-compare-bad change1-lock-bench change1-signoff-run change1-own-checks views views-check-1.0 \
+	change1-views-compare
 
 # the patched copy, and a design file that names it
 change1-src: $(CHANGE1)/design.json
@@ -64,7 +65,8 @@ CHANGE1_FINAL_INPUTS := $(CHANGE1)/layout/pxc.odb $(CHANGE1)/layout/pxc.def $(CH
 $(CHANGE1)/final/inputs.sha256: $(CHANGE1_FINAL_INPUTS)
 
 change1-final: $(CHANGE1)/final/pxc.gds
-$(CHANGE1)/final/pxc.def $(CHANGE1)/final/pxc.v $(CHANGE1)/final/pxc.gds $(CHANGE1)/final/pxc.png &: \
+$(CHANGE1)/final/pxc.odb $(CHANGE1)/final/pxc.def $(CHANGE1)/final/pxc.v $(CHANGE1)/final/pxc.gds \
+		$(CHANGE1)/final/pxc.png &: \
 		$(CHANGE1)/final/inputs.sha256
 	set -e
 	final=$(CHANGE1)/final
@@ -84,6 +86,15 @@ change1-equivalence: $(CHANGE1)/final/pxc.v $(BUILD)/synth/pxc.v $(CHANGE1_RTL)
 		> $(CHANGE1)/equivalence.log 2>&1 || { tail -20 $(CHANGE1)/equivalence.log; exit 1; }
 	tail -1 $(CHANGE1)/equivalence.log
 
+# the same check must refuse the 1.1 netlist against the RTL of release 1.0
+change1-equivalence-bad: $(CHANGE1)/final/pxc.v $(BUILD)/synth/pxc.v
+	if $(EQUIVALENCE) $(CHANGE1)/final/pxc.v $(BUILD)/synth/stages $(CHANGE1)/equivalence-bad $(RTL) \
+		> $(CHANGE1)/equivalence-bad.log 2>&1; then
+	  echo "change1: the 1.1 netlist passed against the 1.0 RTL"
+	  exit 1
+	fi
+	tail -1 $(CHANGE1)/equivalence-bad.log
+
 # the landing checks of the patched RTL and bench
 change1-lock-bench: $(CHANGE1)/design.json
 	signoff run $(CHANGE1_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHANGE1)/signoff-ci -j $(THREADS)
@@ -97,3 +108,40 @@ change1-own-checks: $(CHANGE1)/final/pxc.gds $(CHANGE1)/design.json
 	  SCAN_NETLIST=$(CHANGE1)/final/pxc.v SIGNOFF_OUT=$(CHANGE1)/signoff/pxc_change1 \
 	  RESET_X_RTL="$(CHANGE1_RTL)" CHECKS_BUILD=$(CHANGE1)/checks \
 	  SLICE_DESIGNS="$(CHANGE1)/synth/pxc.v $(CHANGE1)/final/pxc.v $(CHANGE1)/final/pxc.def"
+
+# hand-off views of release 1.1, made by the view script of 1.0 with the 1.1 layout and folder
+CHANGE1_VIEWS := $(CHANGE1)/views
+$(CHANGE1)/views.tcl: flow/views.tcl
+	mkdir -p $(CHANGE1)
+	sed -e 's|build/final/|$(CHANGE1)/final/|g' -e 's|build/views|$(CHANGE1_VIEWS)|g' $< > $@
+
+CHANGE1_VIEWS_INPUTS := $(CHANGE1)/final/pxc.odb $(CHANGE1)/final/pxc.gds $(CHANGE1)/final/pxc.v $(CHANGE1)/views.tcl \
+	$(filter-out $(BUILD)/final/% flow/views.tcl,$(VIEWS_INPUTS))
+$(CHANGE1_VIEWS)/inputs.sha256: $(CHANGE1_VIEWS_INPUTS)
+
+views: $(CHANGE1_VIEWS)/pxc.lef
+$(CHANGE1_VIEWS)/pxc.lef &: $(CHANGE1_VIEWS)/inputs.sha256
+	$(call hand_off_views,$(CHANGE1)/final,$(CHANGE1_VIEWS),$(CHANGE1)/views.tcl)
+
+# the timing models of release 1.0 against its layout
+views-check-1.0:
+	$(CHECK_MAKE) views-check VIEWS_ROOT=$(BUILD)/views VIEWS_LAYOUT=$(BUILD)/final/pxc.odb \
+	  VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.0
+
+# what the 1.1 abstract and timing models change against those of 1.0
+change1-views-compare: $(BUILD)/views/pxc.lef $(CHANGE1_VIEWS)/pxc.lef
+	python3 eco/change1/compare_views.py $(BUILD)/views $(CHANGE1_VIEWS)
+
+# the comparison must refuse an abstract with one pin shape moved
+change1-views-compare-bad: $(BUILD)/views/pxc.lef $(CHANGE1_VIEWS)/pxc.lef
+	bad=$(CHANGE1)/bad/views
+	rm -rf $$bad
+	mkdir -p $$bad
+	cp $(CHANGE1_VIEWS)/pxc_slow.lib $(CHANGE1_VIEWS)/pxc_fast.lib $$bad/
+	awk '/^ *RECT / && !moved { $$2 = $$2 + 0.48; $$4 = $$4 + 0.48; moved = 1 } { print }' \
+	  $(CHANGE1_VIEWS)/pxc.lef > $$bad/pxc.lef
+	if python3 eco/change1/compare_views.py $(BUILD)/views $$bad; then
+	  echo "compare views: a moved pin passed"
+	  exit 1
+	fi
+	echo "compare views: refused the moved pin"
