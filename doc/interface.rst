@@ -192,6 +192,13 @@ stop sees the old word and every beat accepted after it sees the new one.
 A read or write is made at one ``clk_core`` edge, the second before the core answers the request. A fill writes
 pixels 4k to 4k+3 at its k-th edge, over the 1,024 edges that end at the second edge before the answer.
 
+A pixel whose word was written with PREV_VALID at 0 does not track its pedestal in the first frame after the
+write (specification, section Pedestal tracking). From release 1.1 a read of such a pixel after that frame
+returns P as it was written, with PREV_VALID = 1 and the frame's count and residue in the previous fields. In
+release 1.0 the same read returns P moved a sixteenth of the way to the residue if the pixel was dark. The
+pixel's energies in later frames are computed with its pedestal, so they differ between the releases by that
+pedestal's difference. The result stream's format, order, latency and throughput are the same in both.
+
 Resets
 ------
 

@@ -53,11 +53,18 @@ count range (16383 x 1023.75) fits at G = 1.0 (256), and one energy step is 4 AD
 Pedestal tracking
 -----------------
 
-A pixel is dark when TRACK is 1, c' = 0 and r <= DARK_MAX. Its pedestal is then written back as
+A pixel is dark when TRACK is 1, PREV_VALID of its state word as read is 1, c' = 0 and r <= DARK_MAX. Its
+pedestal is then written back as
 
     P' = P + floor((64 r - P + 8) / 16)
 
 which moves it a sixteenth of the way to the residue and stays within 0 .. 65535.
+
+The first frame after a calibration write that leaves PREV_VALID at 0 (a write or fill with CLEAR_PREV, or a
+whole-word write with bit 62 at 0) integrates for an undefined time after the sensor's own reset. Its residue
+does not measure the dark level, so the pixel does not track in that frame. Its write-back sets PREV_VALID, so
+the next frame tracks as usual. This rule holds from release 1.1 on. Release 1.0 tracks without the PREV_VALID
+term.
 
 Write-back
 ----------
