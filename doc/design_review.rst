@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and a second reading of the plan
 added the cases S1 to S5. Each finding below was fixed in the plan or the specification before the RTL was
-written, and each names the test or run that covers it. Bench runs are named by their plusargs. S4 cannot be
+written, and each names the test or run that covers it. C1 is the change of release 1.1, made after release 1.0
+as an edit of its routed layout. Bench runs are named by their plusargs. S4 cannot be
 shown by RTL simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
@@ -54,4 +55,8 @@ S4   A core reset's acknowledge toggle could      high     Each side waits one m
                                                                                                     false acknowledge (unbounded)
 S5   After a core reset in mid-frame the first    medium   Beats are discarded until ``pix_sof``    ``test=core_reset`` and ``test=markers``
      beats were written to the wrong pixels                after a reset or a marker error
+C1   The first frame after a fill with            medium   From release 1.1 a dark pixel needs      ``test=dark_previous`` of the 1.1 bench
+     CLEAR_PREV integrates for an undefined time;          PREV_VALID = 1 as read; made as an edit  (2,453 errors on the 1.0 RTL), the
+     release 1.0 tracked its pedestals toward              of the routed 1.0 layout, one gate a     sign-off fault that removes the term,
+     residues that measured no dark level                  lane                                     and runs F8 and F9
 ==== ============================================ ======== ======================================== ==========================================

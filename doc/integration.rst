@@ -4,6 +4,18 @@ Integration notes
 ``pxc`` is delivered as one hard block with its GDS, LEF abstract, final netlist, Liberty views at the slow and
 fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and time it.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the function (a dark pixel needs a valid previous frame) by an edit of the
+routed layout of release 1.0 that adds one gate in each lane. Its views replace those of 1.0. The LEF
+abstract of 1.1 equals that of 1.0 byte for byte, pins, antenna areas, size and obstructions included, and
+the two SDC files are the same. The Liberty views have the same pins and arcs, and no value moved by more than
+0.05 ps at slow or 0.03 ps at fast (``make change1-views-compare``, run V1). Nothing at the pins changes, so
+the chip's placement and routing around the block stand. The chip must take the new GDS for its merge, DRC
+and LVS, the new netlist for LVS and simulation, and the new SPEF and Liberty for its timing, and rerun those
+checks. The clock arrivals, feed, resets and scan below hold for both releases.
+
 Pins
 ----
 
@@ -150,8 +162,9 @@ File                                   Contents
 ``slice/sites.txt``                    each slice register's site in microns
 ====================================== ==========================================================================
 
-Logs, the constraints that the models are written from and the abstract as first written stay in
-``build/views/work`` and are not part of the set.
+``make views`` writes the set of release 1.1 into ``build/change1/views`` and ``make views-1.0`` that of
+release 1.0 into ``build/views``. Logs, the constraints that the models are written from and the abstract as
+first written stay in ``work/`` of each and are not part of the set.
 
 The slice placement runs on its own in any session of an OpenROAD-compatible tool that holds the
 block, such as the database of a later ECO read from its DEF. Set ``slice_action`` to ``place`` and
