@@ -14,3 +14,18 @@ pxc,setup_slack_ns,0.491041
 pxc,synth_cells,23614
 pxc,timed_endpoints,29400
 pxc,wire_length_um,3.21306e+06
+pxc_change1,bench_latency_max_cycles,11
+pxc_change1,bench_pixels_per_lane_cycle,1
+pxc_change1,cell_area_um2,578746
+pxc_change1,core_area_um2,3.26897e+06
+pxc_change1,die_area_um2,3.35019e+06
+pxc_change1,excepted_endpoints,164
+pxc_change1,exceptions,12
+pxc_change1,hold_slack_ns,0.103194
+pxc_change1,max_delays_ns,41.666
+pxc_change1,period_ns,8.333
+pxc_change1,power_mw,107.499
+pxc_change1,setup_slack_ns,0.491029
+pxc_change1,synth_cells,23599
+pxc_change1,timed_endpoints,29400
+pxc_change1,wire_length_um,3.21453e+06
