@@ -59,9 +59,9 @@ $(CHANGE1)/layout/pxc.odb $(CHANGE1)/layout/pxc.def $(CHANGE1)/layout/pxc.v &: $
 	grep '^change1:\|^timing:\|ANT-0002' $(CHANGE1)/layout/change1.log
 	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(CHANGE1)/layout/pxc.def $(SLICE_TOLERANCE)
 
-# sign-off files of release 1.1: DEF, database, netlist, GDS and picture
+# sign-off files of release 1.1: DEF, database, netlist, GDS, and pictures of the block and of lane 0's gate
 CHANGE1_FINAL_INPUTS := $(CHANGE1)/layout/pxc.odb $(CHANGE1)/layout/pxc.def $(CHANGE1)/layout/pxc.v flow/gds.py \
-	flow/final_picture.tcl
+	flow/final_picture.tcl eco/change1/picture.tcl
 $(CHANGE1)/final/inputs.sha256: $(CHANGE1_FINAL_INPUTS)
 
 change1-final: $(CHANGE1)/final/pxc.gds
@@ -78,6 +78,9 @@ $(CHANGE1)/final/pxc.odb $(CHANGE1)/final/pxc.def $(CHANGE1)/final/pxc.v $(CHANG
 	PICTURE_DEF=$$final/pxc.def PICTURE_PNG=$$final/pxc.png \
 		$(PICTURE) -exit flow/final_picture.tcl > $$final/picture.log 2>&1 \
 		|| { tail -20 $$final/picture.log; exit 1; }
+	PICTURE_DEF=$$final/pxc.def PICTURE_PNG=$$final/change1_lane0.png \
+		$(PICTURE) -gui -exit eco/change1/picture.tcl > $$final/change1_picture.log 2>&1 \
+		|| { tail -20 $$final/change1_picture.log; exit 1; }
 
 # the 1.1 netlist against the patched RTL, with the 1.0 synthesis as hints
 change1-equivalence: $(CHANGE1)/final/pxc.v $(BUILD)/synth/pxc.v $(CHANGE1_RTL)

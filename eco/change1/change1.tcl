@@ -256,6 +256,17 @@ report_clock_sinks clk_core build/change1/layout/clock.rpt
 report_clock_sinks clk_reg build/change1/layout/clock.rpt
 source flow/timing_report.tcl
 
+# the new paths into stage3_track, at each scene of the functional mode
+foreach scene [get_scenes -modes func] {
+    set name [get_name $scene]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set pin [get_pins "g_lane\\\[$lane\\\].u_lane.stage3_track\$_DFF_PP0_/D"]
+        set setup [get_property [find_timing_paths -to $pin -path_delay max -scenes $name] slack]
+        set hold [get_property [find_timing_paths -to $pin -path_delay min -scenes $name] slack]
+        puts [format "change1: %s lane %d stage3_track setup %.3f hold %.3f" $name $lane $setup $hold]
+    }
+}
+
 # repair only where a check asks for it
 foreach scene [get_scenes] {
     set name [get_name $scene]
