@@ -143,8 +143,8 @@ chain and checks 610 bits at each chain's output, none wrong. No ATPG pattern se
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set from the final layout into ``build/views``. Every timing view is
-written in a session that holds only its own corner, so that no corner's delays enter another's view.
+``make views`` writes the hand-off set from the final layout. Every timing view is written in a session that
+holds only its own corner, so that no corner's delays enter another's view.
 
 ====================================== ==========================================================================
 File                                   Contents
@@ -235,9 +235,10 @@ output reads 5 % short and the earliest 5 % long.
 kit's Liberty, the SPEF of the same corner and propagated clocks, each corner and each side in a
 session of its own and both under the same constraints and derates. It compares all 581 arcs and
 fails on a difference beyond 2 % or 10 ps, whichever is larger, on a missing arc, on a port without
-an arc and on a value that it cannot read. In run F6 both corners passed, as at commit ``46f01d1``. The largest
-difference was 1.9 ps at the slow corner and 0.7 ps at the fast corner, both on the latest clock to
-output of ``scan_out[4]``. ``make views-check-bad`` checks the slow model against the fast layout,
+an arc and on a value that it cannot read. In run F6 both corners passed for release 1.0, as at commit
+``46f01d1``, and in run V1 for release 1.1 (``make views-check-1.0`` and ``make views-check``). The largest
+difference was 1.9 ps at the slow corner and 0.7 ps at the fast corner in both, each on the latest clock to
+output of a scan output. ``make views-check-bad`` checks the slow model against the fast layout,
 which the check refuses with 575 of the 581 arcs outside the limit.
 
 The tables give the worst port of each group, in ns, as the chip sees the model with the block's

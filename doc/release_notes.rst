@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the function of release 1.0, on the layout of 1.0. It is commit
+``@COMMIT@``, whose release run (@RELEASE_RUN@) gave SIGNOFF PASS with nothing open.
+
+The change
+~~~~~~~~~~
+
+A pixel is dark, and tracks its pedestal, only when PREV_VALID of its state word as read is 1
+(specification, section Pedestal tracking). The first frame after a calibration write that leaves PREV_VALID
+at 0 therefore leaves P as it is. Every processed pixel still writes PREV_VALID = 1, so its next frame tracks
+as before. The result stream's format, order, latency and throughput are unchanged. A calibration read of
+such a pixel after that frame returns the P that was written (interface, section Calibration access).
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The RTL, constraints and flow scripts of release 1.0 are as they were, and ``make`` still rebuilds its
+database. The change stands in ``eco/change1``:
+
+- Patches of the RTL (``stage3_track`` takes TRACK and PREV_VALID of the word as read), the model and the
+  testbench (the run ``test=dark_previous``), and of the design file, which ``make change1-src`` applies to a
+  copy under ``build/change1/src``. The bench, coverage, mutants, synthesis and equivalence of 1.1 read that
+  copy.
+- ``change1.tcl``, a script on the routed 1.0 database. In each lane it puts one ``sg13g2_nor2b_1`` between
+  the inverter that selects TRACK and ``stage3_track``, fed by the inverted PREV_VALID select that the
+  resolver already has. Each gate stands on the nearest free site, 25 to 36 um from its register, where no
+  other net has Metal1 or Via1. The fill cells under it were removed and the rest of their span filled again.
+  The touched nets were rerouted incrementally. Timing needed no repair. No register was added, so the scan
+  chains and the slice register list are those of 1.0.
+- Its own sign-off configuration, ``signoff/pxc_change1.toml``, with the same locked limits, the synthesis of
+  the patched RTL as the reference of equivalence, a frozen table that keeps ports, pins, pin order,
+  outline, clock tree and placement of the routed 1.0 layout, goals on the edit's size (4 cells added, none
+  removed or moved, 13 nets rerouted) and a fault that removes the new term and must fail the bench.
+
+The plan, the two attempts and the before-and-after figures are in the run record Change 1.
+
+What differs in the hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS, the netlist (4 cells and 4 nets more), the SPEF and the Liberty views differ from those of 1.0. The
+LEF abstract and both SDC files are the same byte for byte. The Liberty views have the same pins and arcs, and
+no value moved by more than 0.05 ps (run V1). The slice placement script, its register list and its sites
+are unchanged.
+
+Not rerun for 1.1
+~~~~~~~~~~~~~~~~~
+
+- The flow before routing, by design. The clock tree and placement are those of 1.0, checked unchanged by
+  the frozen check.
+- The formal check of the register handshake. The change lies in the lane pipeline and leaves the register
+  port and the crossings as they were.
+- The testbench targets of ``tb/tb.mk`` (``make tb-run``), which build the 1.0 sources. The 1.1 bench runs
+  through the sign-off command on the patched copy, in CI and in every whole run.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.0 below hold, and:
+
+- The sign-off command's RTL check rests 375 of 16,642 compare points of 1.1 (multiplier product bits of the
+  combiner) on random cycles and says so in a note. The equivalence checks of the 1.1 netlist against the
+  patched synthesis and against the patched RTL are full proofs.
+- The mutants that the sign-off command draws did not land on the new term. The fault that removes it is run
+  in every whole sign-off run and fails the bench, and the new run fails with 2,453 errors on the 1.0 RTL.
+
 Release 1.0
 -----------
 
@@ -16,7 +83,7 @@ Contents
 - Constraints for functional operation and scan shift (``constraints/``).
 - The flow from synthesis to GDS with scan insertion, slice placement, clock tree, routing and the routed
   repair stage (``flow/``, ``tools/``), rebuilt in full by ``make signoff``.
-- The hand-off set that ``make views`` builds: GDS, LEF abstract with pin antenna areas, final netlist,
+- The hand-off set that ``make views-1.0`` builds: GDS, LEF abstract with pin antenna areas, final netlist,
   Liberty and SPEF at the slow and fast corners, an SDC for each mode, and the slice placement script with its
   register list and sites.
 - The project's own checks (``checks/``): clock insertion, skew and SRAM clock lead, electromigration,
@@ -39,6 +106,9 @@ Known limits
 ~~~~~~~~~~~~
 
 - The DRC density rules were not run, and the SRAMs are black boxes in LVS.
+- The sign-off command's RTL check rests 88 of 16,642 compare points (multiplier product bits of the
+  combiner) on random cycles and says so in a note. The equivalence check of the placed netlist against the
+  RTL is a full proof.
 - Power leaves out glitches, since its activity comes from a simulation without cell delays.
 - No ATPG was run. The scan chains were only flushed in simulation.
 - The Liberty models hold the block's 5% OCV in setup and hold but not in clock to output, so the chip must
