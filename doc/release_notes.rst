@@ -4,8 +4,8 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 changes one rule of the function of release 1.0, on the layout of 1.0. It is commit
-``@COMMIT@``, whose release run (@RELEASE_RUN@) gave SIGNOFF PASS with nothing open.
+Release 1.1 changes one rule of the function of release 1.0, on the layout of 1.0. The README names its
+commit and the release run that signed it off.
 
 The change
 ~~~~~~~~~~
