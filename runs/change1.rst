@@ -105,3 +105,112 @@ this router moves. The layout was not changed after this run.
 The 1.1 netlist was proved equal to the patched RTL by the equivalence checker (``make
 change1-equivalence``, EQUIVALENT), and the same check refuses it against the RTL of release 1.0 (``make
 change1-equivalence-bad``, NOT-EQUIVALENT), which shows that the change is in the layout.
+
+Bench
+-----
+
+The patched bench adds ``test=dark_previous`` (``eco/change1/tb.patch``, and the run in the design file by
+``eco/change1/design.patch``). It sets DARK_MAX so that every pixel of a dark frame is dark, reads pedestals
+back through the register port and compares them with the model and with the value each case expects:
+
+- a fill with CLEAR_PREV, then dark frames: after the first every P read back is unchanged, after the
+  second it has tracked;
+- in mid-frame, at a calibration stop, single pixels get PREV_VALID = 0 (a write with CLEAR_PREV, and
+  whole-word writes with bit 62 at 0) beside pixels that keep it: only the latter track in that frame;
+- whole-word writes that set PREV_VALID = 1 after a fill with CLEAR_PREV: those pixels track in the next
+  frame and the rest do not.
+
+A last lit frame shows every pedestal in its energies, which the model checks. Run B1 built the patched
+bench and model against the RTL of release 1.0 and ran ``test=dark_previous``: it stops at the first
+difference (pixel 2368 at 30.57 us), and with the error limit raised it ends ``BENCH FAIL: 2453 errors``,
+every case failing on its own. The sign-off fault ``eco/change1/faults/track_without_previous.patch``
+removes the term from the patched copy and fails the bench in every whole run (F8).
+
+Of the eleven runs of the 1.0 bench, the change bears on eight: in these, processed pixels with TRACK = 1
+and PREV_VALID = 0 as read would otherwise be dark (counted in B1 with an instrumented copy of the model,
+not kept). Seven of them fail on the fault copy. ``test=calibration_read`` has 243 such pixels but
+overwrites P before reading it, so it would not have shown the change. All eleven pass on the patched
+RTL and model.
+
+==================== ======== ==================== ======================= ======== ===================
+Run                  Pixels   On the fault copy    Run                     Pixels   On the fault copy
+==================== ======== ==================== ======================= ======== ===================
+workload, 1          392      fails                calibration_read, 7     243      passes
+backpressure, 2      0        passes               core_reset, 8           423      fails
+gaps, 3              0        passes               resets, 9               465      fails
+extremes, 4          3        fails                resets, 11              458      fails
+calibration_stream,5 1,641    fails                markers, 10             414      fails
+calibration_stall, 6 0        passes               dark_previous, 12       8,193    fails
+==================== ======== ==================== ======================= ======== ===================
+
+Sign-off of release 1.1 (run F8)
+--------------------------------
+
+``make change1-signoff-run SIGNOFF_FLAGS=--record`` on commit ``79572a6`` (the layout of attempt 2)
+gave SIGNOFF PASS with 31 checks passed in 46 minutes, and wrote the figures of ``pxc_change1`` to
+``runs/signoff.csv``::
+
+    PASS  bench        16 of 16 items passed, 107 s
+    PASS  equiv        6 of 6 items passed, 166 s
+    PASS  slack        42 of 42 items passed, 181 s
+    PASS  frozen       6 of 6 items passed, 390 s
+    PASS  rtl          7 of 7 items passed, 728 s
+            note: not a full proof: 375 of 16642 compare points rest on 20000 random cycles
+    PASS  lvs          10 of 10 items passed, 1060 s
+    PASS  drc          3 of 3 items passed, 2745 s
+            note: density was not checked
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 74 s
+    SIGNOFF PASS pxc_change1: 31 passed; not applicable: rebuilt, levels, record
+
+The frozen check found no change to ports, pins, pin order, outline, clock tree or placement, and the
+goals held: 4 cells added, none removed, resized or moved, 13 nets rerouted. The RTL check rests 375
+compare points (multiplier product bits of the combiner) on random cycles, against 88 for release 1.0.
+The equivalence of the 1.1 netlist with the patched synthesis is a full proof.
+
+Release 1.0 (run F6) against release 1.1 (run F8), worst slack in ns over both modes:
+
+========================== ============= ============= ============ ============
+Figure                     1.0 slow      1.1 slow      1.0 fast     1.1 fast
+========================== ============= ============= ============ ============
+setup (functional)         +0.820        +0.820        +3.235       +3.235
+recovery (functional)      +0.491        +0.491        +5.107       +5.107
+hold                       +0.268        +0.268        +0.103       +0.103
+========================== ============= ============= ============ ============
+
+========================== ======================= =======================
+Figure                     Release 1.0 (F6)        Release 1.1 (F8)
+========================== ======================= =======================
+cells placed and routed    32,357                  32,361
+cell area                  578,710 um2             578,746 um2
+synthesized cells          23,614                  23,599 (patched RTL)
+power, typical, streaming  107.9 mW                107.5 mW
+static IR drop             0.160% (VDD)            0.158% (VDD)
+DRC                        0 markers               0 markers
+LVS                        clean                   clean
+wire length                3,213,062 um            3,214,528 um
+========================== ======================= =======================
+
+Power is 0.4 mW lower. The workload run has 392 pixels that no longer track in a frame after a write that
+cleared PREV_VALID, so fewer pedestal bits change; the difference was not broken down further. The new paths into ``stage3_track`` have 4.25 to 4.45 ns of
+setup slack at slow and 0.36 to 0.54 ns of hold slack at fast at the flow's extraction (``change1.log``).
+
+The project's own checks passed on the 1.1 layout with F8's parasitics and grid currents (``make
+change1-own-checks``): clock insertion 1.770, 1.138 and 0.769 ns and skew 0.332, 0.205 and 0.135 ns
+(slow, typical, fast), the same as 1.0; electromigration 0.188 of the limit; no TopMetal2 shape;
+utilization 54.4%; 3,032 slice registers, none beyond 5 um; 3,032 of 3,032 register names matched on the
+patched synthesis, the 1.1 netlist and the 1.1 DEF; the eight scan chains of 593 flops flushed over
+1,202 cycles; no control output unknown after reset on the patched RTL.
+
+Views (run V1)
+--------------
+
+``make views`` built the 1.1 set from this layout and ``make views-check`` passed both corners, 581 arcs,
+largest difference 1.9 ps at slow and 0.7 ps at fast. ``make change1-views-compare`` against the 1.0 set::
+
+    compare lef: pass, size, 298 pins and the obstructions are equal
+    compare liberty: slow pass, same pins and arcs, 6902 lines with new values, largest change 0.00005
+    compare liberty: fast pass, same pins and arcs, 6900 lines with new values, largest change 0.00003
+
+The LEF abstract is the same byte for byte, as are both SDC files. ``make change1-views-compare-bad``
+moves one pin shape and is refused.

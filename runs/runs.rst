@@ -35,7 +35,15 @@ I1    a954460       power and IR     --        --         --     --         --  
 I2    a954460       power and IR     --        --         --     --         --    --              signoff
 F6    be055ae       full sign-off    +0.820    0          +0.103 0          0     578,710         signoff
 F7    0e0d518       release sign-off +0.820    0          +0.103 0          0     578,710         release
+E1    ebc62a7       change 1 edit    +0.560    0          +0.084 --         0     578,746         change1
+E2    9dc385c       change 1 edit    +0.560    0          +0.084 --         0     578,746         change1
+B1    9dc385c       1.1 bench, 1.0   --        --         --     --         --    --              change1
+F8    79572a6       1.1 sign-off     +0.820    0          +0.103 0          0     578,746         change1
+V1    ffc92a3       1.1 views        --        --         --     --         --    --              change1
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
+
+E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
+corner. B1 is the 1.1 bench against the RTL of release 1.0.
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
 Hold was not run before the clock tree.

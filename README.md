@@ -63,19 +63,22 @@ coverage (no ATPG was run). Release notes and known limits are in [doc/release_n
 
 ## RTL freeze
 
-The RTL is frozen at commit `c5c4374`. The outline that 54% utilization gives at the measured area is
-2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um (4,779 sites by 377 rows), which the
-floorplan keeps for any netlist. The utilization measured by `checks/floorplan_check.py` on the routed block
-is 54.4%. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL of release 1.0 is frozen at commit `c5c4374`. The outline that 54% utilization gives at the measured
+area is 2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um (4,779 sites by 377 rows),
+which the floorplan keeps for any netlist. The utilization measured by `checks/floorplan_check.py` on the routed
+block is 54.4%. Changes after a release are made as patches in `eco/` that make applies to a copy of the
+sources, and as edits of the released layout, so that the frozen sources still rebuild the released database.
 
 ## Hand-off
 
-`make views` builds the hand-off set into `build/views` from the final layout: `pxc.gds`, the LEF abstract
-`pxc.lef` with pin antenna areas, the final netlist `pxc.v`, `pxc_slow.lib` and `pxc_fast.lib`, `pxc_slow.spef`
-and `pxc_fast.spef`, `pxc_func.sdc` and `pxc_shift.sdc`, and `slice/` with the slice placement script, its
-register list and sites. `make views-check` compares each timing model with the layout. What the chip must
-provide (clock arrivals, power feed, TopMetal2 rule, resets, scan) is in
-[doc/integration.rst](doc/integration.rst). No built view is committed.
+`make views` builds the hand-off set of release 1.1 into `build/change1/views` from its final layout: `pxc.gds`,
+the LEF abstract `pxc.lef` with pin antenna areas, the final netlist `pxc.v`, `pxc_slow.lib` and `pxc_fast.lib`,
+`pxc_slow.spef` and `pxc_fast.spef`, `pxc_func.sdc` and `pxc_shift.sdc`, and `slice/` with the slice placement
+script, its register list and sites. `make views-1.0` builds the set of release 1.0 into `build/views`. `make
+views-check` and `make views-check-1.0` compare each timing model with its layout, and `make
+change1-views-compare` compares the 1.1 set with the 1.0 set. What the chip must provide (clock arrivals, power
+feed, TopMetal2 rule, resets, scan) and what it redoes for 1.1 is in [doc/integration.rst](doc/integration.rst).
+No built view is committed.
 
 ## Building
 
@@ -85,13 +88,17 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: the model's own check, the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off run on the placed design, and the floorplan, slice and scan checks |
+| `make ci` | the landing checks: the model's own check, the sign-off command's lock, design, bench, coverage and mutant checks of both configurations (1.1 on the patched copy), the flow through global placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off run on the placed design, and the floorplan, slice and scan checks |
 | `make detail` | synthesis, floorplan, grid, scan, placement and slice placement |
-| `make final` | clock tree, routing, ECO, GDS and the final netlist |
-| `make views` | hand-off views: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
-| `make views-check` | the timing models against the final layout at slow and fast |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off views with their check (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
-| `make ir-feed IR_PITCH=400` | power and IR drop with the chip's straps at another pitch |
+| `make final` | clock tree, routing, routed repair (the stage `eco`), GDS and the final netlist of release 1.0 |
+| `make change1-plan` | the sites and nets that the edit of change 1 takes on the routed 1.0 database, before any wire changes |
+| `make change1-final` | change 1: the patched copy (`change1-src`), its synthesis, the edit of the routed 1.0 database (`change1`), GDS, netlist and pictures of release 1.1 |
+| `make change1-equivalence` | the 1.1 netlist against the patched RTL; `change1-equivalence-bad` must refuse it against the 1.0 RTL |
+| `make views`, `make views-1.0` | hand-off views of release 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
+| `make views-check`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
+| `make signoff` | release 1.0 from a clean checkout to GDS, change 1 on its routed database, the sign-off command on both configurations, the project's own checks on both layouts, the views of both with their checks and their comparison (`SIGNOFF_FLAGS=--record` or `--release` are passed to both runs) |
+| `make change1-signoff-run`, `make change1-own-checks` | the sign-off command and the own checks on release 1.1 alone |
+| `make ir-feed IR_PITCH=400` | power and IR drop of release 1.0 with the chip's straps at another pitch |
 | `make worst-paths RUN=... COMMIT=...` | the worst-path excerpt of a whole run, into `runs/worst_paths.rst` |
 | `make formal-handshake` | the formal check of the register handshake across resets, outside CI (long) |
 
