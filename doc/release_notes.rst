@@ -62,8 +62,9 @@ Known limits
 
 Those of release 1.0 below hold, and:
 
-- The sign-off command's RTL check rests 375 of 16,642 compare points of 1.1 (multiplier product bits of the
-  combiner) on random cycles and says so in a note. The equivalence checks of the 1.1 netlist against the
+- The sign-off command's RTL check rests some compare points of 1.1 (multiplier product bits of the combiner)
+  on random cycles and says so in a note: 375 of 16,642 in run F8 and 88 in the release run F9, since how
+  many it settles by proof varies from run to run. The equivalence checks of the 1.1 netlist against the
   patched synthesis and against the patched RTL are full proofs.
 - The mutants that the sign-off command draws did not land on the new term. The fault that removes it is run
   in every whole sign-off run and fails the bench, and the new run fails with 2,453 errors on the 1.0 RTL.

@@ -165,7 +165,8 @@ gave SIGNOFF PASS with 31 checks passed in 46 minutes, and wrote the figures of 
 
 The frozen check found no change to ports, pins, pin order, outline, clock tree or placement, and the
 goals held: 4 cells added, none removed, resized or moved, 13 nets rerouted. The RTL check rests 375
-compare points (multiplier product bits of the combiner) on random cycles, against 88 for release 1.0.
+compare points (multiplier product bits of the combiner) on random cycles, against 88 for release 1.0 in
+F6; in the release run F9 it rested 88 of 1.1's, so the count varies from run to run.
 The equivalence of the 1.1 netlist with the patched synthesis is a full proof.
 
 Release 1.0 (run F6) against release 1.1 (run F8), worst slack in ns over both modes:

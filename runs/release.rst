@@ -1,5 +1,43 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``a4b68d6``. A clean clone of it ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+(run F9, 45 minutes). It rebuilt release 1.0 from the sources, with DEF and GDS equal byte for byte to those of
+F6 and F7 (SHA-256 ``85456007...`` and ``54b1286c...``), made change 1 on the routed 1.0 database, with DEF and
+GDS equal to those of F8 (``2f4dc98d...`` and ``8706debd...``), and ran the sign-off command with the release
+bars on both configurations::
+
+    signoff run signoff/pxc.toml --release --out build/signoff/pxc -j 8
+    SIGNOFF PASS pxc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/pxc_change1.toml --release --out build/change1/signoff/pxc_change1 -j 8
+    PASS  bench        16 of 16 items passed, 95 s
+    PASS  frozen       6 of 6 items passed, 379 s
+    PASS  rtl          7 of 7 items passed, 723 s
+            note: not a full proof: 88 of 16642 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 1060 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 36 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pxc_change1: 32 passed; not applicable: rebuilt, levels
+
+Nothing was open on either. The record check found every main figure of 1.1 within 2% of F8's. In the same
+run the own checks passed on both layouts (clock tree at three corners, electromigration, TopMetal2,
+floorplan, slice placement, slice register names, scan shift through the eight chains, four-state reset),
+the views of both releases were built and their timing models passed against their layouts (largest
+difference 1.9 ps at slow and 0.7 ps at fast), the slice script matched all 3,032 registers on each final
+database, and the 1.1 views compared with those of 1.0 as in V1 (same LEF, Liberty within 0.05 ps).
+
+Not run at the release: the DRC density rules, and the kit's extra DRC rules, which ran clean on the same
+1.1 GDS in F8. The SRAMs are black boxes in LVS.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``0e0d518``. A clean clone of it ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
 (run F7, 27 minutes): synthesis to GDS, the sign-off command with the release bars, the project's own checks,

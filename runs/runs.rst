@@ -40,6 +40,7 @@ E2    9dc385c       change 1 edit    +0.560    0          +0.084 --         0   
 B1    9dc385c       1.1 bench, 1.0   --        --         --     --         --    --              change1
 F8    79572a6       1.1 sign-off     +0.820    0          +0.103 0          0     578,746         change1
 V1    ffc92a3       1.1 views        --        --         --     --         --    --              change1
+F9    a4b68d6       release sign-off +0.820    0          +0.103 0          0     578,746         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast

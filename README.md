@@ -16,50 +16,65 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 
 ## Status
 
-**Release 1.0 is commit `0e0d518`.** A clean clone of it ran `make signoff SIGNOFF_FLAGS=--release` and gave
-SIGNOFF PASS with the release bars, nothing open (run F7, [runs/release.rst](runs/release.rst)). Commits after the
-release change records, documents, the formal check's properties and one bench check, which fails the workload
-run if its frames no longer cover the power window that sign-off judges. The RTL, constraints, flow and layout
-are those of the release.
+**Release 1.1 is commit `a4b68d6`.** A clean clone of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+(run F9, 45 minutes, [runs/release.rst](runs/release.rst)): it rebuilt release 1.0 from the sources, made change 1
+on the routed 1.0 database, and the sign-off command gave SIGNOFF PASS with the release bars and nothing open
+on both configurations, `signoff/pxc.toml` (1.0) and `signoff/pxc_change1.toml` (1.1). The project's own checks,
+the hand-off views of both releases with their timing-model checks and the comparison of the 1.1 views with
+those of 1.0 passed in the same run.
 
-The routed block gave **SIGNOFF PASS** in a whole run of the sign-off command under the final locked limits,
-the outline goal included (`signoff run signoff/pxc.toml --record`, run F6 in [runs/](runs/runs.rst), on commit
-`be055ae`, after `make signoff` rebuilt everything on a clean clone of that commit). Nothing stands in
-`signoff/pending`. The project's own checks and the timing-model check of the hand-off views pass on the same
-layout. The formal check of the register handshake across resets (`make formal-handshake`, outside CI, about
-1.7 hours) proved every property and reached all nine cover cases on the released RTL, with its properties made
-exact to the interface in commit `b209cf6` after the release
-([runs/formal_handshake.rst](runs/formal_handshake.rst)). The block is flat, so the
-command's timing is its flat timing. The RTL is frozen at commit `c5c4374`. The worst paths and what limits each
-are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
+Release 1.1 changes one rule of the function: a dark pixel needs a valid previous frame, so the first frame
+after a calibration write that clears PREV_VALID no longer tracks its pedestal (specification, section Pedestal
+tracking). It was made as an edit of the routed 1.0 layout that adds one gate a lane and keeps the pins,
+outline, clock tree and every placed cell of 1.0. The patches, the edit script and its plan are in `eco/change1`
+and the run record [runs/change1.rst](runs/change1.rst). The whole sign-off run of 1.1 (`--record`, run F8 on
+commit `79572a6`) gave SIGNOFF PASS with 31 checks, the frozen check and its goals included: 4 cells added, none
+removed or moved, 13 nets rerouted. Its LEF abstract and SDC files equal those of 1.0, and its Liberty values
+moved by at most 0.05 ps (run V1), so the chip's placement around the block stands
+([doc/integration.rst](doc/integration.rst), section Release 1.1).
 
-| Target (specification) | Result | Run |
-|---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.820 ns worst setup, +0.491 ns worst recovery, both modes | F6 (`be055ae`), slack |
-| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | F6 (`be055ae`), slack |
-| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | F6 (`be055ae`), sdc and slack |
-| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | F6 (`be055ae`), `make own-checks` clock tree |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | F6 (`be055ae`), `make own-checks` clock tree |
-| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | F6 (`be055ae`), bench `test=workload`, `test=gaps` |
-| one pixel per lane per cycle | 1.0 | F6 (`be055ae`), bench `test=workload` |
-| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | F6 (`be055ae`), goals, and the floorplan check |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | F6 (`be055ae`), routing, and the TopMetal2 check |
-| static IR drop at most 3% a rail | 0.160% while streaming, straps every 200 um; 0.438% with straps every 800 um | F6 (`be055ae`), ir; I2 (`a954460`) |
-| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | F6 (`be055ae`), `make own-checks` electromigration |
-| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um, after detailed placement and after the ECO | F6 (`be055ae`), slice check |
-| register names stable across synthesis runs | 3,032 of 3,032 matched on balanced and delay mappings and on the final netlist | P7 and P8 (`ae46d01`), P9 (`be055ae`), `make slice-names` |
-| about 32,000 cells | 23,614 synthesized, 32,357 placed and routed | F6 (`be055ae`), size and placement |
-| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | F6 (`be055ae`), drc and lvs |
-| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20 | F6 (`be055ae`) |
-| power (typical, workload) | 107.9 mW while the four lanes stream, 60.2 mW of it in the SRAMs | F6 (`be055ae`), power |
-| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | F6 (`be055ae`), `make views-check` |
+**Release 1.0 is commit `0e0d518`** (runs F6 and F7). Its RTL, constraints and layout scripts are unchanged in
+later commits (the make file of the flow only shares its view recipe with 1.1 now), so `make final` rebuilds its
+database, with the DEF and GDS of F6 and F7 byte for byte (checked again in F9), `make views-1.0` its views and
+`make signoff-run` its sign-off. Nothing stands in `signoff/pending`. The formal check of the register
+handshake (`make formal-handshake`, outside CI, about 1.7 hours) proved every property on the 1.0 RTL
+([runs/formal_handshake.rst](runs/formal_handshake.rst)); change 1 leaves the register port as it was and the
+check was not rerun. The block is flat, so the command's timing is its flat timing. The worst paths and what
+limits each are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
+| Target (specification) | Release 1.1 | Release 1.0 | Runs |
+|---|---|---|---|
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.820 ns worst setup, +0.491 ns worst recovery, both modes | the same | F8 (`79572a6`), F6 (`be055ae`), slack |
+| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | the same | F8, F6, slack |
+| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | the same | F8, F6, sdc and slack |
+| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | the same | F8, F6, `make own-checks` clock tree |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | the same | F8, F6, `make own-checks` clock tree |
+| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | the same | F8, F6, bench `test=workload`, `test=gaps` |
+| one pixel per lane per cycle | 1.0 | 1.0 | F8, F6, bench `test=workload` |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | the same | F8, F6, goals, and the floorplan check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | the same | F8, F6, routing, and the TopMetal2 check |
+| static IR drop at most 3% a rail | 0.158% while streaming, straps every 200 um | 0.160%; 0.438% with straps every 800 um | F8, F6, ir; I2 (`a954460`) |
+| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | the same | F8, F6, `make own-checks` electromigration |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um after the edit | none beyond 5 um after detailed placement and after the routed repair | F8, F6, slice check |
+| register names stable across synthesis runs | 3,032 of 3,032 matched on the patched synthesis, the 1.1 netlist and DEF | matched on balanced and delay mappings and the final netlist | F8, P7 and P8 (`ae46d01`), P9 (`be055ae`), `make slice-names` |
+| about 32,000 cells | 23,599 synthesized, 32,361 placed and routed | 23,614 and 32,357 | F8, F6, size and placement |
+| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | F8, F6, drc and lvs |
+| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20, the fault without the new term caught | 100%, 99.1%, 30 of 30 and 20 of 20 | F8, F6 |
+| power (typical, workload) | 107.5 mW while the four lanes stream, 60.0 mW of it in the SRAMs | 107.9 mW, 60.2 mW in the SRAMs | F8, F6, power |
+| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | the same | V1 (`ffc92a3`), F6, `make views-check` |
+| the edit keeps pins, outline, clock tree and placement | 0 changes; 4 cells added, 0 removed or moved, 13 nets rerouted (goals 4, 0, 0, 13) | -- | F8, frozen and goals |
+
+Runs F8 and V1 are on commit `79572a6` and `ffc92a3` with the layout of attempt 2 of change 1, which F9 rebuilt.
 Size is judged by the sign-off command's size check, which allows synthesized cells up to 1.5 times the locked
 ceiling of 64,000, while the planned size stays the specification's about 32,000 and is compared above with the
 synthesized and routed counts.
 
 Not checked: the DRC density rules, the insides of the SRAMs (black boxes in LVS), glitch power, and fault
-coverage (no ATPG was run). Release notes and known limits are in [doc/release_notes.rst](doc/release_notes.rst).
+coverage (no ATPG was run). The sign-off command's RTL check is not a full proof: it rests 88 of 16,642 compare
+points of 1.0 (F6, F9) and 88 to 375 of 1.1 (F9, F8) on random cycles, all multiplier product bits of the
+combiner, and says so in a note, while the equivalence checks of each netlist are full proofs. The mutants that the command draws did not
+land on the new term of 1.1, and a fault that removes it stands in. Release notes and known limits are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## RTL freeze
 
