@@ -102,7 +102,7 @@ change1-equivalence-bad: $(CHANGE1)/final/pxc.v $(BUILD)/synth/pxc.v
 change1-lock-bench: $(CHANGE1)/design.json
 	signoff run $(CHANGE1_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHANGE1)/signoff-ci -j $(THREADS)
 
-change1-signoff-run: $(CHANGE1)/design.json $(CHANGE1)/synth/pxc.v
+change1-signoff-run: $(CHANGE1)/design.json $(CHANGE1)/synth/pxc.v $(CHANGE1)/final/pxc.gds
 	signoff run $(CHANGE1_CONFIG) $(SIGNOFF_FLAGS) --out $(CHANGE1)/signoff/pxc_change1 -j $(THREADS)
 
 # the project's own checks on the 1.1 layout
