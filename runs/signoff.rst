@@ -150,3 +150,10 @@ limit (up from 0.167 with the streaming current), nothing on TopMetal2, utilizat
 on its site and every listed name matched on the synthesized and final netlists, eight scan chains flushed and
 no unknown control output after reset. The timing-model check passed all 581 arcs at both corners (largest
 difference 1.9 ps at slow and 0.7 ps at fast). ``runs/worst_paths.rst`` is F6's excerpt.
+
+Release 1.1
+-----------
+
+The whole sign-off of release 1.1 (F8, on the configuration of change 1) and the release run of both
+releases (F9) are in the run records Change 1 and Releases. F8 gave the same slack as F6 at every corner and
+mode, to the picosecond, since the four new paths have over 4 ns of setup and 0.36 ns of hold slack.
