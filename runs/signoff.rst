@@ -156,4 +156,5 @@ Release 1.1
 
 The whole sign-off of release 1.1 (F8, on the configuration of change 1) and the release run of both
 releases (F9) are in the run records Change 1 and Releases. F8 gave the same slack as F6 at every corner and
-mode, to the picosecond, since the four new paths have over 4 ns of setup slack at slow and about 0.35 ns of hold slack at fast.
+mode, to the picosecond, since the four new paths have over 4 ns of setup slack at slow and about 0.35 ns of
+hold slack at fast.
