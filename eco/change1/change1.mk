@@ -8,8 +8,8 @@ CHANGE1_SOURCES := $(RTL) $(wildcard model/*.sv tb/*.sv) design.json
 CHANGE1_RTL := $(patsubst rtl/%,$(CHANGE1)/src/rtl/%,$(RTL))
 
 .PHONY: change1-src change1-synth change1-plan change1 change1-final change1-equivalence \
-	change1-equivalence-bad change1-views-compare-bad change1-lock-bench change1-signoff-run change1-own-checks views views-check-1.0 \
-	change1-views-compare
+	change1-equivalence-bad change1-lock-bench change1-signoff-run change1-own-checks views views-check-1.0 \
+	change1-views-compare change1-views-compare-bad
 
 # the patched copy, and a design file that names it
 change1-src: $(CHANGE1)/design.json
@@ -34,25 +34,25 @@ $(CHANGE1)/synth/pxc.v: $(CHANGE1_RTL) tools/synth.tcl constraints/pxc_func.sdc
 	$(LOG_CHECK) $(CHANGE1)/synth/synth.log
 	cat $(CHANGE1)/synth/counts.txt
 
-# the edit of the routed 1.0 database, rerun when its inputs' content changes
-CHANGE1_INPUTS := $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def eco/change1/change1.tcl eco/change1/clear_sites.py \
-	$(STAGE_COMMON)
-$(CHANGE1)/layout/inputs.sha256: $(CHANGE1_INPUTS)
-
-change1: $(CHANGE1)/layout/pxc.odb
+# where other nets' Metal1 and Via1 keep a new gate off a row, from the routed 1.0 DEF
+$(CHANGE1)/layout/clear_sites.txt: $(BUILD)/final/pxc.def eco/change1/clear_sites.py
+	mkdir -p $(CHANGE1)/layout
+	python3 eco/change1/clear_sites.py $(BUILD)/final/pxc.def $@
 
 # the gates' sites and nets, chosen before any wire changes
-change1-plan: $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def
-	set -e
-	mkdir -p $(CHANGE1)/layout
-	python3 eco/change1/clear_sites.py $(BUILD)/final/pxc.def $(CHANGE1)/layout/clear_sites.txt
+change1-plan: $(BUILD)/final/pxc.odb $(CHANGE1)/layout/clear_sites.txt
 	CHANGE1_PLAN=1 $(LAYOUT) eco/change1/change1.tcl > $(CHANGE1)/layout/plan.log 2>&1 \
 	  || { grep '^change1' $(CHANGE1)/layout/plan.log; tail -20 $(CHANGE1)/layout/plan.log; exit 1; }
 	grep '^change1' $(CHANGE1)/layout/plan.log
+
+# the edit of the routed 1.0 database, rerun when its inputs' content changes
+CHANGE1_INPUTS := $(BUILD)/final/pxc.odb $(CHANGE1)/layout/clear_sites.txt eco/change1/change1.tcl $(STAGE_COMMON)
+$(CHANGE1)/layout/inputs.sha256: $(CHANGE1_INPUTS)
+
+change1: $(CHANGE1)/layout/pxc.odb
 $(CHANGE1)/layout/pxc.odb $(CHANGE1)/layout/pxc.def $(CHANGE1)/layout/pxc.v &: $(CHANGE1)/layout/inputs.sha256
 	set -e
 	rm -f $(CHANGE1)/layout/clock.rpt
-	python3 eco/change1/clear_sites.py $(BUILD)/final/pxc.def $(CHANGE1)/layout/clear_sites.txt
 	$(LAYOUT) eco/change1/change1.tcl > $(CHANGE1)/layout/change1.log 2>&1 \
 	  || { grep '^change1' $(CHANGE1)/layout/change1.log; tail -20 $(CHANGE1)/layout/change1.log; exit 1; }
 	$(LOG_CHECK) $(CHANGE1)/layout/change1.log
