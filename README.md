@@ -45,24 +45,24 @@ limits each are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rs
 | Target (specification) | Release 1.1 | Release 1.0 | Runs |
 |---|---|---|---|
 | setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.820 ns worst setup, +0.491 ns worst recovery, both modes | the same | F8 (`79572a6`), F6 (`be055ae`), slack |
-| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | the same | F8, F6, slack |
-| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | the same | F8, F6, sdc and slack |
-| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | the same | F8, F6, `make own-checks` clock tree |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | the same | F8, F6, `make own-checks` clock tree |
-| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | the same | F8, F6, bench `test=workload`, `test=gaps` |
-| one pixel per lane per cycle | 1.0 | 1.0 | F8, F6, bench `test=workload` |
-| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | the same | F8, F6, goals, and the floorplan check |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | the same | F8, F6, routing, and the TopMetal2 check |
-| static IR drop at most 3% a rail | 0.158% while streaming, straps every 200 um | 0.160%; 0.438% with straps every 800 um | F8, F6, ir; I2 (`a954460`) |
-| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | the same | F8, F6, `make own-checks` electromigration |
-| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um after the edit | none beyond 5 um after detailed placement and after the routed repair | F8, F6, slice check |
-| register names stable across synthesis runs | 3,032 of 3,032 matched on the patched synthesis, the 1.1 netlist and DEF | matched on balanced and delay mappings and the final netlist | F8, P7 and P8 (`ae46d01`), P9 (`be055ae`), `make slice-names` |
-| about 32,000 cells | 23,599 synthesized, 32,361 placed and routed | 23,614 and 32,357 | F8, F6, size and placement |
-| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | F8, F6, drc and lvs |
-| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20, the fault without the new term caught | 100%, 99.1%, 30 of 30 and 20 of 20 | F8, F6 |
-| power (typical, workload) | 107.5 mW while the four lanes stream, 60.0 mW of it in the SRAMs | 107.9 mW, 60.2 mW in the SRAMs | F8, F6, power |
-| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | the same | V1 (`ffc92a3`), F6, `make views-check` |
-| the edit keeps pins, outline, clock tree and placement | 0 changes; 4 cells added, 0 removed or moved, 13 nets rerouted (goals 4, 0, 0, 13) | -- | F8, frozen and goals |
+| hold at slow and fast, 50 ps uncertainty | +0.268 ns slow, +0.103 ns fast | the same | F8 (`79572a6`), F6 (`be055ae`), slack |
+| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | the same | F8 (`79572a6`), F6 (`be055ae`), sdc and slack |
+| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | the same | F8 (`79572a6`), F6 (`be055ae`), `make own-checks` clock tree |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.332 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | the same | F8 (`79572a6`), F6 (`be055ae`), `make own-checks` clock tree |
+| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | the same | F8 (`79572a6`), F6 (`be055ae`), bench `test=workload`, `test=gaps` |
+| one pixel per lane per cycle | 1.0 | 1.0 | F8 (`79572a6`), F6 (`be055ae`), bench `test=workload` |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.4% | the same | F8 (`79572a6`), F6 (`be055ae`), goals, and the floorplan check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | the same | F8 (`79572a6`), F6 (`be055ae`), routing, and the TopMetal2 check |
+| static IR drop at most 3% a rail | 0.158% while streaming, straps every 200 um | 0.160%; 0.438% with straps every 800 um | F8 (`79572a6`), F6 (`be055ae`), ir; I2 (`a954460`) |
+| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | the same | F8 (`79572a6`), F6 (`be055ae`), `make own-checks` electromigration |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um after the edit | none beyond 5 um after detailed placement and after the routed repair | F8 (`79572a6`), F6 (`be055ae`), slice check |
+| register names stable across synthesis runs | 3,032 of 3,032 matched on the patched synthesis, the 1.1 netlist and DEF | matched on balanced and delay mappings and the final netlist | F8 (`79572a6`), P7 and P8 (`ae46d01`), P9 (`be055ae`), `make slice-names` |
+| about 32,000 cells | 23,599 synthesized, 32,361 placed and routed | 23,614 and 32,357 | F8 (`79572a6`), F6 (`be055ae`), size and placement |
+| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | F8 (`79572a6`), F6 (`be055ae`), drc and lvs |
+| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20, the fault without the new term caught | 100%, 99.1%, 30 of 30 and 20 of 20 | F8 (`79572a6`), F6 (`be055ae`) |
+| power (typical, workload) | 107.5 mW while the four lanes stream, 60.0 mW of it in the SRAMs | 107.9 mW, 60.2 mW in the SRAMs | F8 (`79572a6`), F6 (`be055ae`), power |
+| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | the same | V1 (`ffc92a3`), F6 (`be055ae`), `make views-check` |
+| the edit keeps pins, outline, clock tree and placement | 0 changes; 4 cells added, 0 removed or moved, 13 nets rerouted (goals 4, 0, 0, 13) | -- | F8 (`79572a6`), frozen and goals |
 
 Runs F8 and V1 are on commit `79572a6` and `ffc92a3` with the layout of attempt 2 of change 1, which F9 rebuilt.
 Size is judged by the sign-off command's size check, which allows synthesized cells up to 1.5 times the locked
