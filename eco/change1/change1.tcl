@@ -267,7 +267,7 @@ foreach scene [get_scenes -modes func] {
     }
 }
 
-# repair only where a check asks for it
+# the edit may cost no slack: any miss at any scene fails it, and nothing is repaired here
 foreach scene [get_scenes] {
     set name [get_name $scene]
     if {[worst_slack -max -scene $name] < 0 || [worst_slack -min -scene $name] < 0} {
