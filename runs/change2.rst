@@ -1,0 +1,61 @@
+Change 2: spare-cell clusters for fixes in metal alone
+=====================================================
+
+Release 1.2 adds clusters of spare cells to the routed 1.1 database (``build/change1/final/pxc.odb``), so
+that a later fix can be made by changing metal and vias only. The function, the pins, outline, clock tree
+and every placed cell of 1.1 stay as they are. The spare plan, its mix, places and reach are in the
+floorplan document, section Spare cells.
+
+Plan
+----
+
+``eco/change2/change2.tcl`` adds one cluster at each of 20 centres. A cluster is four blocks of abutted
+cells, each with its own ``sg13g2_tielo`` in its middle that ties every input of the block (at most 8, the
+cells' fanout limit); outputs stay open:
+
+====== ========================================================== ======== =======
+Block  Cells                                                      Inputs   Width
+====== ========================================================== ======== =======
+0      sg13g2_sdfrbp_1, tie, sg13g2_mux2_1                        8        24.96 um
+1      2 x sg13g2_inv_1, 2 x sg13g2_buf_2, tie, 2 x sg13g2_nand2_1 8        13.44 um
+2      2 x sg13g2_nor2_1, tie, sg13g2_a21oi_1                     7        8.16 um
+3      sg13g2_o21ai_1, tie, sg13g2_xor2_1, sg13g2_xnor2_1         7        12.00 um
+====== ========================================================== ======== =======
+
+Each block goes where a run of fill cells holds it whole, clear of other nets' Metal1 and Via1 (the
+stretches that ``eco/change1/clear_sites.py`` lists from the routed 1.1 DEF) and of the blocks placed
+before it, as near its cluster's centre as the rows allow. The fill cells under it are removed and the
+parts of them that it leaves are filled again. The centres come from ``make change2-clusters``
+(``eco/change2/place_clusters.py``), a search that places the blocks the same way and moves one centre at
+a time while the worst reach does not grow.
+
+The plan step (``make change2-plan``, before any wire changes) gave, as the mean place of each cluster's
+four blocks and the spread, the largest distance in x plus y from that place to a block:
+
+============== ==================== ========= ============== ==================== =========
+Cluster        Place (um)           Spread    Cluster        Place (um)           Spread
+============== ==================== ========= ============== ==================== =========
+lane0capture   592, 268             19 um     lane2capture   982, 1010            64 um
+lane0pedestal  990, 424             35 um     lane2pedestal  1482, 1021           18 um
+lane0combiner  1488, 342            9 um      lane2combiner  1958, 1152           20 um
+lane1capture   798, 373             102 um    lane3capture   669, 1042            57 um
+lane1pedestal  1264, 366            151 um    lane3pedestal  1244, 1093           40 um
+lane1combiner  1791, 367            30 um     lane3combiner  1682, 1086           79 um
+bandAcapture   523, 392             14 um     bandBcapture   902, 1119            17 um
+inputsouth     310, 404             31 um     outputsouth    2032, 342            39 um
+inputnorth     313, 843             17 um     outputmiddle   2163, 660            9 um
+control        297, 1174            19 um     outputnorth    2084, 945            18 um
+============== ==================== ========= ============== ==================== =========
+
+The reach check on the plan's DEF (``eco/change2/reach.py``, 300 um) passed: the worst register lies
+297.4 um from the nearest MUX2 (``u_output.entry_beat[235]``), and every other type of the mix is within
+293 um of every register.
+
+The edit adds 360 cells (280 spares and 80 tie cells), removes and moves none of the cells of 1.1 (396
+fill cells are removed and 174 put back around the blocks; the frozen check counts no fill), and creates
+80 tie nets, one for each block, with 600 inputs on them. No existing net is touched. These are the goals
+of ``signoff/pxc_change2.toml``: cells_added 360, cells_removed 0, cells_moved 0, and nets_rerouted 100,
+that is the 80 tie nets and an allowance of 20 for neighbours that the router may move beside the new
+routes. The allowance is a quarter of the blocks, the rate of change 1, which moved one neighbour for its
+four gates on sites chosen the same way. The tie nets are routed incrementally; the edit fails on any
+slack miss and repairs nothing, since the spares carry no function.
