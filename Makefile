@@ -15,6 +15,7 @@ include flow/flow.mk
 include checks/checks.mk
 include tests/formal/formal.mk
 include eco/change1/change1.mk
+include eco/change2/change2.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 
@@ -36,20 +37,19 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
-# Release 1.0 from the sources, then change 1 on its routed database, the sign-off command on both,
-# the project's own checks on each layout, and the hand-off views of both with their checks. The
-# views and checks of release 1.1 are the ones handed off.
-signoff: final change1-final
+# Releases 1.0, 1.1 and 1.2 from the sources: 1.0 by the flow, change 1 on its routed database and
+# change 2 on that of 1.1. The layouts of 1.0 and 1.1 must equal those of their release run; release
+# 1.2 gets the sign-off command, the project's own checks and the hand-off views with their check,
+# and its views are compared with those of 1.1.
+signoff: final change1-final change2-final
 	status=0
-	$(MAKE) signoff-run || status=1
-	$(MAKE) change1-signoff-run || status=1
-	$(MAKE) own-checks SIGNOFF_OUT=$(BUILD)/signoff/pxc || status=1
-	$(MAKE) change1-own-checks || status=1
-	$(MAKE) views-1.0 || status=1
-	$(MAKE) views-check-1.0 || status=1
+	$(MAKE) released-check || status=1
+	$(MAKE) change2-signoff-run || status=1
+	$(MAKE) change2-own-checks || status=1
 	$(MAKE) views || status=1
 	$(MAKE) views-check || status=1
-	$(MAKE) change1-views-compare || status=1
+	$(MAKE) views-1.1 || status=1
+	$(MAKE) change2-views-compare || status=1
 	exit $$status
 
 clean:

@@ -8,7 +8,7 @@ CHANGE1_SOURCES := $(RTL) $(wildcard model/*.sv tb/*.sv) design.json
 CHANGE1_RTL := $(patsubst rtl/%,$(CHANGE1)/src/rtl/%,$(RTL))
 
 .PHONY: change1-src change1-synth change1-plan change1 change1-final change1-equivalence \
-	change1-equivalence-bad change1-lock-bench change1-signoff-run change1-own-checks views views-check-1.0 \
+	change1-equivalence-bad change1-lock-bench change1-signoff-run change1-own-checks views-1.1 views-check-1.0 \
 	change1-views-compare change1-views-compare-bad
 
 # the patched copy, and a design file that names it
@@ -122,7 +122,7 @@ CHANGE1_VIEWS_INPUTS := $(CHANGE1)/final/pxc.odb $(CHANGE1)/final/pxc.gds $(CHAN
 	$(filter-out $(BUILD)/final/% flow/views.tcl,$(VIEWS_INPUTS))
 $(CHANGE1_VIEWS)/inputs.sha256: $(CHANGE1_VIEWS_INPUTS)
 
-views: $(CHANGE1_VIEWS)/pxc.lef
+views-1.1: $(CHANGE1_VIEWS)/pxc.lef
 $(CHANGE1_VIEWS)/pxc.lef &: $(CHANGE1_VIEWS)/inputs.sha256
 	$(call hand_off_views,$(CHANGE1)/final,$(CHANGE1_VIEWS),$(CHANGE1)/views.tcl)
 
