@@ -1,5 +1,5 @@
 Change 2: spare-cell clusters for fixes in metal alone
-=====================================================
+======================================================
 
 Release 1.2 adds clusters of spare cells to the routed 1.1 database (``build/change1/final/pxc.odb``), so
 that a later fix can be made by changing metal and vias only. The function, the pins, outline, clock tree
@@ -13,14 +13,14 @@ Plan
 cells, each with its own ``sg13g2_tielo`` in its middle that ties every input of the block (at most 8, the
 cells' fanout limit); outputs stay open:
 
-====== ========================================================== ======== =======
-Block  Cells                                                      Inputs   Width
-====== ========================================================== ======== =======
-0      sg13g2_sdfrbp_1, tie, sg13g2_mux2_1                        8        24.96 um
-1      2 x sg13g2_inv_1, 2 x sg13g2_buf_2, tie, 2 x sg13g2_nand2_1 8        13.44 um
-2      2 x sg13g2_nor2_1, tie, sg13g2_a21oi_1                     7        8.16 um
-3      sg13g2_o21ai_1, tie, sg13g2_xor2_1, sg13g2_xnor2_1         7        12.00 um
-====== ========================================================== ======== =======
+===== =========================================================== ====== ========
+Block Cells                                                       Inputs Width
+===== =========================================================== ====== ========
+0     sg13g2_sdfrbp_1, tie, sg13g2_mux2_1                         8      24.96 um
+1     2 x sg13g2_inv_1, 2 x sg13g2_buf_2, tie, 2 x sg13g2_nand2_1 8      13.44 um
+2     2 x sg13g2_nor2_1, tie, sg13g2_a21oi_1                      7      8.16 um
+3     sg13g2_o21ai_1, tie, sg13g2_xor2_1, sg13g2_xnor2_1          7      12.00 um
+===== =========================================================== ====== ========
 
 Each block goes where a run of fill cells holds it whole, clear of other nets' Metal1 and Via1 (the
 stretches that ``eco/change1/clear_sites.py`` lists from the routed 1.1 DEF) and of the blocks placed
