@@ -59,3 +59,31 @@ that is the 80 tie nets and an allowance of 20 for neighbours that the router ma
 routes. The allowance is a quarter of the blocks, the rate of change 1, which moved one neighbour for its
 four gates on sites chosen the same way. The tie nets are routed incrementally; the edit fails on any
 slack miss and repairs nothing, since the spares carry no function.
+
+Attempt 1 (commit ``e9677ed``)
+------------------------------
+
+The edit placed the 80 blocks as planned and the router's incremental pass ended with no violation and no
+antenna violation, in under half a minute. Timing at the flow's extraction was that of 1.1 (slow setup
++0.560, hold +0.210 slow and +0.084 fast). The sign-off command's frozen and goals checks
+(``--only frozen,goals``) then failed on two counts:
+
+- clock_tree: 20 changes, each spare flop counted as added. The spare flops' clock pins are tied low and
+  join no clock net; the check counts every added register as a change to the tree. The configuration now
+  lists ``spare_*_flop_*`` under the frozen check's exceptions with that reason; the tree's buffers, their
+  places and the sinks of both clocks are otherwise compared as before.
+- nets_rerouted: 107 against the goal of 100. Besides the 80 tie nets, the router moved 27 neighbours to
+  make way, among them ``clknet_leaf_14_clk_core``. Twenty of them lay over the clusters of the west
+  column (``inputnorth``, ``inputsouth``, ``control``) and ``bandBcapture``, where the wires from the west
+  pins run densely on Metal2 to Metal4; in each case a wire of the neighbour passed over a block's pins on
+  Metal2. A site clear of other nets' Metal2 as well (``clear_sites.py --metal2``) left some clusters with
+  no place within 120 um, so the sites were not changed.
+
+Plan of attempt 2
+-----------------
+
+The edit holds every other net as a special net while the tie nets are routed, so that the router cannot
+move it, and reads the router's report: a net named in a violation together with a tie net is released
+and the violation area routed again. A trial of the held route on the database of attempt 1 ended with 20
+violations, between tie nets and 13 other nets, all at the blocks named above. The places, cells and tie
+nets are those of the plan, so the goals stand: at most 20 of the neighbours may move.

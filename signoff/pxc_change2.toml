@@ -15,6 +15,8 @@ gds = "build/change2/final/pxc.gds"
 [frozen]
 start = "build/change1/final/pxc.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["spare_*_flop_*"]
+reason = "the check counts each spare flop as a register added to the clock tree, though its clock pin is tied low and joins no clock net"
 
 # From the plan (make change2-plan): 20 clusters of 14 spares and 4 tie cells (the check counts no fill
 # cells), and one tie net for each of the 80 blocks. The allowance of 20 nets for neighbours that the

@@ -1,15 +1,17 @@
 """Lists the stretches of each cell row that signal wiring on Metal1 and Via1 keeps from a new cell.
 
-usage: clear_sites.py ROUTED.def OUT.txt
+usage: clear_sites.py ROUTED.def OUT.txt [--metal2]
 
 A new cell's pins and inner shapes are on Metal1, so a wire of another net there, or a Via1 landing
-on it, has to be rerouted. Each output line is "row_y x_start x_end" in database units, the wires'
-extent widened by the Metal1 spacing.
+on it, has to be rerouted. With --metal2, other nets' Metal2 and Via2 count too, since the wires to a
+new cell's pins come up on Metal2. Each output line is "row_y x_start x_end" in database units, the
+wires' extent widened by the Metal1 spacing.
 """
 import re
 import sys
 
 M1_HALF_WIDTH = 80
+M2_HALF_WIDTH = 100
 VIA1_HALF_SIZE = 155
 SPACING = 180
 ROW_HEIGHT = 3780
@@ -17,8 +19,8 @@ ROW_HEIGHT = 3780
 point_re = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
-def shapes(statement):
-    """Metal1 and Via1 boxes of one routing statement of a net."""
+def shapes(statement, metal2=False):
+    """Metal1 and Via1 boxes of one routing statement of a net, and Metal2 and Via2 ones if asked."""
     layer_match = re.match(r"\s*(?:\+\s*ROUTED|NEW)\s+(\S+)", statement)
     if not layer_match:
         return
@@ -42,9 +44,23 @@ def shapes(statement):
     if via and via.group(1).startswith("Via1") and layer in ("Metal1", "Metal2"):
         x, y = points[-1]
         yield (x - VIA1_HALF_SIZE, y - VIA1_HALF_SIZE, x + VIA1_HALF_SIZE, y + VIA1_HALF_SIZE)
+    if not metal2:
+        return
+    if layer == "Metal2" and rect:
+        x, y = points[0]
+        left, bottom, right, top = map(int, rect.groups())
+        yield (x + left, y + bottom, x + right, y + top)
+    elif layer == "Metal2" and len(points) >= 2:
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        yield (min(xs) - M2_HALF_WIDTH, min(ys) - M2_HALF_WIDTH, max(xs) + M2_HALF_WIDTH, max(ys) + M2_HALF_WIDTH)
+    if via and via.group(1).startswith("Via2") and layer in ("Metal2", "Metal3"):
+        x, y = points[-1]
+        yield (x - VIA1_HALF_SIZE, y - VIA1_HALF_SIZE, x + VIA1_HALF_SIZE, y + VIA1_HALF_SIZE)
 
 
-def main(def_path, out_path):
+def main(def_path, out_path, *options):
+    metal2 = "--metal2" in options
     row_ys = set()
     blocked = []
     in_nets = False
@@ -59,7 +75,7 @@ def main(def_path, out_path):
             elif in_nets:
                 text = line.strip()
                 if text.startswith("+ ROUTED") or text.startswith("NEW"):
-                    blocked.extend(shapes(text))
+                    blocked.extend(shapes(text, metal2))
     if not row_ys or not blocked:
         sys.exit(f"clear sites: no rows or no wiring read from {def_path}")
 
@@ -71,8 +87,8 @@ def main(def_path, out_path):
                 lines.append(f"{row_y} {left - SPACING} {right + SPACING}")
     with open(out_path, "w") as file:
         file.write("\n".join(sorted(set(lines), key=lambda text: tuple(map(int, text.split())))) + "\n")
-    print(f"clear sites: {len(blocked)} Metal1 and Via1 shapes, {len(set(lines))} blocked stretches in {len(rows)} rows")
+    print(f"clear sites: {len(blocked)} wiring shapes, {len(set(lines))} blocked stretches in {len(rows)} rows")
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:3])
+    main(*sys.argv[1:])

@@ -57,6 +57,12 @@ set blocks {
     {o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1}
 }
 
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || $net eq ""} { fail "no net $name" }
+    return $net
+}
+
 proc master {name} {
     set cell [$::db findMaster $name]
     if {$cell eq "NULL" || $cell eq ""} { fail "no cell $name" }
@@ -302,12 +308,45 @@ if {[info exists ::env(CHANGE2_PLAN)]} {
     exit 0
 }
 
+# Every other net is held as a special net while the tie nets are routed, so that the router cannot move
+# it to make way. Where a tie net can reach a pin only through another net's wire, the router reports a
+# violation between the two; only those nets are released and routed again with the tie nets.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $tie_nets $net] >= 0} continue
+    $net setSpecial
+    lappend held $net
+}
+puts "change2: [llength $held] nets held"
 global_route -end_incremental -congestion_report_file build/change2/layout/congestion.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc build/change2/layout/drc.rpt -bottom_routing_layer $bottom_layer \
+detailed_route -output_drc build/change2/layout/drc_held.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+set released {}
+set violations [detailed_route_num_drvs]
+set file [open build/change2/layout/drc_held.rpt a+]
+seek $file 0
+while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    set names [regexp -all -inline {net:\S+} $line]
+    if {![llength [lsearch -all -glob $names "net:spare_*_low_*"]]} continue
+    foreach name $names {
+        set name [string range $name 4 end]
+        if {[string match spare_*_low_* $name] || [lsearch -exact $released $name] >= 0} continue
+        lappend released $name
+    }
+}
+close $file
+puts "change2: $violations violations with the other nets held; released [llength $released]: [join $released]"
+if {$violations > 0} {
+    foreach name $released { [find_net $name] clearSpecial }
+    detailed_route -output_drc build/change2/layout/drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+}
+foreach net $held { $net clearSpecial }
 check_antennas -report_file build/change2/layout/antenna.rpt
 puts "change2: [detailed_route_num_drvs] router violations"
+if {[detailed_route_num_drvs] > 0} { fail "the router left violations" }
 
 write_db build/change2/layout/pxc.odb
 write_def build/change2/layout/pxc.def
