@@ -70,9 +70,10 @@ scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data", "u_regs.response_data", "u_regs.response_error"]
 reason = "request and response words held stable while the toggles differ or agree"
 
-# Power and IR drop are judged while the workload's four frames stream back to back, from 31.93 to
-# 66.06 us of that run, and not over the calibration fill ahead of them, which draws less than half.
-# The workload run fails if its frames no longer cover this window.
+# Power and IR drop are judged while the workload's four frames stream back to back, and not over the
+# calibration fill ahead of them, which draws less than half. The window is named by the FIGURE lines
+# of that run, which give the edges at which the first and the last streamed beat are accepted, so it
+# follows the core period. The run fails unless those beats come back to back.
 [power]
-from_ns = 32000.0
-to_ns = 66000.0
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
