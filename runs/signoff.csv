@@ -1,6 +1,8 @@
 name,figure,value
 pxc,bench_latency_max_cycles,11
 pxc,bench_pixels_per_lane_cycle,1
+pxc,bench_stream_end_ns,66059.5
+pxc,bench_stream_start_ns,31931.7
 pxc,cell_area_um2,578710
 pxc,core_area_um2,3.26897e+06
 pxc,die_area_um2,3.35019e+06
@@ -16,6 +18,8 @@ pxc,timed_endpoints,29400
 pxc,wire_length_um,3.21306e+06
 pxc_change1,bench_latency_max_cycles,11
 pxc_change1,bench_pixels_per_lane_cycle,1
+pxc_change1,bench_stream_end_ns,66059.5
+pxc_change1,bench_stream_start_ns,31931.7
 pxc_change1,cell_area_um2,578746
 pxc_change1,core_area_um2,3.26897e+06
 pxc_change1,die_area_um2,3.35019e+06
