@@ -87,3 +87,22 @@ move it, and reads the router's report: a net named in a violation together with
 and the violation area routed again. A trial of the held route on the database of attempt 1 ended with 20
 violations, between tie nets and 13 other nets, all at the blocks named above. The places, cells and tie
 nets are those of the plan, so the goals stand: at most 20 of the neighbours may move.
+
+Attempt 2 (commit ``bd91b26``)
+------------------------------
+
+With 33,027 nets held, the first pass ended with 20 violations, between tie nets and 15 other nets
+(``_02300_``, ``net41892``, ``net35517``, ``u_regs.u_port_ready_sync.second``, ``u_input.port_count[14]``,
+``net39788``, ``u_input.port_residue[36]``, ``net40149``, ``net41298``, ``net41275``, ``net41259``,
+``net40972``, ``g_lane[3].u_lane.u_line_buffer.entry[44]``, ``g_lane[0].u_lane.stage4_residue[3]`` and
+``g_lane[2].u_lane.u_combiner.stage5_product_high[11]``). These were released and the second pass ran for
+four minutes, but it ended with 3 violations between a tie net and the MUX2 of its own block
+(``spare_inputsouth_low_0`` and ``spare_lane2capture_low_0``, Metal1 spacing and a short beside the mux's
+pins), which no released net touched, so the edit stopped as the script demands.
+
+Plan of attempt 3
+-----------------
+
+Where violations are left after the second pass, every net is freed and the router runs once more; it
+works only where violations are, so only the nets around those two blocks may move. Places, cells and
+goals stay.

@@ -344,6 +344,12 @@ if {$violations > 0} {
         -top_routing_layer $top_layer -verbose 1
 }
 foreach net $held { $net clearSpecial }
+# what is left lies between a tie net and its own block; the nets around it may then make way
+if {[detailed_route_num_drvs] > 0} {
+    puts "change2: [detailed_route_num_drvs] violations left, routed again with every net free"
+    detailed_route -output_drc build/change2/layout/drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+}
 check_antennas -report_file build/change2/layout/antenna.rpt
 puts "change2: [detailed_route_num_drvs] router violations"
 if {[detailed_route_num_drvs] > 0} { fail "the router left violations" }
