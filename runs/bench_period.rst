@@ -2,7 +2,7 @@ Testbench at any core period
 ============================
 
 The sign-off bench runs each entry of the design file with ``+period_ns`` set to the core period, and the
-power check runs the workload on the final netlist at the signed-off period. Before commit ``378ba29`` the
+power check runs the workload on the final netlist at the signed-off period. Before commit ``ab8db1d`` the
 workload run failed unless its streaming frames covered a fixed window of 32,000 to 66,000 ns, and
 ``[power]`` in ``signoff/pxc.block.toml`` judged power over the same numbers. Both held only at 8.333 ns.
 At 7.5 ns the four frames stream from 29.60 to 60.32 us and the run failed::
@@ -80,7 +80,7 @@ Runs
 
 ``make tb-run`` now takes ``RELEASE`` (1.0, or 1.1 by default, with 1.2 on the sources of 1.1) and
 ``PERIOD_NS`` (by default the design's 8.333), and reads the runs from the release's design file. Runs
-B2 and B3 are the whole bench of the 1.1 sources on commit ``3a5e8b1``, with
+B2 and B3 are the whole bench of the 1.1 sources on commit ``5bbb35f``, with
 ``make tb-run RELEASE=1.1 PERIOD_NS=8.333`` and ``PERIOD_NS=7.5``. Times are the simulated end of each
 run.
 
@@ -124,13 +124,13 @@ Commit                         8.333 ns                7.5 ns
 ============================== ======================= =======================
 ``2b5c8fb`` (before)           12 of 12 pass           10 of 12 pass (workload
                                                        window, resets seed 9)
-``3a5e8b1`` (B2, B3)           12 of 12 pass           12 of 12 pass
+``5bbb35f`` (B2, B3)           12 of 12 pass           12 of 12 pass
 ============================== ======================= =======================
 
-On the same commit the 1.0 sources (``make tb-run RELEASE=1.0``, 11 runs) passed at both periods, and
+With the bench files of commit ``8904fe2`` the 1.0 sources (``make tb-run RELEASE=1.0``, 11 runs) passed at both periods, and
 ``make tb-four-state`` passed every run of 1.1 at both periods and of 1.0 at 8.333 ns.
 ``signoff run --only lock,design,bench,coverage,mutants`` passed on both configurations on commit
-``378ba29``, whose bench files equal those of ``3a5e8b1``, with mutants 30 of 30 and 20 of 20 on each.
+``ab8db1d``, whose bench files equal those of ``8904fe2``, with mutants 30 of 30 and 20 of 20 on each.
 
 The power check (``signoff run signoff/pxc.toml --only power``) was run once on a final layout of
 release 1.0 from an earlier build of unchanged sources, and took its window from the new figures::

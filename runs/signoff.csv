@@ -11,7 +11,7 @@ pxc,exceptions,12
 pxc,hold_slack_ns,0.103194
 pxc,max_delays_ns,41.666
 pxc,period_ns,8.333
-pxc,power_mw,107.906
+pxc,power_mw,107.831
 pxc,setup_slack_ns,0.491041
 pxc,synth_cells,23614
 pxc,timed_endpoints,29400
@@ -28,7 +28,7 @@ pxc_change1,exceptions,12
 pxc_change1,hold_slack_ns,0.103194
 pxc_change1,max_delays_ns,41.666
 pxc_change1,period_ns,8.333
-pxc_change1,power_mw,107.499
+pxc_change1,power_mw,107.425
 pxc_change1,setup_slack_ns,0.491029
 pxc_change1,synth_cells,23599
 pxc_change1,timed_endpoints,29400
