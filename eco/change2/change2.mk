@@ -63,6 +63,7 @@ $(CHANGE2)/final/pxc.odb $(CHANGE2)/final/pxc.def $(CHANGE2)/final/pxc.v $(CHANG
 	PICTURE_DEF=$$final/pxc.def PICTURE_PNG=$$final/pxc.png \
 		$(PICTURE) -gui -exit eco/change2/picture.tcl > $$final/picture.log 2>&1 \
 		|| { tail -20 $$final/picture.log; exit 1; }
+	test -s $$final/pxc.png || { grep -i 'image' $$final/picture.log; exit 1; }
 
 # every register within reach of each cell type of the mix
 change2-reach: $(CHANGE2)/final/pxc.def
