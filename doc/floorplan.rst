@@ -105,3 +105,122 @@ with derates. Skew and the register and SRAM columns (earliest, mean and latest)
 early and late, so that the derates' spread is not counted as skew. The lead is the mean arrival at a bank's
 64 capture registers and its lane's 52 write registers less the arrival at the macro's clock pin, over the
 eight macros. ``clk_reg`` reaches its 85 registers at 0.379 to 0.400 ns at the slow corner.
+
+Spare cells
+-----------
+
+Release 1.2 adds clusters of spare cells to the routed layout of release 1.1, so that a later fix can be
+made by changing metal and vias alone, without new base masks. The spares carry no function: their inputs
+are tied low and their outputs are open until a fix uses them. The edit and its attempts are in the run
+record Change 2.
+
+Mix
+~~~
+
+A late fix in this design most likely changes a condition in the resolver, the pedestal tracker or the
+control (a missing or inverted term, as change 1 was), a bit of the combiner's arithmetic or of a compare,
+a select, or the timing of one signal by a cycle. Each cluster therefore offers:
+
+=========================== ======= ===============================================================
+Cell                        Count   For
+=========================== ======= ===============================================================
+``sg13g2_inv_1``            2       an inverted term, or with a NAND or NOR an AND or OR
+``sg13g2_buf_2``            2       a long wire to a spare, or a delay
+``sg13g2_nand2_1``          2       a gating term
+``sg13g2_nor2_1``           2       a gating term (change 1's AND of TRACK and PREV_VALID is one)
+``sg13g2_a21oi_1``          1       an AND-OR term, a carry
+``sg13g2_o21ai_1``          1       an OR-AND term, a carry
+``sg13g2_mux2_1``           1       a changed select or a bypass
+``sg13g2_xor2_1``           1       a sum bit or a compare
+``sg13g2_xnor2_1``          1       an equality bit or a compare
+``sg13g2_sdfrbp_1``         1       a register of a pipeline stage (the design's register cell)
+``sg13g2_tielo``            4       ties for the inputs of the cluster, at most 8 inputs each
+=========================== ======= ===============================================================
+
+The cells stand in four blocks, each with its tie cell in the middle: the flop with the mux, the
+inverters, buffers and NAND gates, the NOR gates with the AOI, and the OAI with the XOR and XNOR. A
+cluster is 14 spares and 4 tie cells: enough for several one-gate fixes like those of change 1, or one
+fix of a few gates and a register.
+
+Spare flops stay out of the scan chains: SCE and SCD are tied low as well as D, CLK and RESET_B, so
+the flop is held in reset with its clock stopped. A fix that uses one breaks the ties of CLK and
+RESET_B and wires CLK to the nearest leaf net of ``clk_core`` and RESET_B to the synchronized reset of that part of the
+design. That adds one sink to the tree: the frozen check of the later release then reports the spare
+flop as added to the clock tree and lists it under its exceptions, and the leaf's added load is timed
+by the whole sign-off run. Its scan inputs stay tied, so the flop stays out of the chains, and the
+chains' lengths and the scan check stand.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+There are 20 clusters, 280 spares and 80 tie cells: 360 cells, 1.1% of the 32,361 routed cells of
+release 1.1. Wherever the block's size is compared with the specification's about 32,000 cells, the
+spares are counted apart: the sign-off command's cell count of 1.2 includes them, and the README and
+release notes give both figures. The number of clusters is set by the reach below: with 18 clusters
+the same search left the worst register 302 um or more from a spare of some type, since the lanes'
+capture registers run along the whole 1,600 um of each macro row.
+
+Clusters are placed from the data flow. Each lane has one among the registers of its input capture
+and resolver stages (``laneNcapture``), one among those of its pedestal and write-back stages
+(``laneNpedestal``) and one among its combiner stages (``laneNcombiner``); band A (lanes 0 and 1) and
+band B (lanes 2 and 3) each have one more along the capture rows at the west end (``bandAcapture``,
+``bandBcapture``). The west column has two for the input port (``inputsouth``, ``inputnorth``) and one
+for the control and the register port (``control``), and the east column three for the output
+formatter (``outputsouth``, ``outputmiddle``, ``outputnorth``). The two lanes of a band share its area,
+so a cluster serves both. The blocks go on sites clear of other nets' Metal1 and Via1; the places are
+in the run record Change 2.
+
+Reach
+~~~~~
+
+A fix wires a spare in among existing cells, so the wire runs from the register's logic to the spare
+and back: at most twice the distance from the register to the cluster. The budget for that wire comes
+from the block's worst setup slack at the slow corner, +0.820 ns (run F8): one spare gate takes up to
+0.36 ns (``sg13g2_xor2_1`` into 23 fF, slow Liberty), and 0.06 ns is kept as margin, which leaves
+0.40 ns for the wire. Routed wire has 0.150 fF per um at the slow corner (the slope of net capacitance
+over routed length of the 2,302 nets longer than 200 um, in the slow parasitics of run F8, by
+``eco/change2/wire_capacitance.py``), and a driver of drive strength 1 adds 4.4 ps per fF there
+(``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_nand2_1`` between 23 and 108 fF), so a um of wire costs
+0.66 ps. 0.40 ns buys about 600 um of wire, and the reach is therefore 300 um, measured from cell centre
+to cell centre in x plus y.
+
+``eco/change2/reach.py`` measures it on the layout: for each of the 4,744 registers and each type of
+the mix, the distance to the nearest spare of that type. On the 1.2 layout
+(``make change2-reach``) every register lies within reach of every type:
+
+=========== ======= ======================= =============================================
+Type        Spares  Worst distance (um)     Register
+=========== ======= ======================= =============================================
+INV         40      292.9                   ``g_lane[3].u_lane.capture_bank0[18]``
+BUF         40      287.0                   ``g_lane[0].u_lane.capture_bank0[62]``
+NAND2       40      291.4                   ``g_lane[0].u_lane.capture_bank0[62]``
+NOR2        40      281.3                   ``g_lane[2].u_lane.capture_bank0[12]``
+AOI21       20      282.1                   ``g_lane[2].u_lane.capture_bank0[12]``
+OAI21       20      286.0                   ``g_lane[3].u_lane.capture_bank0[19]``
+MUX2        20      297.4                   ``u_output.entry_beat[235]``
+XOR2        20      287.0                   ``g_lane[0].u_lane.capture_bank0[62]``
+XNOR2       20      287.2                   ``g_lane[3].u_lane.capture_bank0[20]``
+flop        20      292.1                   ``g_lane[1].u_lane.capture_bank1[4]``
+=========== ======= ======================= =============================================
+
+The capture rows' middle registers and the output formatter's far corner are the farthest. The check
+fails if any register lies beyond 300 um of some type; ``make change2-reach-bad`` takes the lane 2
+pedestal cluster out of the DEF and sees it fail (27 registers beyond 300 um of an inverter,
+and up to 340 um from a NAND2).
+
+Using a spare in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix after the base masks may change Metal1 to Metal5 and Via1 to Via4, the layers that the block's
+signals use. Activ, GatPoly, the implants and Cont stay, and so do TopMetal1 and the grid. The later
+release's sign-off configuration keeps ``base_layers`` in its frozen check (the same cells in the same
+places, fill cells too), besides the ports, pins, outline and clock tree.
+
+Each spare input is joined to its block's tie cell by a short wire. A fix cuts that wire at the input
+and routes its own net to the pin; the tie cell stays, driving the inputs that are still tied, or
+nothing. Outputs are open, so a fix only routes to them. The spares and the tie nets are marked
+dont_touch in the database, and their names (``spare_CLUSTER_KIND_N``, ``spare_CLUSTER_low_N``) say
+what they are, so that no repair step or later edit resizes, buffers or removes them; the edit that
+uses a spare clears the mark of that cell alone. Release 1.2 does not use any spare: the fix itself,
+its routing with the base layers frozen, its timing and the clock tree check with an added sink are
+left to the release that makes it.
