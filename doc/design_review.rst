@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, and a second reading of the plan
 added the cases S1 to S5. Each finding below was fixed in the plan or the specification before the RTL was
 written, and each names the test or run that covers it. C1 is the change of release 1.1, made after release 1.0
-as an edit of its routed layout. Bench runs are named by their plusargs. S4 cannot be
-shown by RTL simulation, in which both synchronizers resolve in the same cycle.
+as an edit of its routed layout, and C2 the spare cells of release 1.2. Bench runs are named by their
+plusargs. S4 cannot be shown by RTL simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
 ID   Failing case                                 Severity Fix                                      Covered by
@@ -59,4 +59,8 @@ C1   The first frame after a fill with            medium   From release 1.1 a da
      CLEAR_PREV integrates for an undefined time;          PREV_VALID = 1 as read; made as an edit  (2,453 errors on the 1.0 RTL), the
      release 1.0 tracked its pedestals toward              of the routed 1.0 layout, one gate a     sign-off fault that removes the term,
      residues that measured no dark level                  lane                                     and runs F8 and F9
+C2   A late fix in one lane's combiner needs an   medium   From release 1.2, 20 clusters of spare   ``make change2-reach`` on the 1.2 layout
+     XOR2 and finds none within reach, so it               cells with XOR2 and XNOR2 among them,    (every register within 300 um of each
+     needs new base masks, or its wire costs               placed so that every register lies       type; worst 297.4 um) and its bad case
+     more than the path's slack                            within 300 um of each type               without the lane 2 pedestal cluster
 ==== ============================================ ======== ======================================== ==========================================
