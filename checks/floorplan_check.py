@@ -200,6 +200,7 @@ def loads_through_buffers(net):
 
 
 lengths = []
+chained = set()
 for chain in range(CHAINS):
     net = pin_net.get(("PIN", f"scan_in[{chain}]"))
     length = 0
@@ -215,13 +216,19 @@ for chain in range(CHAINS):
         if not links:
             break
         inst = links[0][0]
+        chained.add(inst)
         length += masters[inst] == SCAN_FLOP
         net = pin_net.get((inst, "Q"))
     lengths.append(length)
     if not ends:
         fail(f"chain {chain} does not reach scan_out[{chain}]")
-flops = sum(1 for c in components if c[1] == SCAN_FLOP)
-note(f"scan chains of {lengths} flops, {flops} scan flops in all")
+# spare flops (release 1.2 on) stay out of the chains, with their scan inputs tied
+spares = {c[0] for c in components if c[1] == SCAN_FLOP and c[0].startswith("spare_")}
+flops = sum(1 for c in components if c[1] == SCAN_FLOP) - len(spares)
+note(f"scan chains of {lengths} flops, {flops} scan flops in all"
+     + (f", and {len(spares)} spare flops out of the chains" if spares else ""))
+if spares & chained:
+    fail(f"spare flops in a chain: {sorted(spares & chained)}")
 if len(lengths) != CHAINS or sum(lengths) != flops or max(lengths) - min(lengths) > 2:
     fail(f"chains are not {CHAINS} balanced chains through every flop")
 

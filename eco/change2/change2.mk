@@ -11,7 +11,7 @@ SPARE_MIX := inv=sg13g2_inv_* buf=sg13g2_buf_* nand2=sg13g2_nand2_* nor2=sg13g2_
 	flop=sg13g2_sdfrbp_*
 
 .PHONY: change2-plan change2-clusters change2 change2-final change2-reach change2-reach-bad change2-equivalence \
-	change2-equivalence-bad change2-signoff-run change2-own-checks views views-check-1.1 change2-views-compare \
+	change2-equivalence-bad change2-signoff-run change2-own-checks change2-chains-bad views views-check-1.1 change2-views-compare \
 	released-check released-check-bad
 
 # where other nets' Metal1 and Via1 keep a new cell off a row, from the routed 1.1 DEF
@@ -152,3 +152,15 @@ released-check-bad: $(CHANGE1)/final/pxc.def
 	  exit 1
 	fi
 	echo "released: refused a changed 1.1 DEF"
+
+# the chain check must refuse a flop out of the chains that is not named a spare
+change2-chains-bad: $(CHANGE2)/final/pxc.def
+	set -e
+	mkdir -p $(CHANGE2)/bad
+	sed 's/spare_control_flop_0/control_flop_extra/g' $(CHANGE2)/final/pxc.def > $(CHANGE2)/bad/unchained.def
+	if python3 checks/floorplan_check.py flow/settings.tcl $(CHANGE2)/bad/unchained.def > $(CHANGE2)/bad/chains.log 2>&1; then
+	  echo "floorplan check: passed a flop outside the chains"
+	  exit 1
+	fi
+	grep FAIL $(CHANGE2)/bad/chains.log
+	echo "floorplan check: refused a flop outside the chains that is not a spare"
