@@ -52,10 +52,12 @@ def read_macro(path):
 
 
 number_re = re.compile(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?")
+pin_re = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)')
 
 
 def compare_liberty(old_path, new_path):
-    """The largest difference of a value in the tables, in ns or pF, or None if the structure differs."""
+    """The largest difference of a value in the tables, in ns or pF, or None if the structure differs, with
+    the count of changed lines and the largest difference under each pin."""
     with open(old_path) as old_file, open(new_path) as new_file:
         old_lines = old_file.read().splitlines()
         new_lines = new_file.read().splitlines()
@@ -63,15 +65,22 @@ def compare_liberty(old_path, new_path):
         return None, 0
     largest = 0.0
     changed = 0
+    by_pin = {}
+    pin = None
     for old_line, new_line in zip(old_lines, new_lines):
+        named = pin_re.search(old_line)
+        if named:
+            pin = named.group(1)
         if old_line == new_line:
             continue
         if number_re.sub("#", old_line) != number_re.sub("#", new_line):
-            return None, changed
+            return None, changed, by_pin
         changed += 1
         for old_value, new_value in zip(number_re.findall(old_line), number_re.findall(new_line)):
-            largest = max(largest, abs(float(old_value) - float(new_value)))
-    return largest, changed
+            change = abs(float(old_value) - float(new_value))
+            largest = max(largest, change)
+            by_pin[pin] = max(by_pin.get(pin, 0.0), change)
+    return largest, changed, by_pin
 
 
 def main(old_folder, new_folder):
@@ -98,13 +107,17 @@ def main(old_folder, new_folder):
         print(f"compare lef: pass, size, {pins} pins and the obstructions are equal")
 
     for corner in ("slow", "fast"):
-        largest, changed = compare_liberty(f"{old_folder}/pxc_{corner}.lib", f"{new_folder}/pxc_{corner}.lib")
+        largest, changed, by_pin = compare_liberty(f"{old_folder}/pxc_{corner}.lib", f"{new_folder}/pxc_{corner}.lib")
         if largest is None:
             print(f"compare liberty: {corner} FAIL, pins or arcs differ")
             failed = True
         else:
             print(f"compare liberty: {corner} pass, same pins and arcs, {changed} lines with new values, "
                   f"largest change {largest:.5f}")
+            ranked = sorted(by_pin.items(), key=lambda item: -item[1])[:4]
+            if ranked:
+                print(f"compare liberty: {corner} largest by pin: "
+                      + ", ".join(f"{name} {value:.5f}" for name, value in ranked))
     return 1 if failed else 0
 
 
