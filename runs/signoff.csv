@@ -33,3 +33,20 @@ pxc_change1,setup_slack_ns,0.491029
 pxc_change1,synth_cells,23599
 pxc_change1,timed_endpoints,29400
 pxc_change1,wire_length_um,3.21453e+06
+pxc_change2,bench_latency_max_cycles,11
+pxc_change2,bench_pixels_per_lane_cycle,1
+pxc_change2,bench_stream_end_ns,66059.5
+pxc_change2,bench_stream_start_ns,31931.7
+pxc_change2,cell_area_um2,583174
+pxc_change2,core_area_um2,3.26897e+06
+pxc_change2,die_area_um2,3.35019e+06
+pxc_change2,excepted_endpoints,164
+pxc_change2,exceptions,12
+pxc_change2,hold_slack_ns,0.103194
+pxc_change2,max_delays_ns,41.666
+pxc_change2,period_ns,8.333
+pxc_change2,power_mw,107.427
+pxc_change2,setup_slack_ns,0.490769
+pxc_change2,synth_cells,23599
+pxc_change2,timed_endpoints,29400
+pxc_change2,wire_length_um,3.21585e+06
