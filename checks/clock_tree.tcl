@@ -65,8 +65,18 @@ foreach line [split $text "\n"] {
 if {$bare} { fail "$bare clock drivers have no parasitics" }
 
 # sinks: every register and macro clock pin, each on one of the block's clocks
+# Spare flops (release 1.2 on, named spare_*) have their clock pins tied low until a fix uses one.
 set sinks [all_registers -clock $clock -clock_pins]
-set all_sinks [all_registers -clock_pins]
+set all_sinks {}
+set spares 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spares
+    } else {
+        lappend all_sinks $pin
+    }
+}
+if {$spares} { puts "clock tree: $spares spare flops with their clocks tied, left out" }
 set clocked 0
 foreach other [all_clocks] {
     incr clocked [llength [all_registers -clock $other -clock_pins]]

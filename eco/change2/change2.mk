@@ -11,8 +11,8 @@ SPARE_MIX := inv=sg13g2_inv_* buf=sg13g2_buf_* nand2=sg13g2_nand2_* nor2=sg13g2_
 	flop=sg13g2_sdfrbp_*
 
 .PHONY: change2-plan change2-clusters change2 change2-final change2-reach change2-reach-bad change2-equivalence \
-	change2-equivalence-bad change2-signoff-run change2-own-checks change2-chains-bad views views-check-1.1 change2-views-compare \
-	released-check released-check-bad
+	change2-equivalence-bad change2-signoff-run change2-own-checks change2-chains-bad change2-clock-bad views \
+	views-check-1.1 change2-views-compare released-check released-check-bad
 
 # where other nets' Metal1 and Via1 keep a new cell off a row, from the routed 1.1 DEF
 $(CHANGE2)/layout/clear_sites.txt: $(CHANGE1)/final/pxc.def eco/change1/clear_sites.py
@@ -164,3 +164,16 @@ change2-chains-bad: $(CHANGE2)/final/pxc.def
 	fi
 	grep FAIL $(CHANGE2)/bad/chains.log
 	echo "floorplan check: refused a flop outside the chains that is not a spare"
+
+# the clock tree check must refuse a register without a clock that is not named a spare
+change2-clock-bad: $(CHANGE2)/final/pxc.def
+	set -e
+	mkdir -p $(CHANGE2)/bad
+	sed 's/spare_control_flop_0/control_flop_extra/g' $(CHANGE2)/final/pxc.def > $(CHANGE2)/bad/unclocked.def
+	if $(CHECK_MAKE) clock-tree CHECK_DEF=$(CHANGE2)/bad/unclocked.def CHECKS_BUILD=$(CHANGE2)/bad \
+	  SIGNOFF_OUT=$(CHANGE2)/signoff/pxc_change2 CLOCK_CORNERS=slow_1p08V_125C > $(CHANGE2)/bad/clock.log 2>&1; then
+	  echo "clock tree: passed a register without a clock"
+	  exit 1
+	fi
+	grep 'FAIL' $(CHANGE2)/bad/clock.log | head -3
+	echo "clock tree: refused a register without a clock that is not a spare"
