@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds clusters of spare cells to the layout of release 1.1, so that a later fix can be made in metal
+alone. The function, the pins, the outline, the clock tree and every placed cell of 1.1 are unchanged. The
+README names its commit and the release run that signed it off.
+
+The change
+~~~~~~~~~~
+
+Twenty clusters of 14 spare cells and 4 tie cells stand among the registers of each lane's capture,
+pedestal and combiner stages, at the west end of each band, at the input port, the control and register
+port, and the output formatter (floorplan, section Spare cells). Each cluster has two inverters, two
+buffers, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, an XNOR2 and one scan flop of the
+design's register cell. Every register lies within 300 um of a spare of each type, the reach that a fix
+on the block's worst path can afford at the slow corner. The spares' inputs are tied low, their outputs
+are open, the spare flops stay out of the scan chains with their clocks tied, and all are marked so that
+no repair or later edit resizes or removes them.
+
+The spares carry no function. They are counted apart wherever the block's size is compared with the
+specification's: 360 cells added to the 32,361 of release 1.1 (280 spares and 80 tie cells).
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The RTL, constraints and flow scripts of releases 1.0 and 1.1 are as they were, and ``make`` still rebuilds
+both layouts with the DEF and GDS of their release runs (``make released-check``). The change stands in
+``eco/change2``: a script on the routed 1.1 database that places the spare blocks on fill sites clear of
+other nets' Metal1 and Via1, ties them and routes the tie nets with the other nets held in place, a reach
+check and its search of cluster centres, and its own sign-off configuration, ``signoff/pxc_change2.toml``:
+the same locked limits, the 1.1 synthesis as the reference of equivalence, a frozen table that keeps ports,
+pins, pin order, outline, clock tree and placement of the routed 1.1 layout (the spare flops excepted, since
+the check counts any added register as a change of the tree), and goals on the edit's size: 360 cells
+added, none removed or moved, at most 100 nets rerouted. The edit took three attempts (run record Change 2):
+the router moved 27 neighbours in the first, left three violations in the second, and moved 17 in the third.
+
+What differs in the hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS, the netlist (360 cells and 80 nets more), the SPEF and the Liberty views differ from those of 1.1.
+The LEF abstract, both SDC files and the slice placement script with its list and sites are the same byte
+for byte. The Liberty views have the same pins and arcs; values moved by up to 15.4 ps at slow (``scan_out[6]``) and
+7.9 ps on a result bit, and by at most 5.7 ps at fast (run V2; Integration notes, section Release 1.2).
+
+Known limits
+~~~~~~~~~~~~
+
+Those of releases 1.1 and 1.0 below hold, and:
+
+- The reset distribution is the first thing that a faster core clock would have to fix. The worst
+  recovery path, +0.491 ns at the slow corner, is a chain of 37 slew buffers from the core reset
+  synchronizer to lane 3, 6.8 ns from clock to pin (run record Full sign-off of the routed block, section
+  What limits the block). Release 1.2 leaves it as it is, since changing it would move placed cells.
+- No spare is used, so no fix in metal alone has been made or signed off on this layout. The frozen
+  check of the base layers, the clock tree check with a spare flop added, and the timing of a fix through
+  a spare are left to the release that makes one.
+- The reach is judged from cell centre to cell centre in x plus y; a route that must detour around the
+  SRAMs is longer.
+- The spare flops have no scan access, so a fix that uses one adds a register that the scan chains do
+  not test.
+
 Release 1.1
 -----------
 
