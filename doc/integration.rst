@@ -4,6 +4,21 @@ Integration notes
 ``pxc`` is delivered as one hard block with its GDS, LEF abstract, final netlist, Liberty views at the slow and
 fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and time it.
 
+Release 1.2
+-----------
+
+Release 1.2 adds 20 clusters of spare cells to the routed layout of release 1.1 (floorplan, section Spare
+cells); the function is that of 1.1. Its views replace those of 1.1. The LEF abstract, both SDC files and
+the slice placement files are the same as those of 1.1 byte for byte, so the chip's floorplan, pin access,
+power feed and constraints stand. The Liberty views have the same pins and arcs; the largest moves are 15.4 ps at
+slow on ``scan_out[6]``, then 7.9, 6.1 and 4.5 ps on ``res_data[30]``, ``res_data[38]`` and ``res_data[42]``,
+and at fast 5.7 ps on ``scan_out[6]`` and at most 2.5 ps elsewhere (``make change2-views-compare``, run V2).
+The edit rerouted 17 of the block's nets and added the tie nets' wires beside others; which of these moved
+each arc was not traced. The chip must take the new GDS for its merge, DRC and LVS (360 cells more),
+the new netlist for LVS and simulation (the spares stand in it, unconnected at their outputs), and the new
+SPEF and Liberty for its timing, and rerun those checks. A later metal-only fix of the block will change the
+GDS, netlist, SPEF and Liberty again, but no base layer, pin or outline.
+
 Release 1.1
 -----------
 
