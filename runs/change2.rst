@@ -106,3 +106,16 @@ Plan of attempt 3
 Where violations are left after the second pass, every net is freed and the router runs once more; it
 works only where violations are, so only the nets around those two blocks may move. Places, cells and
 goals stay.
+
+Attempt 3 (commit ``5bbb35f``)
+------------------------------
+
+The two held passes ran as in attempt 2 (20 violations, 15 nets released, 3 violations left at the MUX2
+of ``inputsouth`` and ``lane2capture``); the pass with every net free then ended clean, with no antenna
+violation, in ten minutes for the whole edit. Timing at the flow's extraction was that of 1.1 in both
+modes. The frozen check passed all seven items (the 20 spare flops excepted from the clock tree) and
+counted 360 cells added, none removed, resized or moved, and 97 nets rerouted: the 80 tie nets and 17
+neighbours, that is 14 of the 15 released nets (``net41275`` kept its wires) and three that the last pass
+moved beside the two muxes, ``_02229_``, ``_15535_`` and ``clknet_leaf_14_clk_core``, a leaf net of the
+core clock near ``inputsouth``. The goals held (360, 0, 0 and 97 against 100). The DEF and GDS of attempt 3
+(SHA-256 ``4652b6e5...`` and ``419894a6...``) were rebuilt equal by a clean clone.
