@@ -119,3 +119,55 @@ neighbours, that is 14 of the 15 released nets (``net41275`` kept its wires) and
 moved beside the two muxes, ``_02229_``, ``_15535_`` and ``clknet_leaf_14_clk_core``, a leaf net of the
 core clock near ``inputsouth``. The goals held (360, 0, 0 and 97 against 100). The DEF and GDS of attempt 3
 (SHA-256 ``4652b6e5...`` and ``419894a6...``) were rebuilt equal by a clean clone.
+
+Sign-off (run F10, commit ``8082e3f``)
+--------------------------------------
+
+``make change2-signoff-run SIGNOFF_FLAGS=--record`` ran the whole sign-off command on the layout of
+attempt 3, with the kit's extra DRC rules, in 45 minutes::
+
+    PASS  frozen       7 of 7 items passed, 410 s
+            note: clock_tree: frozen.except allows 20 changes
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  rtl          7 of 7 items passed, 742 s
+            note: not a full proof: 88 of 16642 compare points rest on 20000 random cycles
+    PASS  lvs          10 of 10 items passed, 1087 s
+    PASS  drc          3 of 3 items passed, 2713 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pxc_change2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The 1.2 netlist is equal to the 1.1 RTL: ``make change2-equivalence`` proved it (EQUIVALENT), and
+``make change2-equivalence-bad`` found it NOT-EQUIVALENT to the RTL of release 1.0. The project's own
+checks passed on the 1.2 layout (``make change2-own-checks``): clock insertion and skew at three corners,
+electromigration, TopMetal2, the floorplan check with utilization counted with the spares, slice placement
+and names, scan shift through the eight chains with the 20 spare flops outside them, four-state reset,
+and the reach. Two own checks had to learn of the spares first: the floorplan check counted the spare flops
+as scan flops missing from the chains, and the clock tree check counted their tied clock pins as registers
+without a clock. Both now leave out cells named ``spare_*`` and count them, and both still fail on a
+flop renamed out of the spares (``make change2-chains-bad``, ``make change2-clock-bad``).
+
+Before and after
+----------------
+
+================================== ============================ ============================
+Figure                             Release 1.1                  Release 1.2
+================================== ============================ ============================
+cells placed and routed            32,361                       32,721 (280 spares, 80 ties)
+cell area, SRAMs and fill aside    578,746 um2                  583,174 um2
+utilization (floorplan check)      54.4%                        54.6%, spares counted
+total power, typical, streaming    107.42 mW (W3)               107.43 mW
+leakage power, typical             0.0105 mW (W3)               0.0106 mW
+worst setup, slow                  +0.820 ns                    +0.820 ns
+worst recovery, slow               +0.491 ns                    +0.491 ns
+hold, slow and fast                +0.268 and +0.103 ns         +0.269 and +0.103 ns
+clock insertion and skew, slow     1.770 and 0.332 ns           1.770 and 0.331 ns
+static IR drop                     0.158%                       0.158%
+routed wire, vias                  3,214,528 um, 261,321        3,215,852 um, 262,270
+nets rerouted by the edit          --                           97 (80 tie nets, 17 others)
+DRC markers, LVS                   0, clean                     0, clean
+================================== ============================ ============================
+
+Release 1.1's figures are those of run F8, its power and leakage those of run W3 over the same stream
+window as F10. The spares' leakage is that of 360 cells held at constant inputs; their switching power is
+none.
