@@ -115,8 +115,9 @@ Not rerun for 1.1
   the frozen check.
 - The formal check of the register handshake. The change lies in the lane pipeline and leaves the register
   port and the crossings as they were.
-- The testbench targets of ``tb/tb.mk`` (``make tb-run``), which build the 1.0 sources. The 1.1 bench runs
-  through the sign-off command on the patched copy, in CI and in every whole run.
+- The testbench targets of ``tb/tb.mk`` (``make tb-run``), which built the 1.0 sources at release 1.1. The 1.1
+  bench runs through the sign-off command on the patched copy, in CI and in every whole run. From release
+  1.2 the targets take ``RELEASE`` (1.0, 1.1 or 1.2) and ``PERIOD_NS``.
 
 Known limits
 ~~~~~~~~~~~~

@@ -158,3 +158,11 @@ The whole sign-off of release 1.1 (F8, on the configuration of change 1) and the
 releases (F9) are in the run records Change 1 and Releases. F8 gave the same slack as F6 at every corner and
 mode, to the picosecond, since the four new paths have over 4 ns of setup slack at slow and about 0.35 ns of
 hold slack at fast.
+
+Release 1.2
+-----------
+
+The whole sign-off of release 1.2 (F10, on the configuration of change 2) is in the run record Change 2, and
+its release run in the record Releases. F10 gave the same worst setup and hold as F8 to the picosecond, and a
+recovery slack 0.3 ps lower (+0.4908 against +0.4910 ns). The power and IR figures of 1.0 and 1.1 were renewed
+over the workload's printed stream window in runs W2 and W3 (run record Testbench at any core period).
