@@ -33,30 +33,21 @@ def shapes(statement, metal2=False):
         return
     via = re.search(r"\)\s+(Via\w+)", statement)
     rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", statement)
-    if layer == "Metal1" and rect:
-        x, y = points[0]
-        left, bottom, right, top = map(int, rect.groups())
-        yield (x + left, y + bottom, x + right, y + top)
-    elif layer == "Metal1" and len(points) >= 2:
-        xs = [p[0] for p in points]
-        ys = [p[1] for p in points]
-        yield (min(xs) - M1_HALF_WIDTH, min(ys) - M1_HALF_WIDTH, max(xs) + M1_HALF_WIDTH, max(ys) + M1_HALF_WIDTH)
-    if via and via.group(1).startswith("Via1") and layer in ("Metal1", "Metal2"):
-        x, y = points[-1]
-        yield (x - VIA1_HALF_SIZE, y - VIA1_HALF_SIZE, x + VIA1_HALF_SIZE, y + VIA1_HALF_SIZE)
-    if not metal2:
-        return
-    if layer == "Metal2" and rect:
-        x, y = points[0]
-        left, bottom, right, top = map(int, rect.groups())
-        yield (x + left, y + bottom, x + right, y + top)
-    elif layer == "Metal2" and len(points) >= 2:
-        xs = [p[0] for p in points]
-        ys = [p[1] for p in points]
-        yield (min(xs) - M2_HALF_WIDTH, min(ys) - M2_HALF_WIDTH, max(xs) + M2_HALF_WIDTH, max(ys) + M2_HALF_WIDTH)
-    if via and via.group(1).startswith("Via2") and layer in ("Metal2", "Metal3"):
-        x, y = points[-1]
-        yield (x - VIA1_HALF_SIZE, y - VIA1_HALF_SIZE, x + VIA1_HALF_SIZE, y + VIA1_HALF_SIZE)
+    checked = [("Metal1", M1_HALF_WIDTH, "Via1", ("Metal1", "Metal2"))]
+    if metal2:
+        checked.append(("Metal2", M2_HALF_WIDTH, "Via2", ("Metal2", "Metal3")))
+    for metal, half_width, cut, cut_layers in checked:
+        if layer == metal and rect:
+            x, y = points[0]
+            left, bottom, right, top = map(int, rect.groups())
+            yield (x + left, y + bottom, x + right, y + top)
+        elif layer == metal and len(points) >= 2:
+            xs = [p[0] for p in points]
+            ys = [p[1] for p in points]
+            yield (min(xs) - half_width, min(ys) - half_width, max(xs) + half_width, max(ys) + half_width)
+        if via and via.group(1).startswith(cut) and layer in cut_layers:
+            x, y = points[-1]
+            yield (x - VIA1_HALF_SIZE, y - VIA1_HALF_SIZE, x + VIA1_HALF_SIZE, y + VIA1_HALF_SIZE)
 
 
 def main(def_path, out_path, *options):
