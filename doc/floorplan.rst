@@ -167,8 +167,18 @@ band B (lanes 2 and 3) each have one more along the capture rows at the west end
 ``bandBcapture``). The west column has two for the input port (``inputsouth``, ``inputnorth``) and one
 for the control and the register port (``control``), and the east column three for the output
 formatter (``outputsouth``, ``outputmiddle``, ``outputnorth``). The two lanes of a band share its area,
-so a cluster serves both. The blocks go on sites clear of other nets' Metal1 and Via1; the places are
-in the run record Change 2.
+so a cluster serves both. The blocks go on sites clear of other nets' Metal1 and Via1. Each cluster's
+place, as the mean of its four blocks' places (um, from the plan of run record Change 2):
+
+============== ============ ============== ============ ============== ============ ============== ============
+Cluster        Place        Cluster        Place        Cluster        Place        Cluster        Place
+============== ============ ============== ============ ============== ============ ============== ============
+lane0capture   592, 268     lane1capture   798, 373     lane2capture   982, 1010    lane3capture   669, 1042
+lane0pedestal  990, 424     lane1pedestal  1264, 366    lane2pedestal  1482, 1021   lane3pedestal  1244, 1093
+lane0combiner  1488, 342    lane1combiner  1791, 367    lane2combiner  1958, 1152   lane3combiner  1682, 1086
+bandAcapture   523, 392     bandBcapture   902, 1119    inputsouth     310, 404     inputnorth     313, 843
+control        297, 1174    outputsouth    2032, 342    outputmiddle   2163, 660    outputnorth    2084, 945
+============== ============ ============== ============ ============== ============ ============== ============
 
 Reach
 ~~~~~

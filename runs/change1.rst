@@ -215,3 +215,11 @@ largest difference 1.9 ps at slow and 0.7 ps at fast. ``make change1-views-compa
 
 The LEF abstract is the same byte for byte, as are both SDC files. ``make change1-views-compare-bad``
 moves one pin shape and is refused.
+
+Power over the printed stream window
+------------------------------------
+
+The bench now prints the workload's stream window, and the sign-off configurations judge power over it
+(run record Testbench at any core period). Run W3 (``signoff run signoff/pxc_change1.toml --only power,ir
+--record``, commit ``7705359``) renewed the power of 1.1 in ``runs/signoff.csv``: 107.42 mW against F8's
+107.50 mW, IR drop 0.158% as before.
