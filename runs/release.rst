@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``d16b598``. A clean clone of it ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+(run F11, 28 minutes). It rebuilt release 1.0 from the sources and made change 1 on its routed database, and
+``make released-check`` found their DEF and GDS equal byte for byte to those of the release run F9::
+
+    build/final/pxc.def: OK
+    build/final/pxc.gds: OK
+    build/change1/final/pxc.def: OK
+    build/change1/final/pxc.gds: OK
+
+It then made change 2 on the routed 1.1 database, with DEF and GDS equal to those of F10 (SHA-256
+``4652b6e5...`` and ``419894a6...``), and ran the sign-off command with the release bars on the 1.2
+configuration, the one configuration that this run signs off::
+
+    signoff run signoff/pxc_change2.toml --release --out build/change2/signoff/pxc_change2 -j 8
+    PASS  bench        16 of 16 items passed, 134 s
+    PASS  frozen       7 of 7 items passed, 281 s
+            note: clock_tree: frozen.except allows 20 changes
+    PASS  rtl          7 of 7 items passed, 653 s
+            note: not a full proof: 88 of 16642 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 782 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          10 of 10 items passed, 801 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pxc_change2: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing was open. The record check found every main figure of 1.2 within 2% of F10's. In the same run the
+own checks passed on the 1.2 layout (clock tree at three corners, electromigration, TopMetal2, floorplan with
+utilization counted with the spares, slice placement, slice register names, scan shift through the eight
+chains, four-state reset, and the reach of every spare type), the 1.2 views were built and their timing models
+passed against the layout, and the 1.2 views compared with those of 1.1 as in V2 (same LEF, SDC and slice
+files; Liberty moved by at most 15.4 ps). Releases 1.0 and 1.1 were not signed off again in this run: their
+layouts equal those that F7 and F9 signed off.
+
+Not run at the release: the DRC density rules, and the kit's extra DRC rules, which ran clean on the same
+1.2 GDS in F10. The SRAMs are black boxes in LVS.
+
 Release 1.1
 -----------
 

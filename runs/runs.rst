@@ -50,6 +50,7 @@ E4    bd91b26       change 2 edit    --        --         --     --         3   
 E5    5bbb35f       change 2 edit    +0.560    0          +0.084 --         0     583,174         change2
 F10   8082e3f       1.2 sign-off     +0.820    0          +0.103 0          0     583,174         change2
 V2    fce914a       1.2 views        --        --         --     --         --    --              change2
+F11   d16b598       release sign-off +0.820    0          +0.103 0          0     583,174         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -59,7 +60,8 @@ W2 and W3 renew the power and IR figures of 1.0 and 1.1 (``--only power,ir --rec
 stream window as the bench now prints it: 107.83 and 107.42 mW, IR drop 0.160% and 0.158%. B2 and B3 are the
 whole 1.1 bench at core periods of 8.333 and 7.5 ns. E3 to E5 are the attempts of change 2 on the routed 1.1
 database (E4 stopped with 3 router violations, so it was not timed), F10 its whole sign-off with
-``--record``, and V2 its views, their check and their comparison with those of 1.1.
+``--record``, and V2 its views, their check and their comparison with those of 1.1. F11 is ``make signoff`` with
+``--release`` on a clean clone of release 1.2.
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
 Hold was not run before the clock tree.
