@@ -21,9 +21,11 @@ proc fail {message} {
     exit 1
 }
 
-# Cluster centres in um, one or more for each stage of the data flow. The lane clusters sit among the
-# registers of their stage in the lane's half of its band; the west column has two for the input port
-# and one for the control and register port, the east column three for the output formatter.
+# Cluster centres in um, from the search of eco/change2/place_clusters.py (make change2-clusters). Each
+# lane has one among the registers of its capture, pedestal and combiner stages in its band, each band
+# one more on its capture rows, the west column two for the input port and one for the control and
+# register port, the east column three for the output formatter. The blocks go to the clear sites
+# nearest their centre, which may itself lie in a macro's halo.
 set clusters {
     lane0capture    610   230
     lane0pedestal  1015   525
