@@ -148,8 +148,9 @@ Still open
 
 - The power and IR figures of both released layouts were renewed over the printed window with
   ``signoff run ... --only power,ir --record`` (runs W2 and W3, commit ``7705359``): 107.83 mW and 0.160% for
-  1.0 (107.91 mW over the fixed window), 107.42 mW and 0.158% for 1.1 (107.50 mW). The whole sign-off run
-  of release 1.2 (F10) ran every check with the new bench.
+  1.0 (107.91 mW over the fixed window), 107.42 mW and 0.158% for 1.1 (107.50 mW). The whole sign-off runs
+  of release 1.2 (F10) and of the 1.0 and 1.1 configurations (F12 and F13, commit ``d0cbb4a``) ran every check
+  with the new bench and passed.
 - No gate-level run was made at 7.5 ns. The layout is signed off at 8.333 ns only, so the runs at 7.5 ns
   show the bench at that period, not the design.
 - The project's four-state reset check (``tests/reset_x``) keeps its own 8.333 ns clock.

@@ -222,4 +222,5 @@ Power over the printed stream window
 The bench now prints the workload's stream window, and the sign-off configurations judge power over it
 (run record Testbench at any core period). Run W3 (``signoff run signoff/pxc_change1.toml --only power,ir
 --record``, commit ``7705359``) renewed the power of 1.1 in ``runs/signoff.csv``: 107.42 mW against F8's
-107.50 mW, IR drop 0.158% as before.
+107.50 mW, IR drop 0.158% as before. The whole run F13 (commit ``d0cbb4a``) then gave SIGNOFF PASS on the 1.1
+configuration again, 32 checks, with the new bench and the record check against these figures.

@@ -51,6 +51,8 @@ E5    5bbb35f       change 2 edit    +0.560    0          +0.084 --         0   
 F10   8082e3f       1.2 sign-off     +0.820    0          +0.103 0          0     583,174         change2
 V2    fce914a       1.2 views        --        --         --     --         --    --              change2
 F11   d16b598       release sign-off +0.820    0          +0.103 0          0     583,174         release
+F12   d0cbb4a       1.0 sign-off     +0.820    0          +0.103 0          0     578,710         signoff
+F13   d0cbb4a       1.1 sign-off     +0.820    0          +0.103 0          0     578,746         change1
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -61,7 +63,8 @@ stream window as the bench now prints it: 107.83 and 107.42 mW, IR drop 0.160% a
 whole 1.1 bench at core periods of 8.333 and 7.5 ns. E3 to E5 are the attempts of change 2 on the routed 1.1
 database (E4 stopped with 3 router violations, so it was not timed), F10 its whole sign-off with
 ``--record``, and V2 its views, their check and their comparison with those of 1.1. F11 is ``make signoff`` with
-``--release`` on a clean clone of release 1.2.
+``--release`` on a clean clone of release 1.2. F12 and F13 are whole sign-off runs of the 1.0 and 1.1
+configurations on their unchanged layouts with the bench that prints its stream window.
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
 Hold was not run before the clock tree.

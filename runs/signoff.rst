@@ -166,3 +166,12 @@ The whole sign-off of release 1.2 (F10, on the configuration of change 2) is in 
 its release run in the record Releases. F10 gave the same worst setup and hold as F8 to the picosecond, and a
 recovery slack 0.3 ps lower (+0.4908 against +0.4910 ns). The power and IR figures of 1.0 and 1.1 were renewed
 over the workload's printed stream window in runs W2 and W3 (run record Testbench at any core period).
+
+With that bench, whole runs of both earlier configurations passed again on their unchanged layouts, each
+with the kit's extra DRC rules and the record check against the renewed figures (commit ``d0cbb4a``, about
+39 minutes each, side by side at ``-j 6``)::
+
+    signoff run signoff/pxc.toml --out build/signoff/pxc-f12 -j 6
+    SIGNOFF PASS pxc: 30 passed; not applicable: frozen, rebuilt, levels, faults        (F12)
+    signoff run signoff/pxc_change1.toml --out build/change1/signoff/pxc_change1-f13 -j 6
+    SIGNOFF PASS pxc_change1: 32 passed; not applicable: rebuilt, levels                (F13)

@@ -23,8 +23,9 @@ those of their release run F9 (`make released-check`), and the sign-off command 
 the release bars and nothing open on `signoff/pxc_change2.toml` (1.2), the one configuration that the run signs
 off. The project's own checks, the hand-off views of 1.2 with their timing-model check and their comparison with
 those of 1.1 passed in the same run. Releases 1.0 and 1.1 stand signed off by F7 and F9, whose layouts the run
-rebuilt byte for byte; with the bench of 1.2 their configurations were rerun in part only (lock, design, bench,
-coverage and mutants in CI, power and IR in runs W2 and W3).
+rebuilt byte for byte; with the bench of 1.2, whole runs of their configurations on the same layouts gave SIGNOFF
+PASS again (F12 on 1.0, 30 checks, and F13 on 1.1, 32 checks, commit `d0cbb4a`), after runs W2 and W3 had renewed
+their power figures.
 
 Release 1.2 adds 20 clusters of spare cells to the routed layout of 1.1, so that a later fix can be made in
 metal alone (floorplan document, section Spare cells): 280 spares (inverters, buffers, NAND2, NOR2, AOI21,
