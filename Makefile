@@ -16,6 +16,7 @@ include checks/checks.mk
 include tests/formal/formal.mk
 include eco/change1/change1.mk
 include eco/change2/change2.mk
+include eco/change3/change3.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 

@@ -1,6 +1,7 @@
 """Writes the design file of the patched copy: every source under rtl/, model/ and tb/ is named in
-the copy, the rest as in the project."""
+the copy, the specification too where the copy holds one, the rest as in the project."""
 import json
+import os
 import sys
 
 source, copy, target = sys.argv[1:4]
@@ -15,6 +16,8 @@ def relocate(path):
 design["files"] = [relocate(path) for path in design["files"]]
 design["model"] = relocate(design["model"])
 design["bench"]["files"] = [relocate(path) for path in design["bench"]["files"]]
+if os.path.exists(f"{copy}/{design['spec']}"):
+    design["spec"] = f"{copy}/{design['spec']}"
 with open(target, "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")
