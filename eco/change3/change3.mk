@@ -36,3 +36,83 @@ $(CHANGE3)/synth/pxc.v: $(CHANGE3_RTL) tools/synth.tcl constraints/pxc_func.sdc
 # the landing checks of the 1.3 RTL and bench
 change3-lock-bench: $(CHANGE3)/design.json
 	signoff run $(CHANGE3_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHANGE3)/signoff-ci -j $(THREADS)
+
+# The mapping onto the spares of 1.2, and the edited netlist with its fanout, capacitance and slew,
+# before any wire changes. The netlist must equal the 1.3 RTL before the edit routes.
+CHANGE3_PLAN_INPUTS := $(CHANGE2)/final/pxc.v $(CHANGE2)/final/pxc.def $(CHANGE2)/final/pxc.odb \
+	$(CHANGE3)/synth/pxc.v eco/change3/plan.py eco/change3/change3.tcl $(STAGE_COMMON)
+$(CHANGE3)/plan/inputs.sha256: $(CHANGE3_PLAN_INPUTS)
+
+.PHONY: change3-plan change3-plan-equivalence
+change3-plan: $(CHANGE3)/plan/pxc.v
+$(CHANGE3)/plan/pxc.v $(CHANGE3)/plan/used_spares.txt $(CHANGE3)/plan/edits.txt $(CHANGE3)/plan/mapping.txt &: \
+		$(CHANGE3)/plan/inputs.sha256
+	set -e
+	python3 eco/change3/plan.py $(CHANGE2)/final/pxc.v $(CHANGE2)/final/pxc.def $(CHANGE3)/synth/pxc.v \
+	  $(CHANGE3)/plan $(KIT_LEFS)
+	CHANGE3_PLAN=1 $(LAYOUT) eco/change3/change3.tcl > $(CHANGE3)/plan/plan.log 2>&1 \
+	  || { grep '^change3' $(CHANGE3)/plan/plan.log; tail -20 $(CHANGE3)/plan/plan.log; exit 1; }
+	$(LOG_CHECK) $(CHANGE3)/plan/plan.log
+	grep '^change3' $(CHANGE3)/plan/plan.log
+
+change3-plan-equivalence: $(CHANGE3)/plan/pxc.v $(BUILD)/synth/pxc.v $(CHANGE3_RTL)
+	set -e
+	$(EQUIVALENCE) $(CHANGE3)/plan/pxc.v $(BUILD)/synth/stages $(CHANGE3)/plan/equivalence $(CHANGE3_RTL) \
+		> $(CHANGE3)/plan/equivalence.log 2>&1 || { tail -20 $(CHANGE3)/plan/equivalence.log; exit 1; }
+	tail -1 $(CHANGE3)/plan/equivalence.log
+
+# the edit of the routed 1.2 database, rerun when its inputs' content changes
+CHANGE3_INPUTS := $(CHANGE2)/final/pxc.odb $(CHANGE3)/plan/edits.txt $(CHANGE3)/plan/used_spares.txt \
+	eco/change3/change3.tcl $(STAGE_COMMON)
+$(CHANGE3)/layout/inputs.sha256: $(CHANGE3_INPUTS)
+
+.PHONY: change3 change3-final change3-equivalence change3-equivalence-bad change3-signoff-run
+change3: $(CHANGE3)/layout/pxc.odb
+$(CHANGE3)/layout/pxc.odb $(CHANGE3)/layout/pxc.def $(CHANGE3)/layout/pxc.v &: $(CHANGE3)/layout/inputs.sha256
+	set -e
+	rm -f $(CHANGE3)/layout/clock.rpt
+	$(LAYOUT) eco/change3/change3.tcl > $(CHANGE3)/layout/change3.log 2>&1 \
+	  || { grep '^change3:' $(CHANGE3)/layout/change3.log | tail -5; tail -20 $(CHANGE3)/layout/change3.log; exit 1; }
+	$(LOG_CHECK) $(CHANGE3)/layout/change3.log
+	grep '^change3: [0-9]\|^change3: round\|^timing:' $(CHANGE3)/layout/change3.log
+	python3 checks/slice_check.py $(BUILD)/place/slice_sites.txt $(CHANGE3)/layout/pxc.def $(SLICE_TOLERANCE)
+
+# sign-off files of release 1.3: DEF, database, netlist, GDS, and a picture with the used spares and new
+# nets highlighted
+CHANGE3_FINAL_INPUTS := $(CHANGE3)/layout/pxc.odb $(CHANGE3)/layout/pxc.def $(CHANGE3)/layout/pxc.v flow/gds.py \
+	eco/change3/picture.tcl $(CHANGE3)/plan/used_spares.txt
+$(CHANGE3)/final/inputs.sha256: $(CHANGE3_FINAL_INPUTS)
+
+change3-final: $(CHANGE3)/final/pxc.gds
+$(CHANGE3)/final/pxc.odb $(CHANGE3)/final/pxc.def $(CHANGE3)/final/pxc.v $(CHANGE3)/final/pxc.gds \
+		$(CHANGE3)/final/pxc.png &: $(CHANGE3)/final/inputs.sha256
+	set -e
+	final=$(CHANGE3)/final
+	cp $(CHANGE3)/layout/pxc.odb $(CHANGE3)/layout/pxc.def $(CHANGE3)/layout/pxc.v $$final/
+	$(KLAYOUT) -r flow/gds.py -rd def_file=$$final/pxc.def -rd gds_file=$$final/pxc.gds \
+		-rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" -rd layer_map=$(LAYER_MAP) -rd top=pxc \
+		> $$final/gds.log 2>&1 || { tail -20 $$final/gds.log; exit 1; }
+	tail -1 $$final/gds.log
+	PICTURE_DEF=$$final/pxc.def PICTURE_PNG=$$final/pxc.png PICTURE_USED=$(CHANGE3)/plan/used_spares.txt \
+		$(PICTURE) -gui -exit eco/change3/picture.tcl > $$final/picture.log 2>&1 \
+		|| { tail -20 $$final/picture.log; exit 1; }
+	test -s $$final/pxc.png || { grep -i 'image' $$final/picture.log; exit 1; }
+
+# the 1.3 netlist against the 1.3 RTL, with the 1.0 synthesis as hints
+change3-equivalence: $(CHANGE3)/final/pxc.v $(BUILD)/synth/pxc.v $(CHANGE3_RTL)
+	set -e
+	$(EQUIVALENCE) $(CHANGE3)/final/pxc.v $(BUILD)/synth/stages $(CHANGE3)/equivalence $(CHANGE3_RTL) \
+		> $(CHANGE3)/equivalence.log 2>&1 || { tail -20 $(CHANGE3)/equivalence.log; exit 1; }
+	tail -1 $(CHANGE3)/equivalence.log
+
+# the same check must refuse the 1.3 netlist against the RTL of release 1.1
+change3-equivalence-bad: $(CHANGE3)/final/pxc.v $(BUILD)/synth/pxc.v $(CHANGE1_RTL)
+	if $(EQUIVALENCE) $(CHANGE3)/final/pxc.v $(BUILD)/synth/stages $(CHANGE3)/equivalence-bad $(CHANGE1_RTL) \
+		> $(CHANGE3)/equivalence-bad.log 2>&1; then
+	  echo "change3: the 1.3 netlist passed against the 1.1 RTL"
+	  exit 1
+	fi
+	tail -1 $(CHANGE3)/equivalence-bad.log
+
+change3-signoff-run: $(CHANGE3)/design.json $(CHANGE3)/synth/pxc.v $(CHANGE3)/final/pxc.gds
+	signoff run $(CHANGE3_CONFIG) $(SIGNOFF_FLAGS) --out $(CHANGE3)/signoff/pxc_change3 -j $(THREADS)
