@@ -311,8 +311,21 @@ connect(read_inverter, "A", read_n)
 connect(read_inverter, "Y", read)
 connect(read_or[0], read_or[1], read)
 
+# Each lane gets a NAND of its tracking term and the inverse of the hold bit, and an inverter into the
+# register, from the pedestal cluster beside it.
+lane_gates = {}
+for lane in range(LANES):
+    register = track_registers[lane]
+    track = pin_net(register, "D")
+    nand = take("nand2", [LANE_CLUSTER[lane]], [register, driver(track)[0]])
+    use(nand, f"lane {lane} tracking term AND NOT PEDESTAL_HOLD, inverted")
+    inverter = take("inv", [LANE_CLUSTER[lane]], [register, nand])
+    use(inverter, f"lane {lane} tracking term into stage3_track")
+    lane_gates[lane] = (nand, inverter)
+
 # The inverse of the hold bit runs to the lanes through one buffer at the register and one at each
-# pedestal cluster, lane 3's cluster first, then lane 1's.
+# pedestal cluster, lane 3's cluster first, then lane 1's. A cluster's buffer is the one beside the NAND
+# gates that it drives, so that its wire does not cross the tie cell of the spares left on the tie.
 branch_source = hold_n
 buffer = take("buf", ["control"], [HOLD_FLOP])
 use(buffer, "inverse of PEDESTAL_HOLD, to the lanes")
@@ -324,7 +337,7 @@ lane_sources = {}
 lane_buffers = {}
 for cluster in ["lane3pedestal", "lane1pedestal"]:
     served = [lane for lane in range(LANES) if LANE_CLUSTER[lane] == cluster]
-    buffer = take("buf", [cluster], [track_registers[lane] for lane in served])
+    buffer = take("buf", [cluster], [lane_gates[lane][0] for lane in served])
     use(buffer, f"inverse of PEDESTAL_HOLD, to lanes {' and '.join(map(str, served))}")
     connect(buffer, "A", branch_source)
     branch_source = net(f"change3_hold_n_{cluster}")
@@ -334,20 +347,12 @@ for cluster in ["lane3pedestal", "lane1pedestal"]:
         lane_sources[lane] = branch_source
         lane_buffers[lane] = list(chain)
 
-# each lane: NAND of the tracking term and the inverse of the hold bit, and an inverter into the register
-lane_gates = {}
 for lane in range(LANES):
     register = track_registers[lane]
-    track = pin_net(register, "D")
-    track_gate = driver(track)[0]
-    nand = take("nand2", [LANE_CLUSTER[lane]], [register, track_gate])
-    use(nand, f"lane {lane} tracking term AND NOT PEDESTAL_HOLD, inverted")
-    inverter = take("inv", [LANE_CLUSTER[lane]], [register, nand])
-    use(inverter, f"lane {lane} tracking term into stage3_track")
-    lane_gates[lane] = (nand, inverter)
+    nand, inverter = lane_gates[lane]
     track_n = net(f"change3_track_n_{lane}")
     gated = net(f"change3_track_{lane}")
-    connect(nand, "A", track)
+    connect(nand, "A", pin_net(register, "D"))
     connect(nand, "B", lane_sources[lane])
     connect(nand, "Y", track_n)
     connect(inverter, "A", track_n)
