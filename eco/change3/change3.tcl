@@ -176,8 +176,10 @@ if {[info exists ::env(CHANGE3_PLAN)]} {
 }
 
 # Touched nets lose their wires and are routed again. Every other net is held as a special net, so that
-# the router cannot move it; a net that the router names in a violation beside a touched net is
-# released for the next round.
+# the router cannot move it. A held net that the router names in a violation beside a touched net is
+# released for the next round. Where the violations name touched nets alone, as at two pins of
+# different nets a few tenths of a micron apart, the held nets with wires on those layers within half a
+# micron of the violation are released, and then within one micron. Clock nets stay held.
 foreach net $existing {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
@@ -194,10 +196,15 @@ global_route -end_incremental -congestion_report_file $layout/congestion.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 
 set released {}
-for {set round 1} {$round <= 3} {incr round} {
+set margins {0.5 1.0}
+for {set round 1} {$round <= 5} {incr round} {
     detailed_route -output_drc $layout/drc_$round.rpt -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -verbose 1
     set violations [detailed_route_num_drvs]
+    if {$violations == 0} {
+        puts "change3: round $round, no violations"
+        break
+    }
     set named {}
     set file [open $layout/drc_$round.rpt]
     while {[gets $file line] >= 0} {
@@ -207,15 +214,29 @@ for {set round 1} {$round <= 3} {incr round} {
         if {!$ours} continue
         foreach name $names {
             if {[lsearch -exact $touched_names $name] >= 0 || [lsearch -exact $released $name] >= 0} continue
-            lappend named $name
+            if {[lsearch -exact $named $name] < 0} { lappend named $name }
         }
     }
     close $file
-    puts "change3: round $round, $violations violations; released [llength $named]: [join $named]"
-    if {$violations == 0} break
-    if {![llength $named]} { fail "violations that name no held net" }
+    set how named
+    if {![llength $named]} {
+        if {![llength $margins]} { fail "round $round: $violations violations between touched nets alone" }
+        set margins [lassign $margins margin]
+        set how "within $margin um"
+        write_def $layout/round_$round.def
+        foreach name [split [string trim [exec python3 eco/change3/blockers.py $layout/round_$round.def \
+                $layout/drc_$round.rpt $margin]] "\n"] {
+            if {$name eq "" || [lsearch -exact $touched_names $name] >= 0 || [lsearch -exact $released $name] >= 0} continue
+            if {[string match clknet_* $name]} continue
+            lappend named $name
+        }
+        file delete $layout/round_$round.def
+    }
+    puts "change3: round $round, $violations violations; released [llength $named] held nets $how: [join $named]"
     foreach name $named {
-        [find_net $name] clearSpecial
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $net eq ""} { fail "no net $name" }
+        $net clearSpecial
         lappend released $name
     }
 }
