@@ -23,7 +23,7 @@ include eco/change3/change3.mk
 all: detail
 
 # what every landing runs, in about twenty minutes
-CI_TARGETS := model-check lock-bench change1-lock-bench flow-ci equivalence early floorplan-check own-checks-placed
+CI_TARGETS := model-check lock-bench change1-lock-bench change3-lock-bench flow-ci equivalence early floorplan-check own-checks-placed
 ci: $(CI_TARGETS)
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
@@ -38,19 +38,22 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
-# Releases 1.0, 1.1 and 1.2 from the sources: 1.0 by the flow, change 1 on its routed database and
-# change 2 on that of 1.1. The layouts of 1.0 and 1.1 must equal those of their release run; release
-# 1.2 gets the sign-off command, the project's own checks and the hand-off views with their check,
-# and its views are compared with those of 1.1.
-signoff: final change1-final change2-final
+# Releases 1.0 to 1.3 from the sources: 1.0 by the flow, change 1 on its routed database, change 2 on
+# that of 1.1 and change 3 on that of 1.2. The layouts of 1.0, 1.1 and 1.2 must equal those of their
+# release runs; release 1.3 gets the sign-off command, the project's own checks, the spare inventory,
+# the list of changed masks and the hand-off views with their check, and its views are compared with
+# those of 1.2.
+signoff: final change1-final change2-final change3-final
 	status=0
 	$(MAKE) released-check || status=1
-	$(MAKE) change2-signoff-run || status=1
-	$(MAKE) change2-own-checks || status=1
+	$(MAKE) change3-signoff-run || status=1
+	$(MAKE) change3-own-checks || status=1
+	$(MAKE) change3-inventory || status=1
+	$(MAKE) change3-masks || status=1
 	$(MAKE) views || status=1
 	$(MAKE) views-check || status=1
-	$(MAKE) views-1.1 || status=1
-	$(MAKE) change2-views-compare || status=1
+	$(MAKE) views-1.2 || status=1
+	$(MAKE) change3-views-compare || status=1
 	exit $$status
 
 clean:

@@ -191,8 +191,8 @@ own-checks-bad:
 # of its own
 VIEWS_CHECK_CORNERS := slow fast
 VIEWS_CHECK_OUT ?= $(CHECKS_BUILD)/views
-VIEWS_ROOT ?= $(BUILD)/change2/views
-VIEWS_LAYOUT ?= $(BUILD)/change2/final/pxc.odb
+VIEWS_ROOT ?= $(BUILD)/change3/views
+VIEWS_LAYOUT ?= $(BUILD)/change3/final/pxc.odb
 VIEWS_CHECK_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_ROOT)/pxc.lef $(VIEWS_ROOT)/work/pxc_model.sdc \
 	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_ROOT)/pxc_$(corner).lib $(VIEWS_ROOT)/pxc_$(corner).spef)
 

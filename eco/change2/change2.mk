@@ -11,8 +11,8 @@ SPARE_MIX := inv=sg13g2_inv_* buf=sg13g2_buf_* nand2=sg13g2_nand2_* nor2=sg13g2_
 	flop=sg13g2_sdfrbp_*
 
 .PHONY: change2-plan change2-clusters change2 change2-final change2-reach change2-reach-bad change2-equivalence \
-	change2-equivalence-bad change2-signoff-run change2-own-checks change2-chains-bad change2-clock-bad views \
-	views-check-1.1 change2-views-compare released-check released-check-bad
+	change2-equivalence-bad change2-signoff-run change2-own-checks change2-chains-bad change2-clock-bad views-1.2 \
+	views-check-1.1 views-check-1.2 change2-views-compare released-check released-check-bad
 
 # where other nets' Metal1 and Via1 keep a new cell off a row, from the routed 1.1 DEF
 $(CHANGE2)/layout/clear_sites.txt: $(CHANGE1)/final/pxc.def eco/change1/clear_sites.py
@@ -122,11 +122,15 @@ CHANGE2_VIEWS_INPUTS := $(CHANGE2)/final/pxc.odb $(CHANGE2)/final/pxc.gds $(CHAN
 	$(filter-out $(BUILD)/final/% flow/views.tcl,$(VIEWS_INPUTS))
 $(CHANGE2_VIEWS)/inputs.sha256: $(CHANGE2_VIEWS_INPUTS)
 
-views: $(CHANGE2_VIEWS)/pxc.lef
+views-1.2: $(CHANGE2_VIEWS)/pxc.lef
 $(CHANGE2_VIEWS)/pxc.lef &: $(CHANGE2_VIEWS)/inputs.sha256
 	$(call hand_off_views,$(CHANGE2)/final,$(CHANGE2_VIEWS),$(CHANGE2)/views.tcl)
 
-# the timing models of release 1.1 against its layout
+# the timing models of releases 1.1 and 1.2 against their layouts
+views-check-1.2:
+	$(CHECK_MAKE) views-check VIEWS_ROOT=$(CHANGE2_VIEWS) VIEWS_LAYOUT=$(CHANGE2)/final/pxc.odb \
+	  VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.2
+
 views-check-1.1:
 	$(CHECK_MAKE) views-check VIEWS_ROOT=$(CHANGE1_VIEWS) VIEWS_LAYOUT=$(CHANGE1)/final/pxc.odb \
 	  VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.1
@@ -135,8 +139,8 @@ views-check-1.1:
 change2-views-compare: $(CHANGE1_VIEWS)/pxc.lef $(CHANGE2_VIEWS)/pxc.lef
 	python3 eco/change1/compare_views.py $(CHANGE1_VIEWS) $(CHANGE2_VIEWS)
 
-# the layouts of releases 1.0 and 1.1, rebuilt, against the checksums of their release run
-released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds
+# the layouts of releases 1.0, 1.1 and 1.2, rebuilt, against the checksums of their release runs
+released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds
 	sha256sum --check --strict signoff/released.sha256
 
 # the comparison must refuse a 1.1 DEF with one line changed

@@ -116,3 +116,30 @@ change3-equivalence-bad: $(CHANGE3)/final/pxc.v $(BUILD)/synth/pxc.v $(CHANGE1_R
 
 change3-signoff-run: $(CHANGE3)/design.json $(CHANGE3)/synth/pxc.v $(CHANGE3)/final/pxc.gds
 	signoff run $(CHANGE3_CONFIG) $(SIGNOFF_FLAGS) --out $(CHANGE3)/signoff/pxc_change3 -j $(THREADS)
+
+# hand-off views of release 1.3, made by the view script of 1.0 with the 1.3 layout and folder
+CHANGE3_VIEWS := $(CHANGE3)/views
+$(CHANGE3)/views.tcl: flow/views.tcl
+	mkdir -p $(CHANGE3)
+	sed -e 's|build/final/|$(CHANGE3)/final/|g' -e 's|build/views|$(CHANGE3_VIEWS)|g' $< > $@
+
+CHANGE3_VIEWS_INPUTS := $(CHANGE3)/final/pxc.odb $(CHANGE3)/final/pxc.gds $(CHANGE3)/final/pxc.v $(CHANGE3)/views.tcl \
+	$(filter-out $(BUILD)/final/% flow/views.tcl,$(VIEWS_INPUTS))
+$(CHANGE3_VIEWS)/inputs.sha256: $(CHANGE3_VIEWS_INPUTS)
+
+.PHONY: views change3-views-compare
+views: $(CHANGE3_VIEWS)/pxc.lef
+$(CHANGE3_VIEWS)/pxc.lef &: $(CHANGE3_VIEWS)/inputs.sha256
+	$(call hand_off_views,$(CHANGE3)/final,$(CHANGE3_VIEWS),$(CHANGE3)/views.tcl)
+
+# what the 1.3 abstract and timing models change against those of 1.2
+change3-views-compare: $(CHANGE2_VIEWS)/pxc.lef $(CHANGE3_VIEWS)/pxc.lef
+	python3 eco/change1/compare_views.py $(CHANGE2_VIEWS) $(CHANGE3_VIEWS)
+
+# routed length, wire capacitance and stage delay of each new net against the plan's estimate
+.PHONY: change3-nets
+change3-nets: $(CHANGE3)/final/pxc.odb
+	$(LAYOUT) eco/change3/new_nets.tcl > $(CHANGE3)/final/new_nets.log 2>&1 \
+	  || { grep '^new nets' $(CHANGE3)/final/new_nets.log; tail -20 $(CHANGE3)/final/new_nets.log; exit 1; }
+	$(LOG_CHECK) $(CHANGE3)/final/new_nets.log
+	grep '^new nets' $(CHANGE3)/final/new_nets.log

@@ -245,13 +245,8 @@ puts "change3: [detailed_route_num_drvs] router violations, [llength $released] 
 if {[detailed_route_num_drvs] > 0} { fail "the router left violations" }
 
 # an antenna violation would need a jumper, and no diode may be added
-check_antennas -report_file $layout/antenna.rpt
-set antenna_nets 0
-set file [open $layout/antenna.rpt]
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*Net:} $line]} { incr antenna_nets }
-}
-close $file
+set antenna_nets [check_antennas -report_file $layout/antenna.rpt]
+if {![string is integer -strict $antenna_nets]} { fail "the antenna check gave no count" }
 puts "change3: $antenna_nets nets over the antenna ratio"
 if {$antenna_nets > 0} { fail "antenna violations" }
 
@@ -264,23 +259,6 @@ check_nets $touched routed
 report_clock_sinks clk_core $layout/clock.rpt
 report_clock_sinks clk_reg $layout/clock.rpt
 source flow/timing_report.tcl
-
-# routed length and extracted delay of every new net, from its driver to each load
-foreach net $new_nets {
-    set length 0
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} { set length [expr {[$wire getLength] / double([$block getDefUnits])}] }
-    set driver ""
-    foreach pin [get_pins -of_objects [get_nets [sta_name [$net getName]]]] {
-        if {[get_property $pin direction] eq "output"} { set driver $pin }
-    }
-    foreach pin [get_pins -of_objects [get_nets [sta_name [$net getName]]]] {
-        if {$pin eq $driver} continue
-        set wire_delay [expr {[get_property $pin arrival_max] - [get_property $driver arrival_max]}]
-        puts [format "change3: new net %s routed %.1f um, driver %s load %s wire delay %.3f ns" [$net getName] \
-            $length [get_full_name $driver] [get_full_name $pin] $wire_delay]
-    }
-}
 
 report_new_paths
 
