@@ -41,5 +41,10 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
+# The bench's hold cases must fail when one lane tracks through the hold.
+[[fault]]
+patch = "eco/change3/faults/hold_dropped_lane.patch"
+fails = "bench"
+
 [vars]
 power = "signoff/pxc.power.toml"
