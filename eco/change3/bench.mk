@@ -17,9 +17,11 @@ change3-bench-bad: $(CHANGE3_BENCH_BAD)/design.json
 	$(MAKE) --no-print-directory tb-build TB_DESIGN=$< TB_BUILD=$(CHANGE3_BENCH_BAD)
 	set +e
 	passed=0
+	# each run goes on past its first error, so that the log counts them all
 	for test in $(CHANGE3_HOLD_TESTS); do
 	  log=$(CHANGE3_BENCH_BAD)/$$test.log
-	  $(CHANGE3_BENCH_BAD)/verilator/V$(TB_TOP) +test=$$test +seed=$(CHANGE3_HOLD_SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1
+	  $(CHANGE3_BENCH_BAD)/verilator/V$(TB_TOP) +test=$$test +seed=$(CHANGE3_HOLD_SEED) +period_ns=$(PERIOD_NS) \
+	    +verilator+error+limit+100000 > $$log 2>&1
 	  result=$$(grep -v '^- ' $$log | tail -n 1)
 	  if [ "$$result" = "BENCH PASS" ]; then
 	    passed=$$((passed + 1))
