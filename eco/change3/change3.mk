@@ -143,3 +143,4 @@ change3-nets: $(CHANGE3)/final/pxc.odb
 	  || { grep '^new nets' $(CHANGE3)/final/new_nets.log; tail -20 $(CHANGE3)/final/new_nets.log; exit 1; }
 	$(LOG_CHECK) $(CHANGE3)/final/new_nets.log
 	grep '^new nets' $(CHANGE3)/final/new_nets.log
+include eco/change3/bench.mk
