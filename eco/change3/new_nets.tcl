@@ -52,17 +52,22 @@ foreach net [$block getNets] {
             lappend arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
         }
         set index [lsearch -exact $arrivals [get_full_name $pin]]
-        if {$index < 4 || [lindex $arrivals [expr {$index - 2}]] ne $driver} {
+        if {$index < 2 || [lindex $arrivals [expr {$index - 2}]] ne $driver} {
             puts "new nets: the path through [get_full_name $pin] does not come from $driver"
             exit 1
         }
-        set input_arrival [lindex $arrivals [expr {$index - 3}]]
+        # a path from a register starts at its output, so its clock-to-output delay is not split off
         set output_arrival [lindex $arrivals [expr {$index - 1}]]
-        set load_arrival [lindex $arrivals [expr {$index + 1}]]
-        set cell_delay [expr {$output_arrival - $input_arrival}]
-        set wire_delay [expr {$load_arrival - $output_arrival}]
-        puts [format "new nets: %-30s %-34s x%d %7.1f um %6.1f fF cell %.3f wire %.3f stage %.3f ns, plan %.3f ns of wire to %s" \
-            $name $driver $drive $length [expr {$wire_capacitance * 1000}] $cell_delay $wire_delay \
-            [expr {$cell_delay + $wire_delay}] [expr {$length * $ps_per_um / $drive / 1000}] [get_full_name $pin]]
+        set wire_delay [expr {[lindex $arrivals [expr {$index + 1}]] - $output_arrival}]
+        if {$index >= 4} {
+            set cell_delay [format %.3f [expr {$output_arrival - [lindex $arrivals [expr {$index - 3}]]}]]
+            set stage [format %.3f [expr {$cell_delay + $wire_delay}]]
+        } else {
+            set cell_delay register
+            set stage -
+        }
+        puts [format "new nets: %-30s %-34s x%d %7.1f um %6.1f fF cell %s wire %.3f stage %s ns, plan %.3f ns of wire to %s" \
+            $name $driver $drive $length [expr {$wire_capacitance * 1000}] $cell_delay $wire_delay $stage \
+            [expr {$length * $ps_per_um / $drive / 1000}] [get_full_name $pin]]
     }
 }
