@@ -17,6 +17,8 @@ SCAN_NETLIST ?= $(BUILD)/final/pxc.v
 SCAN_LOG ?= $(BUILD)/place/place.log
 SIGNOFF_OUT ?= $(BUILD)/signoff/pxc
 RESET_X_RTL ?= $(RTL)
+# the spares that a fix in metal uses, as its plan step lists them (none before release 1.3)
+USED_SPARES ?=
 
 # targets of the specification
 CLOCK_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -86,8 +88,8 @@ top-metal2:
 # utilization and aspect are judged by the floorplan check, with the rest of the floorplan
 utilization:
 	set -e
-	$(call need,$(CHECK_DEF))
-	python3 checks/floorplan_check.py flow/settings.tcl $(CHECK_DEF)
+	$(call need,$(CHECK_DEF) $(SCAN_LOG) $(USED_SPARES))
+	python3 checks/floorplan_check.py flow/settings.tcl $(CHECK_DEF) --scan-log $(SCAN_LOG) --used-spares "$(USED_SPARES)"
 
 slice:
 	set -e
@@ -104,20 +106,17 @@ slice-names:
 	done
 	exit $$status
 
-# a known pattern through every chain, at the shift period, with the lengths that stitching printed
+# a known pattern through every chain, at the shift period, with the chains traced in the netlist and
+# their lengths held to those that stitching printed, each used spare flop added to its chain
 scan-shift:
 	set -e
-	$(call need,$(SCAN_NETLIST) $(SCAN_LOG))
+	$(call need,$(SCAN_NETLIST) $(SCAN_LOG) $(USED_SPARES))
 	mkdir -p $(CHECKS_BUILD)
-	lengths=$$(grep -m1 '^scan: .* chains of' $(SCAN_LOG) | sed 's/.* chains of //; s/ flops.*//; s/,//g')
-	plusargs=
-	chain=0
-	for length in $$lengths; do
-	  plusargs="$$plusargs +length$$chain=$$length"
-	  chain=$$((chain + 1))
-	done
-	test $$chain -eq $(SCAN_CHAINS) || { echo "scan shift: $$chain chain lengths in $(SCAN_LOG)"; exit 1; }
-	$(call NETLIST_SIM,scan_shift_tb,1) $(CHECK_CELL_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $$plusargs \
+	rm -f $(CHECKS_BUILD)/scan_lengths.txt
+	python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_LOG) --chains $(SCAN_CHAINS) --used-spares "$(USED_SPARES)" \
+	  --plusargs $(CHECKS_BUILD)/scan_lengths.txt
+	$(call NETLIST_SIM,scan_shift_tb,1) $(CHECK_CELL_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+	  $$(cat $(CHECKS_BUILD)/scan_lengths.txt) \
 	  > $(CHECKS_BUILD)/scan_shift.log 2>&1 || { grep '^scan shift' $(CHECKS_BUILD)/scan_shift.log; tail -n 5 $(CHECKS_BUILD)/scan_shift.log; exit 1; }
 	grep '^scan shift' $(CHECKS_BUILD)/scan_shift.log
 	grep -q '^scan shift: pass' $(CHECKS_BUILD)/scan_shift.log

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import re
 import sys
+
+import scan_chains
+import spares
 
 # targets of the floorplan and scan
 UTILIZATION = 0.54
@@ -14,13 +18,22 @@ CHAINS = 8
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-SCAN_FLOP = "sg13g2_sdfrbp_1"
-LOCKUP_LATCH = "sg13g2_dllrq_1"
+SCAN_FLOP = scan_chains.SCAN_FLOP
+LOCKUP_LATCH = scan_chains.LOCKUP_LATCH
 
-if len(sys.argv) != 3:
-    sys.exit("usage: floorplan_check.py SETTINGS DEF")
-settings_path, def_path = sys.argv[1], sys.argv[2]
+parser = argparse.ArgumentParser()
+parser.add_argument("settings")
+parser.add_argument("design", help="DEF")
+parser.add_argument("--used-spares", default="", help="spares that a fix uses, as its plan step lists them")
+parser.add_argument("--scan-log", help="log whose line 'scan: N chains of ...' gives the stitched lengths")
+args = parser.parse_args()
+settings_path, def_path = args.settings, args.design
 failures = []
+try:
+    used_spares = spares.read_used(args.used_spares)
+    stitched = scan_chains.stitched_lengths(args.scan_log) if args.scan_log else None
+except (OSError, ValueError, spares.UsedSparesError) as error:
+    sys.exit(f"floorplan check: FAIL {error}")
 
 
 def fail(message):
@@ -171,66 +184,36 @@ if not wire_layers <= {"Metal1", "Metal5", "TopMetal1"}:
     fail(f"grid wires on {sorted(wire_layers)}")
 note(f"grid wires on {sorted(wire_layers)}, nothing on TopMetal2")
 
-# scan chains, traced from scan_in to scan_out through the SCD pins, buffers, hold delay cells and the
-# inverter pairs that timing repair leaves
-nets = {}
-pin_net = {}
-for net, body in re.findall(r"^\s*- (\S+)(.*?);", section("NETS"), re.S | re.M):
-    pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
-    nets[net] = pins
-    for inst, pin in pins:
-        pin_net[(inst, pin)] = net
-masters = {c[0]: c[1] for c in components}
-
-
-def loads_through_buffers(net):
-    found = []
-    pending = [(net, False)]
-    while pending:
-        net, inverted = pending.pop()
-        for inst, pin in nets.get(net, []):
-            master = masters.get(inst, "")
-            if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A":
-                pending.append((pin_net.get((inst, "X")), inverted))
-            elif master.startswith("sg13g2_inv") and pin == "A":
-                pending.append((pin_net.get((inst, "Y")), not inverted))
-            elif not inverted:
-                found.append((inst, pin))
-    return found
-
-
-lengths = []
-chained = set()
-for chain in range(CHAINS):
-    net = pin_net.get(("PIN", f"scan_in[{chain}]"))
-    length = 0
-    seen = set()
-    ends = False
-    while net is not None and net not in seen:
-        seen.add(net)
-        loads = loads_through_buffers(net)
-        if ("PIN", f"scan_out[{chain}]") in loads:
-            ends = True
-        links = [(i, p) for i, p in loads if (p == "SCD" and masters.get(i) == SCAN_FLOP)
-                 or (p == "D" and masters.get(i) == LOCKUP_LATCH)]
-        if not links:
-            break
-        inst = links[0][0]
-        chained.add(inst)
-        length += masters[inst] == SCAN_FLOP
-        net = pin_net.get((inst, "Q"))
-    lengths.append(length)
+# scan chains, traced from scan_in to scan_out
+design = scan_chains.from_def(text)
+traced = scan_chains.trace(design, CHAINS)
+lengths = [len(flops) for flops, ends in traced]
+chained = {flop for flops, ends in traced for flop in flops}
+for chain, (flops, ends) in enumerate(traced):
     if not ends:
         fail(f"chain {chain} does not reach scan_out[{chain}]")
-# spare flops (release 1.2 on) stay out of the chains, with their scan inputs tied
-spares = {c[0] for c in components if c[1] == SCAN_FLOP and c[0].startswith("spare_")}
-flops = sum(1 for c in components if c[1] == SCAN_FLOP) - len(spares)
+
+# Spare flops (release 1.2 on) stay out of the chains with their scan inputs tied, until a fix uses
+# one and stitches it into a chain.
+for wrong in spares.check_cells(used_spares, design.masters, def_path):
+    fail(wrong)
+used_flops = {name for name, (cell, cluster, function) in used_spares.items() if cell == SCAN_FLOP}
+unused = {c[0] for c in components if c[1] == SCAN_FLOP and c[0].startswith("spare_")} - used_flops
+flops = sum(1 for c in components if c[1] == SCAN_FLOP) - len(unused)
 note(f"scan chains of {lengths} flops, {flops} scan flops in all"
-     + (f", and {len(spares)} spare flops out of the chains" if spares else ""))
-if spares & chained:
-    fail(f"spare flops in a chain: {sorted(spares & chained)}")
+     + (f" ({len(used_flops)} of them used spares)" if used_flops else "")
+     + (f", and {len(unused)} spare flops out of the chains" if unused else ""))
+if unused & chained:
+    fail(f"spare flops in a chain: {sorted(unused & chained)}")
 if len(lengths) != CHAINS or sum(lengths) != flops or max(lengths) - min(lengths) > 2:
     fail(f"chains are not {CHAINS} balanced chains through every flop")
+if args.scan_log:
+    mismatches = scan_chains.compare(traced, stitched, used_flops)
+    for mismatch in mismatches:
+        fail(mismatch)
+    if not mismatches:
+        note(f"chain lengths as stitched ({', '.join(map(str, stitched))})"
+             + (", with the used spare flops added" if used_flops else ""))
 
 if failures:
     print(f"floorplan check: {len(failures)} failures")
