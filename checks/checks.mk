@@ -57,14 +57,14 @@ own-checks-placed:
 # insertion and skew of clk_core at every corner, from sign-off's parasitics unless CLOCK_PARASITICS
 # names a SPEF or "estimate"
 clock-tree:
-	$(call need,$(CHECK_DEF))
+	$(call need,$(CHECK_DEF) $(USED_SPARES))
 	mkdir -p $(CHECKS_BUILD)
 	status=0
 	for corner in $(CLOCK_CORNERS); do
 	  parasitics=$(or $(CLOCK_PARASITICS),$(SIGNOFF_OUT)/parasitics/$$corner.spef)
 	  log=$(CHECKS_BUILD)/clock_tree_$$corner.log
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_DEF) CLOCK_PARASITICS=$$parasitics CLOCK_SDC=constraints/pxc_func.sdc \
-	    CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) \
+	    CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) CLOCK_USED_SPARES=$(USED_SPARES) \
 	    $(CHECK_TIMER) checks/clock_tree.tcl > $$log 2>&1 || status=1
 	  grep '^clock tree:' $$log || tail -n 5 $$log
 	  grep -qx "clock tree: $$corner pass" $$log || status=1

@@ -64,19 +64,50 @@ foreach line [split $text "\n"] {
 }
 if {$bare} { fail "$bare clock drivers have no parasitics" }
 
-# sinks: every register and macro clock pin, each on one of the block's clocks
-# Spare flops (release 1.2 on, named spare_*) have their clock pins tied low until a fix uses one.
+# spares that a fix uses, one line each: instance, cell, cluster, function
+set used {}
+if {[info exists ::env(CLOCK_USED_SPARES)] && $::env(CLOCK_USED_SPARES) ne ""} {
+    set list_file $::env(CLOCK_USED_SPARES)
+    if {[catch {open $list_file} channel]} { fail "cannot read $list_file" }
+    set number 0
+    foreach line [split [read $channel] "\n"] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(spare_([a-z0-9]+)_[a-z0-9]+_\d+)\s+(sg13g2_\w+)\s+([a-z0-9]+)\s+\S} $line -> name cluster cell listed]
+            || $cluster ne $listed || [dict exists $used $name]} {
+            fail "$list_file:$number not read: $line"
+        }
+        set cells [get_cells -quiet $name]
+        if {$cells eq "" || [get_property $cells ref_name] ne $cell} { fail "used spare $name is not a $cell" }
+        dict set used $name $cell
+    }
+    close $channel
+    if {![dict size $used]} { fail "$list_file lists no spares" }
+}
+
+# Sinks are every register and macro clock pin, each on one of the block's clocks. Spare flops
+# (release 1.2 on) have their clock pins tied low until a fix uses one, and a used one is a sink.
 set sinks [all_registers -clock $clock -clock_pins]
 set all_sinks {}
 set spares 0
+set used_flops {}
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $used $name]} {
+        lappend used_flops $name
+        lappend all_sinks $pin
+        if {$clock ni [lmap defined [get_property $pin clocks] { get_full_name $defined }]} {
+            fail "used spare flop $name is not clocked by $clock"
+        }
+    } elseif {[string match spare_* $name]} {
         incr spares
+        if {[llength [get_property $pin clocks]]} { fail "spare flop $name has a clock and is not in the used list" }
     } else {
         lappend all_sinks $pin
     }
 }
 if {$spares} { puts "clock tree: $spares spare flops with their clocks tied, left out" }
+if {[llength $used_flops]} { puts "clock tree: [llength $used_flops] used spare flops counted as sinks: [join $used_flops {, }]" }
 set clocked 0
 foreach other [all_clocks] {
     incr clocked [llength [all_registers -clock $other -clock_pins]]
