@@ -51,12 +51,16 @@ def components(def_path):
                 return
             elif inside and text.startswith("-"):
                 match = COMPONENT.match(text)
-                if match:
-                    yield units, match.groups()
+                if not match:
+                    sys.exit(f"reach: FAIL component not read in {def_path}: {text}")
+                yield units, match.groups()
 
 
 # registers and spares with their centres, each spare with its cluster
 def read_layout(def_path, lef_path):
+    for path in (def_path, lef_path):
+        if not os.path.isfile(path):
+            sys.exit(f"reach: FAIL no file {path}")
     sizes = cell_sizes(lef_path)
     registers = []
     spares = []
