@@ -132,7 +132,8 @@ reset-x:
 
 # each check given an input that it must refuse: the placed design without a tree or without clock
 # parasitics, a grid over its current limits, a TopMetal2 strap, a die grown by a tenth, a slice
-# register renamed, a chain one flop short and a register left without reset
+# register renamed, a chain one flop short, a chain flop with its scan enable tied low and a register
+# left without reset
 own-checks-bad:
 	$(call need,$(BUILD)/detail/pxc.def $(BUILD)/place/pxc.v $(BUILD)/synth/pxc.v $(SCAN_LOG))
 	bad=$(CHECKS_BUILD)/bad
@@ -175,6 +176,13 @@ own-checks-bad:
 	lengths=$$(grep -m1 '^scan: .* chains of' $(SCAN_LOG) | sed 's/.* chains of //; s/ flops.*//')
 	echo "$$lengths" | awk -F', ' '{ $$4 = $$4 - 1; printf "scan: %d chains of %s flops\n", NF, $$0 }' OFS=', ' > $$bad/place.log
 	refuse scan-shift $(CHECK_MAKE) scan-shift CHECKS_BUILD=$$bad SCAN_LOG=$$bad/place.log SCAN_NETLIST=$(BUILD)/place/pxc.v
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(BUILD)/place/pxc.v > $$bad/scan_enable_low.v || status=1
+	if cmp -s $(BUILD)/place/pxc.v $$bad/scan_enable_low.v; then
+	  echo "own checks: the tied scan enable was not made"
+	  status=1
+	else
+	  refuse scan-shift-enable $(CHECK_MAKE) scan-shift CHECKS_BUILD=$$bad SCAN_NETLIST=$$bad/scan_enable_low.v
+	fi
 	cp $(RESET_X_RTL) $$bad/rtl/
 	sed -i "/entry_beat <= '0;/d" $$bad/rtl/pxc_output.sv
 	if cmp -s rtl/pxc_output.sv $$bad/rtl/pxc_output.sv; then
