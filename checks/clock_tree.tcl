@@ -107,7 +107,7 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 if {$spares} { puts "clock tree: $spares spare flops with their clocks tied, left out" }
-if {[llength $used_flops]} { puts "clock tree: [llength $used_flops] used spare flops counted as sinks: [join $used_flops {, }]" }
+if {[llength $used_flops]} { puts "clock tree: used spare flops counted as sinks: [join $used_flops {, }]" }
 set clocked 0
 foreach other [all_clocks] {
     incr clocked [llength [all_registers -clock $other -clock_pins]]
