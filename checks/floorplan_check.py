@@ -201,7 +201,7 @@ used_flops = {name for name, (cell, cluster, function) in used_spares.items() if
 unused = {c[0] for c in components if c[1] == SCAN_FLOP and c[0].startswith("spare_")} - used_flops
 flops = sum(1 for c in components if c[1] == SCAN_FLOP) - len(unused)
 note(f"scan chains of {lengths} flops, {flops} scan flops in all"
-     + (f" with {len(used_flops)} used spare flops" if used_flops else "")
+     + (f", {len(used_flops)} of them used spares" if used_flops else "")
      + (f", and {len(unused)} spare flops out of the chains" if unused else ""))
 if unused & chained:
     fail(f"spare flops in a chain: {sorted(unused & chained)}")
