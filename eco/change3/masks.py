@@ -77,7 +77,7 @@ def placement(inst):
 
 # each cell's placements, once for all layers
 def placements_of(layout):
-    return {index: [(inst.cell_index, placement(inst)) for inst in layout.cell(index).each_inst()]
+    return {index: [(inst.cell_index, placement(inst), inst) for inst in layout.cell(index).each_inst()]
             for index in layout.each_cell_bottom_up()}
 
 
@@ -88,7 +88,7 @@ def digests(layout, layer, placements):
         items = []
         if layer is not None:
             items = [shape_text(shape) for shape in layout.cell(index).shapes(layer).each()]
-        for child, where in placements[index]:
+        for child, where, inst in placements[index]:
             if found[child]:
                 items.append(f"I {found[child]} {where}")
         found[index] = hashlib.sha256("\n".join(sorted(items)).encode()).hexdigest() if items else None
@@ -106,18 +106,17 @@ def flat(layout, inst, layer):
 
 
 # the top cell's own shapes and its placements on one layer, each keyed by what it draws
-def parts(layout, layer, found):
+def parts(layout, layer, found, placements):
     top = layout.top_cell()
     shapes = {}
     if layer is not None:
         for shape in top.shapes(layer).each():
             shapes.setdefault(shape_text(shape), []).append(shape)
-    placements = {}
-    for inst in top.each_inst():
-        child = found.get(inst.cell_index)
-        if child:
-            placements.setdefault(f"{child} {placement(inst)}", []).append(inst)
-    return shapes, placements
+    keyed = {}
+    for child, where, inst in placements[top.cell_index()]:
+        if found[child]:
+            keyed.setdefault(f"{found[child]} {where}", []).append(inst)
+    return shapes, keyed
 
 
 def unshared(layout, layer, mine, theirs, shapes, placements):
@@ -144,7 +143,8 @@ def compare(layout_a, layout_b, placements_a, placements_b, key):
     found_a, found_b = digests(layout_a, layer_a, placements_a), digests(layout_b, layer_b, placements_b)
     if found_a[layout_a.top_cell().cell_index()] == found_b[layout_b.top_cell().cell_index()]:
         return 0, 0.0, 0
-    parts_a, parts_b = parts(layout_a, layer_a, found_a), parts(layout_b, layer_b, found_b)
+    parts_a = parts(layout_a, layer_a, found_a, placements_a)
+    parts_b = parts(layout_b, layer_b, found_b, placements_b)
     region_a, labels_a = unshared(layout_a, layer_a, parts_a, parts_b, *parts_a)
     region_b, labels_b = unshared(layout_b, layer_b, parts_b, parts_a, *parts_b)
     texts = Counter(str(text) for text in labels_a.each())
