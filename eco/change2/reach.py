@@ -145,8 +145,8 @@ def inventory(registers, spares, types, limit, used, out_path):
     registers = [(centre, name.replace("\\", "")) for centre, name in registers]
     before, _ = supply(registers, spares, types, {})
     after, after_registers = supply(registers, spares, types, used)
-    lines = [f"Spare inventory: {len(used)} spares used, {len(after_registers)} registers "
-             f"({len(after_registers) - len(registers)} of them used spare flops), limit {limit:g} um", ""]
+    lines = [f"Spare inventory: {len(used)} spares used, {len(after_registers)} registers of which "
+             f"{len(after_registers) - len(registers)} used spare flops, limit {limit:g} um", ""]
 
     reach_rows = []
     lost = []
@@ -188,7 +188,7 @@ def inventory(registers, spares, types, limit, used, out_path):
     registers_lost = len({row[0] for row in lost})
     lines += ["", f"Registers that lost a type within {limit:g} um", ""]
     lines += table(("Registers", "Count", "Types lost"), group_rows) if lost else ["None."]
-    lines += ["", f"{registers_lost} registers lost {len(lost)} types within {limit:g} um in all: "
+    lines += ["", f"{registers_lost} registers lost a type within {limit:g} um, {len(lost)} registers and types in all: "
               + (", ".join(f"{kind} {sum(1 for row in lost if row[1] == kind)}" for kind in types
                            if any(row[1] == kind for row in lost)) or "none")]
     summary = "\n".join(lines) + "\n"
