@@ -144,3 +144,9 @@ change3-nets: $(CHANGE3)/final/pxc.odb
 	$(LOG_CHECK) $(CHANGE3)/final/new_nets.log
 	grep '^new nets' $(CHANGE3)/final/new_nets.log
 include eco/change3/bench.mk
+include eco/change3/checks3.mk
+
+# the project's own checks on the 1.3 layout, with the used spares read from the plan
+.PHONY: change3-own-checks
+change3-own-checks: $(CHANGE3)/final/pxc.gds $(CHANGE3)/design.json $(CHANGE3)/plan/used_spares.txt
+	$(CHECK_MAKE) own-checks $(CHANGE3_OWN_CHECKS)
