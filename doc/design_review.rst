@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and a second reading of the plan
 added the cases S1 to S5. Each finding below was fixed in the plan or the specification before the RTL was
 written, and each names the test or run that covers it. C1 is the change of release 1.1, made after release 1.0
-as an edit of its routed layout, and C2 the spare cells of release 1.2. Bench runs are named by their
+as an edit of its routed layout, C2 the spare cells of release 1.2, and C3a to C3d the findings on the plan of
+change 3 (release 1.3, PEDESTAL_HOLD made in metal alone from those spares), each fixed in that plan before the
+edit. Bench runs are named by their
 plusargs. S4 cannot be shown by RTL simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
@@ -63,4 +65,26 @@ C2   A late fix in one lane's combiner needs an   medium   From release 1.2, 20 
      XOR2 and finds none within reach, so it               cells with XOR2 and XNOR2 among them,    (every register within 300 um of each
      needs new base masks, or its wire costs               placed so that every register lies       type; worst 297.4 um) and its bad case
      more than the path's slack                            within 300 um of each type               without the lane 2 pedestal cluster
+C3a  The per-lane hold gates were planned in the  medium   Gates from the pedestal clusters beside  The plan's table of each used spare and
+     capture clusters at the west end, up to 650           the seam (``lane1pedestal`` for lanes 0  its distance to the pins it serves (76 to
+     um from ``stage3_track`` on the bank seam,            and 1, ``lane3pedestal`` for 2 and 3),   185 um, ``make change3-plan``), and the
+     beyond the 300 um reach                               branch lengths recomputed                routed length and stage delay of every
+                                                                                                    new net (``make change3-nets``, run
+                                                                                                    record Change 3)
+C3b  The own checks pick spares by name: a used   medium   The plan writes the list of used         The own checks on the 1.3 layout
+     spare flop on a clock leaf fails the clock            spares, and the clock tree, floorplan,   (``make change3-own-checks``), the
+     tree check, and the inventory after the edit          scan and reach scripts read it           inventory with the registers that lost a
+     repeats the 1.2 figures                                                                        type within 300 um
+                                                                                                    (``make change3-inventory``), and the
+                                                                                                    refusals ``change3-clock-bad`` and
+                                                                                                    ``change3-chains-bad``
+C3c  A net that gains a pin can exceed the        medium   Every touched net chosen with at most 7  The edit's check of fanout, capacitance
+     library's fanout of 8 with no cell to split           loads, or first buffered by a spare      and slew of each touched net, on the
+     it (clock leaves and reset buffers have 8)            BUF2                                     placed estimate before routing and on
+                                                                                                    the extraction after, and the sign-off
+                                                                                                    command's electrical checks on 1.3
+C3d  A register outside the scan chains breaks    medium   The spare flop stitched into the         Scan shift through the eight chains of
+     full scan: a stuck hold bit passes every              nearest ``clk_core`` chain link in       1.3, the floorplan check's chain counts
+     shift and pattern                                     metal, one chain from 593 to 594 flops   (594 in one), and the equivalence checks
+                                                                                                    in functional mode
 ==== ============================================ ======== ======================================== ==========================================

@@ -143,12 +143,11 @@ cluster is 14 spares and 4 tie cells: enough for several one-gate fixes like tho
 fix of a few gates and a register.
 
 Spare flops stay out of the scan chains: SCE and SCD are tied low as well as D, CLK and RESET_B, so
-the flop is held in reset with its clock stopped. A fix that uses one breaks the ties of CLK and
-RESET_B and wires CLK to the nearest leaf net of ``clk_core`` and RESET_B to the synchronized reset of that part of the
-design. That adds one sink to the tree: the frozen check of the later release then reports the spare
-flop as added to the clock tree and lists it under its exceptions, and the leaf's added load is timed
-by the whole sign-off run. Its scan inputs stay tied, so the flop stays out of the chains, and the
-chains' lengths and the scan check stand.
+the flop is held in reset with its clock stopped. A fix that uses one breaks the ties and wires CLK to a
+nearby leaf net of ``clk_core``, RESET_B to the synchronized reset of that part of the design, SCE to a
+``scan_en`` net, and SCD to the Q of a chain flop beside it, whose next flop then takes its SCD from the
+spare's Q. That adds one sink to the tree, which the frozen check of the later release lists under its
+exceptions, and one flop to a chain, so that full scan holds.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -231,6 +230,39 @@ and routes its own net to the pin; the tie cell stays, driving the inputs that a
 nothing. Outputs are open, so a fix only routes to them. The spares and the tie nets are marked
 dont_touch in the database, and their names (``spare_CLUSTER_KIND_N``, ``spare_CLUSTER_low_N``) say
 what they are, so that no repair step or later edit resizes, buffers or removes them; the edit that
-uses a spare clears the mark of that cell alone. Release 1.2 does not use any spare: the fix itself,
-its routing with the base layers frozen, its timing and the clock tree check with an added sink are
-left to the release that makes it.
+uses a spare clears the mark of that cell alone, and a tie net keeps its mark once its wire to the used
+pin is cut. Each net that gains a pin must stay within 7 loads, below the library's fanout limit of 8,
+since no cell may be added to split it.
+
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (change 3, PEDESTAL_HOLD) uses 15 spares in metal alone, from the list that its plan writes
+(``make change3-plan``, run record Change 3). The own checks read that list: the clock tree check counts
+the used flop as a sink, the floorplan and scan checks expect it in its chain, and the reach leaves the
+used spares out.
+
+=========================== ======================= ====================================================
+Cluster                     Spares used             Function
+=========================== ======================= ====================================================
+``control``                 ``flop_0``, ``mux2_0``  PEDESTAL_HOLD register and its load mux, in the scan
+                                                    chain between ``u_regs.command_address[1]`` and
+                                                    ``u_regs.response_data[30]``
+``control``                 ``a21oi_0``, ``inv_1``  read data bit 1 at address 0x01
+``control``                 ``buf_0``               inverse of the hold bit, towards the lanes
+``lane3pedestal``           ``buf_1``               inverse of the hold bit, to lanes 2 and 3 and on to
+                                                    lanes 0 and 1
+``lane3pedestal``           2 ``nand2``, 2 ``inv``  hold term at ``stage3_track`` of lanes 2 and 3
+``lane1pedestal``           ``buf_1``               inverse of the hold bit, to lanes 0 and 1
+``lane1pedestal``           2 ``nand2``, 2 ``inv``  hold term at ``stage3_track`` of lanes 0 and 1
+=========================== ======================= ====================================================
+
+265 spares are left. ``make change3-inventory`` measures their reach on the 1.3 layout and lists the
+registers that lost a type within 300 um; its table is in the run record Change 3.
+
+The routed nets of change 3 tested the reach derivation above (run record Change 3, section New nets).
+Their wire capacitance in the flow's slow extraction came to 0.19 to 0.22 fF per um, against the 0.150 fF
+per um of the derivation, with most of the long nets on Metal4 and Metal5; the cause was not traced. At
+that slope a driver of strength 1 costs about 0.9 ps per um, and the 0.40 ns budget buys about 440 um of
+wire, a reach of about 220 um. A fix that needs a spare between 220 and 300 um away should therefore use
+a spare BUF2 on the way, or check its slack before it routes.

@@ -4,6 +4,27 @@ Integration notes
 ``pxc`` is delivered as one hard block with its GDS, LEF abstract, final netlist, Liberty views at the slow and
 fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and time it.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``CONTROL`` bit 1, PEDESTAL_HOLD, which stops pedestal tracking during calibration runs
+(specification, section Pedestal tracking; interface document, section Register map). It is made in metal
+alone from the spare cells of release 1.2: every cell of 1.2 stays where it is, and only Metal1 to Metal5
+and Via1 to Via4 change (``make change3-masks``). Firmware that calibrates with injected charge writes 3 to
+``CONTROL`` before the first frame and 1 after the last; firmware that never sets the bit sees the block of
+releases 1.1 and 1.2, and a read of ``CONTROL`` returns bit 1 as written.
+
+Its views replace those of 1.2. The LEF abstract, both SDC files and the slice placement files are the same
+as those of 1.2 byte for byte, so the chip's floorplan, pin access, power feed and constraints stand. The
+Liberty views have the same pins and arcs; the largest moves are 14.2 ps at slow on ``reg_wdata[31]``, then
+11.0, 9.7 and 8.1 ps on ``reg_wdata[0]``, ``reg_addr[0]`` and ``pix_data[16]``, and at most 4.9 ps at fast
+(``make change3-views-compare``, run V3). No net or cell in the input cones of those pins was touched or
+released by the edit (checked on the 1.3 netlist), and what moved them was not traced further. The chip
+reorders the metal and via masks only and must take the new GDS for its merge, DRC and LVS, the new
+netlist for LVS and simulation (15 spares now carry logic, and one scan chain is one flop longer), and the
+new SPEF and Liberty for its timing, and rerun those checks. Scan patterns must be regenerated for the
+longer chain.
+
 Release 1.2
 -----------
 

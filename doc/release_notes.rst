@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``CONTROL`` bit 1, PEDESTAL_HOLD, which stops pedestal tracking while a calibration run
+injects test charge. It is made in metal alone from the spare cells of release 1.2, the block's first such
+fix. The README names its commit and the release run that signed it off.
+
+The change
+~~~~~~~~~~
+
+PEDESTAL_HOLD is read and written like ENABLE and is 0 after a core reset; a register port reset alone
+keeps it. While it is 1 no pixel is dark: P is written back unchanged, while PREV_COUNT, PREV_RESIDUE and
+PREV_VALID are written as always, so a pixel with a valid previous frame tracks again in the first frame
+after the bit is cleared. Energies use P as read and do not change. With the bit at 0 the block behaves
+exactly as releases 1.1 and 1.2 (specification, section Pedestal tracking; interface document, sections
+Register map and Pedestal hold). A write of the bit while beats are in flight applies to each beat from some
+point between the request and its acknowledge, as for THRESH, GUARD and DARK_MAX.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The sources of releases 1.0 to 1.2 are as they were, and ``make`` rebuilds their layouts with the DEF and GDS
+of their release runs (``make released-check``). Change 3 stands in ``eco/change3``: patches of the
+specification, interface document, model, RTL, bench and design file on change 1's copy; a plan script that
+maps the resynthesized 1.3 logic onto the spares of the routed 1.2 netlist and writes the list of used
+spares; an edit script that connects them on the routed 1.2 database, checks fanout, capacitance and slew of
+every touched net, and routes the new and changed nets with the other nets held; and its sign-off
+configuration, ``signoff/pxc_change3.toml``, whose frozen table keeps ports, pins, pin order, outline,
+placement, base layers and clock tree of 1.2 (the used spare flop excepted as the tree's one new sink), with
+goals of no cell added, removed, resized or moved and at most 40 nets rerouted. The edited netlist was
+proved equal to the 1.3 RTL before any wire was routed. The edit took three attempts (run record Change 3):
+the first two stopped with router violations at the pins of two adjacent spares, and the third released the
+held nets next to those violations.
+
+15 spares carry the logic: the register (the ``control`` cluster's spare flop, stitched into a scan chain,
+which now has 594 flops), its load mux and the read-back at ``control``, and buffers, NAND2 gates and
+inverters at the pedestal clusters beside the lanes' tracking registers (floorplan document, section Spares
+used by release 1.3). 265 spares are left.
+
+What differs in the hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only Metal1 to Metal5 and Via1 to Via4 differ from the GDS of 1.2 (``make change3-masks``); these nine masks
+are the ones that the chip reorders. The netlist (15 spares connected, 16 nets more), the SPEF and the
+Liberty views differ. The LEF abstract, both SDC files and the slice placement files are the same byte for
+byte. The Liberty views have the same pins and arcs; values moved by up to 14.2 ps at slow
+(``reg_wdata[31]``) and 4.9 ps at fast (run V3; Integration notes, section Release 1.3).
+
+Known limits
+~~~~~~~~~~~~
+
+Those of releases 1.2, 1.1 and 1.0 below hold, except that a spare flop that a fix uses now joins a scan
+chain, and:
+
+- The reach of the spares is shorter than the 300 um of the spare plan: the new nets of change 3 had 0.19 to
+  0.22 fF per um against the derivation's 0.150, which makes the reach about 220 um at its budget
+  (floorplan document, section Spares used by release 1.3). The control cluster has no flop, MUX2 or AOI21
+  left and the two pedestal clusters no inverter or NAND2, so 442 registers lost a spare type within 300 um
+  (``make change3-inventory``).
+- The bench accepts either value of the bit for a beat in flight between a write's request and its
+  acknowledge, including beats that wrote back before the request, for which the interface document gives
+  the old value (run record Change 3 bench). No mutant of the sign-off draws fell in the hold logic; four
+  made by hand were caught.
+- The largest Liberty moves are on register port and pixel inputs whose input cones the edit did not touch;
+  their cause was not traced.
+- Change 1's copy of the model's own check (``model/pxc_model_check.sv``) was not updated for the rule of
+  release 1.1 and fails 7 checks there; the 1.3 copy updates it and passes. That check is not part of the
+  sign-off or of CI for 1.1.
+
 Release 1.2
 -----------
 

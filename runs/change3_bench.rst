@@ -31,7 +31,7 @@ with the model, with the P that the case expects and with the previous fields of
 
 ``make change3-bench-bad`` (``eco/change3/bench.mk``) builds the 1.3 bench and model on the RTL of change 1's
 copy, the function of releases 1.1 and 1.2, and runs each case alone at seed 12 past its first error. It
-passes only if every case fails. On commit ``7f1b7f5`` all six failed:
+passes only if every case fails. On commit ``b2457da`` all six failed:
 
 =================== ================================================================= ==========================
 Test                Steps                                                             On the 1.1 RTL
@@ -80,7 +80,7 @@ Fault
 -----
 
 ``eco/change3/faults/hold_dropped_lane.patch`` lets lane 2 of the copy track while the bit is set.
-``signoff run signoff/pxc_change3.toml --only faults`` on commit ``7f1b7f5`` passed (106 s). The hold run failed,
+``signoff run signoff/pxc_change3.toml --only faults`` on commit ``b2457da`` passed (106 s). The hold run failed,
 and the other eleven passed::
 
     caught by bench:run/test=dark_previous,hold_register,...: pixel 66 is c360003ff0330bb8, the model
@@ -93,7 +93,7 @@ Coverage and mutants
 --------------------
 
 ``make change3-lock-bench THREADS=4`` and ``make change1-lock-bench THREADS=4`` (the function of 1.1 and
-1.2), both on commit ``7f1b7f5``, gave SIGNOFF PARTIAL with lock, design, bench, coverage and mutants
+1.2), both on commit ``b2457da``, gave SIGNOFF PARTIAL with lock, design, bench, coverage and mutants
 passed:
 
 =============================== ======================= =======================
@@ -114,8 +114,10 @@ read-back bit tied to 0, and lane 2 without the term.
 Core period
 -----------
 
-``make tb-run RELEASE=1.3 PERIOD_NS=8.333`` and ``PERIOD_NS=7.5`` on commit ``42e8c04``, whose bench and model
-equal those of ``7f1b7f5``: 12 runs, 12 passed at each period. Times are the simulated end of each run.
+``make tb-run RELEASE=1.3 PERIOD_NS=8.333`` and ``PERIOD_NS=7.5`` on commit ``930e409``, whose bench and model
+equal those of ``b2457da``: 12 runs, 12 passed at each period. Times are the simulated end of each run. The
+same two runs on commit ``5f69c24``, with the bench and model unchanged, gave 12 of 12 again at each period
+(runs B4 and B5).
 
 =============================== ============ ============ ============ ============
 Run                             8.333 ns     end (us)     7.5 ns       end (us)

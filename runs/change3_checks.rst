@@ -70,7 +70,7 @@ its SPEF net), RESET_B to the nearest register file reset buffer net, SCE to the
 or fewer loads, SCD from the Q of ``u_regs.command_address[1]`` and that flop's next neighbour's SCD from the
 spare's Q. ``tests/cases/used_spares/sample.txt`` is a made-up list of 14 spares in the plan's format,
 not the plan. The stand-in is selected with ``CHANGE3=build/change3-sample`` on the make command line, with
-``eco/change3/checks3.mk`` read after the Makefile. All figures below are from commit ``6b4740a`` or the
+``eco/change3/checks3.mk`` read after the Makefile. All figures below are from commit ``61c420b`` or the
 commit named.
 
 On the stand-in with the sample list (``make clock-tree utilization scan-shift slice`` with the variables of
@@ -113,13 +113,14 @@ Target                          Bad input                                  Messa
 =============================== ========================================== ==================================================================
 
 Each target also checks that the refusal names its reason. The bad inputs of the 1.3 layout are made from
-``build/change3/final`` and ``build/change3/plan/used_spares.txt``, so those rows ran on the stand-in here.
+``build/change3/final`` and ``build/change3/plan/used_spares.txt``, so those rows first ran on the stand-in,
+and again on the 1.3 layout (below).
 ``change3-masks-bad`` copies the 1.3 GDS once it exists and the 1.2 GDS until then. In ``own-checks-bad`` the
 chain one flop short in the stitching log is now refused by the traced lengths (``scan chains: FAIL chain 3
 has 593 flops, stitched 592``) before the simulation starts, so the flop with its scan enable tied low was
 added to keep the simulation's own refusal in view.
 
-Two other runs of the mask list, at commit ``a8ab620``: a Metal2 shape moved 0.5 um passed, listing
+Two other runs of the mask list, at commit ``7b9bcad``: a Metal2 shape moved 0.5 um passed, listing
 ``10/0 Metal2 drawing`` (2 polygons), and release 1.1 against 1.2, where change 2 placed the spares, failed
 on Activ, GatPoly, Cont, pSD and NWell and listed Metal1 to Metal5, Via1 to Via4 and the Metal1 labels
 besides.
@@ -127,7 +128,7 @@ besides.
 Mask list time
 ~~~~~~~~~~~~~~
 
-The script runs in one thread. Times at commit ``a8ab620`` on this machine, while other jobs kept its load
+The script runs in one thread. Times at commit ``7b9bcad`` on this machine, while other jobs kept its load
 average between 4 and 11:
 
 ================================== ========== ==============
@@ -151,13 +152,34 @@ Release 1.2 unchanged
 
 ``make change2-own-checks``, ``change2-reach``, ``change2-reach-bad``, ``change2-chains-bad``,
 ``change2-clock-bad`` and ``own-checks-bad`` were run on copies of the 1.2 layouts at the start commit
-``585891f`` and again at ``a91d574``. Every figure and verdict is the same. The later run has three more
+``585891f`` and again at ``f0a3bb4``. Every figure and verdict is the same. The later run has three more
 lines (the floorplan check's ``chain lengths as stitched (593, ...)`` and the tracer's lengths and pass),
 and ``own-checks-bad`` refuses the short chain with the tracer's message and refuses the new bad input as well.
 
-Not yet run
------------
+On the 1.3 layout
+-----------------
 
-On the 1.3 layout: ``make change3-masks``, ``change3-inventory``, ``change3-chains-bad``,
-``change3-clock-bad`` and the whole own-check set. The stand-in has no routing, so the clock tree figures
-above are those of 1.2 with one stub, and the mask list has only been run on 1.2, 1.1 and edited copies.
+On the layout of change 3 (attempt 3, DEF ``902d8e39...``) with the list that its plan wrote, at commit
+``4edc55d``, ``make change3-own-checks`` passed every check, reading the sign-off parasitics and grid
+currents of run F14::
+
+    clock tree: used spare flops counted as sinks: spare_control_flop_0
+    clock tree: slow_1p08V_125C clk_core sinks 4669 (8 macro clock pins) insertion 1.771 ns skew 0.331 ns
+    clock tree: typ_1p20V_25C clk_core sinks 4669 (8 macro clock pins) insertion 1.138 ns skew 0.205 ns
+    clock tree: fast_1p32V_m40C clk_core sinks 4669 (8 macro clock pins) insertion 0.769 ns skew 0.135 ns
+    electromigration: 421011 segments, 0 unmatched, worst ratio 0.188
+    floorplan check: utilization 54.6% of a 3268974 um2 core
+    floorplan check: scan chains of [593, 593, 593, 593, 593, 593, 593, 594] flops, 4745 scan flops in all, 1 of them used spares, and 19 spare flops out of the chains
+    scan shift: chain 7 length 594, 611 bits checked, 0 wrong, 0 known before filling
+    scan shift: pass, 8 chains over 1204 cycles of 50.0 ns
+    reset x: 3333 samples over 400 core cycles, 0 unknown, 0 not zero while idle
+
+TopMetal2, slice placement and slice names (3,032 of 3,032 registers matched in the 1.3 synthesis, netlist
+and DEF) passed as well. ``make change3-chains-bad`` refused all four bad inputs on the 1.3 files, among them
+the shift with the flop's scan enable tied low (``chain 7 length 594, 611 bits checked, 368 wrong``), and
+``make change3-clock-bad`` both of its. ``make change3-masks-bad`` ran on the 1.3 GDS: against itself 0 of 33
+layers differed (36 s), and with one Activ shape moved it failed on ``1/0 Activ drawing``.
+
+The mask list of 1.2 against 1.3 (``make change3-masks``, 73 s) passed with nine layers differing, all of
+them allowed: Metal1 to Metal5 and Via1 to Via4, drawn datatype, no text. The spare inventory is in the run
+record Change 3.
