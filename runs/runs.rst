@@ -53,6 +53,13 @@ V2    fce914a       1.2 views        --        --         --     --         --  
 F11   d16b598       release sign-off +0.820    0          +0.103 0          0     583,174         release
 F12   d0cbb4a       1.0 sign-off     +0.820    0          +0.103 0          0     578,710         signoff
 F13   d0cbb4a       1.1 sign-off     +0.820    0          +0.103 0          0     578,746         change1
+E6    a075bbc       change 3 edit    --        --         --     --         5     583,174         change3
+E7    20bcc17       change 3 edit    --        --         --     --         5     583,174         change3
+E8    c906dbd       change 3 edit    +0.560    0          +0.084 --         0     583,174         change3
+F14   f9734a4       1.3 sign-off     +0.555    0          +0.103 0          0     583,174         change3
+V3    c08bf62       1.3 views        --        --         --     --         --    --              change3
+B4    5f69c24       1.3 bench 8.333  --        --         --     --         --    --              change3_bench
+B5    5f69c24       1.3 bench 7.5 ns --        --         --     --         --    --              change3_bench
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -83,3 +90,7 @@ that layout over the workload's streaming frames, with the chip's straps every 2
 (``make ir-feed IR_PITCH=...``); their power and drop are in the record. F6 is ``make signoff`` with
 ``--record`` on a clean clone, under the final lock and with power judged over the streaming frames. F7 is
 ``make signoff`` with ``--release`` on a clean clone of release 1.0.
+
+E6 to E8 are the three attempts of change 3 on the routed 1.2 database (E6 and E7 stopped with 5 router
+violations, so they were not timed), F14 its whole sign-off with ``--record``, V3 its views, their check and
+their comparison with those of 1.2, and B4 and B5 the 1.3 bench at the design's period and at 7.5 ns.

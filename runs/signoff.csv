@@ -50,3 +50,20 @@ pxc_change2,setup_slack_ns,0.490769
 pxc_change2,synth_cells,23599
 pxc_change2,timed_endpoints,29400
 pxc_change2,wire_length_um,3.21585e+06
+pxc_change3,bench_latency_max_cycles,11
+pxc_change3,bench_pixels_per_lane_cycle,1
+pxc_change3,bench_stream_end_ns,66059.5
+pxc_change3,bench_stream_start_ns,31931.7
+pxc_change3,cell_area_um2,583174
+pxc_change3,core_area_um2,3.26897e+06
+pxc_change3,die_area_um2,3.35019e+06
+pxc_change3,excepted_endpoints,164
+pxc_change3,exceptions,12
+pxc_change3,hold_slack_ns,0.103194
+pxc_change3,max_delays_ns,41.666
+pxc_change3,period_ns,8.333
+pxc_change3,power_mw,107.438
+pxc_change3,setup_slack_ns,0.487617
+pxc_change3,synth_cells,23680
+pxc_change3,timed_endpoints,29406
+pxc_change3,wire_length_um,3.21959e+06
