@@ -16,31 +16,30 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 
 ## Status
 
+**Release 1.3** adds `CONTROL` bit 1, PEDESTAL_HOLD, which stops pedestal tracking while a calibration run
+injects test charge (specification, section Pedestal tracking, in the 1.3 copy that `make change3-src` patches).
+It is the block's first fix in metal alone: 15 of the spare cells of 1.2 carry the register, its load mux and
+read-back, and a NAND2 and an inverter at each lane's tracking register, wired on Metal1 to Metal5 and Via1 to
+Via4 of the routed 1.2 layout with every cell, fill included, where it was. The plan, its mapping onto the
+spares and the three attempts of the edit are in `eco/change3` and [runs/change3.rst](runs/change3.rst). The
+whole sign-off run of 1.3 (`--record`, run F14 on commit `f9734a4`) gave SIGNOFF PASS with 31 checks, the frozen
+check of the base layers and its goals included: no cell added, removed, resized or moved, 38 nets rerouted
+(goal 40). The layer-by-layer comparison of the 1.2 and 1.3 GDS lists nine changed masks, Metal1 to Metal5 and
+Via1 to Via4 (`make change3-masks`), and the LEF abstract and SDC files equal those of 1.2 (run V3), so the
+chip reorders those masks and reruns its timing ([doc/integration.rst](doc/integration.rst), section Release
+1.3). The new read-back path is now the block's worst setup path, +0.555 ns at the slow corner (+0.820 ns in
+1.2). The bench of 1.3 passes at 8.333 and 7.5 ns (B4, B5), and its hold cases fail on the 1.1 RTL.
+
+![release 1.3: cells and SRAMs without wires, the new nets of change 3 highlighted](doc/change3_hold.png)
+
+The picture is made by `eco/change3/picture.tcl` (`make change3-final`) from the 1.3 DEF.
+
 **Release 1.2 is commit `d16b598`.** A clean clone of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run
-F11, 28 minutes, [runs/release.rst](runs/release.rst)): it rebuilt release 1.0 from the sources, made change 1 on
-the routed 1.0 database and change 2 on the routed 1.1 database, found the DEF and GDS of 1.0 and 1.1 equal to
-those of their release run F9 (`make released-check`), and the sign-off command gave SIGNOFF PASS (31 checks) with
-the release bars and nothing open on `signoff/pxc_change2.toml` (1.2), the one configuration that the run signs
-off. The project's own checks, the hand-off views of 1.2 with their timing-model check and their comparison with
-those of 1.1 passed in the same run. Releases 1.0 and 1.1 stand signed off by F7 and F9, whose layouts the run
-rebuilt byte for byte; with the bench of 1.2, whole runs of their configurations on the same layouts gave SIGNOFF
-PASS again (F12 on 1.0, 30 checks, and F13 on 1.1, 32 checks, commit `d0cbb4a`), after runs W2 and W3 had renewed
-their power figures.
-
-Release 1.2 adds 20 clusters of spare cells to the routed layout of 1.1, so that a later fix can be made in
-metal alone (floorplan document, section Spare cells): 280 spares (inverters, buffers, NAND2, NOR2, AOI21,
-OAI21, MUX2, XOR2, XNOR2 and one scan flop of the design's register cell in each cluster) and 80 tie cells,
-placed so that every register lies within 300 um of each type. The function, pins, outline, clock tree and
-every placed cell of 1.1 are kept. The edit, its plan and its three attempts are in `eco/change2` and
-[runs/change2.rst](runs/change2.rst). The whole sign-off run of 1.2 (`--record`, run F10 on commit `8082e3f`)
-gave SIGNOFF PASS with 30 checks, the frozen check and its goals included: 360 cells added, none removed or
-moved, 97 nets rerouted (goal 100). Its LEF abstract and SDC files equal those of 1.1, and its Liberty values
-moved by at most 15.4 ps (run V2), so the chip's placement around the block stands and its timing is rerun
-([doc/integration.rst](doc/integration.rst), section Release 1.2).
-
-![release 1.2: cells and SRAMs without wires, the spare clusters highlighted](doc/change2_spares.png)
-
-The picture is made by `eco/change2/picture.tcl` (`make change2-final`) from the 1.2 DEF.
+F11, 28 minutes, [runs/release.rst](runs/release.rst)) and gave SIGNOFF PASS (31 checks) on
+`signoff/pxc_change2.toml`. Release 1.2 adds 20 clusters of spare cells to the routed layout of 1.1, so that a
+later fix can be made in metal alone (floorplan document, section Spare cells): 280 spares and 80 tie cells,
+placed so that every register lay within 300 um of each type ([runs/change2.rst](runs/change2.rst), run F10).
+Its DEF and GDS are rebuilt byte for byte from later commits (`make released-check`, `signoff/released.sha256`).
 
 **Release 1.1 is commit `a4b68d6`** (runs F8 and F9): change 1 made on the routed 1.0 layout, so that a dark
 pixel needs a valid previous frame (specification, section Pedestal tracking), with one gate a lane
@@ -50,67 +49,70 @@ build (change 1's script only had a comment corrected, and 1.1 rebuilt byte for 
 and `make change1-final` rebuild both databases, `make views-1.0` and `make views-1.1` their views, and `make
 signoff-run` and `make change1-signoff-run` their sign-off. Nothing stands in `signoff/pending`. The formal check
 of the register handshake (`make formal-handshake`, outside CI, about 1.7 hours) proved every property on the
-1.0 RTL ([runs/formal_handshake.rst](runs/formal_handshake.rst)); changes 1 and 2 leave the register port as it
-was and the check was not rerun. The block is flat, so the command's timing is its flat timing. The worst paths
+1.0 RTL ([runs/formal_handshake.rst](runs/formal_handshake.rst)); changes 1 to 3 leave the register port and
+the handshake as they were (change 3 adds a register and a read term to the register file behind it) and the
+check was not rerun. The block is flat, so the command's timing is its flat timing. The worst paths
 and what limits each are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
-| Target (specification) | Release 1.2 | Release 1.1, and 1.0 where it differs | Runs (1.2; 1.1 and 1.0) |
-|---|---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.820 ns worst setup, +0.491 ns worst recovery, both modes | the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), slack |
-| hold at slow and fast, 50 ps uncertainty | +0.269 ns slow, +0.103 ns fast | +0.268 ns slow, +0.103 ns fast | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), slack |
-| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), sdc and slack |
-| clock insertion at most 2.7 ns from the pin | 1.770 ns slow, 1.138 typical, 0.769 fast | the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), own checks clock tree |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.331 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239, 0.118 to 0.146 and 0.075 to 0.094 ns | 0.332 ns slow, otherwise the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), own checks clock tree |
-| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), bench `test=workload`, `test=gaps` |
-| one pixel per lane per cycle | 1.0 | 1.0 | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), bench `test=workload` |
-| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (1.598, 3,350,186 um2, goal at most 3,350,200), 54.6% with the spares | the same outline, 54.4% | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), goals, and the floorplan check |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), routing, and the TopMetal2 check |
-| static IR drop at most 3% a rail | 0.158% while streaming, straps every 200 um | 0.158% (1.0: 0.160%; 0.438% with straps every 800 um) | F10 (`8082e3f`); W3, W2 (`7705359`), I2 (`a954460`), ir |
-| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), own checks electromigration |
-| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um after the edit | the same after change 1; after detailed placement and routed repair for 1.0 | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), slice check |
-| register names stable across synthesis runs | 3,032 of 3,032 matched on the 1.1 synthesis, the 1.2 netlist and DEF | matched on the patched synthesis, the 1.1 netlist and DEF; for 1.0 on balanced and delay mappings | F10 (`8082e3f`); F8 (`79572a6`), P7 and P8 (`ae46d01`), P9 (`be055ae`), `make slice-names` |
-| about 32,000 cells | 23,599 synthesized; 32,361 of the design placed and routed, and 360 spare and tie cells apart (32,721 in all) | 23,599 and 32,361 (1.0: 23,614 and 32,357) | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), size and placement |
-| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), drc and lvs |
-| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20 | the same, and the 1.1 fault without the new term caught | F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`) |
-| power (typical, workload, over the stream window that the bench prints) | 107.4 mW while the four lanes stream, 60.0 mW of it in the SRAMs, leakage 0.011 mW | 107.4 mW (1.0: 107.8 mW, 60.1 mW in the SRAMs) | F10 (`8082e3f`); W3, W2 (`7705359`), power |
-| timing models against the layout, 2% or 10 ps | 581 arcs at slow and fast, largest difference 1.9 ps | the same | V2 (`fce914a`); V1 (`ffc92a3`), F6 (`be055ae`), `make views-check` |
-| the edit keeps pins, outline, clock tree and placement | 0 changes (the 20 spare flops excepted from the clock tree); 360 cells added, 0 removed or moved, 97 nets rerouted (goals 360, 0, 0, 100) | 1.1: 0 changes; 4 cells added, 0 removed or moved, 13 nets rerouted (goals 4, 0, 0, 13) | F10 (`8082e3f`); F8 (`79572a6`), frozen and goals |
-| every register within reach of each spare type (floorplan document, section Spare cells) | 300 um, worst 297.4 um (MUX2) | -- | `make change2-reach` on F10's layout |
+| Target (specification) | Release 1.3 | Release 1.2 | 1.1, and 1.0 where it differs | Runs (1.3; 1.2; 1.1 and 1.0) |
+|---|---|---|---|---|
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.555 ns worst setup (read-back of the new bit), +0.488 ns worst recovery | +0.820 ns, +0.491 ns | the same as 1.2 | F14 (`f9734a4`); F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), slack |
+| hold at slow and fast, 50 ps uncertainty | +0.269 ns slow, +0.103 ns fast | the same | +0.268 ns slow, +0.103 ns fast | F14; F10; F8, F6, slack |
+| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | the same | the same | F14; F10; F8, F6, sdc and slack |
+| clock insertion at most 2.7 ns from the pin | 1.771 ns slow, 1.138 typical, 0.769 fast, 4,669 sinks | 1.770, 1.138, 0.769 ns | the same | own checks on F14's layout (`4edc55d`); F10; F8, F6 |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.331 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow | the same | 0.332 ns slow, otherwise the same | own checks (`4edc55d`); F10; F8, F6 |
+| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | the same | the same | F14; F10; F8, F6, bench `test=workload`, `test=gaps` |
+| one pixel per lane per cycle | 1.0 | 1.0 | 1.0 | F14; F10; F8, F6, bench `test=workload` |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.6% with the spares | the same | the same outline, 54.4% | F14; F10; F8, F6, goals and the floorplan check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2; only Metal1 to Metal5 and Via1 to Via4 differ from 1.2 | met | met | F14, `make change3-masks`; F10; F8, F6, routing and the TopMetal2 check |
+| static IR drop at most 3% a rail | 0.158% while streaming, straps every 200 um | 0.158% | 0.158% (1.0: 0.160%) | F14; F10; W3, W2 (`7705359`), ir |
+| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | the same | the same | own checks (`4edc55d`); F10; F8, F6 |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um | the same | the same | F14; F10; F8, F6, slice check |
+| register names stable across synthesis runs | 3,032 of 3,032 matched on the 1.3 synthesis, netlist and DEF | matched on 1.2 | matched | own checks (`4edc55d`); F10; F8, P7 to P9 |
+| about 32,000 cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells apart, of which 15 spares now carry logic (32,721 in all) | 23,599 synthesized, 32,721 in all | 23,599 and 32,361 (1.0: 23,614 and 32,357) | F14; F10; F8, F6, size and placement |
+| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | the same | F14; F10; F8, F6, drc and lvs |
+| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20, the fault that drops the hold term from one lane caught | the same without the hold | the same, and the 1.1 fault caught | F14; F10; F8, F6 |
+| power (typical, workload, over the stream window that the bench prints) | 107.4 mW while the four lanes stream, 60.0 mW of it in the SRAMs | 107.4 mW | 107.4 mW (1.0: 107.8 mW) | F14; F10; W3, W2, power |
+| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 2.0 ps | 1.9 ps | the same | V3 (`c08bf62`); V2 (`fce914a`); V1, F6, `make views-check` |
+| the edit keeps pins, outline, clock tree and placement | 0 changes, base layers too (the used spare flop excepted from the clock tree as its one new sink); 0 cells added, removed, resized or moved, 38 nets rerouted (goals 0, 0, 0, 0, 40) | 0 changes; 360 cells added, 97 nets rerouted | 1.1: 4 cells added, 13 nets rerouted | F14; F10; F8, frozen and goals |
+| every register within reach of each spare type (floorplan document, section Spare cells) | 442 registers lost a type within 300 um (inventory, not a target of 1.3) | 300 um, worst 297.4 um | -- | `make change3-inventory` on F14's layout; `make change2-reach` |
 
-F10 is on commit `8082e3f` with the layout of attempt 3 of change 2, which F11 rebuilt. Size is judged by the
-sign-off command's size check, which allows synthesized cells up to 1.5 times the locked ceiling of 64,000, while
-the planned size stays the specification's about 32,000 and is compared above with the synthesized and routed
-counts; the spares carry no function and are counted apart. Power was judged over a fixed window until the
-bench printed its own (runs W2 and W3 renewed the figures of 1.0 and 1.1: 107.91 and 107.50 mW before).
+F14 is on commit `f9734a4` with the layout of attempt 3 of change 3, which `make change3-final` rebuilt byte for
+byte after the edit script's report lines changed; F10 is on commit `8082e3f` with the layout of attempt 3 of
+change 2, which F11 rebuilt. Size is judged by the sign-off command's size check, which allows synthesized cells
+up to 1.5 times the locked ceiling of 64,000, while the planned size stays the specification's about 32,000 and
+is compared above with the synthesized and routed counts; the spares are counted apart. Power was judged over a
+fixed window until the bench printed its own (runs W2 and W3 renewed the figures of 1.0 and 1.1).
 
 Not checked: the DRC density rules, the insides of the SRAMs (black boxes in LVS), glitch power, and fault
 coverage (no ATPG was run). The sign-off command's RTL check is not a full proof: it rests 88 of 16,642 compare
-points of 1.0 (F6, F9), 88 to 375 of 1.1 (F9, F8) and 88 of 1.2 (F10) on random cycles, all multiplier product
-bits of the combiner, and says so in a note, while the equivalence checks of each netlist are full proofs. The
-mutants that the command draws did not land on the new term of 1.1, and a fault that removes it stands in. No
-spare has been used, so no metal-only fix has been made or signed off. Release notes and known limits are in
-[doc/release_notes.rst](doc/release_notes.rst).
+points of 1.0 (F6, F9), 88 to 375 of 1.1 (F9, F8), 88 of 1.2 (F10) and 95 of 16,645 of 1.3 (F14) on random
+cycles, all multiplier product bits of the combiner, and says so in a note, while the equivalence checks of each
+netlist are full proofs. The mutants that the command draws landed neither on the new term of 1.1 nor on the
+hold logic of 1.3, and a fault for each stands in. The new nets of 1.3 had more wire capacitance than the spare
+plan's reach assumed, so its reach is nearer 220 um than 300 (floorplan document, section Spares used by
+release 1.3). Release notes and known limits are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## RTL freeze
 
 The RTL of release 1.0 is frozen at commit `c5c4374`. The outline that 54% utilization gives at the measured
 area is 2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um (4,779 sites by 377 rows),
 which the floorplan keeps for any netlist. The utilization measured by `checks/floorplan_check.py` on the routed
-block is 54.4% for 1.0 and 1.1 and 54.6% for 1.2 with the spares. Changes after a release are made as patches in
+block is 54.4% for 1.0 and 1.1 and 54.6% for 1.2 and 1.3 with the spares. Changes after a release are made as patches in
 `eco/` that make applies to a copy of the sources, and as edits of the released layout, so that the frozen
 sources still rebuild the released databases.
 
 ## Hand-off
 
-`make views` builds the hand-off set of release 1.2 into `build/change2/views` from its final layout: `pxc.gds`,
+`make views` builds the hand-off set of release 1.3 into `build/change3/views` from its final layout: `pxc.gds`,
 the LEF abstract `pxc.lef` with pin antenna areas, the final netlist `pxc.v`, `pxc_slow.lib` and `pxc_fast.lib`,
 `pxc_slow.spef` and `pxc_fast.spef`, `pxc_func.sdc` and `pxc_shift.sdc`, and `slice/` with the slice placement
-script, its register list and sites. `make views-1.1` and `make views-1.0` build the sets of releases 1.1 and 1.0
-into `build/change1/views` and `build/views`. `make views-check`, `make views-check-1.1` and `make
-views-check-1.0` compare each timing model with its layout, and `make change2-views-compare` and `make
-change1-views-compare` compare each set with the one before. What the chip must provide (clock arrivals, power
-feed, TopMetal2 rule, resets, scan) and what it redoes for 1.1 and 1.2 is in
-[doc/integration.rst](doc/integration.rst). No built view is committed.
+script, its register list and sites. `make views-1.2`, `make views-1.1` and `make views-1.0` build the sets of
+releases 1.2, 1.1 and 1.0 into `build/change2/views`, `build/change1/views` and `build/views`. `make
+views-check` and its `-1.2`, `-1.1` and `-1.0` variants compare each timing model with its layout, and `make
+change3-views-compare`, `make change2-views-compare` and `make change1-views-compare` compare each set with
+the one before. What the chip must provide (clock arrivals, power feed, TopMetal2 rule, resets, scan) and what
+it redoes for 1.1, 1.2 and 1.3 is in [doc/integration.rst](doc/integration.rst). No built view is committed.
 
 ## Building
 
@@ -120,20 +122,23 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: the model's own check, the sign-off command's lock, design, bench, coverage and mutant checks of both function configurations (1.1 on the patched copy; 1.2 has the function and bench of 1.1), the flow through global placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off run on the placed design, and the floorplan, slice and scan checks |
-| `make tb-run RELEASE=1.1 PERIOD_NS=8.333`, `make tb-four-state` | every bench run of a release's design file (1.0, or 1.1 by default, with 1.2 on 1.1's sources) at a chosen core period, in the fast simulator or in four states |
+| `make ci` | the landing checks: the model's own check, the sign-off command's lock, design, bench, coverage and mutant checks of the three function configurations (1.0, 1.1 on the patched copy, and 1.3 on its copy; 1.2 has the function and bench of 1.1), the flow through global placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off run on the placed design, and the floorplan, slice and scan checks |
+| `make tb-run RELEASE=1.1 PERIOD_NS=8.333`, `make tb-four-state` | every bench run of a release's design file (1.0, 1.1 by default, 1.2 on 1.1's sources, or 1.3) at a chosen core period, in the fast simulator or in four states |
 | `make detail` | synthesis, floorplan, grid, scan, placement and slice placement |
 | `make final` | clock tree, routing, routed repair (the stage `eco`), GDS and the final netlist of release 1.0 |
 | `make change1-plan`, `make change1-final` | change 1: its plan, then the patched copy (`change1-src`), its synthesis, the edit of the routed 1.0 database (`change1`), GDS, netlist and pictures of release 1.1 |
 | `make change2-plan`, `make change2-final` | change 2: each cluster's places, cells and tie nets with the reach on them before any wire changes, then the edit of the routed 1.1 database (`change2`), GDS, netlist and the picture of release 1.2 |
 | `make change2-clusters` | the search that gave the cluster centres of the edit, on the 1.1 layout |
-| `make change1-equivalence`, `make change2-equivalence` | the 1.1 netlist against the patched RTL, the 1.2 netlist against the same; the `-bad` targets must refuse each against the 1.0 RTL |
+| `make change3-plan`, `make change3-plan-equivalence`, `make change3-final` | change 3: the mapping onto the 1.2 spares, the list of used spares and the edited netlist with its fanout, capacitance and slew, its proof against the 1.3 RTL, then the edit of the routed 1.2 database (`change3`), GDS, netlist and the picture of release 1.3; `make change3-nets` reports the new nets' lengths and delays |
+| `make change3-bench-bad`, `make change3-model-check` | the hold cases of the 1.3 bench on the 1.1 RTL, where each must fail; the 1.3 copy's model check and its `-bad` variant |
+| `make change3-masks`, `make change3-inventory` | the layers that differ between the 1.2 and 1.3 GDS, failing on any outside Metal1 to Metal5 and Via1 to Via4 (`change3-masks-bad` must refuse a moved Activ shape); the unused spares' reach and the registers that lost a type |
+| `make change1-equivalence`, `make change2-equivalence`, `make change3-equivalence` | the 1.1 netlist against the patched RTL, the 1.2 netlist against the same, the 1.3 netlist against the 1.3 RTL; the `-bad` targets must refuse the first two against the 1.0 RTL and the third against the 1.1 RTL |
 | `make change2-reach` | every register within 300 um of each spare type; `change2-reach-bad` must refuse the layout without one cluster |
-| `make released-check` | the DEF and GDS of 1.0 and 1.1, as rebuilt, against the checksums of their release run (`signoff/released.sha256`); `released-check-bad` must refuse a changed DEF |
-| `make views`, `make views-1.1`, `make views-1.0` | hand-off views of release 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
-| `make views-check`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
-| `make signoff` | releases 1.0, 1.1 and 1.2 from a clean checkout, the layouts of 1.0 and 1.1 against their release checksums, and the sign-off command, the own checks (with the reach) and the views with their check on release 1.2, whose views are compared with those of 1.1 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 1.2 run) |
-| `make signoff-run`, `make change1-signoff-run`, `make change2-signoff-run` | the sign-off command on release 1.0, 1.1 or 1.2 alone; `make own-checks`, `make change1-own-checks` and `make change2-own-checks` the own checks |
+| `make released-check` | the DEF and GDS of 1.0, 1.1 and 1.2, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed DEF |
+| `make views`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
+| `make views-check`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
+| `make signoff` | releases 1.0 to 1.3 from a clean checkout, the layouts of 1.0, 1.1 and 1.2 against their release checksums, and the sign-off command, the own checks with the used spares, the spare inventory, the mask list and the views with their check on release 1.3, whose views are compared with those of 1.2 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 1.3 run) |
+| `make signoff-run`, `make change1-signoff-run`, `make change2-signoff-run`, `make change3-signoff-run` | the sign-off command on release 1.0, 1.1, 1.2 or 1.3 alone; `make own-checks`, `make change1-own-checks`, `make change2-own-checks` and `make change3-own-checks` the own checks |
 | `make ir-feed IR_PITCH=400` | power and IR drop of release 1.0 with the chip's straps at another pitch |
 | `make worst-paths RUN=... COMMIT=...` | the worst-path excerpt of a whole run, into `runs/worst_paths.rst` |
 | `make formal-handshake` | the formal check of the register handshake across resets, outside CI (long) |
