@@ -8,7 +8,8 @@ CHANGE3_RTL := $(patsubst rtl/%,$(CHANGE3)/src/rtl/%,$(RTL))
 
 .PHONY: change3-src change3-synth change3-lock-bench
 
-# change 1's patches, then those of change 3, on a copy that holds the documents as well
+# Change 1's patches, then those of change 3, on a copy that holds the documents as well. The design file is
+# named in full, since any of the copy's sources may be the target that runs the rule.
 change3-src: $(CHANGE3)/design.json
 $(CHANGE3)/design.json $(CHANGE3_RTL) &: $(CHANGE1_SOURCES) $(CHANGE1_PATCHES) $(CHANGE3_PATCHES) \
 		doc/specification.rst doc/interface.rst eco/change1/design.py
@@ -20,7 +21,7 @@ $(CHANGE3)/design.json $(CHANGE3_RTL) &: $(CHANGE1_SOURCES) $(CHANGE1_PATCHES) $
 	for patch in $(CHANGE1_PATCHES) $(CHANGE3_PATCHES); do
 	  patch --quiet --forward -p1 -d $(CHANGE3)/src < $$patch || { echo "change3: $$patch does not apply"; exit 1; }
 	done
-	python3 eco/change1/design.py $(CHANGE3)/src/design.json $(CHANGE3)/src $@
+	python3 eco/change1/design.py $(CHANGE3)/src/design.json $(CHANGE3)/src $(CHANGE3)/design.json
 
 # synthesis of the 1.3 RTL, the reference of the equivalence checks
 change3-synth: $(CHANGE3)/synth/pxc.v
