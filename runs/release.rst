@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``c0f1abf``. A first clean clone of commit ``fed1eaf`` ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` (run F15): it rebuilt 1.0, 1.1 and 1.2 with the DEF and GDS of their release runs, and
+then stopped at the synthesis of the 1.3 copy. The copy's make rule wrote the design file through ``$@``, and a
+clean build reached that rule through one of the copy's RTL files first, so the design file was written over
+``pxc_pkg.sv``. Commit ``c0f1abf`` names the design file in full. Change 1's make include has the same rule and
+was left as released: ``make signoff`` and ``make change1-lock-bench`` reach it through the design file, but
+``make change1-synth`` alone on a clean tree would meet the same fault.
+
+A clean clone of ``c0f1abf`` then ran the same command (run F16, 55 minutes). ``make released-check`` found the
+DEF and GDS of 1.0, 1.1 and 1.2 equal to those of their release runs::
+
+    build/final/pxc.def: OK
+    build/final/pxc.gds: OK
+    build/change1/final/pxc.def: OK
+    build/change1/final/pxc.gds: OK
+    build/change2/final/pxc.def: OK
+    build/change2/final/pxc.gds: OK
+
+It made change 3 on the routed 1.2 database through the same four rounds as attempt 3, with DEF and GDS
+equal to those of F14 (SHA-256 ``902d8e39...`` and ``cd091a62...``), and ran the sign-off command with the
+release bars on the 1.3 configuration, the one configuration that this run signs off::
+
+    signoff run signoff/pxc_change3.toml --release --out build/change3/signoff/pxc_change3 -j 8
+    PASS  bench        16 of 16 items passed, 95 s
+    PASS  frozen       8 of 8 items passed, 490 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  rtl          7 of 7 items passed, 852 s
+    PASS  lvs          10 of 10 items passed, 1072 s
+    PASS  drc          3 of 3 items passed, 1208 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 56 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pxc_change3: 32 passed; not applicable: rebuilt, levels
+
+Nothing was open, and the record check found every main figure of 1.3 within 2% of F14's. In the same run the
+own checks passed on the 1.3 layout with the used spares (clock tree at three corners with the new sink,
+electromigration, TopMetal2, floorplan with chain 7 at 594 flops, slice placement and names, scan shift
+through the eight chains, four-state reset), the spare inventory gave the figures of run record Change 3
+(442 registers lost a type within 300 um), the mask list passed with Metal1 to Metal5 and Via1 to Via4 alone
+differing, the 1.3 views were built and their timing models passed against the layout (2.0 and 0.7 ps), and
+they compared with those of 1.2 as in V3. Releases 1.0 to 1.2 were not signed off again in this run: their
+layouts equal those that F7, F9 and F11 signed off.
+
+Not run at the release: the DRC density rules, and the kit's extra DRC rules, which ran clean on the same
+1.3 GDS in F14. The SRAMs are black boxes in LVS.
 Release 1.2
 -----------
 

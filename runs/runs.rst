@@ -60,6 +60,8 @@ F14   f9734a4       1.3 sign-off     +0.555    0          +0.103 0          0   
 V3    c08bf62       1.3 views        --        --         --     --         --    --              change3
 B4    5f69c24       1.3 bench 8.333  --        --         --     --         --    --              change3_bench
 B5    5f69c24       1.3 bench 7.5 ns --        --         --     --         --    --              change3_bench
+F15   fed1eaf       release build    --        --         --     --         --    --              release
+F16   c0f1abf       release sign-off +0.555    0          +0.103 0          0     583,174         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -93,4 +95,6 @@ that layout over the workload's streaming frames, with the chip's straps every 2
 
 E6 to E8 are the three attempts of change 3 on the routed 1.2 database (E6 and E7 stopped with 5 router
 violations, so they were not timed), F14 its whole sign-off with ``--record``, V3 its views, their check and
-their comparison with those of 1.2, and B4 and B5 the 1.3 bench at the design's period and at 7.5 ns.
+their comparison with those of 1.2, and B4 and B5 the 1.3 bench at the design's period and at 7.5 ns. F15
+is ``make signoff`` with ``--release`` on a clean clone of ``fed1eaf``, which stopped at the synthesis of the
+1.3 copy, and F16 the same on release 1.3, ``c0f1abf``.

@@ -16,7 +16,17 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 
 ## Status
 
-**Release 1.3** adds `CONTROL` bit 1, PEDESTAL_HOLD, which stops pedestal tracking while a calibration run
+**Release 1.3 is commit `c0f1abf`.** A clean clone of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+(run F16, 55 minutes, [runs/release.rst](runs/release.rst)): it rebuilt releases 1.0, 1.1 and 1.2 from the
+sources with the DEF and GDS of their release runs (`make released-check`), made change 3 on the routed 1.2
+database with the DEF and GDS of F14, and the sign-off command gave SIGNOFF PASS (32 checks) with the release
+bars and nothing open on `signoff/pxc_change3.toml` (1.3), the one configuration that the run signs off. The
+own checks with the used spares, the spare inventory, the mask list, the 1.3 views with their timing-model
+check and their comparison with those of 1.2 passed in the same run. An earlier release run (F15, on
+`fed1eaf`) stopped at the synthesis of the 1.3 copy, whose make rule wrote the design file over an RTL file on
+a clean tree; `c0f1abf` fixed the rule.
+
+Release 1.3 adds `CONTROL` bit 1, PEDESTAL_HOLD, which stops pedestal tracking while a calibration run
 injects test charge (specification, section Pedestal tracking, in the 1.3 copy that `make change3-src` patches).
 It is the block's first fix in metal alone: 15 of the spare cells of 1.2 carry the register, its load mux and
 read-back, and a NAND2 and an inverter at each lane's tracking register, wired on Metal1 to Metal5 and Via1 to
