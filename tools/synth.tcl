@@ -22,6 +22,10 @@ set_design_rules -same_polarity
 
 read_slang -top pxc {*}$sources
 link_design pxc
+# a speed grade gives its core period, which the constraints take in place of their own
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 read_sdc -read_dir /opt/signoff constraints/pxc_func.sdc
 
 # mapping goal from SYNTH_MAPPING
