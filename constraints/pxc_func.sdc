@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-set core_period 8.333
+# the 133 MHz grade sets core_period to 7.5 before this file is read
+if {![info exists core_period]} {
+    set core_period 8.333
+}
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 set reg_period 33.333

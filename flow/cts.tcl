@@ -3,7 +3,7 @@ source flow/clock_report.tcl
 set_thread_count $threads
 
 read_corner_libraries
-read_db build/detail/pxc.odb
+read_db $build/detail/pxc.odb
 read_sdc $sdc
 set_extraction_rules_file $rc_rules
 set_wire_rc -signal -layers {Metal2 Metal3}
@@ -71,9 +71,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-file delete build/cts/clock_tree.rpt
-report_clock_sinks clk_core build/cts/clock_tree.rpt
-report_clock_sinks clk_reg build/cts/clock_tree.rpt
+file delete $build/cts/clock_tree.rpt
+report_clock_sinks clk_core $build/cts/clock_tree.rpt
+report_clock_sinks clk_reg $build/cts/clock_tree.rpt
 
 # repair at both corners, in both modes
 repair_design -slew_margin $slew_margin
@@ -82,8 +82,8 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 
-report_clock_sinks clk_core build/cts/clock.rpt
-report_clock_sinks clk_reg build/cts/clock.rpt
+report_clock_sinks clk_core $build/cts/clock.rpt
+report_clock_sinks clk_reg $build/cts/clock.rpt
 source flow/timing_report.tcl
 
 save_stage cts

@@ -1,5 +1,17 @@
+# A speed grade runs these rules in a make of its own, with its design file, build folder and settings.
+DESIGN_FILE ?= design.json
+FLOW_SETTINGS ?=
+SLICE_REGISTERS ?= flow/slice/registers.txt
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-LAYOUT_SETTINGS := flow/settings.tcl constraints/pxc_func.sdc
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+LAYOUT_SETTINGS := flow/settings.tcl constraints/pxc_func.sdc $(FLOW_SETTINGS)
+ifneq ($(FLOW_SETTINGS),)
+export FLOW_BUILD := $(BUILD)
+export FLOW_SETTINGS
+endif
+ifneq ($(CORE_PERIOD),)
+export CORE_PERIOD
+endif
 SLICE_TOLERANCE := 5.0
 
 .PHONY: synth floorplan place detail flow-ci equivalence floorplan-check place-report slice-list
@@ -13,11 +25,11 @@ $(LOG_CHECK) $(BUILD)/$(1)/$(1).log
 endef
 
 synth: $(BUILD)/synth/pxc.v
-$(BUILD)/synth/pxc.v $(BUILD)/synth/counts.txt &: $(RTL) tools/synth.tcl constraints/pxc_func.sdc
+$(BUILD)/synth/pxc.v $(BUILD)/synth/counts.txt &: $(FLOW_RTL) tools/synth.tcl constraints/pxc_func.sdc $(FLOW_SETTINGS)
 	set -e
 	mkdir -p $(BUILD)/synth
 	rm -rf $(BUILD)/synth/stages
-	$(SYNTHESIS) $(BUILD)/synth $(RTL) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	$(SYNTHESIS) $(BUILD)/synth $(FLOW_RTL) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(LOG_CHECK) $(BUILD)/synth/synth.log
 	cat $(BUILD)/synth/counts.txt
 
@@ -29,7 +41,7 @@ $(BUILD)/floorplan/pxc.odb $(BUILD)/floorplan/pxc.def &: $(BUILD)/synth/pxc.v fl
 
 place: $(BUILD)/place/pxc.odb
 $(BUILD)/place/pxc.odb $(BUILD)/place/pxc.def $(BUILD)/place/pxc.v $(BUILD)/place/slice_sites.txt &: \
-		$(BUILD)/floorplan/pxc.odb flow/place.tcl flow/slice/place_registers.tcl flow/slice/registers.txt \
+		$(BUILD)/floorplan/pxc.odb flow/place.tcl flow/slice/place_registers.tcl $(SLICE_REGISTERS) \
 		flow/regions.tcl flow/lane_bands.tcl flow/scan_stitch.tcl flow/place_checks.tcl $(LAYOUT_SETTINGS)
 	$(call layout_stage,place)
 	grep '^scan:\|^slice:\|^regions:\|^bands:\|^checks:' $(BUILD)/place/place.log
@@ -45,7 +57,7 @@ flow-ci: place
 
 equivalence: $(BUILD)/place/pxc.v $(BUILD)/synth/pxc.v
 	set -e
-	$(EQUIVALENCE) $(BUILD)/place/pxc.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL) \
+	$(EQUIVALENCE) $(BUILD)/place/pxc.v $(BUILD)/synth/stages $(BUILD)/equivalence $(FLOW_RTL) \
 		> $(BUILD)/equivalence.log 2>&1 || { tail -20 $(BUILD)/equivalence.log; exit 1; }
 	tail -1 $(BUILD)/equivalence.log
 
@@ -66,14 +78,14 @@ place-report: $(BUILD)/detail/pxc.odb
 
 # the committed register list, made anew from the synthesized netlist
 slice-list: $(BUILD)/synth/pxc.v
-	tclsh flow/slice/generate_list.tcl $(BUILD)/synth/pxc.v flow/slice/registers.txt
+	tclsh flow/slice/generate_list.tcl $(BUILD)/synth/pxc.v $(SLICE_REGISTERS)
 
 # Stages from the clock tree on rerun when the content of their inputs changes, not their dates:
 # each has a checksum stamp that flow/stamp.sh rewrites only when the inputs differ.
 .PHONY: cts groute route eco final views-1.0 FORCE
 STAMP := flow/stamp.sh
 STAGE_COMMON := flow/settings.tcl constraints/pxc_func.sdc constraints/pxc_shift.sdc /opt/signoff/sdc.tcl \
-	flow/clock_report.tcl flow/timing_report.tcl
+	flow/clock_report.tcl flow/timing_report.tcl $(FLOW_SETTINGS)
 CTS_INPUTS := $(BUILD)/detail/pxc.odb $(BUILD)/place/slice_sites.txt flow/cts.tcl flow/sram_clock.tcl \
 	checks/slice_check.py $(STAGE_COMMON)
 GROUTE_INPUTS := $(BUILD)/cts/pxc.odb $(BUILD)/place/slice_sites.txt flow/groute.tcl checks/slice_check.py \

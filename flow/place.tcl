@@ -2,7 +2,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_libraries
-read_db build/floorplan/pxc.odb
+read_db $build/floorplan/pxc.odb
 read_sdc $sdc
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -31,4 +31,4 @@ global_connect
 source flow/place_checks.tcl
 
 save_stage place
-write_verilog build/place/pxc.v
+write_verilog $build/place/pxc.v

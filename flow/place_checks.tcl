@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 
 # constraints: every endpoint timed
-check_setup -verbose > build/place/check_setup.rpt
-if {[file size build/place/check_setup.rpt] > 0} {
-    error "checks: check_setup reports gaps in the constraints, see build/place/check_setup.rpt"
+check_setup -verbose > $build/place/check_setup.rpt
+if {[file size $build/place/check_setup.rpt] > 0} {
+    error "checks: check_setup reports gaps in the constraints, see $build/place/check_setup.rpt"
 }
 
 # macros inside the core, on the manufacturing grid, fixed and apart

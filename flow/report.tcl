@@ -3,7 +3,7 @@ set_thread_count $threads
 set stage $::env(REPORT_STAGE)
 
 read_libraries
-read_db build/$stage/pxc.odb
+read_db $build/$stage/pxc.odb
 read_sdc $sdc
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -22,4 +22,4 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.3
 set_global_routing_layer_adjustment Metal5 0.3
-global_route -allow_congestion -congestion_report_file build/$stage/congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $build/$stage/congestion.rpt -verbose

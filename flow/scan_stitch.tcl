@@ -145,8 +145,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan: $scan_chains chains of [join $report {, }] flops, one lockup latch"
 
-file mkdir build/place
-set file [open build/place/scan_chains.txt w]
+file mkdir $build/place
+set file [open $build/place/scan_chains.txt w]
 dict for {chain names} $chain_names {
     foreach name $names { puts $file "$chain $name" }
 }

@@ -17,7 +17,8 @@ set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m4
 
 # design
 set top pxc
-set netlist build/synth/pxc.v
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set netlist $build/synth/pxc.v
 set sdc constraints/pxc_func.sdc
 set shift_sdc constraints/pxc_shift.sdc
 set threads [expr {min(8, [info exists ::env(THREADS)] ? $::env(THREADS) : 8)}]
@@ -55,6 +56,7 @@ set macro_stripe_pitch 20.0
 
 # placement
 set place_density 0.62
+set slice_registers flow/slice/registers.txt
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
     sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp*}
 
@@ -124,7 +126,12 @@ proc read_constraints {} {
 }
 
 proc save_stage {stage} {
-    file mkdir build/$stage
-    write_db build/$stage/pxc.odb
-    write_def build/$stage/pxc.def
+    file mkdir $::build/$stage
+    write_db $::build/$stage/pxc.odb
+    write_def $::build/$stage/pxc.def
+}
+
+# A speed grade keeps its own build folder and settings, which are read last and override the above.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -4,7 +4,7 @@ proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {int(round($value * $::dbu))} }
 
 # register list
-set file [open flow/slice/registers.txt]
+set file [open $slice_registers]
 set listed {}
 foreach line [split [read $file] \n] {
     if {[regexp {^\s*(#|$)} $line]} continue
@@ -177,8 +177,8 @@ foreach lane {0 1 2 3} {
 puts "slice: [dict size $names] registers set on their sites"
 
 # sites for the displacement check, in microns
-file mkdir build/place
-set file [open build/place/slice_sites.txt w]
+file mkdir $build/place
+set file [open $build/place/slice_sites.txt w]
 dict for {name flag} $names {
     set inst [dict get $flops $name]
     lassign [$inst getLocation] x y
