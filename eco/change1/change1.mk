@@ -21,7 +21,7 @@ $(CHANGE1)/design.json $(CHANGE1_RTL) &: $(CHANGE1_SOURCES) $(CHANGE1_PATCHES) e
 	for patch in $(CHANGE1_PATCHES); do
 	  patch --quiet --forward -p1 -d $(CHANGE1)/src < $$patch || { echo "change1: $$patch does not apply"; exit 1; }
 	done
-	python3 eco/change1/design.py $(CHANGE1)/src/design.json $(CHANGE1)/src $@
+	python3 eco/change1/design.py $(CHANGE1)/src/design.json $(CHANGE1)/src $(CHANGE1)/design.json
 
 # synthesis of the patched RTL, the reference of the equivalence checks
 change1-synth: $(CHANGE1)/synth/pxc.v
