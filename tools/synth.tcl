@@ -28,6 +28,23 @@ if {[info exists ::env(CORE_PERIOD)]} {
 }
 read_sdc -read_dir /opt/signoff constraints/pxc_func.sdc
 
+# Paths into the registers of SYNTH_SPEED_INSTANCES lose SYNTH_SPEED_MARGIN ns in synthesis alone, so
+# that their sums and products are built for speed while the goal of the rest stays balanced.
+set speed_instances [expr {[info exists ::env(SYNTH_SPEED_INSTANCES)] ? $::env(SYNTH_SPEED_INSTANCES) : ""}]
+if {[llength $speed_instances]} {
+    if {![info exists ::env(SYNTH_SPEED_MARGIN)] || ![string is double -strict $::env(SYNTH_SPEED_MARGIN)]} {
+        error "SYNTH_SPEED_INSTANCES needs SYNTH_SPEED_MARGIN in ns"
+    }
+    set speed_registers {}
+    foreach pattern $speed_instances {
+        set registers [get_cells -quiet -hierarchical -filter "is_hierarchical == 0" $pattern.*]
+        if {![llength $registers]} { error "SYNTH_SPEED_INSTANCES: no register under $pattern" }
+        lappend speed_registers {*}$registers
+    }
+    set_path_margin $::env(SYNTH_SPEED_MARGIN) -to $speed_registers
+    puts "synthesis: margin of $::env(SYNTH_SPEED_MARGIN) ns on paths to [llength $speed_registers] registers of $speed_instances"
+}
+
 # mapping goal from SYNTH_MAPPING
 set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "balanced"}]
 switch -- $mapping {

@@ -1,7 +1,11 @@
 # The flow's tools; tools/README.rst gives their versions and steps.
 # mapping goal of synthesis: balanced, area or delay
 SYNTH_MAPPING ?= balanced
-SYNTHESIS = SYNTH_MAPPING=$(SYNTH_MAPPING) gatesyn tools/synth.tcl
+# instances built for speed inside a balanced design, and the time that their paths give up for it
+SYNTH_SPEED_INSTANCES ?=
+SYNTH_SPEED_MARGIN ?=
+SYNTHESIS = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_SPEED_INSTANCES='$(SYNTH_SPEED_INSTANCES)' \
+	SYNTH_SPEED_MARGIN=$(SYNTH_SPEED_MARGIN) gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 EQUIVALENCE := tools/equivalence.sh
 LOG_CHECK := tools/check_log.sh
