@@ -71,7 +71,7 @@ set register_order [follow_synchronizers [snake $register_flops 2]]
 set chains {}
 set start 0
 foreach size $sizes {
-    set end [expr {$start + $size - 1}]
+    set end [expr {min($start + $size, [llength $core_order]) - 1}]
     if {[string match *sync.first [flop_name [lindex $core_order $end]]]} { incr end }
     lappend chains [lrange $core_order $start $end]
     set start [expr {$end + 1}]
