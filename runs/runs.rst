@@ -62,6 +62,12 @@ B4    5f69c24       1.3 bench 8.333  --        --         --     --         --  
 B5    5f69c24       1.3 bench 7.5 ns --        --         --     --         --    --              change3_bench
 F15   fed1eaf       release build    --        --         --     --         --    --              release
 F16   c0f1abf       release sign-off +0.555    0          +0.103 0          0     583,174         release
+S2    e3eaceb       synthesis        --        --         --     --         --    408,067         grade133_synthesis
+S3    e3eaceb       synthesis        --        --         --     --         --    417,990         grade133_synthesis
+S4    e3eaceb       synthesis        --        --         --     --         --    409,644         grade133_synthesis
+P10   e3eaceb       detailed place.  -1.234    -99.0      --     101        --    551,857         grade133_synthesis
+P11   750a7ef       detailed place.  -0.819    -114.4     --     68         --    554,612         grade133_synthesis
+P12   e3eaceb       detailed place.  -0.092    -0.2       --     129        --    560,069         grade133_synthesis
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -74,6 +80,9 @@ database (E4 stopped with 3 router violations, so it was not timed), F10 its who
 ``--record``, and V2 its views, their check and their comparison with those of 1.1. F11 is ``make signoff`` with
 ``--release`` on a clean clone of release 1.2. F12 and F13 are whole sign-off runs of the 1.0 and 1.1
 configurations on their unchanged layouts with the bench that prints its stream window.
+
+S2 to S4 and P10 to P12 are runs of the 133 MHz grade at 7.5 ns with four threads, placed before any setup
+repair.
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
 Hold was not run before the clock tree.
