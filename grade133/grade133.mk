@@ -3,11 +3,14 @@
 GRADE133 := $(BUILD)/grade133
 GRADE133_PERIOD := 7.5
 GRADE133_CONFIG := signoff/pxc133.toml
+# The combiner's gain multiply and final adder are built for speed (synthesis run S4), the rest balanced.
+GRADE133_SPEED_INSTANCES := g_lane*.u_lane.u_combiner
+GRADE133_SPEED_MARGIN := 1.0
 GRADE133_PATCHES := $(sort $(wildcard grade133/*.patch))
 GRADE133_RTL := $(patsubst rtl/%,$(GRADE133)/src/rtl/%,$(RTL))
 GRADE133_MAKE := $(MAKE) --no-print-directory BUILD=$(GRADE133) DESIGN_FILE=$(GRADE133)/design.json \
 	FLOW_SETTINGS=grade133/settings.tcl SLICE_REGISTERS=grade133/slice/registers.txt CORE_PERIOD=$(GRADE133_PERIOD) \
-	CONFIG=$(GRADE133_CONFIG)
+	CONFIG=$(GRADE133_CONFIG) SYNTH_SPEED_INSTANCES='$(GRADE133_SPEED_INSTANCES)' SYNTH_SPEED_MARGIN=$(GRADE133_SPEED_MARGIN)
 GRADE133_STAGES := synth slice-list floorplan place detail equivalence place-report floorplan-check cts groute \
 	route eco final early
 GRADE133_TARGETS := grade133-src grade133-lock-bench grade133-signoff-run $(addprefix grade133-,$(GRADE133_STAGES))

@@ -5,7 +5,7 @@ The grade's sources were synthesized at 7.5 ns with balanced mapping (run S2), w
 whole design (S3) and with the combiner alone built for speed (S4 to S7). S2, S4 and S3 were then placed
 (P10, P11 and P12) and timed at the slow corner with placement parasitics, 5% derates and 250 ps uncertainty.
 All runs used ``THREADS=4`` on the grade's sources of commit ``5b953e8``, each placement in a build folder of
-its own, with the synthesis script of commit ``e3eaceb`` and, for P11, the scan stitching of ``750a7ef``.
+its own, with the synthesis script of commit ``276be3e`` and, for P11, the scan stitching of ``7a60947``.
 
 Synthesis has one mapping goal for the whole design. To build one part for speed, the synthesis script asks
 every path into the registers of the instances named in ``SYNTH_SPEED_INSTANCES`` to arrive
@@ -76,7 +76,7 @@ stage. Delay mapping of the whole design meets the output path (+0.180 ns) and l
 placement alone moves these figures.
 
 ``make grade133-equivalence`` proved P11's placed netlist equal to the RTL. In P11 one chain boundary fell
-on a synchronizer's first stage, which stopped the scan stitching until the fix of ``750a7ef``. Chain 5
+on a synchronizer's first stage, which stopped the scan stitching until the fix of ``7a60947``. Chain 5
 rather than chain 7 then held 594 flops, and ``make grade133-floorplan-check`` passed at 53.7%.
 
 Area budget

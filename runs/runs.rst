@@ -62,12 +62,12 @@ B4    5f69c24       1.3 bench 8.333  --        --         --     --         --  
 B5    5f69c24       1.3 bench 7.5 ns --        --         --     --         --    --              change3_bench
 F15   fed1eaf       release build    --        --         --     --         --    --              release
 F16   c0f1abf       release sign-off +0.555    0          +0.103 0          0     583,174         release
-S2    e3eaceb       synthesis        --        --         --     --         --    408,067         grade133_synthesis
-S3    e3eaceb       synthesis        --        --         --     --         --    417,990         grade133_synthesis
-S4    e3eaceb       synthesis        --        --         --     --         --    409,644         grade133_synthesis
-P10   e3eaceb       detailed place.  -1.234    -99.0      --     101        --    551,857         grade133_synthesis
-P11   750a7ef       detailed place.  -0.819    -114.4     --     68         --    554,612         grade133_synthesis
-P12   e3eaceb       detailed place.  -0.092    -0.2       --     129        --    560,069         grade133_synthesis
+S2    276be3e       synthesis        --        --         --     --         --    408,067         grade133_synthesis
+S3    276be3e       synthesis        --        --         --     --         --    417,990         grade133_synthesis
+S4    276be3e       synthesis        --        --         --     --         --    409,644         grade133_synthesis
+P10   276be3e       detailed place.  -1.234    -99.0      --     101        --    551,857         grade133_synthesis
+P11   7a60947       detailed place.  -0.819    -114.4     --     68         --    554,612         grade133_synthesis
+P12   276be3e       detailed place.  -0.092    -0.2       --     129        --    560,069         grade133_synthesis
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
