@@ -6,8 +6,7 @@ read_corner_libraries
 read_db $build/detail/pxc.odb
 read_sdc $sdc
 set_extraction_rules_file $rc_rules
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_estimate_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 

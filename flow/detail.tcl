@@ -4,8 +4,7 @@ set_thread_count $threads
 read_libraries
 read_db $build/place/pxc.odb
 read_sdc $sdc
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_estimate_rc
 
 detailed_placement
 check_placement -verbose

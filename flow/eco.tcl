@@ -9,7 +9,7 @@ read_constraints
 set_extraction_rules_file $rc_rules
 set_dont_use $dont_use
 
-extract_parasitics -for_timing
+extract_for_timing $build/eco
 source flow/timing_report.tcl
 
 # repair on the routed wires, a hook of the layout tool
@@ -19,7 +19,7 @@ puts "eco: [detailed_route_num_drvs] router violations"
 
 save_stage eco
 
-extract_parasitics -for_timing
+extract_for_timing $build/eco
 report_clock_sinks clk_core $build/eco/clock.rpt
 report_clock_sinks clk_reg $build/eco/clock.rpt
 source flow/timing_report.tcl

@@ -4,8 +4,7 @@ set_thread_count $threads
 read_libraries
 read_db $build/floorplan/pxc.odb
 read_sdc $sdc
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_estimate_rc
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
     sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp*}
 

@@ -5,8 +5,7 @@ set stage $::env(REPORT_STAGE)
 read_libraries
 read_db $build/$stage/pxc.odb
 read_sdc $sdc
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_estimate_rc
 
 # timing at the slow corner, ideal clocks
 estimate_parasitics -placement

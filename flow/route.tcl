@@ -17,7 +17,7 @@ puts "route: [detailed_route_num_drvs] violations"
 # the database goes out before extraction, which drops the router's patches
 save_stage route
 
-extract_parasitics -for_timing
+extract_for_timing $build/route
 report_clock_sinks clk_core $build/route/clock.rpt
 report_clock_sinks clk_reg $build/route/clock.rpt
 source flow/timing_report.tcl

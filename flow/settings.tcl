@@ -96,6 +96,51 @@ set slew_margin 15
 # down, as sign-off does.
 set rc_spread 0.12
 
+# parasitics for timing
+# A list of kind (signal, clock), resistance and capacitance per um, in the Liberty units (kohm, pF),
+# sets the wire values of the estimates before routing. Empty, they come from the LEF's Metal2 and
+# Metal3 for signals and Metal4 and Metal5 for clocks.
+set estimate_rc {}
+# A list of corner and capacitance factor has each corner's scenes read the routed extraction back
+# with its capacitance scaled. Empty, every corner keeps the one nominal extraction.
+set extraction_scale {}
+
+proc set_estimate_rc {} {
+    if {![llength $::estimate_rc]} {
+        set_wire_rc -signal -layers {Metal2 Metal3}
+        set_wire_rc -clock -layers {Metal4 Metal5}
+        return
+    }
+    foreach {kind resistance capacitance} $::estimate_rc {
+        set_wire_rc -$kind -resistance $resistance -capacitance $capacitance
+    }
+}
+
+proc extract_for_timing {folder} {
+    extract_parasitics -for_timing
+    if {![llength $::extraction_scale]} return
+
+    write_spef $folder/nominal.spef
+    set file [open $folder/nominal.spef]
+    set text [read $file]
+    close $file
+    if {![regexp {\*C_UNIT 1 PF} $text]} { error "extraction: $folder/nominal.spef is not in pF" }
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        set scaled 0
+        foreach {corner scale} $::extraction_scale {
+            if {$name ne $corner && $name ne "shift_$corner"} continue
+            set spef $folder/$name.spef
+            set file [open $spef w]
+            puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+            close $file
+            read_spef -corner $name $spef
+            set scaled 1
+        }
+        if {!$scaled} { error "extraction: scene $name has no capacitance factor" }
+    }
+}
+
 proc read_libraries {} {
     foreach lef [list $::tech_lef $::cell_lef $::sram_lef] { read_lef $lef }
     read_liberty $::cell_lib
