@@ -18,6 +18,7 @@ include eco/change1/change1.mk
 include eco/change2/change2.mk
 include eco/change3/change3.mk
 include grade133/grade133.mk
+include grade133/correlation.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 
