@@ -71,6 +71,8 @@ set sram_clock_lead 0.2
 set clock_max_skew 0.25
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_buffer sg13g2_buf_8
+# a buffer cell that moves a memory gate's registers later when no tap gives the lead; empty for none
+set sram_register_delay {}
 
 # global route
 # Crowding Metal2 slows the detailed router most, so the global router leaves it more room. Metal3
@@ -98,22 +100,21 @@ set rc_spread 0.12
 
 # parasitics for timing
 # A list of kind (signal, clock), resistance and capacitance per um, in the Liberty units (kohm, pF),
-# sets the wire values of the estimates before routing. Empty, they come from the LEF's Metal2 and
-# Metal3 for signals and Metal4 and Metal5 for clocks.
+# sets the wire values of the estimates before routing. A kind that it leaves out takes the LEF's
+# Metal2 and Metal3 for signals and Metal4 and Metal5 for clocks.
 set estimate_rc {}
 # A list of corner and capacitance factor has each corner's scenes read the routed extraction back
 # with its capacitance scaled. Empty, every corner keeps the one nominal extraction.
 set extraction_scale {}
 
 proc set_estimate_rc {} {
-    if {![llength $::estimate_rc]} {
-        set_wire_rc -signal -layers {Metal2 Metal3}
-        set_wire_rc -clock -layers {Metal4 Metal5}
-        return
-    }
+    set kinds {}
     foreach {kind resistance capacitance} $::estimate_rc {
         set_wire_rc -$kind -resistance $resistance -capacitance $capacitance
+        lappend kinds $kind
     }
+    if {"signal" ni $kinds} { set_wire_rc -signal -layers {Metal2 Metal3} }
+    if {"clock" ni $kinds} { set_wire_rc -clock -layers {Metal4 Metal5} }
 }
 
 proc extract_for_timing {folder} {

@@ -113,5 +113,25 @@ foreach key [lsort [dict keys $sram_gate_nets]] {
     set_dont_touch [get_cells ${name}_buffer]
     puts [format "sram clock: %s tapped from %s, arrival %.3f against %.3f wanted (%d registers)" \
         $sram_pin [[lindex $best 0] getName] [lindex $best 1] $target [llength $times]]
+    if {[lindex $best 1] > $target + 0.03} {
+        dict set late_taps [[lindex $best 0] getName] $lane
+    }
+}
+
+# Where even the first net below a memory gate reaches the SRAM pins later than the lead wants, the
+# registers on that net move one buffer later, so that the pins keep their tap and gain the lead.
+if {$sram_register_delay ne ""} {
+    foreach {tap lane} [expr {[info exists late_taps] ? $late_taps : {}}] {
+        set pins {}
+        foreach iterm [[$block findNet $tap] getITerms] {
+            if {![$iterm isInputSignal] || [string match sram_clock_* [[$iterm getInst] getName]]} continue
+            lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        }
+        if {![llength $pins]} continue
+        set delay [insert_buffer -buffer_cell $sram_register_delay -load_pins $pins -buffer_name sram_lead_$lane \
+            -net_name sram_lead_$lane]
+        [[[$block findInst [get_full_name $delay]] findITerm X] getNet] setSigType CLOCK
+        puts "sram clock: [llength $pins] loads of $tap moved behind one $sram_register_delay (lane $lane)"
+    }
 }
 estimate_parasitics -placement
