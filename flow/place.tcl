@@ -22,6 +22,11 @@ source flow/lane_bands.tcl
 
 source flow/scan_stitch.tcl
 
+# planned buffer trees of a speed grade, built ahead of the repair
+if {[llength $fanout_trees]} {
+    source flow/fanout_tree.tcl
+}
+
 # buffer trees on the scan enable, the reset and other high-fanout nets
 estimate_parasitics -placement
 repair_design -case_ports

@@ -56,6 +56,10 @@ set macro_stripe_pitch 20.0
 
 # placement
 set place_density 0.62
+# Planned buffer trees, none in the 1.x releases. Each is {name net buffers options}: the net is a port or
+# REGISTER/PIN, buffers go from the leaves up, and the options are fanout (8 unless given) and root, a
+# buffer beside the driver.
+set fanout_trees {}
 set slice_registers flow/slice/registers.txt
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
     sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp*}
