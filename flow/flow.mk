@@ -42,9 +42,10 @@ $(BUILD)/floorplan/pxc.odb $(BUILD)/floorplan/pxc.def &: $(BUILD)/synth/pxc.v fl
 place: $(BUILD)/place/pxc.odb
 $(BUILD)/place/pxc.odb $(BUILD)/place/pxc.def $(BUILD)/place/pxc.v $(BUILD)/place/slice_sites.txt &: \
 		$(BUILD)/floorplan/pxc.odb flow/place.tcl flow/slice/place_registers.tcl $(SLICE_REGISTERS) \
-		flow/regions.tcl flow/lane_bands.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/place_checks.tcl $(LAYOUT_SETTINGS)
+		flow/regions.tcl flow/lane_bands.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/spares.tcl flow/place_checks.tcl \
+		$(LAYOUT_SETTINGS)
 	$(call layout_stage,place)
-	grep '^scan:\|^slice:\|^regions:\|^bands:\|^checks:' $(BUILD)/place/place.log
+	grep '^scan:\|^slice:\|^regions:\|^bands:\|^spares:\|^checks:' $(BUILD)/place/place.log
 
 detail: $(BUILD)/detail/pxc.odb
 $(BUILD)/detail/pxc.odb $(BUILD)/detail/pxc.def &: $(BUILD)/place/pxc.odb flow/detail.tcl checks/slice_check.py \

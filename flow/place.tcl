@@ -30,6 +30,9 @@ if {[llength $fanout_trees]} {
 # buffer trees on the scan enable, the reset and other high-fanout nets
 estimate_parasitics -placement
 repair_design -case_ports
+
+# spare clusters, where the settings plan them
+if {[llength $spare_clusters]} { source flow/spares.tcl }
 global_connect
 
 source flow/place_checks.tcl

@@ -2,7 +2,19 @@ set block [ord::get_db_block]
 
 # constraints: every endpoint timed
 check_setup -verbose > $build/place/check_setup.rpt
-if {[file size $build/place/check_setup.rpt] > 0} {
+# Spare flops have their clocks tied until a fix uses one, so their clock pins alone may be reported,
+# and only as the whole of the unclocked list.
+set file [open $build/place/check_setup.rpt]
+set lines [split [string trimright [read $file]] "\n"]
+close $file
+set spare_clocks [lsearch -all -regexp $lines {^\s+spare_[a-z0-9]+_flop_\d+/CLK$}]
+set gaps [llength $lines]
+if {[llength $spare_clocks] && [lindex $lines 0] eq "Warning: There are [llength $spare_clocks] unclocked register/latch pins."
+        && [llength $lines] == [llength $spare_clocks] + 1} {
+    set gaps 0
+    puts "checks: [llength $spare_clocks] spare flops with their clocks tied"
+}
+if {[file size $build/place/check_setup.rpt] > 0 && $gaps} {
     error "checks: check_setup reports gaps in the constraints, see $build/place/check_setup.rpt"
 }
 

@@ -67,6 +67,9 @@ set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll
 # keep-out at the west corners of the middle macro rows, width and height
 set corner_keepout {80.0 60.0}
 
+# spare clusters added between global and detailed placement (flow/spares.tcl), as name, x and y in um
+set spare_clusters {}
+
 # clock tree
 # The SRAM clock pins are tapped from their lane's memory-gate tree this far ahead of the mean
 # arrival at the lane's capture and write registers (slow corner), for the macro's input hold
