@@ -266,3 +266,115 @@ per um of the derivation, with most of the long nets on Metal4 and Metal5; the c
 that slope a driver of strength 1 costs about 0.9 ps per um, and the 0.40 ns budget buys about 440 um of
 wire, a reach of about 220 um. A fix that needs a spare between 220 and 300 um away should therefore use
 a spare BUF2 on the way, or check its slack before it routes.
+
+Speed grade 133
+---------------
+
+Release 2.0 is the function of release 1.3 laid out anew with ``clk_core`` at 7.5 ns, in the same outline,
+macro rows, bands and pins. The settings of the grade are in ``grade133/settings.tcl``, read after those
+of the flow.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's spares are placed by the flow, not added by a fix later: ``flow/spares.tcl`` runs in the
+placement stage after the chains are stitched and the large nets buffered, and detailed placement
+legalizes the spares with the rest. Its cluster table is the setting ``spare_clusters``, which is empty
+for releases 1.0 to 1.3. Each cluster has the mix of section Spare cells above, 14 spares and 4 tie
+cells, with every input tied low and every output open. The four blocks are regrouped so that they are
+of similar width, one block a row in four rows centred on the cluster's place, with the flop's block in
+a middle row:
+
+===== ========================================================================== ======
+Block Cells                                                                      Inputs
+===== ========================================================================== ======
+0     2 x ``sg13g2_nand2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``, tie           8
+1     ``sg13g2_sdfrbp_1``, ``sg13g2_inv_1``, tie                                 6
+2     ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_inv_1``, ``sg13g2_xnor2_1``, 8
+      tie
+3     2 x ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_2``, tie           8
+===== ========================================================================== ======
+
+The combinational spares, their tie cells and the tie nets of blocks 0, 2 and 3 are marked dont_touch.
+The spare flop and its block's tie net are left unmarked, because the tree builder stops on a
+dont_touch flop. The flop's clock is tied, so no repair step has a reason to change it.
+
+Spare flops stay out of the scan chains, as in release 1.2. They are created after stitching, with D,
+SCD, SCE, CLK and RESET_B tied low, so each is held in reset with its clock stopped. A spare flop in a
+chain would need a live clock, adding 76 sinks to the tree and 76 shift paths, while testing nothing of
+the function as long as it is unused. A fix that uses one stitches it into the nearest ``clk_core``
+chain segment in metal, as release 1.3 did, so full scan holds after the fix. The placement check
+accepts the spare flops' clock pins as the only unclocked register pins, and fails on any other.
+
+Reach
+~~~~~
+
+The reach is derived as for release 1.2, with the grade's own figures:
+
+============================================== =========== =====================================================
+Item                                           Value       Source
+============================================== =========== =====================================================
+setup slack that a fix's path must keep        0.67 ns     sum of the three rows below
+one spare gate                                 0.36 ns     ``sg13g2_xor2_1`` into 23 fF, slow Liberty
+margin                                         0.06 ns     as for release 1.2
+wire to the spare and back                     0.25 ns     budget of the grade, a parameter
+wire capacitance at the slow corner            0.21 fF/um  new wires of release 1.3 (0.19 to 0.22 fF/um)
+delay of a drive-1 driver                      4.4 ps/fF   as for release 1.2
+cost of wire                                   0.92 ps/um  0.21 x 4.4
+wire length                                    270 um      0.25 ns / 0.92 ps per um
+reach                                          135 um      half the wire, cell centre to cell centre in x plus y
+============================================== =========== =====================================================
+
+The 0.25 ns budget is smaller than the 0.40 ns of release 1.2. At 7.5 ns the block's worst setup slack
+is near zero by design, so no block-wide figure exists. A fix is instead limited to paths that keep
+0.67 ns of slack at the slow corner, and a path with less needs its own timing check before the fix is
+routed. The capacitance of 0.21 fF/um is the measured range of release 1.3 and stands until the flow's
+parasitics are corrected against sign-off. When either figure changes, the reach is
+``GRADE133_REACH_UM`` in ``grade133/spares.mk`` and the table is made again by
+``make grade133-spare-plan``.
+
+Clusters and places
+~~~~~~~~~~~~~~~~~~~
+
+The clusters are planned from the data flow by ``grade133/spare_clusters.py`` on the grade's global
+placement. Each lane has a string of clusters along the middle of its pipeline rows, from its input
+stage to its result stage, which also serves its capture and write registers along the macro's pin
+edge about 50 um away. The west end column has a string for the input port, the control and the
+register port, and the east end column one for the output formatter. Each register is served by the
+nearest string, and each string gets the fewest clusters that keep all its registers within 117 um of
+a cluster's place (the reach less 18 um for the spread of a cluster's cells and for legalization). A
+place is taken only where the four rows exist outside every placement blockage and clear of the slice
+registers. A cluster is named after the registers that it serves most.
+
+With a reach of 135 um this gives 76 clusters:
+
+================ ============================================================== ==========
+String           Clusters (x in um)                                             y (um)
+================ ============================================================== ==========
+lane 0           entry 346, 491, 846; linebuffer 637, 723, 974, 1088, 1090;      295
+                 resolver 1234; combiner 1380, 1530, 1682, 1825, 2238;
+                 output 1974
+lane 1           entry 346, 490, 849; linebuffer 639, 723, 973, 1077;            430
+                 resolver 1101, 1245; combiner 1390, 1536, 1681, 1825, 2239;
+                 output 1973
+lane 2           entry 346, 488, 723; linebuffer 622, 855, 992, 1101;            1020
+                 resolver 1230; combiner 1377, 1512, 1671, 1814, 1949;
+                 output 2137
+lane 3           entry 357, 503; linebuffer 645, 734, 851, 963, 1089;            1150
+                 resolver 1211, 1246; combiner 1390, 1534, 1679, 1814, 1949;
+                 output 2136
+west column      input 262, 887, 1006; register 411, 576, 733, 1089, 1132,      x 280
+                 1255, 1418 (y in um)
+east column      output 234, 416, 550, 712, 874, 981, 1138 (y in um)            x 2065
+================ ============================================================== ==========
+
+That is 1,064 spares and 304 tie cells, 16,823 um2 of cell area (14,617 um2 of spares and 2,206 um2 of
+ties), about 37% of the 46,000 um2 left for all the grade's additions. It raises utilization at
+detailed placement from 53.6% to 54.1%.
+
+``make grade133-reach`` measures the reach with ``eco/change2/reach.py`` on the grade's routed DEF, or
+on the placed one while no routed layout exists. On the detailed placement of run record Speed grade 133
+spares every register lies within 135 um of every type, the worst being 132.5 um (``u_reg_reset_sync.first``
+to an XNOR2). ``make grade133-reach-bad`` takes the cluster ``lane1combiner1`` out of the DEF and sees the
+check fail (18 registers beyond 135 um of an inverter). The reach on the routed layout has not been
+measured yet.
