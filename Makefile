@@ -19,6 +19,7 @@ include eco/change2/change2.mk
 include eco/change3/change3.mk
 include grade133/grade133.mk
 include grade133/correlation.mk
+include grade133/spares.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 
