@@ -56,7 +56,7 @@ Results
 -------
 
 Both columns are the grade at 7.5 ns with 5% derates and 250 ps setup uncertainty, on the placement's wire
-estimate. "Before" is commit 5b953e8, "after" is commit 7a07809. At placement the clocks are ideal, and the
+estimate. "Before" is commit 5b953e8, "after" is commit b200993. At placement the clocks are ideal, and the
 clock tree figures come from ``make grade133-cts`` with propagated clocks (the "before" clock tree ran
 ``flow/cts.tcl`` on a copy of the before placement).
 
