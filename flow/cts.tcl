@@ -75,7 +75,8 @@ report_clock_sinks clk_core $build/cts/clock_tree.rpt
 report_clock_sinks clk_reg $build/cts/clock_tree.rpt
 
 # repair at both corners, in both modes
-repair_design -slew_margin $slew_margin
+# The lane gates moved above, so their scan enables need buffering again where the settings ask for it.
+repair_design -slew_margin $slew_margin {*}[expr {$tree_case_ports ? "-case_ports" : ""}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -80,6 +80,8 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_buffer sg13g2_buf_8
 # a buffer cell that moves a memory gate's registers later when no tap gives the lead; empty for none
 set sram_register_delay {}
+# 1 buffers the nets of ports under case analysis (scan_en) again after the lane gates move
+set tree_case_ports 0
 
 # global route
 # Crowding Metal2 slows the detailed router most, so the global router leaves it more room. Metal3

@@ -10,9 +10,10 @@ set extraction_scale [list slow [expr {1.0 + $rc_spread}] fast [expr {1.0 - $rc_
 # SRAM clock
 # At 7.5 ns the SRAM read to capture paths bind (+0.25 ns at sign-off with the 1.x lead), while the macro
 # inputs keep over 1.4 ns of setup. The first net below each memory gate reaches the SRAM pins only 0.13 ns
-# ahead of the registers, so those registers move one buffer later to give the pins a wider lead.
+# ahead of the registers, so those registers move one buffer later to give the pins a wider lead. A buf_4
+# there gave 0.55 ns of lead and 0.62 ns of register skew at sign-off, so the buffer is the fastest one.
 set sram_clock_lead 0.3
-set sram_register_delay sg13g2_buf_4
+set sram_register_delay sg13g2_buf_16
 
 # planned buffer trees
 # The core reset is named by a register's reset pin, since its net has no name of its own. Its tree
@@ -104,3 +105,7 @@ set spare_clusters {
     output4              2065    874
     output5              2065    981
     output6              2065   1138
+
+# The lane gates' scan enable pins read 2.6 to 3.0 ns of slew at sign-off, since the gates move to their sinks
+# after the placement buffered scan_en, so the clock tree stage buffers it again.
+set tree_case_ports 1
