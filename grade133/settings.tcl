@@ -23,6 +23,7 @@ set sram_register_delay sg13g2_buf_16
 # enable logic after them.
 set fanout_trees {
     {core_reset u_input.pix_ready/RESET_B {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {root sg13g2_buf_16}}
+}
 
 # spare cells
 # Cluster centres in um, made by make grade133-spare-plan (grade133/spare_clusters.py) from the grade's global
@@ -105,6 +106,7 @@ set spare_clusters {
     output4              2065    874
     output5              2065    981
     output6              2065   1138
+}
 
 # The lane gates' scan enable pins read 2.6 to 3.0 ns of slew at sign-off, since the gates move to their sinks
 # after the placement buffered scan_en, so the clock tree stage buffers it again.
