@@ -111,3 +111,8 @@ set spare_clusters {
 # The lane gates' scan enable pins read 2.6 to 3.0 ns of slew at sign-off, since the gates move to their sinks
 # after the placement buffered scan_en, so the clock tree stage buffers it again.
 set tree_case_ports 1
+
+# global route
+# With the spares and the reset tree, the routes from the west end into band B overflowed Metal2 and Metal3 by
+# two tracks at (317, 1022) to (346, 1094) um after repair, in the corner that set Metal3's value for 1.x.
+set layer_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.1 Metal5 0.1}
