@@ -58,7 +58,9 @@ set macro_stripe_pitch 20.0
 set place_density 0.62
 # Planned buffer trees, none in the 1.x releases. Each is {name net buffers options}: the net is a port or
 # REGISTER/PIN, buffers go from the leaves up, and the options are fanout (8 unless given) and root, a
-# buffer beside the driver.
+# buffer beside the driver. With through, loads and inverter, the tree is built on the first gate within
+# that many cells after the net whose loads through buffers and inverters pass the bound, and the
+# inverted loads hang from an inverter of that cell beside the gate.
 set fanout_trees {}
 set slice_registers flow/slice/registers.txt
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
