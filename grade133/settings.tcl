@@ -19,10 +19,13 @@ set sram_register_delay sg13g2_buf_16
 # The core reset is named by a register's reset pin, since its net has no name of its own. Its tree
 # rises from the leaves with stronger buffers at each level, and the synchronizer's mux drives a
 # root buffer beside it.
-# pix_valid gets no tree, because its net has two loads side by side and its slack is lost in the
-# enable logic after them.
+# The accept term (pix_valid and pix_ready) enables the port registers along the west column. At
+# sign-off its worst path, pix_valid into u_input.port_count[25] at +0.572 ns, ran through six levels of
+# repair buffers and an a22oi_1 driving 87 fF. Synthesis builds the term as copies of one gate with
+# inverter trees below, whose names change from run to run, so the tree is found from pix_valid.
 set fanout_trees {
     {core_reset u_input.pix_ready/RESET_B {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {root sg13g2_buf_16}}
+    {accept pix_valid {sg13g2_buf_2 sg13g2_buf_4} {through 3 loads 16 root sg13g2_buf_8 inverter sg13g2_inv_8}}
 }
 
 # spare cells
