@@ -93,3 +93,78 @@ the placement's estimate, which the flow's correlation with sign-off has yet to 
 also bar antenna diodes and routed repair from the tree's nets, and whether the routed layout needs either
 is open. ``make released-check`` was not run for 1.1 to 1.3. The scan shift simulation, the four-state reset
 simulation and sign-off's recovery and removal checks were not run on the grade.
+
+The accept tree of pix_valid
+----------------------------
+
+On the routed grade (commit 6c5fc32) the worst setup path at sign-off ran from ``pix_valid`` into
+``u_input.port_count[25]`` with +0.572 ns. The accept term (``pix_valid`` and ``pix_ready``) reached the
+enable mux of that register through six levels of repair buffers, and the mux, an a22oi_1, drove 87 fF
+with 1.15 ns of slew::
+
+     5   29.8462    0.1041    0.2069    5.3591 v remap49770/X (sg13g2_and2_2)
+   ...
+     7   30.8853    0.1673    0.2562    6.5339 v _24150_/X (sg13g2_buf_1)
+     1   86.8925    1.1457    0.9646    7.4986 ^ _24213_/Y (sg13g2_a22oi_1)
+                                        0.5720   slack (MET)
+
+The term has no single net in the synthesized netlist. Synthesis builds it as three copies of one
+nand2 on ``pix_valid`` and ``pix_ready``, each with its own tree of inverters and buffers below it, 37
+repeaters over 241 loads (120 of one polarity, 121 of the other). The placement's repair then grew these
+into 54 repeaters, with loads from 0 to 9 levels below the nand2 copies.
+
+Fix
+---
+
+A ``fanout_trees`` entry can now name its net by structure. With the options ``through``, ``loads`` and
+``inverter``, ``flow/fanout_tree.tcl`` walks at most ``through`` cells from the source and takes the first
+gates whose loads, counted through buffers and inverters, pass the ``loads`` bound. Copies whose truth
+tables over the same input nets agree are one function. The script stops with an error if it finds no
+function or more than one, and both cases were seen to fail on a floorplan of the grade (a bound of 1,000
+loads found none, a bound of 1 found two). The copy with the most loads is kept in place, the other copies
+and every repeater below them are removed, and the loads are split by polarity. The true loads get a tree
+from the kept gate with a root buffer beside it, and the inverted loads get a tree from an inverter
+beside the gate. Both trees are clustered and marked as the reset tree is. The reset tree comes out with
+the same 560 buffers, names and connections as before.
+
+The grade's entry is ``{accept pix_valid {sg13g2_buf_2 sg13g2_buf_4} {through 3 loads 16 root
+sg13g2_buf_8 inverter sg13g2_inv_8}}``. Every load is three levels below the nand2, through a buf_8 root or
+an inv_8, then a buf_4 and a buf_2. The loads all stand in the west column, so the buffers, which stand on
+the load nearest each cluster's centroid, do too. A first build without the root buffer left the nand2_1
+driving 83 fF with 0.75 ns of delay, and missed at placement by 0.191 ns on four endpoints.
+
+Results
+-------
+
+Both columns are the grade at 7.5 ns with 5% derates and 250 ps setup uncertainty, on the corrected wire
+estimate. "Before" is commit 645dc76 (main with the settings closed), "after" adds the accept tree. The
+pix_valid figures count every endpoint of a path from ``pix_valid`` (202 at placement, 404 over the two
+corners after the clock tree). The placement figures use ideal clocks, and the clock tree figures come
+from ``make grade133-cts`` with propagated clocks and the port budgets counted from the built tree.
+
+==================================================== ================= =================
+Figure                                               Before            After
+==================================================== ================= =================
+Placement: pix_valid worst setup                     -0.260 ns         +0.164 ns
+Placement: pix_valid failing endpoints               2                 0
+Placement: accept gates, repeaters below them        3, 54             1, 37
+Placement: levels from the accept gate to a load     0 to 9            3
+Placement: repeater area of the accept term          463 um2           381 um2
+Placement: WNS (output skid buffer paths)            -2.463 ns         -2.463 ns
+Clock tree: pix_valid worst setup, slow              +0.485 ns         +0.589 ns
+Clock tree: WNS slow, fast                           +0.380, +2.317 ns +0.396, +2.316 ns
+Clock tree: hold slow, fast                          +0.130, +0.100 ns +0.171, +0.100 ns
+Clock tree: clk_core insertion and skew, slow        1.562, 0.354 ns   1.540, 0.325 ns
+==================================================== ================= =================
+
+Before the tree, the worst pix_valid path after the clock tree ended at ``u_input.port_left[6]`` through
+a nand2 driving 123 fF of wire. After it, the worst ends at ``u_input.pix_ready`` through the ready logic,
+and the port register enables are no longer the worst. ``make grade133-equivalence`` proves the placed
+netlist with both trees equal to the RTL.
+
+Not checked
+-----------
+
+Global and detailed routing, the routed repair and sign-off were not run with the accept tree, so the
++0.572 ns at sign-off has no after figure. The 1.x layouts were not rebuilt, although their empty tree
+list leaves the script unread. The scan shift simulation was not run.
