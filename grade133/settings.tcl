@@ -116,6 +116,7 @@ set spare_clusters {
 set tree_case_ports 1
 
 # global route
-# With the spares and the reset tree, the routes from the west end into band B overflowed Metal2 and Metal3 by
-# two tracks at (317, 1022) to (346, 1094) um after repair, in the corner that set Metal3's value for 1.x.
-set layer_adjustments {Metal2 0.55 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# With the spares and the reset tree, the horizontal routes from the west end into band B overflowed Metal3 by
+# one or two tracks at (317, 1022) to (346, 1094) um after repair, beside the first spare cluster of lane 2, in
+# the corner that set Metal3's value for 1.x. At 0.2 one track was still over.
+set layer_adjustments {Metal2 0.55 Metal3 0.15 Metal4 0.1 Metal5 0.1}
