@@ -97,7 +97,7 @@ simulation and sign-off's recovery and removal checks were not run on the grade.
 The accept tree of pix_valid
 ----------------------------
 
-On the routed grade (commit 6c5fc32) the worst setup path at sign-off ran from ``pix_valid`` into
+On the routed grade of commit cbc52d9 (sign-off timing run T2) the worst setup path at sign-off ran from ``pix_valid`` into
 ``u_input.port_count[25]`` with +0.572 ns. The accept term (``pix_valid`` and ``pix_ready``) reached the
 enable mux of that register through six levels of repair buffers, and the mux, an a22oi_1, drove 87 fF
 with 1.15 ns of slew::
@@ -137,7 +137,7 @@ Results
 -------
 
 Both columns are the grade at 7.5 ns with 5% derates and 250 ps setup uncertainty, on the corrected wire
-estimate. "Before" is commit 645dc76 (main with the settings closed), "after" adds the accept tree. The
+estimate. "Before" is commit bf782ae, "after" adds the accept tree. The
 pix_valid figures count every endpoint of a path from ``pix_valid`` (202 at placement, 404 over the two
 corners after the clock tree). The placement figures use ideal clocks, and the clock tree figures come
 from ``make grade133-cts`` with propagated clocks and the port budgets counted from the built tree.
