@@ -135,29 +135,48 @@ foreach lane {0 1 2 3} {
 }
 
 # pins
-# The core clock and reset enter at the southwest corner, beside the chip's clock pad.
-set west_end [expr {$west_x - $side_halo}]
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 [expr {$margin_y + 20.0}]] -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer $pin_layer_horizontal -location [list 0 [expr {$margin_y + 40.0}]] -force_to_die_boundary
+if {$pin_places eq ""} {
+    # The core clock and reset enter at the southwest corner, beside the chip's clock pad.
+    set west_end [expr {$west_x - $side_halo}]
+    set pin_layer_horizontal Metal3
+    set pin_layer_vertical Metal2
+    place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 [expr {$margin_y + 20.0}]] -force_to_die_boundary
+    place_pin -pin_name rst_core_n -layer $pin_layer_horizontal -location [list 0 [expr {$margin_y + 40.0}]] -force_to_die_boundary
 
-proc ports_like {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+    proc ports_like {patterns} {
+        set names {}
+        foreach pattern $patterns {
+            foreach port [get_ports $pattern] { lappend names [get_name $port] }
+        }
+        return $names
     }
-    return $names
+    set edge_low [expr {$margin_y + 0.15 * $core_height}]
+    set edge_high [expr {$margin_y + 0.85 * $core_height}]
+    set_io_pin_constraint -pin_names [ports_like {pix_*}] -region left:$edge_low-$edge_high
+    set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:$edge_low-$edge_high
+    set_io_pin_constraint -pin_names [ports_like {reg_* clk_reg rst_reg_n}] \
+        -region top:[expr {$margin_x + 10.0}]-[expr {$west_end - 10.0}]
+    set_io_pin_constraint -pin_names [ports_like {scan_*}] \
+        -region bottom:[expr {$margin_x + 10.0}]-[expr {$west_end - 10.0}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    # A speed grade takes every signal pin where the released layout has it.
+    set file [open $pin_places]
+    set placed {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line name layer x y width height status
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+            {*}[expr {$status eq "placed" ? "-placed_status" : ""}]
+        lappend placed $name
+    }
+    close $file
+    set ports [lmap port [get_ports *] { get_name $port }]
+    if {[lsort $ports] ne [lsort $placed]} {
+        error "floorplan: $pin_places lists [llength $placed] pins for [llength $ports] ports"
+    }
+    puts "floorplan: [llength $placed] pins placed from $pin_places"
 }
-set edge_low [expr {$margin_y + 0.15 * $core_height}]
-set edge_high [expr {$margin_y + 0.85 * $core_height}]
-set_io_pin_constraint -pin_names [ports_like {pix_*}] -region left:$edge_low-$edge_high
-set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:$edge_low-$edge_high
-set_io_pin_constraint -pin_names [ports_like {reg_* clk_reg rst_reg_n}] \
-    -region top:[expr {$margin_x + 10.0}]-[expr {$west_end - 10.0}]
-set_io_pin_constraint -pin_names [ports_like {scan_*}] \
-    -region bottom:[expr {$margin_x + 10.0}]-[expr {$west_end - 10.0}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 source flow/scan_swap.tcl
 source flow/grid.tcl

@@ -2,6 +2,7 @@
 DESIGN_FILE ?= design.json
 FLOW_SETTINGS ?=
 SLICE_REGISTERS ?= flow/slice/registers.txt
+FLOORPLAN_FILES ?=
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 LAYOUT_SETTINGS := flow/settings.tcl constraints/pxc_func.sdc $(FLOW_SETTINGS)
@@ -35,7 +36,7 @@ $(BUILD)/synth/pxc.v $(BUILD)/synth/counts.txt &: $(FLOW_RTL) tools/synth.tcl co
 
 floorplan: $(BUILD)/floorplan/pxc.odb
 $(BUILD)/floorplan/pxc.odb $(BUILD)/floorplan/pxc.def &: $(BUILD)/synth/pxc.v flow/floorplan.tcl flow/scan_swap.tcl \
-		flow/grid.tcl $(LAYOUT_SETTINGS)
+		flow/grid.tcl $(LAYOUT_SETTINGS) $(FLOORPLAN_FILES)
 	$(call layout_stage,floorplan)
 	grep '^floorplan:' $(BUILD)/floorplan/floorplan.log
 

@@ -35,6 +35,9 @@ set side_halo 10.0
 # (chiefly the calibration read data of lanes 2 and 3), so the seam is kept wider than two halos
 # and free of cells.
 set seam_width 60.0
+# a list of signal pins with their layer, centre and size (grade133/pin_places.py) that the floorplan
+# places in place of its own pin plan; empty for the plan
+set pin_places {}
 set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch 0.48

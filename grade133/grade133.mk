@@ -10,7 +10,7 @@ GRADE133_PATCHES := $(sort $(wildcard grade133/*.patch))
 GRADE133_RTL := $(patsubst rtl/%,$(GRADE133)/src/rtl/%,$(RTL))
 GRADE133_MAKE := $(MAKE) --no-print-directory BUILD=$(GRADE133) DESIGN_FILE=$(GRADE133)/design.json \
 	FLOW_SETTINGS=grade133/settings.tcl SLICE_REGISTERS=grade133/slice/registers.txt CORE_PERIOD=$(GRADE133_PERIOD) \
-	CONFIG=$(GRADE133_CONFIG) SYNTH_SPEED_INSTANCES='$(GRADE133_SPEED_INSTANCES)' SYNTH_SPEED_MARGIN=$(GRADE133_SPEED_MARGIN)
+	CONFIG=$(GRADE133_CONFIG) FLOORPLAN_FILES=grade133/pin_places.txt SYNTH_SPEED_INSTANCES='$(GRADE133_SPEED_INSTANCES)' SYNTH_SPEED_MARGIN=$(GRADE133_SPEED_MARGIN)
 GRADE133_STAGES := synth slice-list floorplan place detail equivalence place-report floorplan-check cts groute \
 	route eco final early
 GRADE133_TARGETS := grade133-src grade133-lock-bench grade133-signoff-run $(addprefix grade133-,$(GRADE133_STAGES))
@@ -40,3 +40,8 @@ grade133-lock-bench: $(GRADE133)/design.json
 
 grade133-signoff-run: $(GRADE133)/design.json grade133-final
 	signoff run $(GRADE133_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE133)/signoff/pxc133 -j $(THREADS)
+
+# The grade's signal pins stand where release 1.3 has them. The list is made from 1.3's layout and committed.
+.PHONY: grade133-pin-places
+grade133-pin-places: $(CHANGE3)/final/pxc.def
+	python3 grade133/pin_places.py $< grade133/pin_places.txt

@@ -120,3 +120,6 @@ set tree_case_ports 1
 # one or two tracks at (317, 1022) to (346, 1094) um after repair, beside the first spare cluster of lane 2, in
 # the corner that set Metal3's value for 1.x. At 0.2 one track was still over.
 set layer_adjustments {Metal2 0.55 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+
+# pins as in release 1.3 (make grade133-pin-places)
+set pin_places grade133/pin_places.txt
