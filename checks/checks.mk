@@ -89,7 +89,8 @@ top-metal2:
 utilization:
 	set -e
 	$(call need,$(CHECK_DEF) $(SCAN_LOG) $(USED_SPARES))
-	python3 checks/floorplan_check.py flow/settings.tcl $(CHECK_DEF) --scan-log $(SCAN_LOG) --used-spares "$(USED_SPARES)"
+	python3 checks/floorplan_check.py flow/settings.tcl $(CHECK_DEF) --scan-log $(SCAN_LOG) --used-spares "$(USED_SPARES)" \
+	  $(addprefix --override ,$(FLOW_SETTINGS))
 
 slice:
 	set -e
@@ -99,10 +100,10 @@ slice:
 # every listed slice register found by name in the synthesized netlist and in the checked layout
 SLICE_DESIGNS ?= $(BUILD)/synth/pxc.v $(SCAN_NETLIST) $(CHECK_DEF)
 slice-names:
-	$(call need,flow/slice/registers.txt $(SLICE_DESIGNS))
+	$(call need,$(SLICE_REGISTERS) $(SLICE_DESIGNS))
 	status=0
 	for design in $(SLICE_DESIGNS); do
-	  python3 checks/slice_names.py flow/slice/registers.txt $$design || status=1
+	  python3 checks/slice_names.py $(SLICE_REGISTERS) $$design || status=1
 	done
 	exit $$status
 

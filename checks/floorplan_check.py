@@ -24,6 +24,8 @@ LOCKUP_LATCH = scan_chains.LOCKUP_LATCH
 parser = argparse.ArgumentParser()
 parser.add_argument("settings")
 parser.add_argument("design", help="DEF")
+parser.add_argument("--override", action="append", default=[],
+                    help="a speed grade's settings, read after the flow's and taking their place")
 parser.add_argument("--used-spares", default="", help="spares that a fix uses, as its plan step lists them")
 parser.add_argument("--scan-log", help="log whose line 'scan: N chains of ...' gives the stitched lengths")
 args = parser.parse_args()
@@ -46,7 +48,9 @@ def note(message):
 
 
 # flow settings
-settings = dict(re.findall(r"^set (\w+) (.+?)\s*$", open(settings_path).read(), re.M))
+settings = {}
+for path in [settings_path] + args.override:
+    settings.update(re.findall(r"^set (\w+) (.+?)\s*$", open(path).read(), re.M))
 expected = {
     "utilization": UTILIZATION, "aspect": ASPECT, "pin_halo": PIN_HALO,
     "side_halo": SIDE_HALO, "scan_chains": CHAINS,

@@ -64,7 +64,7 @@ equivalence: $(BUILD)/place/pxc.v $(BUILD)/synth/pxc.v
 	tail -1 $(BUILD)/equivalence.log
 
 floorplan-check: $(BUILD)/detail/pxc.def
-	python3 checks/floorplan_check.py flow/settings.tcl $(BUILD)/detail/pxc.def
+	python3 checks/floorplan_check.py flow/settings.tcl $(BUILD)/detail/pxc.def $(addprefix --override ,$(FLOW_SETTINGS))
 
 # timing, a quick global route and pictures of the placed block
 place-report: $(BUILD)/detail/pxc.odb
@@ -163,7 +163,8 @@ $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def $(BUILD)/final/pxc.v $(BUILD)/fina
 
 # hand-off views: GDS, LEF abstract with pin antenna areas, netlist, Liberty and SPEF at each corner, an
 # SDC for each mode and the slice placement, with logs and intermediate files in work/
-# $(call hand_off_views,FINAL,VIEWS,SCRIPT): from the layout in FINAL into VIEWS, by SCRIPT
+# $(call hand_off_views,FINAL,VIEWS,SCRIPT[,PLACE,REGISTERS]): from the layout in FINAL into VIEWS, by SCRIPT,
+# with the slice sites of PLACE and the register list REGISTERS (by default those of 1.0)
 define hand_off_views
 set -e
 views=$(2)
@@ -182,8 +183,8 @@ ANTENNA_DESIGN=$(1)/pxc.odb ANTENNA_LEF_IN=$$views/work/pxc_abstract.lef \
 $(LOG_CHECK) $$views/work/antenna.log
 grep '^pin antenna' $$views/work/antenna.log
 cp $(1)/pxc.v $(1)/pxc.gds $$views/
-cp flow/slice/slice_placement.tcl flow/slice/registers.txt $$views/slice/
-cp $(BUILD)/place/slice_sites.txt $$views/slice/sites.txt
+cp flow/slice/slice_placement.tcl $(or $(5),flow/slice/registers.txt) $$views/slice/
+cp $(or $(4),$(BUILD)/place)/slice_sites.txt $$views/slice/sites.txt
 VIEW_STEP=slice $(LAYOUT) $(3) > $$views/work/slice.log 2>&1 \
   || { grep '^slice' $$views/work/slice.log || tail -20 $$views/work/slice.log; exit 1; }
 grep '^slice' $$views/work/slice.log
