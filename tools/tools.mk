@@ -8,6 +8,7 @@ SYNTHESIS = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_SPEED_INSTANCES='$(SYNTH_SPEED_
 	SYNTH_SPEED_MARGIN=$(SYNTH_SPEED_MARGIN) gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 EQUIVALENCE := tools/equivalence.sh
+RTL_EQUIVALENCE := tools/rtl_equivalence.sh
 LOG_CHECK := tools/check_log.sh
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads 8
 KLAYOUT := klayout -b
