@@ -59,6 +59,27 @@ signoff: final change1-final change2-final change3-final
 	$(MAKE) change3-views-compare || status=1
 	exit $$status
 
+# the layouts of releases 1.0 to 1.3, rebuilt, against the checksums of their release runs
+.PHONY: released-check released-check-bad
+released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds $(CHANGE3)/final/pxc.gds
+	sha256sum --check --strict signoff/released.sha256
+
+# the comparison must refuse a 1.1 and a 1.3 DEF with one line changed
+released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def
+	set -e
+	bad=$(BUILD)/bad/released
+	rm -rf $$bad
+	for release in change1 change3; do
+	  mkdir -p $$bad/$$release/build/$$release/final
+	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pxc_moved ;/' $(BUILD)/$$release/final/pxc.def > $$bad/$$release/build/$$release/final/pxc.def
+	  grep "build/$$release/final/pxc.def" signoff/released.sha256 > $$bad/$$release/released.sha256
+	  if (cd $$bad/$$release && sha256sum --check --strict released.sha256); then
+	    echo "released: a changed $$release DEF passed"
+	    exit 1
+	  fi
+	done
+	echo "released: refused a changed 1.1 DEF and a changed 1.3 DEF"
+
 clean:
 	rm -rf $(BUILD)/*
 

@@ -12,7 +12,7 @@ SPARE_MIX := inv=sg13g2_inv_* buf=sg13g2_buf_* nand2=sg13g2_nand2_* nor2=sg13g2_
 
 .PHONY: change2-plan change2-clusters change2 change2-final change2-reach change2-reach-bad change2-equivalence \
 	change2-equivalence-bad change2-signoff-run change2-own-checks change2-chains-bad change2-clock-bad views-1.2 \
-	views-check-1.1 views-check-1.2 change2-views-compare released-check released-check-bad
+	views-check-1.1 views-check-1.2 change2-views-compare
 
 # where other nets' Metal1 and Via1 keep a new cell off a row, from the routed 1.1 DEF
 $(CHANGE2)/layout/clear_sites.txt: $(CHANGE1)/final/pxc.def eco/change1/clear_sites.py
@@ -138,24 +138,6 @@ views-check-1.1:
 # what the 1.2 abstract and timing models change against those of 1.1
 change2-views-compare: $(CHANGE1_VIEWS)/pxc.lef $(CHANGE2_VIEWS)/pxc.lef
 	python3 eco/change1/compare_views.py $(CHANGE1_VIEWS) $(CHANGE2_VIEWS)
-
-# the layouts of releases 1.0, 1.1 and 1.2, rebuilt, against the checksums of their release runs
-released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds
-	sha256sum --check --strict signoff/released.sha256
-
-# the comparison must refuse a 1.1 DEF with one line changed
-released-check-bad: $(CHANGE1)/final/pxc.def
-	set -e
-	bad=$(CHANGE2)/bad/released
-	rm -rf $$bad
-	mkdir -p $$bad/build/change1/final
-	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pxc_moved ;/' $(CHANGE1)/final/pxc.def > $$bad/build/change1/final/pxc.def
-	grep 'build/change1/final/pxc.def' signoff/released.sha256 > $$bad/released.sha256
-	if (cd $$bad && sha256sum --check --strict released.sha256); then
-	  echo "released: a changed 1.1 DEF passed"
-	  exit 1
-	fi
-	echo "released: refused a changed 1.1 DEF"
 
 # the chain check must refuse a flop out of the chains that is not named a spare
 change2-chains-bad: $(CHANGE2)/final/pxc.def
