@@ -20,6 +20,7 @@ include eco/change3/change3.mk
 include grade133/grade133.mk
 include grade133/correlation.mk
 include grade133/spares.mk
+include grade133/checks.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 

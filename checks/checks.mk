@@ -199,16 +199,18 @@ own-checks-bad:
 # of its own
 VIEWS_CHECK_CORNERS := slow fast
 VIEWS_CHECK_OUT ?= $(CHECKS_BUILD)/views
-VIEWS_ROOT ?= $(BUILD)/change3/views
-VIEWS_LAYOUT ?= $(BUILD)/change3/final/pxc.odb
+VIEWS_ROOT ?= $(BUILD)/grade133/views
+VIEWS_LAYOUT ?= $(BUILD)/grade133/final/pxc.odb
+# a speed grade's settings, which give its core period to the constraints (empty for 1.x)
+VIEWS_SETTINGS ?= grade133/settings.tcl
 VIEWS_CHECK_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_ROOT)/pxc.lef $(VIEWS_ROOT)/work/pxc_model.sdc \
 	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_ROOT)/pxc_$(corner).lib $(VIEWS_ROOT)/pxc_$(corner).spef)
 
 # $(call views_check_corner,CORNER,LIBERTY,FOLDER)
 define views_check_corner
-VIEWS_DIR=$(VIEWS_ROOT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=model VIEWS_LIB=$(2) \
+$(addprefix FLOW_SETTINGS=,$(VIEWS_SETTINGS)) VIEWS_DIR=$(VIEWS_ROOT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=model VIEWS_LIB=$(2) \
 	  $(LAYOUT) checks/views_check.tcl > $(3)/model_$(1).log 2>&1 \
-	  && VIEWS_DIR=$(VIEWS_ROOT) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=block \
+	  && $(addprefix FLOW_SETTINGS=,$(VIEWS_SETTINGS)) VIEWS_DIR=$(VIEWS_ROOT) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=block \
 	  $(LAYOUT) checks/views_check.tcl > $(3)/block_$(1).log 2>&1
 endef
 

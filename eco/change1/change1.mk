@@ -129,7 +129,7 @@ $(CHANGE1_VIEWS)/pxc.lef &: $(CHANGE1_VIEWS)/inputs.sha256
 # the timing models of release 1.0 against its layout
 views-check-1.0:
 	$(CHECK_MAKE) views-check VIEWS_ROOT=$(BUILD)/views VIEWS_LAYOUT=$(BUILD)/final/pxc.odb \
-	  VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.0
+	  VIEWS_SETTINGS= VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.0
 
 # what the 1.1 abstract and timing models change against those of 1.0
 change1-views-compare: $(BUILD)/views/pxc.lef $(CHANGE1_VIEWS)/pxc.lef

@@ -129,11 +129,11 @@ $(CHANGE2_VIEWS)/pxc.lef &: $(CHANGE2_VIEWS)/inputs.sha256
 # the timing models of releases 1.1 and 1.2 against their layouts
 views-check-1.2:
 	$(CHECK_MAKE) views-check VIEWS_ROOT=$(CHANGE2_VIEWS) VIEWS_LAYOUT=$(CHANGE2)/final/pxc.odb \
-	  VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.2
+	  VIEWS_SETTINGS= VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.2
 
 views-check-1.1:
 	$(CHECK_MAKE) views-check VIEWS_ROOT=$(CHANGE1_VIEWS) VIEWS_LAYOUT=$(CHANGE1)/final/pxc.odb \
-	  VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.1
+	  VIEWS_SETTINGS= VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.1
 
 # what the 1.2 abstract and timing models change against those of 1.1
 change2-views-compare: $(CHANGE1_VIEWS)/pxc.lef $(CHANGE2_VIEWS)/pxc.lef

@@ -128,10 +128,15 @@ CHANGE3_VIEWS_INPUTS := $(CHANGE3)/final/pxc.odb $(CHANGE3)/final/pxc.gds $(CHAN
 	$(filter-out $(BUILD)/final/% flow/views.tcl,$(VIEWS_INPUTS))
 $(CHANGE3_VIEWS)/inputs.sha256: $(CHANGE3_VIEWS_INPUTS)
 
-.PHONY: views change3-views-compare
-views: $(CHANGE3_VIEWS)/pxc.lef
+.PHONY: views-1.3 views-check-1.3 change3-views-compare
+views-1.3: $(CHANGE3_VIEWS)/pxc.lef
 $(CHANGE3_VIEWS)/pxc.lef &: $(CHANGE3_VIEWS)/inputs.sha256
 	$(call hand_off_views,$(CHANGE3)/final,$(CHANGE3_VIEWS),$(CHANGE3)/views.tcl)
+
+# the timing models of release 1.3 against its layout
+views-check-1.3:
+	$(CHECK_MAKE) views-check VIEWS_ROOT=$(CHANGE3_VIEWS) VIEWS_LAYOUT=$(CHANGE3)/final/pxc.odb \
+	  VIEWS_SETTINGS= VIEWS_CHECK_OUT=$(CHECKS_BUILD)/views-1.3
 
 # what the 1.3 abstract and timing models change against those of 1.2
 change3-views-compare: $(CHANGE2_VIEWS)/pxc.lef $(CHANGE3_VIEWS)/pxc.lef
