@@ -27,7 +27,9 @@ include grade133/checks.mk
 all: detail
 
 # what every landing runs, in about twenty minutes
-CI_TARGETS := model-check lock-bench change1-lock-bench change3-lock-bench flow-ci equivalence early floorplan-check own-checks-placed
+CI_TARGETS := model-check lock-bench change1-lock-bench change3-lock-bench flow-ci equivalence early floorplan-check \
+	own-checks-placed grade133-lock-bench grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early \
+	grade133-floorplan-check grade133-own-checks-placed
 ci: $(CI_TARGETS)
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
@@ -42,22 +44,22 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
-# Releases 1.0 to 1.3 from the sources: 1.0 by the flow, change 1 on its routed database, change 2 on
-# that of 1.1 and change 3 on that of 1.2. The layouts of 1.0, 1.1 and 1.2 must equal those of their
-# release runs; release 1.3 gets the sign-off command, the project's own checks, the spare inventory,
-# the list of changed masks and the hand-off views with their check, and its views are compared with
-# those of 1.2.
-signoff: final change1-final change2-final change3-final
+# Releases 1.0 to 1.3 and 2.0 from the sources: 1.0 by the flow, change 1 on its routed database, change 2
+# on that of 1.1, change 3 on that of 1.2, and the 133 MHz grade by the flow on 1.3's function. The layouts
+# of 1.0 to 1.3 must equal those of their release runs. Release 2.0 gets the sign-off command, the
+# project's own checks, the equivalence of its routed netlist to its RTL and of its RTL to 1.3's, and the
+# hand-off views with their check, which are compared with those of 1.3.
+signoff: final change1-final change2-final change3-final grade133-final
 	status=0
 	$(MAKE) released-check || status=1
-	$(MAKE) change3-signoff-run || status=1
-	$(MAKE) change3-own-checks || status=1
-	$(MAKE) change3-inventory || status=1
-	$(MAKE) change3-masks || status=1
+	$(MAKE) grade133-signoff-run || status=1
+	$(MAKE) grade133-own-checks || status=1
+	$(MAKE) grade133-final-equivalence || status=1
+	$(MAKE) grade133-rtl-equivalence || status=1
 	$(MAKE) views || status=1
 	$(MAKE) views-check || status=1
-	$(MAKE) views-1.2 || status=1
-	$(MAKE) change3-views-compare || status=1
+	$(MAKE) views-1.3 || status=1
+	$(MAKE) grade133-views-compare || status=1
 	exit $$status
 
 # the layouts of releases 1.0 to 1.3, rebuilt, against the checksums of their release runs
