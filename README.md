@@ -114,14 +114,16 @@ sources still rebuild the released databases.
 
 ## Hand-off
 
-`make views` builds the hand-off set of release 1.3 into `build/change3/views` from its final layout: `pxc.gds`,
+`make views` builds the hand-off set of release 2.0 into `build/grade133/views` from its final layout: `pxc.gds`,
 the LEF abstract `pxc.lef` with pin antenna areas, the final netlist `pxc.v`, `pxc_slow.lib` and `pxc_fast.lib`,
 `pxc_slow.spef` and `pxc_fast.spef`, `pxc_func.sdc` and `pxc_shift.sdc`, and `slice/` with the slice placement
-script, its register list and sites. `make views-1.2`, `make views-1.1` and `make views-1.0` build the sets of
-releases 1.2, 1.1 and 1.0 into `build/change2/views`, `build/change1/views` and `build/views`. `make
-views-check` and its `-1.2`, `-1.1` and `-1.0` variants compare each timing model with its layout, and `make
-change3-views-compare`, `make change2-views-compare` and `make change1-views-compare` compare each set with
-the one before. What the chip must provide (clock arrivals, power feed, TopMetal2 rule, resets, scan) and what
+script, its register list and sites. `make views-1.3`, `make views-1.2`, `make views-1.1` and `make views-1.0`
+build the sets of releases 1.3 to 1.0 into `build/change3/views`, `build/change2/views`, `build/change1/views`
+and `build/views`. `make views-check` and its `-1.3`, `-1.2`, `-1.1` and `-1.0` variants compare each timing
+model with its layout. `make grade133-views-compare` compares the 2.0 set with that of 1.3 (outline, pins and
+supply pins equal, the SDC changed only by the period and the bounds that follow it, every Liberty arc listed
+with its change), and `make change3-views-compare`, `make change2-views-compare` and `make
+change1-views-compare` compare each 1.x set with the one before. What the chip must provide (clock arrivals, power feed, TopMetal2 rule, resets, scan) and what
 it redoes for 1.1, 1.2 and 1.3 is in [doc/integration.rst](doc/integration.rst). No built view is committed.
 
 ## Building
@@ -132,7 +134,7 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: the model's own check, the sign-off command's lock, design, bench, coverage and mutant checks of the three function configurations (1.0, 1.1 on the patched copy, and 1.3 on its copy; 1.2 has the function and bench of 1.1), the flow through global placement with its checks, equivalence of the placed netlist to the RTL, the early sign-off run on the placed design, and the floorplan, slice and scan checks |
+| `make ci` | the landing checks: the model's own check, the sign-off command's lock, design, bench, coverage and mutant checks of the four function configurations (1.0, 1.1 on the patched copy, 1.3 on its copy and 2.0 on the grade's copy; 1.2 has the function and bench of 1.1), the flow through global placement with its checks for 1.0 and 2.0, equivalence of each placed netlist to its RTL and of the grade's RTL to 1.3's, the early sign-off run on each placed design, and the floorplan, slice and scan checks of both |
 | `make tb-run RELEASE=1.1 PERIOD_NS=8.333`, `make tb-four-state` | every bench run of a release's design file (1.0, 1.1 by default, 1.2 on 1.1's sources, or 1.3) at a chosen core period, in the fast simulator or in four states |
 | `make detail` | synthesis, floorplan, grid, scan, placement and slice placement |
 | `make final` | clock tree, routing, routed repair (the stage `eco`), GDS and the final netlist of release 1.0 |
@@ -144,10 +146,12 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 | `make change3-masks`, `make change3-inventory` | the layers that differ between the 1.2 and 1.3 GDS, failing on any outside Metal1 to Metal5 and Via1 to Via4 (`change3-masks-bad` must refuse a moved Activ shape); the unused spares' reach and the registers that lost a type |
 | `make change1-equivalence`, `make change2-equivalence`, `make change3-equivalence` | the 1.1 netlist against the patched RTL, the 1.2 netlist against the same, the 1.3 netlist against the 1.3 RTL; the `-bad` targets must refuse the first two against the 1.0 RTL and the third against the 1.1 RTL |
 | `make change2-reach` | every register within 300 um of each spare type; `change2-reach-bad` must refuse the layout without one cluster |
-| `make released-check` | the DEF and GDS of 1.0, 1.1 and 1.2, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed DEF |
-| `make views`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
-| `make views-check`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
-| `make signoff` | releases 1.0 to 1.3 from a clean checkout, the layouts of 1.0, 1.1 and 1.2 against their release checksums, and the sign-off command, the own checks with the used spares, the spare inventory, the mask list and the views with their check on release 1.3, whose views are compared with those of 1.2 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 1.3 run) |
+| `make released-check` | the DEF and GDS of 1.0 to 1.3, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1 DEF and a changed 1.3 DEF |
+| `make views`, `make views-1.3`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 2.0, 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
+| `make views-check`, `make views-check-1.3`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
+| `make signoff` | releases 1.0 to 1.3 and 2.0 from a clean checkout, the layouts of 1.0 to 1.3 against their release checksums, and on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0 run) |
+| `make grade133-own-checks`, `make grade133-own-checks-placed` | the own checks on the routed or placed 2.0 layout (clock tree from the 2.0 sign-off run's parasitics, electromigration from its grid solution, TopMetal2, floorplan, slice placement and names, scan shift, four-state reset) and the spare reach; `grade133-own-checks-bad` and `grade133-floorplan-bad` give them bad inputs that they must refuse |
+| `make grade133-final-equivalence`, `make grade133-rtl-equivalence` | the routed 2.0 netlist against the grade's RTL, and the grade's synthesis against both the grade's RTL and 1.3's, so that the two RTL trees are equal; the `-bad` targets must refuse the 1.1 RTL |
 | `make signoff-run`, `make change1-signoff-run`, `make change2-signoff-run`, `make change3-signoff-run` | the sign-off command on release 1.0, 1.1, 1.2 or 1.3 alone; `make own-checks`, `make change1-own-checks`, `make change2-own-checks` and `make change3-own-checks` the own checks |
 | `make ir-feed IR_PITCH=400` | power and IR drop of release 1.0 with the chip's straps at another pitch |
 | `make worst-paths RUN=... COMMIT=...` | the worst-path excerpt of a whole run, into `runs/worst_paths.rst` |
