@@ -47,5 +47,10 @@ budget_wall_s: 900
 report_json: 'report.json'
 YAML
 
+# exit 1 is a proven difference, any other failure is no answer
 cd "$real"
-eqcheck --config job.yaml
+eqcheck --config job.yaml || {
+    status=$?
+    if [ $status -eq 1 ]; then echo "equivalence: the netlist differs from the RTL"; else echo "equivalence: no answer"; fi
+    exit $status
+}

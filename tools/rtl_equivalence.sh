@@ -38,8 +38,17 @@ threads: 4
 budget_wall_s: 900
 report_json: 'report.json'
 YAML
-    (cd "$real/$side" && eqcheck --config job.yaml) > "$real/$side.log" 2>&1 \
-        || { tail -3 "$real/$side.log"; echo "rtl equivalence: the netlist is not proved equal to the $side RTL"; exit 1; }
+    status=0
+    (cd "$real/$side" && eqcheck --config job.yaml) > "$real/$side.log" 2>&1 || status=$?
+    if [ $status -ne 0 ]; then
+        tail -3 "$real/$side.log"
+        if [ $status -eq 1 ]; then
+            echo "rtl equivalence: the netlist differs from the $side RTL"
+        else
+            echo "rtl equivalence: no answer against the $side RTL"
+        fi
+        exit $status
+    fi
     tail -1 "$real/$side.log"
 done
 echo "rtl equivalence: pass, both RTL trees equal the netlist"
