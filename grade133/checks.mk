@@ -52,7 +52,7 @@ grade133-final-equivalence-bad: grade133-final $(CHANGE1)/design.json
 	  exit 1
 	fi
 	tail -n 1 $(GRADE133_BAD)/final-equivalence.log
-	grep -q 'Verdict: NOT-EQUIVALENT' $(GRADE133_BAD)/final-equivalence.log
+	grep -q '^equivalence: the netlist differs from the RTL' $(GRADE133_BAD)/final-equivalence.log
 
 # The grade's RTL may differ from 1.3's only for timing, so the grade's synthesis must equal both.
 grade133-rtl-equivalence: grade133-synth $(CHANGE3)/design.json
@@ -71,8 +71,7 @@ grade133-rtl-equivalence-bad: grade133-synth $(CHANGE1)/design.json
 	  exit 1
 	fi
 	tail -n 2 $(GRADE133_BAD)/rtl-equivalence.log
-	grep -q 'Verdict: NOT-EQUIVALENT' $(GRADE133_BAD)/rtl-equivalence.log
-	grep -q 'not proved equal to the second RTL' $(GRADE133_BAD)/rtl-equivalence.log
+	grep -q '^rtl equivalence: the netlist differs from the second RTL' $(GRADE133_BAD)/rtl-equivalence.log
 
 # Hand-off views of release 2.0, made by the view script of 1.0 with the grade's layout, folder, slice
 # sites and settings. The settings give core_period, so every session of the script needs them.

@@ -3,8 +3,8 @@ Release 2.0 own checks, proofs and views on the first grade layout
 
 The checks of release 2.0 are those of 1.x, run in the grade's own make on ``build/grade133``
 (``grade133/checks.mk``), with three additions: the routed netlist is proved against the grade's RTL, the
-grade's synthesized netlist is proved against both the grade's RTL and 1.3's (mode ``settled``, so the two
-RTL trees are equal), and the 2.0 views are compared with those of 1.3 by ``grade133/compare_views.py``.
+grade's synthesized netlist is proved against both the grade's RTL and 1.3's, both ways, so that the two
+RTL trees are equal, and the 2.0 views are compared with those of 1.3 by ``grade133/compare_views.py``.
 The floorplan check reads the grade's settings after the flow's, the slice checks take the grade's register
 list and sites, and every session of the view script and the views check reads the grade's settings, so that
 the constraints take ``core_period`` 7.5 ns.
@@ -79,7 +79,7 @@ Bad inputs
 ----------
 
 Each new check was seen to refuse a bad input. The routed netlist and the grade's synthesis were both
-refused against the 1.1 RTL (``NOT-EQUIVALENT``). The view comparison passed the 2.0 views against
+refused against the 1.1 RTL with a proven difference. The view comparison passed the 2.0 views against
 themselves, then refused a pin shape moved by 0.48 um, a setup uncertainty of 0.30 ns, an arc moved to
 another clock, and a 2.0 SDC that kept the 1.3 scan budget of 3.3332 ns. The floorplan check refused grade
 settings with a utilization of 0.60. The own checks refused their bad inputs on the grade's placed design
