@@ -33,32 +33,31 @@ set fanout_trees {
 # placement, for a reach of 135 um. Each lane has a string of clusters along its pipeline rows, and each end
 # column one up its height; a cluster is named after the registers that it serves most.
 set spare_clusters {
-    lane0entry0           346    295
-    lane0entry1           491    295
-    lane0linebuffer0      637    295
-    lane0linebuffer1      723    295
-    lane0entry2           846    295
-    lane0linebuffer2      974    295
-    lane0linebuffer3     1088    295
-    lane0linebuffer4     1090    295
-    lane0resolver0       1234    295
-    lane0combiner0       1380    295
-    lane0combiner1       1530    295
-    lane0combiner2       1682    295
-    lane0combiner3       1825    295
-    lane0output0         1974    295
-    lane0combiner4       2238    295
+    lane0entry0           346    300
+    lane0entry1           486    300
+    lane0linebuffer0      620    300
+    lane0linebuffer1      723    300
+    lane0entry2           838    300
+    lane0linebuffer2      960    300
+    lane0resolver0       1090    300
+    lane0resolver1       1234    300
+    lane0combiner0       1375    300
+    lane0combiner1       1510    300
+    lane0combiner2       1669    300
+    lane0combiner3       1812    300
+    lane0combiner4       1947    300
+    lane0output0         1992    300
+    lane0combiner5       2240    300
     lane1entry0           346    430
     lane1entry1           490    430
     lane1linebuffer0      639    430
     lane1linebuffer1      723    430
-    lane1entry2           849    430
-    lane1linebuffer2      973    430
-    lane1linebuffer3     1077    430
-    lane1resolver0       1101    430
-    lane1resolver1       1245    430
-    lane1combiner0       1390    430
-    lane1combiner1       1536    430
+    lane1entry2           843    430
+    lane1linebuffer2      970    430
+    lane1linebuffer3     1082    430
+    lane1resolver0       1235    430
+    lane1combiner0       1379    430
+    lane1combiner1       1529    430
     lane1combiner2       1681    430
     lane1combiner3       1825    430
     lane1output0         1973    430
@@ -67,48 +66,49 @@ set spare_clusters {
     lane2entry1           488   1020
     lane2linebuffer0      622   1020
     lane2entry2           723   1020
-    lane2linebuffer1      855   1020
-    lane2linebuffer2      992   1020
-    lane2linebuffer3     1101   1020
-    lane2resolver0       1230   1020
+    lane2entry3           839   1020
+    lane2linebuffer1      967   1020
+    lane2linebuffer2     1100   1020
+    lane2resolver0       1242   1020
     lane2combiner0       1377   1020
     lane2combiner1       1512   1020
     lane2combiner2       1671   1020
     lane2combiner3       1814   1020
     lane2combiner4       1949   1020
-    lane2output0         2137   1020
-    lane3entry0           357   1150
-    lane3entry1           503   1150
-    lane3linebuffer0      645   1150
-    lane3linebuffer1      734   1150
-    lane3linebuffer2      851   1150
-    lane3linebuffer3      963   1150
-    lane3linebuffer4     1089   1150
-    lane3resolver0       1211   1150
-    lane3resolver1       1246   1150
-    lane3combiner0       1390   1150
-    lane3combiner1       1534   1150
-    lane3combiner2       1679   1150
-    lane3combiner3       1814   1150
-    lane3combiner4       1949   1150
-    lane3output0         2136   1150
-    input0                280    262
-    register0             280    411
-    register1             280    576
-    register2             280    733
-    input1                280    887
-    input2                280   1006
-    register3             280   1089
-    register4             280   1132
-    register5             280   1255
-    register6             280   1418
-    output0              2065    234
-    output1              2065    416
-    output2              2065    550
-    output3              2065    712
-    output4              2065    874
-    output5              2065    981
-    output6              2065   1138
+    lane2output0         2119   1020
+    lane3entry0           357   1145
+    lane3entry1           483   1145
+    lane3linebuffer0      618   1145
+    lane3linebuffer1      735   1145
+    lane3linebuffer2      852   1145
+    lane3linebuffer3      987   1145
+    lane3linebuffer4     1090   1145
+    lane3resolver0       1231   1145
+    lane3resolver1       1365   1145
+    lane3combiner0       1499   1145
+    lane3combiner1       1648   1145
+    lane3combiner2       1779   1145
+    lane3combiner3       1825   1145
+    lane3combiner4       1959   1145
+    lane3output0         2115   1145
+    register0             265    265
+    register1             265    388
+    register2             265    542
+    input0                265    670
+    input1                265    793
+    input2                265    910
+    input3                265   1031
+    register3             265   1112
+    register4             265   1218
+    register5             265   1351
+    output0              2085    419
+    output1              2085    551
+    output2              2085    642
+    output3              2085    699
+    output4              2085    754
+    output5              2085    874
+    output6              2085   1010
+    output7              2085   1140
 }
 
 # The lane gates' scan enable pins read 2.6 to 3.0 ns of slew at sign-off, since the gates move to their sinks
