@@ -6,7 +6,8 @@ added the cases S1 to S5. Each finding below was fixed in the plan or the specif
 written, and each names the test or run that covers it. C1 is the change of release 1.1, made after release 1.0
 as an edit of its routed layout, C2 the spare cells of release 1.2, and C3a to C3d the findings on the plan of
 change 3 (release 1.3, PEDESTAL_HOLD made in metal alone from those spares), each fixed in that plan before the
-edit. Bench runs are named by their
+edit. G1 to G5 are the findings on the plan of the 133 MHz speed grade (release 2.0), each fixed in that plan
+before its sources were made. Bench runs are named by their
 plusargs. S4 cannot be shown by RTL simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
@@ -87,4 +88,23 @@ C3d  A register outside the scan chains breaks    medium   The spare flop stitch
      full scan: a stuck hold bit passes every              nearest ``clk_core`` chain link in       1.3, the floorplan check's chain counts
      shift and pattern                                     metal, one chain from 593 to 594 flops   (594 in one), and the equivalence checks
                                                                                                     in functional mode
+G1   A transport stage before the resolver, a     high     Edges 0 to 6 and W = 5 as in 1.3;        The locked bench's ``gaps`` and
+     registered accept for ``pix_valid`` or W =            registers only after the write-back;     ``workload`` runs at 7.5 ns (run F17);
+     7 breaks the locked model's right window              reset and ``pix_valid`` mended by        the grade's synthesis proved equal to
+     and revisit distance, and ``test=gaps``               buffer trees. The grade adds no          both the grade's RTL and 1.3's
+     fails                                                 register and has no RTL patch            (``make grade133-rtl-equivalence``)
+G2   The copy's design file keeps 8.333 ns, so    high     The grade's design file is written from  Run F17: bench, gate-level runs of the
+     bench, gate-level runs, crossings and                 1.3's with ``clk_core`` at 7.5 ns,       synthesized and routed netlists, power
+     power run at 120 MHz                                  period and target, and named in          and IR at 7.5 ns
+                                                           ``signoff/pxc133.toml``
+G3   1.3's fault patch edits 1.3's copy, which    medium   The grade has its own fault patch on its Run F17, faults check
+     the grade's bench never reads                         own copy (lane 2 drops its hold term)
+G4   A per-band reset register breaks scan shift  medium   A planned buffer tree of four levels     Scan shift through the eight chains and
+     and the single reset release                          from the synchronizer's mux, no reset    the four-state reset on the 2.0 layout
+                                                           register                                 (own checks), recovery and removal in
+                                                                                                    run F17
+G5   Utilization left open, about 46,000 um2      medium   54% within two points in the fixed       The floorplan check on the routed 2.0
+     for speed mapping, trees, hold cells and              outline; area budgeted at first          layout and the area budget of run record
+     spares                                                synthesis; delay mapping on the          Speed grade 133
+                                                           combiner alone
 ==== ============================================ ======== ======================================== ==========================================

@@ -272,7 +272,50 @@ Speed grade 133
 
 Release 2.0 is the function of release 1.3 laid out anew with ``clk_core`` at 7.5 ns, in the same outline,
 macro rows, bands and pins. The settings of the grade are in ``grade133/settings.tcl``, read after those
-of the flow.
+of the flow. Macros, bands, slice sites, clock trunk and power grid are those of 1.x. The items below
+differ, each for a path or check named in run record Speed grade 133.
+
+Pins
+~~~~
+
+The flow's pin plan places pins from the netlist, and on the grade's netlist it moved 246 of the 296
+signal pins. The grade's floorplan therefore places every signal pin from ``grade133/pin_places.txt``,
+written from the routed 1.3 layout by ``make grade133-pin-places``, with its layer, centre and size.
+``clk_core`` and ``rst_core_n`` stay fixed and the others placed, as in 1.3.
+
+Reset and accept trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves its synchronizer's scan bypass mux for 3,907 pins. In 1.x the placement's repair
+buffered it in chains up to 41 buffers deep, and at 7.5 ns its recovery had +0.38 ns at sign-off. The
+grade builds a tree of four levels in the placement stage (``flow/fanout_tree.tcl``, setting
+``fanout_trees``): a buf_16 beside the mux, then buf_8, buf_4 and buf_2, at most eight loads a buffer,
+each buffer on the load nearest its group's centroid, 560 buffers in all. No reset register is added, so
+every core register still leaves reset at one edge and the scan bypass acts on all of them.
+
+The accept term of ``pix_valid`` (with ``pix_ready``) loads 241 enable muxes of the input port. Synthesis
+built it as three copies with their own repeaters, and placement's repair grew those to 54 repeaters at
+up to nine levels. The grade keeps one copy and hangs the loads from a tree of three levels in the west
+column: the true loads from a buf_8 beside the gate, the inverted ones from an inv_8, then buf_4 and
+buf_2. The trees' nets and buffers are marked dont_touch, so that later repair does not rebuild them as
+chains.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At 7.5 ns the SRAM read to capture paths bind. In 1.x each SRAM clock pin is tapped from the first net
+below its memory gate, which reaches the pin only about 0.13 ns ahead of the lane's capture and write
+registers (setting ``sram_clock_lead`` of 0.2 ns, not reached). The grade asks for 0.3 ns, and where no
+tap gives it, moves the registers on that first net one ``sg13g2_buf_16`` later (setting
+``sram_register_delay``). The routed lead is 0.37 to 0.43 ns at slow, and the skew with the SRAM pins in
+is 0.49 ns, within the 0.6 ns limit. A buf_4 there gave 0.55 ns of lead and 0.76 ns of skew.
+
+Scan enable
+~~~~~~~~~~~
+
+The lane gates move to the middle of their sinks in the clock tree stage, after placement buffered
+``scan_en``, and their SCE pins then read up to 3.0 ns of slew at sign-off, above the library's 2.5 ns.
+The grade buffers ``scan_en`` again after the move (setting ``tree_case_ports``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -285,15 +328,15 @@ cells, with every input tied low and every output open. The four blocks are regr
 of similar width, one block a row in four rows centred on the cluster's place, with the flop's block in
 a middle row:
 
-===== ========================================================================== ======
-Block Cells                                                                      Inputs
-===== ========================================================================== ======
-0     2 x ``sg13g2_nand2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``, tie           8
-1     ``sg13g2_sdfrbp_1``, ``sg13g2_inv_1``, tie                                 6
-2     ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_inv_1``, ``sg13g2_xnor2_1``, 8
+===== ============================================================================ ======
+Block Cells                                                                        Inputs
+===== ============================================================================ ======
+0     2 x ``sg13g2_nand2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``, tie             8
+1     ``sg13g2_sdfrbp_1``, ``sg13g2_inv_1``, tie                                   6
+2     ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_inv_1``, ``sg13g2_xnor2_1``,   8
       tie
-3     2 x ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_2``, tie           8
-===== ========================================================================== ======
+3     2 x ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_2``, tie             8
+===== ============================================================================ ======
 
 The combinational spares, their tie cells and the tie nets of blocks 0, 2 and 3 are marked dont_touch.
 The spare flop and its block's tie net are left unmarked, because the tree builder stops on a
@@ -328,10 +371,11 @@ reach                                          135 um      half the wire, cell c
 The 0.25 ns budget is smaller than the 0.40 ns of release 1.2. At 7.5 ns the block's worst setup slack
 is near zero by design, so no block-wide figure exists. A fix is instead limited to paths that keep
 0.67 ns of slack at the slow corner, and a path with less needs its own timing check before the fix is
-routed. The capacitance of 0.21 fF/um is the measured range of release 1.3 and stands until the flow's
-parasitics are corrected against sign-off. When either figure changes, the reach is
-``GRADE133_REACH_UM`` in ``grade133/spares.mk`` and the table is made again by
-``make grade133-spare-plan``.
+routed. The capacitance of 0.21 fF/um per um of x plus y distance is what the new wires of release 1.3
+measured. Sign-off's slow extraction gives 0.13 to 0.18 fF/um of routed wire by layer (run record Speed
+grade 133: parasitics against sign-off), and routes run longer than the distance between their pins, so
+0.21 fF/um is kept. When either figure changes, the reach is ``GRADE133_REACH_UM`` in
+``grade133/spares.mk`` and the table is made again by ``make grade133-spare-plan``.
 
 Clusters and places
 ~~~~~~~~~~~~~~~~~~~
@@ -346,35 +390,33 @@ a cluster's place (the reach less 18 um for the spread of a cluster's cells and 
 place is taken only where the four rows exist outside every placement blockage and clear of the slice
 registers. A cluster is named after the registers that it serves most.
 
-With a reach of 135 um this gives 76 clusters:
+With a reach of 135 um this gives 76 clusters on the grade's current global placement (the table of
+``grade133/settings.tcl``, made by ``make grade133-spare-plan``):
 
 ================ ============================================================== ==========
 String           Clusters (x in um)                                             y (um)
 ================ ============================================================== ==========
-lane 0           entry 346, 491, 846; linebuffer 637, 723, 974, 1088, 1090;      295
-                 resolver 1234; combiner 1380, 1530, 1682, 1825, 2238;
-                 output 1974
-lane 1           entry 346, 490, 849; linebuffer 639, 723, 973, 1077;            430
-                 resolver 1101, 1245; combiner 1390, 1536, 1681, 1825, 2239;
-                 output 1973
-lane 2           entry 346, 488, 723; linebuffer 622, 855, 992, 1101;            1020
-                 resolver 1230; combiner 1377, 1512, 1671, 1814, 1949;
-                 output 2137
-lane 3           entry 357, 503; linebuffer 645, 734, 851, 963, 1089;            1150
-                 resolver 1211, 1246; combiner 1390, 1534, 1679, 1814, 1949;
-                 output 2136
-west column      input 262, 887, 1006; register 411, 576, 733, 1089, 1132,      x 280
-                 1255, 1418 (y in um)
-east column      output 234, 416, 550, 712, 874, 981, 1138 (y in um)            x 2065
+lane 0           entry 346, 486, 838; linebuffer 620, 723, 960; resolver 1090,  300
+                 1234; combiner 1375, 1510, 1669, 1812, 1947, 2240; output 1992
+lane 1           entry 346, 490, 843; linebuffer 639, 723, 970, 1082; resolver  430
+                 1235; combiner 1379, 1529, 1681, 1825, 2239; output 1973
+lane 2           entry 346, 488, 723, 839; linebuffer 622, 967, 1100; resolver  1020
+                 1242; combiner 1377, 1512, 1671, 1814, 1949; output 2119
+lane 3           entry 357, 483; linebuffer 618, 735, 852, 987, 1090; resolver  1145
+                 1231, 1365; combiner 1499, 1648, 1779, 1825, 1959; output 2115
+west column      register 265, 388, 542, 1112, 1218, 1351; input 670, 793, 910,  x 265
+                 1031 (y in um)
+east column      output 419, 551, 642, 699, 754, 874, 1010, 1140 (y in um)      x 2085
 ================ ============================================================== ==========
 
 That is 1,064 spares and 304 tie cells, 16,823 um2 of cell area (14,617 um2 of spares and 2,206 um2 of
-ties), about 37% of the 46,000 um2 left for all the grade's additions. It raises utilization at
-detailed placement from 53.6% to 54.1%.
+ties), about 37% of the 46,000 um2 left for all the grade's additions. The table depends on where global
+placement puts the registers, so it is made again whenever the grade's netlist or placement settings
+change. A table made on an earlier placement left registers of the output formatter and the register
+port up to 157 um from a spare on the routed layout.
 
-``make grade133-reach`` measures the reach with ``eco/change2/reach.py`` on the grade's routed DEF, or
-on the placed one while no routed layout exists. On the detailed placement of run record Speed grade 133
-spares every register lies within 135 um of every type, the worst being 132.5 um (``u_reg_reset_sync.first``
-to an XNOR2). ``make grade133-reach-bad`` takes the cluster ``lane1combiner1`` out of the DEF and sees the
-check fail (18 registers beyond 135 um of an inverter). The reach on the routed layout has not been
-measured yet.
+``make grade133-reach`` measures the reach with ``eco/change2/reach.py`` on the grade's routed DEF. On
+the layout of release 2.0 every register lies within 135 um of every type; the worst is 129.6 um, from
+``g_lane[3].u_lane.u_line_buffer.entry[177]`` to an XNOR2 of the lane 2 line buffer cluster.
+``make grade133-reach-bad`` takes the cluster ``lane1combiner1`` out of the DEF and must see the check
+fail.
