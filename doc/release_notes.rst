@@ -1,6 +1,31 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 133 MHz speed grade of the block: the function of release 1.3, laid out anew and signed off
+with ``clk_core`` at 7.5 ns, for tiles that stream at 533 Mpixel/s (specification, section Speed grades). It is a
+drop-in for 1.3 in the chip, with the same ports, outline, pin positions and supply pins. Releases 1.0 to 1.3
+stay buildable and released as they were (``make released-check``). The README names its commit and the
+release run that signed it off.
+
+The function, registers, latency (11 cycles, 12 with input gaps) and throughput are those of 1.3, cycle for
+cycle: the grade has no RTL change, and its synthesis is proved equal to both its own RTL and 1.3's. The bench,
+the gate-level runs of the synthesized and routed netlists, power and IR drop run at 7.5 ns.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The grade has its own copy of 1.3's sources (``make grade133-src``), a design file at 7.5 ns, the sign-off
+configuration ``signoff/pxc133.toml`` with its own block settings (scan ports at 3.0 ns in ``func``), and its
+own fault patch. The flow runs on it in a make of its own with ``grade133/settings.tcl``. The flow's corner
+scaling and wire estimates were first corrected against sign-off on the routed 1.3 layout, and then these
+changes closed timing at 7.5 ns: the combiner built for speed in synthesis, planned buffer trees for the core
+reset and for ``pix_valid``'s accept term, a wider SRAM clock lead, ``scan_en`` buffered again after the lane
+gates move, the pins placed from 1.3's layout, and 76 spare clusters designed in at placement (floorplan
+document, section Speed grade 133; run record Speed grade 133).
+
 Release 1.3
 -----------
 

@@ -68,6 +68,17 @@ S4    276be3e       synthesis        --        --         --     --         --  
 P10   276be3e       detailed place.  -1.234    -99.0      --     101        --    551,857         grade133_synthesis
 P11   7a60947       detailed place.  -0.819    -114.4     --     68         --    554,612         grade133_synthesis
 P12   276be3e       detailed place.  -0.092    -0.2       --     129        --    560,069         grade133_synthesis
+R3    5b953e8       routed, flow     +0.237    0          +0.072 0          0     --              grade133
+T1    5b953e8       sign-off timing  +0.252    0          +0.061 --         --    --              grade133
+R4    cbc52d9       routed, flow     +0.296    0          +0.031 0          0     --              grade133
+T2    cbc52d9       sign-off timing  +0.572    0          +0.051 --         --    --              grade133
+G5    bf782ae       global route     +0.380    0          +0.100 2          --    --              grade133
+G6    d787236       global route     +0.380    0          +0.100 1          --    --              grade133
+R5    8644135       routed, flow     +0.354    0          +0.038 0          0     --              grade133
+R6    0b6c9cc       routed, flow     +0.378    0          +0.055 0          0     --              grade133
+T3    0b6c9cc       sign-off timing  +0.458    0          +0.066 --         --    --              grade133
+R7    d977299       routed, flow     +0.376    0          +0.021 0          0     587,920         grade133
+T4    d977299       sign-off timing  +0.472    0          +0.039 --         --    --              grade133
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -82,7 +93,10 @@ database (E4 stopped with 3 router violations, so it was not timed), F10 its who
 configurations on their unchanged layouts with the bench that prints its stream window.
 
 S2 to S4 and P10 to P12 are runs of the 133 MHz grade at 7.5 ns with four threads, placed before any setup
-repair.
+repair. R3 to R7 are the grade's layouts with eight threads, with the flow's own timing after the routed repair
+(setup at slow, hold at fast); G5 and G6 give the clock tree stage's timing and the edges over capacity after
+the global route's repair, where they stopped. T1 to T4 are the sign-off command's timing checks alone
+(``--only timing``) on R3, R4, R6 and R7.
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
 Hold was not run before the clock tree.
