@@ -4,6 +4,28 @@ Integration notes
 ``pxc`` is delivered as one hard block with its GDS, LEF abstract, final netlist, Liberty views at the slow and
 fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and time it.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 133 MHz speed grade: the function of release 1.3, laid out anew and closed with ``clk_core``
+at 7.5 ns. It drops in for 1.3. Its LEF abstract has the same outline (2314.08 x 1447.74 um), the same 296 signal
+pins on the same layers and places and the same ``VDD`` and ``VSS`` stripes (``make grade133-views-compare``,
+run V4), so the chip's floorplan, pin access and power feed stand. The pins' antenna areas are the new
+layout's and differ on 108 pins. Every mask is new, so the chip takes the new GDS for its merge, DRC and LVS,
+and the new netlist for LVS and simulation.
+
+The constraints are those of 1.3 with ``clk_core`` at 7.5 ns: its period, the scan ports' budget in ``func``
+(40% of the period, 3.0 ns) and the three bounds of one core period (the core reset pin and the two
+register-handshake crossings). The pixel input (3.3 ns) and result output (4.2 ns) budgets are absolute times
+and stay, so they take a larger share of the shorter cycle. The chip's ``clk_core`` at the block must run at
+133 MHz or slower. The Liberty views have the same pins and arcs as 1.3's but new values: the minimum period
+of ``clk_core`` is 7.12 ns at slow (7.99 ns in 1.3), setup of ``pix_valid`` and ``res_ready`` fell by 0.51
+and 0.78 ns, while the clock to output of ``res_data`` moved by -0.25 to +0.37 ns and hold of ``pix_data``
+rose by up to 0.49 ns. Every arc and its change is listed by ``make grade133-views-compare``. The chip reruns
+its timing with the new SPEF and Liberty, and its hold fixes at the block's inputs with them. Scan patterns
+must be generated for 2.0, whose chains hold 593 or 594 flops as before but in a new order, with the 76 spare
+flops out of the chains.
+
 Release 1.3
 -----------
 
