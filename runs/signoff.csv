@@ -16,6 +16,23 @@ pxc,setup_slack_ns,0.491041
 pxc,synth_cells,23614
 pxc,timed_endpoints,29400
 pxc,wire_length_um,3.21306e+06
+pxc133,bench_latency_max_cycles,11
+pxc133,bench_pixels_per_lane_cycle,1
+pxc133,bench_stream_end_ns,60318.8
+pxc133,bench_stream_start_ns,29606.2
+pxc133,cell_area_um2,587920
+pxc133,core_area_um2,3.26897e+06
+pxc133,die_area_um2,3.35019e+06
+pxc133,excepted_endpoints,164
+pxc133,exceptions,12
+pxc133,hold_slack_ns,0.038732
+pxc133,max_delays_ns,40.833
+pxc133,period_ns,7.5
+pxc133,power_mw,119.8
+pxc133,setup_slack_ns,0.47229
+pxc133,synth_cells,24011
+pxc133,timed_endpoints,29406
+pxc133,wire_length_um,3.24076e+06
 pxc_change1,bench_latency_max_cycles,11
 pxc_change1,bench_pixels_per_lane_cycle,1
 pxc_change1,bench_stream_end_ns,66059.5
