@@ -51,8 +51,8 @@ accept tree against repair chains           -17       -82         37 repeaters i
 spare clusters                              +1,368    +16,823     76 clusters, spares and tie cells
 =========================================== ========= =========== ===========================================
 
-The routed layout of run F17 holds F17_CELLS cells with the spares (F17_SPARES of them spares and tie cells),
-against the plan's 32,000, and F17_UTIL of the core (the floorplan check allows 52 to 56%).
+The routed layout of run F17 holds 32,604 cells with the spares (1,368 of them spares and tie cells),
+against the plan's 32,000, and 54.7% of the core (the floorplan check allows 52 to 56%).
 
 Fixes
 -----
@@ -125,12 +125,66 @@ T3 and T4 passed every timing check.
 Sign-off
 --------
 
-F17_SIGNOFF
+``make grade133-signoff-run SIGNOFF_FLAGS=--record THREADS=8`` on R7's layout (commit ``d977299``), run F17,
+took 47 minutes and gave SIGNOFF PASS with 30 checks (frozen, rebuilt, levels and record not applicable;
+the record's 17 figures were written to ``runs/signoff.csv``)::
+
+    PASS  bench        16 of 16 items passed, 86 s
+    PASS  gatesim      24 of 24 items passed, 657 s
+    PASS  slack        42 of 42 items passed, 218 s
+    PASS  power        4 of 4 items passed, 497 s
+    PASS  ir           2 of 2 items passed, 742 s
+    PASS  drc          3 of 3 items passed, 2733 s
+    PASS  lvs          10 of 10 items passed, 785 s
+    figures: ... power_mw=119.8 period_ns=7.5 setup_slack_ns=0.47229 hold_slack_ns=0.038732 ...
+    SIGNOFF PASS pxc133: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its bench, the gate-level runs of the synthesized and the routed netlist (three random starts and all ones,
+the eight runs of the design file each) and the power run are at 7.5 ns, from the grade's design file.
+The gate-level bench run of the routed netlist at 7.5 ns is one that no 1.x release made. Figures: setup
++0.472 ns at slow, hold +0.039 ns at fast, latency 11 cycles, one pixel per lane per cycle, 119.8 mW at the
+typical corner over the bench's stream window (29.6 to 60.3 us; 66.6 mW in the SRAMs, 10.8 mW in the clock
+network), static IR drop 0.210% of ``VDD`` and 0.19% of ``VSS``, 0 DRC markers with the extra rules, LVS
+clean with the SRAMs as black boxes, lines 100% and branches 99.1% covered, mutants 30 of 30 and 20 of 20,
+and the fault that drops lane 2's hold term caught by the bench.
+
+The own checks on the same layout (``make grade133-own-checks``) passed: clock insertion 1.879, 1.212 and
+0.817 ns and skew with the SRAM pins in 0.500, 0.321 and 0.215 ns at slow, typical and fast, SRAM clock lead
+0.383 to 0.427 ns at slow; electromigration at most 0.227 of the limit (Metal1); nothing on TopMetal2;
+utilization 54.7%; 3,032 slice registers within 5 um and their names matched in the synthesis, netlist and
+DEF; scan shift through the eight chains (7 x 593 and 594 flops, 76 spare flops out); the four-state reset;
+every register within 135 um of each spare type (worst 129.6 um). The routed netlist is equivalent to the
+grade's RTL (``make grade133-final-equivalence``), and the grade's synthesis to both the grade's RTL and
+1.3's (``make grade133-rtl-equivalence``).
 
 Worst paths of 2.0
 ------------------
 
-F17_PATHS
+The worst setup paths at slow are the SRAM reads into the lane 0 capture registers (+0.472 ns), then
+``pix_valid`` through the marker checks (+0.519 ns). Recovery is +2.797 ns from the synchronizer through
+the reset tree, and the worst hold at fast is +0.039 ns, ``u_regs.cal_data[35]`` into an SRAM data pin.
+An excerpt of F17's timing reports, written by ``runs/worst_paths.py``, stands beside this record as
+Worst paths of run F17.
+
+Views
+-----
+
+``make views`` wrote the 2.0 set from R7's layout, and ``make views-check`` found the largest difference
+between the timing models and the layout 2.0 ps at slow and 0.7 ps at fast over 581 arcs (run V4).
+``make grade133-views-compare`` against the 1.3 set: outline, 298 pins (296 signal pins and the two supply
+pins) equal in shape, layer, direction and use, 108 pins with new antenna areas; in the functional SDC the
+``clk_core`` period (8.333 to 7.5 ns), the 16 scan port budgets (3.333 to 3.0 ns) and the 3 bounds of one core
+period changed, and 417 constraints differ in their reference pin alone, which each layout takes from its own
+clock arrival; the shift SDC differs in reference pins alone; both Liberty views have the same 590 arcs, each
+listed with its change (the minimum period of ``clk_core`` at slow went from 7.99 to 7.12 ns).
+
+Build checks
+------------
+
+The layouts of 1.0 to 1.3, rebuilt by the flow scripts of commit ``d977299`` with their defaults, equal their
+release checksums (``make released-check`` after ``make views-1.3`` had rebuilt them). A clean clone of
+commit ``565efd3`` ran ``make change1-synth`` alone in 6 s and gave the 1.1 synthesis (23,599 cells) with the
+design file where it belongs.
 
 Not run or not met
 ------------------

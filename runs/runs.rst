@@ -79,6 +79,8 @@ R6    0b6c9cc       routed, flow     +0.378    0          +0.055 0          0   
 T3    0b6c9cc       sign-off timing  +0.458    0          +0.066 --         --    --              grade133
 R7    d977299       routed, flow     +0.376    0          +0.021 0          0     587,920         grade133
 T4    d977299       sign-off timing  +0.472    0          +0.039 --         --    --              grade133
+F17   d977299       2.0 sign-off     +0.472    0          +0.039 0          0     587,920         grade133
+V4    d977299       2.0 views        --        --         --     --         --    --              grade133
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
