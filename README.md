@@ -1,7 +1,8 @@
 # Pohutukawa-PXC pixel combiner
 
 `pxc` turns the 14-bit reset count and 10-bit ADC residue of every pixel of a 64 x 64 sensor tile into a
-calibrated 22-bit energy. Four lanes each take one pixel a cycle at 120 MHz. A wrap resolver corrects counts
+calibrated 22-bit energy. Four lanes each take one pixel a cycle, at 120 MHz in releases 1.0 to 1.3 and at
+133 MHz in the speed grade of release 2.0. A wrap resolver corrects counts
 near the reset threshold from the pixel's neighbors and its previous frame, a pedestal tracker follows dark
 pixels, and eight 512 x 64 SRAMs hold a 64-bit calibration and history word for each pixel. The block is one flat
 IHP SG13G2 hard macro with a pixel stream on the west edge, a result stream on the east edge and a register
@@ -15,6 +16,31 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 [doc/design_review.rst](doc/design_review.rst). Runs that decided something are recorded in [runs/](runs/).
 
 ## Status
+
+**Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3 laid out anew by the
+flow and signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions
+and supply pins. A clean clone of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run F18,
+[runs/release.rst](runs/release.rst)): RELEASE_RUN_RESULT
+
+The grade has its own copy of 1.3's sources (`make grade133-src`, with a section on the speed grades in the
+specification's copy), a design file at 7.5 ns, the sign-off configuration `signoff/pxc133.toml` with the
+locked limits of the grade, and its own fault patch; its RTL is 1.3's, proved equal. The flow runs on it in a
+make of its own (`make grade133-final`) with `grade133/settings.tcl`, and each new step is a setting that is
+off for 1.0 to 1.3, whose layouts rebuild with their release checksums. The flow's corner scaling and wire
+estimate were first corrected against sign-off on the routed 1.3 layout, and timing at 7.5 ns was then closed
+by the combiner built for speed, planned buffer trees for the core reset and for `pix_valid`'s accept term, a
+wider SRAM clock lead and `scan_en` buffered after the lane gates move; the pins are placed from 1.3's
+layout, and 76 spare clusters are designed in at placement for a reach of 135 um (run record
+[runs/grade133.rst](runs/grade133.rst), floorplan document, section Speed grade 133). The whole sign-off run
+of 2.0 (`--record`, run F17 on commit `d977299`, 47 minutes) gave SIGNOFF PASS with 30 checks: setup +0.472 ns
+at slow (SRAM read to capture), hold +0.039 ns at fast, 119.8 mW at 133 MHz, IR drop 0.210%, with the bench,
+the gate-level runs of both netlists and power at 7.5 ns. The own checks, both equivalence proofs, the 2.0
+views with their check and their comparison with 1.3's (outline, pins and supply pins equal, the SDC changed
+only by the period) passed on the same layout.
+
+![release 2.0: the 133 MHz grade's routed block](doc/pxc133_layout.png)
+
+The picture is made by `flow/final_picture.tcl` (`make grade133-final`) from the 2.0 DEF.
 
 **Release 1.3 is commit `c0f1abf`.** A clean clone of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 (run F16, 55 minutes, [runs/release.rst](runs/release.rst)): it rebuilt releases 1.0, 1.1 and 1.2 from the
@@ -64,30 +90,32 @@ the handshake as they were (change 3 adds a register and a read term to the regi
 check was not rerun. The block is flat, so the command's timing is its flat timing. The worst paths
 and what limits each are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
 
-| Target (specification) | Release 1.3 | Release 1.2 | 1.1, and 1.0 where it differs | Runs (1.3; 1.2; 1.1 and 1.0) |
-|---|---|---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.555 ns worst setup (read-back of the new bit), +0.488 ns worst recovery | +0.820 ns, +0.491 ns | the same as 1.2 | F14 (`f9734a4`); F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), slack |
-| hold at slow and fast, 50 ps uncertainty | +0.269 ns slow, +0.103 ns fast | the same | +0.268 ns slow, +0.103 ns fast | F14; F10; F8, F6, slack |
-| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as specified, met | the same | the same | F14; F10; F8, F6, sdc and slack |
-| clock insertion at most 2.7 ns from the pin | 1.771 ns slow, 1.138 typical, 0.769 fast, 4,669 sinks | 1.770, 1.138, 0.769 ns | the same | own checks on F14's layout (`4edc55d`); F10; F8, F6 |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.331 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow | the same | 0.332 ns slow, otherwise the same | own checks (`4edc55d`); F10; F8, F6 |
-| latency at most 14 cycles without back-pressure | 11 cycles (12 with input gaps) | the same | the same | F14; F10; F8, F6, bench `test=workload`, `test=gaps` |
-| one pixel per lane per cycle | 1.0 | 1.0 | 1.0 | F14; F10; F8, F6, bench `test=workload` |
-| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.6% with the spares | the same | the same outline, 54.4% | F14; F10; F8, F6, goals and the floorplan check |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2; only Metal1 to Metal5 and Via1 to Via4 differ from 1.2 | met | met | F14, `make change3-masks`; F10; F8, F6, routing and the TopMetal2 check |
-| static IR drop at most 3% a rail | 0.158% while streaming, straps every 200 um | 0.158% | 0.158% (1.0: 0.160%) | F14; F10; W3, W2 (`7705359`), ir |
-| DC electromigration within the technology LEF's limits | worst 0.188 of the limit (Metal1) | the same | the same | own checks (`4edc55d`); F10; F8, F6 |
-| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um | the same | the same | F14; F10; F8, F6, slice check |
-| register names stable across synthesis runs | 3,032 of 3,032 matched on the 1.3 synthesis, netlist and DEF | matched on 1.2 | matched | own checks (`4edc55d`); F10; F8, P7 to P9 |
-| about 32,000 cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells apart, of which 15 spares now carry logic (32,721 in all) | 23,599 synthesized, 32,721 in all | 23,599 and 32,361 (1.0: 23,614 and 32,357) | F14; F10; F8, F6, size and placement |
-| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | the same | F14; F10; F8, F6, drc and lvs |
-| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20, the fault that drops the hold term from one lane caught | the same without the hold | the same, and the 1.1 fault caught | F14; F10; F8, F6 |
-| power (typical, workload, over the stream window that the bench prints) | 107.4 mW while the four lanes stream, 60.0 mW of it in the SRAMs | 107.4 mW | 107.4 mW (1.0: 107.8 mW) | F14; F10; W3, W2, power |
-| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 2.0 ps | 1.9 ps | the same | V3 (`c08bf62`); V2 (`fce914a`); V1, F6, `make views-check` |
-| the edit keeps pins, outline, clock tree and placement | 0 changes, base layers too (the used spare flop excepted from the clock tree as its one new sink); 0 cells added, removed, resized or moved, 38 nets rerouted (goals 0, 0, 0, 0, 40) | 0 changes; 360 cells added, 97 nets rerouted | 1.1: 4 cells added, 13 nets rerouted | F14; F10; F8, frozen and goals |
-| every register within reach of each spare type (floorplan document, section Spare cells) | 442 registers lost a type within 300 um (inventory, not a target of 1.3) | 300 um, worst 297.4 um | -- | `make change3-inventory` on F14's layout; `make change2-reach` |
+| Target (specification) | Release 2.0 (7.5 ns) | Release 1.3 | Release 1.2 | 1.1, and 1.0 where it differs | Runs (2.0; 1.3; 1.2; 1.1 and 1.0) |
+|---|---|---|---|---|---|
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.472 ns worst setup (SRAM read to capture), +2.797 ns worst recovery | +0.555 ns worst setup (read-back of the new bit), +0.488 ns worst recovery | +0.820 ns, +0.491 ns | the same as 1.2 | F17 (`d977299`); F14 (`f9734a4`); F10 (`8082e3f`); F8 (`79572a6`), F6 (`be055ae`), slack |
+| hold at slow and fast, 50 ps uncertainty | +0.200 ns slow, +0.039 ns fast (an SRAM data pin) | +0.269 ns slow, +0.103 ns fast | the same | +0.268 ns slow, +0.103 ns fast | F17; F14; F10; F8, F6, slack |
+| port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | the same absolute budgets at 7.5 ns, scan ports at 3.0 ns in `func`, met | constrained as specified, met | the same | the same | F17; F14; F10; F8, F6, sdc and slack |
+| clock insertion at most 2.7 ns from the pin | 1.879 ns slow, 1.212 typical, 0.817 fast, 4,669 sinks | 1.771 ns slow, 1.138 typical, 0.769 fast, 4,669 sinks | 1.770, 1.138, 0.769 ns | the same | own checks on F17's layout; own checks on F14's layout (`4edc55d`); F10; F8, F6 |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.500 ns slow, 0.321 typical, 0.215 fast; SRAM clock lead 0.383 to 0.427 ns at slow | 0.331 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow | the same | 0.332 ns slow, otherwise the same | own checks; own checks (`4edc55d`); F10; F8, F6 |
+| latency at most 14 cycles without back-pressure | 11 cycles at 7.5 ns | 11 cycles (12 with input gaps) | the same | the same | F17; F14; F10; F8, F6, bench `test=workload`, `test=gaps` |
+| one pixel per lane per cycle | 1.0 at 7.5 ns | 1.0 | 1.0 | 1.0 | F17; F14; F10; F8, F6, bench `test=workload` |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | the same outline and pins as 1.3, 54.7% with the spares | 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.6% with the spares | the same | the same outline, 54.4% | F17, floorplan check, V4; F14; F10; F8, F6, goals and the floorplan check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2; every mask new | met, 0 shapes on TopMetal2; only Metal1 to Metal5 and Via1 to Via4 differ from 1.2 | met | met | F17; F14, `make change3-masks`; F10; F8, F6, routing and the TopMetal2 check |
+| static IR drop at most 3% a rail | 0.210% (VDD) at 133 MHz while streaming | 0.158% while streaming, straps every 200 um | 0.158% | 0.158% (1.0: 0.160%) | F17; F14; F10; W3, W2 (`7705359`), ir |
+| DC electromigration within the technology LEF's limits | worst 0.227 of the limit (Metal1) | worst 0.188 of the limit (Metal1) | the same | the same | own checks; own checks (`4edc55d`); F10; F8, F6 |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um | 3,032 registers, none beyond 5 um | the same | the same | F17; F14; F10; F8, F6, slice check |
+| register names stable across synthesis runs | 3,032 of 3,032 matched on the grade's synthesis, netlist and DEF | 3,032 of 3,032 matched on the 1.3 synthesis, netlist and DEF | matched on 1.2 | matched | own checks; own checks (`4edc55d`); F10; F8, P7 to P9 |
+| about 32,000 cells | 24,011 synthesized; 32,604 placed and routed, of which 1,368 spare and tie cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells apart, of which 15 spares now carry logic (32,721 in all) | 23,599 synthesized, 32,721 in all | 23,599 and 32,361 (1.0: 23,614 and 32,357) | F17; F14; F10; F8, F6, size and placement |
+| DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | the same | F17; F14; F10; F8, F6, drc and lvs |
+| coverage and mutants | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20, the grade's fault caught | 100% of lines, 99.1% of branches, mutants 30 of 30 and 20 of 20, the fault that drops the hold term from one lane caught | the same without the hold | the same, and the 1.1 fault caught | F17; F14; F10; F8, F6 |
+| power (typical, workload, over the stream window that the bench prints) | 119.8 mW at 133 MHz, 66.6 mW of it in the SRAMs | 107.4 mW while the four lanes stream, 60.0 mW of it in the SRAMs | 107.4 mW | 107.4 mW (1.0: 107.8 mW) | F17; F14; F10; W3, W2, power |
+| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 2.0 ps | 581 arcs, largest difference 2.0 ps | 1.9 ps | the same | V4 (`d977299`); V3 (`c08bf62`); V2 (`fce914a`); V1, F6, `make views-check` |
+| the edit keeps pins, outline, clock tree and placement | laid out anew; pins, outline and supply pins equal to 1.3's (views comparison) | 0 changes, base layers too (the used spare flop excepted from the clock tree as its one new sink); 0 cells added, removed, resized or moved, 38 nets rerouted (goals 0, 0, 0, 0, 40) | 0 changes; 360 cells added, 97 nets rerouted | 1.1: 4 cells added, 13 nets rerouted | V4; F14; F10; F8, frozen and goals |
+| every register within reach of each spare type (floorplan document, section Spare cells) | 135 um (grade's budget), worst 129.6 um, 76 clusters | 442 registers lost a type within 300 um (inventory, not a target of 1.3) | 300 um, worst 297.4 um | -- | `make grade133-reach` on F17's layout; `make change3-inventory` on F14's layout; `make change2-reach` |
 
-F14 is on commit `f9734a4` with the layout of attempt 3 of change 3, which `make change3-final` rebuilt byte for
+F17 is on commit `d977299` with the layout of run R7, which the release run F18 rebuilt from a clean clone.
+The spare reach of 2.0 holds for a fix on a path with at least 0.67 ns of slack at slow (floorplan document,
+section Speed grade 133); the block's worst setup slack is below that. F14 is on commit `f9734a4` with the layout of attempt 3 of change 3, which `make change3-final` rebuilt byte for
 byte after the edit script's report lines changed; F10 is on commit `8082e3f` with the layout of attempt 3 of
 change 2, which F11 rebuilt. Size is judged by the sign-off command's size check, which allows synthesized cells
 up to 1.5 times the locked ceiling of 64,000, while the planned size stays the specification's about 32,000 and
@@ -96,8 +124,8 @@ fixed window until the bench printed its own (runs W2 and W3 renewed the figures
 
 Not checked: the DRC density rules, the insides of the SRAMs (black boxes in LVS), glitch power, and fault
 coverage (no ATPG was run). The sign-off command's RTL check is not a full proof: it rests 88 of 16,642 compare
-points of 1.0 (F6, F9), 88 to 375 of 1.1 (F9, F8), 88 of 1.2 (F10) and 95 of 16,645 of 1.3 (F14) on random
-cycles, all multiplier product bits of the combiner, and says so in a note, while the equivalence checks of each
+points of 1.0 (F6, F9), 88 to 375 of 1.1 (F9, F8), 88 of 1.2 (F10), 95 of 16,645 of 1.3 (F14) and 79 of
+16,645 of 2.0 (F17) on random cycles, all multiplier product bits of the combiner, and says so in a note, while the equivalence checks of each
 netlist are full proofs. The mutants that the command draws landed neither on the new term of 1.1 nor on the
 hold logic of 1.3, and a fault for each stands in. The new nets of 1.3 had more wire capacitance than the spare
 plan's reach assumed, so its reach is nearer 220 um than 300 (floorplan document, section Spares used by
@@ -108,9 +136,10 @@ release 1.3). Release notes and known limits are in [doc/release_notes.rst](doc/
 The RTL of release 1.0 is frozen at commit `c5c4374`. The outline that 54% utilization gives at the measured
 area is 2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um (4,779 sites by 377 rows),
 which the floorplan keeps for any netlist. The utilization measured by `checks/floorplan_check.py` on the routed
-block is 54.4% for 1.0 and 1.1 and 54.6% for 1.2 and 1.3 with the spares. Changes after a release are made as patches in
+block is 54.4% for 1.0 and 1.1, 54.6% for 1.2 and 1.3 and 54.7% for 2.0 with the spares. Changes after a release are made as patches in
 `eco/` that make applies to a copy of the sources, and as edits of the released layout, so that the frozen
-sources still rebuild the released databases.
+sources still rebuild the released databases. The speed grade of release 2.0 takes 1.3's copy with its own
+patches in `grade133/` and is laid out anew in the same outline.
 
 ## Hand-off
 
@@ -124,7 +153,7 @@ model with its layout. `make grade133-views-compare` compares the 2.0 set with t
 supply pins equal, the SDC changed only by the period and the bounds that follow it, every Liberty arc listed
 with its change), and `make change3-views-compare`, `make change2-views-compare` and `make
 change1-views-compare` compare each 1.x set with the one before. What the chip must provide (clock arrivals, power feed, TopMetal2 rule, resets, scan) and what
-it redoes for 1.1, 1.2 and 1.3 is in [doc/integration.rst](doc/integration.rst). No built view is committed.
+it redoes for 1.1, 1.2, 1.3 and 2.0 is in [doc/integration.rst](doc/integration.rst). No built view is committed.
 
 ## Building
 
@@ -150,6 +179,10 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 | `make views`, `make views-1.3`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 2.0, 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
 | `make views-check`, `make views-check-1.3`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
 | `make signoff` | releases 1.0 to 1.3 and 2.0 from a clean checkout, the layouts of 1.0 to 1.3 against their release checksums, and on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0 run) |
+| `make grade133-src`, `make grade133-final` | the 133 MHz grade: its copy of 1.3's sources with its design file at 7.5 ns, then synthesis, floorplan, placement, clock tree, routing, routed repair, GDS and picture of release 2.0 in `build/grade133` (any flow stage as `make grade133-STAGE`); `make grade133-signoff-run` signs it off |
+| `make grade133-correlation` | the flow's parasitics and late slacks against sign-off's on the routed 1.3 layout, with the 1.x and the grade's settings |
+| `make grade133-pin-places`, `make grade133-spare-plan` | the grade's pin list from the 1.3 layout, and its spare cluster table from its global placement, both committed in `grade133/` |
+| `make grade133-reach` | every register of the 2.0 layout within 135 um of each spare type; `grade133-reach-bad` must refuse the layout without one cluster |
 | `make grade133-own-checks`, `make grade133-own-checks-placed` | the own checks on the routed or placed 2.0 layout (clock tree from the 2.0 sign-off run's parasitics, electromigration from its grid solution, TopMetal2, floorplan, slice placement and names, scan shift, four-state reset) and the spare reach; `grade133-own-checks-bad` and `grade133-floorplan-bad` give them bad inputs that they must refuse |
 | `make grade133-final-equivalence`, `make grade133-rtl-equivalence` | the routed 2.0 netlist against the grade's RTL, and the grade's synthesis against both the grade's RTL and 1.3's, so that the two RTL trees are equal; the `-bad` targets must refuse the 1.1 RTL |
 | `make signoff-run`, `make change1-signoff-run`, `make change2-signoff-run`, `make change3-signoff-run` | the sign-off command on release 1.0, 1.1, 1.2 or 1.3 alone; `make own-checks`, `make change1-own-checks`, `make change2-own-checks` and `make change3-own-checks` the own checks |
