@@ -26,6 +26,25 @@ its timing with the new SPEF and Liberty, and its hold fixes at the block's inpu
 must be generated for 2.0, whose chains hold 593 or 594 flops as before but in a new order, with the 76 spare
 flops out of the chains.
 
+The clock arrivals of 2.0 replace those of the section Clocks below (own checks on the layout of run F17, arrivals
+midway between early and late):
+
+========== ======== ========================= ========================= ==============
+Corner     Clock    Registers (ns)            SRAM clock pins (ns)      Insertion (ns)
+                    earliest / mean / latest  earliest / mean / latest
+========== ======== ========================= ========================= ==============
+slow       clk_core 1.439 / 1.515 / 1.768     1.268 / 1.303 / 1.320     1.879
+typical    clk_core 0.926 / 0.977 / 1.136     0.815 / 0.842 / 0.860     1.212
+fast       clk_core 0.621 / 0.664 / 0.764     0.549 / 0.571 / 0.587     0.817
+slow       clk_reg  0.468 / 0.483 / 0.492     --                        --
+typical    clk_reg  0.291 / 0.303 / 0.310     --                        --
+fast       clk_reg  0.194 / 0.203 / 0.208     --                        --
+========== ======== ========================= ========================= ==============
+
+The SRAM clock pins lead their lanes' registers by 0.383 to 0.427 ns at slow, and skew over all ``clk_core``
+sinks is 0.500, 0.321 and 0.215 ns. The block draws 119.8 mW at 133 MHz (typical corner, over the bench's
+stream window) with a static drop of 0.21% on the chip's feed of section Power (run F17).
+
 Release 1.3
 -----------
 
