@@ -1,6 +1,46 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``f717f9a``. A clean clone of it ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+(run F18, 42 minutes). ``make released-check`` found the DEF and GDS of 1.0 to 1.3, rebuilt from the sources
+with the flow scripts of the grade and their defaults, equal to those of their release runs::
+
+    build/final/pxc.def: OK
+    ...
+    build/change3/final/pxc.def: OK
+    build/change3/final/pxc.gds: OK
+
+It laid out the grade from its sources with DEF and GDS equal to those of F17 (SHA-256 ``f4cd5a9f...`` and
+``47866e49...``) and ran the sign-off command with the release bars on ``signoff/pxc133.toml``::
+
+    signoff run signoff/pxc133.toml --release --out build/grade133/signoff/pxc133 -j 8
+    PASS  bench        16 of 16 items passed, 88 s
+    PASS  slack        42 of 42 items passed, 276 s
+    PASS  gatesim      24 of 24 items passed, 516 s
+    PASS  drc          3 of 3 items passed, 799 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          10 of 10 items passed, 818 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 37 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pxc133: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Nothing was open, and the record check found every main figure within 2% of F17's. The lock check has
+nothing to compare in a clone outside the project's workspace; it passed in F17 and passes in every landing's
+checks. In the same run the own checks passed on the 2.0 layout (clock tree at three corners, electromigration,
+TopMetal2, floorplan, slice placement and names, scan shift through the eight chains, four-state reset, spare
+reach with a worst of 129.7 um), the routed netlist was proved equal to the grade's RTL and the grade's synthesis
+to both RTL trees, the 2.0 views were built and their timing models passed against the layout, and they
+compared with those of 1.3 as in V4. Releases 1.0 to 1.3 were not signed off again: their layouts equal those
+that their release runs signed off.
+
+Not run at the release: the DRC density rules, and the kit's extra DRC rules, which ran clean on the same GDS
+in F17. The SRAMs are black boxes in LVS.
+
 Release 1.3
 -----------
 

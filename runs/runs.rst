@@ -81,6 +81,7 @@ R7    d977299       routed, flow     +0.376    0          +0.021 0          0   
 T4    d977299       sign-off timing  +0.472    0          +0.039 --         --    --              grade133
 F17   d977299       2.0 sign-off     +0.472    0          +0.039 0          0     587,920         grade133
 V4    d977299       2.0 views        --        --         --     --         --    --              grade133
+F18   f717f9a       2.0 release      +0.472    0          +0.039 0          0     587,920         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -98,7 +99,8 @@ S2 to S4 and P10 to P12 are runs of the 133 MHz grade at 7.5 ns with four thread
 repair. R3 to R7 are the grade's layouts with eight threads, with the flow's own timing after the routed repair
 (setup at slow, hold at fast); G5 and G6 give the clock tree stage's timing and the edges over capacity after
 the global route's repair, where they stopped. T1 to T4 are the sign-off command's timing checks alone
-(``--only timing``) on R3, R4, R6 and R7.
+(``--only timing``) on R3, R4, R6 and R7. F17 is the whole sign-off of release 2.0 with ``--record`` on R7's layout, V4
+its views, and F18 its release run on a clean clone.
 
 ``pre-eec6de3`` marks runs of the flow scripts as they stood before commit ``eec6de3``, on the RTL of ``d5ce66a``.
 Hold was not run before the clock tree.

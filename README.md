@@ -20,7 +20,11 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 **Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3 laid out anew by the
 flow and signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions
 and supply pins. A clean clone of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run F18,
-[runs/release.rst](runs/release.rst)): RELEASE_RUN_RESULT
+[runs/release.rst](runs/release.rst)): it rebuilt releases 1.0 to 1.3 with the DEF and
+GDS of their release runs (`make released-check`), laid out the grade with the DEF and GDS of F17, and the
+sign-off command gave SIGNOFF PASS (30 checks) with the release bars and nothing open on `signoff/pxc133.toml`,
+with every main figure within 2% of F17's. The own checks, both equivalence proofs, the 2.0 views with their
+check and their comparison with 1.3's passed in the same run (42 minutes).
 
 The grade has its own copy of 1.3's sources (`make grade133-src`, with a section on the speed grades in the
 specification's copy), a design file at 7.5 ns, the sign-off configuration `signoff/pxc133.toml` with the
