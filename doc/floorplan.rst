@@ -369,9 +369,9 @@ reach                                          135 um      half the wire, cell c
 ============================================== =========== =====================================================
 
 The 0.25 ns budget is smaller than the 0.40 ns of release 1.2. At 7.5 ns the block's worst setup slack
-is near zero by design, so no block-wide figure exists. A fix is instead limited to paths that keep
-0.67 ns of slack at the slow corner, and a path with less needs its own timing check before the fix is
-routed. The capacitance of 0.21 fF/um per um of x plus y distance is what the new wires of release 1.3
+(+0.472 ns, run F17) is below a gate and its margin, so no block-wide figure exists. A fix is instead
+limited to paths that keep 0.67 ns of slack at the slow corner, and a path with less needs its own timing
+check before the fix is routed. The capacitance of 0.21 fF/um per um of x plus y distance is what the new wires of release 1.3
 measured. Sign-off's slow extraction gives 0.13 to 0.18 fF/um of routed wire by layer (run record Speed
 grade 133: parasitics against sign-off), and routes run longer than the distance between their pins, so
 0.21 fF/um is kept. When either figure changes, the reach is ``GRADE133_REACH_UM`` in

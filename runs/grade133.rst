@@ -12,8 +12,11 @@ R3 to R7 were made with eight threads, and T1 to T4 are sign-off runs of the tim
 Correlation
 -----------
 
-Before any fix was judged, the flow's parasitics and late slacks were compared with those of sign-off run F14
-on the routed 1.3 layout (run record Speed grade 133: parasitics against sign-off). The flow timed the kit's
+The flow's parasitics and late slacks were compared with those of sign-off run F14 on the routed 1.3 layout
+(run record Speed grade 133: parasitics against sign-off). This ran beside the baseline R3; every routed run
+that judged a fix (R4 on) used the corrected settings, while the placement trials of the combiner and of the
+reset tree (P10 to P12 and the run record Speed grade 133: buffer trees for the core reset and pix_valid) used the old
+estimate. The flow timed the kit's
 nominal extraction at every corner, where sign-off scales its capacitance by 1.12 at slow and 0.88 at fast,
 and the placement stages estimated wires with the LEF's Metal2 and Metal3 values, about half of sign-off's
 capacitance. The grade sets both (``extraction_scale``, ``estimate_rc``):
@@ -37,7 +40,7 @@ Area budget
 -----------
 
 1.3's routed layout stands at 54.6% of the core, which leaves about 46,000 um2 to the floorplan check's
-upper bound. At first synthesis (run record Speed grade 133 synthesis) and after placement:
+upper bound. At first synthesis (run record Synthesis of the 133 MHz grade) and after placement:
 
 =========================================== ========= =========== ===========================================
 Item                                        Cells     Area (um2)  Left of 46,000 um2 or note
