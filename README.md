@@ -31,8 +31,8 @@ specification's copy), a design file at 7.5 ns, the sign-off configuration `sign
 locked limits of the grade, and its own fault patch; its RTL is 1.3's, proved equal. The flow runs on it in a
 make of its own (`make grade133-final`) with `grade133/settings.tcl`, and each new step is a setting that is
 off for 1.0 to 1.3, whose layouts rebuild with their release checksums. The flow's corner scaling and wire
-estimate were first corrected against sign-off on the routed 1.3 layout, and timing at 7.5 ns was then closed
-by the combiner built for speed, planned buffer trees for the core reset and for `pix_valid`'s accept term, a
+estimate were corrected against sign-off on the routed 1.3 layout beside the baseline run, and every routed
+run that judged a fix used the correction. Timing at 7.5 ns was closed by the combiner built for speed, planned buffer trees for the core reset and for `pix_valid`'s accept term, a
 wider SRAM clock lead and `scan_en` buffered after the lane gates move; the pins are placed from 1.3's
 layout, and 76 spare clusters are designed in at placement for a reach of 135 um (run record
 [runs/grade133.rst](runs/grade133.rst), floorplan document, section Speed grade 133). The whole sign-off run
