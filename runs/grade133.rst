@@ -187,7 +187,10 @@ Build checks
 The layouts of 1.0 to 1.3, rebuilt by the flow scripts of commit ``d977299`` with their defaults, equal their
 release checksums (``make released-check`` after ``make views-1.3`` had rebuilt them). A clean clone of
 commit ``565efd3`` ran ``make change1-synth`` alone in 6 s and gave the 1.1 synthesis (23,599 cells) with the
-design file where it belongs.
+design file where it belongs. ``.ci/run`` on a clean clone of commit ``84bcdca`` with an empty home folder
+passed its 16 targets in 10 minutes 26 seconds, the grade's lock, design, bench, coverage and mutants, its
+flow through placement with the equivalence proofs, its early run and its floorplan and placed checks among
+them.
 
 Not run or not met
 ------------------
