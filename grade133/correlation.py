@@ -126,16 +126,21 @@ def read_spef(path):
     return nets
 
 
-def fit(nets, routes, index, columns):
-    """Least squares of a net's C or R over its length per layer (and vias per cut for R)."""
-    rows = []
-    values = []
+def long_nets(nets, routes):
+    """The routed nets of both sides with at least LEAST_LENGTH um of wire, with their length."""
     for name, route in routes.items():
         if name not in nets:
             continue
         length = sum(route["length"].values())
-        if length < LEAST_LENGTH:
-            continue
+        if length >= LEAST_LENGTH:
+            yield name, route, length
+
+
+def fit(nets, routes, index, columns):
+    """Least squares of a net's C or R over its length per layer (and vias per cut for R)."""
+    rows = []
+    values = []
+    for name, route, _ in long_nets(nets, routes):
         row = [route["length"][layer] for layer in LAYERS]
         if columns == "vias":
             row += [route["vias"][cut] for cut in CUTS]
@@ -147,12 +152,7 @@ def fit(nets, routes, index, columns):
 
 def mostly_one_layer(nets, routes, index):
     ratios = {layer: [] for layer in LAYERS}
-    for name, route in routes.items():
-        if name not in nets:
-            continue
-        length = sum(route["length"].values())
-        if length < LEAST_LENGTH:
-            continue
+    for name, route, length in long_nets(nets, routes):
         layer = max(LAYERS, key=lambda each: route["length"][each])
         if route["length"][layer] >= MOSTLY * length:
             ratios[layer].append(nets[name][index] / length)
