@@ -107,7 +107,7 @@ and what limits each are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2; every mask new | met, 0 shapes on TopMetal2; only Metal1 to Metal5 and Via1 to Via4 differ from 1.2 | met | met | F17; F14, `make change3-masks`; F10; F8, F6, routing and the TopMetal2 check |
 | static IR drop at most 3% a rail | 0.210% (VDD) at 133 MHz while streaming | 0.158% while streaming, straps every 200 um | 0.158% | 0.158% (1.0: 0.160%) | F17; F14; F10; W3, W2 (`7705359`), ir |
 | DC electromigration within the technology LEF's limits | worst 0.227 of the limit (Metal1) | worst 0.188 of the limit (Metal1) | the same | the same | own checks; own checks (`4edc55d`); F10; F8, F6 |
-| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um | 3,032 registers, none beyond 5 um | the same | the same | F17; F14; F10; F8, F6, slice check |
+| slice registers within 5 um of their sites | 3,032 registers, none beyond 5 um | 3,032 registers, none beyond 5 um | the same | the same | own checks on F17's layout; F14; F10; F8, F6, slice check |
 | register names stable across synthesis runs | 3,032 of 3,032 matched on the grade's synthesis, netlist and DEF | 3,032 of 3,032 matched on the 1.3 synthesis, netlist and DEF | matched on 1.2 | matched | own checks; own checks (`4edc55d`); F10; F8, P7 to P9 |
 | about 32,000 cells | 24,011 synthesized; 32,604 placed and routed, of which 1,368 spare and tie cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells apart, of which 15 spares now carry logic (32,721 in all) | 23,599 synthesized, 32,721 in all | 23,599 and 32,361 (1.0: 23,614 and 32,357) | F17; F14; F10; F8, F6, size and placement |
 | DRC and LVS with no waiver | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | 0 markers (extra rules run, density rules not), LVS clean with the SRAMs as black boxes | the same | the same | F17; F14; F10; F8, F6, drc and lvs |
