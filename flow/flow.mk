@@ -25,8 +25,15 @@ $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1
 $(LOG_CHECK) $(BUILD)/$(1)/$(1).log
 endef
 
+# The synthesis command line, with a grade's period and speed settings, rewritten only when it changes, so
+# that a new setting synthesizes anew.
+$(BUILD)/synth/command.txt: FORCE
+	$(shell mkdir -p $(@D))$(file >$@.new,$(SYNTHESIS) CORE_PERIOD=$(CORE_PERIOD))
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 synth: $(BUILD)/synth/pxc.v
-$(BUILD)/synth/pxc.v $(BUILD)/synth/counts.txt &: $(FLOW_RTL) tools/synth.tcl constraints/pxc_func.sdc $(FLOW_SETTINGS)
+$(BUILD)/synth/pxc.v $(BUILD)/synth/counts.txt &: $(FLOW_RTL) tools/synth.tcl constraints/pxc_func.sdc $(FLOW_SETTINGS) \
+		$(BUILD)/synth/command.txt
 	set -e
 	mkdir -p $(BUILD)/synth
 	rm -rf $(BUILD)/synth/stages
