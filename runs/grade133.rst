@@ -192,6 +192,12 @@ passed its 16 targets in 10 minutes 26 seconds, the grade's lock, design, bench,
 flow through placement with the equivalence proofs, its early run and its floorplan and placed checks among
 them.
 
+Synthesis reruns when its command line changes, through a stamp of the command (commit ``ee03509``); before,
+a new ``GRADE133_SPEED_MARGIN`` left the old netlist in place. With the stamp the grade's and 1.0's netlists
+came out the same byte for byte, a second ``make grade133-synth`` did nothing, and a margin of 0.5 ns and the
+return to 1.0 ns each synthesized anew. ``.ci/run`` then passed on a clean clone of ``ee03509`` in 10 minutes
+58 seconds.
+
 Not run or not met
 ------------------
 
