@@ -284,3 +284,28 @@ core reset and a ``CAL_CMD`` access           an access made by the edge at whic
 core reset and a new register request         refused at the take while the port still sees the ready flag
                                               low, served once it sees the flag high
 ============================================= ============================================================
+
+Two-lane derivative ``pxc_x2``
+------------------------------
+
+``pxc_x2`` has the ports, pin names and widths, register map and results of ``pxc`` (release 1.3), with two lanes
+in place of four (specification, section Two-lane derivative). A user sees these differences:
+
+============================ ===================================================== ================================
+Item                         ``pxc``                                               ``pxc_x2``
+============================ ===================================================== ================================
+``ID``                       0x50584304                                            0x50584302
+beats accepted               one a cycle                                           at most one every other cycle
+``pix_ready``                low for one cycle after a phase wait                  low in the cycle after every
+                                                                                   accepted beat, and for one more
+                                                                                   cycle after a phase wait
+latency, no back-pressure    11 cycles, 12 after a phase wait                      12 cycles, 13 after a phase wait
+frame time at 120 MHz        1,024 cycles (8.53 us)                                2,048 cycles (17.07 us)
+result beats                 one a cycle at most                                   one every other cycle at most
+============================ ===================================================== ================================
+
+The right-neighbor rule is stated in cycles with ``pix_ready`` high, so it reads the same for both. In a
+continuous stream ``pxc_x2`` accepts the next beat two cycles after the one before, and a beat still gives its
+right neighbor if it comes up to two cycles later than that. The calibration access, its stops, the fill over
+1,024 edges and the acknowledge timing are those of ``pxc``. The resets and their minimum length are those of
+``pxc``. The block takes a beat offered in the first cycle after ``rst_core_n`` rises as ``pxc`` does.
