@@ -63,17 +63,18 @@ signoff: final change1-final change2-final change3-final grade133-final
 	$(MAKE) grade133-views-compare || status=1
 	exit $$status
 
-# the layouts of releases 1.0 to 1.3, rebuilt, against the checksums of their release runs
+# the layouts of releases 1.0 to 1.3 and 2.0, rebuilt, against the checksums of their release runs
 .PHONY: released-check released-check-bad
-released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds $(CHANGE3)/final/pxc.gds
+released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds $(CHANGE3)/final/pxc.gds \
+		grade133-final
 	sha256sum --check --strict signoff/released.sha256
 
-# the comparison must refuse a 1.1 and a 1.3 DEF with one line changed
-released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def
+# the comparison must refuse a 1.1, a 1.3 and a 2.0 DEF with one line changed
+released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-final
 	set -e
 	bad=$(BUILD)/bad/released
 	rm -rf $$bad
-	for release in change1 change3; do
+	for release in change1 change3 grade133; do
 	  mkdir -p $$bad/$$release/build/$$release/final
 	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pxc_moved ;/' $(BUILD)/$$release/final/pxc.def > $$bad/$$release/build/$$release/final/pxc.def
 	  grep "build/$$release/final/pxc.def" signoff/released.sha256 > $$bad/$$release/released.sha256
@@ -82,7 +83,7 @@ released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def
 	    exit 1
 	  fi
 	done
-	echo "released: refused a changed 1.1 DEF and a changed 1.3 DEF"
+	echo "released: refused a changed 1.1, 1.3 and 2.0 DEF"
 
 clean:
 	rm -rf $(BUILD)/*
