@@ -5,8 +5,9 @@ X2 := $(BUILD)/x2
 X2_PATCHES := $(sort $(wildcard x2/*.patch))
 X2_GENERAL := $(X2)/general
 X2_CONFIG := signoff/pxc_x2.toml
+X2_GENERAL_RTL := $(patsubst rtl/%,$(X2_GENERAL)/rtl/%,$(RTL))
 
-.PHONY: x2-src x2-general-bench
+.PHONY: x2-src x2-general-bench x2-general-synth x2-general-equivalence x2-general-equivalence-bad
 
 x2-src: $(X2)/design.json
 $(X2)/design.json $(X2)/general.json &: $(CHANGE3)/design.json $(X2_PATCHES) x2/design.py eco/change1/design.py
@@ -29,3 +30,32 @@ $(X2)/general-bench.json: $(X2)/general.json $(CHANGE3)/design.json
 
 x2-general-bench: $(X2)/general-bench.json
 	$(MAKE) --no-print-directory tb-run TB_DESIGN=$< TB_BUILD=$(X2)/general-bench TB_LOGS=$(X2)/general-bench/logs
+
+# synthesis of the generalized RTL at LANES = 4, which must equal the RTL of release 1.3
+x2-general-synth: $(X2)/general-synth/pxc.v
+$(X2)/general-synth/pxc.v: $(X2)/general.json tools/synth.tcl constraints/pxc_func.sdc
+	set -e
+	mkdir -p $(X2)/general-synth
+	rm -rf $(X2)/general-synth/stages
+	THREADS=$(THREADS) $(SYNTHESIS) $(X2)/general-synth $(X2_GENERAL_RTL) > $(X2)/general-synth/synth.log 2>&1 \
+	  || { tail -20 $(X2)/general-synth/synth.log; exit 1; }
+	$(LOG_CHECK) $(X2)/general-synth/synth.log
+	cat $(X2)/general-synth/counts.txt
+
+x2-general-equivalence: $(X2)/general-synth/pxc.v $(CHANGE3)/design.json
+	set -e
+	$(RTL_EQUIVALENCE) $(X2)/general-equivalence $(X2)/general-synth/pxc.v $(X2)/general-synth/stages \
+	  "$(X2_GENERAL_RTL)" "$(CHANGE3_RTL)" > $(X2)/general-equivalence.log 2>&1 \
+	  || { tail -5 $(X2)/general-equivalence.log; exit 1; }
+	tail -n 1 $(X2)/general-equivalence.log
+
+# and must refuse the RTL of release 1.1, which lacks PEDESTAL_HOLD
+x2-general-equivalence-bad: $(X2)/general-synth/pxc.v $(CHANGE1)/design.json
+	mkdir -p $(X2)/bad
+	if $(RTL_EQUIVALENCE) $(X2)/bad/general-equivalence $(X2)/general-synth/pxc.v $(X2)/general-synth/stages \
+	  "$(X2_GENERAL_RTL)" "$(CHANGE1_RTL)" > $(X2)/bad/general-equivalence.log 2>&1; then
+	  echo "x2: the 1.1 RTL passed as equal to the generalized RTL"
+	  exit 1
+	fi
+	tail -n 2 $(X2)/bad/general-equivalence.log
+	grep -q '^rtl equivalence: the netlist differs from the second RTL' $(X2)/bad/general-equivalence.log
