@@ -30,7 +30,7 @@ all: detail
 # what every landing runs, in about twenty minutes
 CI_TARGETS := model-check lock-bench change1-lock-bench change3-lock-bench flow-ci equivalence early floorplan-check \
 	own-checks-placed grade133-lock-bench grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early \
-	grade133-floorplan-check grade133-own-checks-placed
+	grade133-floorplan-check grade133-own-checks-placed x2-general-equivalence
 ci: $(CI_TARGETS)
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
