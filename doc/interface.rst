@@ -301,7 +301,7 @@ beats accepted               one a cycle                                        
                                                                                    cycle after a phase wait
 latency, no back-pressure    11 cycles, 12 after a phase wait                      12 cycles, 13 after a phase wait
 frame time at 120 MHz        1,024 cycles (8.53 us)                                2,048 cycles (17.07 us)
-result beats                 one a cycle at most                                   one every other cycle at most
+result beats in a stream     one a cycle                                           one every other cycle
 ============================ ===================================================== ================================
 
 The right-neighbor rule is stated in cycles with ``pix_ready`` high, so it reads the same for both. In a
@@ -309,3 +309,8 @@ continuous stream ``pxc_x2`` accepts the next beat two cycles after the one befo
 right neighbor if it comes up to two cycles later than that. The calibration access, its stops, the fill over
 1,024 edges and the acknowledge timing are those of ``pxc``. The resets and their minimum length are those of
 ``pxc``. The block takes a beat offered in the first cycle after ``rst_core_n`` rises as ``pxc`` does.
+
+After back-pressure ends, the result beats held in the skid buffer leave one a cycle, as in ``pxc``. A beat is
+issued in two halves, and the two halves of one beat always take the same values of ``THRESH``, ``GUARD``,
+``DARK_MAX`` and ``CONTROL.PEDESTAL_HOLD``, so the rule of section Register map for a change while beats are in
+flight holds for whole beats.
