@@ -28,6 +28,8 @@ parser.add_argument("--override", action="append", default=[],
                     help="a speed grade's settings, read after the flow's and taking their place")
 parser.add_argument("--used-spares", default="", help="spares that a fix uses, as its plan step lists them")
 parser.add_argument("--scan-log", help="log whose line 'scan: N chains of ...' gives the stitched lengths")
+parser.add_argument("--lanes", type=int, choices=(2, 4),
+                    help="lanes of the design; without it, two when a bank's upper macro is found, else four")
 args = parser.parse_args()
 settings_path, def_path = args.settings, args.design
 failures = []
@@ -110,37 +112,50 @@ note(f"utilization {100 * utilization:.1f}% of a {core_area:.0f} um2 core")
 if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
     fail(f"utilization {100 * utilization:.1f}% is not {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
 
-# macros: four rows of two, pins toward each lane's band, bank 0 west
-macros = {}
+# Macros stand in four rows of two, bank 0 west, with pins toward their lane's band. With four lanes
+# lane l owns row l. With two, lane l owns rows 2l (its banks' lower macros) and 2l + 1 (the upper ones).
+found_macros = []
 for name, master, x, y, orient in components:
     if master != SRAM:
         continue
-    found = re.match(r"g_lane\[(\d)\]\.u_lane\.u_bank(\d)\.", name)
+    found = re.match(r"g_lane\[(\d)\]\.u_lane\.u_bank(\d)(_upper)?\.", name)
     if not found:
         fail(f"macro {name} belongs to no lane")
         continue
-    macros[(int(found.group(1)), int(found.group(2)))] = (x, y, orient)
+    found_macros.append((name, int(found.group(1)), int(found.group(2)), bool(found.group(3)), x, y, orient))
+lanes = args.lanes or (2 if any(macro[3] for macro in found_macros) else 4)
+if lanes == 2:
+    note("two lanes, lane l in macro rows 2l (lower macros) and 2l + 1 (upper macros)")
+macros = {}
+for name, lane, bank, upper, x, y, orient in found_macros:
+    if lane >= lanes or (upper and lanes == 4):
+        fail(f"macro {name} has no row with {lanes} lanes")
+        continue
+    row = lane if lanes == 4 else 2 * lane + upper
+    macros[(row, bank)] = (x, y, orient)
 if len(macros) != 8:
     fail(f"{len(macros)} macros, not 8")
 sram_width, sram_height = sizes[SRAM]
 pins_north = {0: True, 1: False, 2: True, 3: False}
-for (lane, bank), (x, y, orient) in sorted(macros.items()):
+for (row, bank), (x, y, orient) in sorted(macros.items()):
     facing_north = orient in ("FS", "S")
-    if facing_north != pins_north[lane]:
-        fail(f"lane {lane} bank {bank} faces {'north' if facing_north else 'south'} ({orient})")
-    if bank == 1 and (lane, 0) in macros and macros[(lane, 0)][0] >= x:
-        fail(f"lane {lane} bank 1 is not east of bank 0")
-lane_y = [macros[(lane, 0)][1] for lane in range(4) if (lane, 0) in macros]
-if lane_y != sorted(lane_y):
+    place = f"lane {row} bank {bank}" if lanes == 4 else f"row {row} bank {bank}"
+    if facing_north != pins_north[row]:
+        fail(f"{place} faces {'north' if facing_north else 'south'} ({orient})")
+    if bank == 1 and (row, 0) in macros and macros[(row, 0)][0] >= x:
+        fail(f"{place} is not east of bank 0")
+row_y = [macros[(row, 0)][1] for row in range(4) if (row, 0) in macros]
+if row_y != sorted(row_y):
     fail("macro rows are not in lane order from south to north")
-if macros and (macros[(0, 0)][1] > core[1] + 1.0 or macros[(3, 0)][1] + sram_height < core[3] - 1.0):
+if (0, 0) in macros and (3, 0) in macros \
+        and (macros[(0, 0)][1] > core[1] + 1.0 or macros[(3, 0)][1] + sram_height < core[3] - 1.0):
     fail("rows 0 and 3 do not stand on the south and north edges of the core")
 
 # halos: no cell within the pin halo of a pin edge or the side halo of another edge
 halo_hits = 0
 keepouts = []
-for (lane, bank), (x, y, orient) in macros.items():
-    north = pins_north[lane]
+for (row, bank), (x, y, orient) in macros.items():
+    north = pins_north[row]
     keepouts.append((x - SIDE_HALO, y - (SIDE_HALO if north else PIN_HALO),
                      x + sram_width + SIDE_HALO, y + sram_height + (PIN_HALO if north else SIDE_HALO)))
 for name, master, x, y, orient in components:
