@@ -34,13 +34,14 @@ proc report_clock_sinks {clock file} {
             set latest [expr {max($latest, $late)}]
             set first [expr {min($first, $middle)}]
             set last [expr {max($last, $middle)}]
-            if {[regexp {^(g_lane\[\d\]\.u_lane)\.u_bank(\d)\.u_macro/A_CLK$} $pin -> lane bank]} {
+            # A two-lane bank has a lower macro (u_bankB) and an upper one (u_bankB_upper), each with its
+            # own capture row. The write registers serve every macro of their lane.
+            if {[regexp {^(g_lane\[\d\]\.u_lane)\.u_bank(\d(?:_upper)?)\.u_macro/A_CLK$} $pin -> lane bank]} {
                 dict set macros $pin [list $lane $bank $middle]
-            } elseif {[regexp {^(g_lane\[\d\]\.u_lane)\.capture_bank(\d)} $pin -> lane bank]} {
-                dict lappend registers $lane,$bank $middle
+            } elseif {[regexp {^(g_lane\[\d\]\.u_lane)\.capture_bank(\d(?:_upper)?)} $pin -> lane bank]} {
+                dict lappend registers $lane [list $bank $middle]
             } elseif {[regexp {^(g_lane\[\d\]\.u_lane)\.write_} $pin -> lane]} {
-                dict lappend registers $lane,0 $middle
-                dict lappend registers $lane,1 $middle
+                dict lappend registers $lane [list write $middle]
             }
         }
         set line [format "clock: %s %s sinks %d insertion %.3f first %.3f last %.3f skew %.3f" \
@@ -49,7 +50,18 @@ proc report_clock_sinks {clock file} {
         puts $out $line
         dict for {pin place} $macros {
             lassign $place lane bank middle
-            set times [dict get $registers $lane,$bank]
+            set times {}
+            if {[dict exists $registers $lane]} {
+                foreach sink [dict get $registers $lane] {
+                    if {[lindex $sink 0] in [list $bank write]} { lappend times [lindex $sink 1] }
+                }
+            }
+            if {![llength $times]} {
+                set line "clock: $clock $scene $pin has no capture or write registers"
+                puts $line
+                puts $out $line
+                continue
+            }
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             set line [format "clock: %s %s %s lead %.3f over %d registers (%.3f to %.3f)" $clock $scene $pin \
                 [expr {$mean - $middle}] [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
