@@ -25,6 +25,9 @@ CLOCK_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_INSERTION_NS := 2.7
 CLOCK_SKEW_NS := 0.6
 CLOCK_PARASITICS ?=
+CLOCK_SDC ?= constraints/pxc_func.sdc
+# a lower bound on each macro's clock lead over its registers, empty for none
+CLOCK_LEAD_MIN_NS ?=
 SCAN_CHAINS := 8
 
 OWN_CHECKS := clock-tree electromigration top-metal2 utilization slice slice-names scan-shift reset-x
@@ -63,9 +66,9 @@ clock-tree:
 	for corner in $(CLOCK_CORNERS); do
 	  parasitics=$(or $(CLOCK_PARASITICS),$(SIGNOFF_OUT)/parasitics/$$corner.spef)
 	  log=$(CHECKS_BUILD)/clock_tree_$$corner.log
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_DEF) CLOCK_PARASITICS=$$parasitics CLOCK_SDC=constraints/pxc_func.sdc \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_DEF) CLOCK_PARASITICS=$$parasitics CLOCK_SDC=$(CLOCK_SDC) \
 	    CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) CLOCK_USED_SPARES=$(USED_SPARES) \
-	    $(CHECK_TIMER) checks/clock_tree.tcl > $$log 2>&1 || status=1
+	    $(if $(CLOCK_LEAD_MIN_NS),CLOCK_LEAD_MIN_NS=$(CLOCK_LEAD_MIN_NS) )$(CHECK_TIMER) checks/clock_tree.tcl > $$log 2>&1 || status=1
 	  grep '^clock tree:' $$log || tail -n 5 $$log
 	  grep -qx "clock tree: $$corner pass" $$log || status=1
 	done

@@ -180,14 +180,15 @@ foreach defined [lsort [lmap item [all_clocks] { get_full_name $item }]] {
     if {[llength $macro_pins]} { spread "$defined macro clock pins" $macro_pins }
 }
 
-# lead of each macro's clock over its bank's capture registers and its lane's write registers
+# Lead of each macro's clock over its own capture registers and its lane's write registers. A
+# two-lane bank has a lower macro (u_bankB) and an upper one (u_bankB_upper) with a capture row each.
 set leads {}
 foreach macro $macros {
     set name [get_full_name $macro]
-    if {![regexp {^g_lane\[(\d+)\]\.u_lane\.u_bank(\d)\.} $name -> lane bank]} { fail "macro $name has no lane and bank" }
+    if {![regexp {^g_lane\[(\d+)\]\.u_lane\.u_bank(\d(?:_upper)?)\.} $name -> lane bank]} { fail "macro $name has no lane and bank" }
     set times {}
     foreach pin $sinks {
-        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank|write_)" [get_full_name $pin]]} {
+        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank\\M|write_)" [get_full_name $pin]]} {
             lappend times [middle $pin]
         }
     }
@@ -200,6 +201,12 @@ set leads [lsort -real $leads]
 puts [format "clock tree: %s SRAM clock lead %.3f to %.3f ns" $corner [lindex $leads 0] [lindex $leads end]]
 
 set failures {}
+# a lower bound on every macro's lead, where the floorplan plans one
+if {[info exists ::env(CLOCK_LEAD_MIN_NS)] && $::env(CLOCK_LEAD_MIN_NS) ne ""} {
+    if {[lindex $leads 0] < $::env(CLOCK_LEAD_MIN_NS)} {
+        lappend failures "SRAM clock lead [format %.3f [lindex $leads 0]] ns under $::env(CLOCK_LEAD_MIN_NS)"
+    }
+}
 if {$latest > $::env(CLOCK_INSERTION_NS)} { lappend failures "insertion [format %.3f $latest] ns over $::env(CLOCK_INSERTION_NS)" }
 if {$skew > $::env(CLOCK_SKEW_NS)} { lappend failures "skew [format %.3f $skew] ns over $::env(CLOCK_SKEW_NS)" }
 if {[llength $failures]} { fail "$corner [join $failures {, }]" }
