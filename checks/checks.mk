@@ -28,12 +28,14 @@ CLOCK_PARASITICS ?=
 CLOCK_SDC ?= constraints/pxc_func.sdc
 # a lower bound on each macro's clock lead over its registers, empty for none
 CLOCK_LEAD_MIN_NS ?=
+# the constraints of each mode, which the clock slew check reads for its limits
+CLOCK_SLEW_MODES ?= func:constraints/pxc_func.sdc shift:constraints/pxc_shift.sdc
 SCAN_CHAINS := 8
 
 OWN_CHECKS := clock-tree electromigration top-metal2 utilization slice slice-names scan-shift reset-x
 PLACED_CHECKS := utilization slice slice-names scan-shift reset-x
 
-.PHONY: own-checks own-checks-placed own-checks-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-placed own-checks-bad clock-slew clock-slew-bad $(OWN_CHECKS)
 
 # a missing input fails its check
 define need
@@ -73,6 +75,44 @@ clock-tree:
 	  grep -qx "clock tree: $$corner pass" $$log || status=1
 	done
 	exit $$status
+
+# The slew at every clock tree pin, at every corner and in every mode, against the clock path limits
+# that the mode's constraints set. A mode without one has its slews reported and nothing judged.
+clock-slew:
+	$(call need,$(CHECK_DEF) $(foreach mode,$(CLOCK_SLEW_MODES),$(lastword $(subst :, ,$(mode)))))
+	mkdir -p $(CHECKS_BUILD)
+	status=0
+	for corner in $(CLOCK_CORNERS); do
+	  parasitics=$(or $(CLOCK_PARASITICS),$(SIGNOFF_OUT)/parasitics/$$corner.spef)
+	  for mode in $(CLOCK_SLEW_MODES); do
+	    log=$(CHECKS_BUILD)/clock_slew_$${corner}_$${mode%%:*}.log
+	    SLEW_CORNER=$$corner SLEW_MODE=$${mode%%:*} SLEW_SDC=$${mode#*:} SLEW_DEF=$(CHECK_DEF) SLEW_PARASITICS=$$parasitics \
+	      $(CHECK_TIMER) checks/clock_slew.tcl > $$log 2>&1 || status=1
+	    grep '^clock slew:' $$log || tail -n 5 $$log
+	    grep -qx "clock slew: $$corner $${mode%%:*} pass" $$log || status=1
+	  done
+	done
+	exit $$status
+
+# Each mode's constraints with a clock path limit of 0.05 ns added must be refused at the slow corner.
+clock-slew-bad:
+	$(call need,$(CHECK_DEF))
+	bad=$(CHECKS_BUILD)/bad/slew
+	rm -rf $$bad
+	mkdir -p $$bad
+	modes=""
+	for mode in $(CLOCK_SLEW_MODES); do
+	  { cat $${mode#*:}; echo 'set_max_transition 0.05 -clock_path [all_clocks]'; } > $$bad/$${mode%%:*}.sdc
+	  modes="$$modes $${mode%%:*}:$$bad/$${mode%%:*}.sdc"
+	done
+	if $(CHECK_MAKE) clock-slew CHECKS_BUILD=$$bad CLOCK_CORNERS=slow_1p08V_125C CLOCK_SLEW_MODES="$$modes" \
+	  > $$bad/slew.log 2>&1; then
+	  echo "clock slew: passed a clock path limit of 0.05 ns"
+	  exit 1
+	fi
+	grep '^clock slew: FAIL' $$bad/slew.log
+	test $$(grep -c '^clock slew: FAIL slow_1p08V_125C .* over their limit$$' $$bad/slew.log) -eq $(words $(CLOCK_SLEW_MODES))
+	echo "clock slew: refused a clock path limit of 0.05 ns in every mode"
 
 # DC current density of the supply grid from sign-off's grid solution
 electromigration:

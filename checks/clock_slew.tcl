@@ -1,0 +1,139 @@
+proc fail {message} {
+    puts "clock slew: FAIL $message"
+    exit 1
+}
+
+foreach name {SLEW_CORNER SLEW_MODE SLEW_DEF SLEW_PARASITICS SLEW_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set corner $::env(SLEW_CORNER)
+set mode $::env(SLEW_MODE)
+
+# libraries of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
+if {![dict exists $sram_corners $corner]} { fail "no libraries for corner $corner" }
+set files [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/$sram.lef $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib $::env(SLEW_DEF) $::env(SLEW_SDC) \
+    $::env(SLEW_PARASITICS)]
+set parasitics $::env(SLEW_PARASITICS)
+if {$parasitics eq "estimate"} { set files [lrange $files 0 end-1] }
+foreach file $files {
+    if {![file readable $file]} { fail "cannot read $file" }
+}
+lassign $files tech_lef cell_lef sram_lef cell_lib sram_lib
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $cell_lib
+read_liberty $sram_lib
+read_def $::env(SLEW_DEF)
+
+# Clock path slew limits are taken from the commands as the constraints run them, so that a limit
+# set through a variable or a sourced file is seen. A later limit on a clock and edge replaces an
+# earlier one, as in the constraints.
+set ::limits {}
+rename set_max_transition constraints_set_max_transition
+proc set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        set edges {rise fall}
+        if {"-rise" in $args && "-fall" ni $args} { set edges rise }
+        if {"-fall" in $args && "-rise" ni $args} { set edges fall }
+        set values {}
+        set objects {}
+        foreach argument $args {
+            if {[string match -* $argument]} continue
+            if {[string is double -strict $argument]} {
+                lappend values $argument
+            } else {
+                lappend objects {*}$argument
+            }
+        }
+        if {[llength $values] != 1 || ![llength $objects]} {
+            puts "clock slew: FAIL limit not read: set_max_transition $args"
+            exit 1
+        }
+        foreach object $objects {
+            foreach edge $edges {
+                dict set ::limits [get_full_name $object] $edge [lindex $values 0]
+            }
+        }
+    }
+    uplevel 1 [list constraints_set_max_transition {*}$args]
+}
+set ::clock_tree_built 1
+read_sdc $::env(SLEW_SDC)
+set_propagated_clock [all_clocks]
+set clock_names [lmap defined [all_clocks] { get_full_name $defined }]
+dict for {name edges} $::limits {
+    if {$name ni $clock_names} { fail "a clock path limit on $name, which is not a clock" }
+}
+
+# parasitics, with every net of the clock network annotated
+if {$parasitics eq "estimate"} {
+    set_wire_rc -signal -layers {Metal2 Metal3}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+    puts "clock slew: $corner $mode parasitics from the placement estimate"
+} else {
+    read_spef $parasitics
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    set bare 0
+    foreach line [split $text "\n"] {
+        if {[string match Found* $line] || [string trim $line] eq ""} continue
+        set pin [get_pins -quiet [string trim $line]]
+        if {$pin ne "" && [llength [get_property $pin clocks]]} { incr bare }
+    }
+    if {$bare} { fail "$bare clock pins have no parasitics" }
+}
+
+# The slew at every pin that a clock reaches (buffer, gate and mux pins, register and macro clock
+# pins), on each edge, against the smallest limit of the clocks there.
+set pins 0
+set judged 0
+set worst 0.0
+set over {}
+foreach pin [get_pins -hierarchical *] {
+    set clocks [lmap defined [get_property $pin clocks] { get_full_name $defined }]
+    if {![llength $clocks]} continue
+    incr pins
+    foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {![string is double -strict $slew]} { fail "no $edge slew at [get_full_name $pin]" }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin "[get_full_name $pin] ($edge)"
+        }
+        set limit {}
+        foreach name $clocks {
+            if {[dict exists $::limits $name $edge]} {
+                set value [dict get $::limits $name $edge]
+                if {$limit eq "" || $value < $limit} { set limit $value }
+            }
+        }
+        if {$limit eq ""} continue
+        incr judged
+        if {$slew > $limit} { lappend over [list $slew $limit [get_full_name $pin] $edge] }
+    }
+}
+if {!$pins} { fail "no pin carries a clock" }
+
+puts [format "clock slew: %s %s %d clock pins, largest slew %.3f ns at %s" $corner $mode $pins $worst $worst_pin]
+if {![dict size $::limits]} {
+    puts "clock slew: $corner $mode the constraints set no clock path slew limit, so no slew is judged"
+    puts "clock slew: $corner $mode pass"
+    exit 0
+}
+dict for {name edges} $::limits {
+    puts [format "clock slew: %s %s limit on %s %s" $corner $mode $name \
+        [join [lmap {edge value} $edges { format "%s %.3f ns" $edge $value }] ", "]]
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 4] {
+    lassign $item slew limit name edge
+    puts [format "clock slew: %s %s %s %s slew %.3f ns over %.3f" $corner $mode $name $edge $slew $limit]
+}
+if {[llength $over]} { fail "$corner $mode [llength $over] of $judged pin edges over their limit" }
+puts "clock slew: $corner $mode $judged pin edges within their limit"
+puts "clock slew: $corner $mode pass"
