@@ -19,6 +19,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/pxc
 RESET_X_RTL ?= $(RTL)
 # the spares that a fix in metal uses, as its plan step lists them (none before release 1.3)
 USED_SPARES ?=
+# the design's top module and lanes, for a derivative (the floorplan check finds the lanes when none is given)
+CHECK_TOP ?= pxc
+CHECK_LANES ?=
 
 # targets of the specification
 CLOCK_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -41,6 +44,13 @@ PLACED_CHECKS := utilization slice slice-names scan-shift reset-x
 define need
 for file in $(1); do test -s $$file || { echo "own checks: no $$file"; exit 1; }; done
 endef
+
+# The benches instantiate pxc. For another top module each runs from a copy in the checks folder whose
+# dut is that module. The copy's function is delimited by braces, since its sed pattern holds an open
+# parenthesis.
+check_bench = $(if $(filter pxc,$(CHECK_TOP)),$(1),$(CHECKS_BUILD)/$(CHECK_TOP)_$(notdir $(1)))
+copy_bench = ${if ${filter pxc,$(CHECK_TOP)},,sed 's/^  pxc dut ($$/  $(CHECK_TOP) dut (/' $(1) > $(call check_bench,$(1)) \
+	&& grep -q '^  $(CHECK_TOP) dut ($$' $(call check_bench,$(1)) || { echo "own checks: no dut in $(1)"; exit 1; }}
 
 # every check on the final layout, each run even when one before it fails
 own-checks:
@@ -133,7 +143,7 @@ utilization:
 	set -e
 	$(call need,$(CHECK_DEF) $(SCAN_LOG) $(USED_SPARES))
 	python3 checks/floorplan_check.py flow/settings.tcl $(CHECK_DEF) --scan-log $(SCAN_LOG) --used-spares "$(USED_SPARES)" \
-	  $(addprefix --override ,$(FLOW_SETTINGS))
+	  $(addprefix --override ,$(FLOW_SETTINGS))$(addprefix --lanes ,$(CHECK_LANES))
 
 slice:
 	set -e
@@ -159,7 +169,8 @@ scan-shift:
 	rm -f $(CHECKS_BUILD)/scan_lengths.txt
 	python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_LOG) --chains $(SCAN_CHAINS) --used-spares "$(USED_SPARES)" \
 	  --plusargs $(CHECKS_BUILD)/scan_lengths.txt
-	$(call NETLIST_SIM,scan_shift_tb,1) $(CHECK_CELL_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+	$(call copy_bench,tests/scan/scan_shift_tb.sv)
+	$(call NETLIST_SIM,scan_shift_tb,1) $(CHECK_CELL_MODELS) $(SCAN_NETLIST) $(call check_bench,tests/scan/scan_shift_tb.sv) \
 	  $$(cat $(CHECKS_BUILD)/scan_lengths.txt) \
 	  > $(CHECKS_BUILD)/scan_shift.log 2>&1 || { grep '^scan shift' $(CHECKS_BUILD)/scan_shift.log; tail -n 5 $(CHECKS_BUILD)/scan_shift.log; exit 1; }
 	grep '^scan shift' $(CHECKS_BUILD)/scan_shift.log
@@ -169,7 +180,8 @@ scan-shift:
 reset-x:
 	set -e
 	mkdir -p $(CHECKS_BUILD)
-	$(call FOUR_STATE_SIM,reset_x_tb,1) $(CHECK_CELL_MODELS) $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv \
+	$(call copy_bench,tests/reset_x/reset_x_tb.sv)
+	$(call FOUR_STATE_SIM,reset_x_tb,1) $(CHECK_CELL_MODELS) $(RESET_X_RTL) $(call check_bench,tests/reset_x/reset_x_tb.sv) \
 	  > $(CHECKS_BUILD)/reset_x.log 2>&1 || { grep '^reset x' $(CHECKS_BUILD)/reset_x.log; tail -n 5 $(CHECKS_BUILD)/reset_x.log; exit 1; }
 	grep '^reset x' $(CHECKS_BUILD)/reset_x.log
 	grep -q '^reset x: pass' $(CHECKS_BUILD)/reset_x.log
@@ -205,9 +217,9 @@ own-checks-bad:
 	done
 	$(CHECK_PYTHON) tests/top_metal2/make_gds.py $$bad || status=1
 	refuse top-metal2 $(CHECK_MAKE) top-metal2 CHECKS_BUILD=$$bad CHECK_GDS=$$bad/strapped.gds
-	sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2545488 1447740 ) ;/' \
-	  -e '0,/^ROW /s/^ROW /ROW ROW_wide CoreSite 2535408 15120 FS DO 1 BY 1 STEP 480 0 ;\nROW /' \
-	  $(BUILD)/detail/pxc.def > $$bad/wide.def || status=1
+	awk '/^DIEAREA \( 0 0 \)/ && !width { width = int($$7 * 11 / 10); print "DIEAREA ( 0 0 ) ( " width " " $$8 " ) ;"; next } \
+	  /^ROW / && width && !row { print "ROW ROW_wide " $$3 " " (width - $$4) " " $$5 " " $$6 " DO 1 BY 1 STEP " $$12 " 0 ;"; row = 1 } \
+	  { print } END { exit !row }' $(BUILD)/detail/pxc.def > $$bad/wide.def || { echo "own checks: the wide die was not made"; status=1; }
 	refuse utilization $(CHECK_MAKE) utilization CHECKS_BUILD=$$bad CHECK_DEF=$$bad/wide.def
 	sed 's/^\(\s*sg13g2_\w* \\g_lane\[1\]\.u_lane\.u_combiner\.stage7_gain\)\(\[6\]\$$_\)/\1_reg\2/' \
 	  $(BUILD)/synth/pxc.v > $$bad/renamed.v || status=1
@@ -229,7 +241,7 @@ own-checks-bad:
 	fi
 	cp $(RESET_X_RTL) $$bad/rtl/
 	sed -i "/entry_beat <= '0;/d" $$bad/rtl/pxc_output.sv
-	if cmp -s rtl/pxc_output.sv $$bad/rtl/pxc_output.sv; then
+	if cmp -s $(filter %pxc_output.sv,$(RESET_X_RTL)) $$bad/rtl/pxc_output.sv; then
 	  echo "own checks: the unreset register was not made"
 	  status=1
 	else
