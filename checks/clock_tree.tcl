@@ -185,7 +185,7 @@ foreach defined [lsort [lmap item [all_clocks] { get_full_name $item }]] {
 set leads {}
 foreach macro $macros {
     set name [get_full_name $macro]
-    if {![regexp {^g_lane\[(\d+)\]\.u_lane\.u_bank(\d(?:_upper)?)\.} $name -> lane bank]} { fail "macro $name has no lane and bank" }
+    if {![regexp {^g_lane\[(\d+)\]\.u_lane\.(?:g_\w+\.)?u_bank(\d(?:_upper)?)\.} $name -> lane bank]} { fail "macro $name has no lane and bank" }
     set times {}
     foreach pin $sinks {
         if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank\\M|write_)" [get_full_name $pin]]} {

@@ -118,7 +118,7 @@ found_macros = []
 for name, master, x, y, orient in components:
     if master != SRAM:
         continue
-    found = re.match(r"g_lane\[(\d)\]\.u_lane\.u_bank(\d)(_upper)?\.", name)
+    found = re.match(r"g_lane\[(\d)\]\.u_lane\.(?:g_\w+\.)?u_bank(\d)(_upper)?\.", name)
     if not found:
         fail(f"macro {name} belongs to no lane")
         continue

@@ -36,7 +36,7 @@ proc report_clock_sinks {clock file} {
             set last [expr {max($last, $middle)}]
             # A two-lane bank has a lower macro (u_bankB) and an upper one (u_bankB_upper), each with its
             # own capture row. The write registers serve every macro of their lane.
-            if {[regexp {^(g_lane\[\d\]\.u_lane)\.u_bank(\d(?:_upper)?)\.u_macro/A_CLK$} $pin -> lane bank]} {
+            if {[regexp {^(g_lane\[\d\]\.u_lane)\.(?:g_\w+\.)?u_bank(\d(?:_upper)?)\.u_macro/A_CLK$} $pin -> lane bank]} {
                 dict set macros $pin [list $lane $bank $middle]
             } elseif {[regexp {^(g_lane\[\d\]\.u_lane)\.capture_bank(\d(?:_upper)?)} $pin -> lane bank]} {
                 dict lappend registers $lane [list $bank $middle]
