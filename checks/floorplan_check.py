@@ -191,6 +191,15 @@ for name, (edge, layer, x, y) in edges.items():
 for name in ("clk_core", "rst_core_n"):
     if name not in edges or edges[name][3] > die[1] + 0.1 * height:
         fail(f"pin {name} is not at the south end of the west edge")
+# the register port above the west end column, where the register logic stands
+if macros:
+    west_end = min(x for x, y, orient in macros.values())
+    astray = sorted(name for name, (edge, layer, x, y) in edges.items()
+                    if re.match(r"reg_|clk_reg$|rst_reg_n$", name) and x > west_end)
+    for name in astray[:5]:
+        fail(f"pin {name} at x {edges[name][2]:.2f} um is east of the west end column ({west_end:.2f} um)")
+    if len(astray) > 5:
+        fail(f"{len(astray)} register port pins are east of the west end column")
 signal_pins = [n for n in edges if n not in ("VDD", "VSS")]
 note(f"{len(signal_pins)} signal pins checked by edge")
 

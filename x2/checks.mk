@@ -25,7 +25,7 @@ x2-own-checks-bad: x2-detail x2-final
 	exit $$status
 
 # The floorplan check must refuse the placed layout with lane 0's two bank 0 macros exchanged, as if the
-# macro select picked the wrong row.
+# macro select picked the wrong row, and with the register port's reg_we moved to the middle of the north edge.
 x2-floorplan-bad: x2-detail
 	set -e
 	mkdir -p $(X2_BAD)
@@ -33,16 +33,22 @@ x2-floorplan-bad: x2-detail
 	  -e 's/^\(    - \)g_lane\\\[0\\\]\.u_lane\.g_upper\.u_bank0_upper\.u_macro RM_/\1g_lane\\[0\\].u_lane.u_bank0.u_macro RM_/' \
 	  -e 's/^\(    - \)exchanged RM_/\1g_lane\\[0\\].u_lane.g_upper.u_bank0_upper.u_macro RM_/' \
 	  $(X2)/detail/pxc.def > $(X2_BAD)/exchanged.def
+	awk '/^DIEAREA / { middle = int($$7 / 2) } /^    - reg_we / { pin = 1 } \
+	  pin && /\+ PLACED \( / { $$4 = middle; pin = 0; moved = 1 } { print } END { exit !moved }' \
+	  $(X2)/detail/pxc.def > $(X2_BAD)/register_pin.def
 	if [ $$(diff $(X2)/detail/pxc.def $(X2_BAD)/exchanged.def | grep -c '^[<>] .* RM_IHPSG13') -ne 4 ]; then
 	  echo "floorplan check: the exchanged macros were not made"
 	  exit 1
 	fi
-	if python3 checks/floorplan_check.py flow/settings.tcl $(X2_BAD)/exchanged.def --override $(X2_SETTINGS) \
-	  > $(X2_BAD)/floorplan.log 2>&1; then
-	  echo "floorplan check: passed lane 0 with its bank 0 macros exchanged"
-	  exit 1
-	fi
-	grep FAIL $(X2_BAD)/floorplan.log
-	grep -q 'FAIL row 0 bank 0 faces south' $(X2_BAD)/floorplan.log
-	grep -q 'FAIL row 1 bank 0 faces north' $(X2_BAD)/floorplan.log
-	echo "floorplan check: refused lane 0 with its bank 0 macros exchanged"
+	for case in exchanged register_pin; do
+	  if python3 checks/floorplan_check.py flow/settings.tcl $(X2_BAD)/$$case.def --override $(X2_SETTINGS) \
+	    > $(X2_BAD)/floorplan_$$case.log 2>&1; then
+	    echo "floorplan check: passed the $$case case"
+	    exit 1
+	  fi
+	  grep FAIL $(X2_BAD)/floorplan_$$case.log
+	done
+	grep -q 'FAIL row 0 bank 0 faces south' $(X2_BAD)/floorplan_exchanged.log
+	grep -q 'FAIL row 1 bank 0 faces north' $(X2_BAD)/floorplan_exchanged.log
+	grep -q 'FAIL pin reg_we at x .* is east of the west end column' $(X2_BAD)/floorplan_register_pin.log
+	echo "floorplan check: refused lane 0 with its bank 0 macros exchanged and reg_we east of the west end column"
