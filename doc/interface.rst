@@ -297,8 +297,8 @@ Item                         ``pxc``                                            
 ``ID``                       0x50584304                                            0x50584302
 beats accepted               one a cycle                                           at most one every other cycle
 ``pix_ready``                low for one cycle after a phase wait                  low in the cycle after every
-                                                                                   accepted beat, and for one more
-                                                                                   cycle after a phase wait
+                                                                                   processed beat, and for one
+                                                                                   more cycle after a phase wait
 latency, no back-pressure    11 cycles, 12 after a phase wait                      12 cycles, 13 after a phase wait
 frame time at 120 MHz        1,024 cycles (8.53 us)                                2,048 cycles (17.07 us)
 result beats in a stream     one a cycle                                           one every other cycle
@@ -310,6 +310,7 @@ right neighbor if it comes up to two cycles later than that. The calibration acc
 1,024 edges and the acknowledge timing are those of ``pxc``. The resets and their minimum length are those of
 ``pxc``. The block takes a beat offered in the first cycle after ``rst_core_n`` rises as ``pxc`` does.
 
+A discarded beat (see Markers) issues no halves, so ``pix_ready`` can be high in the cycle after it.
 After back-pressure ends, the result beats held in the skid buffer leave one a cycle, as in ``pxc``. A beat is
 issued in two halves, and the two halves of one beat always take the same values of ``THRESH``, ``GUARD``,
 ``DARK_MAX`` and ``CONTROL.PEDESTAL_HOLD``, so the rule of section Register map for a change while beats are in
