@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/equivalence.sh NETLIST STAGES OUT RTL...
+# usage: [EQUIVALENCE_TOP=TOP] tools/equivalence.sh NETLIST STAGES OUT RTL...
 # Proves the layout netlist, scan stitched, equal to the RTL in functional mode. eqcheck refuses
 # inputs in its working folder and paths through links, so it runs in the real output folder with
 # its inputs one folder below.
@@ -9,13 +9,14 @@ shift 3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+top=${EQUIVALENCE_TOP:-pxc}
 
 rm -rf "$out"
 mkdir -p "$out/in"
 real=$(realpath "$out")
 
 # reference from the RTL, without the scan outputs that only the layout drives
-gatesyn ref --top pxc --lib "$cells" --lib "$sram" --remove-port scan_out --threads 8 \
+gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --threads 8 \
     -o "$real/in/ref.v" "$@" > "$real/ref.log" 2>&1
 
 # the layout netlist with its scan outputs made inner wires
@@ -32,8 +33,8 @@ cat > "$real/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'pxc'
-verilog_design2_top: 'pxc'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: ['$cells', '$sram']
 mode: replace
 golden_x: free

@@ -20,8 +20,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_slang -top pxc {*}$sources
-link_design pxc
+# top module of the design file, pxc unless a derivative names its own
+set top [expr {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne "" ? $::env(SYNTH_TOP) : "pxc"}]
+read_slang -top $top {*}$sources
+link_design $top
 # a speed grade gives its core period, which the constraints take in place of their own
 if {[info exists ::env(CORE_PERIOD)]} {
     set core_period $::env(CORE_PERIOD)

@@ -4,10 +4,12 @@ SYNTH_MAPPING ?= balanced
 # instances built for speed inside a balanced design, and the time that their paths give up for it
 SYNTH_SPEED_INSTANCES ?=
 SYNTH_SPEED_MARGIN ?=
+# top module, from the design file of the build (flow/flow.mk)
+SYNTH_TOP = $(FLOW_TOP)
 SYNTHESIS = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_SPEED_INSTANCES='$(SYNTH_SPEED_INSTANCES)' \
-	SYNTH_SPEED_MARGIN=$(SYNTH_SPEED_MARGIN) gatesyn tools/synth.tcl
+	SYNTH_SPEED_MARGIN=$(SYNTH_SPEED_MARGIN) SYNTH_TOP=$(SYNTH_TOP) gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
-EQUIVALENCE := tools/equivalence.sh
+EQUIVALENCE = EQUIVALENCE_TOP=$(SYNTH_TOP) tools/equivalence.sh
 RTL_EQUIVALENCE := tools/rtl_equivalence.sh
 LOG_CHECK := tools/check_log.sh
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -threads 8
