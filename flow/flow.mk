@@ -5,6 +5,8 @@ SLICE_REGISTERS ?= flow/slice/registers.txt
 FLOORPLAN_FILES ?=
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# top module of the build, pxc for the releases and pxc_x2 for the derivative
+export FLOW_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["top"])')
 LAYOUT_SETTINGS := flow/settings.tcl constraints/pxc_func.sdc $(FLOW_SETTINGS)
 ifneq ($(FLOW_SETTINGS),)
 export FLOW_BUILD := $(BUILD)
@@ -161,7 +163,7 @@ $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def $(BUILD)/final/pxc.v $(BUILD)/fina
 		$(BUILD)/final/inputs.sha256
 	$(call layout_stage,final)
 	$(KLAYOUT) -r flow/gds.py -rd def_file=$(BUILD)/final/pxc.def -rd gds_file=$(BUILD)/final/pxc.gds \
-		-rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" -rd layer_map=$(LAYER_MAP) -rd top=pxc \
+		-rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)" -rd layer_map=$(LAYER_MAP) -rd top=$(FLOW_TOP) \
 		> $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	tail -1 $(BUILD)/final/gds.log
 	PICTURE_DEF=$(BUILD)/final/pxc.def PICTURE_PNG=$(BUILD)/final/pxc.png \

@@ -181,7 +181,7 @@ dict for {key entries} $groups {
 
 # the new abstract must read back with every signal pin's value
 read_lef $abstract_out
-set master [[ord::get_db] findMaster pxc]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} { error "pin antenna: $abstract_out gives no block" }
 set bare 0
 foreach mterm [$master getMTerms] {

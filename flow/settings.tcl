@@ -16,7 +16,8 @@ set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m4
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
 
 # design
-set top pxc
+# top module from the build's design file (flow/flow.mk)
+set top [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "pxc"}]
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 set netlist $build/synth/pxc.v
 set sdc constraints/pxc_func.sdc
