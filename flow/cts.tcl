@@ -32,12 +32,13 @@ foreach inst [$block getInsts] {
 # own after it.
 set sram_insts {}
 set sram_gate_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    regexp {g_lane\[(\d)\]\.u_lane\.u_bank(\d)\.} [string map {\\ {}} [$inst getName]] -> lane bank
+set sram_macros {}
+foreach {key place} [sram_places] {
+    lassign $place inst lane bank suffix
     set iterm [$inst findITerm A_CLK]
-    dict set sram_insts [list $lane $bank] $inst
-    dict set sram_gate_nets [list $lane $bank] [$iterm getNet]
+    dict set sram_insts $key $inst
+    dict set sram_gate_nets $key [$iterm getNet]
+    dict set sram_macros $key [list $lane $bank $suffix]
     $iterm disconnect
 }
 
@@ -49,8 +50,8 @@ buffer_ports -inputs -outputs
 # corners are kept free.
 set dbu [$block getDbUnitsPerMicron]
 lassign $corner_keepout keepout_x keepout_y
-foreach {lane edge} {1 yMin 2 yMax} {
-    set box [[dict get $sram_insts [list $lane 0]] getBBox]
+foreach {row edge} {1 yMin 2 yMax} {
+    set box [[dict get $sram_insts [list $row 0]] getBBox]
     set x [expr {double([$box xMin]) / $dbu}]
     set y [expr {double([$box $edge]) / $dbu}]
     create_blockage -region [list [expr {$x - $keepout_x}] [expr {$y - $keepout_y / 2.0}] $x [expr {$y + $keepout_y / 2.0}]]

@@ -37,20 +37,30 @@ set core_area [expr {($planned_area + $macro_area) / $utilization}]
 # A die of width aspect * height, with the margins all round, holds the core area. The margins
 # are whole sites in x and whole rows in y.
 lassign $core_margin margin_x margin_y
-set a $aspect
-set b [expr {-2.0 * ($margin_y * $aspect + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set site_master [$scan_master getSite]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set rows [expr {int(ceil(($die_height - 2.0 * $margin_y) / $row_height))}]
-set sites [expr {int(ceil(($aspect * $die_height - 2.0 * $margin_x) / $site_width))}]
+proc core_for {core_area} {
+    set a $::aspect
+    set b [expr {-2.0 * ($::margin_y * $::aspect + $::margin_x)}]
+    set c [expr {4.0 * $::margin_x * $::margin_y - $core_area}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set rows [expr {int(ceil(($die_height - 2.0 * $::margin_y) / $::row_height))}]
+    set sites [expr {int(ceil(($::aspect * $die_height - 2.0 * $::margin_x) / $::site_width))}]
+    list $sites $rows
+}
+lassign [core_for $core_area] sites rows
 puts "floorplan: this netlist's own estimate is a core of $sites sites by $rows rows"
 
 # The outline was fixed at RTL freeze, so another netlist of the same RTL keeps it and the estimate
-# above is only reported.
-lassign $frozen_core sites rows
+# above is only reported. Before a freeze a trial cell area can set it instead.
+if {[llength $frozen_core]} {
+    lassign $frozen_core sites rows
+} elseif {$trial_cell_area ne ""} {
+    lassign [core_for [expr {($trial_cell_area + $macro_area) / $utilization}]] sites rows
+    puts [format "floorplan: trial outline for %.0f um2 of cells, a core of %d sites by %d rows" \
+        $trial_cell_area $sites $rows]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
@@ -73,22 +83,14 @@ make_tracks TopMetal1
 set_routing_layers -signal $signal_layers
 
 # macros
-# Lane l owns macro row l, with bank 0 in the west and bank 1 in the east. Rows 0 and 2 are
-# mirrored so that their pins face north, rows 1 and 3 face south, and rows 1 and 2 stand back
+# Each macro takes its row from sram_rows, bank 0 in the west and bank 1 in the east. Rows 0 and 2
+# are mirrored so that their pins face north, rows 1 and 3 face south, and rows 1 and 2 stand back
 # to back in the middle. Each row pair is centred, so the lane bands run past both ends.
-set sram_width 0.0
-set sram_height 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set sram_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-    set sram_height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {g_lane\[(\d)\]\.u_lane\.u_bank(\d)\.} $name -> lane bank]} {
-        error "floorplan: SRAM $name belongs to no lane and bank"
-    }
-    set srams($lane,$bank) $inst
+foreach {key place} [sram_places] {
+    set srams([join $key ,]) [lindex $place 0]
 }
-if {[array size srams] != 8} { error "floorplan: found [array size srams] SRAMs, not eight" }
+set sram_width [expr {double([[$srams(0,0) getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[$srams(0,0) getMaster] getHeight]) / $dbu}]
 
 proc snap {value step} { expr {round($value / $step) * $step} }
 set pair_width [expr {2.0 * $sram_width + $seam_width}]
@@ -102,10 +104,10 @@ set row_y(3) [expr {floor(($margin_y + $core_height - $sram_height) / $track_y_p
 array set row_orient {0 MX 1 R0 2 MX 3 R0}
 array set row_pins_north {0 1 1 0 2 1 3 0}
 foreach key [lsort [array names srams]] {
-    lassign [split $key ,] lane bank
+    lassign [split $key ,] row bank
     set x [expr {$bank == 0 ? $west_x : $east_x}]
-    place_macro -macro_name [$srams($key) getName] -location [list $x $row_y($lane)] \
-        -orientation $row_orient($lane) -exact
+    place_macro -macro_name [$srams($key) getName] -location [list $x $row_y($row)] \
+        -orientation $row_orient($row) -exact
 }
 
 # halos
@@ -114,11 +116,11 @@ foreach key [lsort [array names srams]] {
 # seams between the banks are blocked as well.
 cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
 foreach key [lsort [array names srams]] {
-    lassign [split $key ,] lane bank
+    lassign [split $key ,] row bank
     set box [$srams($key) getBBox]
     set left [expr {double([$box xMin]) / $dbu - $side_halo}]
     set right [expr {double([$box xMax]) / $dbu + $side_halo}]
-    if {$row_pins_north($lane)} {
+    if {$row_pins_north($row)} {
         set bottom [expr {double([$box yMax]) / $dbu}]
         set upper [expr {$bottom + $pin_halo}]
     } else {
@@ -127,9 +129,9 @@ foreach key [lsort [array names srams]] {
     }
     create_blockage -region [list $left $bottom $right $upper]
 }
-foreach lane {0 1 2 3} {
-    set west [$srams($lane,0) getBBox]
-    set east [$srams($lane,1) getBBox]
+foreach row {0 1 2 3} {
+    set west [$srams($row,0) getBBox]
+    set east [$srams($row,1) getBBox]
     create_blockage -region [list [expr {double([$west xMax]) / $dbu}] [expr {double([$west yMin]) / $dbu}] \
         [expr {double([$east xMin]) / $dbu}] [expr {double([$west yMax]) / $dbu}]]
 }

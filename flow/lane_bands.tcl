@@ -2,16 +2,21 @@
 # to them would cross at the seam. Such a cell goes back into its own band, at the height of its
 # neighbours there; detailed placement makes room for it.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    regexp {g_lane\[(\d)\]} [string map {\\ {}} [$inst getName]] -> lane
-    set row_box($lane) [$inst getBBox]
+
+# band A between macro rows 0 and 1, band B between rows 2 and 3, each lane in the band of its rows
+# (lane_band of flow/regions.tcl)
+foreach {key place} [sram_places] {
+    set row_box([lindex $key 0]) [[lindex $place 0] getBBox]
 }
 set pin_space [expr {int($pin_halo * [$block getDbUnitsPerMicron])}]
-set band_range(0) [list [expr {[$row_box(0) yMax] + $pin_space}] [expr {[$row_box(1) yMin] - $pin_space}]]
-set band_range(1) $band_range(0)
-set band_range(2) [list [expr {[$row_box(2) yMax] + $pin_space}] [expr {[$row_box(3) yMin] - $pin_space}]]
-set band_range(3) $band_range(2)
+foreach band {0 1} {
+    set south $row_box([expr {2 * $band}])
+    set north $row_box([expr {2 * $band + 1}])
+    set band_span($band) [list [expr {[$south yMax] + $pin_space}] [expr {[$north yMin] - $pin_space}]]
+}
+foreach lane [array names lane_band] {
+    set band_range($lane) $band_span($lane_band($lane))
+}
 
 set returned 0
 foreach inst [$block getInsts] {

@@ -45,6 +45,11 @@ proc lanes_of {inst} {
 }
 set lanes_memo {}
 
+# band of each lane, 0 for macro rows 0 and 1 and 1 for rows 2 and 3
+foreach {key place} [sram_places] {
+    set lane_band([lindex $place 1]) [expr {[lindex $key 0] / 2}]
+}
+
 # The input, control and register logic stands at the west end and the output at the east end.
 # So do the gates ahead of those registers that merge lanes of both bands, such as the calibration
 # read data, whose shortest way would otherwise cross between the bands at the seam.
@@ -72,7 +77,7 @@ foreach inst [$block getInsts] {
             set gate [$driver getInst]
             if {[is_register $gate] || [[$gate getMaster] isBlock] || [$gate getGroup] ne "NULL"} continue
             set lanes [lanes_of $gate]
-            if {[lsearch -regexp $lanes {^[01]$}] < 0 || [lsearch -regexp $lanes {^[23]$}] < 0} continue
+            if {[llength [lsort -unique [lmap lane $lanes {set lane_band($lane)}]]] < 2} continue
             $group addInst $gate
             incr count([$group getName])
             lappend pending $gate

@@ -30,6 +30,13 @@ set aspect 1.6
 set core_margin {10.08 11.34}
 # outline fixed at RTL freeze: a core of 4779 sites by 377 rows, a die of 2314.08 x 1447.74 um
 set frozen_core {4779 377}
+# Before a freeze the outline comes from this cell area in um2 (after scan and repair) with the
+# macros at the utilization above; empty, it comes from the netlist's own area.
+set trial_cell_area {}
+# SRAM rows from south to north, as lane, half and row. A lane's lower macros are u_bank0 and u_bank1,
+# its upper ones u_bank0_upper and u_bank1_upper. Bank 0 stands in the west and bank 1 in the east,
+# rows 0 and 1 face band A and rows 2 and 3 band B.
+set sram_rows {0 lower 0 1 lower 1 2 lower 2 3 lower 3}
 set pin_halo 40.0
 set side_halo 10.0
 # Routes between the two lane bands cross the middle macro rows only at the seam between the banks
@@ -155,6 +162,28 @@ proc extract_for_timing {folder} {
         }
         if {!$scaled} { error "extraction: scene $name has no capacitance factor" }
     }
+}
+
+# the SRAMs as a dictionary from row and column to instance, lane, bank and name suffix
+proc sram_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^g_lane\[(\d)\]\.u_lane\.u_bank(\d)(_upper)?\.} $name -> lane bank suffix]} {
+            error "srams: $name belongs to no lane and bank"
+        }
+        set half [expr {$suffix eq "" ? "lower" : "upper"}]
+        set row ""
+        foreach {row_lane row_half index} $::sram_rows {
+            if {$row_lane == $lane && $row_half eq $half} { set row $index }
+        }
+        if {$row eq ""} { error "srams: $name has no row in sram_rows" }
+        if {[dict exists $places [list $row $bank]]} { error "srams: two SRAMs for row $row bank $bank" }
+        dict set places [list $row $bank] [list $inst $lane $bank $suffix]
+    }
+    if {[dict size $places] != 8} { error "srams: found [dict size $places] SRAMs, not eight" }
+    return [lsort -stride 2 -index 0 $places]
 }
 
 proc read_libraries {} {

@@ -39,16 +39,16 @@ set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set scene slow
 
 foreach key [lsort [dict keys $sram_gate_nets]] {
-    lassign $key lane bank
+    lassign [dict get $sram_macros $key] lane bank suffix
     set sram [dict get $sram_insts $key]
     set root [dict get $sram_gate_nets $key]
     set sram_pin [string map {\\ {}} [$sram getName]]/A_CLK
 
-    # mean arrival at the capture registers of the bank and the lane's write registers
+    # mean arrival at the capture registers of the macro and the lane's write registers
     set times {}
     foreach pin [all_registers -clock clk_core -clock_pins] {
         set name [get_full_name $pin]
-        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank|write_)" $name]} {
+        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank$suffix\\\[|write_)" $name]} {
             lappend times [middle_arrival $name $scene]
         }
     }
@@ -65,7 +65,7 @@ foreach key [lsort [dict keys $sram_gate_nets]] {
     } else {
         set y [expr {[$sram_box yMin] - int(($pin_halo + 5.0) * $dbu)}]
     }
-    set name "sram_clock_${lane}_${bank}"
+    set name "sram_clock_${lane}_${bank}${suffix}"
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -101,11 +101,13 @@ proc pin_x {iterm} {
     expr {([$box xMin] + [$box xMax]) / 2}
 }
 
-# lane geometry from the SRAMs
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    regexp {g_lane\[(\d)\]\.u_lane\.u_bank(\d)\.} [string map {\\ {}} [$inst getName]] -> lane bank
-    set srams($lane,$bank) $inst
+# lane geometry from the SRAMs, with each lane's macro rows
+set lane_rows {}
+foreach {key place} [sram_places] {
+    lassign $key row bank
+    lassign $place inst lane bank suffix
+    set srams($row,$bank) $inst
+    if {$bank == 0} { dict lappend lane_rows $lane [list $row $suffix] }
 }
 set seam [expr {([[$srams(0,0) getBBox] xMax] + [[$srams(0,1) getBBox] xMin]) / 2}]
 set stage_first [expr {[[$srams(0,0) getBBox] xMin] + [dbu 60.0]}]
@@ -113,33 +115,44 @@ set stage_last [expr {[[$srams(0,1) getBBox] xMax] + [dbu 200.0]}]
 set column_rows 20
 set column_pitch [dbu 22.0]
 
-foreach lane {0 1 2 3} {
-    # capture and write rows beyond the pin halo, stage columns beyond them
-    set box [$srams($lane,0) getBBox]
-    set pin_y [[[$srams($lane,0) findITerm {A_DOUT[0]}] getBBox] yMin]
-    if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
-        set step 1
-        set first [expr {int(ceil(double([$box yMax] + [dbu $pin_halo] - $core_bottom) / $row_height))}]
-    } else {
-        set step -1
-        set first [expr {int(floor(double([$box yMin] - [dbu $pin_halo] - $core_bottom) / $row_height)) - 1}]
-    }
-
-    # capture registers in pin order, even bits nearest the macro
-    foreach bank {0 1} {
-        set rows [list {} {}]
-        foreach name [dict get $listed [list $lane capture$bank]] {
-            set inst [dict get $flops $name]
-            set driver [[[$inst findITerm D] getNet] getFirstOutput]
-            if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
-                error "slice: $name is not driven by a macro output"
-            }
-            regexp {\[(\d+)\]$} $name -> bit
-            lset rows [expr {$bit % 2}] end+1 [list $inst [pin_x $driver]]
+# Capture rows stand beyond the pin halo of each macro row of the lane, and the write row and the stage
+# columns beyond those of its southmost row. A lane with upper macros has them across its band.
+foreach lane [lsort -integer [dict keys $lane_rows]] {
+    set write_first ""
+    foreach item [lsort -integer -index 0 [dict get $lane_rows $lane]] {
+        lassign $item macro_row suffix
+        set box [$srams($macro_row,0) getBBox]
+        set pin_y [[[$srams($macro_row,0) findITerm {A_DOUT[0]}] getBBox] yMin]
+        if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+            set step 1
+            set first [expr {int(ceil(double([$box yMax] + [dbu $pin_halo] - $core_bottom) / $row_height))}]
+        } else {
+            set step -1
+            set first [expr {int(floor(double([$box yMin] - [dbu $pin_halo] - $core_bottom) / $row_height)) - 1}]
         }
-        place_row $first [lindex $rows 0]
-        place_row [expr {$first + $step}] [lindex $rows 1]
+
+        # capture registers in pin order, even bits nearest the macro
+        foreach bank {0 1} {
+            set rows [list {} {}]
+            foreach name [dict get $listed [list $lane capture$bank$suffix]] {
+                set inst [dict get $flops $name]
+                set driver [[[$inst findITerm D] getNet] getFirstOutput]
+                if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+                    error "slice: $name is not driven by a macro output"
+                }
+                regexp {\[(\d+)\]$} $name -> bit
+                lset rows [expr {$bit % 2}] end+1 [list $inst [pin_x $driver]]
+            }
+            place_row $first [lindex $rows 0]
+            place_row [expr {$first + $step}] [lindex $rows 1]
+        }
+        if {$write_first eq ""} {
+            set write_first $first
+            set write_step $step
+        }
     }
+    set first $write_first
+    set step $write_step
 
     # write registers at the middle of the pins they reach on both banks
     set wanted {}
