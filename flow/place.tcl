@@ -31,6 +31,13 @@ if {[llength $fanout_trees]} {
 estimate_parasitics -placement
 repair_design -case_ports
 
+# setup repair on the placement estimate, where the settings ask for it, so that the placed timing
+# judges the design rather than the repair still to come
+if {$place_repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin
+    puts [format "place: setup repaired, worst slack %.3f ns, tns %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+}
+
 # spare clusters, where the settings plan them
 if {[llength $spare_clusters]} { source flow/spares.tcl }
 global_connect

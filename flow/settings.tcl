@@ -67,6 +67,9 @@ set macro_stripe_pitch 20.0
 
 # placement
 set place_density 0.62
+# 1 repairs setup in the placement stage as well as design rules; the 1.x releases and 2.0 repair
+# setup from the clock tree stage on
+set place_repair_setup 0
 # Planned buffer trees, none in the 1.x releases. Each is {name net buffers options}: the net is a port or
 # REGISTER/PIN, buffers go from the leaves up, and the options are fanout (8 unless given) and root, a
 # buffer beside the driver. With through, loads and inverter, the tree is built on the first gate within
