@@ -173,7 +173,7 @@ proc sram_places {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $::sram_master} continue
         set name [string map {\\ {}} [$inst getName]]
-        if {![regexp {^g_lane\[(\d)\]\.u_lane\.u_bank(\d)(_upper)?\.} $name -> lane bank suffix]} {
+        if {![regexp {^g_lane\[(\d)\]\.u_lane\.(?:g_\w+\.)?u_bank(\d)(_upper)?\.} $name -> lane bank suffix]} {
             error "srams: $name belongs to no lane and bank"
         }
         set half [expr {$suffix eq "" ? "lower" : "upper"}]
