@@ -1,6 +1,6 @@
 """Plans the spare clusters of the speed grade on its global placement.
 
-usage: spare_clusters.py PLACED.def REACH_UM SPREAD_UM LEF...
+usage: spare_clusters.py [--lane-span] PLACED.def REACH_UM SPREAD_UM LEF...
 
 Every register must lie within REACH_UM of a spare of each type, and a cluster's spares lie up to
 SPREAD_UM from its centre, so a register is planned within REACH_UM - SPREAD_UM of a centre. Centres
@@ -11,7 +11,9 @@ east or north end of each). A centre goes only where the four rows of its cluste
 every placement blockage and clear of the slice registers, which
 placement has locked. The track positions are moved in steps of 5 um
 while the count falls. It prints the table for the grade's settings; spares already in the DEF are
-ignored, and eco/change2/reach.py judges the layout.
+ignored, and eco/change2/reach.py judges the layout. With --lane-span each lane's track starts midway
+between its lowest and highest register, for lanes with capture rows on both sides of their band, whose
+stage columns leave no free centre at their own mean height.
 """
 import os
 import re
@@ -167,7 +169,7 @@ def cover(registers, tracks, spans, limit, site):
     return centres
 
 
-def main(def_path, reach, spread, *lef_paths):
+def main(def_path, reach, spread, *lef_paths, lane_span=False):
     rows, blockages, registers, macros, height = read_layout(def_path, lef_paths)
     limit = float(reach) - float(spread)
     site = Site(rows, blockages, registers, height)
@@ -178,7 +180,11 @@ def main(def_path, reach, spread, *lef_paths):
     tracks, spans = {}, {}
     lanes = sorted({group(name)[0] for name, x, y, fixed in registers} - {None})
     for lane in lanes:
-        ys = [y for name, x, y, fixed in registers if group(name)[0] == lane and group(name)[1] in ("entry", "resolver", "combiner")]
+        if lane_span:
+            ys = [y for name, x, y, fixed in registers if group(name)[0] == lane]
+            ys = [min(ys), max(ys)]
+        else:
+            ys = [y for name, x, y, fixed in registers if group(name)[0] == lane and group(name)[1] in ("entry", "resolver", "combiner")]
         tracks[f"lane{lane}"] = ("x", round(sum(ys) / len(ys) / STEP) * STEP)
         spans[f"lane{lane}"] = (west, float("inf"))
     for key, side in (("west", [x for name, x, y, fixed in registers if x < west]),
@@ -231,6 +237,9 @@ def main(def_path, reach, spread, *lef_paths):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 5:
+    arguments = sys.argv[1:]
+    lane_span = "--lane-span" in arguments
+    arguments = [argument for argument in arguments if argument != "--lane-span"]
+    if len(arguments) < 4:
         sys.exit(__doc__)
-    main(*sys.argv[1:])
+    main(*arguments, lane_span=lane_span)
