@@ -11,3 +11,44 @@ X2_STAGES := synth slice-list floorplan place detail equivalence place-report fl
 
 $(addprefix x2-,$(X2_STAGES)): x2-%: $(X2)/design.json
 	$(X2_MAKE) $*
+
+# Spare cells, placed by flow/spares.tcl from the cluster table of x2/settings.tcl. The reach follows from the
+# derivative's budget for a fix's wire (floorplan document, section Derivative x2). Each lane has capture rows
+# on both sides of its band, so the plan starts each lane's string midway across them.
+X2_REACH_UM := 215
+X2_SPARE_SPREAD_UM := 18
+X2_REACH_DEF ?= $(firstword $(wildcard $(X2)/final/pxc.def) $(X2)/detail/pxc.def)
+X2_REACH_BAD_CLUSTER := lane0combiner1
+
+.PHONY: x2-spare-plan x2-reach x2-reach-bad
+
+# the cluster table, made anew from the derivative's global placement
+x2-spare-plan: $(X2)/place/pxc.def
+	python3 grade133/spare_clusters.py --lane-span $< $(X2_REACH_UM) $(X2_SPARE_SPREAD_UM) $(CELL_LEF) \
+	  $(GRADE133_SRAM_LEF)
+
+# every register within reach of each cell type of the mix
+x2-reach:
+	$(call need,$(X2_REACH_DEF))
+	echo "reach: $(X2_REACH_DEF)"
+	python3 eco/change2/reach.py $(X2_REACH_DEF) $(CELL_LEF) $(X2_REACH_UM) $(SPARE_MIX)
+
+# the same check must refuse the layout with one cluster taken out
+x2-reach-bad:
+	set -e
+	$(call need,$(X2_REACH_DEF))
+	bad=$(X2)/bad
+	mkdir -p $$bad
+	grep -v '^ *- spare_$(X2_REACH_BAD_CLUSTER)_' $(X2_REACH_DEF) > $$bad/no_cluster.def
+	if cmp -s $(X2_REACH_DEF) $$bad/no_cluster.def; then
+	  echo "reach: cluster $(X2_REACH_BAD_CLUSTER) is not in $(X2_REACH_DEF)"
+	  exit 1
+	fi
+	if python3 eco/change2/reach.py $$bad/no_cluster.def $(CELL_LEF) $(X2_REACH_UM) $(SPARE_MIX) \
+		> $$bad/reach.log 2>&1; then
+	  cat $$bad/reach.log
+	  echo "reach: passed a layout without cluster $(X2_REACH_BAD_CLUSTER)"
+	  exit 1
+	fi
+	grep FAIL $$bad/reach.log | head -3
+	echo "reach: refused the layout without cluster $(X2_REACH_BAD_CLUSTER)"
