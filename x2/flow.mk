@@ -52,3 +52,9 @@ x2-reach-bad:
 	fi
 	grep FAIL $$bad/reach.log | head -3
 	echo "reach: refused the layout without cluster $(X2_REACH_BAD_CLUSTER)"
+
+# The grid's feed points for the IR-drop check, made anew from the derivative's final layout. They follow the
+# outline and the TopMetal1 stripes alone, so a new netlist in the same outline keeps them.
+.PHONY: x2-power-sources
+x2-power-sources: $(X2)/final/pxc.def
+	python3 signoff/power_sources.py $< signoff/pxc_x2.power.toml
