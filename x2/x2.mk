@@ -59,4 +59,5 @@ x2-general-equivalence-bad: $(X2)/general-synth/pxc.v $(CHANGE1)/design.json
 	fi
 	tail -n 2 $(X2)/bad/general-equivalence.log
 	grep -q '^rtl equivalence: the netlist differs from the second RTL' $(X2)/bad/general-equivalence.log
+
 include x2/flow.mk
