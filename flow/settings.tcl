@@ -94,6 +94,8 @@ set sram_clock_lead 0.2
 set clock_max_skew 0.25
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_buffer sg13g2_buf_8
+# 1 gives the lower and upper macro of a lane's bank one SRAM clock buffer, midway between their clock pins
+set sram_clock_pairs 0
 # a buffer cell that moves a memory gate's registers later when no tap gives the lead; empty for none
 set sram_register_delay {}
 # 1 buffers the nets of ports under case analysis (scan_en) again after the lane gates move

@@ -38,41 +38,58 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set scene slow
 
+# Each macro has a buffer of its own, or with sram_clock_pairs the lower and upper macro of a lane's bank
+# share one midway between their pins.
+set groups {}
 foreach key [lsort [dict keys $sram_gate_nets]] {
     lassign [dict get $sram_macros $key] lane bank suffix
-    set sram [dict get $sram_insts $key]
-    set root [dict get $sram_gate_nets $key]
-    set sram_pin [string map {\\ {}} [$sram getName]]/A_CLK
+    dict lappend groups [expr {$sram_clock_pairs ? [list $lane $bank] : $key}] $key
+}
 
-    # mean arrival at the capture registers of the macro and the lane's write registers
+dict for {group keys} $groups {
+    lassign [dict get $sram_macros [lindex $keys 0]] lane bank suffix
+    set root [dict get $sram_gate_nets [lindex $keys 0]]
+    set sram_pins [lmap key $keys {string cat [string map {\\ {}} [[dict get $sram_insts $key] getName]] /A_CLK}]
+    set sram_pin [lindex $sram_pins 0]
+    set captures [join [lmap key $keys {string cat capture_bank $bank [lindex [dict get $sram_macros $key] 2]}] |]
+
+    # mean arrival at the capture registers of the macros and the lane's write registers
     set times {}
     foreach pin [all_registers -clock clk_core -clock_pins] {
         set name [get_full_name $pin]
-        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(capture_bank$bank$suffix\\\[|write_)" $name]} {
+        if {[regexp "^g_lane\\\[$lane\\\]\\.u_lane\\.(($captures)\\\[|write_)" $name]} {
             lappend times [middle_arrival $name $scene]
         }
     }
     if {![llength $times]} { error "sram clock: lane $lane has no capture or write registers" }
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
 
-    # buffer in the first row beyond the pin halo, over the clock pin
-    set clock_iterm [$sram findITerm A_CLK]
-    set pin_box [$clock_iterm getBBox]
-    set sram_box [$sram getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {[$pin_box yMin] > ([$sram_box yMin] + [$sram_box yMax]) / 2} {
-        set y [expr {[$sram_box yMax] + int(($pin_halo + 1.0) * $dbu)}]
+    # buffer in the first row beyond the pin halo, over the clock pin, or midway between a pair's pins
+    set clock_iterms [lmap key $keys {[dict get $sram_insts $key] findITerm A_CLK}]
+    if {[llength $keys] == 1} {
+        set sram [dict get $sram_insts [lindex $keys 0]]
+        set pin_box [[lindex $clock_iterms 0] getBBox]
+        set sram_box [$sram getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$pin_box yMin] > ([$sram_box yMin] + [$sram_box yMax]) / 2} {
+            set y [expr {[$sram_box yMax] + int(($pin_halo + 1.0) * $dbu)}]
+        } else {
+            set y [expr {[$sram_box yMin] - int(($pin_halo + 5.0) * $dbu)}]
+        }
+        set name "sram_clock_${lane}_${bank}${suffix}"
     } else {
-        set y [expr {[$sram_box yMin] - int(($pin_halo + 5.0) * $dbu)}]
+        set boxes [lmap iterm $clock_iterms {$iterm getBBox}]
+        set x [expr {[tcl::mathop::+ {*}[lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]] / [llength $boxes]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2}}]] / [llength $boxes]}]
+        set name "sram_clock_${lane}_${bank}"
     }
-    set name "sram_clock_${lane}_${bank}${suffix}"
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
-    $clock_iterm connect $net
+    foreach clock_iterm $clock_iterms { $clock_iterm connect $net }
     set input [$buffer findITerm A]
 
     # candidate taps: tree nets with room for one more load, nearest the wanted arrival first
@@ -101,7 +118,7 @@ foreach key [lsort [dict keys $sram_gate_nets]] {
         dict set tried $tap 1
         $input connect $tap
         estimate_parasitics -placement
-        set reached [middle_arrival $sram_pin $scene]
+        set reached [expr {[tcl::mathop::+ {*}[lmap pin $sram_pins {middle_arrival $pin $scene}]] / [llength $sram_pins]}]
         set offset [expr {$reached - $arrival}]
         if {![llength $best] || abs($reached - $target) < abs([lindex $best 1] - $target)} {
             set best [list $tap $reached]
@@ -112,7 +129,7 @@ foreach key [lsort [dict keys $sram_gate_nets]] {
     $input connect [lindex $best 0]
     set_dont_touch [get_cells ${name}_buffer]
     puts [format "sram clock: %s tapped from %s, arrival %.3f against %.3f wanted (%d registers)" \
-        $sram_pin [[lindex $best 0] getName] [lindex $best 1] $target [llength $times]]
+        [join $sram_pins " and "] [[lindex $best 0] getName] [lindex $best 1] $target [llength $times]]
     if {[lindex $best 1] > $target + 0.03} {
         dict set late_taps [[lindex $best 0] getName] $lane
     }
