@@ -63,7 +63,7 @@ set tree_case_ports 1
 # The end column is narrower than in pxc, and with 2.0's values the routes after repair overflowed by one
 # track on eight gcell edges where lane 1's inputs enter band B from the west column (x 245 to 360 um,
 # y 870 to 1080 um).
-set layer_adjustments {Metal2 0.5 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set layer_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 
 # parasitics for timing, as release 2.0 correlated them with sign-off
 set estimate_rc {signal 0.0018 0.000176}
