@@ -7,7 +7,14 @@ X2_GENERAL := $(X2)/general
 X2_CONFIG := signoff/pxc_x2.toml
 X2_GENERAL_RTL := $(patsubst rtl/%,$(X2_GENERAL)/rtl/%,$(RTL))
 
-.PHONY: x2-src x2-general-bench x2-general-synth x2-general-equivalence x2-general-equivalence-bad
+.PHONY: x2-src x2-general-bench x2-general-synth x2-general-equivalence x2-general-equivalence-bad x2-lock-bench \
+	x2-signoff-run
+
+x2-lock-bench: $(X2)/design.json
+	signoff run $(X2_CONFIG) --only lock,design,bench,coverage,mutants --out $(X2)/signoff-ci -j $(THREADS)
+
+x2-signoff-run: $(X2)/design.json x2-final
+	signoff run $(X2_CONFIG) $(SIGNOFF_FLAGS) --out $(X2)/signoff/pxc_x2 -j $(THREADS)
 
 x2-src: $(X2)/design.json
 $(X2)/design.json $(X2)/general.json &: $(CHANGE3)/design.json $(X2_PATCHES) x2/design.py eco/change1/design.py
