@@ -29,14 +29,14 @@ $(X2)/design.json $(X2)/general.json &: $(CHANGE3)/design.json $(X2_PATCHES) x2/
 	cp -r $(X2_GENERAL)/. $(X2)/src/
 	python3 x2/design.py $(X2)/general.json $(X2_GENERAL) $(X2)/src $(X2)/design.json
 
-# the generalized bench and model at LANES = 4 on the RTL of release 1.3
+# the generalized bench and model at LANES = 4 on the RTL of release 1.3 (the runs print that release)
 $(X2)/general-bench.json: $(X2)/general.json $(CHANGE3)/design.json
 	python3 -c 'import json, sys; general = json.load(open(sys.argv[1])); released = json.load(open(sys.argv[2])); \
 	released["bench"] = general["bench"]; released["model"] = general["model"]; \
 	json.dump(released, open(sys.argv[3], "w"), indent=2)' $^ $@
 
 x2-general-bench: $(X2)/general-bench.json
-	$(MAKE) --no-print-directory tb-run TB_DESIGN=$< TB_BUILD=$(X2)/general-bench TB_LOGS=$(X2)/general-bench/logs
+	$(MAKE) --no-print-directory tb-run RELEASE=1.3 TB_DESIGN=$< TB_BUILD=$(X2)/general-bench TB_LOGS=$(X2)/general-bench/logs
 
 # synthesis of the generalized RTL at LANES = 4, which must equal the RTL of release 1.3
 x2-general-synth: $(X2)/general-synth/pxc.v
