@@ -55,6 +55,7 @@ foreach {key place} [sram_places] {
 # read data, whose shortest way would otherwise cross between the bands at the seam.
 set count(west_end) 0
 set count(east_end) 0
+set count(issue) 0
 foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
     set name [register_name $inst]
@@ -83,6 +84,41 @@ foreach inst [$block getInsts] {
             lappend pending $gate
         }
     }
+}
+
+# With west_issue_gates set, the gates that only the input's registers drive (the half-select of a
+# two-lane beat) stay at the west end too, so that one wire a bit enters each band instead of two.
+if {$west_issue_gates} {
+    set pending {}
+    foreach inst [$west getInsts] {
+        if {[is_register $inst] && [string match u_input.* [register_name $inst]]} { lappend pending $inst }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending source]
+        foreach oterm [$source getITerms] {
+            if {![$oterm isOutputSignal] || [$oterm getNet] eq "NULL"} continue
+            foreach iterm [[$oterm getNet] getITerms] {
+                set gate [$iterm getInst]
+                if {$gate eq $source || ![$iterm isInputSignal]} continue
+                if {[is_register $gate] || [[$gate getMaster] isBlock] || [$gate getGroup] ne "NULL"} continue
+                set own 1
+                foreach input [$gate getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                    set driver [[$input getNet] getFirstOutput]
+                    if {$driver eq "NULL"} continue
+                    set feeder [$driver getInst]
+                    if {[$feeder getGroup] ne $west} { set own 0; break }
+                    if {[is_register $feeder] && ![string match u_input.* [register_name $feeder]]} { set own 0; break }
+                }
+                if {!$own} continue
+                $west addInst $gate
+                incr count(west_end)
+                incr count(issue)
+                lappend pending $gate
+            }
+        }
+    }
+    puts "regions: $count(issue) gates of the input's issue at the west end"
 }
 
 puts "regions: $count(west_end) cells at the west end, $count(east_end) at the east end"

@@ -80,6 +80,8 @@ set slice_registers flow/slice/registers.txt
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
     sg13g2_antennanp sg13g2_sdf* sg13g2_dfrbp*}
 
+# 1 keeps the gates that only the input registers drive at the west end with them; 0 in the releases
+set west_issue_gates 0
 # keep-out at the west corners of the middle macro rows, width and height
 set corner_keepout {80.0 60.0}
 
