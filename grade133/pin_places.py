@@ -1,7 +1,7 @@
 """Writes the signal pins of a routed layout as a list for the grade's floorplan: name, layer, centre and
 size in um, and whether the pin is fixed.
 
-usage: pin_places.py LAYOUT.def OUTPUT.txt
+usage: pin_places.py LAYOUT.def OUTPUT.txt [MAKE_TARGET]
 """
 import re
 import sys
@@ -11,6 +11,7 @@ SHAPE = re.compile(r"^\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-
 PLACE = re.compile(r"^\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*;")
 
 def_path, output = sys.argv[1:3]
+target = sys.argv[3] if len(sys.argv) > 3 else "grade133-pin-places"
 units = None
 pins = []
 current = None
@@ -46,7 +47,7 @@ for line in open(def_path):
 if units is None or not pins:
     sys.exit(f"pin places: no units or no signal pins in {def_path}")
 with open(output, "w") as file:
-    file.write(f"# signal pins of {def_path}, written by grade133/pin_places.py (make grade133-pin-places)\n")
+    file.write(f"# signal pins of {def_path}, written by grade133/pin_places.py (make {target})\n")
     file.write("# name layer x y width height status, in um\n")
     for name, layer, x, y, width, height, status in sorted(pins):
         file.write(f"{name} {layer} {x / units:.3f} {y / units:.3f} {width / units:.3f} {height / units:.3f} {status}\n")

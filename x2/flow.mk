@@ -3,7 +3,7 @@
 X2_SETTINGS := x2/settings.tcl
 X2_SLICE_REGISTERS := x2/slice/registers.txt
 X2_MAKE := $(MAKE) --no-print-directory BUILD=$(X2) DESIGN_FILE=$(X2)/design.json FLOW_SETTINGS=$(X2_SETTINGS) \
-	SLICE_REGISTERS=$(X2_SLICE_REGISTERS) CONFIG=$(X2_CONFIG) FLOORPLAN_FILES=
+	SLICE_REGISTERS=$(X2_SLICE_REGISTERS) CONFIG=$(X2_CONFIG) FLOORPLAN_FILES=x2/pin_places.txt
 X2_STAGES := synth slice-list floorplan place detail equivalence place-report floorplan-check cts groute route eco \
 	final early
 
@@ -58,3 +58,9 @@ x2-reach-bad:
 .PHONY: x2-power-sources
 x2-power-sources: $(X2)/final/pxc.def
 	python3 signoff/power_sources.py $< signoff/pxc_x2.power.toml
+
+# The signal pins stand where the first layout on the frozen outline put them. The list is made from that
+# layout and committed.
+.PHONY: x2-pin-places
+x2-pin-places: $(X2)/final/pxc.def
+	python3 grade133/pin_places.py $< x2/pin_places.txt x2-pin-places

@@ -2,50 +2,55 @@
 # derivative's design file; the build's own files keep the names pxc.v, pxc.def and pxc.gds.
 
 # floorplan
-# Until the derivative's RTL freeze the outline is a trial: the plan's 0.35 mm2 of cells after scan and
-# repair with the eight macros at 54%, 1.6 : 1, a core near 2,140 x 1,340 um.
-set frozen_core {}
-set trial_cell_area 350000
+# outline fixed at the derivative's RTL freeze from the first synthesis of the two-lane RTL: a core of
+# 4579 sites by 361 rows, a die of 2218.08 x 1387.26 um
+set frozen_core {4579 361}
+set trial_cell_area {}
 # Each lane has two macro rows and one band: lane 0 rows 0 and 1 around band A, lane 1 rows 2 and 3 around
 # band B, the lower macros (pixel rows 0 to 31) to the south and the upper ones to the north.
 set sram_rows {0 lower 0 0 upper 1 1 lower 2 1 upper 3}
 set slice_registers x2/slice/registers.txt
+# signal pins where the first layout on the frozen outline put them (make x2-pin-places)
+set pin_places x2/pin_places.txt
 
 # placement
 set place_repair_setup 1
+# The half-select of each beat's pixels stood at the west mouth of band B, where lane 1's routes enter,
+# and global routing overflowed there by one track on the frozen outline. It stays in the west column.
+set west_issue_gates 1
 
 # spare cells
 # Cluster centres in um, made by make x2-spare-plan (grade133/spare_clusters.py) from the derivative's global
 # placement, for a reach of 215 um. Each lane has a string of clusters midway across its band, between the
 # capture rows of its lower and upper macros, and each end column one up its height.
 set spare_clusters {
-    lane0entry0           377    350
-    lane0linebuffer0      579    350
-    lane0linebuffer1      783    350
-    lane0linebuffer2      986    350
-    lane0resolver0       1207    350
-    lane0combiner0       1401    350
-    lane0combiner1       1609    350
-    lane0combiner2       1808    350
-    lane0output0         2147    350
-    lane1entry0           378   1025
-    lane1entry1           581   1025
-    lane1linebuffer0      793   1025
-    lane1linebuffer1      996   1025
-    lane1linebuffer2     1210   1025
-    lane1combiner0       1403   1025
-    lane1combiner1       1611   1025
-    lane1combiner2       1817   1025
-    lane1combiner3       2148   1025
-    register0             170    323
-    input0                170    556
-    input1                170    787
-    register1             170   1019
-    register2             170   1257
-    output0              1995    329
-    output1              1995    579
-    output2              1995    825
-    output3              1995   1120
+    lane0entry0           400    350
+    lane0linebuffer0      602    350
+    lane0linebuffer1      815    350
+    lane0linebuffer2     1017    350
+    lane0resolver0       1229    350
+    lane0combiner0       1424    350
+    lane0combiner1       1632    350
+    lane0combiner2       1831    350
+    lane0combiner3       2193    350
+    lane1entry0           402   1040
+    lane1entry1           604   1040
+    lane1linebuffer0      816   1040
+    lane1linebuffer1     1019   1040
+    lane1linebuffer2     1210   1040
+    lane1combiner0       1403   1040
+    lane1combiner1       1616   1040
+    lane1combiner2       1818   1040
+    lane1output0         2064   1040
+    register0             195    316
+    register1             195    553
+    input0                195    787
+    input1                195   1031
+    register2             195   1267
+    output0              2020    316
+    output1              2020    557
+    output2              2020    813
+    output3              2020   1061
 }
 
 # clock tree
