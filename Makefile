@@ -61,12 +61,14 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
-# Releases 1.0 to 1.3 and 2.0 from the sources: 1.0 by the flow, change 1 on its routed database, change 2
-# on that of 1.1, change 3 on that of 1.2, and the 133 MHz grade by the flow on 1.3's function. The layouts
-# of 1.0 to 1.3 must equal those of their release runs. Release 2.0 gets the sign-off command, the
-# project's own checks, the equivalence of its routed netlist to its RTL and of its RTL to 1.3's, and the
-# hand-off views with their check, which are compared with those of 1.3.
-signoff: final change1-final change2-final change3-final grade133-final
+# Releases 1.0 to 1.3 and 2.0 and the derivative pxc_x2 from the sources: 1.0 by the flow, change 1 on its
+# routed database, change 2 on that of 1.1, change 3 on that of 1.2, the 133 MHz grade by the flow on 1.3's
+# function, and pxc_x2 by the flow on the generalized sources. The layouts of 1.0 to 2.0 must equal those of
+# their release runs. Release 2.0 gets the sign-off command, the project's own checks, the equivalence of
+# its routed netlist to its RTL and of its RTL to 1.3's, and the hand-off views with their check, which are
+# compared with those of 1.3. pxc_x2 gets the sign-off command, the own checks, the spare reach, and the proof
+# and bench that tie its generalized sources at four lanes to release 1.3.
+signoff: final change1-final change2-final change3-final grade133-final x2-final
 	status=0
 	$(MAKE) released-check || status=1
 	$(MAKE) grade133-signoff-run || status=1
@@ -77,6 +79,11 @@ signoff: final change1-final change2-final change3-final grade133-final
 	$(MAKE) views-check || status=1
 	$(MAKE) views-1.3 || status=1
 	$(MAKE) grade133-views-compare || status=1
+	$(MAKE) x2-signoff-run || status=1
+	$(MAKE) x2-own-checks || status=1
+	$(MAKE) x2-reach || status=1
+	$(MAKE) x2-general-equivalence || status=1
+	$(MAKE) x2-general-bench || status=1
 	exit $$status
 
 # the layouts of releases 1.0 to 1.3 and 2.0, rebuilt, against the checksums of their release runs
