@@ -7,7 +7,8 @@ written, and each names the test or run that covers it. C1 is the change of rele
 as an edit of its routed layout, C2 the spare cells of release 1.2, and C3a to C3d the findings on the plan of
 change 3 (release 1.3, PEDESTAL_HOLD made in metal alone from those spares), each fixed in that plan before the
 edit. G1 to G5 are the findings on the plan of the 133 MHz speed grade (release 2.0), each fixed in that plan
-before its sources were made. Bench runs are named by their
+before its sources were made. X1 and X2 are the findings on the plan of the two-lane derivative ``pxc_x2``,
+fixed in that plan before its specification and RTL were written. Bench runs are named by their
 plusargs. S4 cannot be shown by RTL simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
@@ -107,4 +108,19 @@ G5   Utilization left open, about 46,000 um2      medium   54% within two points
      for speed mapping, trees, hold cells and              outline; area budgeted at first          layout and the area budget of run record
      spares                                                synthesis; delay mapping on the          Speed grade 133
                                                            combiner alone
+X1   Streams narrowed to 48 bits, two pixels a    high     Every port keeps its name and width; a   The derivative's bench on whole frames:
+     beat: a link sending a row as 16 beats of             beat is accepted at most every other     ``test=workload`` (4 frames, FIGURE
+     four pixels loses pixels 2 and 3 of every             cycle and issued in two halves, lane l   pixels_per_lane_cycle 1.0000,
+     beat, misreads columns and never realigns             taking column 4g + 2h + l, bank h,       latency_max_cycles 12),
+                                                           address 16y + g; both halves merge into  ``test=backpressure`` (gaps under a
+                                                           one result beat, latency 12 and 13       random sink), ``test=gaps``, the right
+                                                                                                    neighbor checked after 1 to 4 or more
+                                                                                                    ready cycles over all runs, and
+                                                                                                    ``test=resets,beat_resets`` (resets in
+                                                                                                    each half of a beat); runs F19 and F20
+X2   Four 1024 x 64 macros: clock to output 7.35  medium   Eight 512 x 64 macros, two a bank, the   The SRAM read to capture paths in the
+     ns at slow costs 0.91 ns of the read path             address's top bit selecting one, each    sign-off timing of runs F19 and F20, the
+     and 48.6 mW of SRAM power while streaming             with its own capture row and no logic    calibration reads of both macros of a
+                                                           before it; the macro choice joins the    bank (``test=calibration_read``), and the
+                                                           bank select after capture                floorplan check of the frozen outline
 ==== ============================================ ======== ======================================== ==========================================

@@ -431,36 +431,33 @@ the scan rules are those of ``pxc``. The items below differ.
 Outline
 ~~~~~~~
 
-Until the derivative's RTL freeze the outline is a trial, made by the floorplan from the setting
-``trial_cell_area``, the plan's cell area after scan and repair, with the eight macros at 54% and a die of
-1.6 : 1:
+The outline was fixed at the derivative's RTL freeze from its first synthesis at 54% utilization, counted as
+cells and macros over the core, with a width of 1.6 times the height, as for ``pxc``:
 
 ======================================== ================ ==============================================
 Item                                     Area (um2)       Source
 ======================================== ================ ==============================================
-cells after scan, tree and repair        350,000          the plan's estimate
-eight SRAMs                              1,200,819        8 x 784.48 x 191.34 um
-total                                    1,550,819
-core at 54%                              2,871,887
-======================================== ================ ==============================================
-
-The core is then 4,483 sites by 354 rows, 2151.84 x 1338.12 um, and the die 2172.00 x 1360.80 um (aspect
-1.596). The first synthesis of the two-lane RTL (commit ``7f09bde``) gives more cells than the plan:
-
-======================================== ================ ==============================================
-Item                                     Area (um2)       Source
-======================================== ================ ==============================================
-standard cells after synthesis           299,485          16,898 cells, ``make x2-synth``
+standard cells after synthesis           299,485          16,898 cells, ``make x2-synth`` on the RTL of
+                                                          ``7f09bde``
 growth from scan flops                   72,589           3,637 flops swapped for sg13g2_sdfrbp_1
 allowance for the clock tree, hold       44,923           15% of the synthesized cell area
 cells and repair
-total cells                              416,997
+eight SRAMs                              1,200,819        8 x 784.48 x 191.34 um
+total                                    1,617,816
+core at 54%                              2,995,956
 ======================================== ================ ==============================================
 
-In the trial outline that is 56.2% planned, and the routed layout of the first full pass stands at 56.8%
-(434,750 um2 of cells). From the measured area the floorplan derives a core of 4,579 sites by 361 rows,
-2197.92 x 1364.58 um, in which the same routed layout would stand at 54.5%. The outline is fixed from the
-measured area at the RTL freeze.
+The core is then 4,579 sites by 361 rows, 2197.92 x 1364.58 um (2,999,238 um2), and the die 2218.08 x 1387.26
+um (3,077,054 um2, aspect 1.599). ``x2/settings.tcl`` holds it as ``frozen_core``. The plan had estimated about
+13,500 synthesized cells and 0.35 mm2 of cells after scan and repair (a core near 2,140 x 1,340 um). The first
+synthesis gave 25% more cells, because each macro has its own capture row (256 capture registers a lane in
+place of 128) and the line buffer holds 32 counts a lane with its read multiplexers. The corrected estimate is
+16,900 synthesized cells and 0.42 mm2 after scan and repair, about 23,700 cells placed and routed with the
+clock tree, repair and spares, well inside the ceiling of 36,000.
+
+Until the freeze the floorplan used a trial outline from the plan's 0.35 mm2 (setting ``trial_cell_area``), a
+core of 2151.84 x 1338.12 um. The first full pass in it stood at 56.8% after routing, outside the floorplan
+check's two points, and the frozen outline brings it back (run record Derivative x2).
 
 Macro rows and bands
 ~~~~~~~~~~~~~~~~~~~~
@@ -490,11 +487,12 @@ stand in a row beyond the lower capture rows, and the stage columns of edges 1 t
 Pins
 ~~~~
 
-The pins take the sides of ``pxc`` by the flow's own pin plan on the new outline: the pixel stream on the west
-edge, ``clk_core`` and ``rst_core_n`` at its south end, the result stream on the east edge, the register port
-with ``clk_reg`` and ``rst_reg_n`` on the north edge above the west end column, and the scan ports on the south
-edge below it. The plan places them from the netlist, so their positions are written into a list when the
-outline is frozen, as release 2.0 did.
+The pins take the sides of ``pxc``: the pixel stream on the west edge, ``clk_core`` and ``rst_core_n`` at its
+south end, the result stream on the east edge, the register port with ``clk_reg`` and ``rst_reg_n`` on the
+north edge above the west end column, and the scan ports on the south edge below it. The flow's own pin plan
+placed them on the first layout of the frozen outline, and ``x2/pin_places.txt`` (``make x2-pin-places``)
+holds them there from then on, as release 2.0 did with the pins of release 1.3. The floorplan check holds every
+pin to its side and the register port above the west end column.
 
 Clock tree
 ~~~~~~~~~~
@@ -512,9 +510,14 @@ registers by 0.384 to 0.395 ns, and the insertion is 1.749 ns with 0.429 ns of s
 Global route
 ~~~~~~~~~~~~
 
-The end columns are narrower than in ``pxc``, and the routes between the west column and band B crowd the
-west corners of macro rows 2 and 3. The derivative's layer adjustments are 0.4, 0.1, 0.05 and 0.05 on Metal2 to
-Metal5, for which the routes after repair have no overflow.
+The end columns are narrower than in ``pxc``, and every route between the west column and band B enters the
+band at its west mouth, between the west ends of macro rows 2 and 3. The derivative's layer adjustments are 0.4,
+0.1, 0.05 and 0.05 on Metal2 to Metal5. On the frozen outline the placer put the input's half-select (the
+multiplexers that pick the pixels of half 0 or half 1 for each lane, about 530 gates) in that mouth, where they
+took the tracks of lane 1's own inputs, and the routes after repair overflowed by one track on three to five
+gcell edges at x 288 to 302 um. The setting ``west_issue_gates`` keeps the gates that only the input's
+registers drive in the west end region with them, so one wire a bit enters each band. The routes after repair
+then have no overflow.
 
 Spare cells
 ~~~~~~~~~~~
