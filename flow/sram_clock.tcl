@@ -33,6 +33,20 @@ proc tree_nets {root} {
     return $nets
 }
 
+proc delay_registers {tap lane} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach iterm [[$block findNet $tap] getITerms] {
+        if {![$iterm isInputSignal] || [string match sram_clock_* [[$iterm getInst] getName]]} continue
+        lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $pins]} return
+    set delay [insert_buffer -buffer_cell $::sram_register_delay -load_pins $pins -buffer_name sram_lead_$lane \
+        -net_name sram_lead_$lane]
+    [[[$block findInst [get_full_name $delay]] findITerm X] getNet] setSigType CLOCK
+    puts "sram clock: [llength $pins] loads of $tap moved behind one $::sram_register_delay (lane $lane)"
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -41,6 +55,7 @@ set scene slow
 # Each macro has a buffer of its own, or with sram_clock_pairs the lower and upper macro of a lane's bank
 # share one midway between their pins.
 set groups {}
+set delayed {}
 foreach key [lsort [dict keys $sram_gate_nets]] {
     lassign [dict get $sram_macros $key] lane bank suffix
     dict lappend groups [expr {$sram_clock_pairs ? [list $lane $bank] : $key}] $key
@@ -132,23 +147,21 @@ dict for {group keys} $groups {
         [join $sram_pins " and "] [[lindex $best 0] getName] [lindex $best 1] $target [llength $times]]
     if {[lindex $best 1] > $target + 0.03} {
         dict set late_taps [[lindex $best 0] getName] $lane
+        # With pairs, both pairs of a lane need the first net below its gate, which has room for one more
+        # load. The registers on it move behind the delay at once, which gives the next pair that room.
+        if {$sram_register_delay ne "" && $sram_clock_pairs && ![dict exists $delayed [[lindex $best 0] getName]]} {
+            dict set delayed [[lindex $best 0] getName] 1
+            delay_registers [[lindex $best 0] getName] $lane
+            estimate_parasitics -placement
+        }
     }
 }
 
 # Where even the first net below a memory gate reaches the SRAM pins later than the lead wants, the
 # registers on that net move one buffer later, so that the pins keep their tap and gain the lead.
-if {$sram_register_delay ne ""} {
+if {$sram_register_delay ne "" && !$sram_clock_pairs} {
     foreach {tap lane} [expr {[info exists late_taps] ? $late_taps : {}}] {
-        set pins {}
-        foreach iterm [[$block findNet $tap] getITerms] {
-            if {![$iterm isInputSignal] || [string match sram_clock_* [[$iterm getInst] getName]]} continue
-            lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-        }
-        if {![llength $pins]} continue
-        set delay [insert_buffer -buffer_cell $sram_register_delay -load_pins $pins -buffer_name sram_lead_$lane \
-            -net_name sram_lead_$lane]
-        [[[$block findInst [get_full_name $delay]] findITerm X] getNet] setSigType CLOCK
-        puts "sram clock: [llength $pins] loads of $tap moved behind one $sram_register_delay (lane $lane)"
+        delay_registers $tap $lane
     }
 }
 estimate_parasitics -placement
