@@ -28,29 +28,31 @@ set spare_clusters {
     lane0linebuffer0      602    350
     lane0linebuffer1      815    350
     lane0linebuffer2     1017    350
-    lane0resolver0       1229    350
-    lane0combiner0       1424    350
-    lane0combiner1       1632    350
-    lane0combiner2       1831    350
-    lane0combiner3       2193    350
+    lane0resolver0       1203    350
+    lane0combiner0       1402    350
+    lane0combiner1       1614    350
+    lane0combiner2       1816    350
+    lane0output0         2063    350
     lane1entry0           402   1040
     lane1entry1           604   1040
     lane1linebuffer0      816   1040
     lane1linebuffer1     1019   1040
-    lane1linebuffer2     1210   1040
+    lane1linebuffer2     1207   1040
     lane1combiner0       1403   1040
     lane1combiner1       1616   1040
     lane1combiner2       1818   1040
-    lane1output0         2064   1040
-    register0             195    316
-    register1             195    553
-    input0                195    787
-    input1                195   1031
-    register2             195   1267
-    output0              2020    316
-    output1              2020    557
-    output2              2020    813
-    output3              2020   1061
+    lane1output0         2096   1040
+    register0             160    335
+    register1             160    502
+    input0                160    666
+    input1                160    833
+    input2                160   1002
+    register2             160   1170
+    register3             160   1334
+    output0              2020    312
+    output1              2020    554
+    output2              2020    801
+    output3              2020   1042
 }
 
 # clock tree
