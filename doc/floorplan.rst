@@ -491,7 +491,9 @@ The pins take the sides of ``pxc``: the pixel stream on the west edge, ``clk_cor
 south end, the result stream on the east edge, the register port with ``clk_reg`` and ``rst_reg_n`` on the
 north edge above the west end column, and the scan ports on the south edge below it. The flow's own pin plan
 placed them on the first layout of the frozen outline, and ``x2/pin_places.txt`` (``make x2-pin-places``)
-holds them there from then on, as release 2.0 did with the pins of release 1.3. The floorplan check holds every
+holds them there from then on, as release 2.0 did with the pins of release 1.3. ``clk_core`` and ``rst_core_n``
+stand at y 31.5 and 51.2 um. The pin plan put the pixel stream at y 922 to 1,022 um, beside the input registers
+in the west column, much as in ``pxc``, where it stands at y 825 to 1,070 um. The floorplan check holds every
 pin to its side and the register port above the west end column.
 
 Clock tree
@@ -503,9 +505,12 @@ and led their registers by 0.08 to 0.10 ns at the slow corner. The setting ``sra
 the lower and upper macro of a bank one buffer, midway across the band between their clock pins, tapped from
 the first net below the gate for the mean of both capture rows and the lane's write registers. The lead of
 release 2.0 is kept (``sram_clock_lead`` of 0.3 ns, the registers on a tap that is too late one
-``sg13g2_buf_16`` later). On the first full pass, with sign-off's slow parasitics, every macro leads its
-registers by 0.384 to 0.395 ns, and the insertion is 1.749 ns with 0.429 ns of skew over the 3,561 sinks of
-``clk_core``, macro clock pins included.
+``sg13g2_buf_16`` later). With pairs, the first pair of a lane that finds even the first net below the gate
+late moves that net's registers behind the buffer at once, which leaves room on the net for the second pair.
+Without that, on the frozen outline the east pairs were tapped three levels deeper and led by only 0.07 to 0.08
+ns (run F20). On the layout of run F21, with sign-off's slow parasitics, every macro leads its registers by
+0.378 to 0.401 ns, and the insertion is 1.711 ns with 0.423 ns of skew over the 3,561 sinks of ``clk_core``,
+macro clock pins included.
 
 Global route
 ~~~~~~~~~~~~
@@ -540,8 +545,10 @@ reach                                          215 um      half the wire, rounde
 
 ``make x2-spare-plan`` runs ``grade133/spare_clusters.py`` with ``--lane-span`` on the derivative's global
 placement, since the stage columns of a lane fill its band at their mean height and each string must stand
-between the lane's lower and upper capture rows. On the first two-lane netlist it gives 27 clusters: nine a
-lane, five in the west column and four in the east one, 378 spares and 108 tie cells. ``make x2-reach``
-measures the reach on the layout. On the first full pass every register lies within 215 um of each type, the
-worst 214.9 um from ``u_output.entry_beat[156]`` to an XNOR2 of the cluster ``output0``. ``make x2-reach-bad``
-takes the cluster ``lane0combiner1`` out and saw the check fail (58 registers beyond 215 um of an inverter).
+between the lane's lower and upper capture rows. On the frozen outline, with the input's half-select in the west
+column, it gives 29 clusters: nine a lane, seven in the west column and four in the east one, 406 spares and 116
+tie cells. ``make x2-reach`` measures the reach on the layout. On the layout of run F21 every register lies
+within 215 um of each type, the worst 201.8 um from a line buffer register of lane 1 to the flop of the cluster
+``lane1linebuffer1``. An earlier table, made before the half-select moved, left ten input registers up to 253
+um from a spare flop (run F20). ``make x2-reach-bad`` takes the cluster ``lane0combiner1`` out and must see the
+check fail.

@@ -4,6 +4,35 @@ Integration notes
 ``pxc`` is delivered as one hard block with its GDS, LEF abstract, final netlist, Liberty views at the slow and
 fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and time it.
 
+Derivative pxc_x2
+-----------------
+
+``pxc_x2`` is a hard macro of its own, not a drop-in for ``pxc``. It has the 296 signal pins of ``pxc`` with the
+same names, widths, edges and layers, on a die of 2218.08 x 1387.26 um (``x2/pin_places.txt`` gives every pin's
+place), the same ``VDD`` and ``VSS`` stripes on TopMetal1 at a 90 um pitch, and nothing on TopMetal2. The chip's
+link must offer a beat at most every other cycle, as ``pix_ready`` shows (interface document, section
+Two-lane derivative pxc_x2), and a tile's frame takes 2,048 cycles of ``clk_core`` at 120 MHz.
+
+The IR-drop check assumes the chip's TopMetal2 straps at a 200 um pitch a net, crossing the TopMetal1 stripes
+at 172 points for ``VDD`` and 175 for ``VSS`` (``signoff/pxc_x2.power.toml``, ``make x2-power-sources``). With
+that feed the static drop is 0.120% on ``VDD`` and 0.125% on ``VSS`` at 53.5 mW (run F21). The clock arrivals of
+the F21 layout (own checks, sign-off's parasitics) are:
+
+========== ======== ========================= ========================= ==============
+Corner     Clock    Registers (ns)            SRAM clock pins (ns)      Insertion (ns)
+                    earliest / mean / latest  earliest / mean / latest
+========== ======== ========================= ========================= ==============
+slow       clk_core 1.389 / 1.460 / 1.608     1.185 / 1.191 / 1.197     1.711
+typical    clk_core 0.901 / 0.941 / 1.034     0.766 / 0.771 / 0.777     1.105
+fast       clk_core 0.610 / 0.639 / 0.706     0.523 / 0.526 / 0.532     0.757
+slow       clk_reg  0.401 / 0.414 / 0.421     --                        --
+typical    clk_reg  0.249 / 0.259 / 0.265     --                        --
+fast       clk_reg  0.160 / 0.169 / 0.178     --                        --
+========== ======== ========================= ========================= ==============
+
+Its hand-off views, timing models and scan patterns are not made yet. The scan chains hold 454 or 455 flops
+each, with the 29 clusters' spare flops out of them.
+
 Release 2.0
 -----------
 

@@ -82,6 +82,24 @@ T4    d977299       sign-off timing  +0.472    0          +0.039 --         --  
 F17   d977299       2.0 sign-off     +0.472    0          +0.039 0          0     587,920         grade133
 V4    d977299       2.0 views        --        --         --     --         --    --              grade133
 F18   f717f9a       2.0 release      +0.472    0          +0.039 0          0     587,920         release
+S5    7f09bde       synthesis        --        --         --     --         --    299,364         x2
+P13   pre-b49302a   global placement -1.569    -42.1      --     --         --    --              x2
+P14   d47b77c       detailed place.  +0.969    0          --     --         --    --              x2
+C3    pre-b755b7f   clock tree       --        --         --     --         --    --              x2
+C4    6250d82       clock tree       +0.855    0          +0.101 --         --    --              x2
+G7    a53ba83       global route     --        --         --     8 edges    --    --              x2
+G8    6250d82       global route     --        --         --     3 edges    --    --              x2
+G9    b6d3821       global route     +0.433    0          +0.098 0          --    --              x2
+R8    d47b77c       routed, flow     +0.708    0          +0.057 0          0     --              x2
+F19   d47b77c       x2 sign-off      +0.734    0          +0.068 0          0     434,750         x2
+G10   pre-ec7ae71   global route     --        --         --     3 edges    --    --              x2
+G11   pre-ec7ae71   global route     --        --         --     1 edge     --    --              x2
+G12   dd22348       global route     +0.632    0          +0.089 0          --    --              x2
+R9    4fa7948       routed, flow     +0.628    0          +0.046 0          0     --              x2
+F20   4fa7948       x2 sign-off      +0.750    0          +0.059 0          0     436,492         x2
+C5    2423480       clock tree       +0.962    0          +0.100 --         --    --              x2
+R10   1f78d2d       routed, flow     +0.665    0          +0.053 0          0     --              x2
+F21   1f78d2d       x2 sign-off      +0.778    0          +0.073 0          0     438,081         x2
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -125,3 +143,12 @@ violations, so they were not timed), F14 its whole sign-off with ``--record``, V
 their comparison with those of 1.2, and B4 and B5 the 1.3 bench at the design's period and at 7.5 ns. F15
 is ``make signoff`` with ``--release`` on a clean clone of ``fed1eaf``, which stopped at the synthesis of the
 1.3 copy, and F16 the same on release 1.3, ``c0f1abf``.
+
+S5 to F21 are runs of the derivative ``pxc_x2`` with eight threads (run record Derivative x2). P13 is its
+placement before the setup repair that the placement stage now makes, P14 after it. C3 tapped each macro's
+clock with a buffer of its own (upper macros led by 0.08 to 0.10 ns), C4 with one buffer a bank's pair, and C5
+freed the first net below each gate for the second pair. G7 to G9 are global routes of the trial outline, G10
+to G12 of the frozen one (G11 with Metal3 at 0.05, G12 with the input's half-select in the west column). R8, R9
+and R10 give the flow's own timing after the routed repair (setup at slow, hold at fast), and F19 to F21 the
+whole sign-off runs of the trial layout, the first layout on the frozen outline and the layout after C5 with
+the spare table made anew.

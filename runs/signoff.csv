@@ -84,3 +84,20 @@ pxc_change3,setup_slack_ns,0.487617
 pxc_change3,synth_cells,23680
 pxc_change3,timed_endpoints,29406
 pxc_change3,wire_length_um,3.21959e+06
+pxc_x2,bench_latency_max_cycles,12
+pxc_x2,bench_pixels_per_lane_cycle,1
+pxc_x2,bench_stream_end_ns,100187
+pxc_x2,bench_stream_start_ns,31931.7
+pxc_x2,cell_area_um2,438081
+pxc_x2,core_area_um2,2.99924e+06
+pxc_x2,die_area_um2,3.07705e+06
+pxc_x2,excepted_endpoints,164
+pxc_x2,exceptions,12
+pxc_x2,hold_slack_ns,0.072694
+pxc_x2,max_delays_ns,41.666
+pxc_x2,period_ns,8.333
+pxc_x2,power_mw,53.4573
+pxc_x2,setup_slack_ns,0.77769
+pxc_x2,synth_cells,16898
+pxc_x2,timed_endpoints,22950
+pxc_x2,wire_length_um,2.77223e+06

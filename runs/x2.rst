@@ -1,0 +1,188 @@
+Derivative x2 (pxc_x2)
+======================
+
+``pxc_x2`` is the function of release 1.3 with two lanes, at 120 MHz, on its own outline. Its sources are 1.3's
+copy with the patches of ``x2/`` (``make x2-src``): the RTL, model and bench generalized over ``LANES`` in {2, 4}
+and a section Two-lane derivative in the specification's copy, built once at four lanes (``build/x2/general``)
+and once at two with the top named ``pxc_x2`` (``build/x2/src``). The flow runs in a make of its own (``make
+x2-<stage>``) with ``x2/settings.tcl`` read after the flow's settings, starting from the parasitic settings that
+release 2.0 correlated with sign-off. Every new step is a setting whose default leaves releases 1.0 to 2.0 as
+they were. Layout runs used eight threads.
+
+Ties to the releases
+--------------------
+
+At four lanes the generalized RTL keeps every register of 1.3. ``make x2-general-equivalence`` synthesizes it
+and proves the netlist equal to both the generalized RTL and 1.3's RTL (about half a minute), and
+``make x2-general-equivalence-bad`` sees the same proof refuse the RTL of release 1.1::
+
+    rtl equivalence: pass, both RTL trees equal the netlist
+    Verdict: NOT-EQUIVALENT (exit 1)
+    rtl equivalence: the netlist differs from the second RTL
+
+``make x2-general-bench`` runs the generalized bench and model at four lanes on 1.3's RTL: 12 runs, 0 failed.
+The locked 1.3 bench with the generalized model also passes on 1.3's RTL, and 1.3's bench passes on the
+generalized RTL at four lanes (12 runs each). Both proofs and the general bench run in CI.
+
+Bench of the derivative
+-----------------------
+
+The bench of the derivative was written from the specification's new section and the interface document by
+someone other than the RTL's author. Against the two-lane RTL it passed all 12 runs on the first RTL that
+landed, with ``FIGURE pixels_per_lane_cycle 1.0000`` and ``FIGURE latency_max_cycles 12``. Over the runs it saw
+813 beats that needed a phase wait (each waited one cycle, none of the 2,241 others did), right neighbors
+arriving after 1, 2, 3 and 4 or more ready cycles (1,711, 432, 393 and 344 times), and 596 words written and 192
+left old by core resets taken 1 to 14 edges after a beat's acceptance. Two points of the specification were
+settled on the way: ``pix_ready`` is low after every processed beat (a discarded beat issues no halves, and the
+RTL raises it at once), and after back-pressure the skid buffer's results leave one a cycle.
+
+Coverage reached 100% of lines and 99.25% of branches (266 of 268; the missed ones are ``pxc_regs.sv`` line 112
+and the scan branch of ``pxc_reset_sync``). Mutants: 29 of 30 and 20 of 20. The survivor inverts the clock
+input of lane 0's memory gate, which moves the lane's SRAM clock, capture and write registers half a cycle
+earlier. Their inputs are stable for the whole cycle and each macro is accessed at most every other cycle, and
+the core reset clears the edge-4 registers asynchronously before either edge could load a write, so no port
+shows it in a simulation without delays. It stays a survivor with no test; only timing analysis would see it.
+The derivative's fault (lane 1 drops its PEDESTAL_HOLD term) is caught by the bench.
+
+Size
+----
+
+The first synthesis of the two-lane RTL (run S5, ``7f09bde``) has 16,898 cells (299,364 um2), 16,070 without
+buffers, with 3,637 flops and eight macros, against the plan's estimate of about 13,500. One lane alone is
+about 5,240 cells at four lanes, as the plan took, but about 6,700 at two: each macro has its own capture row
+(256 capture registers a lane in place of 128), the line buffer holds 32 counts with their read multiplexers,
+and half 1 of a beat keeps the configuration values that half 0 took (31 registers a lane). Placed with scan,
+repair and spares the layout has 22,435 cells, routed 23,671, against the ceiling of 36,000. The floorplan
+document's estimate was corrected to these figures, and no function was added or removed.
+
+Placement
+---------
+
+The placement stage of the derivative repairs design rules and then setup on the placement estimate
+(setting ``place_repair_setup``), so that placed timing judges the design rather than repair still to come.
+Before that repair the first netlist stood at -1.569 ns (TNS -42.1 ns), led by ``pix_valid`` through an
+inverter chain into a ``nand3_1`` that drove 116 fF into ``u_input.aligned``, then ``u_regs.frames[15:12]`` and
+``u_input.right_count`` at -0.9 to -1.2 ns. After it the placed slack at slow, with scan flops, clock gates,
+derates and uncertainty in, was +0.969 ns (run P14), well inside the goal of about 5% of the period, and the
+worst paths were the lane 0 count x Q multiply into ``stage5_product_high``, the gain multiply into
+``stage9_product`` and the SRAM reads into the capture rows. No RTL change was called for by timing.
+
+Clock tree and global route on the trial outline
+------------------------------------------------
+
+With a buffer for each macro, the upper macros of each lane were tapped two levels deeper than the lower ones
+and led their registers by 0.08 to 0.10 ns at slow against 0.39 (run C3). A lane's memory gate clocks four
+macros, and the first net below it had room for two more loads, so the lower and upper macro of each bank
+now share one buffer midway between their clock pins (``sram_clock_pairs``), and all eight led by 0.316 to
+0.320 ns (run C4). Global routing with 2.0's layer adjustments overflowed on eight gcell edges at the west
+mouth of band B, where lane 1's inputs enter it from the west column (x 245 to 360 um, y 870 to 1,080 um); with
+the spare clusters in and Metal2 at 0.4 the routes after repair had none (runs G7 to G9).
+
+First full pass (trial outline)
+-------------------------------
+
+The first full pass (run R8, settings of ``b6d3821``, RTL of ``7f09bde``) routed with 0 violations and 0 antenna
+violations at +0.708 ns setup (slow) and +0.057 ns hold (fast) in the flow, in about six minutes from synthesis.
+The whole sign-off run F19 (``make x2-signoff-run SIGNOFF_FLAGS=--record`` on ``d47b77c``, 46 minutes) passed::
+
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    SIGNOFF PASS pxc_x2: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with setup +0.734 ns at slow (``pix_valid`` to ``u_input.port_left[1]``), hold +0.068 ns at fast, 54.0 mW
+while streaming (18.6 mW in the SRAMs), a static drop of 0.119%, 0 DRC markers, 23,671 placed cells, coverage
+100% and 99.25%, mutants 29 of 30 and 20 of 20. The own checks on that layout passed but for utilization,
+56.8% in the trial outline, outside the floorplan check's two points.
+
+RTL freeze
+----------
+
+The first full pass called for no RTL change, so the derivative's RTL froze as ``x2/rtl.patch`` of ``7f09bde``,
+with the bench's coverage of 100% of lines and 99.25% of branches. The outline follows from the first
+synthesis at 54% and 1.6 : 1 (floorplan document, section Derivative x2): a core of 4,579 sites by 361 rows,
+2197.92 x 1364.58 um, and a die of 2218.08 x 1387.26 um, 3,077,054 um2. ``x2/settings.tcl`` holds it as
+``frozen_core``.
+
+On the frozen outline global routing overflowed again at the west mouth of band B, by one track on three to
+five gcell edges at x 288 to 302 um (run G10). The cells in that mouth were about 530 gates of the input's
+half-select, the multiplexers that give each lane the pixels of half 0 or half 1, which the placer had pulled
+towards lane 1's first stage and which took the tracks of lane 1's inputs. A Metal3 adjustment of 0.05 alone
+left one edge over (run G11). The setting ``west_issue_gates`` keeps the gates that only the input's registers
+drive in the west end region with those registers, so one wire a bit enters each band, and the routes after
+repair then had no overflow with the trial's layer adjustments (run G12). The pins were then fixed where that
+layout put them (``x2/pin_places.txt``), which rebuilt the same DEF.
+
+Run F20 signed off that layout. Its own checks found two faults: the spare table, made before the half-select
+moved, left 10 input registers up to 253 um from a spare flop against the reach of 215 um, and the east
+macro pairs led their registers by only 0.07 to 0.08 ns at slow (0.41 to 0.43 ns for the west pairs), with skew at
+0.523 ns. The first pair of each lane had taken the first net below its gate, which then had no room, so the
+east pair was tapped three levels deeper. With pairs, the registers of that net now move behind the delay
+buffer as soon as the first pair finds it late, which frees it for the second pair (run C5): all eight macros
+lead by 0.32 to 0.33 ns. The spare table was made anew from the new placement (29 clusters, 406 spares and 116
+tie cells), and every register lies within 201.8 um of each type.
+
+Sign-off on the frozen outline
+------------------------------
+
+Run F21 is the whole sign-off of that layout (``make x2-signoff-run SIGNOFF_FLAGS=--record`` on ``1f78d2d``,
+46 minutes)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2701 s
+    PASS  lvs          10 of 10 items passed
+    PASS  faults       1 of 1 items passed
+    SIGNOFF PASS pxc_x2: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+=========================================== ======================= =======================
+Figure                                      F19 (trial outline)     F21 (frozen outline)
+=========================================== ======================= =======================
+die                                         2172.00 x 1360.80 um    2218.08 x 1387.26 um
+utilization (floorplan check)               56.8%                   54.6%
+worst setup at slow (any check)             +0.734 ns               +0.778 ns (recovery)
+worst hold at fast                          +0.068 ns               +0.073 ns
+power while streaming (typical)             54.0 mW                 53.5 mW
+of it in the SRAMs                          18.6 mW                 18.6 mW
+static IR drop                              0.119%                  0.125% (VSS)
+placed cells                                23,671                  23,911
+DRC markers, LVS                            0, clean                0, clean
+=========================================== ======================= =======================
+
+The worst setup endpoints of F21 are the core reset's recovery at ``u_regs.guard[1]`` and the input port
+registers at +0.778 to +0.786 ns; register paths inside the lanes, the SRAM reads into the capture rows among
+them, have more. The sign-off RTL check proved 3,613 of 3,639 registers' next states and rests the others on
+random cycles (products of the combiner), as for ``pxc``.
+
+The own checks on the F21 layout (``make x2-own-checks``, with sign-off's parasitics and grid solution)
+passed: insertion 1.711, 1.105 and 0.757 ns at slow, typical and fast, skew with the macro clock pins 0.423,
+0.268 and 0.183 ns, every macro leading its capture and write registers by 0.378 to 0.401 ns at slow;
+electromigration at most 0.175 of the limit (Metal1); no shape on TopMetal2; utilization 54.6%; 1,874 slice
+registers within 5 um and matched by name in the synthesized netlist, the routed netlist and the DEF; scan
+shift through all eight chains (454 or 455 flops); no unknown control output after reset in the four-state
+run; largest clock slew 0.218 ns at slow (the constraints set no clock slew limit, so none is judged).
+``make x2-reach`` finds every register within 215 um of each spare type (worst 201.8 um).
+
+Releases unchanged
+------------------
+
+The new settings (``sram_rows``, ``trial_cell_area``, ``place_repair_setup``, ``sram_clock_pairs``,
+``west_issue_gates``) are off for releases 1.0 to 2.0. ``make released-check`` passed on all ten checksums
+with the flow of ``2642ab8``. After the last changes to the placement regions and the SRAM clock taps
+(``2423480``) the 1.0 and 2.0 layouts were rebuilt from placement and gave the DEF and GDS of their release runs
+again (1.0 ``85456007...``, ``54b1286c...``; 2.0 ``f4cd5a9f...``, ``47866e49...``). Releases 1.1 to 1.3 start
+from the routed 1.0 database, which is unchanged, and were not rebuilt after those commits.
+
+Still open
+----------
+
+- The derivative is not released: no views, integration timing models or release run are made yet, and the
+  die area joins the locked limits as a goal for its closure.
+- The mutant that inverts lane 0's memory-gate clock input survives, as above.
+- The bench's two missed branches (``pxc_regs.sv`` line 112, the scan branch of ``pxc_reset_sync``) are those of
+  release 1.3.
+- DRC density rules were not run; the SRAMs are black boxes in LVS; no ATPG patterns were generated.
+- The pixel pins stand beside the input registers at y 922 to 1,022 um of the west edge, where the flow's pin
+  plan put them, with ``clk_core`` and ``rst_core_n`` at its south end.

@@ -2,7 +2,8 @@
 
 `pxc` turns the 14-bit reset count and 10-bit ADC residue of every pixel of a 64 x 64 sensor tile into a
 calibrated 22-bit energy. Four lanes each take one pixel a cycle, at 120 MHz in releases 1.0 to 1.3 and at
-133 MHz in the speed grade of release 2.0. A wrap resolver corrects counts
+133 MHz in the speed grade of release 2.0, and the derivative `pxc_x2` does the same with two lanes. A wrap
+resolver corrects counts
 near the reset threshold from the pixel's neighbors and its previous frame, a pedestal tracker follows dark
 pixels, and eight 512 x 64 SRAMs hold a 64-bit calibration and history word for each pixel. The block is one flat
 IHP SG13G2 hard macro with a pixel stream on the west edge, a result stream on the east edge and a register
@@ -16,6 +17,43 @@ what the chip needs in [doc/integration.rst](doc/integration.rst) and the review
 [doc/design_review.rst](doc/design_review.rst). Runs that decided something are recorded in [runs/](runs/).
 
 ## Status
+
+**Derivative `pxc_x2`: first full pass and RTL freeze, not yet released.** `pxc_x2` is the function of release
+1.3 with two lanes for tiles read at 240 Mpixel/s, at 120 MHz on its own outline: the same 296 signal pins and
+register map as `pxc`, a beat accepted at most every other cycle and issued in two halves, eight 512 x 64 SRAMs
+with two a bank (specification, section Two-lane derivative, in the copy that `make x2-src` makes; interface
+document, section Two-lane derivative pxc_x2). Its RTL, model and bench are 1.3's generalized over `LANES` by the
+patches in `x2/`; at four lanes the generalized RTL is proved equal to 1.3's and the generalized bench passes on
+1.3's RTL (both in CI). Its RTL froze at `7f09bde` with the bench's coverage at 100% of lines and 99.25% of
+branches, and the outline was fixed from the first synthesis at 54% and 1.6 : 1: a **die of 2218.08 x 1387.26
+um, 3,077,054 um2** (core 2197.92 x 1364.58 um; floorplan document, section Derivative x2). The whole sign-off
+run on that outline (run F21, `make x2-signoff-run` on `1f78d2d`, 46 minutes) gave SIGNOFF PASS with 30 checks,
+and the own checks on its layout passed ([runs/x2.rst](runs/x2.rst)). Closure and release (views, integration
+timing, the release run) are still open, and the die area joins the locked limits as a goal for them.
+
+![pxc_x2: the routed two-lane block, 2218 x 1387 um, each lane with two macro rows around its band](doc/pxc_x2_layout.png)
+
+The picture is made by `flow/final_picture.tcl` (`make x2-final`) from the F21 DEF.
+
+| Target (specification) | `pxc_x2` (run F21 on `1f78d2d`, own checks on its layout) |
+|---|---|
+| setup at slow, 5% OCV, 250 ps uncertainty | +0.778 ns worst (core reset recovery at `u_regs.guard[1]`), every check met |
+| hold at slow and fast, 50 ps uncertainty | +0.298 ns slow, +0.073 ns fast |
+| port budgets 3.3, 4.2 and 15 ns | constrained as for `pxc`, met |
+| clock insertion at most 2.7 ns | 1.711 ns slow, 1.105 typical, 0.757 fast |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.423 ns slow, 0.268 typical, 0.183 fast; SRAM clock lead 0.378 to 0.401 ns at slow |
+| latency at most 14 cycles | 12 cycles (13 after a phase wait), `FIGURE latency_max_cycles 12` |
+| one pixel per lane per cycle | `FIGURE pixels_per_lane_cycle 1.0000` |
+| outline 1.6 : 1 at 54%, fixed at RTL freeze | 2218.08 x 1387.26 um, 54.6% with the spares |
+| signals on Metal1 to Metal5, nothing on TopMetal2 | met, 0 shapes on TopMetal2 |
+| static IR drop at most 3% | 0.125% (VSS), feed of 200 um straps |
+| electromigration | worst 0.175 of the limit (Metal1) |
+| slice registers within 5 um, names stable | 1,874 registers, none beyond 5 um, all matched in synthesis, routed netlist and DEF |
+| cell count (locked ceiling 36,000) | 16,898 synthesized, 23,911 placed and routed |
+| DRC and LVS with no waiver | 0 markers (density rules not run), LVS clean with the SRAMs as black boxes |
+| coverage and mutants | 100% of lines, 99.25% of branches; mutants 29 of 30 and 20 of 20; the fault (lane 1 drops its hold term) caught |
+| power (typical, workload stream window) | 53.5 mW, 18.6 mW of it in the SRAMs |
+| every register within reach of each spare type | 215 um, worst 201.8 um, 29 clusters (`make x2-reach`) |
 
 **Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3 laid out anew by the
 flow and signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions
@@ -179,10 +217,14 @@ GDS merge, and the `signoff` command, which is the project's sign-off.
 | `make change3-masks`, `make change3-inventory` | the layers that differ between the 1.2 and 1.3 GDS, failing on any outside Metal1 to Metal5 and Via1 to Via4 (`change3-masks-bad` must refuse a moved Activ shape); the unused spares' reach and the registers that lost a type |
 | `make change1-equivalence`, `make change2-equivalence`, `make change3-equivalence` | the 1.1 netlist against the patched RTL, the 1.2 netlist against the same, the 1.3 netlist against the 1.3 RTL; the `-bad` targets must refuse the first two against the 1.0 RTL and the third against the 1.1 RTL |
 | `make change2-reach` | every register within 300 um of each spare type; `change2-reach-bad` must refuse the layout without one cluster |
-| `make released-check` | the DEF and GDS of 1.0 to 1.3, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1 DEF and a changed 1.3 DEF |
+| `make released-check` | the DEF and GDS of 1.0 to 1.3 and 2.0, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1, 1.3 and 2.0 DEF |
 | `make views`, `make views-1.3`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 2.0, 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
 | `make views-check`, `make views-check-1.3`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
-| `make signoff` | releases 1.0 to 1.3 and 2.0 from a clean checkout, the layouts of 1.0 to 1.3 against their release checksums, and on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0 run) |
+| `make signoff` | releases 1.0 to 1.3 and 2.0 and the derivative `pxc_x2` from a clean checkout, the layouts of 1.0 to 2.0 against their release checksums, on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3, and on `pxc_x2` the sign-off command, the own checks, the spare reach and the proof and bench that tie its sources to 1.3 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0 and `pxc_x2` runs) |
+| `make x2-src`, `make x2-final`, `make x2-signoff-run` | the derivative: the generalized copy of 1.3's sources and the two-lane copy with its design file, then its layout in `build/x2` (any flow stage as `make x2-STAGE`), and its sign-off |
+| `make x2-general-equivalence`, `make x2-general-bench` | the generalized RTL at four lanes proved equal to 1.3's RTL (`-bad` must refuse the 1.1 RTL), and the generalized bench and model at four lanes on 1.3's RTL |
+| `make x2-own-checks`, `make x2-own-checks-placed`, `make x2-reach` | the own checks on the routed or placed derivative and its spare reach; `x2-own-checks-bad`, `x2-floorplan-bad` and `x2-reach-bad` give them bad inputs that they must refuse |
+| `make x2-pin-places`, `make x2-spare-plan`, `make x2-power-sources` | the derivative's pin list, spare cluster table and grid feed points, each made from its layout and committed |
 | `make grade133-src`, `make grade133-final` | the 133 MHz grade: its copy of 1.3's sources with its design file at 7.5 ns, then synthesis, floorplan, placement, clock tree, routing, routed repair, GDS and picture of release 2.0 in `build/grade133` (any flow stage as `make grade133-STAGE`); `make grade133-signoff-run` signs it off |
 | `make grade133-correlation` | the flow's parasitics and late slacks against sign-off's on the routed 1.3 layout, with the 1.x and the grade's settings |
 | `make grade133-pin-places`, `make grade133-spare-plan` | the grade's pin list from the 1.3 layout, and its spare cluster table from its global placement, both committed in `grade133/` |
