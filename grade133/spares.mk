@@ -20,21 +20,24 @@ grade133-reach:
 
 # the same check must refuse the layout with one cluster taken out
 GRADE133_REACH_BAD_CLUSTER := lane1combiner1
+# the reach check with one cluster taken out of a layout: DEF, cluster, reach in um, bad folder
+define reach_refusal
+set -e
+$(call need,$(1))
+mkdir -p $(4)
+grep -v '^ *- spare_$(2)_' $(1) > $(4)/no_cluster.def
+if cmp -s $(1) $(4)/no_cluster.def; then
+  echo "reach: cluster $(2) is not in $(1)"
+  exit 1
+fi
+if python3 eco/change2/reach.py $(4)/no_cluster.def $(CELL_LEF) $(3) $(SPARE_MIX) > $(4)/reach.log 2>&1; then
+  cat $(4)/reach.log
+  echo "reach: passed a layout without cluster $(2)"
+  exit 1
+fi
+grep FAIL $(4)/reach.log | head -3
+echo "reach: refused the layout without cluster $(2)"
+endef
+
 grade133-reach-bad:
-	set -e
-	$(call need,$(GRADE133_REACH_DEF))
-	bad=$(GRADE133)/bad
-	mkdir -p $$bad
-	grep -v '^ *- spare_$(GRADE133_REACH_BAD_CLUSTER)_' $(GRADE133_REACH_DEF) > $$bad/no_cluster.def
-	if cmp -s $(GRADE133_REACH_DEF) $$bad/no_cluster.def; then
-	  echo "reach: cluster $(GRADE133_REACH_BAD_CLUSTER) is not in $(GRADE133_REACH_DEF)"
-	  exit 1
-	fi
-	if python3 eco/change2/reach.py $$bad/no_cluster.def $(CELL_LEF) $(GRADE133_REACH_UM) $(SPARE_MIX) \
-		> $$bad/reach.log 2>&1; then
-	  cat $$bad/reach.log
-	  echo "reach: passed a layout without cluster $(GRADE133_REACH_BAD_CLUSTER)"
-	  exit 1
-	fi
-	grep FAIL $$bad/reach.log | head -3
-	echo "reach: refused the layout without cluster $(GRADE133_REACH_BAD_CLUSTER)"
+	$(call reach_refusal,$(GRADE133_REACH_DEF),$(GRADE133_REACH_BAD_CLUSTER),$(GRADE133_REACH_UM),$(GRADE133)/bad)

@@ -35,23 +35,7 @@ x2-reach:
 
 # the same check must refuse the layout with one cluster taken out
 x2-reach-bad:
-	set -e
-	$(call need,$(X2_REACH_DEF))
-	bad=$(X2)/bad
-	mkdir -p $$bad
-	grep -v '^ *- spare_$(X2_REACH_BAD_CLUSTER)_' $(X2_REACH_DEF) > $$bad/no_cluster.def
-	if cmp -s $(X2_REACH_DEF) $$bad/no_cluster.def; then
-	  echo "reach: cluster $(X2_REACH_BAD_CLUSTER) is not in $(X2_REACH_DEF)"
-	  exit 1
-	fi
-	if python3 eco/change2/reach.py $$bad/no_cluster.def $(CELL_LEF) $(X2_REACH_UM) $(SPARE_MIX) \
-		> $$bad/reach.log 2>&1; then
-	  cat $$bad/reach.log
-	  echo "reach: passed a layout without cluster $(X2_REACH_BAD_CLUSTER)"
-	  exit 1
-	fi
-	grep FAIL $$bad/reach.log | head -3
-	echo "reach: refused the layout without cluster $(X2_REACH_BAD_CLUSTER)"
+	$(call reach_refusal,$(X2_REACH_DEF),$(X2_REACH_BAD_CLUSTER),$(X2_REACH_UM),$(X2)/bad)
 
 # The grid's feed points for the IR-drop check, made anew from the derivative's final layout. They follow the
 # outline and the TopMetal1 stripes alone, so a new netlist in the same outline keeps them.
