@@ -175,6 +175,16 @@ with the flow of ``2642ab8``. After the last changes to the placement regions an
 again (1.0 ``85456007...``, ``54b1286c...``; 2.0 ``f4cd5a9f...``, ``47866e49...``). Releases 1.1 to 1.3 start
 from the routed 1.0 database, which is unchanged, and were not rebuilt after those commits.
 
+Landing checks
+--------------
+
+CI now runs the released builds and the derivative in two makes side by side. ``.ci/run`` passed on a clean
+clone of ``1f78d2d`` with an empty home folder in 19 minutes 13 seconds (24 targets), the derivative's chain
+being the longer: its lock, design, bench, coverage and mutants, the proof and bench at four lanes against 1.3,
+and its flow through detailed placement with the equivalence proof, the early run, the floorplan check and the
+placed checks. An earlier clone (``45c4f5f``, trial outline) failed only the floorplan check's utilization
+(56.2%), which the frozen outline cured.
+
 Still open
 ----------
 
