@@ -28,27 +28,28 @@ include x2/checks.mk
 
 all: detail
 
-# What every landing runs, in about twenty minutes: the released builds and the derivative in two makes side by
-# side, each in its own build folders, once the copies of the sources that both read are made.
-CI_RELEASED := model-check lock-bench change1-lock-bench change3-lock-bench flow-ci equivalence early floorplan-check \
-	own-checks-placed grade133-lock-bench grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early \
-	grade133-floorplan-check grade133-own-checks-placed
-CI_X2 := x2-lock-bench x2-general-equivalence x2-general-bench x2-place x2-equivalence x2-early x2-floorplan-check \
-	x2-own-checks-placed
-CI_TARGETS := $(CI_RELEASED) $(CI_X2)
-.PHONY: ci-released ci-x2
+# What every landing runs, in about twenty minutes, in two makes side by side that each take about half the
+# time and keep to build folders of their own, once the copies of the sources that both read are made: the
+# released layouts in the first, and the release benches with the derivative in the second.
+CI_FIRST := model-check lock-bench flow-ci equivalence early floorplan-check own-checks-placed grade133-lock-bench \
+	grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early grade133-floorplan-check \
+	grade133-own-checks-placed
+CI_SECOND := change1-lock-bench change3-lock-bench x2-lock-bench x2-general-equivalence x2-general-bench x2-place \
+	x2-equivalence x2-early x2-floorplan-check x2-own-checks-placed
+CI_TARGETS := $(CI_FIRST) $(CI_SECOND)
+.PHONY: ci-first ci-second
 ci: $(CHANGE1)/design.json $(CHANGE3)/design.json $(X2)/design.json
 	status=0
-	$(MAKE) --no-print-directory ci-released > $(BUILD)/ci-released.log 2>&1 &
-	released=$$!
-	$(MAKE) --no-print-directory ci-x2 > $(BUILD)/ci-x2.log 2>&1 || status=1
-	wait $$released || status=1
-	cat $(BUILD)/ci-released.log $(BUILD)/ci-x2.log
+	$(MAKE) --no-print-directory ci-first > $(BUILD)/ci-first.log 2>&1 &
+	first=$$!
+	$(MAKE) --no-print-directory ci-second > $(BUILD)/ci-second.log 2>&1 || status=1
+	wait $$first || status=1
+	cat $(BUILD)/ci-first.log $(BUILD)/ci-second.log
 	test $$status -eq 0 || { echo "ci: failed, see the logs above"; exit 1; }
 	echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
-ci-released: $(CI_RELEASED)
-ci-x2: $(CI_X2)
+ci-first: $(CI_FIRST)
+ci-second: $(CI_SECOND)
 
 lock-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
