@@ -30,12 +30,12 @@ all: detail
 
 # What every landing runs, in about twenty minutes, in two makes side by side that each take about half the
 # time and keep to build folders of their own, once the copies of the sources that both read are made: the
-# released layouts in the first, and the release benches with the derivative in the second.
-CI_FIRST := model-check lock-bench flow-ci equivalence early floorplan-check own-checks-placed grade133-lock-bench \
-	grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early grade133-floorplan-check \
-	grade133-own-checks-placed
-CI_SECOND := change1-lock-bench change3-lock-bench x2-lock-bench x2-general-equivalence x2-general-bench x2-place \
-	x2-equivalence x2-early x2-floorplan-check x2-own-checks-placed
+# released layouts in the first, and the derivative with the bench of release 1.3 in the second.
+CI_FIRST := model-check lock-bench change1-lock-bench flow-ci equivalence early floorplan-check own-checks-placed \
+	grade133-lock-bench grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early \
+	grade133-floorplan-check grade133-own-checks-placed
+CI_SECOND := change3-lock-bench x2-lock-bench x2-general-equivalence x2-general-bench x2-place x2-equivalence \
+	x2-early x2-floorplan-check x2-own-checks-placed
 CI_TARGETS := $(CI_FIRST) $(CI_SECOND)
 .PHONY: ci-first ci-second
 ci: $(CHANGE1)/design.json $(CHANGE3)/design.json $(X2)/design.json
