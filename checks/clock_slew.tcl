@@ -10,25 +10,10 @@ set corner $::env(SLEW_CORNER)
 set mode $::env(SLEW_MODE)
 
 # libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
-if {![dict exists $sram_corners $corner]} { fail "no libraries for corner $corner" }
-set files [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-    $kit/sg13g2_sram/lef/$sram.lef $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
-    $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib $::env(SLEW_DEF) $::env(SLEW_SDC) \
-    $::env(SLEW_PARASITICS)]
 set parasitics $::env(SLEW_PARASITICS)
-if {$parasitics eq "estimate"} { set files [lrange $files 0 end-1] }
-foreach file $files {
-    if {![file readable $file]} { fail "cannot read $file" }
-}
-lassign $files tech_lef cell_lef sram_lef cell_lib sram_lib
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_liberty $cell_lib
-read_liberty $sram_lib
+source checks/corner_views.tcl
+read_corner_views $corner [concat [list $::env(SLEW_DEF) $::env(SLEW_SDC)] \
+    [expr {$parasitics eq "estimate" ? {} : [list $parasitics]}]]
 read_def $::env(SLEW_DEF)
 
 # Clock path slew limits are taken from the commands as the constraints run them, so that a limit

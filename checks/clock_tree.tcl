@@ -11,22 +11,8 @@ set parasitics $::env(CLOCK_PARASITICS)
 set clock clk_core
 
 # libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
-if {![dict exists $sram_corners $corner]} { fail "no libraries for corner $corner" }
-set files [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-    $kit/sg13g2_sram/lef/$sram.lef $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
-    $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib $::env(CLOCK_DEF) $::env(CLOCK_SDC)]
-foreach file $files {
-    if {![file readable $file]} { fail "cannot read $file" }
-}
-lassign $files tech_lef cell_lef sram_lef cell_lib sram_lib
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_liberty $cell_lib
-read_liberty $sram_lib
+source checks/corner_views.tcl
+read_corner_views $corner [list $::env(CLOCK_DEF) $::env(CLOCK_SDC)]
 read_def $::env(CLOCK_DEF)
 
 # the tree counts as built, as for sign-off
