@@ -69,7 +69,19 @@ signoff-run:
 # its routed netlist to its RTL and of its RTL to 1.3's, and the hand-off views with their check, which are
 # compared with those of 1.3. pxc_x2 gets the sign-off command, the own checks, the spare reach, and the proof
 # and bench that tie its generalized sources at four lanes to release 1.3.
-signoff: final change1-final change2-final change3-final grade133-final x2-final
+# The released layouts and the derivative run in two makes side by side, each with its own build folders,
+# once the copies of the sources that both read are made.
+.PHONY: signoff-released signoff-derivative
+signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(X2)/design.json
+	status=0
+	$(MAKE) --no-print-directory signoff-derivative > $(BUILD)/signoff-derivative.log 2>&1 &
+	derivative=$$!
+	$(MAKE) --no-print-directory signoff-released || status=1
+	wait $$derivative || status=1
+	cat $(BUILD)/signoff-derivative.log
+	exit $$status
+
+signoff-released: final change1-final change2-final change3-final grade133-final
 	status=0
 	$(MAKE) released-check || status=1
 	$(MAKE) grade133-signoff-run || status=1
@@ -80,6 +92,10 @@ signoff: final change1-final change2-final change3-final grade133-final x2-final
 	$(MAKE) views-check || status=1
 	$(MAKE) views-1.3 || status=1
 	$(MAKE) grade133-views-compare || status=1
+	exit $$status
+
+signoff-derivative: x2-final
+	status=0
 	$(MAKE) x2-signoff-run || status=1
 	$(MAKE) x2-own-checks || status=1
 	$(MAKE) x2-reach || status=1
