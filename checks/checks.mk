@@ -258,8 +258,9 @@ VIEWS_ROOT ?= $(BUILD)/grade133/views
 VIEWS_LAYOUT ?= $(BUILD)/grade133/final/pxc.odb
 # a speed grade's settings, which give its core period to the constraints (empty for 1.x)
 VIEWS_SETTINGS ?= grade133/settings.tcl
-VIEWS_CHECK_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_ROOT)/pxc.lef $(VIEWS_ROOT)/work/pxc_model.sdc \
-	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_ROOT)/pxc_$(corner).lib $(VIEWS_ROOT)/pxc_$(corner).spef)
+# the views' files are named after the build's top module
+VIEWS_CHECK_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_ROOT)/$(FLOW_TOP).lef $(VIEWS_ROOT)/work/pxc_model.sdc \
+	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_ROOT)/$(FLOW_TOP)_$(corner).lib $(VIEWS_ROOT)/$(FLOW_TOP)_$(corner).spef)
 
 # $(call views_check_corner,CORNER,LIBERTY,FOLDER)
 define views_check_corner
@@ -276,7 +277,7 @@ views-check:
 	mkdir -p $(VIEWS_CHECK_OUT)
 	status=0
 	for corner in $(VIEWS_CHECK_CORNERS); do
-	  $(call views_check_corner,$$corner,$(VIEWS_ROOT)/pxc_$$corner.lib,$(VIEWS_CHECK_OUT)) || status=1
+	  $(call views_check_corner,$$corner,$(VIEWS_ROOT)/$(FLOW_TOP)_$$corner.lib,$(VIEWS_CHECK_OUT)) || status=1
 	  for side in model block; do
 	    log=$(VIEWS_CHECK_OUT)/$${side}_$$corner.log
 	    if [ -f $$log ]; then grep '^views check' $$log || tail -n 5 $$log; fi
@@ -291,7 +292,7 @@ views-check-bad:
 	bad=$(CHECKS_BUILD)/bad/views
 	rm -rf $$bad
 	mkdir -p $$bad
-	if $(call views_check_corner,fast,$(VIEWS_ROOT)/pxc_slow.lib,$$bad); then
+	if $(call views_check_corner,fast,$(VIEWS_ROOT)/$(FLOW_TOP)_slow.lib,$$bad); then
 	  echo "views check: the slow view passed against the fast layout"
 	  exit 1
 	fi

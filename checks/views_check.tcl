@@ -9,7 +9,7 @@ file mkdir $work
 
 if {$side eq "model"} {
     # a bare top holding the block as its one instance, with the abstract's pins as its ports
-    set file [open $views/pxc.lef]
+    set file [open $views/$top.lef]
     set directions {}
     set bits {}
     foreach {match name direction} [regexp -all -inline {PIN (\S+)\s+DIRECTION (\S+) ;\s+USE SIGNAL} [read $file]] {
@@ -18,7 +18,7 @@ if {$side eq "model"} {
         if {$bit ne ""} { dict lappend bits $base $bit }
     }
     close $file
-    if {![dict size $directions]} { error "views check: no signal pins in $views/pxc.lef" }
+    if {![dict size $directions]} { error "views check: no signal pins in $views/$top.lef" }
     set declarations {}
     set connections {}
     dict for {base direction} $directions {
@@ -33,12 +33,12 @@ if {$side eq "model"} {
     set file [open $work/top_$corner.v w]
     puts $file "module pxc_top ([join [dict keys $directions] {, }]);"
     puts $file [join $declarations \n]
-    puts $file "    pxc u_pxc ([join $connections {, }]);"
+    puts $file "    $top u_block ([join $connections {, }]);"
     puts $file "endmodule"
     close $file
 
     read_lef $tech_lef
-    read_lef $views/pxc.lef
+    read_lef $views/$top.lef
     read_liberty $::env(VIEWS_LIB)
     read_verilog $work/top_$corner.v
     link_design pxc_top
@@ -46,7 +46,7 @@ if {$side eq "model"} {
     foreach lef [list $tech_lef $cell_lef $sram_lef] { read_lef $lef }
     foreach lib $corner_libs($corner) { read_liberty $lib }
     read_db $::env(VIEWS_LAYOUT)
-    read_spef $views/pxc_$corner.spef
+    read_spef $views/${top}_$corner.spef
 }
 
 # The clocks are ideal at the ports on both sides and propagated inside the block, so the block's

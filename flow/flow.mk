@@ -172,11 +172,13 @@ $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.def $(BUILD)/final/pxc.v $(BUILD)/fina
 
 # hand-off views: GDS, LEF abstract with pin antenna areas, netlist, Liberty and SPEF at each corner, an
 # SDC for each mode and the slice placement, with logs and intermediate files in work/
-# $(call hand_off_views,FINAL,VIEWS,SCRIPT[,PLACE,REGISTERS]): from the layout in FINAL into VIEWS, by SCRIPT,
-# with the slice sites of PLACE and the register list REGISTERS (by default those of 1.0)
+# $(call hand_off_views,FINAL,VIEWS,SCRIPT[,PLACE,REGISTERS,TOP]): from the layout in FINAL into VIEWS, by SCRIPT,
+# with the slice sites of PLACE and the register list REGISTERS (by default those of 1.0), in files named
+# after the top module TOP (pxc by default), which also names the LEF macro and the Liberty cell
 define hand_off_views
 set -e
 views=$(2)
+export FLOW_TOP=$(or $(6),pxc)
 find $$views -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
 mkdir -p $$views/work $$views/slice
 grep -v '^set_driving_cell' constraints/pxc_func.sdc > $$views/work/pxc_model.sdc
@@ -186,12 +188,13 @@ for step in common shift slow fast; do
   $(LOG_CHECK) $$views/work/$$step.log
 done
 ANTENNA_DESIGN=$(1)/pxc.odb ANTENNA_LEF_IN=$$views/work/pxc_abstract.lef \
-  ANTENNA_LEF_OUT=$$views/pxc.lef ANTENNA_REPORT=$$views/work/pin_antenna.txt \
+  ANTENNA_LEF_OUT=$$views/$$FLOW_TOP.lef ANTENNA_REPORT=$$views/work/pin_antenna.txt \
   $(LAYOUT) flow/pin_antenna.tcl > $$views/work/antenna.log 2>&1 \
   || { grep '^pin antenna' $$views/work/antenna.log || tail -20 $$views/work/antenna.log; exit 1; }
 $(LOG_CHECK) $$views/work/antenna.log
 grep '^pin antenna' $$views/work/antenna.log
-cp $(1)/pxc.v $(1)/pxc.gds $$views/
+cp $(1)/pxc.v $$views/$$FLOW_TOP.v
+cp $(1)/pxc.gds $$views/$$FLOW_TOP.gds
 cp flow/slice/slice_placement.tcl $(or $(5),flow/slice/registers.txt) $$views/slice/
 cp $(or $(4),$(BUILD)/place)/slice_sites.txt $$views/slice/sites.txt
 VIEW_STEP=slice $(LAYOUT) $(3) > $$views/work/slice.log 2>&1 \

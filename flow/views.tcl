@@ -15,7 +15,7 @@ if {$step eq "common"} {
     set_extraction_rules_file $rc_rules
     extract_parasitics
     write_spef $work/pxc_nominal.spef
-    write_sdc $views/pxc_func.sdc
+    write_sdc $views/${top}_func.sdc
 
     # Each corner's SPEF takes the kit's extraction with its capacitance moved by the corner's
     # spread, as sign-off does.
@@ -23,7 +23,7 @@ if {$step eq "common"} {
     set text [read $file]
     close $file
     foreach {corner scale} [list slow [expr {1.0 + $rc_spread}] fast [expr {1.0 - $rc_spread}]] {
-        set file [open $views/pxc_$corner.spef w]
+        set file [open $views/${top}_$corner.spef w]
         puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
         close $file
     }
@@ -35,7 +35,7 @@ if {$step eq "common"} {
     set ::clock_tree_built 1
     read_sdc $shift_sdc
     set_propagated_clock [all_clocks]
-    write_sdc $views/pxc_shift.sdc
+    write_sdc $views/${top}_shift.sdc
 } elseif {$step eq "slice"} {
     # the handed-off slice placement must match the final netlist and find its registers in place
     read_db build/final/pxc.odb
@@ -49,7 +49,7 @@ if {$step eq "common"} {
     set ::clock_tree_built 1
     read_sdc $work/pxc_model.sdc
     set_propagated_clock [all_clocks]
-    read_spef $views/pxc_$step.spef
+    read_spef $views/${top}_$step.spef
     report_checks -path_delay min_max -format end -group_path_count 3
-    write_timing_model -library_name pxc_$step $views/pxc_$step.lib
+    write_timing_model -library_name ${top}_$step $views/${top}_$step.lib
 }
