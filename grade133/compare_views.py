@@ -197,9 +197,9 @@ def read_arcs(path):
     return arcs
 
 
-def compare_liberty(old_folder, new_folder, out_folder, corner):
-    old = read_arcs(f"{old_folder}/pxc_{corner}.lib")
-    new = read_arcs(f"{new_folder}/pxc_{corner}.lib")
+def compare_liberty(old_path, new_path, out_folder, corner):
+    old = read_arcs(old_path)
+    new = read_arcs(new_path)
     for key in sorted(set(old) ^ set(new)):
         fail(f"liberty {corner}: arc {' '.join(part for part in key if part)} only in the "
              f"{'new' if key in new else 'old'} view")
@@ -234,12 +234,16 @@ def main(old_folder, new_folder, out_folder):
     periods = compare_sdc(f"{old_folder}/pxc_func.sdc", f"{new_folder}/pxc_func.sdc", "func")
     compare_sdc(f"{old_folder}/pxc_shift.sdc", f"{new_folder}/pxc_shift.sdc", "shift", periods=(50.0, 50.0))
     for corner in ("slow", "fast"):
-        compare_liberty(old_folder, new_folder, out_folder, corner)
+        compare_liberty(f"{old_folder}/pxc_{corner}.lib", f"{new_folder}/pxc_{corner}.lib", out_folder, corner)
+    return verdict("outline, pins and supply pins equal, the SDC differs only by the period, and the Liberty "
+                   "arcs are the same")
+
+
+def verdict(passed):
     if failures:
         print(f"compare views: FAIL, {len(failures)} failures above")
         return 1
-    print("compare views: pass, outline, pins and supply pins equal, the SDC differs only by the period, "
-          "and the Liberty arcs are the same")
+    print(f"compare views: pass, {passed}")
     return 0
 
 
