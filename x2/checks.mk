@@ -1,10 +1,11 @@
-# Own checks of the derivative pxc_x2. The checks of checks/checks.mk run in the derivative's own make, with
-# its top module, lanes, RTL and sign-off output, and the clock slew check besides the default ones.
-X2_SIGNOFF_OUT := $(X2)/signoff/pxc_x2
+# Own checks and hand-off views of the derivative pxc_x2. The checks of checks/checks.mk run in the derivative's
+# own make, with its top module, lanes, RTL and sign-off output, and the clock slew check besides the default ones.
+X2_TOP := pxc_x2
+X2_SIGNOFF_OUT := $(X2)/signoff/$(X2_TOP)
 X2_BAD := $(X2)/bad
 X2_CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(X2)/design.json)
 # Each macro's clock pin must lead the mean of its capture row and its lane's write registers.
-X2_CHECK_VARIABLES = SIGNOFF_OUT=$(X2_SIGNOFF_OUT) RESET_X_RTL="$(X2_CHECK_RTL)" CHECK_TOP=pxc_x2 CHECK_LANES=2 \
+X2_CHECK_VARIABLES = SIGNOFF_OUT=$(X2_SIGNOFF_OUT) RESET_X_RTL="$(X2_CHECK_RTL)" CHECK_TOP=$(X2_TOP) CHECK_LANES=2 \
 	CLOCK_LEAD_MIN_NS=0 OWN_CHECKS="$(OWN_CHECKS) clock-slew"
 
 .PHONY: x2-own-checks x2-own-checks-placed x2-own-checks-bad x2-floorplan-bad
@@ -52,3 +53,34 @@ x2-floorplan-bad: x2-detail
 	grep -q 'FAIL row 1 bank 0 faces north' $(X2_BAD)/floorplan_exchanged.log
 	grep -q 'FAIL pin reg_we at x .* is east of the west end column' $(X2_BAD)/floorplan_register_pin.log
 	echo "floorplan check: refused lane 0 with its bank 0 macros exchanged and reg_we east of the west end column"
+
+# Hand-off views of the derivative, made by the view script of 1.0 with the derivative's layout, folder, slice
+# sites, register list and settings. The files are named after the top module, as the chip instantiates the
+# block and as the LEF macro and the Liberty cell are named. The build's own files keep the name pxc.
+X2_VIEWS := $(X2)/views
+$(X2)/views.tcl: flow/views.tcl
+	mkdir -p $(X2)
+	sed -e 's|build/final/|$(X2)/final/|g' -e 's|build/views|$(X2_VIEWS)|g' $< > $@
+
+X2_VIEWS_INPUTS := $(X2)/final/pxc.odb $(X2)/final/pxc.gds $(X2)/final/pxc.v $(X2)/views.tcl \
+	$(X2)/place/slice_sites.txt $(X2_SETTINGS) $(X2_SLICE_REGISTERS) \
+	$(filter-out $(BUILD)/final/% $(BUILD)/place/% flow/views.tcl flow/slice/registers.txt,$(VIEWS_INPUTS))
+$(X2_VIEWS)/inputs.sha256: $(X2_VIEWS_INPUTS)
+
+.PHONY: x2-views x2-views-check x2-views-check-bad
+
+x2-views: x2-final
+	$(MAKE) --no-print-directory $(X2_VIEWS)/$(X2_TOP).lef
+
+$(X2_VIEWS)/$(X2_TOP).lef &: $(X2_VIEWS)/inputs.sha256
+	export FLOW_SETTINGS=$(X2_SETTINGS) FLOW_BUILD=$(X2)
+	$(call hand_off_views,$(X2)/final,$(X2_VIEWS),$(X2)/views.tcl,$(X2)/place,$(X2_SLICE_REGISTERS),$(X2_TOP))
+
+# each timing model against the layout, in the derivative's make, which gives the top module
+X2_VIEWS_CHECK_VARIABLES = VIEWS_ROOT=$(X2_VIEWS) VIEWS_LAYOUT=$(X2)/final/pxc.odb VIEWS_SETTINGS=$(X2_SETTINGS)
+
+x2-views-check: $(X2)/design.json
+	$(X2_MAKE) views-check $(X2_VIEWS_CHECK_VARIABLES)
+
+x2-views-check-bad: $(X2)/design.json
+	$(X2_MAKE) views-check-bad $(X2_VIEWS_CHECK_VARIABLES)
