@@ -67,7 +67,7 @@ X2_VIEWS_INPUTS := $(X2)/final/pxc.odb $(X2)/final/pxc.gds $(X2)/final/pxc.v $(X
 	$(filter-out $(BUILD)/final/% $(BUILD)/place/% flow/views.tcl flow/slice/registers.txt,$(VIEWS_INPUTS))
 $(X2_VIEWS)/inputs.sha256: $(X2_VIEWS_INPUTS)
 
-.PHONY: x2-views x2-views-check x2-views-check-bad
+.PHONY: x2-views x2-views-check x2-views-check-bad x2-views-compare x2-views-compare-bad
 
 x2-views: x2-final
 	$(MAKE) --no-print-directory $(X2_VIEWS)/$(X2_TOP).lef
@@ -84,3 +84,46 @@ x2-views-check: $(X2)/design.json
 
 x2-views-check-bad: $(X2)/design.json
 	$(X2_MAKE) views-check-bad $(X2_VIEWS_CHECK_VARIABLES)
+
+# the derivative's views against those of 2.0: pins and supply pins equal, and the outline, pin positions
+# and SDC values that differ listed
+x2-views-compare: $(GRADE133_VIEWS)/pxc.lef $(X2_VIEWS)/$(X2_TOP).lef
+	python3 x2/compare_views.py $(GRADE133_VIEWS) pxc $(X2_VIEWS) $(X2_TOP) $(X2)/views-compare
+
+# The comparison must pass the derivative's views against themselves and refuse a copy with a pin renamed,
+# a bus one bit narrower, a pin shape wider or the VSS pin on another layer.
+x2-views-compare-bad: $(GRADE133_VIEWS)/pxc.lef $(X2_VIEWS)/$(X2_TOP).lef
+	set -e
+	bad=$(X2_BAD)/views
+	rm -rf $$bad
+	mkdir -p $$bad
+	python3 x2/compare_views.py $(X2_VIEWS) $(X2_TOP) $(X2_VIEWS) $(X2_TOP) $$bad/same > $$bad/same.log 2>&1 \
+	  || { grep FAIL $$bad/same.log | head -n 5; echo "compare views: the derivative's views differ from themselves"; exit 1; }
+	if grep '^compare lef: listed\|^compare sdc: .*: listed' $$bad/same.log; then
+	  echo "compare views: differences listed against themselves"
+	  exit 1
+	fi
+	cases="renamed narrower wider supply"
+	for case in $$cases; do
+	  mkdir -p $$bad/$$case
+	  cp $(X2_VIEWS)/$(X2_TOP)_*.sdc $(X2_VIEWS)/$(X2_TOP)_*.lib $$bad/$$case/
+	done
+	sed 's/^\(  \(END\|PIN\)\) reg_we$$/\1 reg_write/' $(X2_VIEWS)/$(X2_TOP).lef > $$bad/renamed/$(X2_TOP).lef
+	awk '/^  PIN pix_data\[95\]$$/ { skip = 1 } !skip { print } /^  END pix_data\[95\]$$/ { skip = 0 }' \
+	  $(X2_VIEWS)/$(X2_TOP).lef > $$bad/narrower/$(X2_TOP).lef
+	awk '/^  PIN res_valid$$/ { pin = 1 } pin && /^ *RECT / { $$4 = $$4 + 0.2; pin = 0 } { print }' \
+	  $(X2_VIEWS)/$(X2_TOP).lef > $$bad/wider/$(X2_TOP).lef
+	awk '/^  PIN VSS$$/ { pin = 1 } /^  END VSS$$/ { pin = 0 } pin { sub(/LAYER TopMetal1 ;/, "LAYER Metal5 ;") } { print }' \
+	  $(X2_VIEWS)/$(X2_TOP).lef > $$bad/supply/$(X2_TOP).lef
+	for case in $$cases; do
+	  cmp -s $$bad/$$case/$(X2_TOP).lef $(X2_VIEWS)/$(X2_TOP).lef \
+	    && { echo "compare views: the $$case case was not made"; exit 1; }
+	  python3 x2/compare_views.py $(GRADE133_VIEWS) pxc $$bad/$$case $(X2_TOP) $$bad/$$case/out > $$bad/$$case.log 2>&1 \
+	    && { echo "compare views: the $$case case passed"; exit 1; }
+	  grep -h 'compare views: FAIL' $$bad/$$case.log | cut -c 1-150
+	done
+	grep -q 'FAIL lef pin reg_write only in the new' $$bad/renamed.log
+	grep -q 'FAIL lef port pix_data: 96 bits \[95:0\] against 95 bits \[94:0\]' $$bad/narrower.log
+	grep -q 'FAIL lef pin res_valid shapes' $$bad/wider.log
+	grep -q 'FAIL lef supply pin VSS' $$bad/supply.log
+	echo "compare views: refused a renamed pin, a narrower bus, a wider pin shape and VSS on another layer"
