@@ -67,8 +67,9 @@ signoff-run:
 # function, and pxc_x2 by the flow on the generalized sources. The layouts of 1.0 to 2.0 must equal those of
 # their release runs. Release 2.0 gets the sign-off command, the project's own checks, the equivalence of
 # its routed netlist to its RTL and of its RTL to 1.3's, and the hand-off views with their check, which are
-# compared with those of 1.3. pxc_x2 gets the sign-off command, the own checks, the spare reach, and the proof
-# and bench that tie its generalized sources at four lanes to release 1.3.
+# compared with those of 1.3. pxc_x2 gets the sign-off command, the own checks, the spare reach, the proof
+# and bench that tie its generalized sources at four lanes to release 1.3, and its hand-off views with their
+# check, which are compared with those of 2.0 once both sets are made.
 # The released layouts and the derivative run in two makes side by side, each with its own build folders,
 # once the copies of the sources that both read are made.
 .PHONY: signoff-released signoff-derivative
@@ -79,6 +80,7 @@ signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(X2)/design.json
 	$(MAKE) --no-print-directory signoff-released || status=1
 	wait $$derivative || status=1
 	cat $(BUILD)/signoff-derivative.log
+	$(MAKE) x2-views-compare || status=1
 	exit $$status
 
 signoff-released: final change1-final change2-final change3-final grade133-final
@@ -101,6 +103,8 @@ signoff-derivative: x2-final
 	$(MAKE) x2-reach || status=1
 	$(MAKE) x2-general-equivalence || status=1
 	$(MAKE) x2-general-bench || status=1
+	$(MAKE) x2-views || status=1
+	$(MAKE) x2-views-check || status=1
 	exit $$status
 
 # the layouts of releases 1.0 to 1.3 and 2.0, rebuilt, against the checksums of their release runs
