@@ -1,14 +1,120 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is ``pxc_x2``, the two-lane derivative of the block for tiles read at 240 Mpixel/s: the function of
+release 1.3 built with ``LANES`` = 2 and closed at 120 MHz, as a hard macro of its own with its own outline of
+2218.08 x 1387.26 um (specification, section Two-lane derivative; interface document, section Two-lane
+derivative pxc_x2). Releases 1.0 to 1.3 and 2.0 stay buildable and released as they were
+(``make released-check``).
+
+The derivative
+~~~~~~~~~~~~~~
+
+Two lanes of the combiner take one pixel a cycle each. Every port of ``pxc`` keeps its name and width, so the
+link and result streams stay 96 bits with four pixels a beat and the block has the 296 signal pins of ``pxc``.
+The block accepts a beat at most every other cycle and issues it in two halves: half h sends pixels 2h and
+2h + 1 to lanes 0 and 1, so lane l takes column 4g + 2h + l, and both halves merge into one result beat. A
+64 x 64 frame takes 2,048 cycles (17.07 us), so the block streams 240 Mpixel/s, half the rate of the four-lane
+part at the same clock. Latency is 12 cycles in a stream and 13 after a phase wait, against the 14 allowed.
+Every result is bit-exact to the model of 1.3.
+
+The state memory keeps eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, two banks per lane and two macros per
+bank. Half h uses bank h at the bank address 16y + g, whose top bit selects the lower or the upper macro, and
+only the selected macro is enabled, so an access costs the energy of one 512 x 64 macro. Each macro loads its
+own capture row with no logic in between. The line buffer holds 32 counts a lane. The phase rule, the
+write-back at W = 5 and the bit-masked calibration writes are those of ``pxc``.
+
+The register map is that of release 1.3, and ``ID`` reads 0x50584302, so its bits 7:0 give ``LANES`` = 2. The
+calibration access, the fill over 1,024 edges, the resets and their minimum length of 8 cycles of ``clk_reg``
+are those of ``pxc``. The two halves of a beat always take the same values of ``THRESH``, ``GUARD``,
+``DARK_MAX`` and ``CONTROL.PEDESTAL_HOLD``.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The sources are 1.3's copy with the patches of ``x2/`` (``make x2-src``): the RTL, model and bench
+generalized over ``LANES`` in {2, 4}, and a section Two-lane derivative in the specification's copy. At four
+lanes the generalized RTL keeps every register of 1.3 and is proved equal to 1.3's RTL
+(``make x2-general-equivalence``), and the generalized bench and model pass on 1.3's RTL
+(``make x2-general-bench``). Both run in CI. The bench of the derivative was written from the specification's
+new section and the interface document by someone other than the RTL's author, and it passed its 12 runs on
+the first two-lane RTL that landed.
+
+The first full pass called for no RTL change, so the RTL froze at ``7f09bde`` with the bench's coverage at 100%
+of lines and 99.25% of branches. The outline was then fixed from the first synthesis (run S5, 16,898 cells) at
+54% and 1.6 : 1: a core of 4,579 sites by 361 rows (2197.92 x 1364.58 um) and a die of 2218.08 x 1387.26 um
+(3,077,054 um2), which the locked limits now hold as a goal of at most 3,077,100 um2.
+
+The flow runs in a make of its own (``make x2-final``, in ``build/x2``) with ``x2/settings.tcl``, starting from
+the parasitic settings that release 2.0 correlated with sign-off. Each lane owns two macro rows and the band
+between them. The placement stage repairs setup before placed timing is judged, each bank's two macros share
+one clock tap, the input's half-select stays in the west end column, and 29 spare clusters (406 spares and 116
+tie cells) are placed for a reach of 215 um. These settings (``sram_rows``, ``trial_cell_area``,
+``place_repair_setup``, ``sram_clock_pairs``, ``west_issue_gates``) are off for releases 1.0 to 2.0. The pins
+take the sides of ``pxc`` and are fixed where the first layout on the frozen outline put them
+(``x2/pin_places.txt``). The floorplan is in the floorplan document, section Derivative x2, and the runs are in
+the run record Derivative x2.
+
+Figures
+~~~~~~~
+
+============================================ ================================================================
+Figure                                       Value (run)
+============================================ ================================================================
+worst setup at slow                          +0.948 ns, ``res_ready`` into the skid buffer (F21)
+worst recovery at slow                       +0.778 ns, core reset at ``u_regs.guard[1]`` (F21)
+worst hold                                   +0.298 ns at slow, +0.073 ns at fast (F21)
+clock insertion, slow / typical / fast       1.711 / 1.105 / 0.757 ns (own checks on F21's layout)
+clock skew, slow / typical / fast            0.423 / 0.268 / 0.183 ns, SRAM clock pins included (own checks)
+SRAM clock lead at slow                      0.378 to 0.401 ns (own checks)
+latency and throughput                       12 cycles, 1.0 pixel per lane per cycle (bench, F21)
+utilization                                  54.6% with the spares (own checks)
+power while streaming (typical)              53.5 mW, 18.6 mW of it in the SRAMs (F21)
+static IR drop                               0.120% on ``VDD``, 0.125% on ``VSS`` (F21)
+electromigration                             0.175 of the limit, Metal1 (own checks)
+cells                                        16,898 synthesized, 23,911 placed and routed (F21)
+slice registers                              1,874, none beyond 5 um, all matched by name (own checks)
+coverage and mutants                         100% of lines, 99.25% of branches; 29 of 30 and 20 of 20 (F21)
+DRC and LVS                                  0 markers, LVS clean (F21)
+spare reach                                  every register within 215 um, worst 201.8 um (``make x2-reach``)
+============================================ ================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+- No ATPG was run. The eight scan chains (454 or 455 flops each) were only shifted in simulation.
+- The DRC density rules were not run, and the SRAMs are black boxes in LVS.
+- Power leaves out glitches, since its activity comes from a simulation without cell delays.
+- The sign-off command's RTL check rests 26 of 13,319 compare points (products of the combiner) on random
+  cycles and says so in a note (F21). The equivalence check of the routed netlist is a full proof.
+- One mutant of the sign-off draws survives: it inverts the clock input of lane 0's memory gate, which moves
+  the lane's SRAM clock, capture and write registers half a cycle earlier. No port shows it in a simulation
+  without delays, and no test was added for it.
+- The bench misses two branches, ``pxc_regs.sv`` line 112 and the scan branch of ``pxc_reset_sync``, as in
+  release 1.3.
+- The pixel pins stand at y 922 to 1,022 um of the west edge, beside the input registers, about 870 um north
+  of ``clk_core`` and ``rst_core_n`` and of the link receivers at the southwest corner (Integration notes,
+  section pxc_x2).
+- The formal check of the register handshake was not rerun. The derivative's patches leave ``pxc_reg_port``
+  and ``pxc_regs`` as they are in 1.3.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off run F21 (``make x2-signoff-run SIGNOFF_FLAGS=--record`` on ``1f78d2d``, 46 minutes) gave
+SIGNOFF PASS with 30 checks on the frozen outline, and the own checks passed on its layout.
+
 Release 2.0
 -----------
 
 Release 2.0 is the 133 MHz speed grade of the block: the function of release 1.3, laid out anew and signed off
 with ``clk_core`` at 7.5 ns, for tiles that stream at 533 Mpixel/s (specification, section Speed grades). It is a
 drop-in for 1.3 in the chip, with the same ports, outline, pin positions and supply pins. Releases 1.0 to 1.3
-stay buildable and released as they were (``make released-check``). The README names its commit and the
-release run that signed it off.
+stay buildable and released as they were (``make released-check``). Release 2.0 is commit ``f717f9a``, signed
+off by the release run F18.
 
 The function, registers, latency (11 cycles, 12 with input gaps) and throughput are those of 1.3, cycle for
 cycle: the grade has no RTL change, and its synthesis is proved equal to both its own RTL and 1.3's. The bench,
@@ -19,19 +125,57 @@ How it was made
 
 The grade has its own copy of 1.3's sources (``make grade133-src``), a design file at 7.5 ns, the sign-off
 configuration ``signoff/pxc133.toml`` with its own block settings (scan ports at 3.0 ns in ``func``), and its
-own fault patch. The flow runs on it in a make of its own with ``grade133/settings.tcl``. The flow's corner
-scaling and wire estimates were first corrected against sign-off on the routed 1.3 layout, and then these
-changes closed timing at 7.5 ns: the combiner built for speed in synthesis, planned buffer trees for the core
-reset and for ``pix_valid``'s accept term, a wider SRAM clock lead, ``scan_en`` buffered again after the lane
-gates move, the pins placed from 1.3's layout, and 76 spare clusters designed in at placement (floorplan
-document, section Speed grade 133; run record Speed grade 133).
+own fault patch. Its RTL is 1.3's, proved equal. The flow runs on it in a make of its own
+(``make grade133-final``) with ``grade133/settings.tcl``, and each new step is a setting that is off for 1.0 to
+1.3, whose layouts rebuild with their release checksums. The flow's corner scaling and wire estimates were first
+corrected against sign-off on the routed 1.3 layout beside the baseline run (``make grade133-correlation``
+compares the flow's parasitics and late slacks with sign-off's there, with the 1.x and the grade's settings), and
+every routed run that judged a fix used the correction. Then these changes closed timing at 7.5 ns: the combiner
+built for speed in synthesis, planned buffer trees for the core reset and for ``pix_valid``'s accept term, a
+wider SRAM clock lead, ``scan_en`` buffered again after the lane gates move, the pins placed from 1.3's layout
+(``make grade133-pin-places``), and 76 spare clusters designed in at placement for a reach of 135 um
+(``make grade133-spare-plan``; floorplan document, section Speed grade 133; run record Speed grade 133).
+
+.. image:: pxc133_layout.png
+   :alt: release 2.0: the 133 MHz grade's routed block
+
+The picture is made by ``flow/final_picture.tcl`` (``make grade133-final``) from the 2.0 DEF.
+
+Figures and release run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of 2.0 (``--record``, run F17 on commit ``d977299`` with the layout of run R7, 47 minutes)
+gave SIGNOFF PASS with 30 checks: setup +0.472 ns at slow (SRAM read to capture), recovery +2.797 ns, hold
++0.039 ns at fast, 119.8 mW at 133 MHz, IR drop 0.210%, with the bench, the gate-level runs of both netlists and
+power at 7.5 ns. The own checks, both equivalence proofs, the 2.0 views with their check (581 arcs, largest
+difference 2.0 ps, run V4) and their comparison with 1.3's (outline, pins and supply pins equal, the SDC changed
+only by the period) passed on the same layout.
+
+A clean clone of ``f717f9a`` ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (run F18, 42 minutes, run
+record Releases). It rebuilt releases 1.0 to 1.3 with the DEF and GDS of their release runs
+(``make released-check``), laid out the grade with the DEF and GDS of F17, and the sign-off command gave
+SIGNOFF PASS (30 checks) with the release bars and nothing open on ``signoff/pxc133.toml``, with every main
+figure within 2% of F17's. The own checks, both equivalence proofs, the 2.0 views with their check and their
+comparison with 1.3's passed in the same run.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.0 on DRC density, the SRAMs in LVS, glitch power, ATPG, the timing models and the formal
+check of the register handshake hold, and:
+
+- The spare reach of 135 um holds for a fix on a path with at least 0.67 ns of slack at slow (floorplan
+  document, section Speed grade 133). The block's worst setup slack, +0.472 ns, is below that.
+- The sign-off command's RTL check rests 79 of 16,645 compare points (multiplier product bits of the
+  combiner) on random cycles (F17). The equivalence checks of the routed netlist are full proofs.
+- The kit's extra DRC rules were not run at the release, and ran clean on the same GDS in F17.
 
 Release 1.3
 -----------
 
 Release 1.3 adds ``CONTROL`` bit 1, PEDESTAL_HOLD, which stops pedestal tracking while a calibration run
 injects test charge. It is made in metal alone from the spare cells of release 1.2, the block's first such
-fix. The README names its commit and the release run that signed it off.
+fix. Release 1.3 is commit ``c0f1abf``, signed off by the release run F16.
 
 The change
 ~~~~~~~~~~
@@ -40,8 +184,8 @@ PEDESTAL_HOLD is read and written like ENABLE and is 0 after a core reset; a reg
 keeps it. While it is 1 no pixel is dark: P is written back unchanged, while PREV_COUNT, PREV_RESIDUE and
 PREV_VALID are written as always, so a pixel with a valid previous frame tracks again in the first frame
 after the bit is cleared. Energies use P as read and do not change. With the bit at 0 the block behaves
-exactly as releases 1.1 and 1.2 (specification, section Pedestal tracking; interface document, sections
-Register map and Pedestal hold). A write of the bit while beats are in flight applies to each beat from some
+exactly as releases 1.1 and 1.2 (specification, section Pedestal tracking, in the 1.3 copy that
+``make change3-src`` patches; interface document, sections Register map and Pedestal hold). A write of the bit while beats are in flight applies to each beat from some
 point between the request and its acknowledge, as for THRESH, GUARD and DARK_MAX.
 
 How it was made
@@ -63,7 +207,55 @@ held nets next to those violations.
 15 spares carry the logic: the register (the ``control`` cluster's spare flop, stitched into a scan chain,
 which now has 594 flops), its load mux and the read-back at ``control``, and buffers, NAND2 gates and
 inverters at the pedestal clusters beside the lanes' tracking registers (floorplan document, section Spares
-used by release 1.3). 265 spares are left.
+used by release 1.3). 265 spares are left. Every cell of 1.2, fill included, stays where it was.
+
+.. image:: change3_hold.png
+   :alt: release 1.3: cells and SRAMs without wires, the new nets of change 3 highlighted
+
+The picture is made by ``eco/change3/picture.tcl`` (``make change3-final``) from the 1.3 DEF.
+
+The targets of change 3 are these:
+
+=============================================================== ===================================================
+Command                                                         Result
+=============================================================== ===================================================
+``make change3-plan``, ``make change3-plan-equivalence``        the mapping onto the 1.2 spares, the list of used
+                                                                spares and the edited netlist with its fanout,
+                                                                capacitance and slew, then its proof against the
+                                                                1.3 RTL
+``make change3-final``, ``make change3-nets``                   the edit of the routed 1.2 database
+                                                                (``change3``), GDS, netlist and picture; the new
+                                                                nets' lengths and delays
+``make change3-bench-bad``, ``make change3-model-check``        the hold cases of the 1.3 bench on the 1.1 RTL,
+                                                                where each must fail; the 1.3 copy's model check
+                                                                and its ``-bad`` variant
+``make change3-masks``, ``make change3-inventory``              the layers that differ between the 1.2 and 1.3
+                                                                GDS, failing on any outside Metal1 to Metal5 and
+                                                                Via1 to Via4 (``change3-masks-bad`` must refuse a
+                                                                moved Activ shape); the unused spares' reach and
+                                                                the registers that lost a type
+``make change3-equivalence``                                    the 1.3 netlist against the 1.3 RTL; the ``-bad``
+                                                                target must refuse it against the 1.1 RTL
+=============================================================== ===================================================
+
+Figures and release run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of 1.3 (``--record``, run F14 on commit ``f9734a4``, with the layout of attempt 3, which
+``make change3-final`` rebuilt byte for byte after the edit script's report lines changed) gave SIGNOFF PASS
+with 31 checks, the frozen check of the base layers and its goals included: no cell added, removed, resized or
+moved, 38 nets rerouted (goal 40). The new read-back path is now the block's worst setup path, +0.555 ns at the
+slow corner (+0.820 ns in 1.2). The bench of 1.3 passes at 8.333 and 7.5 ns (runs B4 and B5), and its hold
+cases fail on the 1.1 RTL.
+
+A first release run (F15, on ``fed1eaf``) stopped at the synthesis of the 1.3 copy, whose make rule wrote the
+design file over an RTL file on a clean tree, and ``c0f1abf`` fixed the rule. A clean clone of ``c0f1abf`` then
+ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (run F16, 55 minutes, run record Releases). It rebuilt
+releases 1.0, 1.1 and 1.2 with the DEF and GDS of their release runs (``make released-check``), made change 3
+on the routed 1.2 database with the DEF and GDS of F14, and the sign-off command gave SIGNOFF PASS (32 checks)
+with the release bars and nothing open on ``signoff/pxc_change3.toml``, the one configuration that the run
+signs off. The own checks with the used spares, the spare inventory, the mask list, the 1.3 views with their
+timing-model check and their comparison with those of 1.2 passed in the same run.
 
 What differs in the hand-off set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -91,6 +283,7 @@ chain, and:
   made by hand were caught.
 - The largest Liberty moves are on register port and pixel inputs whose input cones the edit did not touch;
   their cause was not traced.
+- The sign-off command's RTL check rests 95 of 16,645 compare points on random cycles (F14).
 - Change 1's copy of the model's own check (``model/pxc_model_check.sv``) was not updated for the rule of
   release 1.1 and fails 7 checks there; the 1.3 copy updates it and passes. That check is not part of the
   sign-off or of CI for 1.1.
@@ -99,8 +292,9 @@ Release 1.2
 -----------
 
 Release 1.2 adds clusters of spare cells to the layout of release 1.1, so that a later fix can be made in metal
-alone. The function, the pins, the outline, the clock tree and every placed cell of 1.1 are unchanged. The
-README names its commit and the release run that signed it off.
+alone. The function, the pins, the outline, the clock tree and every placed cell of 1.1 are unchanged. Release
+1.2 is commit ``d16b598``. Its DEF and GDS are rebuilt byte for byte from later commits
+(``make released-check``, ``signoff/released.sha256``).
 
 The change
 ~~~~~~~~~~
@@ -117,6 +311,11 @@ no repair or later edit resizes or removes them.
 The spares carry no function. They are counted apart wherever the block's size is compared with the
 specification's: 360 cells added to the 32,361 of release 1.1 (280 spares and 80 tie cells).
 
+.. image:: change2_spares.png
+   :alt: release 1.2: the routed layout with the spare clusters marked
+
+The picture is made by ``eco/change2/picture.tcl`` (``make change2-final``) from the 1.2 DEF.
+
 How it was made
 ~~~~~~~~~~~~~~~
 
@@ -131,6 +330,57 @@ the check counts any added register as a change of the tree), and goals on the e
 added, none removed or moved, at most 100 nets rerouted. The edit took three attempts (run record Change 2):
 the router moved 27 neighbours in the first, left three violations in the second, and moved 17 in the third.
 
+``make change2-plan`` gives each cluster's places, cells and tie nets with the reach on them before any wire
+changes, ``make change2-final`` makes the edit of the routed 1.1 database (``change2``) with the GDS, netlist
+and picture, and ``make change2-clusters`` repeats the search that gave the cluster centres on the 1.1 layout.
+``make change2-reach`` checks every register within 300 um of each spare type (``change2-reach-bad`` must refuse
+the layout without one cluster). ``make change1-equivalence`` and ``make change2-equivalence`` prove the 1.1 and
+1.2 netlists against the patched RTL, and their ``-bad`` targets must refuse them against the 1.0 RTL.
+
+Figures of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of 1.2 (F10 on ``8082e3f``, with the layout of attempt 3 of change 2) and its release run
+(F11, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of ``d16b598``, 28 minutes) gave
+SIGNOFF PASS with 31 checks on ``signoff/pxc_change2.toml``. Runs F8 and F6 are the whole runs of 1.1 and 1.0,
+and W2 and W3 (``7705359``) renewed the power and IR figures of 1.0 and 1.1 over the stream window that the
+bench prints, since power had been judged over a fixed window until then.
+
+=============================== =============================== ================================ ========================
+Target (specification)          Release 1.2                     1.1, and 1.0 where it differs    Runs (1.2; 1.1 and 1.0)
+=============================== =============================== ================================ ========================
+setup at slow, 5% OCV, 250 ps   +0.820 ns setup, +0.491 ns      the same                         F10; F8 (``79572a6``),
+                                recovery                                                         F6 (``be055ae``)
+hold at slow and fast           +0.269 ns slow, +0.103 ns fast  +0.268 ns slow, +0.103 ns fast   F10; F8, F6
+port budgets                    constrained as specified, met   the same                         F10; F8, F6
+clock insertion                 1.770, 1.138, 0.769 ns          the same                         F10; F8, F6
+clock skew, SRAM pins included  0.331 ns slow, 0.205 typical,   0.332 ns slow, otherwise the     F10; F8, F6
+                                0.135 fast; SRAM clock lead     same
+                                0.195 to 0.239 ns at slow
+latency                         11 cycles (12 with input gaps)  the same                         F10; F8, F6
+one pixel per lane per cycle    1.0                             1.0                              F10; F8, F6
+outline 1.6 : 1 at 54%          2314.08 x 1447.74 um, 54.6%     the same outline, 54.4%          F10; F8, F6
+                                with the spares
+layers, nothing on TopMetal2    met                             met                              F10; F8, F6
+static IR drop                  0.158%                          0.158% (1.0: 0.160%)             F10; W3, W2
+electromigration                0.188 of the limit (Metal1)     the same                         F10; F8, F6
+slice registers within 5 um     3,032, none beyond 5 um         the same                         F10; F8, F6
+register names stable           matched on 1.2                  matched                          F10; F8, P7 to P9
+cells                           23,599 synthesized, 32,721 in   23,599 and 32,361 (1.0: 23,614   F10; F8, F6
+                                all                             and 32,357)
+DRC and LVS                     0 markers (extra rules run,     the same                         F10; F8, F6
+                                density rules not), LVS clean
+                                with the SRAMs as black boxes
+coverage and mutants            100% of lines, 99.1% of         the same, and the 1.1 fault      F10; F8, F6
+                                branches, mutants 30 of 30 and  caught
+                                20 of 20
+power (typical, stream window)  107.4 mW                        107.4 mW (1.0: 107.8 mW)         F10; W3, W2
+timing models against layout    1.9 ps                          the same                         V2 (``fce914a``); V1, F6
+the edit keeps pins, outline,   0 changes; 360 cells added, 97  1.1: 4 cells added, 13 nets      F10; F8
+clock tree and placement        nets rerouted                   rerouted
+spare reach                     300 um, worst 297.4 um          --                               ``make change2-reach``
+=============================== =============================== ================================ ========================
+
 What differs in the hand-off set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -144,6 +394,7 @@ Known limits
 
 Those of releases 1.1 and 1.0 below hold, and:
 
+- The sign-off command's RTL check rests 88 of 16,642 compare points on random cycles (F10).
 - The reset distribution is the first thing that a faster core clock would have to fix. The worst
   recovery path, +0.491 ns at the slow corner, is a chain of 37 slew buffers from the core reset
   synchronizer to lane 3, 6.8 ns from clock to pin (run record Full sign-off of the routed block, section
@@ -159,8 +410,8 @@ Those of releases 1.1 and 1.0 below hold, and:
 Release 1.1
 -----------
 
-Release 1.1 changes one rule of the function of release 1.0, on the layout of 1.0. The README names its
-commit and the release run that signed it off.
+Release 1.1 changes one rule of the function of release 1.0, on the layout of 1.0, with one gate a lane. It is
+commit ``a4b68d6``, signed off by the whole run F8 and the release run F9.
 
 The change
 ~~~~~~~~~~
@@ -193,6 +444,18 @@ database. The change stands in ``eco/change1``:
   removed or moved, 13 nets rerouted) and a fault that removes the new term and must fail the bench.
 
 The plan, the two attempts and the before-and-after figures are in the run record Change 1.
+``make change1-plan`` writes the plan, and ``make change1-final`` makes the patched copy (``change1-src``), its
+synthesis, the edit of the routed 1.0 database (``change1``), GDS, netlist and pictures of release 1.1.
+
+.. image:: change1_lane0.png
+   :alt: release 1.1: a close view of lane 0's new gate
+
+The picture is drawn by ``make change1-final`` from the 1.1 DEF.
+
+The RTL, constraints and layout scripts of 1.0 and the edit script of 1.1 are unchanged in later commits in what
+they build (change 1's script only had a comment corrected, and 1.1 rebuilt byte for byte after it), so
+``make final`` and ``make change1-final`` rebuild both databases, ``make views-1.0`` and ``make views-1.1``
+their views, and ``make signoff-run`` and ``make change1-signoff-run`` their sign-off.
 
 What differs in the hand-off set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +495,16 @@ Release 1.0 is the first hand-off of ``pxc`` to chip integration: the four-lane 
 IHP SG13G2 hard block of 2314.08 x 1447.74 um, signed off at 120 MHz. It is commit ``0e0d518``, whose
 release run (F7) gave SIGNOFF PASS with nothing open.
 
+.. image:: pxc_layout.png
+   :alt: routed block, 2314 x 1448 um, four rows of two SRAMs with the lane bands between them
+
+The picture is made by ``flow/final_picture.tcl`` (``make final``) from the 1.0 DEF.
+
+The RTL of release 1.0 was frozen at commit ``c5c4374``. The outline that 54% utilization gives at the measured
+area is 2314.08 x 1447.74 um (3,350,186 um2), with a core of 2293.92 x 1425.06 um (4,779 sites by 377 rows),
+which the floorplan keeps for any netlist. The utilization measured by ``checks/floorplan_check.py`` on the
+routed block is 54.4% for 1.0 and 1.1, 54.6% for 1.2 and 1.3 and 54.7% for 2.0 with the spares.
+
 Contents
 ~~~~~~~~
 
@@ -253,11 +526,11 @@ Contents
 Figures
 ~~~~~~~
 
-The release is signed off by the release run F7 and the whole run F6, and the README's table gives every
-target against its result. In brief: setup slack +0.820 ns at slow (+0.491 ns on the worst
+The release is signed off by the release run F7 and the whole run F6, and the table of section Release 1.2
+gives every target against its result. In brief: setup slack +0.820 ns at slow (+0.491 ns on the worst
 recovery path), hold +0.103 ns at fast, clock insertion 1.770 ns and skew 0.332 ns at slow, latency 11 cycles
-(12 with input gaps) at one pixel per lane per cycle, 107.9 mW at typical while streaming, IR drop 0.160%,
-32,357 cells placed and routed.
+(12 with input gaps) at one pixel per lane per cycle, 107.9 mW at typical while streaming (107.8 mW over the
+bench's stream window in W2), IR drop 0.160%, 32,357 cells placed and routed.
 
 Known limits
 ~~~~~~~~~~~~
@@ -273,7 +546,7 @@ Known limits
   written for scan shift.
 - The SRAMs are timed with the kit's Liberty views, and their clock lead is 0.2 ns at slow, half the
   plan's allowance.
-- Only the four-lane build exists. A two-lane build was not made.
+- Only the four-lane build was made. The two-lane build came with release 3.0.
 - The formal check of the register handshake runs outside CI and takes about 1.7 hours. Its model has no
   state memory, so that an access already made stands and how a fill is cut are checked by the testbench
   alone. The testbench forecasts handshake outcomes for synchronizers that resolve in two edges, while the
