@@ -1,22 +1,57 @@
 Integration notes
 =================
 
-``pxc`` is delivered as one hard block with its GDS, LEF abstract, final netlist, Liberty views at the slow and
-fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and time it.
+``pxc`` and ``pxc_x2`` are delivered as hard blocks, each with its GDS, LEF abstract, final netlist, Liberty views
+at the slow and fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and
+time them. Section pxc_x2 covers the two-lane block of release 3.0. The sections from Release 2.0 on cover
+``pxc``, and section pxc_x2 refers to them where the two blocks agree.
 
-Derivative pxc_x2
------------------
+pxc_x2
+------
 
-``pxc_x2`` is a hard macro of its own, not a drop-in for ``pxc``. It has the 296 signal pins of ``pxc`` with the
-same names, widths, edges and layers, on a die of 2218.08 x 1387.26 um (``x2/pin_places.txt`` gives every pin's
-place), the same ``VDD`` and ``VSS`` stripes on TopMetal1 at a 90 um pitch, and nothing on TopMetal2. The chip's
-link must offer a beat at most every other cycle, as ``pix_ready`` shows (interface document, section
-Two-lane derivative pxc_x2), and a tile's frame takes 2,048 cycles of ``clk_core`` at 120 MHz.
+``pxc_x2`` is the function of release 1.3 with two lanes at 120 MHz, for tiles read at 240 Mpixel/s
+(specification, section Two-lane derivative; interface document, section Two-lane derivative pxc_x2). It is a
+hard macro of its own, with the LEF macro name ``pxc_x2`` and its own outline, and is not a drop-in for ``pxc``.
+Its ports, their names and widths, the register map, the result format and the constraints are those of
+``pxc``. The figures below are those of the whole sign-off run F21 and the own checks on its layout.
 
-The IR-drop check assumes the chip's TopMetal2 straps at a 200 um pitch a net, crossing the TopMetal1 stripes
-at 172 points for ``VDD`` and 175 for ``VSS`` (``signoff/pxc_x2.power.toml``, ``make x2-power-sources``). With
-that feed the static drop is 0.120% on ``VDD`` and 0.125% on ``VSS`` at 53.5 mW (run F21). The clock arrivals of
-the F21 layout (own checks, sign-off's parasitics) are:
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2218.08 x 1387.26 um (3,077,054 um2), against 2314.08 x 1447.74 um for ``pxc``. The 296 signal pins
+keep the edges of ``pxc`` and stand where the first layout on the frozen outline put them. ``x2/pin_places.txt``
+gives every pin's place and layer.
+
+======== ============================================================ ======================== ========
+Edge     Pins                                                         Place (um)               Layer
+======== ============================================================ ======================== ========
+west     ``clk_core``, ``rst_core_n``                                 y 31.5 and 51.2          Metal3
+west     ``pix_valid``, ``pix_ready``, ``pix_sof``, ``pix_sol``,      y 921.9 to 1,021.9       Metal3
+         ``pix_data[95:0]``
+east     ``res_valid``, ``res_ready``, ``res_sof``, ``res_sol``,      y 543.9 to 929.5         Metal3
+         ``res_data[95:0]``
+north    ``clk_reg``, ``rst_reg_n`` and the ``reg_*`` port            x 202.1 to 274.1         Metal2
+south    ``scan_in[7:0]``                                             x 20.6 to 27.4           Metal2
+south    ``scan_mode``, ``scan_out[7:0]``, ``scan_en``                x 224.2 to 274.1         Metal2
+======== ============================================================ ======================== ========
+
+The pixel pins stand beside the input registers in the west end column, where the flow's pin plan put
+them. The chip's link receivers sit at the southwest corner beside the clock pad and ``clk_core``, so the
+pixel stream runs about 870 to 990 um north along the west edge (in ``pxc`` the pixel pins stand at y 825 to
+1,071 um). That wire counts against the 3.3 ns of the pixel inputs and the 4.2 ns of ``pix_ready`` (section
+Port budgets). The register port and the scan ports stand above and below the west end column.
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes at a 90 um pitch, as in ``pxc``,
+on the new outline. Signals inside the block route on Metal1 to Metal5, and the block has no shape on
+TopMetal2 (own checks on F21's layout).
+
+Clocks
+~~~~~~
+
+The clock tree and the port budgets are those of section Clocks, and the arrivals below replace its table.
+They are the clock-tree check of ``make x2-own-checks`` on the parasitics of run F21, as arrivals midway between
+early and late, with insertion as the latest late arrival, over 3,553 register clock pins and 8 macro clock pins
+of ``clk_core`` and the 85 registers of ``clk_reg``:
 
 ========== ======== ========================= ========================= ==============
 Corner     Clock    Registers (ns)            SRAM clock pins (ns)      Insertion (ns)
@@ -30,8 +65,90 @@ typical    clk_reg  0.249 / 0.259 / 0.265     --                        --
 fast       clk_reg  0.160 / 0.169 / 0.178     --                        --
 ========== ======== ========================= ========================= ==============
 
-Its hand-off views, timing models and scan patterns are not made yet. The scan chains hold 454 or 455 flops
-each, with the 29 clusters' spare flops out of them.
+Skew over all ``clk_core`` sinks, SRAM clock pins included, is 0.423, 0.268 and 0.183 ns at the three corners.
+The SRAM clock pins lead their lanes' capture and write registers on purpose, by 0.378 to 0.401 ns at slow,
+0.236 to 0.253 ns at typical and 0.154 to 0.168 ns at fast (floorplan document, section Derivative x2). The
+chip's tree must deliver each clock to the block's pin earlier than to the neighbors' registers by the mean
+register arrival of this table.
+
+Frame timing
+~~~~~~~~~~~~
+
+A beat carries four pixels as in ``pxc``, and a frame is still 1,024 beats, but the block takes a beat at most
+every other cycle. ``pix_ready`` is low in the cycle after every processed beat, and for one cycle more after a
+phase wait, so the link must hold each beat until ``pix_ready`` takes it. A frame then takes 2,048 cycles of
+``clk_core`` (17.07 us at 120 MHz), and a tile streams 240 Mpixel/s, half the frame rate of ``pxc``. In a
+continuous stream a result beat leaves every other cycle, 12 cycles after its beat was accepted and 13 after a
+phase wait, within the 14 that the module's frame assembler allows. After back-pressure the beats held in the
+skid buffer leave one a cycle. The last column of a beat takes its right neighbor from the next beat if that
+beat is accepted within the first three cycles with ``pix_ready`` high, which lets the link leave up to two
+cycles of gap after the continuous rate. A later beat leaves that neighbor missing, as the model expects.
+
+Power
+~~~~~
+
+The chip feeds the stripes as in section Power: horizontal TopMetal2 straps, one of each net every 200 um, the
+``VSS`` straps offset by 100 um from the ``VDD`` straps, with vias where a strap crosses a stripe of its own
+net. On the outline of ``pxc_x2`` that gives 172 feed points for ``VDD`` and 175 for ``VSS``, which the IR-drop
+check of sign-off assumes (``signoff/pxc_x2.power.toml``, made from the final layout by
+``make x2-power-sources``). With that feed the static drop is 0.120% on ``VDD`` and 0.125% on ``VSS`` (run F21),
+well inside the 0.5% that section Power takes for the block. No other strap pitch was run for ``pxc_x2``.
+
+Power at the typical corner (1.20 V, 25 C) is 53.5 mW (run F21) while both lanes stream at one pixel a cycle,
+averaged over the four back-to-back frames of the bench's workload run (``test=workload``, seed 1, 31.9 to
+100.2 us of the run). The activity comes from the RTL simulation without cell delays, so glitch power is left
+out. Of this, 18.6 mW is in the SRAMs, of which only the selected macro of a bank is enabled for an access, and
+7.8 mW in the clock network. Leakage is 0.01 mW.
+
+The block draws nothing on TopMetal2, so the chip's straps may cross it anywhere. They must keep the kit's
+TM2.bR rule among themselves (section Power): 5 um between TopMetal2 lines where one is wider than 5 um and
+they run side by side for more than 50 um.
+
+Resets
+~~~~~~
+
+The resets, their synchronizers and their minimum length are those of section Resets and power-up. The chip
+must hold ``rst_core_n`` and ``rst_reg_n`` low together, with both clocks running, for at least 8 cycles of
+``clk_reg`` (267 ns, which covers 32 cycles of ``clk_core``), and must ignore the block's outputs until then.
+A core reset that takes effect while the port register holds a beat loses the beat, whichever half is next, and
+no result of it leaves. A half whose write-back was presented to a bank completes it at the first edge of the
+reset, so within one beat the words of half 0 can hold their new values and those of half 1 their old ones,
+each word whole. A register port reset alone never touches the core.
+
+Scan
+~~~~
+
+Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 3,637 flops in all. Chains 0, 2 and 5 hold 454
+flops and chains 1, 3, 4, 6 and 7 hold 455. As in ``pxc``, chain 7 begins with the ``clk_reg`` flops and passes
+to its ``clk_core`` flops through the lockup latch ``scan_lockup``, and the 29 spare flops are out of the chains
+with their clocks tied. Shift mode and the scan ports' budgets are those of section Scan. A shift simulation of
+the final netlist (``make x2-own-checks`` on F21's layout) passes 926 cycles at 50 ns through every chain and
+checks 472 or 473 bits at each chain's output, none wrong. No ATPG pattern set is delivered, and patterns must
+be generated for these chains.
+
+In place of pxc
+~~~~~~~~~~~~~~~
+
+A chip that takes ``pxc_x2`` in place of ``pxc`` redoes the following:
+
+- The floorplan, for the smaller outline and the LEF macro ``pxc_x2``.
+- Pin access and the routes of the link, result, register and scan wires to the new pin places.
+- The power straps over the block at the same pitch, and its own share of the IR drop with the new feed points.
+- The merge, DRC and LVS with the new GDS, LVS and simulation with the new netlist.
+- Its timing with the new SPEF and Liberty, the clock balance with the arrivals of section Clocks above, and
+  its hold fixes at the block's inputs. The SDC files keep the constraints of ``pxc``.
+- The scan patterns, for chains of new length and order.
+- Firmware that reads ``ID`` sees 0x50584302, whose bits 7:0 give ``LANES`` = 2, and the frame rate halves at
+  the same clock. The register map, the calibration access by pixel index and the fill are as in ``pxc``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make x2-views`` builds the hand-off set of ``pxc_x2`` from its final layout, as ``make views`` does for
+``pxc`` (section Hand-off views): the GDS, the LEF abstract with pin antenna areas, the final netlist, Liberty
+views at the slow and fast corners, SPEF at slow and fast, the SDC files of the functional and scan shift
+modes, and ``slice/`` with the slice placement script, its 1,874 registers and their sites. No views were built
+in run F21.
 
 Release 2.0
 -----------
@@ -135,7 +252,7 @@ north    ``clk_reg``, ``rst_reg_n`` and the ``reg_*`` port
 south    ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``
 ======== ==================================================================================
 
-Signal pins are on Metal2 to Metal4 at the die edge. Signals inside the block route on Metal1 to Metal5.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. Signals inside the block route on Metal1 to Metal5.
 The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes. The block draws nothing on
 TopMetal2, which is left to the chip.
 
@@ -270,8 +387,9 @@ File                                   Contents
 ``slice/sites.txt``                    each slice register's site in microns
 ====================================== ==========================================================================
 
-``make views`` writes the set of release 1.1 into ``build/change1/views`` and ``make views-1.0`` that of
-release 1.0 into ``build/views``. Logs, the constraints that the models are written from and the abstract as
+``make views`` writes the set of release 2.0 into ``build/grade133/views``, and ``make views-1.3`` to
+``make views-1.0`` those of releases 1.3 to 1.0 into ``build/change3/views``, ``build/change2/views``,
+``build/change1/views`` and ``build/views``. Logs, the constraints that the models are written from and the abstract as
 first written stay in ``work/`` of each and are not part of the set.
 
 The slice placement runs on its own in any session of an OpenROAD-compatible tool that holds the
