@@ -69,9 +69,9 @@ release notes.
 
 The own checks and the spare reach of `pxc_x2` ran on F21's layout. F18 and F16 are the release runs of 2.0 and 1.3 on clean clones
 (run record Releases). They rebuilt the layouts of F17 (`d977299`) and F14 (`f9734a4`) byte for byte, gave the
-same figures as those runs, and ran the own checks in the same make. The size check of the sign-off command
+same sign-off figures as those runs, and ran the own checks in the same make. The size check of the sign-off command
 allows synthesized cells up to 1.5 times the locked ceiling (64,000 for `pxc`, 36,000 for `pxc_x2`), while the
-planned size of `pxc` stays the specification's about 32,000; the spares of 2.0 and 1.3 are counted apart.
+planned size of `pxc` stays the specification's about 32,000. The spares of 2.0 and 1.3 are counted apart.
 Power is taken at the typical corner over the stream window of the bench's workload run.
 
 ## Closed and open
