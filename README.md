@@ -20,31 +20,11 @@ what the chip needs in [doc/integration.rst](doc/integration.rst), the review of
 [doc/release_notes.rst](doc/release_notes.rst). Runs that decided something are recorded in [runs/](runs/),
 with the table of runs in [runs/runs.rst](runs/runs.rst).
 
-## Releases
-
-Three products are current.
-
-**Release 3.0, `pxc_x2`**, is the function of release 1.3 with two lanes, for tiles read at 240 Mpixel/s. It has
-the 296 signal pins and the register map of `pxc`, takes a beat of four pixels at most every other cycle and
-issues it to the lanes in two halves, and keeps eight 512 x 64 SRAMs, two to a bank (specification, section
-Two-lane derivative, in the copy that `make x2-src` makes; interface document, section Two-lane derivative
-pxc_x2). Its own outline is a die of 2218.08 x 1387.26 um. The whole sign-off run F21
-(`make x2-signoff-run SIGNOFF_FLAGS=--record` on `1f78d2d`) gave SIGNOFF PASS with 30 checks. Its release run
-has not been made, and the figures below are those of F21.
-
-**Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3, laid out anew and
-signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions and
-supply pins. Its release run F18 on a clean clone gave SIGNOFF PASS with the release bars and nothing open.
-
-**Release 1.3 is commit `c0f1abf`.** It adds `CONTROL` bit 1, PEDESTAL_HOLD, made in metal alone from the spare
-cells of release 1.2. Its release run F16 on a clean clone gave SIGNOFF PASS with the release bars and nothing
-open.
-
-Releases 1.0 (`0e0d518`), 1.1 (`a4b68d6`) and 1.2 (`d16b598`) are superseded by 1.3. Their layouts still rebuild
-byte for byte from the current sources (`make released-check`), and their history and figures are in the
-release notes.
-
 ## Targets and results
+
+Three products are current: release 3.0 (`pxc_x2`, the two-lane derivative), release 2.0 (the 133 MHz
+grade of `pxc`) and release 1.3 (`pxc` at 120 MHz with change 3). Each column names the run and commit that
+gave its figures.
 
 | Target (specification) | 3.0 `pxc_x2`: F21 (`1f78d2d`) | 2.0: F18 (`f717f9a`) | 1.3: F16 (`c0f1abf`) |
 |---|---|---|---|
@@ -67,8 +47,8 @@ release notes.
 | timing models against the layout, 2% or 10 ps | no views built in F21 | 581 arcs, largest difference 2.0 ps (V4, `d977299`) | 581 arcs, largest difference 2.0 ps (V3, `c08bf62`) |
 | every register within reach of each spare type (floorplan document, section Spare cells) | 215 um, worst 201.8 um, 29 clusters (`make x2-reach`) | 135 um, worst 129.7 um, 76 clusters (`make grade133-reach`) | 442 registers lost a type within 300 um (`make change3-inventory`, an inventory, not a target of 1.3) |
 
-The own checks and the spare reach of `pxc_x2` ran on F21's layout. F18 and F16 are the release runs of 2.0 and 1.3 on clean clones
-(run record Releases). They rebuilt the layouts of F17 (`d977299`) and F14 (`f9734a4`) byte for byte, gave the
+The own checks and the spare reach of `pxc_x2` ran on F21's layout. F18 and F16 are the release runs of 2.0
+and 1.3 on clean clones (run record Releases). They rebuilt the layouts of F17 (`d977299`) and F14 (`f9734a4`) byte for byte, gave the
 same sign-off figures as those runs, and ran the own checks in the same make. The size check of the sign-off command
 allows synthesized cells up to 1.5 times the locked ceiling (64,000 for `pxc`, 36,000 for `pxc_x2`), while the
 planned size of `pxc` stays the specification's about 32,000. The spares of 2.0 and 1.3 are counted apart.
@@ -76,12 +56,33 @@ Power is taken at the typical corner over the stream window of the bench's workl
 
 ## Closed and open
 
-Releases 2.0 and 1.3 are signed off: each release run gave SIGNOFF PASS with nothing open, and the own checks,
-the equivalence proofs, the views with their timing-model check and their comparison with the release before
-passed in the same run. `pxc_x2` gave SIGNOFF PASS in F21, and its own checks, spare reach, the proof
-that its generalized RTL at four lanes equals 1.3's and the generalized bench on 1.3's RTL passed. Nothing
-stands in `signoff/pending`. The block is flat, so the command's timing is its flat timing. The worst paths and
-what limits each are in [runs/signoff.rst](runs/signoff.rst) and [runs/worst_paths.rst](runs/worst_paths.rst).
+**Release 3.0, `pxc_x2`**, is the function of release 1.3 with two lanes, for tiles read at 240 Mpixel/s. It has
+the 296 signal pins and the register map of `pxc`, takes a beat of four pixels at most every other cycle and
+issues it to the lanes in two halves, and keeps eight 512 x 64 SRAMs, two to a bank (specification, section
+Two-lane derivative, in the copy that `make x2-src` makes; interface document, section Two-lane derivative
+pxc_x2). The whole sign-off run F21 (`make x2-signoff-run SIGNOFF_FLAGS=--record` on `1f78d2d`) gave SIGNOFF
+PASS with 30 checks, and the own checks, the spare reach, the proof that the generalized RTL at four lanes equals
+1.3's and the generalized bench on 1.3's RTL passed. Its release run has not been made, and the figures above
+are those of F21.
+
+**Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3, laid out anew and
+signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions and
+supply pins. Its release run F18 on a clean clone gave SIGNOFF PASS with the release bars and nothing open, and
+the own checks, both equivalence proofs, the views with their timing-model check and their comparison with those
+of 1.3 passed in the same run.
+
+**Release 1.3 is commit `c0f1abf`.** It adds `CONTROL` bit 1, PEDESTAL_HOLD, made in metal alone from the spare
+cells of release 1.2. Its release run F16 on a clean clone gave SIGNOFF PASS with the release bars and nothing
+open, and the own checks with the used spares, the mask list, the views with their timing-model check and their
+comparison with those of 1.2 passed in the same run.
+
+Releases 1.0 (`0e0d518`), 1.1 (`a4b68d6`) and 1.2 (`d16b598`) are superseded by 1.3. Their layouts still rebuild
+byte for byte from the current sources (`make released-check`), and their history and figures are in the
+release notes.
+
+Nothing stands in `signoff/pending`. The block is flat, so the command's timing is its flat timing. The worst
+paths and what limits each are in [runs/signoff.rst](runs/signoff.rst) and
+[runs/worst_paths.rst](runs/worst_paths.rst).
 
 Still open:
 
