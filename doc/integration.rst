@@ -37,8 +37,8 @@ south    ``scan_mode``, ``scan_out[7:0]``, ``scan_en``                x 224.2 to
 
 The pixel pins stand beside the input registers in the west end column, where the flow's pin plan put
 them. The chip's link receivers sit at the southwest corner beside the clock pad and ``clk_core``, so the
-pixel stream runs about 870 to 990 um north along the west edge (in ``pxc`` the pixel pins stand at y 825 to
-1,071 um). That wire counts against the 3.3 ns of the pixel inputs and the 4.2 ns of ``pix_ready`` (section
+pixel stream runs about 920 to 1,020 um north of the corner along the west edge (in ``pxc`` the pixel pins
+stand at y 825 to 1,071 um). That wire counts against the 3.3 ns of the pixel inputs and the 4.2 ns of ``pix_ready`` (section
 Port budgets). The register port and the scan ports stand above and below the west end column.
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes at a 90 um pitch, as in ``pxc``,

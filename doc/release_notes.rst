@@ -95,9 +95,8 @@ Known limits
   without delays, and no test was added for it.
 - The bench misses two branches, ``pxc_regs.sv`` line 112 and the scan branch of ``pxc_reset_sync``, as in
   release 1.3.
-- The pixel pins stand at y 922 to 1,022 um of the west edge, beside the input registers, about 870 um north
-  of ``clk_core`` and ``rst_core_n`` and of the link receivers at the southwest corner (Integration notes,
-  section pxc_x2).
+- The pixel pins stand at y 922 to 1,022 um of the west edge, beside the input registers, about 900 um north
+  of ``clk_core`` and of the link receivers at the southwest corner (Integration notes, section pxc_x2).
 - The formal check of the register handshake was not rerun. The derivative's patches leave ``pxc_reg_port``
   and ``pxc_regs`` as they are in 1.3.
 
