@@ -13,7 +13,8 @@ pxc_x2
 (specification, section Two-lane derivative; interface document, section Two-lane derivative pxc_x2). It is a
 hard macro of its own, with the LEF macro name ``pxc_x2`` and its own outline, and is not a drop-in for ``pxc``.
 Its ports, their names and widths, the register map, the result format and the constraints are those of
-``pxc``. The figures below are those of the whole sign-off run F21 and the own checks on its layout.
+``pxc``. The figures below are those of the whole sign-off run F22 and of the own checks on its layout, which
+is that of run F21 byte for byte.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -91,10 +92,10 @@ The chip feeds the stripes as in section Power: horizontal TopMetal2 straps, one
 ``VSS`` straps offset by 100 um from the ``VDD`` straps, with vias where a strap crosses a stripe of its own
 net. On the outline of ``pxc_x2`` that gives 172 feed points for ``VDD`` and 175 for ``VSS``, which the IR-drop
 check of sign-off assumes (``signoff/pxc_x2.power.toml``, made from the final layout by
-``make x2-power-sources``). With that feed the static drop is 0.120% on ``VDD`` and 0.125% on ``VSS`` (run F21),
+``make x2-power-sources``). With that feed the static drop is 0.120% on ``VDD`` and 0.125% on ``VSS`` (run F22),
 well inside the 0.5% that section Power takes for the block. No other strap pitch was run for ``pxc_x2``.
 
-Power at the typical corner (1.20 V, 25 C) is 53.5 mW (run F21) while both lanes stream at one pixel a cycle,
+Power at the typical corner (1.20 V, 25 C) is 53.5 mW (run F22) while both lanes stream at one pixel a cycle,
 averaged over the four back-to-back frames of the bench's workload run (``test=workload``, seed 1, 31.9 to
 100.2 us of the run). The activity comes from the RTL simulation without cell delays, so glitch power is left
 out. Of this, 18.6 mW is in the SRAMs, of which only the selected macro of a bank is enabled for an access, and
@@ -148,7 +149,7 @@ Hand-off views
 ``pxc`` (section Hand-off views): the GDS, the LEF abstract with pin antenna areas, the final netlist, Liberty
 views at the slow and fast corners, SPEF at slow and fast, the SDC files of the functional and scan shift
 modes, and ``slice/`` with the slice placement script, its 1,874 registers and their sites. No views were built
-in run F21.
+in runs F21 and F22.
 
 Release 2.0
 -----------

@@ -61,24 +61,28 @@ the run record Derivative x2.
 Figures
 ~~~~~~~
 
+The sign-off figures are those of the record run F22, which equal those of F21 on the same layout. The own
+checks and the spare reach ran on the layout of F21, whose DEF and GDS F22 rebuilt byte for byte.
+
 ============================================ ================================================================
 Figure                                       Value (run)
 ============================================ ================================================================
-worst setup at slow                          +0.948 ns, ``res_ready`` into the skid buffer (F21)
-worst recovery at slow                       +0.778 ns, core reset at ``u_regs.guard[1]`` (F21)
-worst hold                                   +0.298 ns at slow, +0.073 ns at fast (F21)
+worst setup at slow                          +0.948 ns, ``res_ready`` into the skid buffer (F22)
+worst recovery at slow                       +0.778 ns, core reset at ``u_regs.guard[1]`` (F22)
+worst hold                                   +0.298 ns at slow, +0.073 ns at fast (F22)
 clock insertion, slow / typical / fast       1.711 / 1.105 / 0.757 ns (own checks on F21's layout)
 clock skew, slow / typical / fast            0.423 / 0.268 / 0.183 ns, SRAM clock pins included (own checks)
 SRAM clock lead at slow                      0.378 to 0.401 ns (own checks)
-latency and throughput                       12 cycles, 1.0 pixel per lane per cycle (bench, F21)
+latency and throughput                       12 cycles, 1.0 pixel per lane per cycle (bench, F22)
 utilization                                  54.6% with the spares (own checks)
-power while streaming (typical)              53.5 mW, 18.6 mW of it in the SRAMs (F21)
-static IR drop                               0.120% on ``VDD``, 0.125% on ``VSS`` (F21)
+power while streaming (typical)              53.5 mW, 18.6 mW of it in the SRAMs (F22)
+static IR drop                               0.120% on ``VDD``, 0.125% on ``VSS`` (F22)
 electromigration                             0.175 of the limit, Metal1 (own checks)
-cells                                        16,898 synthesized, 23,911 placed and routed (F21)
+cells                                        16,898 synthesized, 23,911 placed and routed (F22)
 slice registers                              1,874, none beyond 5 um, all matched by name (own checks)
-coverage and mutants                         100% of lines, 99.25% of branches; 29 of 30 and 20 of 20 (F21)
-DRC and LVS                                  0 markers, LVS clean (F21)
+coverage and mutants                         100% of lines, 99.25% of branches; 29 of 30 and 20 of 20 (F22)
+die area                                     3,077,054 um2, goal at most 3,077,100 um2 (F22)
+DRC and LVS                                  0 markers, LVS clean (F22)
 spare reach                                  every register within 215 um, worst 201.8 um (``make x2-reach``)
 ============================================ ================================================================
 
@@ -89,7 +93,7 @@ Known limits
 - The DRC density rules were not run, and the SRAMs are black boxes in LVS.
 - Power leaves out glitches, since its activity comes from a simulation without cell delays.
 - The sign-off command's RTL check rests 26 of 13,319 compare points (products of the combiner) on random
-  cycles and says so in a note (F21). The equivalence check of the routed netlist is a full proof.
+  cycles and says so in a note (F22). The equivalence check of the routed netlist is a full proof.
 - One mutant of the sign-off draws survives: it inverts the clock input of lane 0's memory gate, which moves
   the lane's SRAM clock, capture and write registers half a cycle earlier. No port shows it in a simulation
   without delays, and no test was added for it.
@@ -105,6 +109,12 @@ Sign-off
 
 The whole sign-off run F21 (``make x2-signoff-run SIGNOFF_FLAGS=--record`` on ``1f78d2d``, 46 minutes) gave
 SIGNOFF PASS with 30 checks on the frozen outline, and the own checks passed on its layout.
+
+The record run of the derivative is F22, ``make x2-signoff-run SIGNOFF_FLAGS=--record THREADS=8`` on
+``f9ed3a5``, whose locked limits take the die area of the frozen outline as a goal. It rebuilt the layout of F21
+byte for byte and gave SIGNOFF PASS with 30 checks (not applicable: frozen, rebuilt, levels, record), the goals
+check included (die area 3,077,054 um2 against at most 3,077,100 um2, latency 12 cycles, one pixel per lane
+per cycle), in 52 minutes with the layout's rebuild.
 
 Release 2.0
 -----------
