@@ -80,12 +80,12 @@ signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(X2)/design.json
 	$(MAKE) --no-print-directory signoff-released || status=1
 	wait $$derivative || status=1
 	cat $(BUILD)/signoff-derivative.log
+	$(MAKE) released-check || status=1
 	$(MAKE) x2-views-compare || status=1
 	exit $$status
 
 signoff-released: final change1-final change2-final change3-final grade133-final
 	status=0
-	$(MAKE) released-check || status=1
 	$(MAKE) grade133-signoff-run || status=1
 	$(MAKE) grade133-own-checks || status=1
 	$(MAKE) grade133-final-equivalence || status=1
@@ -107,18 +107,18 @@ signoff-derivative: x2-final
 	$(MAKE) x2-views-check || status=1
 	exit $$status
 
-# the layouts of releases 1.0 to 1.3 and 2.0, rebuilt, against the checksums of their release runs
+# the layouts of releases 1.0 to 1.3, 2.0 and 3.0, rebuilt, against the checksums of their release runs
 .PHONY: released-check released-check-bad
 released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds $(CHANGE3)/final/pxc.gds \
-		grade133-final
+		grade133-final x2-final
 	sha256sum --check --strict signoff/released.sha256
 
-# the comparison must refuse a 1.1, a 1.3 and a 2.0 DEF with one line changed
-released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-final
+# the comparison must refuse a 1.1, a 1.3, a 2.0 and a 3.0 DEF with one line changed
+released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-final x2-final
 	set -e
 	bad=$(BUILD)/bad/released
 	rm -rf $$bad
-	for release in change1 change3 grade133; do
+	for release in change1 change3 grade133 x2; do
 	  mkdir -p $$bad/$$release/build/$$release/final
 	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pxc_moved ;/' $(BUILD)/$$release/final/pxc.def > $$bad/$$release/build/$$release/final/pxc.def
 	  grep "build/$$release/final/pxc.def" signoff/released.sha256 > $$bad/$$release/released.sha256
@@ -127,7 +127,7 @@ released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-f
 	    exit 1
 	  fi
 	done
-	echo "released: refused a changed 1.1, 1.3 and 2.0 DEF"
+	echo "released: refused a changed 1.1, 1.3, 2.0 and 3.0 DEF"
 
 clean:
 	rm -rf $(BUILD)/*
