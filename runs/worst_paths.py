@@ -1,13 +1,67 @@
 #!/usr/bin/env python3
 """Writes runs/worst_paths.rst, an excerpt of the worst paths from a whole sign-off run's timing reports.
 
-usage: runs/worst_paths.py SIGNOFF_OUT RUN COMMIT OUTPUT.rst
+With --lanes 2 it reads the two-lane layout of pxc_x2, sorts every path of the reports that it reads into a
+class and fails on a path that fits none.
+
+usage: runs/worst_paths.py [--lanes 2] SIGNOFF_OUT RUN COMMIT OUTPUT.rst
 """
 import re
 import sys
 
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
+
+LANE = r"^g_lane\[(?P<lane>\d)\]\.u_lane\."
+MACRO = LANE + r"(?:g_upper\.)?u_bank(?P<bank>\d)(?P<upper>_upper)?\.u_macro/"
+REGISTER_DOMAIN = r"^u_(?:reg_port|reg_reset_sync)\."
+
+# rows of the two-lane floorplan: lane 0 takes rows 0 and 1, lane 1 rows 2 and 3, the lower macro to the south
+TWO_LANE_ROWS = {(0, False): 0, (0, True): 1, (1, False): 2, (1, True): 3}
+
+# Classes of the two-lane layout, in the order of the data flow. A path takes the first class whose
+# checks, startpoint and endpoint all match, so the port, reset and scan classes come first.
+TWO_LANE_CLASSES = [
+    ("reset pins", None, r"^rst_(?:core|reg)_n$", None),
+    ("core reset release", {"recovery", "removal"}, r"^u_core_reset_sync\.second\$\w+/Q$", None),
+    ("register reset release", {"recovery", "removal"}, r"^u_reg_reset_sync\.second\$\w+/Q$", None),
+    ("scan", None, r"^scan_in\[\d+\]$", None),
+    ("scan", None, None, r"^scan_out\[\d+\]$|^scan_lockup/D$|/SCD$"),
+    ("pixel inputs", None, r"^pix_(?:valid|sof|sol|data\[\d+\])$", None),
+    ("result ready", None, r"^res_ready$", None),
+    ("stream outputs", None, None, r"^(?:pix_ready|res_valid|res_sof|res_sol|res_data\[\d+\])$"),
+    ("register port inputs", None, r"^reg_(?:req|we|addr\[\d+\]|wdata\[\d+\])$", None),
+    ("register port outputs", None, None, r"^reg_(?:ack|err|rdata\[\d+\])$"),
+    ("half-select and issue", None, r"^u_input\.g_half_beat\.port_half\$\w+/Q$", None),
+    ("half-select and issue", None, None, r"^u_input\.g_half_beat\.port_half\$\w+/D$"),
+    ("half-select and issue", None, r"^u_input\.", LANE + r"(?:g_beat_right\.)?stage1_\w+(?:\[\d+\])?\$\w+/D$"),
+    ("SRAM read", {"setup", "hold"}, MACRO + r"A_DOUT\[\d+\]$", LANE + r"capture_bank\d(?:_upper)?\[\d+\]\$\w+/D$"),
+    ("SRAM write-back", None, LANE + r"write_\w+(?:\[\d+\])?\$\w+/Q$", MACRO + r"A_\w+(?:\[\d+\])?$"),
+    ("calibration access", None, r"^u_(?:regs|control)\.", MACRO + r"A_\w+(?:\[\d+\])?$"),
+    ("read issue", None, r"^u_input\.", MACRO + r"A_\w+(?:\[\d+\])?$"),
+    ("lane clock gates", None, None, LANE + r"u_(?:memory|pipeline)_gate\.u_cell/GATE$"),
+    ("macro and bank select", None, None, LANE + r"stage3_(?:charge|pedestal|gain|track)(?:\[\d+\])?\$\w+/D$"),
+    ("half configuration", None, None, LANE + r"g_half_config\.\w+(?:\[\d+\])?\$\w+/D$"),
+    ("line buffer write", None, None, LANE + r"u_line_buffer\.entry\[\d+\]\$\w+/D$"),
+    ("line buffer read and votes", None, None,
+     LANE + r"u_resolver\.g_(?:beat|late)_right\.stage3_\w+\$\w+/D$"),
+    ("resolver choice", None, None, LANE + r"u_resolver\.stage[34]_\w+(?:\[\d+\])?\$\w+/D$"),
+    ("count x Q", None, None, LANE + r"u_combiner\.(?:stage5_product_(?:high|low)|stage6_product)\[\d+\]\$\w+/D$"),
+    ("sum S", None, None, LANE + r"u_combiner\.(?:stage[56]_offset|stage7_sum)\[\d+\]\$\w+/D$"),
+    ("S x G", None, None, LANE + r"u_combiner\.(?:stage8_product_(?:high|low)|stage9_product)\[\d+\]\$\w+/D$"),
+    ("round and clamp", None, None, LANE + r"u_combiner\.stage10_\w+(?:\[\d+\])?\$\w+/D$"),
+    ("combiner pipeline", None, None, LANE + r"u_combiner\.stage\d+_(?:gain|sof|sol|valid|wrap)(?:\[\d+\])?\$\w+/D$"),
+    ("write registers", None, None, LANE + r"write_\w+(?:\[\d+\])?\$\w+/D$"),
+    ("lane pipeline", None, None, LANE + r"(?:g_beat_right\.)?stage[1-4]_\w+(?:\[\d+\])?\$\w+/D$"),
+    ("output merge of halves", None, None, r"^u_output\.[\w.]+(?:\[\d+\])?\$\w+/D$"),
+    ("clock crossings", None, REGISTER_DOMAIN, r"^(?!u_reg_port\.|u_reg_reset_sync\.)u_\w+\."),
+    ("clock crossings", None, r"^(?!u_reg_port\.|u_reg_reset_sync\.)u_\w+\.", REGISTER_DOMAIN),
+    ("register port", None, REGISTER_DOMAIN, REGISTER_DOMAIN),
+    ("input control", None, None, r"^u_input\.\w+(?:\[\d+\])?\$\w+/D$"),
+    ("control", None, None, r"^u_control\.\w+(?:\[\d+\])?\$\w+/D$"),
+    ("register file", None, None, r"^u_regs\.[\w.]+(?:\[\d+\])?\$\w+/D$"),
+    ("reset synchronizers", None, None, r"^u_core_reset_sync\.\w+\$\w+/D$"),
+]
 
 
 def slacks(folder, mode, corner):
@@ -33,12 +87,10 @@ def worst(rows, kind, checks, count, start=None, end=None):
     return sorted(chosen, key=lambda row: row["slack"])[:count]
 
 
-def table(rows, first_column=None):
-    head = ["Slack (ns)", "Check", "Startpoint", "Endpoint"]
-    lines = [[f"{row['slack']:.3f}", row["check"], row["start"], row["end"]] for row in rows]
-    if first_column:
-        head = [first_column[0]] + head
-        lines = [[label] + line for label, line in zip(first_column[1], lines)]
+def table(rows, first_columns=()):
+    head = [name for name, _ in first_columns] + ["Slack (ns)", "Check", "Startpoint", "Endpoint"]
+    lines = [[str(values[index]) for _, values in first_columns]
+             + [f"{row['slack']:.3f}", row["check"], row["start"], row["end"]] for index, row in enumerate(rows)]
     widths = [max(len(str(item)) for item in column) for column in zip(head, *lines)]
     rule = " ".join("=" * width for width in widths)
     text = [rule, " ".join(item.ljust(width) for item, width in zip(head, widths)).rstrip(), rule]
@@ -59,17 +111,105 @@ def path_report(folder, mode, corner, report, group):
     sys.exit(f"worst paths: no path of group {group} in {path}")
 
 
+def sram_class(row):
+    macro = re.search(MACRO + r"A_DOUT\[\d+\]$", row["start"])
+    capture = re.search(LANE + r"capture_bank(?P<bank>\d)(?P<upper>_upper)?\[", row["end"])
+    if not macro or not capture or capture.group("lane", "bank", "upper") != macro.group("lane", "bank", "upper"):
+        return None
+    lane, bank, upper = int(macro.group("lane")), int(macro.group("bank")), bool(macro.group("upper"))
+    return f"SRAM read, row {TWO_LANE_ROWS[(lane, upper)]} bank {bank}"
+
+
+def classify(rows, where):
+    classes = {}
+    unknown = []
+    for row in rows:
+        for label, checks, start, end in TWO_LANE_CLASSES:
+            if checks is not None and row["check"] not in checks:
+                continue
+            if start is not None and not re.search(start, row["start"]):
+                continue
+            if end is not None and not re.search(end, row["end"]):
+                continue
+            if label == "SRAM read":
+                label = sram_class(row)
+                if label is None:
+                    continue
+            classes.setdefault(label, []).append(row)
+            break
+        else:
+            unknown.append(row)
+    if unknown:
+        for row in unknown[:10]:
+            print(f"worst paths: no class for {row['check']} path {row['start']} -> {row['end']} in {where}",
+                  file=sys.stderr)
+        sys.exit(f"worst paths: {len(unknown)} of {len(rows)} paths in {where} fit no class")
+    print(f"worst paths: {len(rows)} paths in {where} sorted into {len(classes)} classes")
+    return classes
+
+
+def class_table(classes, kind):
+    order = []
+    for label, _, _, _ in TWO_LANE_CLASSES:
+        if label == "SRAM read":
+            order += [f"SRAM read, row {row} bank {bank}" for row in range(4) for bank in range(2)]
+        elif label not in order:
+            order.append(label)
+    labels = []
+    rows = []
+    counts = []
+    for label in order:
+        members = [row for row in classes.get(label, []) if row["kind"] == kind]
+        if members:
+            labels.append(label)
+            counts.append(len(members))
+            rows.append(min(members, key=lambda row: row["slack"]))
+    return table(rows, [("Class", labels), ("Paths", counts)])
+
+
+def required(classes, labels, where):
+    missing = [label for label in labels if not any(row["kind"] == "max" for row in classes.get(label, []))]
+    if missing:
+        sys.exit(f"worst paths: no setup path in {where} for " + ", ".join(missing))
+
+
 def main():
-    if len(sys.argv) != 5:
+    arguments = sys.argv[1:]
+    lanes = 4
+    if arguments[:1] == ["--lanes"]:
+        if len(arguments) < 2 or arguments[1] not in ("2", "4"):
+            sys.exit("worst paths: --lanes takes 2 or 4")
+        lanes = int(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 4:
         sys.exit(__doc__.strip().splitlines()[-1])
-    folder, run, commit, output = sys.argv[1:]
+    folder, run, commit, output = arguments
+    title = "Worst paths" if lanes == 4 else "Worst paths of pxc_x2"
     out = [".. generated by runs/worst_paths.py from the timing reports of run "
            f"{run} (commit {commit}); do not edit", "",
-           "Worst paths", "===========", "",
+           title, "=" * len(title), "",
            f"Excerpt of the sign-off command's timing reports of run {run} on commit ``{commit}``, with "
            "extracted parasitics, 5% derates and the specification's uncertainty (250 ps setup, 50 ps hold).", ""]
 
     slow = slacks(folder, "func", SLOW)
+    fast_func = slacks(folder, "func", FAST)
+    fast_shift = slacks(folder, "shift", FAST)
+    if lanes == 2:
+        slow_classes = classify(slow, f"func at {SLOW}")
+        fast_classes = classify(fast_func, f"func at {FAST}")
+        shift_classes = classify(fast_shift, f"shift at {FAST}")
+        required(slow_classes, [f"SRAM read, row {row} bank {bank}" for row in range(4) for bank in range(2)]
+                 + ["half-select and issue", "line buffer write", "line buffer read and votes", "count x Q",
+                    "S x G", "output merge of halves", "core reset release", "pixel inputs", "stream outputs"],
+                 f"func at {SLOW}")
+        out += ["Every path of the reports below, one for each endpoint, falls in exactly one class. Each row "
+                "gives the worst path of a class and the number of its endpoints.", ""]
+        for text, classes, kind in (("Setup at slow in func, by class", slow_classes, "max"),
+                                    ("Hold at fast in func, by class", fast_classes, "min"),
+                                    ("Hold at fast in shift, by class", shift_classes, "min")):
+            out += [text, "-" * len(text), ""]
+            out += class_table(classes, kind)
+
     out += ["Setup at slow in func", "---------------------", ""]
     out += table(worst(slow, "max", {"setup"}, 5))
     out += ["The worst of these, stage by stage:", ""]
@@ -79,27 +219,27 @@ def main():
     out += table(worst(slow, "max", {"recovery"}, 5))
     out += path_report(folder, "func", SLOW, "setup.rpt", "asynchronous")
 
-    for mode in ("func", "shift"):
+    for mode, fast in (("func", fast_func), ("shift", fast_shift)):
         title = f"Hold at fast in {mode}"
         out += [title, "-" * len(title), ""]
-        fast = slacks(folder, mode, FAST)
         out += table(worst(fast, "min", {"hold", "removal", "output hold"}, 5))
-    scan = worst(fast, "min", {"hold"}, 5, end=r"/SCD$")
+    scan = worst(fast_shift, "min", {"hold"}, 5, end=r"/SCD$")
     if not scan:
         sys.exit("worst paths: no scan input hold in shift")
     out += ["The worst scan-input hold endpoints in shift:", ""]
     out += table(scan)
 
-    out += ["SRAM read to capture register at slow in func", "---------------------------------------------", ""]
-    rows = []
-    labels = []
-    for lane in range(4):
-        found = worst(slow, "max", {"setup"}, 1, start=rf"^g_lane\[{lane}\]\.u_lane\.u_bank\d\.u_macro/A_DOUT")
-        if not found:
-            sys.exit(f"worst paths: no SRAM read path of row {lane}")
-        rows += found
-        labels.append(str(lane))
-    out += table(rows, ("Row", labels))
+    if lanes == 4:
+        out += ["SRAM read to capture register at slow in func", "---------------------------------------------", ""]
+        rows = []
+        labels = []
+        for lane in range(4):
+            found = worst(slow, "max", {"setup"}, 1, start=rf"^g_lane\[{lane}\]\.u_lane\.u_bank\d\.u_macro/A_DOUT")
+            if not found:
+                sys.exit(f"worst paths: no SRAM read path of row {lane}")
+            rows += found
+            labels.append(str(lane))
+        out += table(rows, [("Row", labels)])
 
     open(output, "w").write("\n".join(out).rstrip("\n") + "\n")
     print(f"worst paths: {output} written from {folder}")
