@@ -8,13 +8,45 @@ X2_CONFIG := signoff/pxc_x2.toml
 X2_GENERAL_RTL := $(patsubst rtl/%,$(X2_GENERAL)/rtl/%,$(RTL))
 
 .PHONY: x2-src x2-general-bench x2-general-synth x2-general-equivalence x2-general-equivalence-bad x2-lock-bench \
-	x2-signoff-run
+	x2-signoff-run x2-worst-paths x2-worst-paths-bad
 
 x2-lock-bench: $(X2)/design.json
 	signoff run $(X2_CONFIG) --only lock,design,bench,coverage,mutants --out $(X2)/signoff-ci -j $(THREADS)
 
 x2-signoff-run: $(X2)/design.json x2-final
 	signoff run $(X2_CONFIG) $(SIGNOFF_FLAGS) --out $(X2)/signoff/pxc_x2 -j $(THREADS)
+
+# Excerpt of the worst paths of a whole run, class by class: make x2-worst-paths RUN=F22 COMMIT=abc1234. A run
+# that is still going has no verdict in its report yet, and its timing folders may be half written.
+X2_WORST_PATHS_OUT ?= $(X2)/signoff/pxc_x2
+X2_WORST_PATHS_REPORTS := func/slow_1p08V_125C/sta.tsv func/slow_1p08V_125C/setup.rpt func/fast_1p32V_m40C/sta.tsv \
+	shift/fast_1p32V_m40C/sta.tsv
+
+x2-worst-paths:
+	python3 -c 'import json, sys; sys.exit(None if json.load(open(sys.argv[1])).get("verdict") else \
+	  "worst paths: " + sys.argv[1] + " has no verdict")' $(X2_WORST_PATHS_OUT)/report.json
+	python3 runs/worst_paths.py --lanes 2 $(X2_WORST_PATHS_OUT) $(RUN) $(COMMIT) runs/x2_worst_paths.rst
+
+# The excerpt must refuse the same reports with one SRAM read ending in the capture row of the other macro
+# of its bank, a path that fits no class. The copy is first read as it is.
+x2-worst-paths-bad:
+	set -e
+	bad=$(X2)/bad/worst-paths
+	rm -rf $$bad
+	for report in $(X2_WORST_PATHS_REPORTS); do
+	  mkdir -p $$bad/timing/$$(dirname $$report)
+	  cp $(X2_WORST_PATHS_OUT)/timing/$$report $$bad/timing/$$report
+	done
+	python3 runs/worst_paths.py --lanes 2 $$bad copy copy $$bad/copy.rst > $$bad/copy.log
+	read='u_bank0\.u_macro\/A_DOUT'
+	sed -i "0,/$$read/{/$$read/s/capture_bank0\[/capture_bank0_upper[/}" $$bad/timing/func/slow_1p08V_125C/sta.tsv
+	if python3 runs/worst_paths.py --lanes 2 $$bad crossed crossed $$bad/crossed.rst > $$bad/crossed.log 2>&1; then
+	  echo "worst paths: passed a read into the wrong capture row"
+	  exit 1
+	fi
+	cat $$bad/crossed.log
+	grep -q '^worst paths: 1 of .* paths in func at slow_1p08V_125C fit no class$$' $$bad/crossed.log
+	grep -q 'u_bank0\.u_macro/A_DOUT\[[0-9]*\] -> g_lane\[[01]\]\.u_lane\.capture_bank0_upper\[' $$bad/crossed.log
 
 x2-src: $(X2)/design.json
 $(X2)/design.json $(X2)/general.json &: $(CHANGE3)/design.json $(X2_PATCHES) x2/design.py eco/change1/design.py
