@@ -2,9 +2,10 @@
 """Writes runs/worst_paths.rst, an excerpt of the worst paths from a whole sign-off run's timing reports.
 
 With --lanes 2 it reads the two-lane layout of pxc_x2, sorts every path of the reports that it reads into a
-class and fails on a path that fits none.
+class and fails on a path that fits none. --class-list writes the worst setup path of each class at slow and
+the worst hold path at fast, one a line, for runs/path_detail.tcl.
 
-usage: runs/worst_paths.py [--lanes 2] SIGNOFF_OUT RUN COMMIT OUTPUT.rst
+usage: runs/worst_paths.py [--lanes 2 [--class-list LIST]] SIGNOFF_OUT RUN COMMIT OUTPUT.rst
 """
 import re
 import sys
@@ -148,23 +149,29 @@ def classify(rows, where):
     return classes
 
 
-def class_table(classes, kind):
+def class_order():
     order = []
     for label, _, _, _ in TWO_LANE_CLASSES:
         if label == "SRAM read":
             order += [f"SRAM read, row {row} bank {bank}" for row in range(4) for bank in range(2)]
         elif label not in order:
             order.append(label)
-    labels = []
-    rows = []
-    counts = []
-    for label in order:
+    return order
+
+
+def class_worst(classes, kind):
+    found = []
+    for label in class_order():
         members = [row for row in classes.get(label, []) if row["kind"] == kind]
         if members:
-            labels.append(label)
-            counts.append(len(members))
-            rows.append(min(members, key=lambda row: row["slack"]))
-    return table(rows, [("Class", labels), ("Paths", counts)])
+            found.append((label, len(members), min(members, key=lambda row: row["slack"])))
+    return found
+
+
+def class_table(classes, kind):
+    found = class_worst(classes, kind)
+    return table([row for _, _, row in found], [("Class", [label for label, _, _ in found]),
+                                                ("Paths", [count for _, count, _ in found])])
 
 
 def required(classes, labels, where):
@@ -176,10 +183,14 @@ def required(classes, labels, where):
 def main():
     arguments = sys.argv[1:]
     lanes = 4
+    class_list = None
     if arguments[:1] == ["--lanes"]:
         if len(arguments) < 2 or arguments[1] not in ("2", "4"):
             sys.exit("worst paths: --lanes takes 2 or 4")
         lanes = int(arguments[1])
+        arguments = arguments[2:]
+    if lanes == 2 and arguments[:1] == ["--class-list"] and len(arguments) > 1:
+        class_list = arguments[1]
         arguments = arguments[2:]
     if len(arguments) != 4:
         sys.exit(__doc__.strip().splitlines()[-1])
@@ -204,6 +215,11 @@ def main():
                  f"func at {SLOW}")
         out += ["Every path of the reports below, one for each endpoint, falls in exactly one class. Each row "
                 "gives the worst path of a class and the number of its endpoints.", ""]
+        if class_list:
+            with open(class_list, "w") as listing:
+                for kind, corner, classes in (("max", SLOW, slow_classes), ("min", FAST, fast_classes)):
+                    for label, _, row in class_worst(classes, kind):
+                        listing.write("\t".join([kind, corner, label, row["start"], row["end"]]) + "\n")
         for text, classes, kind in (("Setup at slow in func, by class", slow_classes, "max"),
                                     ("Hold at fast in func, by class", fast_classes, "min"),
                                     ("Hold at fast in shift, by class", shift_classes, "min")):

@@ -8,7 +8,7 @@ X2_CONFIG := signoff/pxc_x2.toml
 X2_GENERAL_RTL := $(patsubst rtl/%,$(X2_GENERAL)/rtl/%,$(RTL))
 
 .PHONY: x2-src x2-general-bench x2-general-synth x2-general-equivalence x2-general-equivalence-bad x2-lock-bench \
-	x2-signoff-run x2-worst-paths x2-worst-paths-bad
+	x2-signoff-run x2-worst-paths x2-worst-paths-bad x2-path-detail
 
 x2-lock-bench: $(X2)/design.json
 	signoff run $(X2_CONFIG) --only lock,design,bench,coverage,mutants --out $(X2)/signoff-ci -j $(THREADS)
@@ -17,7 +17,8 @@ x2-signoff-run: $(X2)/design.json x2-final
 	signoff run $(X2_CONFIG) $(SIGNOFF_FLAGS) --out $(X2)/signoff/pxc_x2 -j $(THREADS)
 
 # Excerpt of the worst paths of a whole run, class by class: make x2-worst-paths RUN=F22 COMMIT=abc1234. A run
-# that is still going has no verdict in its report yet, and its timing folders may be half written.
+# that is still going has no verdict in its report yet, and its timing folders may be half written. The worst
+# path of each class is listed for x2-path-detail.
 X2_WORST_PATHS_OUT ?= $(X2)/signoff/pxc_x2
 X2_WORST_PATHS_REPORTS := func/slow_1p08V_125C/sta.tsv func/slow_1p08V_125C/setup.rpt func/fast_1p32V_m40C/sta.tsv \
 	shift/fast_1p32V_m40C/sta.tsv
@@ -25,7 +26,24 @@ X2_WORST_PATHS_REPORTS := func/slow_1p08V_125C/sta.tsv func/slow_1p08V_125C/setu
 x2-worst-paths:
 	python3 -c 'import json, sys; sys.exit(None if json.load(open(sys.argv[1])).get("verdict") else \
 	  "worst paths: " + sys.argv[1] + " has no verdict")' $(X2_WORST_PATHS_OUT)/report.json
-	python3 runs/worst_paths.py --lanes 2 $(X2_WORST_PATHS_OUT) $(RUN) $(COMMIT) runs/x2_worst_paths.rst
+	mkdir -p $(X2)/worst-paths
+	python3 runs/worst_paths.py --lanes 2 --class-list $(X2)/worst-paths/classes.tsv $(X2_WORST_PATHS_OUT) \
+	  $(RUN) $(COMMIT) runs/x2_worst_paths.rst
+
+# The worst path of each class stage by stage, timed again on the run's layout, parasitics and libraries:
+# setup at slow and hold at fast in func.
+x2-path-detail:
+	$(call need,$(X2)/worst-paths/classes.tsv)
+	status=0
+	for case in max:slow_1p08V_125C min:fast_1p32V_m40C; do
+	  kind=$${case%%:*}
+	  corner=$${case#*:}
+	  log=$(X2)/worst-paths/detail_$$corner.log
+	  PATH_SIGNOFF=$(X2_WORST_PATHS_OUT) PATH_KIND=$$kind PATH_CORNER=$$corner PATH_LIST=$(X2)/worst-paths/classes.tsv \
+	    PATH_SDC=constraints/pxc_func.sdc $(CHECK_TIMER) runs/path_detail.tcl > $$log 2>&1 || status=1
+	  grep '^path detail: [0-9]\|FAIL' $$log || tail -n 5 $$log
+	done
+	exit $$status
 
 # The excerpt must refuse the same reports with one SRAM read ending in the capture row of the other macro
 # of its bank, a path that fits no class. The copy is first read as it is.
