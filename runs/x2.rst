@@ -165,6 +165,112 @@ shift through all eight chains (454 or 455 flops); no unknown control output aft
 run; largest clock slew 0.218 ns at slow (the constraints set no clock slew limit, so none is judged).
 ``make x2-reach`` finds every register within 215 um of each spare type (worst 201.8 um).
 
+Worst paths at sign-off (F22)
+-----------------------------
+
+Run F22 (``make x2-signoff-run`` on ``f9ed3a5``, 53 minutes) signed off the layout of F21 again and gave
+``SIGNOFF PASS pxc_x2: 30 passed``. Its DEF is the same file as F21's, its parasitics differ only in the
+header, and every slack line of its timing reports equals F21's, so the paths below are those of F21 too.
+
+``make x2-worst-paths RUN=F22 COMMIT=f9ed3a5`` sorted every path of the reports of ``func`` at slow and fast
+and of ``shift`` at fast (one for each endpoint, 23,014 in ``func`` and 22,948 in ``shift``) into 41 classes,
+and no path fell outside them. The worst path of each class, with the number of its endpoints, stands beside
+this record as Worst paths of pxc_x2. ``make x2-path-detail`` timed the worst path of each
+class again, stage by stage, on F22's layout, parasitics and libraries. Every one of its 40 setup and 39 hold
+slacks equals the run's, and the causes below are read from those reports.
+
+The SRAM reads are not the worst paths. Each macro output goes straight into its capture row, so the path is
+the macro's clock to output, 6.80 ns at slow with the 5% derate and 11 to 15 fF, and 1 ps of wire. The eight
+macros lie within 36 ps of each other. The capture row's clock arrives 0.22 ns after the macro's with derates
+(0.33 ns with the reconvergence credit), and that lead is what gives these paths their margin. A larger lead
+would move them, but the skew limit of 0.6 ns counts the macro clock pins (0.423 ns in F21's own check), and
+the same lead is taken from every path into the macro inputs (+1.69 ns and more).
+
+The worst setup check of the block is on a port path. ``res_ready`` arrives 3.3 ns into the cycle and pops the
+output queue, which selects the next value of all 294 beat registers (three entries of 98 bits). The last gate
+before ``u_output.entry_beat[132]`` is an ``o21ai_1`` that drives 72 fF in 0.91 ns. ``pix_sof`` into the
+frame counter ``u_regs.frames[15]`` is alike, with a ``nand2_1`` driving 90 fF in 0.75 ns. Both paths met, so
+repair left those gates, and upsizing them or buffering their loads would be tried first.
+
+Recovery has less still (+0.778 ns at ``u_regs.guard[1]``), the worst slack of the block. The synchronized core reset reaches
+that register, which stands in the west column beside the synchronizer, through 40 slew buffers in series that
+repair added to the reset net, 7.0 ns from clock to pin. The planned reset tree of release 2.0
+(``fanout_trees`` in ``x2/settings.tcl``), which took 2.0's recovery from +0.381 ns to +2.859 ns, is the
+next step.
+
+The lane logic is limited by its depth. The count x Q multiply has 31 gates and the S x G multiply 39, with
+no gate over 0.35 ns after the launching register and no wire over 0.1 ns. Building the combiner for speed, as
+release 2.0 does, would be tried first. In the two-lane part each lane keeps its own 32-entry line buffer
+slice, so the line buffer never fans out beyond its lane. Its read is the worst lane path after the gain
+multiply: the index ``stage2_group`` (with ``stage2_bank``) selects one of 32 counts, which is compared with the
+pixel's count in 26 gates before the votes load. The index is already held a stage earlier
+(``stage1_group``), so the count could be selected there and registered with stage 2. The write of the resolved count into the 32 entries has
++2.865 ns.
+
+The half-select and the macro enables it drives are limited by wire. ``u_input.g_half_beat.port_half`` in the
+west column enables the upper bank 1 macro of lane 1 (row 3, the east end of the north edge) through a
+``nand2_1`` into 89 fF and a ``nor2b_1`` into 78 fF, 2.2 ns of the path. The macro's clock also arrives 0.43 ns
+before the half-select register's. Stronger drivers on those two
+nets would be tried next. The merge of the halves in the output is far from any limit (+3.273 ns), its worst
+path being the stall's fan-out to ``u_output.g_half_beat.first_half``.
+
+Hold at fast is worst at the macro inputs. The calibration data ``u_regs.cal_data[35]`` reaches lane 0's upper
+bank 0 ``A_DIN[35]`` at +0.073 ns against the macro's hold of 0.384 ns, through two repair buffers, and the
+write-back's ``write_mask_pedestal`` reaches ``A_BM[27]`` at +0.089 ns. The macro clock leads their registers by
+0.05 to 0.08 ns at fast, so the delay cells carry the hold. One more delay cell on those nets would add margin,
+since every path into ``A_DIN`` and ``A_BM`` has at least +2.28 ns of setup. Scan inputs have at least
++0.119 ns.
+
+==================== ======================== ========== ========================== ========================
+Class                Worst path               Slack (ns) Limited by                 Tried next for margin
+==================== ======================== ========== ========================== ========================
+SRAM read, row 0     bank 0, bank 1           +1.298,    SRAM clock to output,      more macro clock lead
+                                              +1.308     6.80 ns                    within the skew limit
+SRAM read, row 1     bank 0, bank 1           +1.296,    SRAM clock to output       as row 0
+                                              +1.312
+SRAM read, row 2     bank 0, bank 1           +1.276,    SRAM clock to output       as row 0
+                                              +1.294
+SRAM read, row 3     bank 0, bank 1           +1.286,    SRAM clock to output       as row 0
+                                              +1.295
+count x Q            ``stage4_charge`` to     +1.383     logic depth, 31 gates      combiner built for speed
+                     ``stage5_product_high``
+S x G                ``stage8_product_high``  +1.259     logic depth, 39 gates      combiner built for speed
+                     to ``stage9_product``
+line buffer read     ``stage2_group`` to a    +1.272     select of 32 counts and    count selected a stage
+                     vote of ``stage3``                  compare, 26 gates          earlier
+line buffer write    ``stage4_valid`` to      +2.865     enable decode to 32        none needed
+                     ``entry[27]``                       entries
+merge of the halves  ``u_control.stall`` to   +3.273     fan-out of the stall       none needed
+                     ``first_half[46]``
+half-select          ``port_half`` to         +1.693     wire, X1 gates into 78 and stronger drivers
+                     ``A_MEN`` of row 3, bank            89 fF
+                     1
+reset recovery       synchronizer to          +0.778     40 repair buffers in       planned reset tree
+                     ``u_regs.guard[1]``                 series
+result stream input  ``res_ready`` to         +0.948     3.3 ns budget, o21ai_1     upsizing
+                     ``entry_beat[132]``                 into 72 fF
+pixel stream input   ``pix_sof`` to           +1.029     3.3 ns budget, nand2_1     upsizing
+                     ``frames[15]``                      into 90 fF
+result stream output ``entry_beat[28]`` to    +2.360     4.2 ns budget, flop into   none needed
+                     ``res_data[28]``                    176 fF
+register port        ``reg_req`` to           +14.330    15 ns budget               none needed
+                     ``request_data[0]``
+hold, calibration    ``cal_data[35]`` to      +0.073     macro hold of 0.384 ns     one more delay cell
+                     ``A_DIN[35]``
+hold, write-back     ``write_mask_pedestal``  +0.089     macro hold of 0.358 ns     one more delay cell
+                     to ``A_BM[27]``
+==================== ======================== ========== ========================== ========================
+
+Nothing here was changed or tried. The excerpt reads setup at slow and hold at fast. Hold at slow (+0.298 ns
+in F22's figures), setup in ``shift`` and the typical corner are judged by the sign-off command alone. ``make x2-worst-paths-bad`` sees the script
+refuse F22's reports with one SRAM read ending in the capture row of the other macro of its bank::
+
+    worst paths: no class for setup path g_lane[1].u_lane.u_bank0.u_macro/A_DOUT[48] -> g_lane[1].u_lane.capture_bank0_upper[48]$_DFF_P_/D in func at slow_1p08V_125C
+    worst paths: 1 of 23014 paths in func at slow_1p08V_125C fit no class
+
+The four-lane excerpt is unchanged. ``make worst-paths`` on F6's output and the script on F17's output wrote
+the excerpts of those runs again byte for byte.
+
 Releases unchanged
 ------------------
 
@@ -195,6 +301,8 @@ Still open
 - The derivative is not released: no views, integration timing models or release run are made yet, and the
   die area joins the locked limits as a goal for its closure.
 - The mutant that inverts lane 0's memory-gate clock input survives, as above.
+- The derivative has no planned core reset tree, so recovery (+0.778 ns) is its worst slack. None of the next
+  steps in section Worst paths at sign-off (F22) was tried.
 - The bench's two missed branches (``pxc_regs.sv`` line 112, the scan branch of ``pxc_reset_sync``) are those of
   release 1.3.
 - DRC density rules were not run; the SRAMs are black boxes in LVS; no ATPG patterns were generated.
