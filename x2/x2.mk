@@ -24,6 +24,7 @@ X2_WORST_PATHS_REPORTS := func/slow_1p08V_125C/sta.tsv func/slow_1p08V_125C/setu
 	shift/fast_1p32V_m40C/sta.tsv
 
 x2-worst-paths:
+	set -e
 	python3 -c 'import json, sys; sys.exit(None if json.load(open(sys.argv[1])).get("verdict") else \
 	  "worst paths: " + sys.argv[1] + " has no verdict")' $(X2_WORST_PATHS_OUT)/report.json
 	mkdir -p $(X2)/worst-paths
