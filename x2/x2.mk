@@ -8,10 +8,31 @@ X2_CONFIG := signoff/pxc_x2.toml
 X2_GENERAL_RTL := $(patsubst rtl/%,$(X2_GENERAL)/rtl/%,$(RTL))
 
 .PHONY: x2-src x2-general-bench x2-general-synth x2-general-equivalence x2-general-equivalence-bad x2-lock-bench \
-	x2-signoff-run x2-worst-paths x2-worst-paths-bad x2-path-detail
+	x2-clock-check-bad x2-signoff-run x2-worst-paths x2-worst-paths-bad x2-path-detail
 
 x2-lock-bench: $(X2)/design.json
 	signoff run $(X2_CONFIG) --only lock,design,bench,coverage,mutants --out $(X2)/signoff-ci -j $(THREADS)
+
+# The bench's scan_en pulses must fail a copy whose lane 0 memory gate takes the inverted clock, which
+# shifts the lane's SRAMs half a cycle and changes no result without them.
+X2_CLOCK_BAD := $(X2)/bad/clock
+x2-clock-check-bad: $(X2)/design.json
+	set -e
+	rm -rf $(X2_CLOCK_BAD)
+	mkdir -p $(X2_CLOCK_BAD)
+	cp -r $(X2)/src $(X2_CLOCK_BAD)/src
+	sed -i '/pxc_clock_gate u_memory_gate (/,/\.clk(clk),/ s/\.clk(clk),/.clk(LANE == 0 ? ~clk : clk),/' \
+	  $(X2_CLOCK_BAD)/src/rtl/pxc_lane.sv
+	grep -q 'clk(LANE == 0 ? ~clk : clk)' $(X2_CLOCK_BAD)/src/rtl/pxc_lane.sv
+	sed 's|$(X2)/src/|$(X2_CLOCK_BAD)/src/|' $(X2)/design.json > $(X2_CLOCK_BAD)/design.json
+	$(MAKE) --no-print-directory tb-build TB_DESIGN=$(X2_CLOCK_BAD)/design.json TB_BUILD=$(X2_CLOCK_BAD)/tb
+	if $(X2_CLOCK_BAD)/tb/verilator/V$(TB_TOP) +test=enable_pulses +seed=2 \
+	  +period_ns=$$(python3 tb/design_list.py $(X2)/design.json period) > $(X2_CLOCK_BAD)/enable_pulses.log 2>&1 \
+	  && [ "$$(grep -v '^- ' $(X2_CLOCK_BAD)/enable_pulses.log | tail -n 1)" = "BENCH PASS" ]; then
+	  echo "x2: the bench passed lane 0's memory gate on the inverted clock"
+	  exit 1
+	fi
+	grep -m 1 -e '^ERROR at' -e 'Assertion failed' $(X2_CLOCK_BAD)/enable_pulses.log
 
 x2-signoff-run: $(X2)/design.json x2-final
 	signoff run $(X2_CONFIG) $(SIGNOFF_FLAGS) --out $(X2)/signoff/pxc_x2 -j $(THREADS)
