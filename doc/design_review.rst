@@ -8,8 +8,9 @@ as an edit of its routed layout, C2 the spare cells of release 1.2, and C3a to C
 change 3 (release 1.3, PEDESTAL_HOLD made in metal alone from those spares), each fixed in that plan before the
 edit. G1 to G5 are the findings on the plan of the 133 MHz speed grade (release 2.0), each fixed in that plan
 before its sources were made. X1 and X2 are the findings on the plan of the two-lane derivative ``pxc_x2``,
-fixed in that plan before its specification and RTL were written. Bench runs are named by their
-plusargs. S4 cannot be shown by RTL simulation, in which both synchronizers resolve in the same cycle.
+fixed in that plan before its specification and RTL were written, and X3 the finding of its mutant check after
+the RTL freeze, which a test covers. Bench runs are named by their plusargs. S4 cannot be shown by RTL
+simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
 ID   Failing case                                 Severity Fix                                      Covered by
@@ -123,4 +124,12 @@ X2   Four 1024 x 64 macros: clock to output 7.35  medium   Eight 512 x 64 macros
      and 48.6 mW of SRAM power while streaming             with its own capture row and no logic    calibration reads of both macros of a
                                                            before it; the macro choice joins the    bank (``test=calibration_read``), and the
                                                            bank select after capture                floorplan check of the frozen outline
+X3   A clock gate on the inverted clock (lane 0's medium   Bench test ``enable_pulses``: pulses on  Run ``test=backpressure,enable_pulses``
+     memory gate) runs the lane's SRAMs half a             ``scan_en`` across falling edges of      (seed 2), which killed that mutant in the
+     cycle early; no zero-delay run within the             ``clk_core`` while two frames stream     mutant check of run B6 (30 of 30), and
+     interface's functional rules sees it, and             under a random sink; a gate latch that   ``make x2-clock-check-bad``
+     the mutant check's mutant survived F19 to             is open in the high phase passes them on
+     F22                                                   as clock pulses. The test departs on
+                                                           purpose from the functional rule that
+                                                           holds ``scan_en`` at 0
 ==== ============================================ ======== ======================================== ==========================================
