@@ -100,6 +100,10 @@ F20   4fa7948       x2 sign-off      +0.750    0          +0.059 0          0   
 C5    2423480       clock tree       +0.962    0          +0.100 --         --    --              x2
 R10   1f78d2d       routed, flow     +0.665    0          +0.053 0          0     --              x2
 F21   1f78d2d       x2 sign-off      +0.778    0          +0.073 0          0     438,081         x2
+F22   f9ed3a5       x2 sign-off      +0.778    0          +0.073 0          0     438,081         x2
+V5    376bb9c       x2 views         --        --         --     --         --    --              x2
+B6    ed7575f       x2 bench, mutant --        --         --     --         --    --              x2
+T5    67cf6af       x2 gate sim.     --        --         --     --         --    --              x2
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -151,4 +155,7 @@ freed the first net below each gate for the second pair. G7 to G9 are global rou
 to G12 of the frozen one (G11 with Metal3 at 0.05, G12 with the input's half-select in the west column). R8, R9
 and R10 give the flow's own timing after the routed repair (setup at slow, hold at fast), and F19 to F21 the
 whole sign-off runs of the trial layout, the first layout on the frozen outline and the layout after C5 with
-the spare table made anew.
+the spare table made anew. F22 is the whole sign-off of F21's layout with ``--record`` under the die area
+goal, V5 the derivative's views with their check and their comparison with those of 2.0, B6 its lock, bench,
+coverage and mutant checks with the bench's ``enable_pulses`` test, and T5 the gate-level runs, bench and power
+with that bench (``--only gatesim,bench,power``).

@@ -165,6 +165,24 @@ shift through all eight chains (454 or 455 flops); no unknown control output aft
 run; largest clock slew 0.218 ns at slow (the constraints set no clock slew limit, so none is judged).
 ``make x2-reach`` finds every register within 215 um of each spare type (worst 201.8 um).
 
+Closure under the die area goal (F22)
+-------------------------------------
+
+The locked limits now hold the frozen outline as a goal, a die area of at most 3,077,100 um2. Run F22
+(``make x2-signoff-run SIGNOFF_FLAGS=--record`` on ``f9ed3a5``, 53 minutes) laid the block out again from the
+committed sources, with the DEF and GDS of F21 byte for byte (SHA-256 ``06a72248...`` and ``570867da...``),
+and judged it with the goal in::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 875 s
+            note: survivor 13 (all): ...pxc_clock_gate.sv:8: g_lane[0].u_lane.u_memory_gate.clk inverted at pin CLK of g_lane[0].u_lane.u_memory_gate.u_cell
+    PASS  drc          3 of 3 items passed, 2826 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pxc_x2: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The die area is 3,077,054 um2. Every figure equals F21's, so the recorded figures in ``runs/signoff.csv`` did
+not change. No check missed, so nothing was fixed and nothing stands in ``signoff/pending``.
+
 Worst paths at sign-off (F22)
 -----------------------------
 
@@ -271,6 +289,75 @@ refuse F22's reports with one SRAM read ending in the capture row of the other m
 The four-lane excerpt is unchanged. ``make worst-paths`` on F6's output and the script on F17's output wrote
 the excerpts of those runs again byte for byte.
 
+Surviving mutant
+----------------
+
+Mutant 13 of the sign-off mutant check inverts the clock input of lane 0's memory gate. The lane's SRAMs,
+capture rows and write registers then take their edges half a cycle early. Because a bank is never read in
+two consecutive memory-clock cycles, every value still reaches the pipeline registers unchanged, so no
+zero-delay run that keeps to the interface document's functional rules can see it. A monitor of the gated
+clocks inside the design was tried first: bound to the clock gate and SRAM cells, it caught the mutant, but
+the sign-off design check refuses a bench that reaches inside the design (``fail bench/inside: 2 places where
+the bench reaches inside the design``), and hierarchical names do not exist in the flattened copy that the
+mutant check simulates. It was taken out.
+
+``scan_en`` is the only input that reaches a gate's latch between clock edges. The bench's new test
+``enable_pulses`` pulses it from 0.3 to 0.7 of a period after chosen rises of ``clk_core``, so that each pulse
+crosses a falling edge, while two frames stream under a random sink, and leaves out any pulse that a rise of
+``clk_reg`` would fall inside. A gate whose latch is closed in the high phase ignores the pulses. A gate on the
+inverted clock passes them on as extra memory clocks, and the results differ from the model. The test departs
+on purpose from the interface document's rule that holds ``scan_en`` at 0 in functional operation (design
+review X3). It runs in the bench's existing run ``test=backpressure,enable_pulses`` (seed 2), since the bench
+holds its twelve runs.
+
+============================================ ===================================== =====================================
+Run                                          Before (F22, ``f9ed3a5``)             After (B6, ``ed7575f``)
+============================================ ===================================== =====================================
+mutants, all                                 29 of 30 caught, survivor 13          30 of 30 caught
+mutants, control logic                       20 of 20 caught                       20 of 20 caught
+============================================ ===================================== =====================================
+
+B6 is ``make x2-lock-bench`` (lock, design, bench, coverage, mutants, four threads); its mutant file gives
+``13,all,caught,"test=backpressure,enable_pulses,seed=2"``, the run having stopped at ``result beat 4119
+differs from the model``. The run prints ``2156 scan_en pulses across falling edges of clk_core`` and passes on
+the derivative's RTL, and ``make x2-general-bench`` passes the same bench at four lanes on 1.3's RTL.
+``make x2-clock-check-bad`` builds a copy with lane 0's memory gate on the inverted clock, and the test fails
+it::
+
+    %Error: pxc_sram.sv:42: Assertion failed in pxc_tb.dut.g_lane[0].u_lane.u_bank0.read_write_apart
+
+while ``workload`` and ``backpressure`` without pulses still pass on that copy. T5 (``signoff run
+signoff/pxc_x2.toml --only gatesim,bench,power`` on ``67cf6af``) passed the new bench on both netlists
+(``gatesim 24 of 24``), with the stream window, throughput, latency and power of F22 unchanged. The benches of
+1.3 and 2.0 do not hold the test; their last mutant draws had no memory-gate clock mutant and no survivor.
+
+Hand-off views (V5)
+-------------------
+
+``make x2-views`` builds the derivative's set from its final layout in files named after its top module:
+``pxc_x2.gds``, ``pxc_x2.lef`` (macro ``pxc_x2``, with pin antenna areas), ``pxc_x2.v``,
+``pxc_x2_slow.lib`` and ``pxc_x2_fast.lib`` (cell ``pxc_x2``), ``pxc_x2_slow.spef`` and ``pxc_x2_fast.spef``,
+``pxc_x2_func.sdc`` and ``pxc_x2_shift.sdc``, and ``slice/``. The sets of 1.0 to 2.0 keep their names, and the
+2.0 set built with the change equals the one built before it file by file. V5 is the first build, on
+``376bb9c``::
+
+    pin antenna: 296 ports, 296 values of the writer agree, 0 added, 0 missing
+    slice: 1874 registers, worst 0.00 um from its site, 0 beyond 5.0 um
+    views check: largest difference 1.8 ps at {scan_out[3]} output_max clk_core
+    views check: slow pass
+    views check: largest difference 0.7 ps at {scan_out[4]} output_max clk_core
+    views check: fast pass
+    compare lef: 296 signal pins in 25 ports equal in name, direction, use, width, layer and shape size
+    compare sdc: func: 898 constraints, 20 with other values, 567 others differ in their reference pin alone
+
+``make x2-views-compare`` against the 2.0 set found the pin names, directions, widths and supply pins equal
+and listed the outline (2218.08 x 1387.26 um against 2314.08 x 1447.74 um), the positions of 289 of the 296
+signal pins (none changed edge), the supply stripes (VDD 27 and VSS 25 on TopMetal1, against 25 and 29), and
+the SDC values that follow the period (8.333 against 7.5 ns for ``clk_core``, the scan port budgets of 3.3332
+against 3.0 ns, and the bounds between the clocks and from ``rst_core_n``). The ``shift`` constraints are
+equal. ``x2-views-check-bad`` refuses the slow view against the fast layout, and ``x2-views-compare-bad``
+refuses a renamed pin, a narrower bus, a wider pin shape and VSS on another layer.
+
 Releases unchanged
 ------------------
 
@@ -298,9 +385,8 @@ frozen outline cured.
 Still open
 ----------
 
-- The derivative is not released: no views, integration timing models or release run are made yet, and the
-  die area joins the locked limits as a goal for its closure.
-- The mutant that inverts lane 0's memory-gate clock input survives, as above.
+- The test that kills the memory-gate mutant drives ``scan_en`` outside the functional rule of the interface
+  document (design review X3).
 - The derivative has no planned core reset tree, so recovery (+0.778 ns) is its worst slack. None of the next
   steps in section Worst paths at sign-off (F22) was tried.
 - The bench's two missed branches (``pxc_regs.sv`` line 112, the scan branch of ``pxc_reset_sync``) are those of
