@@ -145,11 +145,34 @@ A chip that takes ``pxc_x2`` in place of ``pxc`` redoes the following:
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make x2-views`` builds the hand-off set of ``pxc_x2`` from its final layout, as ``make views`` does for
-``pxc`` (section Hand-off views): the GDS, the LEF abstract with pin antenna areas, the final netlist, Liberty
-views at the slow and fast corners, SPEF at slow and fast, the SDC files of the functional and scan shift
-modes, and ``slice/`` with the slice placement script, its 1,874 registers and their sites. No views were built
-in runs F21 and F22.
+``make x2-views`` builds the hand-off set of ``pxc_x2`` from its final layout into ``build/x2/views``, as
+``make views`` does for ``pxc`` (section Hand-off views), with every file named after the block:
+
+========================================== =============================================================
+File                                       Contents
+========================================== =============================================================
+``pxc_x2.gds``                             layout, merged with the kit's cell and SRAM layouts
+``pxc_x2.lef``                             abstract of macro ``pxc_x2`` with its pin antenna areas
+``pxc_x2.v``                               final netlist of module ``pxc_x2``, without fill cells
+``pxc_x2_slow.lib``, ``pxc_x2_fast.lib``   timing models of cell ``pxc_x2`` at the slow and fast corners
+``pxc_x2_slow.spef``, ``pxc_x2_fast.spef`` parasitics of the final layout at the slow and fast corners
+``pxc_x2_func.sdc``, ``pxc_x2_shift.sdc``  constraints of the functional and scan shift modes
+``slice/``                                 slice placement script, its 1,874 registers and their sites
+========================================== =============================================================
+
+``make x2-views-check`` holds each timing model to the layout within 2% or 10 ps. In run V5 the 581 arcs at
+each corner differ by at most 1.8 ps at slow and 0.7 ps at fast. ``make x2-views-compare`` compares the set with
+that of release 2.0. Pin names, directions, bus widths, layers, pin shape sizes and the supply pins are equal.
+It lists what the derivative changes:
+
+- the outline, 2218.08 x 1387.26 um against 2314.08 x 1447.74 um;
+- the places of 289 of the 296 signal pins, none on another edge (``build/x2/views-compare/pins.txt``);
+- the TopMetal1 stripes of the supply pins, 27 of ``VDD`` and 25 of ``VSS`` against 25 and 29;
+- the values of the functional SDC that follow the period: ``clk_core`` at 8.333 ns against 7.5 ns, the scan
+  port budgets of 3.3332 ns against 3.0 ns, and the bounds between the clocks and from ``rst_core_n`` of
+  8.333 ns against 7.5 ns. These equal the values of ``pxc`` at 120 MHz (releases 1.0 to 1.3).
+
+The shift constraints are equal. Every Liberty arc of the 2.0 set has its counterpart, with its change listed.
 
 Release 2.0
 -----------
