@@ -113,10 +113,12 @@ Each new flow step is a setting whose default leaves the earlier releases as the
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks, in two makes side by side: the model's own check; the sign-off command's lock, design, bench, coverage and mutant checks of 1.0, 1.1 (on its patched copy), 1.3, 2.0 and `pxc_x2` (1.2 has the function and bench of 1.1); the flow through placement of 1.0, 2.0 and `pxc_x2`, each with the equivalence of the placed netlist to its RTL, the early sign-off run and the floorplan and placed checks; the proof of 2.0's RTL against 1.3's, and the proof and bench that tie the generalized sources of `pxc_x2` at four lanes to 1.3 |
-| `make signoff` | releases 1.0 to 1.3 and 2.0 and `pxc_x2` from a clean checkout, the layouts of 1.0 to 2.0 against their release checksums, on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3, and on `pxc_x2` the sign-off command, the own checks, the spare reach and the proof and bench that tie its sources to 1.3 (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0 and `pxc_x2` runs) |
+| `make signoff` | releases 1.0 to 1.3 and 2.0 and `pxc_x2` from a clean checkout, in two makes side by side; on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3; on `pxc_x2` the sign-off command, the own checks, the spare reach, the proof and bench that tie its sources to 1.3, and its views with their check, compared with those of 2.0; then the layouts of 1.0 to 3.0 against their release checksums (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0 and `pxc_x2` runs) |
 | `make x2-src`, `make x2-final`, `make x2-signoff-run` | the derivative: the generalized copy of 1.3's sources and the two-lane copy with its design file, then its layout in `build/x2` (any flow stage as `make x2-STAGE`), and its sign-off |
 | `make x2-general-equivalence`, `make x2-general-bench` | the generalized RTL at four lanes proved equal to 1.3's RTL (`-bad` must refuse the 1.1 RTL), and the generalized bench and model at four lanes on 1.3's RTL |
 | `make x2-own-checks`, `make x2-own-checks-placed`, `make x2-reach` | the own checks on the routed or placed derivative and its spare reach; `x2-own-checks-bad`, `x2-floorplan-bad` and `x2-reach-bad` give them bad inputs that they must refuse |
+| `make x2-views`, `make x2-views-check`, `make x2-views-compare` | the hand-off views of `pxc_x2` in `build/x2/views`, named after the block (`pxc_x2.gds`, `pxc_x2.lef`, `pxc_x2.v`, `pxc_x2_slow.lib` and `pxc_x2_fast.lib`, `pxc_x2_slow.spef` and `pxc_x2_fast.spef`, `pxc_x2_func.sdc` and `pxc_x2_shift.sdc`, `slice/`), their timing models against the layout, and the set against that of 2.0 (pins and supply pins equal; outline, pin places and the SDC values that differ listed); `x2-views-check-bad` and `x2-views-compare-bad` must refuse their bad inputs |
+| `make x2-clock-check-bad` | the bench's `enable_pulses` test must fail a copy of the derivative with lane 0's memory gate on the inverted clock |
 | `make x2-worst-paths RUN=... COMMIT=...` | the derivative's worst-path excerpt of a whole run, every path sorted into a class, into `runs/x2_worst_paths.rst` (`X2_WORST_PATHS_OUT` names another run's folder); `x2-worst-paths-bad` must refuse a read into the wrong capture row; `x2-path-detail` then times the worst path of each class again, stage by stage, on the run's layout and parasitics |
 | `make grade133-src`, `make grade133-final`, `make grade133-signoff-run` | the 133 MHz grade: its copy of 1.3's sources with its design file at 7.5 ns, then synthesis, floorplan, placement, clock tree, routing, routed repair, GDS and picture of release 2.0 in `build/grade133` (any flow stage as `make grade133-STAGE`), and its sign-off |
 | `make grade133-own-checks`, `make grade133-own-checks-placed`, `make grade133-reach` | the own checks on the routed or placed 2.0 layout (clock tree from the 2.0 sign-off run's parasitics, electromigration from its grid solution, TopMetal2, floorplan, slice placement and names, scan shift, four-state reset) and every register within 135 um of each spare type; `grade133-own-checks-bad`, `grade133-floorplan-bad` and `grade133-reach-bad` give them bad inputs that they must refuse |
@@ -124,7 +126,7 @@ Each new flow step is a setting whose default leaves the earlier releases as the
 | `make x2-pin-places`, `make x2-spare-plan`, `make x2-power-sources`, `make grade133-pin-places`, `make grade133-spare-plan` | the pin lists, spare cluster tables and grid feed points of `pxc_x2` and 2.0, each made from its layout and committed in `x2/`, `grade133/` or `signoff/` |
 | `make detail`, `make final` | synthesis, floorplan, grid, scan, placement and slice placement, then clock tree, routing, routed repair (the stage `eco`), GDS and the final netlist of release 1.0 |
 | `make change1-final`, `make change2-final`, `make change3-final` | releases 1.1, 1.2 and 1.3, each an edit of the routed database of the release before (the targets of each change are in the release notes) |
-| `make released-check` | the DEF and GDS of 1.0 to 1.3 and 2.0, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1, 1.3 and 2.0 DEF |
+| `make released-check` | the DEF and GDS of 1.0 to 1.3, 2.0 and 3.0, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1, 1.3, 2.0 and 3.0 DEF |
 | `make views`, `make views-1.3`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 2.0, 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
 | `make views-check`, `make views-check-1.3`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
 | `make grade133-views-compare`, `make change3-views-compare`, `make change2-views-compare`, `make change1-views-compare` | the 2.0 set against that of 1.3 (outline, pins and supply pins equal, the SDC changed only by the period and the bounds that follow it, every Liberty arc listed with its change), and each 1.x set against the one before |
