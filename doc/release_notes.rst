@@ -40,8 +40,8 @@ generalized over ``LANES`` in {2, 4}, and a section Two-lane derivative in the s
 lanes the generalized RTL keeps every register of 1.3 and is proved equal to 1.3's RTL
 (``make x2-general-equivalence``), and the generalized bench and model pass on 1.3's RTL
 (``make x2-general-bench``). Both run in CI. The bench of the derivative was written from the specification's
-new section and the interface document by someone other than the RTL's author, and it passed its 12 runs on
-the first two-lane RTL that landed.
+new section and the interface document without reading the RTL, and it passed its 12 runs on the first
+two-lane RTL that landed.
 
 The first full pass called for no RTL change, so the RTL froze at ``7f09bde`` with the bench's coverage at 100%
 of lines and 99.25% of branches. The outline was then fixed from the first synthesis (run S5, 16,898 cells) at

@@ -27,8 +27,8 @@ generalized RTL at four lanes (12 runs each). Both proofs and the general bench 
 Bench of the derivative
 -----------------------
 
-The bench of the derivative was written from the specification's new section and the interface document by
-someone other than the RTL's author. Against the two-lane RTL it passed all 12 runs on the first RTL that
+The bench of the derivative was written from the specification's new section and the interface document,
+without reading the RTL. Against the two-lane RTL it passed all 12 runs on the first RTL that
 landed, with ``FIGURE pixels_per_lane_cycle 1.0000`` and ``FIGURE latency_max_cycles 12``. Over the runs it saw
 813 beats that needed a phase wait (each waited one cycle, none of the 2,241 others did), right neighbors
 arriving after 1, 2, 3 and 4 or more ready cycles (1,711, 432, 393 and 344 times), and 596 words written and 192
