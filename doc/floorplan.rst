@@ -548,7 +548,7 @@ placement, since the stage columns of a lane fill its band at their mean height 
 between the lane's lower and upper capture rows. On the frozen outline, with the input's half-select in the west
 column, it gives 29 clusters: nine a lane, seven in the west column and four in the east one, 406 spares and 116
 tie cells. ``make x2-reach`` measures the reach on the layout. On the layout of run F21 every register lies
-within 215 um of each type, the worst 201.8 um from a line buffer register of lane 1 to the flop of the cluster
-``lane1linebuffer1``. An earlier table, made before the half-select moved, left ten input registers up to 253
+within 215 um of each type, the worst 212.0 um from an output register to the ``xnor2`` of the cluster
+``output0``, and 201.8 um from a line buffer register of lane 1 to the flop of the cluster ``lane1linebuffer1``. An earlier table, made before the half-select moved, left ten input registers up to 253
 um from a spare flop (run F20). ``make x2-reach-bad`` takes the cluster ``lane0combiner1`` out and must see the
 check fail.

@@ -61,29 +61,30 @@ the run record Derivative x2.
 Figures
 ~~~~~~~
 
-The sign-off figures are those of the record run F22, which equal those of F21 on the same layout. The own
-checks and the spare reach ran on the layout of F21, whose DEF and GDS F22 rebuilt byte for byte.
+The figures are those of the release run F23, which equal those of the record run F22 and of F21 on the same
+layout, rebuilt byte for byte. The own checks, the spare reach and the views ran in the release run.
 
 ============================================ ================================================================
 Figure                                       Value (run)
 ============================================ ================================================================
-worst setup at slow                          +0.948 ns, ``res_ready`` into the skid buffer (F22)
-worst recovery at slow                       +0.778 ns, core reset at ``u_regs.guard[1]`` (F22)
-worst hold                                   +0.298 ns at slow, +0.073 ns at fast (F22)
-clock insertion, slow / typical / fast       1.711 / 1.105 / 0.757 ns (own checks on F21's layout)
+worst setup at slow                          +0.948 ns, ``res_ready`` into the skid buffer (F23)
+worst recovery at slow                       +0.778 ns, core reset at ``u_regs.guard[1]`` (F23)
+worst hold                                   +0.298 ns at slow, +0.073 ns at fast (F23)
+clock insertion, slow / typical / fast       1.711 / 1.105 / 0.757 ns (own checks, F23)
 clock skew, slow / typical / fast            0.423 / 0.268 / 0.183 ns, SRAM clock pins included (own checks)
 SRAM clock lead at slow                      0.378 to 0.401 ns (own checks)
-latency and throughput                       12 cycles, 1.0 pixel per lane per cycle (bench, F22)
+latency and throughput                       12 cycles, 1.0 pixel per lane per cycle (bench, F23)
 utilization                                  54.6% with the spares (own checks)
-power while streaming (typical)              53.5 mW, 18.6 mW of it in the SRAMs (F22)
-static IR drop                               0.120% on ``VDD``, 0.125% on ``VSS`` (F22)
+power while streaming (typical)              53.5 mW, 18.6 mW of it in the SRAMs (F23)
+static IR drop                               0.120% on ``VDD``, 0.125% on ``VSS`` (F23)
 electromigration                             0.175 of the limit, Metal1 (own checks)
-cells                                        16,898 synthesized, 23,911 placed and routed (F22)
+cells                                        16,898 synthesized, 23,911 placed and routed (F23)
 slice registers                              1,874, none beyond 5 um, all matched by name (own checks)
-coverage and mutants                         100% of lines, 99.25% of branches; 29 of 30 and 20 of 20 (F22)
-die area                                     3,077,054 um2, goal at most 3,077,100 um2 (F22)
-DRC and LVS                                  0 markers, LVS clean (F22)
-spare reach                                  every register within 215 um, worst 201.8 um (``make x2-reach``)
+coverage and mutants                         100% of lines, 99.25% of branches; 30 of 30 and 20 of 20 (F23)
+timing models against the layout             581 arcs, at most 1.8 ps at slow and 0.7 ps at fast (F23)
+die area                                     3,077,054 um2, goal at most 3,077,100 um2 (F23)
+DRC and LVS                                  0 markers, LVS clean (F23; the kit's extra rules clean in F22)
+spare reach                                  every register within 215 um, worst 212.0 um (``make x2-reach``, F23)
 ============================================ ================================================================
 
 Known limits
@@ -93,10 +94,13 @@ Known limits
 - The DRC density rules were not run, and the SRAMs are black boxes in LVS.
 - Power leaves out glitches, since its activity comes from a simulation without cell delays.
 - The sign-off command's RTL check rests 26 of 13,319 compare points (products of the combiner) on random
-  cycles and says so in a note (F22). The equivalence check of the routed netlist is a full proof.
-- One mutant of the sign-off draws survives: it inverts the clock input of lane 0's memory gate, which moves
-  the lane's SRAM clock, capture and write registers half a cycle earlier. No port shows it in a simulation
-  without delays, and no test was added for it.
+  cycles and says so in a note (F23). The equivalence check of the routed netlist is a full proof.
+- A memory gate on the inverted clock moves its lane's SRAM clock, capture and write registers half a cycle
+  earlier. No test within the functional rules shows it in a simulation without delays. The bench's
+  ``enable_pulses`` test, which caught the sign-off draw's mutant of lane 0's memory gate, pulses ``scan_en``
+  between clock edges on purpose, outside the interface document's rule that holds it at 0 in functional
+  operation (design review X3).
+- The core reset's recovery (+0.778 ns) is the worst slack. The derivative has no planned reset tree.
 - The bench misses two branches, ``pxc_regs.sv`` line 112 and the scan branch of ``pxc_reset_sync``, as in
   release 1.3.
 - The pixel pins stand at y 922 to 1,022 um of the west edge, beside the input registers, about 900 um north
@@ -115,6 +119,13 @@ The record run of the derivative is F22, ``make x2-signoff-run SIGNOFF_FLAGS=--r
 byte for byte and gave SIGNOFF PASS with 30 checks (not applicable: frozen, rebuilt, levels, record), the goals
 check included (die area 3,077,054 um2 against at most 3,077,100 um2, latency 12 cycles, one pixel per lane
 per cycle), in 52 minutes with the layout's rebuild.
+
+Release 3.0 is commit ``9a75378``. Its release run F23, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a
+clean clone with an empty home folder (65 minutes), rebuilt the layouts of 1.0 to 2.0 with the checksums of
+their release runs and that of ``pxc_x2`` with those of F22, and gave SIGNOFF PASS for ``pxc_x2`` with the
+release bars and nothing open, every main figure within 2% of F22's. The own checks, the spare reach, the proof
+and bench that tie the derivative to 1.3, and the views with their check and their comparison with those of 2.0
+passed in the same run, and release 2.0 was signed off again with its checks (run record Releases).
 
 Release 2.0
 -----------

@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is commit ``9a75378``, the two-lane derivative ``pxc_x2``. A clean clone of it ran
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with an empty home folder (run F23, 65 minutes), the released
+layouts and the derivative in two makes side by side. ``make released-check`` found the DEF and GDS of 1.0 to
+1.3 and 2.0, rebuilt from the sources, equal to those of their release runs, and those of ``pxc_x2`` equal to
+those of its record run F22 (SHA-256 ``06a72248...`` and ``570867da...``, the layout of F21)::
+
+    build/final/pxc.def: OK
+    ...
+    build/grade133/final/pxc.gds: OK
+    build/x2/final/pxc.def: OK
+    build/x2/final/pxc.gds: OK
+
+It ran the sign-off command with the release bars on ``signoff/pxc_x2.toml``::
+
+    signoff run signoff/pxc_x2.toml --release --out build/x2/signoff/pxc_x2 -j 8
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  slack        42 of 42 items passed, 189 s
+    PASS  gatesim      24 of 24 items passed, 960 s
+    PASS  mutants      2 of 2 items passed, 1084 s
+    PASS  lvs          10 of 10 items passed, 1164 s
+    PASS  drc          3 of 3 items passed, 1176 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 62 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pxc_x2: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Nothing was open. The record check found every main figure equal to F22's, the die area of 3,077,054 um2
+included, which the goals check held to at most 3,077,100 um2. The mutant check caught 30 of 30 mutants and 20
+of 20 in control logic, the bench's ``enable_pulses`` test included. The kit's extra rules, left out at a
+release of this size, were clean in F22 on the same layout. In the same make the own checks passed on the
+derivative's layout (clock tree at three corners with insertion 1.711, 1.105 and 0.757 ns and skew 0.423, 0.268
+and 0.183 ns, SRAM clock lead 0.378 to 0.401 ns at slow, electromigration 0.175 of the limit, TopMetal2,
+floorplan with utilization 54.6%, slice placement and names, scan shift through eight chains of 454 and 455
+flops, four-state reset, clock slew), every register lay within 215 um of each spare type (worst 212.0 um for
+``xnor2``, 201.8 um for the flop), the generalized RTL at four lanes was proved equal to 1.3's, the generalized
+bench passed its 12 runs on 1.3's RTL, and the views were built, their timing models passed against the layout
+(581 arcs, at most 1.8 ps at slow and 0.7 ps at fast), and they compared with those of 2.0 as in V5.
+
+Release 2.0 was signed off again in the same run, with the release bars (``SIGNOFF PASS pxc133: 30 passed``,
+record 19 of 19 against F17), its own checks (reach worst 129.7 um), both equivalence proofs, its views with
+their check and their comparison with those of 1.3. Releases 1.0 to 1.3 were not signed off again: their
+layouts equal those that their release runs signed off. After the run ``make released-check-bad`` on the same
+clone refused a 1.1, a 1.3, a 2.0 and a 3.0 DEF with one line changed.
+
 Release 2.0
 -----------
 

@@ -104,6 +104,7 @@ F22   f9ed3a5       x2 sign-off      +0.778    0          +0.073 0          0   
 V5    376bb9c       x2 views         --        --         --     --         --    --              x2
 B6    ed7575f       x2 bench, mutant --        --         --     --         --    --              x2
 T5    67cf6af       x2 gate sim.     --        --         --     --         --    --              x2
+F23   9a75378       3.0 release      +0.778    0          +0.073 0          0     438,081         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -158,4 +159,4 @@ whole sign-off runs of the trial layout, the first layout on the frozen outline 
 the spare table made anew. F22 is the whole sign-off of F21's layout with ``--record`` under the die area
 goal, V5 the derivative's views with their check and their comparison with those of 2.0, B6 its lock, bench,
 coverage and mutant checks with the bench's ``enable_pulses`` test, and T5 the gate-level runs, bench and power
-with that bench (``--only gatesim,bench,power``).
+with that bench (``--only gatesim,bench,power``). F23 is ``make signoff`` with ``--release`` on a clean clone of release 3.0.

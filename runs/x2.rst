@@ -120,7 +120,7 @@ macro pairs led their registers by only 0.07 to 0.08 ns at slow (0.41 to 0.43 ns
 east pair was tapped three levels deeper. With pairs, the registers of that net now move behind the delay
 buffer as soon as the first pair finds it late, which frees it for the second pair (run C5): all eight macros
 lead by 0.32 to 0.33 ns. The spare table was made anew from the new placement (29 clusters, 406 spares and 116
-tie cells), and every register lies within 201.8 um of each type.
+tie cells), and every register lies within 212.0 um of each type (201.8 um of a spare flop).
 
 Sign-off on the frozen outline
 ------------------------------
@@ -163,7 +163,8 @@ electromigration at most 0.175 of the limit (Metal1); no shape on TopMetal2; uti
 registers within 5 um and matched by name in the synthesized netlist, the routed netlist and the DEF; scan
 shift through all eight chains (454 or 455 flops); no unknown control output after reset in the four-state
 run; largest clock slew 0.218 ns at slow (the constraints set no clock slew limit, so none is judged).
-``make x2-reach`` finds every register within 215 um of each spare type (worst 201.8 um).
+``make x2-reach`` finds every register within 215 um of each spare type (worst 212.0 um, to an ``xnor2``;
+201.8 um to a spare flop).
 
 Closure under the die area goal (F22)
 -------------------------------------

@@ -26,31 +26,31 @@ Three products are current: release 3.0 (`pxc_x2`, the two-lane derivative), rel
 grade of `pxc`) and release 1.3 (`pxc` at 120 MHz with change 3). Each column names the run and commit that
 gave its figures.
 
-| Target (specification) | 3.0 `pxc_x2`: F22 (`f9ed3a5`) | 2.0: F18 (`f717f9a`) | 1.3: F16 (`c0f1abf`) |
+| Target (specification) | 3.0 `pxc_x2`: F23 (`9a75378`) | 2.0: F18 (`f717f9a`) | 1.3: F16 (`c0f1abf`) |
 |---|---|---|---|
 | setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.948 ns setup (`res_ready` into the skid buffer), +0.778 ns recovery (core reset at `u_regs.guard[1]`) | +0.472 ns setup (SRAM read to capture), +2.797 ns recovery | +0.555 ns setup (read-back of PEDESTAL_HOLD), +0.488 ns recovery |
 | hold at slow and fast, 50 ps uncertainty | +0.298 ns slow, +0.073 ns fast | +0.200 ns slow, +0.039 ns fast (an SRAM data pin) | +0.269 ns slow, +0.103 ns fast |
 | port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as for `pxc`, met | the same absolute budgets at 7.5 ns, scan ports at 3.0 ns in `func`, met | constrained as specified, met |
-| clock insertion at most 2.7 ns from the pin | 1.711 ns slow, 1.105 typical, 0.757 fast, 3,561 sinks (own checks on F21's layout) | 1.879 ns slow, 1.212 typical, 0.817 fast, 4,669 sinks (own checks) | 1.771 ns slow, 1.138 typical, 0.769 fast, 4,669 sinks (own checks) |
+| clock insertion at most 2.7 ns from the pin | 1.711 ns slow, 1.105 typical, 0.757 fast, 3,561 sinks (own checks) | 1.879 ns slow, 1.212 typical, 0.817 fast, 4,669 sinks (own checks) | 1.771 ns slow, 1.138 typical, 0.769 fast, 4,669 sinks (own checks) |
 | clock skew at most 0.6 ns, SRAM clock pins included | 0.423 ns slow, 0.268 typical, 0.183 fast; SRAM clock lead 0.378 to 0.401 ns at slow (own checks) | 0.500 ns slow, 0.321 typical, 0.215 fast; SRAM clock lead 0.383 to 0.427 ns at slow | 0.331 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow |
 | latency at most 14 cycles without back-pressure | 12 cycles, 13 after a phase wait (bench `FIGURE latency_max_cycles 12`) | 11 cycles at 7.5 ns | 11 cycles (12 with input gaps) |
 | one pixel per lane per cycle | 1.0, a beat every other cycle (240 Mpixel/s) | 1.0 at 7.5 ns (533 Mpixel/s) | 1.0 (480 Mpixel/s) |
 | outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2218.08 x 1387.26 um (3,077,054 um2, goal at most 3,077,100), 54.6% with the spares | the outline and pins of 1.3, 54.7% with the spares | 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.6% with the spares |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | met, 0 shapes on TopMetal2; every mask new | met, 0 shapes on TopMetal2; only Metal1 to Metal5 and Via1 to Via4 differ from 1.2 (`make change3-masks`) |
 | static IR drop at most 3% a rail | 0.125% (VSS) while streaming, straps every 200 um | 0.210% (VDD) at 133 MHz while streaming | 0.158% (VDD) while streaming, straps every 200 um |
-| DC electromigration within the technology LEF's limits | worst 0.175 of the limit, Metal1 (own checks on F21's layout) | worst 0.227 of the limit (Metal1) | worst 0.188 of the limit (Metal1) |
+| DC electromigration within the technology LEF's limits | worst 0.175 of the limit, Metal1 (own checks) | worst 0.227 of the limit (Metal1) | worst 0.188 of the limit (Metal1) |
 | slice registers within 5 um of their sites, names stable across synthesis runs | 1,874 registers, none beyond 5 um, all matched in the synthesized netlist, the routed netlist and the DEF (own checks) | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched |
 | cell count (about 32,000 with four lanes; locked ceiling 36,000 for `pxc_x2`) | 16,898 synthesized, 23,911 placed and routed with 522 spare and tie cells | 24,011 synthesized; 32,604 placed and routed, of which 1,368 spare and tie cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells, of which 15 spares carry logic (32,721 in all) |
-| DRC and LVS with no waiver | 0 markers (density rules not run), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F17), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; extra rules clean in F14), LVS clean with the SRAMs as black boxes |
-| coverage and mutants | 100% of lines, 99.25% of branches; mutants 29 of 30 and 20 of 20; the fault (lane 1 drops its hold term) caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the grade's fault caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the fault that drops the hold term from one lane caught |
+| DRC and LVS with no waiver | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F22), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F17), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; extra rules clean in F14), LVS clean with the SRAMs as black boxes |
+| coverage and mutants | 100% of lines, 99.25% of branches; mutants 30 of 30 (the bench's `enable_pulses` test catches lane 0's memory gate on the inverted clock) and 20 of 20; the fault (lane 1 drops its hold term) caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the grade's fault caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the fault that drops the hold term from one lane caught |
 | power (typical, workload, over the stream window that the bench prints) | 53.5 mW at 120 MHz, 18.6 mW of it in the SRAMs | 119.8 mW at 133 MHz, 66.6 mW of it in the SRAMs | 107.4 mW at 120 MHz, 60.0 mW of it in the SRAMs |
-| timing models against the layout, 2% or 10 ps | no views built in F22 | 581 arcs, largest difference 2.0 ps (V4, `d977299`) | 581 arcs, largest difference 2.0 ps (V3, `c08bf62`) |
-| every register within reach of each spare type (floorplan document, section Spare cells) | 215 um, worst 201.8 um, 29 clusters (`make x2-reach`) | 135 um, worst 129.7 um, 76 clusters (`make grade133-reach`) | 442 registers lost a type within 300 um (`make change3-inventory`, an inventory, not a target of 1.3) |
+| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 1.8 ps at slow and 0.7 ps at fast | 581 arcs, largest difference 2.0 ps (V4, `d977299`) | 581 arcs, largest difference 2.0 ps (V3, `c08bf62`) |
+| every register within reach of each spare type (floorplan document, section Spare cells) | 215 um, worst 212.0 um (`xnor2`; 201.8 um to a spare flop), 29 clusters (`make x2-reach`) | 135 um, worst 129.7 um, 76 clusters (`make grade133-reach`) | 442 registers lost a type within 300 um (`make change3-inventory`, an inventory, not a target of 1.3) |
 
-F22 signs off the layout that `make x2-final` builds at `f9ed3a5`, whose DEF and GDS are those of F21 (`1f78d2d`)
-byte for byte, so the own checks and the spare reach of `pxc_x2` ran on F21's layout. F18 and F16 are the release
-runs of 2.0 and 1.3 on clean clones (run record Releases). They rebuilt the layouts of F17 (`d977299`) and F14
-(`f9734a4`) byte for byte, gave the same sign-off figures as those runs, and ran the own checks in the same make.
+F23, F18 and F16 are the release runs of 3.0, 2.0 and 1.3 on clean clones (run record Releases). They rebuilt
+the layouts of their record runs F22 (`f9ed3a5`, the layout of F21), F17 (`d977299`) and F14 (`f9734a4`) byte for
+byte, gave the same sign-off figures as those runs, and ran the own checks, and for 3.0 and 2.0 the views and
+their checks, in the same make.
 The size check of the sign-off command allows synthesized cells up to 1.5 times the locked ceiling (64,000 for
 `pxc`, 36,000 for `pxc_x2`), while the planned size of `pxc` stays the specification's about 32,000. The spares of
 2.0 and 1.3 are counted apart. Power is taken at the typical corner over the stream window of the bench's workload
@@ -62,11 +62,11 @@ run.
 the 296 signal pins and the register map of `pxc`, takes a beat of four pixels at most every other cycle and
 issues it to the lanes in two halves, and keeps eight 512 x 64 SRAMs, two to a bank (specification, section
 Two-lane derivative, in the copy that `make x2-src` makes; interface document, section Two-lane derivative
-pxc_x2). The whole sign-off run F22 (`make x2-signoff-run SIGNOFF_FLAGS=--record` on `f9ed3a5`, with the die
-area of the frozen outline as a goal of the locked limits) gave SIGNOFF PASS with 30 checks, as F21 had on the
-same layout, and the own checks, the spare reach, the proof that the generalized RTL at four lanes equals 1.3's
-and the generalized bench on 1.3's RTL passed. Its release run has not been made, and the figures above are
-those of F22.
+pxc_x2). Release 3.0 is commit `9a75378`. Its release run F23 (`make signoff SIGNOFF_FLAGS=--release` on a
+clean clone, with the die area of the frozen outline as a goal of the locked limits) gave SIGNOFF PASS with the
+release bars and nothing open, every main figure within 2% of the record run F22, and the own checks, the spare
+reach, the proof that the generalized RTL at four lanes equals 1.3's, the generalized bench on 1.3's RTL, and
+the views with their timing-model check and their comparison with those of 2.0 passed in the same run.
 
 **Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3, laid out anew and
 signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions and
@@ -85,14 +85,19 @@ release notes.
 
 Nothing stands in `signoff/pending`. The block is flat, so the command's timing is its flat timing. The worst
 paths and what limits each are in [runs/signoff.rst](runs/signoff.rst) and
-[runs/worst_paths.rst](runs/worst_paths.rst).
+[runs/worst_paths.rst](runs/worst_paths.rst), and those of `pxc_x2`, class by class, in
+[runs/x2.rst](runs/x2.rst) (section Worst paths at sign-off (F22)) and
+[runs/x2_worst_paths.rst](runs/x2_worst_paths.rst).
 
 Still open:
 
-- The release of `pxc_x2`: its hand-off views with their timing-model check and their comparison with those of
-  `pxc`, and its release run.
-- A mutant of `pxc_x2` survives. It inverts the clock input of lane 0's memory gate, which no simulation without
-  delays can see ([runs/x2.rst](runs/x2.rst)).
+- The test that catches a memory gate of `pxc_x2` on the inverted clock pulses `scan_en` between clock edges,
+  outside the interface document's rule that holds it at 0 in functional operation; no test within the
+  functional rules sees that fault without delays (design review X3, [runs/x2.rst](runs/x2.rst)).
+- The worst slack of `pxc_x2` is the core reset's recovery (+0.778 ns), with no planned reset tree; none of the
+  next steps for margin in [runs/x2.rst](runs/x2.rst), section Worst paths at sign-off (F22), was tried.
+- The pixel pins of `pxc_x2` stand at y 922 to 1,022 um of the west edge, about 900 um north of the link
+  receivers at the southwest corner (integration notes, section pxc_x2).
 - The spare reach of 2.0 holds for a fix on a path with at least 0.67 ns of slack at slow (floorplan document,
   section Speed grade 133), and the block's worst setup slack is below that.
 - The new nets of 1.3 had more wire capacitance than the spare plan assumed, so the reach of the spares of 1.2
