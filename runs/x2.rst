@@ -41,7 +41,8 @@ and the scan branch of ``pxc_reset_sync``). Mutants: 29 of 30 and 20 of 20. The 
 input of lane 0's memory gate, which moves the lane's SRAM clock, capture and write registers half a cycle
 earlier. Their inputs are stable for the whole cycle and each macro is accessed at most every other cycle, and
 the core reset clears the edge-4 registers asynchronously before either edge could load a write, so no port
-shows it in a simulation without delays. It stays a survivor with no test; only timing analysis would see it.
+shows it in a simulation without delays within the functional rules. A later test, which pulses ``scan_en``
+between clock edges, catches it (section Surviving mutant).
 The derivative's fault (lane 1 drops its PEDESTAL_HOLD term) is caught by the bench.
 
 Size
