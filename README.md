@@ -10,8 +10,8 @@ and with two lanes at 120 MHz as `pxc_x2`, release 3.0.
 
 ![pxc_x2: the routed two-lane block, 2218 x 1387 um, each lane with two macro rows around its band](doc/pxc_x2_layout.png)
 
-The picture is made by `flow/final_picture.tcl` (`make x2-final`) from the DEF of run F21. The pictures of the
-earlier releases are in the release notes.
+The picture is made by `flow/final_picture.tcl` (`make x2-final`) from the DEF of run F21, which the release run
+F23 rebuilt byte for byte. The pictures of the earlier releases are in the release notes.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the floorplan and clocking in [doc/floorplan.rst](doc/floorplan.rst),
