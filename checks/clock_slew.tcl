@@ -1,11 +1,6 @@
-proc fail {message} {
-    puts "clock slew: FAIL $message"
-    exit 1
-}
-
-foreach name {SLEW_CORNER SLEW_MODE SLEW_DEF SLEW_PARASITICS SLEW_SDC} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-}
+set script_label "clock slew"
+source checks/script_inputs.tcl
+need_environment {SLEW_CORNER SLEW_MODE SLEW_DEF SLEW_PARASITICS SLEW_SDC}
 set corner $::env(SLEW_CORNER)
 set mode $::env(SLEW_MODE)
 

@@ -1,11 +1,6 @@
-proc fail {message} {
-    puts "clock tree: FAIL $message"
-    exit 1
-}
-
-foreach name {CLOCK_CORNER CLOCK_DEF CLOCK_PARASITICS CLOCK_SDC CLOCK_INSERTION_NS CLOCK_SKEW_NS} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-}
+set script_label "clock tree"
+source checks/script_inputs.tcl
+need_environment {CLOCK_CORNER CLOCK_DEF CLOCK_PARASITICS CLOCK_SDC CLOCK_INSERTION_NS CLOCK_SKEW_NS}
 set corner $::env(CLOCK_CORNER)
 set parasitics $::env(CLOCK_PARASITICS)
 set clock clk_core

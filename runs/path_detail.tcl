@@ -1,11 +1,6 @@
-proc fail {message} {
-    puts "path detail: FAIL $message"
-    exit 1
-}
-
-foreach name {PATH_SIGNOFF PATH_CORNER PATH_KIND PATH_LIST PATH_SDC} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-}
+set script_label "path detail"
+source checks/script_inputs.tcl
+need_environment {PATH_SIGNOFF PATH_CORNER PATH_KIND PATH_LIST PATH_SDC}
 set run $::env(PATH_SIGNOFF)
 set corner $::env(PATH_CORNER)
 set kind $::env(PATH_KIND)
