@@ -379,7 +379,8 @@ release 1.3 in the other. ``.ci/run`` passed on a clean clone with an empty home
 release benches in the second in 20 minutes 22 seconds, and on ``9060356`` with the bench of 1.1 back in the
 first in 17 minutes 45 seconds (first make 15.7 minutes, second 17.7), and again on ``d77953a`` in 17 minutes
 27 seconds. After release 3.0 it passed on ``2dceb08``, with the bench's ``enable_pulses`` test, in 13 minutes
-59 seconds on a machine with nothing else running. The derivative's make holds its lock, design, bench,
+59 seconds on a machine with nothing else running, and on ``5aff0f4``, after the checks' shared preamble, in 13
+minutes 24 seconds. The derivative's make holds its lock, design, bench,
 coverage and mutants, the proof and bench at four lanes against 1.3, and its flow through detailed placement
 with the equivalence proof, the early run, the floorplan check and the placed checks. An
 earlier clone (``45c4f5f``, trial outline) failed only the floorplan check's utilization (56.2%), which the
