@@ -1,7 +1,6 @@
 # Own checks and hand-off views of the derivative pxc_x2. The checks of checks/checks.mk run in the derivative's
 # own make, with its top module, lanes, RTL and sign-off output, and the clock slew check besides the default ones.
 X2_TOP := pxc_x2
-X2_SIGNOFF_OUT := $(X2)/signoff/$(X2_TOP)
 X2_BAD := $(X2)/bad
 X2_CHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(X2)/design.json)
 # Each macro's clock pin must lead the mean of its capture row and its lane's write registers.

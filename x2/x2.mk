@@ -5,6 +5,7 @@ X2 := $(BUILD)/x2
 X2_PATCHES := $(sort $(wildcard x2/*.patch))
 X2_GENERAL := $(X2)/general
 X2_CONFIG := signoff/pxc_x2.toml
+X2_SIGNOFF_OUT := $(X2)/signoff/pxc_x2
 X2_GENERAL_RTL := $(patsubst rtl/%,$(X2_GENERAL)/rtl/%,$(RTL))
 
 .PHONY: x2-src x2-general-bench x2-general-synth x2-general-equivalence x2-general-equivalence-bad x2-lock-bench \
@@ -35,12 +36,12 @@ x2-clock-check-bad: $(X2)/design.json
 	grep -m 1 -e '^ERROR at' -e 'Assertion failed' $(X2_CLOCK_BAD)/enable_pulses.log
 
 x2-signoff-run: $(X2)/design.json x2-final
-	signoff run $(X2_CONFIG) $(SIGNOFF_FLAGS) --out $(X2)/signoff/pxc_x2 -j $(THREADS)
+	signoff run $(X2_CONFIG) $(SIGNOFF_FLAGS) --out $(X2_SIGNOFF_OUT) -j $(THREADS)
 
 # Excerpt of the worst paths of a whole run, class by class: make x2-worst-paths RUN=F22 COMMIT=abc1234. A run
 # that is still going has no verdict in its report yet, and its timing folders may be half written. The worst
 # path of each class is listed for x2-path-detail.
-X2_WORST_PATHS_OUT ?= $(X2)/signoff/pxc_x2
+X2_WORST_PATHS_OUT ?= $(X2_SIGNOFF_OUT)
 X2_WORST_PATHS_REPORTS := func/slow_1p08V_125C/sta.tsv func/slow_1p08V_125C/setup.rpt func/fast_1p32V_m40C/sta.tsv \
 	shift/fast_1p32V_m40C/sta.tsv
 
