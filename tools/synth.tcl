@@ -47,6 +47,27 @@ if {[llength $speed_instances]} {
     puts "synthesis: margin of $::env(SYNTH_SPEED_MARGIN) ns on paths to [llength $speed_registers] registers of $speed_instances"
 }
 
+# Clock gates are inferred in the instances of SYNTH_GATED_INSTANCES alone, one for each enable of at least
+# SYNTH_GATE_BITS registers, with at most that many behind each gate. Every asynchronous clear is reached by the
+# core reset through the scan bypass, and synthesis takes no enable behind a clear that lies under a path
+# exception or an untimed input, so for this decision alone the reset's exceptions go and the scan inputs are
+# timed like the pixel stream. Layout and sign-off read the constraints as written.
+set gated_instances [expr {[info exists ::env(SYNTH_GATED_INSTANCES)] ? $::env(SYNTH_GATED_INSTANCES) : ""}]
+if {[llength $gated_instances]} {
+    if {![info exists ::env(SYNTH_GATE_BITS)] || ![string is integer -strict $::env(SYNTH_GATE_BITS)]} {
+        error "SYNTH_GATED_INSTANCES needs SYNTH_GATE_BITS"
+    }
+    unset_path_exceptions -from [get_ports rst_core_n]
+    set_input_delay 0 -clock clk_core [get_ports {scan_mode scan_en}]
+    set gated_registers {}
+    foreach pattern $gated_instances {
+        lappend gated_registers $pattern.*
+    }
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_BITS) -max_bits $::env(SYNTH_GATE_BITS) \
+        {*}$gated_registers
+    puts "synthesis: clock gates for enables of $::env(SYNTH_GATE_BITS) or more registers in $gated_instances"
+}
+
 # mapping goal from SYNTH_MAPPING
 set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "balanced"}]
 switch -- $mapping {

@@ -6,8 +6,12 @@ SYNTH_SPEED_INSTANCES ?=
 SYNTH_SPEED_MARGIN ?=
 # top module, from the design file of the build (flow/flow.mk)
 SYNTH_TOP = $(FLOW_TOP)
+# instances whose enables of SYNTH_GATE_BITS or more registers become clock gates; none by default
+SYNTH_GATED_INSTANCES ?=
+SYNTH_GATE_BITS ?=
 SYNTHESIS = SYNTH_MAPPING=$(SYNTH_MAPPING) SYNTH_SPEED_INSTANCES='$(SYNTH_SPEED_INSTANCES)' \
-	SYNTH_SPEED_MARGIN=$(SYNTH_SPEED_MARGIN) SYNTH_TOP=$(SYNTH_TOP) gatesyn tools/synth.tcl
+	SYNTH_SPEED_MARGIN=$(SYNTH_SPEED_MARGIN) SYNTH_TOP=$(SYNTH_TOP) \
+	$(if $(SYNTH_GATED_INSTANCES),SYNTH_GATED_INSTANCES='$(SYNTH_GATED_INSTANCES)' SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) )gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 EQUIVALENCE = EQUIVALENCE_TOP=$(SYNTH_TOP) tools/equivalence.sh
 RTL_EQUIVALENCE := tools/rtl_equivalence.sh
