@@ -20,3 +20,17 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped flops swapped to $scan_flop"
+
+# Clock gates that synthesis inferred have their test enable tied off. Each takes scan_en, as the lane gates
+# do, so that shift clocks every flop behind it.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set opened 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master} continue
+    set test_enable [$inst findITerm SCE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+}
+if {$opened} { puts "scan: $opened inferred clock gates take scan_en" }

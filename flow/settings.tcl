@@ -228,7 +228,10 @@ proc save_stage {stage} {
     write_def $::build/$stage/pxc.def
 }
 
-# A speed grade keeps its own build folder and settings, which are read last and override the above.
+# A speed grade keeps its own build folder and settings, which are read last and override the above. A
+# release built on a grade names the grade's file first and its own after it.
 if {[info exists ::env(FLOW_SETTINGS)]} {
-    source $::env(FLOW_SETTINGS)
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
 }
