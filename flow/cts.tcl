@@ -60,7 +60,7 @@ detailed_placement
 
 # tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -sink_clustering_size 8
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -sink_clustering_size 8 {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/sram_clock.tcl

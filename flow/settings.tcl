@@ -95,6 +95,8 @@ set spare_clusters {}
 set sram_clock_lead 0.2
 set clock_max_skew 0.25
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# further options of the tree builder; none in the releases up to 2.0 and in 3.0
+set clock_tree_options {}
 set sram_clock_buffer sg13g2_buf_8
 # 1 gives the lower and upper macro of a lane's bank one SRAM clock buffer, midway between their clock pins
 set sram_clock_pairs 0
