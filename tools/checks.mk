@@ -6,3 +6,9 @@ NETLIST_SIM = poppy sim --threads 3 --seed $(2) --top $(1) +define+FUNCTIONAL -n
 
 # the bench in four states
 SIMULATE = poppy sim --threads 2 +define+FUNCTIONAL
+
+# The bench on a gate-level netlist in two states, compiled once. Each net's switching is recorded
+# as SAIF once the run's own top starts the dump; the cells are the kit's models.
+ACTIVITY_COMPILE = poppy verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -j 4 -O1 \
+	--x-initial unique --x-assign unique +define+FUNCTIONAL --top-module $(1) --Mdir $(2)
+ACTIVITY_RUN = $(1)/V$(2)
