@@ -3,8 +3,9 @@
 #
 #   make power-activity   the workload on the netlist, and each net's switching over the window
 #   make power-report     the power of the layout with that activity, by group and by unit
-#   make power-idle       both over a window with the stream stopped
-#   make grade133lp-baseline   the table of release 2.0 from its sign-off power output
+#   make power-idle       both over a window between frames, after the stream has drained
+#   make grade133lp-baseline   runs/grade133lp_baseline.rst from release 2.0's sign-off power output
+#   make power-bad, power-idle-bad   the report, the baseline and the window refusing bad inputs
 #
 # The release's build folder and the stage are variables, so for release 2.1 at its clock tree stage:
 #   make power-report POWER_BUILD=build/grade133lp POWER_STAGE=cts
@@ -29,8 +30,11 @@ POWER_UNANNOTATED ?= 0.005
 POWER_RUN ?= $(notdir $(POWER_BUILD))-$(POWER_STAGE)
 POWER_OUT := $(BUILD)/power/$(POWER_RUN)
 POWER_NETLIST ?= $(POWER_OUT)/pxc.v
+# a trial of gates not yet built, as pairs of clock pin pattern and share of clock edges
+POWER_GATED ?=
 POWER_WINDOW := $(if $(POWER_FROM)$(POWER_TO),window-$(POWER_FROM)-$(POWER_TO),stream)
-POWER_REPORT := $(POWER_OUT)/$(POWER_WINDOW)
+POWER_ACTIVITY := $(POWER_OUT)/$(POWER_WINDOW)/activity.saif
+POWER_REPORT := $(POWER_OUT)/$(POWER_WINDOW)$(if $(POWER_GATED),-gated)
 POWER_LIBERTY := $(BUILD)/power/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_MODELS := $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -39,7 +43,7 @@ POWER_MODELS := $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist
 POWER_PERIOD = $(shell python3 tb/design_list.py $(POWER_DESIGN) period)
 power_need = for file in $(1); do test -s $$file || { echo "power: no $$file"; exit 1; }; done
 
-.PHONY: power-activity power-report power-idle power-bad
+.PHONY: power-activity power-report power-idle power-bad power-idle-bad
 
 # netlist of the stage
 $(POWER_OUT)/pxc.v: $(POWER_LAYOUT) power/netlist.tcl
@@ -68,19 +72,19 @@ $(POWER_OUT)/bench.log: $(POWER_OUT)/sim/build.log
 	mv $@.part $@
 
 # the window, then the run again with the dump between its ends
-power-activity: $(POWER_REPORT)/activity.saif
-$(POWER_REPORT)/activity.saif: $(POWER_OUT)/bench.log power/saif_window.py
+power-activity: $(POWER_ACTIVITY)
+$(POWER_ACTIVITY): $(POWER_OUT)/bench.log power/saif_window.py
 	set -e
-	mkdir -p $(POWER_REPORT)
+	mkdir -p $(dir $@)
 	from=$(or $(POWER_FROM),$$(awk '/^FIGURE stream_start_ns/ {print $$3}' $<))
 	to=$(or $(POWER_TO),$$(awk '/^FIGURE stream_end_ns/ {print $$3}' $<))
 	test -n "$$from" -a -n "$$to" || { echo "power: no stream figures in $<"; exit 1; }
-	echo "$$from $$to" > $(POWER_REPORT)/window.txt
+	echo "$$from $$to" > $(dir $@)window.txt
 	$(call ACTIVITY_RUN,$(POWER_OUT)/sim/obj,power_bench) +test=workload +seed=1 +period_ns=$(POWER_PERIOD) \
-		+power_saif=$(POWER_REPORT)/dump.saif +power_from_ns=$$from +power_to_ns=$$to > $(POWER_REPORT)/dump.log 2>&1
-	grep -q '^POWER WINDOW TO' $(POWER_REPORT)/dump.log || { tail -5 $(POWER_REPORT)/dump.log; exit 1; }
-	python3 power/saif_window.py $(POWER_REPORT)/dump.saif $@ $$from $$to
-	rm $(POWER_REPORT)/dump.saif
+		+power_saif=$(dir $@)dump.saif +power_from_ns=$$from +power_to_ns=$$to > $(dir $@)dump.log 2>&1
+	grep -q '^POWER WINDOW TO' $(dir $@)dump.log || { tail -5 $(dir $@)dump.log; exit 1; }
+	python3 power/saif_window.py $(dir $@)dump.saif $@ $$from $$to
+	rm $(dir $@)dump.saif
 
 # Typical Liberty whose default power tables are charged in every state, as sign-off charges them.
 $(POWER_LIBERTY): power/liberty_when.py
@@ -89,11 +93,81 @@ $(POWER_LIBERTY): power/liberty_when.py
 
 # power of the layout by group and by unit
 power-report: $(POWER_REPORT)/summary.txt
-$(POWER_REPORT)/summary.txt: $(POWER_REPORT)/activity.saif $(POWER_LIBERTY) $(POWER_LAYOUT) power/report.tcl power/units.py
+$(POWER_REPORT)/summary.txt: $(POWER_ACTIVITY) $(POWER_LIBERTY) $(POWER_LAYOUT) power/report.tcl power/units.py \
+		power/unit_names.py
 	set -e
-	FLOW_SETTINGS=$(POWER_SETTINGS) POWER_LAYOUT=$(POWER_LAYOUT) POWER_PARASITICS=$(POWER_PARASITICS) \
+	mkdir -p $(POWER_REPORT)
+	POWER_GATED='$(POWER_GATED)' FLOW_SETTINGS=$(POWER_SETTINGS) POWER_LAYOUT=$(POWER_LAYOUT) POWER_PARASITICS=$(POWER_PARASITICS) \
 		POWER_CLOCKS=$(POWER_CLOCKS) POWER_ACTIVITY=$< POWER_SCOPE=power_bench/bench/dut POWER_LIBERTY=$(POWER_LIBERTY) \
 		POWER_OUT=$(POWER_REPORT) POWER_UNANNOTATED=$(POWER_UNANNOTATED) THREADS=4 \
-		$(LAYOUT) power/report.tcl > $(POWER_REPORT)/report.log 2>&1 || { grep 'power-report' $(POWER_REPORT)/report.log; tail -3 $(POWER_REPORT)/report.log; exit 1; }
+		$(LAYOUT) power/report.tcl > $(POWER_REPORT)/report.log 2>&1 \
+		 || { grep 'power-report' $(POWER_REPORT)/report.log; tail -3 $(POWER_REPORT)/report.log; exit 1; }
 	grep '^power-report' $(POWER_REPORT)/report.log
-	python3 power/units.py $(POWER_REPORT) "Power of $(POWER_LAYOUT) ($(POWER_PARASITICS), $(POWER_CLOCKS) clocks), window $$(cat $(POWER_REPORT)/window.txt) ns"
+	python3 power/units.py $(POWER_REPORT) "Power of $(POWER_LAYOUT) ($(POWER_PARASITICS), $(POWER_CLOCKS) clocks), window $$(cat $(dir $(POWER_ACTIVITY))window.txt) ns"
+
+# Between frames: the stream has stopped and the pipeline has drained (20 cycles after the last streamed
+# beat, against a latency of at most 14), while the bench reads STATUS before it ends.
+POWER_IDLE_AFTER ?= 20
+POWER_IDLE_CYCLES ?= 50
+power-idle: $(POWER_OUT)/bench.log
+	set -e
+	end=$$(awk '/^FIGURE stream_end_ns/ {print $$3}' $<)
+	test -n "$$end" || { echo "power: no stream figures in $<"; exit 1; }
+	from=$$(python3 -c "print(f'{$$end + $(POWER_IDLE_AFTER) * $(POWER_PERIOD):.3f}')")
+	to=$$(python3 -c "print(f'{$$from + $(POWER_IDLE_CYCLES) * $(POWER_PERIOD):.3f}')")
+	$(MAKE) --no-print-directory power-report POWER_FROM=$$from POWER_TO=$$to
+
+# The report must refuse the activity of another netlist (the placed one, before the tree and repairs), a
+# missing activity file and a missing layout. The baseline must refuse a flow report of another layout.
+power-bad: $(POWER_ACTIVITY) $(POWER_LIBERTY)
+	set -e
+	bad=$(BUILD)/power/bad
+	rm -rf $$bad
+	mkdir -p $$bad
+	$(MAKE) --no-print-directory power-report POWER_STAGE=detail POWER_LAYOUT=$(POWER_BUILD)/detail/pxc.odb \
+		POWER_PARASITICS=placement POWER_CLOCKS=ideal
+	placed=$(BUILD)/power/$(notdir $(POWER_BUILD))-detail/stream
+	other=$$placed/activity.saif
+	status=0
+	refuse() {
+	  name=$$1; shift
+	  if env "$$@" FLOW_SETTINGS=$(POWER_SETTINGS) POWER_PARASITICS=$(POWER_PARASITICS) POWER_CLOCKS=$(POWER_CLOCKS) 	      POWER_SCOPE=power_bench/bench/dut POWER_LIBERTY=$(POWER_LIBERTY) POWER_OUT=$$bad/$$name 	      POWER_UNANNOTATED=$(POWER_UNANNOTATED) THREADS=4 $(LAYOUT) power/report.tcl > $$bad/$$name.log 2>&1; then
+	    echo "power-bad: $$name passed"; status=1
+	  else
+	    echo "power-bad: $$name refused: $$(grep -m1 'FAIL' $$bad/$$name.log)"
+	  fi
+	}
+	refuse other-netlist POWER_LAYOUT=$(POWER_LAYOUT) POWER_ACTIVITY=$$other
+	refuse no-activity POWER_LAYOUT=$(POWER_LAYOUT) POWER_ACTIVITY=$$bad/none.saif
+	refuse no-layout POWER_LAYOUT=$$bad/none.odb POWER_ACTIVITY=$(POWER_ACTIVITY)
+	if python3 power/baseline.py $(BASELINE_SIGNOFF) $$placed $$placed $(POWER_ACTIVITY) $$bad/baseline.rst $(POWER_PERIOD) \
+	    trial > $$bad/baseline.log 2>&1; then
+	  echo "power-bad: baseline of the placed layout's report passed"; status=1
+	else
+	  echo "power-bad: baseline of the placed layout's report refused: $$(grep -m1 FAIL $$bad/baseline.log)"
+	fi
+	exit $$status
+
+# the window must lie inside the run
+power-idle-bad: $(POWER_OUT)/bench.log
+	if $(MAKE) --no-print-directory power-activity POWER_FROM=60000 POWER_TO=70000 > $(BUILD)/power/idle-bad.log 2>&1; then
+	  echo "power-idle-bad: a window past the bench's end passed"; exit 1
+	fi
+	echo "power-idle-bad: a window past the bench's end refused"
+
+# Release 2.0's power by group, unit, tree cell and register group while streaming, from its sign-off power
+# output, with a flow trial of the line buffer's gates (its clock pins at one edge in 16). The register file
+# stands on the ungated clock, whose pins the timer keeps at the clock's activity, so its gain is taken from
+# its registers' own power.
+BASELINE_BUILD ?= $(GRADE133)
+BASELINE_SIGNOFF ?= $(BASELINE_BUILD)/signoff/pxc133
+BASELINE_GATES := g_lane*.u_lane.u_line_buffer.entry*/CLK 0.0625
+BASELINE_OUT := $(BUILD)/power/$(notdir $(BASELINE_BUILD))-final/stream
+.PHONY: grade133lp-baseline
+grade133lp-baseline:
+	set -e
+	$(call power_need,$(BASELINE_SIGNOFF)/report.json $(BASELINE_SIGNOFF)/power/instances.tsv)
+	$(MAKE) --no-print-directory power-report POWER_BUILD=$(BASELINE_BUILD) POWER_STAGE=final
+	$(MAKE) --no-print-directory power-report POWER_BUILD=$(BASELINE_BUILD) POWER_STAGE=final POWER_GATED='$(BASELINE_GATES)'
+	python3 power/baseline.py $(BASELINE_SIGNOFF) $(BASELINE_OUT) $(BASELINE_OUT)-gated $(BASELINE_OUT)/activity.saif \
+		runs/grade133lp_baseline.rst $(POWER_PERIOD) "the line buffer's clock pins at one edge in 16"

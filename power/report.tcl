@@ -59,6 +59,21 @@ if {$share > $::env(POWER_UNANNOTATED)} {
         [expr {100 * $::env(POWER_UNANNOTATED)}]]
 }
 
+# A trial of clock gates before they are built: the clock pins that match each pattern switch at
+# this share of their clock, as below a gate that opens for that share of the edges.
+if {[info exists ::env(POWER_GATED)] && $::env(POWER_GATED) ne ""} {
+    foreach {pattern share} $::env(POWER_GATED) {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} { fail "no clock pins match $pattern" }
+        set_power_activity -pins $pins -activity [expr {2.0 * $share}] -duty [expr {0.5 * $share}] -clock clk_core
+        # the timer keeps the clock's own activity on the pins of an ungated clock
+        foreach pin $pins {
+            if {[lindex [get_property $pin activity] 2] eq "clock"} { fail "[get_full_name $pin] keeps its clock's activity" }
+        }
+        puts "power-report: [llength $pins] clock pins of $pattern at a share of $share"
+    }
+}
+
 # groups, as the timer sums them
 set scene [lindex [get_scenes] 0]
 set power [sta::design_power $scene]
