@@ -25,3 +25,30 @@ grade133lp-lock-bench: $(GRADE133)/design.json
 
 grade133lp-signoff-run: $(GRADE133)/design.json grade133lp-final
 	signoff run $(GRADE133LP_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE133LP)/signoff/pxc133lp -j $(THREADS)
+
+# The inferred clock gates with the registers behind each, from the synthesized netlist:
+# make grade133lp-gate-list RUN=S6 COMMIT=abc1234 writes runs/grade133lp_gates.rst.
+.PHONY: grade133lp-gate-list grade133lp-gate-list-bad
+grade133lp-gate-list: grade133lp-synth
+	python3 runs/gate_list.py $(GRADE133LP)/synth/pxc.v runs/grade133lp_gates.rst $(RUN) $(COMMIT)
+
+# the list must refuse 2.0's netlist, which has no inferred gate, and a gate with a tenth register behind it
+grade133lp-gate-list-bad: grade133lp-synth grade133-synth
+	set -e
+	bad=$(GRADE133LP)/bad/gates
+	mkdir -p $$bad
+	if python3 runs/gate_list.py $(GRADE133)/synth/pxc.v $$bad/none.rst bad bad > $$bad/none.log 2>&1; then
+	  echo "gate list: passed a netlist without inferred gates"
+	  exit 1
+	fi
+	gated=$$(grep -A1 'clockgate\$$_1 (' $(GRADE133LP)/synth/pxc.v | sed -n 's/.*\.GCLK(\([^)]*\)).*/\1/p')
+	test -n "$$gated"
+	awk -v net="$$gated" '/^ *sg13g2_[a-z0-9_]+ / { cell = $$1 }
+	  cell ~ /^sg13g2_dfrbp/ && /\.CLK\(clk_core\)/ && moved < 4 { sub(/\.CLK\(clk_core\)/, ".CLK(" net ")"); moved++ }
+	  { print }' $(GRADE133LP)/synth/pxc.v > $$bad/wide.v
+	if python3 runs/gate_list.py $$bad/wide.v $$bad/wide.rst bad bad > $$bad/wide.log 2>&1; then
+	  echo "gate list: passed a gate with more than 8 registers"
+	  exit 1
+	fi
+	tail -n 1 $$bad/none.log $$bad/wide.log
+	echo "gate list: refused a netlist without inferred gates and a gate that drives 9 registers"
