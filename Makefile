@@ -32,15 +32,17 @@ all: detail
 
 # What every landing runs, in about twenty minutes, in two makes side by side that each take about half the
 # time and keep to build folders of their own, once the copies of the sources that both read are made: the
-# released layouts in the first, and the derivative with the bench of release 1.3 in the second.
+# released layouts in the first, and the derivative with the bench of release 1.3 and the layout of release 2.1
+# in the second. Release 2.1 runs the bench, coverage and mutants of 2.0, so its lock and design checks alone.
 CI_FIRST := model-check lock-bench change1-lock-bench flow-ci equivalence early floorplan-check own-checks-placed \
 	grade133-lock-bench grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early \
 	grade133-floorplan-check grade133-own-checks-placed
 CI_SECOND := change3-lock-bench x2-lock-bench x2-general-equivalence x2-general-bench x2-place x2-equivalence \
-	x2-early x2-floorplan-check x2-own-checks-placed
+	x2-early x2-floorplan-check x2-own-checks-placed grade133lp-lock grade133lp-place grade133lp-equivalence \
+	grade133lp-early grade133lp-floorplan-check
 CI_TARGETS := $(CI_FIRST) $(CI_SECOND)
 .PHONY: ci-first ci-second
-ci: $(CHANGE1)/design.json $(CHANGE3)/design.json $(X2)/design.json
+ci: $(CHANGE1)/design.json $(CHANGE3)/design.json $(GRADE133)/design.json $(X2)/design.json
 	status=0
 	$(MAKE) --no-print-directory ci-first > $(BUILD)/ci-first.log 2>&1 &
 	first=$$!
@@ -75,7 +77,7 @@ signoff-run:
 # The released layouts and the derivative run in two makes side by side, each with its own build folders,
 # once the copies of the sources that both read are made.
 .PHONY: signoff-released signoff-derivative
-signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(X2)/design.json
+signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(GRADE133)/design.json $(X2)/design.json
 	status=0
 	$(MAKE) --no-print-directory signoff-derivative > $(BUILD)/signoff-derivative.log 2>&1 &
 	derivative=$$!

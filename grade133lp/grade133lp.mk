@@ -12,13 +12,16 @@ GRADE133LP_MAKE := $(MAKE) --no-print-directory BUILD=$(GRADE133LP) DESIGN_FILE=
 	SYNTH_SPEED_INSTANCES='$(GRADE133_SPEED_INSTANCES)' SYNTH_SPEED_MARGIN=$(GRADE133_SPEED_MARGIN) \
 	SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS)
 GRADE133LP_STAGES := synth floorplan place detail equivalence place-report floorplan-check cts groute route eco final early
-GRADE133LP_TARGETS := grade133lp-lock-bench grade133lp-signoff-run $(addprefix grade133lp-,$(GRADE133LP_STAGES))
+GRADE133LP_TARGETS := grade133lp-lock grade133lp-lock-bench grade133lp-signoff-run $(addprefix grade133lp-,$(GRADE133LP_STAGES))
 
 .PHONY: $(GRADE133LP_TARGETS)
 
 # the flow's stages on the release, from 2.0's copy of the sources
 $(addprefix grade133lp-,$(GRADE133LP_STAGES)): grade133lp-%: $(GRADE133)/design.json
 	$(GRADE133LP_MAKE) $*
+
+grade133lp-lock: $(GRADE133)/design.json
+	signoff run $(GRADE133LP_CONFIG) --only lock,design --out $(GRADE133LP)/signoff-lock -j $(THREADS)
 
 grade133lp-lock-bench: $(GRADE133)/design.json
 	signoff run $(GRADE133LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE133LP)/signoff-ci -j $(THREADS)
