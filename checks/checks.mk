@@ -34,6 +34,8 @@ CLOCK_LEAD_MIN_NS ?=
 # the constraints of each mode, which the clock slew check reads for its limits
 CLOCK_SLEW_MODES ?= func:constraints/pxc_func.sdc shift:constraints/pxc_shift.sdc
 SCAN_CHAINS := 8
+# clock gates, by instance pattern, that shift must open through scan_en with their flops in the chains
+SCAN_GATES ?=
 
 OWN_CHECKS := clock-tree electromigration top-metal2 utilization slice slice-names scan-shift reset-x
 PLACED_CHECKS := utilization slice slice-names scan-shift reset-x
@@ -168,7 +170,7 @@ scan-shift:
 	mkdir -p $(CHECKS_BUILD)
 	rm -f $(CHECKS_BUILD)/scan_lengths.txt
 	python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_LOG) --chains $(SCAN_CHAINS) --used-spares "$(USED_SPARES)" \
-	  --plusargs $(CHECKS_BUILD)/scan_lengths.txt
+	  $(if $(SCAN_GATES),--gates '$(SCAN_GATES)' )--plusargs $(CHECKS_BUILD)/scan_lengths.txt
 	$(call copy_bench,tests/scan/scan_shift_tb.sv)
 	$(call NETLIST_SIM,scan_shift_tb,1) $(CHECK_CELL_MODELS) $(SCAN_NETLIST) $(call check_bench,tests/scan/scan_shift_tb.sv) \
 	  $$(cat $(CHECKS_BUILD)/scan_lengths.txt) \
@@ -185,6 +187,15 @@ reset-x:
 	  > $(CHECKS_BUILD)/reset_x.log 2>&1 || { grep '^reset x' $(CHECKS_BUILD)/reset_x.log; tail -n 5 $(CHECKS_BUILD)/reset_x.log; exit 1; }
 	grep '^reset x' $(CHECKS_BUILD)/reset_x.log
 	grep -q '^reset x: pass' $(CHECKS_BUILD)/reset_x.log
+
+# $(call tie_scan_enable,CELL,NETLIST,COPY[,INSTANCE]): a copy of a netlist with the SCE pin of the first cell of
+# that type, or of the instance named, tied low
+SCAN_FLOP_CELL := sg13g2_sdfrbp_1
+define tie_scan_enable
+awk -v cell=$(1) -v name='$(4)' '$$1 == cell && (name == "" || $$2 == name || $$2 == "\\" name) { found = 1 } \
+	  found && !tied && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'\''b0)"); tied = 1 } /\);$$/ { found = 0 } { print } \
+	  END { exit !tied }' $(2) > $(3)
+endef
 
 # each check given an input that it must refuse: the placed design without a tree or without clock
 # parasitics, a grid over its current limits, a TopMetal2 strap, a die grown by a tenth, a slice
@@ -232,8 +243,7 @@ own-checks-bad:
 	lengths=$$(grep -m1 '^scan: .* chains of' $(SCAN_LOG) | sed 's/.* chains of //; s/ flops.*//')
 	echo "$$lengths" | awk -F', ' '{ $$4 = $$4 - 1; printf "scan: %d chains of %s flops\n", NF, $$0 }' OFS=', ' > $$bad/place.log
 	refuse scan-shift $(CHECK_MAKE) scan-shift CHECKS_BUILD=$$bad SCAN_LOG=$$bad/place.log SCAN_NETLIST=$(BUILD)/place/pxc.v
-	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(BUILD)/place/pxc.v > $$bad/scan_enable_low.v || status=1
-	if cmp -s $(BUILD)/place/pxc.v $$bad/scan_enable_low.v; then
+	if ! $(call tie_scan_enable,$(SCAN_FLOP_CELL),$(BUILD)/place/pxc.v,$$bad/scan_enable_low.v); then
 	  echo "own checks: the tied scan enable was not made"
 	  status=1
 	else

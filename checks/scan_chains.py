@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -7,6 +8,7 @@ import spares
 
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 LOCKUP_LATCH = "sg13g2_dllrq_1"
+CLOCK_GATE = "sg13g2_slgcp_1"
 
 
 class Connections:
@@ -163,6 +165,35 @@ def compare(traced, stitched, used_flops):
     return failures
 
 
+# Shift opens a clock gate only through its test enable, so each gate of the pattern must take scan_en
+# there through buffers alone, and every flop behind it must stand in a chain.
+def check_gates(design, pattern, traced):
+    where = {flop: chain for chain, (flops, ends) in enumerate(traced) for flop in flops}
+    enabled = set(loads_through_buffers(design, design.pin_net.get(("PIN", "scan_en"))))
+    gates = sorted(name for name, master in design.masters.items()
+                   if master == CLOCK_GATE and fnmatch.fnmatchcase(name, pattern))
+    if not gates:
+        return [f"no clock gate matches {pattern}"]
+    failures = []
+    behind = [0] * len(traced)
+    for gate in gates:
+        if (gate, "SCE") not in enabled:
+            failures.append(f"clock gate {gate} takes {design.pin_net.get((gate, 'SCE'), 'nothing')} on SCE, "
+                            "not scan_en")
+        flops = [inst for inst, pin in loads_through_buffers(design, design.pin_net.get((gate, "GCLK")))
+                 if pin == "CLK" and design.masters.get(inst) == SCAN_FLOP]
+        if not flops:
+            failures.append(f"clock gate {gate} clocks no scan flop")
+        for flop in flops:
+            if flop in where:
+                behind[where[flop]] += 1
+            else:
+                failures.append(f"flop {flop} behind clock gate {gate} is in no chain")
+    print(f"scan chains: {len(gates)} clock gates {pattern} with scan_en on SCE clock {sum(behind)} chain flops, "
+          f"by chain {', '.join(map(str, behind))}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Traces the scan chains of a netlist or DEF, compares their lengths with those "
@@ -171,6 +202,7 @@ def main():
     parser.add_argument("scan_log")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--used-spares", default="")
+    parser.add_argument("--gates", help="clock gates, by instance pattern, that shift must open")
     parser.add_argument("--plusargs", help="file for the +lengthN=... plusargs")
     args = parser.parse_args()
 
@@ -185,6 +217,8 @@ def main():
 
     traced = trace(design, args.chains)
     failures += compare(traced, stitched, used_flops)
+    if args.gates:
+        failures += check_gates(design, args.gates, traced)
     unused = {name for name, master in design.masters.items()
               if master == SCAN_FLOP and name.startswith("spare_") and name not in used}
     for chain, (flops, ends) in enumerate(traced):
