@@ -89,7 +89,8 @@ clock-tree:
 	exit $$status
 
 # The slew at every clock tree pin, at every corner and in every mode, against the clock path limits
-# that the mode's constraints set. A mode without one has its slews reported and nothing judged.
+# that the mode's constraints set. A mode without one has its slews reported and nothing judged. Every
+# pin's slew is recorded beside the log.
 clock-slew:
 	$(call need,$(CHECK_DEF) $(foreach mode,$(CLOCK_SLEW_MODES),$(lastword $(subst :, ,$(mode)))))
 	mkdir -p $(CHECKS_BUILD)
@@ -99,6 +100,7 @@ clock-slew:
 	  for mode in $(CLOCK_SLEW_MODES); do
 	    log=$(CHECKS_BUILD)/clock_slew_$${corner}_$${mode%%:*}.log
 	    SLEW_CORNER=$$corner SLEW_MODE=$${mode%%:*} SLEW_SDC=$${mode#*:} SLEW_DEF=$(CHECK_DEF) SLEW_PARASITICS=$$parasitics \
+	      SLEW_RECORD=$${log%.log}.txt \
 	      $(CHECK_TIMER) checks/clock_slew.tcl > $$log 2>&1 || status=1
 	    grep '^clock slew:' $$log || tail -n 5 $$log
 	    grep -qx "clock slew: $$corner $${mode%%:*} pass" $$log || status=1

@@ -70,21 +70,33 @@ if {$parasitics eq "estimate"} {
 }
 
 # The slew at every pin that a clock reaches (buffer, gate and mux pins, register and macro clock
-# pins), on each edge, against the smallest limit of the clocks there.
+# pins), on each edge, against the smallest limit of the clocks there. Register and macro clock pins
+# have their largest slew reported apart, and every pin's slew is recorded where SLEW_RECORD names a file.
+set sink_pins {}
+foreach pin [all_registers -clock_pins] { dict set sink_pins [get_full_name $pin] 1 }
+set record {}
 set pins 0
 set judged 0
 set worst 0.0
+set worst_sink 0.0
+set worst_sink_pin none
 set over {}
 foreach pin [get_pins -hierarchical *] {
     set clocks [lmap defined [get_property $pin clocks] { get_full_name $defined }]
     if {![llength $clocks]} continue
     incr pins
+    set name [get_full_name $pin]
     foreach edge {rise fall} {
         set slew [get_property $pin slew_max_$edge]
-        if {![string is double -strict $slew]} { fail "no $edge slew at [get_full_name $pin]" }
+        if {![string is double -strict $slew]} { fail "no $edge slew at $name" }
+        lappend record [format "%s %s %.4f" $name $edge $slew]
         if {$slew > $worst} {
             set worst $slew
-            set worst_pin "[get_full_name $pin] ($edge)"
+            set worst_pin "$name ($edge)"
+        }
+        if {[dict exists $sink_pins $name] && $slew > $worst_sink} {
+            set worst_sink $slew
+            set worst_sink_pin "$name ($edge)"
         }
         set limit {}
         foreach name $clocks {
@@ -101,6 +113,15 @@ foreach pin [get_pins -hierarchical *] {
 if {!$pins} { fail "no pin carries a clock" }
 
 puts [format "clock slew: %s %s %d clock pins, largest slew %.3f ns at %s" $corner $mode $pins $worst $worst_pin]
+puts [format "clock slew: %s %s register and macro clock pins, largest slew %.3f ns at %s" $corner $mode \
+    $worst_sink $worst_sink_pin]
+if {[info exists ::env(SLEW_RECORD)] && $::env(SLEW_RECORD) ne ""} {
+    set file [open $::env(SLEW_RECORD) w]
+    puts $file "# pin edge slew (ns), $corner $mode"
+    puts $file [join $record \n]
+    close $file
+    puts "clock slew: $corner $mode every pin's slew in $::env(SLEW_RECORD)"
+}
 if {![dict size $::limits]} {
     puts "clock slew: $corner $mode the constraints set no clock path slew limit, so no slew is judged"
     puts "clock slew: $corner $mode pass"
