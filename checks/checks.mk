@@ -268,7 +268,7 @@ VIEWS_CHECK_CORNERS := slow fast
 VIEWS_CHECK_OUT ?= $(CHECKS_BUILD)/views
 VIEWS_ROOT ?= $(BUILD)/grade133/views
 VIEWS_LAYOUT ?= $(BUILD)/grade133/final/pxc.odb
-# a speed grade's settings, which give its core period to the constraints (empty for 1.x)
+# a speed grade's settings files, which give its core period to the constraints (empty for 1.x)
 VIEWS_SETTINGS ?= grade133/settings.tcl
 # the views' files are named after the build's top module
 VIEWS_CHECK_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_ROOT)/$(FLOW_TOP).lef $(VIEWS_ROOT)/work/pxc_model.sdc \
@@ -276,9 +276,9 @@ VIEWS_CHECK_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_ROOT)/$(FLOW_TOP).lef $(VIEWS_ROOT)
 
 # $(call views_check_corner,CORNER,LIBERTY,FOLDER)
 define views_check_corner
-$(addprefix FLOW_SETTINGS=,$(VIEWS_SETTINGS)) VIEWS_DIR=$(VIEWS_ROOT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=model VIEWS_LIB=$(2) \
+$(if $(VIEWS_SETTINGS),FLOW_SETTINGS='$(VIEWS_SETTINGS)') VIEWS_DIR=$(VIEWS_ROOT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=model VIEWS_LIB=$(2) \
 	  $(LAYOUT) checks/views_check.tcl > $(3)/model_$(1).log 2>&1 \
-	  && $(addprefix FLOW_SETTINGS=,$(VIEWS_SETTINGS)) VIEWS_DIR=$(VIEWS_ROOT) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=block \
+	  && $(if $(VIEWS_SETTINGS),FLOW_SETTINGS='$(VIEWS_SETTINGS)') VIEWS_DIR=$(VIEWS_ROOT) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_WORK=$(3) VIEWS_CORNER=$(1) VIEWS_SIDE=block \
 	  $(LAYOUT) checks/views_check.tcl > $(3)/block_$(1).log 2>&1
 endef
 
