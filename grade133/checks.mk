@@ -8,12 +8,17 @@ GRADE133_CHECK_VARIABLES = SIGNOFF_OUT=$(GRADE133)/signoff/pxc133 RESET_X_RTL="$
 	grade133-final-equivalence grade133-final-equivalence-bad grade133-rtl-equivalence grade133-rtl-equivalence-bad \
 	views grade133-views-compare grade133-views-compare-bad
 
+# $(call grade_own_checks,MAKE,VARIABLES,REACH): every own check in a release's make, and its spare reach target
+define grade_own_checks
+status=0
+$(1) own-checks $(2) || status=1
+$(MAKE) --no-print-directory $(3) || { echo "own checks: reach FAILS"; status=1; }
+exit $$status
+endef
+
 # every own check on the routed layout, and the spare reach
 grade133-own-checks: grade133-final
-	status=0
-	$(GRADE133_MAKE) own-checks $(GRADE133_CHECK_VARIABLES) || status=1
-	$(MAKE) --no-print-directory grade133-reach || { echo "own checks: reach FAILS"; status=1; }
-	exit $$status
+	+$(call grade_own_checks,$(GRADE133_MAKE),$(GRADE133_CHECK_VARIABLES),grade133-reach)
 
 grade133-own-checks-placed: grade133-detail
 	$(GRADE133_MAKE) own-checks-placed $(GRADE133_CHECK_VARIABLES)
@@ -36,23 +41,33 @@ grade133-floorplan-bad: grade133-detail
 	grep -q 'FAIL setting utilization is 0.60' $(GRADE133_BAD)/floorplan.log
 	echo "floorplan check: refused the grade's settings with utilization 0.60"
 
+# $(call netlist_proof,NETLIST,STAGES,FOLDER,RTL): a netlist against an RTL with a synthesis as hints, logged
+# beside the proof's folder
+define netlist_proof
+set -e
+$(EQUIVALENCE) $(1) $(2) $(3) $(4) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+tail -n 1 $(3).log
+endef
+
+# $(call netlist_proof_refusal,NETLIST,STAGES,FOLDER,RELEASE): the same proof must refuse the netlist against the RTL
+# of release 1.1
+define netlist_proof_refusal
+mkdir -p $(patsubst %/,%,$(dir $(3)))
+if $(EQUIVALENCE) $(1) $(2) $(3) $(CHANGE1_RTL) > $(3).log 2>&1; then
+  echo "$(4): the routed netlist passed against the 1.1 RTL"
+  exit 1
+fi
+tail -n 1 $(3).log
+grep -q '^equivalence: the netlist differs from the RTL' $(3).log
+endef
+
 # the routed netlist against the grade's RTL, with the grade's synthesis as hints
 grade133-final-equivalence: grade133-final
-	set -e
-	$(EQUIVALENCE) $(GRADE133)/final/pxc.v $(GRADE133)/synth/stages $(GRADE133)/final-equivalence $(GRADE133_RTL) \
-	  > $(GRADE133)/final-equivalence.log 2>&1 || { tail -20 $(GRADE133)/final-equivalence.log; exit 1; }
-	tail -n 1 $(GRADE133)/final-equivalence.log
+	$(call netlist_proof,$(GRADE133)/final/pxc.v,$(GRADE133)/synth/stages,$(GRADE133)/final-equivalence,$(GRADE133_RTL))
 
 # the same proof must refuse the routed netlist against the RTL of release 1.1
 grade133-final-equivalence-bad: grade133-final $(CHANGE1)/design.json
-	mkdir -p $(GRADE133_BAD)
-	if $(EQUIVALENCE) $(GRADE133)/final/pxc.v $(GRADE133)/synth/stages $(GRADE133_BAD)/final-equivalence \
-	  $(CHANGE1_RTL) > $(GRADE133_BAD)/final-equivalence.log 2>&1; then
-	  echo "grade133: the routed netlist passed against the 1.1 RTL"
-	  exit 1
-	fi
-	tail -n 1 $(GRADE133_BAD)/final-equivalence.log
-	grep -q '^equivalence: the netlist differs from the RTL' $(GRADE133_BAD)/final-equivalence.log
+	$(call netlist_proof_refusal,$(GRADE133)/final/pxc.v,$(GRADE133)/synth/stages,$(GRADE133_BAD)/final-equivalence,grade133)
 
 # The grade's RTL may differ from 1.3's only for timing, so the grade's synthesis must equal both.
 grade133-rtl-equivalence: grade133-synth $(CHANGE3)/design.json
@@ -73,38 +88,49 @@ grade133-rtl-equivalence-bad: grade133-synth $(CHANGE1)/design.json
 	tail -n 2 $(GRADE133_BAD)/rtl-equivalence.log
 	grep -q '^rtl equivalence: the netlist differs from the second RTL' $(GRADE133_BAD)/rtl-equivalence.log
 
-# Hand-off views of release 2.0, made by the view script of 1.0 with the grade's layout, folder, slice
-# sites and settings. The settings give core_period, so every session of the script needs them.
-$(GRADE133)/views.tcl: flow/views.tcl
-	mkdir -p $(GRADE133)
-	sed -e 's|build/final/|$(GRADE133)/final/|g' -e 's|build/views|$(GRADE133_VIEWS)|g' $< > $@
+# $(call grade_views,FOLDER,SETTINGS): rules for the hand-off views of a release that the flow lays out in FOLDER
+# with the settings files SETTINGS, made by the view script of 1.0 with the release's layout, folder, slice sites and
+# settings and the grade's register list. The settings give core_period, so every session of the script needs them.
+define grade_views
+$(1)/views.tcl: flow/views.tcl
+	mkdir -p $(1)
+	sed -e 's|build/final/|$(1)/final/|g' -e 's|build/views|$(1)/views|g' $$< > $$@
 
-GRADE133_VIEWS_INPUTS := $(GRADE133)/final/pxc.odb $(GRADE133)/final/pxc.gds $(GRADE133)/final/pxc.v \
-	$(GRADE133)/views.tcl $(GRADE133)/place/slice_sites.txt grade133/settings.tcl grade133/slice/registers.txt \
+$(1)/views/inputs.sha256: $(1)/final/pxc.odb $(1)/final/pxc.gds $(1)/final/pxc.v \
+	$(1)/views.tcl $(1)/place/slice_sites.txt $(2) grade133/slice/registers.txt \
 	$(filter-out $(BUILD)/final/% $(BUILD)/place/% flow/views.tcl flow/slice/registers.txt,$(VIEWS_INPUTS))
-$(GRADE133_VIEWS)/inputs.sha256: $(GRADE133_VIEWS_INPUTS)
+
+$(1)/views/pxc.lef &: $(1)/views/inputs.sha256
+	export FLOW_SETTINGS='$(2)' FLOW_BUILD=$(1)
+	$$(call hand_off_views,$(1)/final,$(1)/views,$(1)/views.tcl,$(1)/place,grade133/slice/registers.txt)
+endef
+
+# hand-off views of release 2.0
+$(eval $(call grade_views,$(GRADE133),grade133/settings.tcl))
 
 views: grade133-final
 	$(MAKE) --no-print-directory $(GRADE133_VIEWS)/pxc.lef
-
-$(GRADE133_VIEWS)/pxc.lef &: $(GRADE133_VIEWS)/inputs.sha256
-	export FLOW_SETTINGS=grade133/settings.tcl FLOW_BUILD=$(GRADE133)
-	$(call hand_off_views,$(GRADE133)/final,$(GRADE133_VIEWS),$(GRADE133)/views.tcl,$(GRADE133)/place,grade133/slice/registers.txt)
 
 # the 2.0 views against those of 1.3: outline, pins and supply pins equal, the SDC changed by the period
 # alone, and every Liberty arc listed with its change
 grade133-views-compare: $(CHANGE3_VIEWS)/pxc.lef $(GRADE133_VIEWS)/pxc.lef
 	python3 grade133/compare_views.py $(CHANGE3_VIEWS) $(GRADE133_VIEWS) $(GRADE133)/views-compare
 
+# $(call views_against_themselves,SCRIPT,VIEWS,FOLDER,RELEASE): a comparison of views must pass them against
+# themselves, in a bad folder made anew
+define views_against_themselves
+set -e
+bad=$(3)
+rm -rf $$bad
+mkdir -p $$bad
+python3 $(1) $(2) $(2) $$bad/same > $$bad/same.log 2>&1 \
+  || { grep FAIL $$bad/same.log | head -n 5; echo "compare views: the $(4) views differ from themselves"; exit 1; }
+endef
+
 # The comparison must pass the 2.0 views against themselves and refuse a copy with a pin shape moved, a setup
 # uncertainty changed or an arc on another clock, and the scan port budget of 1.3 kept at the 2.0 period.
 grade133-views-compare-bad: $(CHANGE3_VIEWS)/pxc.lef $(GRADE133_VIEWS)/pxc.lef
-	set -e
-	bad=$(GRADE133_BAD)/views
-	rm -rf $$bad
-	mkdir -p $$bad
-	python3 grade133/compare_views.py $(GRADE133_VIEWS) $(GRADE133_VIEWS) $$bad/same > $$bad/same.log 2>&1 \
-	  || { grep FAIL $$bad/same.log | head -n 5; echo "compare views: the 2.0 views differ from themselves"; exit 1; }
+	$(call views_against_themselves,grade133/compare_views.py,$(GRADE133_VIEWS),$(GRADE133_BAD)/views,2.0)
 	for case in pin uncertainty arc budget; do
 	  mkdir -p $$bad/$$case
 	  cp $(GRADE133_VIEWS)/pxc.lef $(GRADE133_VIEWS)/pxc_*.sdc $(GRADE133_VIEWS)/pxc_*.lib $$bad/$$case/
