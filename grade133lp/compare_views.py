@@ -1,0 +1,78 @@
+"""Compares the hand-off views of release 2.1 with those of release 2.0, which they replace file for file.
+
+usage: compare_views.py OLD_FOLDER NEW_FOLDER OUT_FOLDER
+
+The LEF outline, pins and supply pins must be equal, and so must both SDC files but for the reference pin of a
+port budget, which each layout picks from its own clock arrival and which is only counted. The Liberty views must
+have the same arcs, and every arc that moves by more than 2% is listed in OUT_FOLDER/moved_arcs.txt and below.
+"""
+import importlib.util
+import os
+import sys
+
+MOVE = 0.02
+
+# The 2.0 comparison is loaded by path, since both scripts share one name.
+here = os.path.dirname(os.path.abspath(__file__))
+spec = importlib.util.spec_from_file_location("grade133_views", os.path.join(here, "..", "grade133", "compare_views.py"))
+views = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(views)
+
+
+def arc_name(key):
+    return " ".join(part for part in key if part)
+
+
+def compare_liberty(old_path, new_path, corner, listing):
+    old = views.read_arcs(old_path)
+    new = views.read_arcs(new_path)
+    for key in sorted(set(old) ^ set(new)):
+        views.fail(f"liberty {corner}: arc {arc_name(key)} only in the {'new' if key in new else 'old'} view")
+    moved = []
+    for key in sorted(set(old) & set(new)):
+        old_value, new_value = old[key], new[key]
+        if (old_value is None) != (new_value is None):
+            views.fail(f"liberty {corner}: arc {arc_name(key)} has a table in one view alone")
+            continue
+        if old_value is not None and abs(new_value - old_value) > MOVE * abs(old_value):
+            moved.append((key, old_value, new_value))
+
+    # largest relative change first; an arc that leaves zero counts as the largest
+    def change(item):
+        key, old_value, new_value = item
+        return abs(new_value - old_value) / abs(old_value) if old_value else float("inf")
+
+    print(f"compare liberty: {corner}: {len(new)} arcs in both views, {len(moved)} moved by more than "
+          f"{MOVE:.0%}")
+    for key, old_value, new_value in sorted(moved, key=change, reverse=True):
+        percent = f"{100 * (new_value - old_value) / abs(old_value):+.1f}%" if old_value else "from zero"
+        line = f"{arc_name(key)} {corner} {old_value:.5f} {new_value:.5f} {percent}"
+        listing.write(line + "\n")
+        print(f"compare liberty: moved {line}")
+    return len(moved)
+
+
+def main(old_folder, new_folder, out_folder):
+    os.makedirs(out_folder, exist_ok=True)
+    views.compare_lef(old_folder, new_folder)
+
+    # both SDC files against the period of 2.0, so that every value must stay as it was
+    old_func = f"{old_folder}/pxc_func.sdc"
+    period = views.core_period(views.sdc_lines(old_func), old_func)
+    views.compare_sdc(old_func, f"{new_folder}/pxc_func.sdc", "func", periods=(period, period))
+    views.compare_sdc(f"{old_folder}/pxc_shift.sdc", f"{new_folder}/pxc_shift.sdc", "shift", periods=(50.0, 50.0))
+
+    moved = 0
+    with open(os.path.join(out_folder, "moved_arcs.txt"), "w") as listing:
+        listing.write("# pin related type sense early, corner, old, new (ns, largest first table entry), change\n")
+        for corner in ("slow", "fast"):
+            moved += compare_liberty(f"{old_folder}/pxc_{corner}.lib", f"{new_folder}/pxc_{corner}.lib", corner,
+                                     listing)
+    return views.verdict(f"outline, pins, supply pins and SDC equal, the same Liberty arcs, {moved} of them moved "
+                         f"by more than {MOVE:.0%}")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    sys.exit(main(*sys.argv[1:4]))
