@@ -113,7 +113,7 @@ endef
 # arc 5% slower, and refuse a copy with a pin shape moved, a changed SDC line or a missing arc.
 grade133lp-views-compare-bad: $(GRADE133LP_VIEWS)/pxc.lef
 	$(call views_against_themselves,grade133lp/compare_views.py,$(GRADE133LP_VIEWS),$(GRADE133LP_BAD)/views,2.1)
-	grep -q '^compare liberty: slow: .* 0 moved by more than 2%' $$bad/same.log
+	grep -q '^compare liberty: slow: 0 of [0-9]* arcs moved by more than 2%' $$bad/same.log
 	cases="slower pin line arc"
 	for case in $$cases; do
 	  mkdir -p $$bad/$$case
@@ -143,7 +143,7 @@ grade133lp-views-compare-bad: $(GRADE133LP_VIEWS)/pxc.lef
 	    grep -h -m 1 'compare views: FAIL' $$bad/$$case.log
 	  fi
 	done
-	grep -q '^compare liberty: slow: .* 1 moved by more than 2%' $$bad/slower.log
+	grep -q '^compare liberty: slow: 1 of [0-9]* arcs moved by more than 2%' $$bad/slower.log
 	grep -q '^compare liberty: moved .* slow .* +5.0%$$' $$bad/slower.log
 	grep -q 'FAIL lef pin .* differs' $$bad/pin.log
 	grep -q 'FAIL sdc shift: a change that the period does not explain' $$bad/line.log

@@ -4,7 +4,8 @@ usage: compare_views.py OLD_FOLDER NEW_FOLDER OUT_FOLDER
 
 The LEF outline, pins and supply pins must be equal, and so must both SDC files but for the reference pin of a
 port budget, which each layout picks from its own clock arrival and which is only counted. The Liberty views must
-have the same arcs, and every arc that moves by more than 2% is listed in OUT_FOLDER/moved_arcs.txt and below.
+have the same arcs. Each arc is listed with its change in OUT_FOLDER/liberty_CORNER.txt, and every arc that moves by
+more than 2% in OUT_FOLDER/moved_arcs.txt, the largest also below.
 """
 import importlib.util
 import os
@@ -23,18 +24,13 @@ def arc_name(key):
     return " ".join(part for part in key if part)
 
 
-def compare_liberty(old_path, new_path, corner, listing):
+def list_moved(old_path, new_path, corner, listing, shown=10):
     old = views.read_arcs(old_path)
     new = views.read_arcs(new_path)
-    for key in sorted(set(old) ^ set(new)):
-        views.fail(f"liberty {corner}: arc {arc_name(key)} only in the {'new' if key in new else 'old'} view")
     moved = []
     for key in sorted(set(old) & set(new)):
         old_value, new_value = old[key], new[key]
-        if (old_value is None) != (new_value is None):
-            views.fail(f"liberty {corner}: arc {arc_name(key)} has a table in one view alone")
-            continue
-        if old_value is not None and abs(new_value - old_value) > MOVE * abs(old_value):
+        if old_value is not None and new_value is not None and abs(new_value - old_value) > MOVE * abs(old_value):
             moved.append((key, old_value, new_value))
 
     # largest relative change first; an arc that leaves zero counts as the largest
@@ -42,12 +38,14 @@ def compare_liberty(old_path, new_path, corner, listing):
         key, old_value, new_value = item
         return abs(new_value - old_value) / abs(old_value) if old_value else float("inf")
 
-    print(f"compare liberty: {corner}: {len(new)} arcs in both views, {len(moved)} moved by more than "
-          f"{MOVE:.0%}")
+    lines = []
     for key, old_value, new_value in sorted(moved, key=change, reverse=True):
         percent = f"{100 * (new_value - old_value) / abs(old_value):+.1f}%" if old_value else "from zero"
-        line = f"{arc_name(key)} {corner} {old_value:.5f} {new_value:.5f} {percent}"
-        listing.write(line + "\n")
+        lines.append(f"{arc_name(key)} {corner} {old_value:.5f} {new_value:.5f} {new_value - old_value:+.5f} {percent}")
+    listing.writelines(line + "\n" for line in lines)
+    print(f"compare liberty: {corner}: {len(moved)} of {len(set(old) & set(new))} arcs moved by more than {MOVE:.0%}, "
+          f"listed in {listing.name}{f', the {shown} largest here' if len(moved) > shown else ''}")
+    for line in lines[:shown]:
         print(f"compare liberty: moved {line}")
     return len(moved)
 
@@ -62,12 +60,14 @@ def main(old_folder, new_folder, out_folder):
     views.compare_sdc(old_func, f"{new_folder}/pxc_func.sdc", "func", periods=(period, period))
     views.compare_sdc(f"{old_folder}/pxc_shift.sdc", f"{new_folder}/pxc_shift.sdc", "shift", periods=(50.0, 50.0))
 
+    # every arc with its change by the 2.0 comparison, then those that move by more than 2%
     moved = 0
     with open(os.path.join(out_folder, "moved_arcs.txt"), "w") as listing:
-        listing.write("# pin related type sense early, corner, old, new (ns, largest first table entry), change\n")
+        listing.write("# pin related type sense early, corner, old, new, change (ns, largest first table entry)\n")
         for corner in ("slow", "fast"):
-            moved += compare_liberty(f"{old_folder}/pxc_{corner}.lib", f"{new_folder}/pxc_{corner}.lib", corner,
-                                     listing)
+            old_view, new_view = f"{old_folder}/pxc_{corner}.lib", f"{new_folder}/pxc_{corner}.lib"
+            views.compare_liberty(old_view, new_view, out_folder, corner)
+            moved += list_moved(old_view, new_view, corner, listing)
     return views.verdict(f"outline, pins, supply pins and SDC equal, the same Liberty arcs, {moved} of them moved "
                          f"by more than {MOVE:.0%}")
 
