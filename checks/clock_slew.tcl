@@ -85,18 +85,18 @@ foreach pin [get_pins -hierarchical *] {
     set clocks [lmap defined [get_property $pin clocks] { get_full_name $defined }]
     if {![llength $clocks]} continue
     incr pins
-    set name [get_full_name $pin]
+    set pin_name [get_full_name $pin]
     foreach edge {rise fall} {
         set slew [get_property $pin slew_max_$edge]
-        if {![string is double -strict $slew]} { fail "no $edge slew at $name" }
-        lappend record [format "%s %s %.4f" $name $edge $slew]
+        if {![string is double -strict $slew]} { fail "no $edge slew at $pin_name" }
+        lappend record [format "%s %s %.4f" $pin_name $edge $slew]
         if {$slew > $worst} {
             set worst $slew
-            set worst_pin "$name ($edge)"
+            set worst_pin "$pin_name ($edge)"
         }
-        if {[dict exists $sink_pins $name] && $slew > $worst_sink} {
+        if {[dict exists $sink_pins $pin_name] && $slew > $worst_sink} {
             set worst_sink $slew
-            set worst_sink_pin "$name ($edge)"
+            set worst_sink_pin "$pin_name ($edge)"
         }
         set limit {}
         foreach name $clocks {
