@@ -63,6 +63,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -sink_clustering_size 8 {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[llength $clock_leaf_cells]} {
+    source flow/clock_sizing.tcl
+    estimate_parasitics -placement
+}
 source flow/sram_clock.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -97,7 +97,7 @@ slice-list: $(BUILD)/synth/pxc.v
 STAMP := flow/stamp.sh
 STAGE_COMMON := flow/settings.tcl constraints/pxc_func.sdc constraints/pxc_shift.sdc /opt/signoff/sdc.tcl \
 	flow/clock_report.tcl flow/timing_report.tcl $(FLOW_SETTINGS)
-CTS_INPUTS := $(BUILD)/detail/pxc.odb $(BUILD)/place/slice_sites.txt flow/cts.tcl flow/sram_clock.tcl \
+CTS_INPUTS := $(BUILD)/detail/pxc.odb $(BUILD)/place/slice_sites.txt flow/cts.tcl flow/clock_sizing.tcl flow/sram_clock.tcl \
 	checks/slice_check.py $(STAGE_COMMON)
 GROUTE_INPUTS := $(BUILD)/cts/pxc.odb $(BUILD)/place/slice_sites.txt flow/groute.tcl checks/slice_check.py \
 	$(STAGE_COMMON)

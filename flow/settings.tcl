@@ -97,6 +97,10 @@ set clock_max_skew 0.25
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # further options of the tree builder; none in the releases up to 2.0 and in 3.0
 set clock_tree_options {}
+# cells, smallest first, that leaf clock buffers are sized down to within clock_leaf_slew (ns, slow corner);
+# none in the releases up to 2.0 and in 3.0
+set clock_leaf_cells {}
+set clock_leaf_slew 0.15
 set sram_clock_buffer sg13g2_buf_8
 # 1 gives the lower and upper macro of a lane's bank one SRAM clock buffer, midway between their clock pins
 set sram_clock_pairs 0

@@ -36,23 +36,30 @@ foreach inst [get_cells *] {
     set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
     set sinks 0
     set gates 0
+    set load_slew 0.0
     foreach load $loads {
         if {[get_property $load is_register_clock]} { incr sinks }
         if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_slgcp_1"} { incr gates }
+        set load_slew [expr {max($load_slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
     }
-    lappend rows [list [get_full_name $inst] $cell [llength $loads] $sinks $gates $pin_cap $wire_cap $slew]
+    lappend rows [list [get_full_name $inst] $cell [llength $loads] $sinks $gates $pin_cap $wire_cap $slew $load_slew]
 }
 if {![llength $rows]} { fail "no clock buffer found" }
 
 set file [open $::env(TREE_OUT) w]
-puts $file "instance\tcell\tfanout\tregister_pins\tgate_pins\tpin_pf\twire_pf\tslew_ns"
+puts $file "instance\tcell\tfanout\tregister_pins\tgate_pins\tpin_pf\twire_pf\tslew_ns\tload_slew_ns"
 foreach row $rows { puts $file [join $row \t] }
 close $file
 
 # each cell kind: count, fanout, load and slew
 set summary {}
+set worst_load_slew 0.0
 foreach row $rows {
-    lassign $row name cell fanout sinks gates pin_cap wire_cap slew
+    lassign $row name cell fanout sinks gates pin_cap wire_cap slew load_slew
+    if {$load_slew > $worst_load_slew} {
+        set worst_load_slew $load_slew
+        set worst_load_driver $name
+    }
     set load [expr {$pin_cap + $wire_cap}]
     if {![dict exists $summary $cell]} { dict set summary $cell [list 0 0 0.0 0.0 0.0 0.0 1e9] }
     lassign [dict get $summary $cell] count fanouts loads most_load slews worst_slew least_load
@@ -66,3 +73,4 @@ foreach cell [lsort [dict keys $summary]] {
         $corner $cell $count [expr {double($fanouts) / $count}] [expr {$loads / $count}] $least_load $most_load \
         [expr {$slews / $count}] $worst_slew]
 }
+puts [format "tree report: %s worst slew at a clock pin %.3f ns, on the net that %s drives" $corner $worst_load_slew $worst_load_driver]

@@ -55,3 +55,34 @@ grade133lp-gate-list-bad: grade133lp-synth grade133-synth
 	fi
 	tail -n 1 $$bad/none.log $$bad/wide.log
 	echo "gate list: refused a netlist without inferred gates and a gate that drives 9 registers"
+
+# Power of 2.0 and 2.1 by group and by unit at placement, at the tree stage, in the sign-off runs and between
+# frames, from the flow's power report (power/power.mk) and the sign-off folders: runs/grade133lp_power.rst.
+GRADE133LP_SIGNOFF_OUT := $(GRADE133LP)/signoff/pxc133lp
+.PHONY: grade133lp-power-record
+grade133lp-power-record:
+	set -e
+	for release in grade133 grade133lp; do
+	  signoff=$$([ $$release = grade133 ] && echo $(GRADE133)/signoff/pxc133 || echo $(GRADE133LP_SIGNOFF_OUT))
+	  for stage in detail cts final; do
+	    $(MAKE) --no-print-directory power-report POWER_BUILD=$(BUILD)/$$release POWER_STAGE=$$stage POWER_SIGNOFF=$$signoff
+	  done
+	  $(MAKE) --no-print-directory power-idle POWER_BUILD=$(BUILD)/$$release POWER_STAGE=final POWER_SIGNOFF=$$signoff
+	done
+	idle=$$(cd $(BUILD)/power/grade133-final && ls -d window-* | head -n 1)
+	test -d $(BUILD)/power/grade133lp-final/$$idle
+	python3 power/compare.py runs/grade133lp_power.rst "Power of releases 2.0 and 2.1" \
+	  "Power in mW at the typical corner. The flow's figures come from its power report (power/report.tcl) with the workload's activity on each stage's own netlist; the sign-off figures are those of the sign-off runs F17 (2.0) and F24 (2.1). The flow reads the flops about 4 % above sign-off (see the baseline)." \
+	  --groups "At placement, ideal clocks (flow)" 2.0=$(BUILD)/power/grade133-detail/stream 2.1=$(BUILD)/power/grade133lp-detail/stream \
+	  --groups "At the tree stage, propagated clocks (flow)" 2.0=$(BUILD)/power/grade133-cts/stream 2.1=$(BUILD)/power/grade133lp-cts/stream \
+	  --groups "Routed, sign-off extraction (flow)" 2.0=$(BUILD)/power/grade133-final/stream 2.1=$(BUILD)/power/grade133lp-final/stream \
+	  --groups "Sign-off" 2.0=$(GRADE133)/signoff/pxc133 2.1=$(GRADE133LP_SIGNOFF_OUT) \
+	  --groups "Between frames, routed (flow, $$idle ns)" 2.0=$(BUILD)/power/grade133-final/$$idle 2.1=$(BUILD)/power/grade133lp-final/$$idle \
+	  --units "By unit at the tree stage (flow)" 2.0=$(BUILD)/power/grade133-cts/stream 2.1=$(BUILD)/power/grade133lp-cts/stream \
+	  --units "By unit, routed (flow)" 2.0=$(BUILD)/power/grade133-final/stream 2.1=$(BUILD)/power/grade133lp-final/stream
+
+# the cluster table of the spares, made anew from this release's global placement by the grade's planner
+.PHONY: grade133lp-spare-plan
+grade133lp-spare-plan: grade133lp-place
+	python3 grade133/spare_clusters.py $(GRADE133LP)/place/pxc.def $(GRADE133_REACH_UM) $(GRADE133_SPARE_SPREAD_UM) \
+	  $(CELL_LEF) $(GRADE133_SRAM_LEF)
