@@ -207,3 +207,19 @@ endef
 views-1.0: $(BUILD)/views/pxc.lef
 $(BUILD)/views/pxc.lef &: $(BUILD)/views/inputs.sha256
 	$(call hand_off_views,$(BUILD)/final,$(BUILD)/views,flow/views.tcl)
+
+# every clock buffer and gate with its load and slew, at the tree stage on the placement estimate or, with
+# TREE_PARASITICS_DIR, on a routed layout with that folder's SPEF of each corner
+TREE_STAGE ?= cts
+TREE_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TREE_PARASITICS_DIR ?=
+.PHONY: tree-report
+tree-report: $(BUILD)/$(TREE_STAGE)/pxc.def
+	set -e
+	for corner in $(TREE_CORNERS); do
+	  parasitics=$(if $(TREE_PARASITICS_DIR),$(TREE_PARASITICS_DIR)/$$corner.spef,estimate)
+	  TREE_CORNER=$$corner TREE_DEF=$< TREE_PARASITICS=$$parasitics TREE_SDC=constraints/pxc_func.sdc \
+	    TREE_OUT=$(BUILD)/$(TREE_STAGE)/tree_$$corner.tsv $(LAYOUT) flow/tree_report.tcl \
+	    > $(BUILD)/$(TREE_STAGE)/tree_$$corner.log 2>&1 || { tail -5 $(BUILD)/$(TREE_STAGE)/tree_$$corner.log; exit 1; }
+	  grep '^tree report' $(BUILD)/$(TREE_STAGE)/tree_$$corner.log
+	done
