@@ -67,26 +67,32 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
-# Releases 1.0 to 1.3 and 2.0 and the derivative pxc_x2 from the sources: 1.0 by the flow, change 1 on its
+# Releases 1.0 to 1.3, 2.0 and 2.1 and the derivative pxc_x2 from the sources: 1.0 by the flow, change 1 on its
 # routed database, change 2 on that of 1.1, change 3 on that of 1.2, the 133 MHz grade by the flow on 1.3's
-# function, and pxc_x2 by the flow on the generalized sources. The layouts of 1.0 to 2.0 must equal those of
-# their release runs. Release 2.0 gets the sign-off command, the project's own checks, the equivalence of
-# its routed netlist to its RTL and of its RTL to 1.3's, and the hand-off views with their check, which are
-# compared with those of 1.3. pxc_x2 gets the sign-off command, the own checks, the spare reach, the proof
-# and bench that tie its generalized sources at four lanes to release 1.3, and its hand-off views with their
-# check, which are compared with those of 2.0 once both sets are made.
-# The released layouts and the derivative run in two makes side by side, each with its own build folders,
-# once the copies of the sources that both read are made.
-.PHONY: signoff-released signoff-derivative
+# function, 2.1 by the flow on the grade's sources with its clock gates, and pxc_x2 by the flow on the
+# generalized sources. The layouts of 1.0 to 2.0 and 3.0 must equal those of their release runs. Release 2.0
+# gets the sign-off command, the project's own checks, the equivalence of its routed netlist to its RTL and of
+# its RTL to 1.3's, and the hand-off views with their check, which are compared with those of 1.3. Release 2.1
+# gets the sign-off command, the own checks with the spare reach, the equivalence of its synthesized and routed
+# netlists to 2.0's RTL, and its views with their check, which are compared with those of 2.0. pxc_x2 gets the
+# sign-off command, the own checks, the spare reach, the proof and bench that tie its generalized sources at
+# four lanes to release 1.3, and its hand-off views with their check, which are compared with those of 2.0.
+# The released layouts, release 2.1 and the derivative run in three makes side by side, each with its own
+# build folders, once the copies of the sources that they read are made; the comparisons of views follow.
+.PHONY: signoff-released signoff-power-recovered signoff-derivative
 signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(GRADE133)/design.json $(X2)/design.json
 	status=0
 	$(MAKE) --no-print-directory signoff-derivative > $(BUILD)/signoff-derivative.log 2>&1 &
 	derivative=$$!
+	$(MAKE) --no-print-directory signoff-power-recovered > $(BUILD)/signoff-power-recovered.log 2>&1 &
+	power_recovered=$$!
 	$(MAKE) --no-print-directory signoff-released || status=1
+	wait $$power_recovered || status=1
 	wait $$derivative || status=1
-	cat $(BUILD)/signoff-derivative.log
+	cat $(BUILD)/signoff-power-recovered.log $(BUILD)/signoff-derivative.log
 	$(MAKE) released-check || status=1
 	$(MAKE) x2-views-compare || status=1
+	$(MAKE) grade133lp-views-compare || status=1
 	exit $$status
 
 signoff-released: final change1-final change2-final change3-final grade133-final
@@ -101,6 +107,16 @@ signoff-released: final change1-final change2-final change3-final grade133-final
 	$(MAKE) grade133-views-compare || status=1
 	exit $$status
 
+signoff-power-recovered: grade133lp-final
+	status=0
+	$(MAKE) grade133lp-signoff-run || status=1
+	$(MAKE) grade133lp-own-checks || status=1
+	$(MAKE) grade133lp-synth-equivalence || status=1
+	$(MAKE) grade133lp-final-equivalence || status=1
+	$(MAKE) grade133lp-views || status=1
+	$(MAKE) grade133lp-views-check || status=1
+	exit $$status
+
 signoff-derivative: x2-final
 	status=0
 	$(MAKE) x2-signoff-run || status=1
@@ -112,18 +128,18 @@ signoff-derivative: x2-final
 	$(MAKE) x2-views-check || status=1
 	exit $$status
 
-# the layouts of releases 1.0 to 1.3, 2.0 and 3.0, rebuilt, against the checksums of their release runs
+# the layouts of releases 1.0 to 1.3, 2.0, 2.1 and 3.0, rebuilt, against the checksums of their release runs
 .PHONY: released-check released-check-bad
 released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds $(CHANGE3)/final/pxc.gds \
-		grade133-final x2-final
+		grade133-final grade133lp-final x2-final
 	sha256sum --check --strict signoff/released.sha256
 
-# the comparison must refuse a 1.1, a 1.3, a 2.0 and a 3.0 DEF with one line changed
-released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-final x2-final
+# the comparison must refuse a 1.1, a 1.3, a 2.0, a 2.1 and a 3.0 DEF with one line changed
+released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-final grade133lp-final x2-final
 	set -e
 	bad=$(BUILD)/bad/released
 	rm -rf $$bad
-	for release in change1 change3 grade133 x2; do
+	for release in change1 change3 grade133 grade133lp x2; do
 	  mkdir -p $$bad/$$release/build/$$release/final
 	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pxc_moved ;/' $(BUILD)/$$release/final/pxc.def > $$bad/$$release/build/$$release/final/pxc.def
 	  grep "build/$$release/final/pxc.def" signoff/released.sha256 > $$bad/$$release/released.sha256
@@ -132,7 +148,7 @@ released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-f
 	    exit 1
 	  fi
 	done
-	echo "released: refused a changed 1.1, 1.3, 2.0 and 3.0 DEF"
+	echo "released: refused a changed 1.1, 1.3, 2.0, 2.1 and 3.0 DEF"
 
 clean:
 	rm -rf $(BUILD)/*
