@@ -117,11 +117,22 @@ dict for {name use} $pins {
     }
     if {[dict exists $failures $name]} continue
     lassign [dict get $values $name] direction gate diff layer
+    # A writer may also give the area that a lower layer already joins, as one entry a layer. The entry
+    # of the net's highest layer must hold the cells' whole area, and no lower one may hold more.
     foreach kind {gate diff} area [list $gate $diff] {
         if {![dict exists $given [list $name $kind]]} continue
         set entries [dict get $given [list $name $kind]]
-        set layers [lsort -unique [lmap entry $entries { lindex $entry 1 }]]
-        if {abs([area_sum $entries] - $area) >= 0.0005 || $layers ne [list $layer]} {
+        set top_entry [lmap entry $entries { expr {[lindex $entry 1] eq $layer ? [lindex $entry 0] : [continue]} }]
+        set tech [[ord::get_db] getTech]
+        set top_level [[$tech findLayer $layer] getRoutingLevel]
+        set lower_ok 1
+        foreach entry $entries {
+            set entry_layer [$tech findLayer [lindex $entry 1]]
+            if {$entry_layer eq "NULL" || [$entry_layer getRoutingLevel] > $top_level || [lindex $entry 0] > $area + 0.0005} {
+                set lower_ok 0
+            }
+        }
+        if {[llength $top_entry] != 1 || abs([lindex $top_entry 0] - $area) >= 0.0005 || !$lower_ok} {
             dict lappend failures $name "the abstract gives $kind area $entries, the cells [format %.4f $area] on $layer"
         }
         incr checked

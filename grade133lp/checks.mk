@@ -149,3 +149,25 @@ grade133lp-views-compare-bad: $(GRADE133LP_VIEWS)/pxc.lef
 	grep -q 'FAIL sdc shift: a change that the period does not explain' $$bad/line.log
 	grep -q 'FAIL liberty fast: arc .* only in the old view' $$bad/arc.log
 	echo "compare views: listed an arc 5% slower, and refused a moved pin, a changed SDC line and a missing arc"
+
+# The abstract of 2.1 gives clk_reg's gate area at Metal4 and at Metal5. The pin antenna step must refuse a
+# copy whose Metal5 entry falls short of the cells' area, and one whose Metal4 entry exceeds it.
+.PHONY: grade133lp-pin-antenna-bad
+grade133lp-pin-antenna-bad: $(GRADE133LP_VIEWS)/pxc.lef
+	set -e
+	bad=$(GRADE133LP)/bad/antenna
+	rm -rf $$bad
+	mkdir -p $$bad
+	abstract=$(GRADE133LP_VIEWS)/work/pxc_abstract.lef
+	awk '/^ *PIN clk_reg$$/ { pin = 1 } /^ *END clk_reg$$/ { pin = 0 } pin && /ANTENNAGATEAREA .* LAYER Metal5/ { $$2 = "2.500000" } { print }' $$abstract > $$bad/short.lef
+	awk '/^ *PIN clk_reg$$/ { pin = 1 } /^ *END clk_reg$$/ { pin = 0 } pin && /ANTENNAGATEAREA .* LAYER Metal4/ { $$2 = "3.000000" } { print }' $$abstract > $$bad/over.lef
+	for case in short over; do
+	  if cmp -s $$bad/$$case.lef $$abstract; then echo "pin antenna: the $$case case was not made"; exit 1; fi
+	  if FLOW_SETTINGS='$(GRADE133LP_SETTINGS)' ANTENNA_DESIGN=$(GRADE133LP)/final/pxc.odb ANTENNA_LEF_IN=$$bad/$$case.lef \
+	    ANTENNA_LEF_OUT=$$bad/$$case.out.lef ANTENNA_REPORT=$$bad/$$case.txt $(LAYOUT) flow/pin_antenna.tcl > $$bad/$$case.log 2>&1; then
+	    echo "pin antenna: passed the $$case case"
+	    exit 1
+	  fi
+	  grep '^pin antenna: clk_reg:' $$bad/$$case.log
+	done
+	echo "pin antenna: refused clk_reg's Metal5 area short of the cells' and its Metal4 area over them"
