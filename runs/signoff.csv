@@ -33,6 +33,23 @@ pxc133,setup_slack_ns,0.47229
 pxc133,synth_cells,24011
 pxc133,timed_endpoints,29406
 pxc133,wire_length_um,3.24076e+06
+pxc133lp,bench_latency_max_cycles,11
+pxc133lp,bench_pixels_per_lane_cycle,1
+pxc133lp,bench_stream_end_ns,60318.8
+pxc133lp,bench_stream_start_ns,29606.2
+pxc133lp,cell_area_um2,571449
+pxc133lp,core_area_um2,3.26897e+06
+pxc133lp,die_area_um2,3.35019e+06
+pxc133lp,excepted_endpoints,164
+pxc133lp,exceptions,12
+pxc133lp,hold_slack_ns,0.072562
+pxc133lp,max_delays_ns,40.833
+pxc133lp,period_ns,7.5
+pxc133lp,power_mw,113.01
+pxc133lp,setup_slack_ns,0.467525
+pxc133lp,synth_cells,21657
+pxc133lp,timed_endpoints,29718
+pxc133lp,wire_length_um,3.15361e+06
 pxc_change1,bench_latency_max_cycles,11
 pxc_change1,bench_pixels_per_lane_cycle,1
 pxc_change1,bench_stream_end_ns,66059.5
