@@ -23,6 +23,7 @@ include grade133/spares.mk
 include grade133/checks.mk
 include grade133lp/grade133lp.mk
 include grade133lp/checks.mk
+include grade133lp/paths.mk
 include power/power.mk
 include x2/x2.mk
 include x2/checks.mk

@@ -1,16 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and a second reading of the plan
-added the cases S1 to S5. Each finding below was fixed in the plan or the specification before the RTL was
-written, and each names the test or run that covers it. C1 is the change of release 1.1, made after release 1.0
-as an edit of its routed layout, C2 the spare cells of release 1.2, and C3a to C3d the findings on the plan of
-change 3 (release 1.3, PEDESTAL_HOLD made in metal alone from those spares), each fixed in that plan before the
-edit. G1 to G5 are the findings on the plan of the 133 MHz speed grade (release 2.0), each fixed in that plan
-before its sources were made. X1 and X2 are the findings on the plan of the two-lane derivative ``pxc_x2``,
-fixed in that plan before its specification and RTL were written, and X3 the finding of its mutant check after
-the RTL freeze, which a test covers. Bench runs are named by their plusargs. S4 cannot be shown by RTL
-simulation, in which both synchronizers resolve in the same cycle.
+The plan was reviewed against the requirements before design work began, and a second reading of the plan added the
+cases S1 to S5. Each finding below was fixed in the plan or the specification before the RTL was written, and each
+names the test or run that covers it. C1 is the change of release 1.1, made after release 1.0 as an edit of its
+routed layout, C2 the spare cells of release 1.2, and C3a to C3d the findings on the plan of change 3 (release 1.3,
+PEDESTAL_HOLD made in metal alone from those spares), each fixed in that plan before the edit. G1 to G5 are the
+findings on the plan of the 133 MHz speed grade (release 2.0), each fixed in that plan before its sources were
+made. X1 and X2 are the findings on the plan of the two-lane derivative ``pxc_x2``, fixed in that plan before its
+specification and RTL were written, and X3 the finding of its mutant check after the RTL freeze, which a test
+covers. P1 to P5 are the findings on the plan of the power recovery of the 133 MHz grade (release 2.1), each fixed
+in that plan before its synthesis and flow settings were made. Bench runs are named by their plusargs. S4 cannot be
+shown by RTL simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
 ID   Failing case                                 Severity Fix                                      Covered by
@@ -132,4 +133,36 @@ X3   A clock gate on the inverted clock (lane 0's medium   Bench test ``enable_p
      F22                                                   as clock pulses. The test departs on
                                                            purpose from the functional rule that
                                                            holds ``scan_en`` at 0
+P1   The first goal of 112.0 mW was out of the    high     The estimate is built term by term (5.2  The baseline of 2.0 by group, unit, tree
+     plan's reach: 119.8 less 4.7 mW in the flops          mW from gating, 0.5 to 1.0 mW from the   cell and register group
+     and an underived 2 mW from the tree, with             tree) and the goal is 114.0 mW, which    (runs/grade133lp_baseline.rst: gating
+     the leaf nets (0.85 mW) and about 150 new             needs both measures                      estimated at 4.88 mW), the power of 2.0
+     gates (0.4 mW), lands near 114.6 mW                                                            and 2.1 at placement, tree stage and
+                                                                                                    sign-off (runs/grade133lp_power.rst), and
+                                                                                                    sign-off: 114.61 mW with the gates alone
+                                                                                                    (W4), 113.01 mW with the tree (W6), 113.01
+                                                                                                    mW in run F25
+P2   Gating every enable of 8 or more flops also  high     Gates in the line buffers and the        The gate list with the registers behind
+     gates about 495 flops that load in every              register file alone (synthesis setting   each (runs/grade133lp_gates.rst, make
+     streaming cycle and turns the pix_valid and           SYNTH_GATED_INSTANCES): 156 gates for    grade133lp-gate-list and its bad input),
+     res_ready enables into clock-gating checks            1,090 registers                          and the clock-gating checks of the new
+     with the gate's clock 0.22 to 0.25 ns early                                                    gates as a class of their own in the worst
+                                                                                                    paths of run F25
+                                                                                                    (runs/grade133lp_worst_paths.rst)
+P3   Sizing recovery to a floor of +0.30 ns would medium   No sizing recovery; the reset and        The worst paths of 2.1 by class against
+     make recovered logic the worst path and               pix_valid trees, the SRAM clock lead and 2.0's (runs/grade133lp_worst_paths.rst)
+     spend the 0.67 ns that a metal fix needs at           the spare plan's reach of 135 um as in   and the spare reach on the 2.1 layout
+     the spare reach of 2.0, for a fraction of             2.0                                      (make grade133lp-reach, worst 129.4 um)
+     6.6 mW
+P4   A tree sized to a clock slew limit at        medium   Leaf buffers sized within 0.15 ns at     The clock tree and clock slew own checks
+     typical alone is far over at slow, where              slow (about 0.10 ns at typical), within  at three corners on the layout of run F25
+     insertion is 1.55 times longer                        the sign-off bar of 150 ps at typical;   (register clock pins 0.170, 0.108 and
+                                                           the slew at every clock pin read at      0.069 ns), the tree report before and
+                                                           slow, typical and fast; the SDC gains no after, and the SDC comparison of the 2.1
+                                                           clock-path limit                         views with 2.0's (run V6)
+P5   Judged at placement with ideal clocks, only  medium   The flops' share judged at placement,    The flow's power report at placement
+     the flops' share (about 4.7 mW) of the                both measures at the tree stage with     (P15), at the tree stage (C6 to C11) and
+     measures can be seen; the tree, the leaf              propagated clocks and the workload's     routed, against the sign-off runs W4 to W6
+     saving and measure 2 cannot                           activity, and the first routed pass      and F25 (runs/grade133lp_power.rst); the
+                                                           signed off with --only power             flow reads 1.2 to 1.5% above sign-off
 ==== ============================================ ======== ======================================== ==========================================

@@ -421,6 +421,67 @@ the layout of release 2.0 every register lies within 135 um of every type; the w
 ``make grade133-reach-bad`` takes the cluster ``lane1combiner1`` out of the DEF and must see the check
 fail.
 
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1 is release 2.0 with clock gates in the line buffers and the register file and a clock tree built
+for them, in the same outline, macro rows, bands, pins, slice sites, planned trees and SRAM clock lead. Its
+settings are in ``grade133lp/settings.tcl``, read after the grade's. The items below differ, each for a run
+named in run record Power recovery of the 133 MHz grade.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis turns every enable of 8 or more registers in ``g_lane*.u_lane.u_line_buffer`` and ``u_regs``
+into an ``sg13g2_slgcp_1`` with at most 8 registers behind it (make variables ``SYNTH_GATED_INSTANCES`` and
+``SYNTH_GATE_BITS``), 156 gates for 1,090 registers: two gates of 7 for each 14-bit line buffer entry, 128
+in all, and 28 in the register file for 194 of its 212 registers. Every other register keeps its enable
+multiplexer, since the input port registers, the right-neighbour registers, the row and group counters,
+``u_control`` and the output queue load in every streaming cycle. ``runs/grade133lp_gates.rst`` lists each
+gate with the registers behind it.
+
+A line buffer gate takes its clock from its lane's pipeline gate, so it hangs below it. Synthesis ties each
+new gate's test enable low, and the scan step connects it to ``scan_en`` (``flow/scan_swap.tcl``), so that
+shift clocks every register. The tree stage moves every gate to the middle of its registers before the tree
+is built, as it moves the lane gates, so that each gate stands beside its registers as a branch point on the
+branch of its band.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder runs as for 2.0, bounded to a skew of 0.25 ns and clusters of 8, the kit's fanout. On the
+gated netlist its own slew aim gave leaf buffers far stronger than their loads need. The tree stage therefore
+sizes each leaf buffer, one that drives register and gate clock pins alone, down to the smallest of buf_2,
+buf_4 and buf_8 that keeps its output and every pin that it drives within 0.15 ns at the slow corner, about
+0.10 ns at typical (``flow/clock_sizing.tcl``, settings ``clock_leaf_cells`` and ``clock_leaf_slew``). The
+trunk and band buffers keep the builder's sizes. The tree report (``make tree-report``) at the tree stage:
+
+======================== ============================= ===================================
+Cells (tree stage)       2.0                           2.1
+======================== ============================= ===================================
+sg13g2_buf_16            37, 0.099 pF mean load        23, 0.117 pF
+sg13g2_buf_8             219, 0.036 pF                 107, 0.040 pF
+sg13g2_buf_4             216, 0.026 pF                 68, 0.036 pF
+sg13g2_buf_2             334, 0.021 pF                 570, 0.025 pF
+clock gates              8                             164
+worst slew at a pin      0.168 ns slow, 0.153 typical  0.148 ns slow, 0.124 typical
+======================== ============================= ===================================
+
+Routed, the skew with the SRAM clock pins in is 0.547 ns at slow against the limit of 0.6 (2.0: 0.500), and
+the largest slew at a register clock pin 0.108 ns at typical, 0.170 at slow and 0.069 at fast (own checks on
+run F25). A tree aimed at 0.16 ns as a whole (``-max_slew``) saved as much power, but left one buf_16 driving a
+net of about 2,900 um across the die, whose far pins read 0.83 ns of slew once routed, and 0.63 ns of skew.
+
+Spare cells and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters are placed as in 2.0, for a reach of 135 um, from a table that the grade's planner made
+anew on this release's global placement (``make grade133lp-spare-plan``), 73 clusters: on 2.0's table some
+registers of the register file, the register port and the output queue lay up to 149.4 um from a spare of
+their type. Global routing leaves Metal2 an adjustment of 0.45 in place of 0.55, since the routes between the
+bands pass the south-west corners of the row 1 macros, where one gcell edge needed one track more than 0.55
+and 0.5 gave.
+
 Derivative x2
 -------------
 

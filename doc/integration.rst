@@ -3,7 +3,7 @@ Integration notes
 
 ``pxc`` and ``pxc_x2`` are delivered as hard blocks, each with its GDS, LEF abstract, final netlist, Liberty views
 at the slow and fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and
-time them. Section pxc_x2 covers the two-lane block of release 3.0. The sections from Release 2.0 on cover
+time them. Section pxc_x2 covers the two-lane block of release 3.0. The sections from Release 2.1 on cover
 ``pxc``, and section pxc_x2 refers to them where the two blocks agree.
 
 pxc_x2
@@ -173,6 +173,51 @@ It lists what the derivative changes:
   8.333 ns against 7.5 ns. These equal the values of ``pxc`` at 120 MHz (releases 1.0 to 1.3).
 
 The shift constraints are equal. Every Liberty arc of the 2.0 set has its counterpart, with its change listed.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its power recovered: the same RTL, closed again at 133 MHz with clock gates on
+the line buffers and the register file and a clock tree built for them. It drops in for 2.0. Its LEF abstract
+has the same outline, the same 296 signal pins on the same layers and places and the same ``VDD`` and ``VSS``
+stripes, and its functional and shift SDC files equal 2.0's (``make grade133lp-views-compare``, run V6). The
+pins' antenna areas are the new layout's, and ``clk_reg`` gives its gate area at Metal4 and at Metal5, where
+its two root buffers join. Every mask is new, so the chip takes the new GDS, netlist, SPEF and Liberty.
+
+While the four lanes stream at 133 MHz the block draws 113.0 mW at the typical corner, against 119.8 mW for
+2.0, 66.6 mW of it in the SRAMs as before (run F25). Between frames, 20 to 70 cycles after the last beat of the
+stream while the bench reads ``STATUS``, the project's own power report gives 7.57 mW against 9.07 mW for
+2.0 (``make power-idle``, figures of the flow's report, not of the sign-off command).
+
+The Liberty views have the same pins and arcs as 2.0's, and 989 of the 1,180 arcs of the two corners move by
+more than 2% (``build/grade133lp/views-compare/moved_arcs.txt`` lists each). At slow the minimum period of
+``clk_core`` is 7.13 ns (2.0: 7.12), its latest clock tree path 1.80 ns (1.73); setup and hold of
+``pix_data`` move by -0.58 to +0.53 ns, the clock to output of ``res_data`` by -0.47 to +0.30 ns, and that of
+``res_valid`` by +0.26 ns. The chip reruns its timing and its hold fixes at the block's inputs with the new
+views.
+
+Scan holds 593 or 594 flops in each of the eight chains, in a new order, with the 73 spare flops out of the
+chains. Each of the 156 new clock gates takes ``scan_en`` on its test enable, so shift opens every gate and
+clocks every flop, as the lane gates do; capture keeps the functional enables. The scan shift check passes all
+eight chains at 20 MHz through the new gates (own checks on run F25). Patterns must be generated for 2.1.
+
+The clock arrivals of 2.1 replace those of section Release 2.0 (own checks on the layout of run F25, arrivals
+midway between early and late):
+
+========== ======== ========================= ========================= ==============
+Corner     Clock    Registers (ns)            SRAM clock pins (ns)      Insertion (ns)
+                    earliest / mean / latest  earliest / mean / latest
+========== ======== ========================= ========================= ==============
+slow       clk_core 1.456 / 1.590 / 1.892     1.345 / 1.383 / 1.411     2.005
+typical    clk_core 0.932 / 1.023 / 1.193     0.859 / 0.882 / 0.899     1.268
+fast       clk_core 0.627 / 0.691 / 0.797     0.575 / 0.591 / 0.601     0.850
+slow       clk_reg  0.381 / 0.443 / 0.452     --                        --
+typical    clk_reg  0.237 / 0.278 / 0.286     --                        --
+fast       clk_reg  0.153 / 0.181 / 0.187     --                        --
+========== ======== ========================= ========================= ==============
+
+The SRAM clock pins lead their lanes' registers by 0.418 to 0.464 ns at slow, and skew over all ``clk_core``
+sinks is 0.547, 0.334 and 0.222 ns. The static drop on the chip's feed of section Power is 0.150% (``VSS``) (run F25).
 
 Release 2.0
 -----------

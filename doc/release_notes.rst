@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its power recovered: the same RTL, design file, ports, outline, pin positions,
+supply pins and 133 MHz, laid out anew with clock gates on the line buffers and the register file and a clock
+tree built for them, for chips that take 2.0 (architecture plan, section Power recovery of the 133 MHz grade).
+It meets every target of 2.0 and the power goal of at most 114.0 mW at the typical corner while the four lanes
+stream: 113.0 mW against 119.8 mW. Releases 1.0 to 1.3, 2.0 and 3.0 stay buildable and released as they were
+(``make released-check``).
+
+The function, registers, latency (11 cycles) and throughput are 2.0's, cycle for cycle: the synthesized and
+routed netlists are proved equal to 2.0's RTL, and the bench, the gate-level runs of both netlists, power and
+IR drop run at 7.5 ns.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The release has its own make (``make grade133lp-final``), settings (``grade133lp/settings.tcl``, read after the
+grade's) and sign-off configuration (``signoff/pxc133lp.toml``), on 2.0's copy of the sources and design file.
+Synthesis turns the enables of the line buffers and the register file into 156 clock gates over 1,090 registers,
+each on ``scan_en`` for shift; the tree stage sizes the leaf buffers of the clock tree to their loads within
+0.15 ns at slow; the spares are placed from a table planned on this release's placement for 2.0's reach of 135
+um; and global routing leaves Metal2 0.45 of its tracks (floorplan document, section Power recovery; run record
+Power recovery of the 133 MHz grade). Every new step of the flow is a setting that is off for the other releases,
+whose layouts rebuild with their release checksums. Gating saved 5.19 mW and the tree 1.60 mW in the sign-off
+command's figures.
+
+Figures and release run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of 2.1 (``--record``, run F25 on commit ``88bf863`` with the layout of run R13, 48
+minutes) gave SIGNOFF PASS with 30 checks: power 113.01 mW against the goal of 114.0 (119.8 mW for 2.0), setup
++0.468 ns at slow (``pix_valid`` into the input port), recovery +2.760 ns, hold +0.073 ns at fast (an SRAM data
+pin), the clock-gating checks of the new gates +0.723 ns setup and +0.250 ns hold, clock slew 105.2 ps at
+typical, IR drop 0.150%, with the bench, the gate-level runs of both netlists and power at 7.5 ns. The own checks,
+both equivalence proofs, the 2.1 views with their check (largest difference 1.8 ps, run V6) and their
+comparison with 2.0's (outline, pins, supply pins and SDC equal) passed on the same layout.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 2.0 hold, and:
+
+- The flow's own power report reads the flops about 4% above the sign-off command, so the flow's figures of a
+  gain in the flops read high by about a tenth (baseline in the run record).
+- The largest clock slew at a pin of the tree is 0.246 ns at typical, at the input of a trunk buffer at the end of
+  a long net; the largest at a register clock pin is 0.108 ns. The constraints set no clock-path slew limit.
+- Skew with the SRAM clock pins is 0.547 ns at slow against the limit of 0.6 (2.0: 0.500).
+- Power between frames is the project's own figure (7.57 mW), not a sign-off figure.
+
 Release 3.0
 -----------
 
@@ -177,6 +227,48 @@ record Releases). It rebuilt releases 1.0 to 1.3 with the DEF and GDS of their r
 SIGNOFF PASS (30 checks) with the release bars and nothing open on ``signoff/pxc133.toml``, with every main
 figure within 2% of F17's. The own checks, both equivalence proofs, the 2.0 views with their check and their
 comparison with 1.3's passed in the same run.
+
+The figures of 2.0 against the specification's targets, from its release run F18 (commit ``f717f9a``) and, for
+the own checks, the same run:
+
+============================================ ==================================================================
+Target (specification)                       2.0: release run F18 (``f717f9a``)
+============================================ ==================================================================
+setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps +0.472 ns setup (SRAM read to capture), +2.797 ns recovery
+uncertainty
+hold at slow and fast, 50 ps uncertainty     +0.200 ns slow, +0.039 ns fast (an SRAM data pin)
+port budgets: pixel input 3.3 ns, result     the same absolute budgets at 7.5 ns, scan ports at 3.0 ns in
+output 4.2 ns, register port 15 ns           ``func``, met
+clock insertion at most 2.7 ns from the pin  1.879 ns slow, 1.212 typical, 0.817 fast, 4,669 sinks (own checks)
+clock skew at most 0.6 ns, SRAM clock pins   0.500 ns slow, 0.321 typical, 0.215 fast; SRAM clock lead 0.383 to
+included                                     0.427 ns at slow
+latency at most 14 cycles without            11 cycles at 7.5 ns
+back-pressure
+one pixel per lane per cycle                 1.0 at 7.5 ns (533 Mpixel/s)
+outline 1.6 : 1 at 54% utilization, fixed at the outline and pins of 1.3, 54.7% with the spares
+RTL freeze
+signals on Metal1 to Metal5, grid on Metal5  met, 0 shapes on TopMetal2; every mask new
+and TopMetal1, nothing on TopMetal2
+static IR drop at most 3% a rail             0.210% (VDD) at 133 MHz while streaming
+DC electromigration within the technology    worst 0.227 of the limit (Metal1)
+LEF's limits
+slice registers within 5 um of their sites,  3,032 registers, none beyond 5 um, 3,032 of 3,032 matched
+names stable across synthesis runs
+cell count (about 32,000 with four lanes;    24,011 synthesized; 32,604 placed and routed, of which 1,368 spare
+locked ceiling 36,000 for ``pxc_x2``)        and tie cells
+DRC and LVS with no waiver                   0 markers (density rules not run; the kit's extra rules not run at
+                                             the release, clean in F17), LVS clean with the SRAMs as black
+                                             boxes
+coverage and mutants                         100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20;
+                                             the grade's fault caught
+power (typical, workload, over the stream    119.8 mW at 133 MHz, 66.6 mW of it in the SRAMs
+window that the bench prints)
+timing models against the layout, 2% or 10   581 arcs, largest difference 2.0 ps (V4, ``d977299``)
+ps
+every register within reach of each spare    135 um, worst 129.7 um, 76 clusters (``make grade133-reach``)
+type (floorplan document, section Spare
+cells)
+============================================ ==================================================================
 
 Known limits
 ~~~~~~~~~~~~

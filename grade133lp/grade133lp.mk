@@ -72,7 +72,7 @@ grade133lp-power-record:
 	idle=$$(cd $(BUILD)/power/grade133-final && ls -d window-* | head -n 1)
 	test -d $(BUILD)/power/grade133lp-final/$$idle
 	python3 power/compare.py runs/grade133lp_power.rst "Power of releases 2.0 and 2.1" \
-	  "Power in mW at the typical corner. The flow's figures come from its power report (power/report.tcl) with the workload's activity on each stage's own netlist; the sign-off figures are those of the sign-off runs F17 (2.0) and F24 (2.1). The flow reads the flops about 4 % above sign-off (see the baseline)." \
+	  "Power in mW at the typical corner. The flow's figures come from its power report (power/report.tcl) with the workload's activity on each stage's own netlist; the sign-off figures are those of the sign-off command on the 2.0 layout (run F17, the same in its release run F18) and of run F25 (2.1). The flow reads the flops about 4% above sign-off (run record Power recovery of the 133 MHz grade, section Baseline)." \
 	  --groups "At placement, ideal clocks (flow)" 2.0=$(BUILD)/power/grade133-detail/stream 2.1=$(BUILD)/power/grade133lp-detail/stream \
 	  --groups "At the tree stage, propagated clocks (flow)" 2.0=$(BUILD)/power/grade133-cts/stream 2.1=$(BUILD)/power/grade133lp-cts/stream \
 	  --groups "Routed, sign-off extraction (flow)" 2.0=$(BUILD)/power/grade133-final/stream 2.1=$(BUILD)/power/grade133lp-final/stream \

@@ -105,6 +105,27 @@ V5    376bb9c       x2 views         --        --         --     --         --  
 B6    ed7575f       x2 bench, mutant --        --         --     --         --    --              x2
 T5    67cf6af       x2 gate sim.     --        --         --     --         --    --              x2
 F23   9a75378       3.0 release      +0.778    0          +0.073 0          0     438,081         release
+S6    dfff376       synthesis        --        --         --     --         --    393,847         grade133lp
+P15   dfff376       detailed place.  -1.469    -119.3     --     42         --    --              grade133lp
+C6    dfff376       clock tree       +0.418    0          +0.100 --         --    --              grade133lp
+G13   dfff376       global route     --        --         --     1 edge     --    --              grade133lp
+G14   pre-b5ff0ee   global route     --        --         --     1 edge     --    --              grade133lp
+G15   pre-b5ff0ee   global route     +0.297    0          +0.082 0          --    --              grade133lp
+R11   pre-b5ff0ee   routed, flow     +0.483    0          +0.030 0          0     --              grade133lp
+W4    pre-b5ff0ee   power            --        --         --     --         --    --              grade133lp
+C7    b5ff0ee       clock tree       +0.403    0          +0.100 --         --    --              grade133lp
+R12   b5ff0ee       routed, flow     +0.295    0          +0.055 0          0     --              grade133lp
+W5    b5ff0ee       power            --        --         --     --         --    --              grade133lp
+F24   94d0726       2.1 sign-off     +0.299    0          --     0          --    --              grade133lp
+C8    pre-c1e102c   clock tree       --        --         --     --         --    --              grade133lp
+C9    pre-c1e102c   clock tree       --        --         --     --         --    --              grade133lp
+C10   pre-c1e102c   clock tree       --        --         --     --         --    --              grade133lp
+C11   pre-c1e102c   clock tree       --        --         --     --         --    --              grade133lp
+P16   c1e102c       detailed place.  -1.368    -118.7     --     42         --    --              grade133lp
+R13   c1e102c       routed, flow     +0.326    0          +0.065 0          0     571,449         grade133lp
+W6    c1e102c       power            --        --         --     --         --    --              grade133lp
+F25   88bf863       2.1 sign-off     +0.468    0          +0.073 0          0     571,449         grade133lp
+V6    5f8fb95       2.1 views        --        --         --     --         --    --              grade133lp
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -160,3 +181,15 @@ the spare table made anew. F22 is the whole sign-off of F21's layout with ``--re
 goal, V5 the derivative's views with their check and their comparison with those of 2.0, B6 its lock, bench,
 coverage and mutant checks with the bench's ``enable_pulses`` test, and T5 the gate-level runs, bench and power
 with that bench (``--only gatesim,bench,power``). F23 is ``make signoff`` with ``--release`` on a clean clone of release 3.0.
+
+S6 to V6 are runs of release 2.1 with eight threads (run record Power recovery of the 133 MHz grade). S6 is the
+synthesis with clock gates, P15 its placement, C6 the tree with the builder's own slew aim and C7 the tree aimed
+at 0.16 ns as a whole. G13 and G14 left one gcell edge over with Metal2 at 0.55 and 0.5, G15 routed at 0.45. R11
+and R12 are the routed layouts of C6 and C7, W4 and W5 the sign-off power check alone on them (114.61 and 113.42
+mW), and F24 the whole sign-off of R12 with ``--record``, stopped in its DRC step once the own checks on its
+output had failed (skew 0.633 ns, spare reach 149.4 um); its setup figure is from its timing reports. C8 to C11
+are trees on P15's placement: buffers at most 400 and 250 um apart, register clock pins aimed at 0.2 ns, and
+leaf buffers sized within 0.15 ns at slow. P16 is the placement with the spare table made for 2.1, R13 its
+routed layout with C11's tree, W6 its power check alone (113.01 mW), F25 its whole sign-off with ``--record``,
+and V6 its views with their check and their comparison with those of 2.0.
+

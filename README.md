@@ -5,8 +5,8 @@ calibrated 22-bit energy. A wrap resolver corrects counts near the reset thresho
 its previous frame, a pedestal tracker follows dark pixels, and eight 512 x 64 SRAMs hold a 64-bit calibration
 and history word for each pixel. Each lane takes one pixel a cycle. The block is one flat IHP SG13G2 hard macro
 with the pixel stream on the west edge, the result stream on the east edge and the register port on the north
-edge. It is built with four lanes as `pxc`, at 120 MHz in releases 1.0 to 1.3 and at 133 MHz in release 2.0,
-and with two lanes at 120 MHz as `pxc_x2`, release 3.0.
+edge. It is built with four lanes as `pxc`, at 120 MHz in releases 1.0 to 1.3 and at 133 MHz in releases 2.0 and
+2.1 (2.1 with its power recovered by clock gating), and with two lanes at 120 MHz as `pxc_x2`, release 3.0.
 
 ![pxc_x2: the routed two-lane block, 2218 x 1387 um, each lane with two macro rows around its band](doc/pxc_x2_layout.png)
 
@@ -22,38 +22,40 @@ with the table of runs in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Three products are current: release 3.0 (`pxc_x2`, the two-lane derivative), release 2.0 (the 133 MHz
-grade of `pxc`) and release 1.3 (`pxc` at 120 MHz with change 3). Each column names the run and commit that
-gave its figures.
+Three products are current: release 3.0 (`pxc_x2`, the two-lane derivative), release 2.1 (the 133 MHz
+grade of `pxc` with its power recovered, which replaces 2.0 for new chips) and release 1.3 (`pxc` at 120 MHz
+with change 3). Each column names the run and commit that gave its figures. The figures of 2.0 are in the
+release notes.
 
-| Target (specification) | 3.0 `pxc_x2`: F23 (`9a75378`) | 2.0: F18 (`f717f9a`) | 1.3: F16 (`c0f1abf`) |
+| Target (specification) | 3.0 `pxc_x2`: F23 (`9a75378`) | 2.1: F25 (`88bf863`) | 1.3: F16 (`c0f1abf`) |
 |---|---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.948 ns setup (`res_ready` into the skid buffer), +0.778 ns recovery (core reset at `u_regs.guard[1]`) | +0.472 ns setup (SRAM read to capture), +2.797 ns recovery | +0.555 ns setup (read-back of PEDESTAL_HOLD), +0.488 ns recovery |
-| hold at slow and fast, 50 ps uncertainty | +0.298 ns slow, +0.073 ns fast | +0.200 ns slow, +0.039 ns fast (an SRAM data pin) | +0.269 ns slow, +0.103 ns fast |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.948 ns setup (`res_ready` into the skid buffer), +0.778 ns recovery (core reset at `u_regs.guard[1]`) | +0.468 ns setup (`pix_valid` into the input port), +2.760 ns recovery; the clock-gating checks of the new gates +0.723 ns | +0.555 ns setup (read-back of PEDESTAL_HOLD), +0.488 ns recovery |
+| hold at slow and fast, 50 ps uncertainty | +0.298 ns slow, +0.073 ns fast | +0.226 ns slow, +0.073 ns fast (an SRAM data pin); the gating checks +0.250 ns fast | +0.269 ns slow, +0.103 ns fast |
 | port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as for `pxc`, met | the same absolute budgets at 7.5 ns, scan ports at 3.0 ns in `func`, met | constrained as specified, met |
-| clock insertion at most 2.7 ns from the pin | 1.711 ns slow, 1.105 typical, 0.757 fast, 3,561 sinks (own checks) | 1.879 ns slow, 1.212 typical, 0.817 fast, 4,669 sinks (own checks) | 1.771 ns slow, 1.138 typical, 0.769 fast, 4,669 sinks (own checks) |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.423 ns slow, 0.268 typical, 0.183 fast; SRAM clock lead 0.378 to 0.401 ns at slow (own checks) | 0.500 ns slow, 0.321 typical, 0.215 fast; SRAM clock lead 0.383 to 0.427 ns at slow | 0.331 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow |
+| clock insertion at most 2.7 ns from the pin | 1.711 ns slow, 1.105 typical, 0.757 fast, 3,561 sinks (own checks) | 2.005 ns slow, 1.268 typical, 0.850 fast, 4,669 sinks (own checks) | 1.771 ns slow, 1.138 typical, 0.769 fast, 4,669 sinks (own checks) |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.423 ns slow, 0.268 typical, 0.183 fast; SRAM clock lead 0.378 to 0.401 ns at slow (own checks) | 0.547 ns slow, 0.334 typical, 0.222 fast; SRAM clock lead 0.418 to 0.464 ns at slow (own checks) | 0.331 ns slow, 0.205 typical, 0.135 fast; SRAM clock lead 0.195 to 0.239 ns at slow |
 | latency at most 14 cycles without back-pressure | 12 cycles, 13 after a phase wait (bench `FIGURE latency_max_cycles 12`) | 11 cycles at 7.5 ns | 11 cycles (12 with input gaps) |
 | one pixel per lane per cycle | 1.0, a beat every other cycle (240 Mpixel/s) | 1.0 at 7.5 ns (533 Mpixel/s) | 1.0 (480 Mpixel/s) |
-| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2218.08 x 1387.26 um (3,077,054 um2, goal at most 3,077,100), 54.6% with the spares | the outline and pins of 1.3, 54.7% with the spares | 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.6% with the spares |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 2218.08 x 1387.26 um (3,077,054 um2, goal at most 3,077,100), 54.6% with the spares | the outline and pins of 2.0, 54.2% with the spares | 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.6% with the spares |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2 | met, 0 shapes on TopMetal2; every mask new | met, 0 shapes on TopMetal2; only Metal1 to Metal5 and Via1 to Via4 differ from 1.2 (`make change3-masks`) |
-| static IR drop at most 3% a rail | 0.125% (VSS) while streaming, straps every 200 um | 0.210% (VDD) at 133 MHz while streaming | 0.158% (VDD) while streaming, straps every 200 um |
-| DC electromigration within the technology LEF's limits | worst 0.175 of the limit, Metal1 (own checks) | worst 0.227 of the limit (Metal1) | worst 0.188 of the limit (Metal1) |
+| static IR drop at most 3% a rail | 0.125% (VSS) while streaming, straps every 200 um | 0.150% (VSS) at 133 MHz while streaming | 0.158% (VDD) while streaming, straps every 200 um |
+| DC electromigration within the technology LEF's limits | worst 0.175 of the limit, Metal1 (own checks) | worst 0.203 of the limit (Metal1) | worst 0.188 of the limit (Metal1) |
 | slice registers within 5 um of their sites, names stable across synthesis runs | 1,874 registers, none beyond 5 um, all matched in the synthesized netlist, the routed netlist and the DEF (own checks) | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched |
-| cell count (about 32,000 with four lanes; locked ceiling 36,000 for `pxc_x2`) | 16,898 synthesized, 23,911 placed and routed with 522 spare and tie cells | 24,011 synthesized; 32,604 placed and routed, of which 1,368 spare and tie cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells, of which 15 spares carry logic (32,721 in all) |
-| DRC and LVS with no waiver | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F22), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F17), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; extra rules clean in F14), LVS clean with the SRAMs as black boxes |
+| cell count (about 32,000 with four lanes; locked ceiling 36,000 for `pxc_x2`) | 16,898 synthesized, 23,911 placed and routed with 522 spare and tie cells | 21,657 synthesized; 30,412 placed and routed, of which 1,314 spare and tie cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells, of which 15 spares carry logic (32,721 in all) |
+| DRC and LVS with no waiver | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F22), LVS clean with the SRAMs as black boxes | 0 markers with the kit's extra rules (density rules not run), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; extra rules clean in F14), LVS clean with the SRAMs as black boxes |
 | coverage and mutants | 100% of lines, 99.25% of branches; mutants 30 of 30 (the bench's `enable_pulses` test catches lane 0's memory gate on the inverted clock) and 20 of 20; the fault (lane 1 drops its hold term) caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the grade's fault caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the fault that drops the hold term from one lane caught |
-| power (typical, workload, over the stream window that the bench prints) | 53.5 mW at 120 MHz, 18.6 mW of it in the SRAMs | 119.8 mW at 133 MHz, 66.6 mW of it in the SRAMs | 107.4 mW at 120 MHz, 60.0 mW of it in the SRAMs |
-| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 1.8 ps at slow and 0.7 ps at fast | 581 arcs, largest difference 2.0 ps (V4, `d977299`) | 581 arcs, largest difference 2.0 ps (V3, `c08bf62`) |
-| every register within reach of each spare type (floorplan document, section Spare cells) | 215 um, worst 212.0 um (`xnor2`; 201.8 um to a spare flop), 29 clusters (`make x2-reach`) | 135 um, worst 129.7 um, 76 clusters (`make grade133-reach`) | 442 registers lost a type within 300 um (`make change3-inventory`, an inventory, not a target of 1.3) |
+| power (typical, workload, over the stream window that the bench prints) | 53.5 mW at 120 MHz, 18.6 mW of it in the SRAMs | 113.0 mW at 133 MHz (goal at most 114.0; 2.0: 119.8), 66.6 mW of it in the SRAMs; 7.57 mW between frames (the flow's own report) | 107.4 mW at 120 MHz, 60.0 mW of it in the SRAMs |
+| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 1.8 ps at slow and 0.7 ps at fast | 581 arcs, largest difference 1.8 ps (V6, `5f8fb95`); 989 of 1,180 arcs moved over 2% from 2.0's, pins, outline, supply pins and SDC equal | 581 arcs, largest difference 2.0 ps (V3, `c08bf62`) |
+| every register within reach of each spare type (floorplan document, section Spare cells) | 215 um, worst 212.0 um (`xnor2`; 201.8 um to a spare flop), 29 clusters (`make x2-reach`) | 135 um, worst 129.4 um, 73 clusters (`make grade133lp-reach`) | 442 registers lost a type within 300 um (`make change3-inventory`, an inventory, not a target of 1.3) |
 
-F23, F18 and F16 are the release runs of 3.0, 2.0 and 1.3 on clean clones (run record Releases). They rebuilt
-the layouts of their record runs F22 (`f9ed3a5`, the layout of F21), F17 (`d977299`) and F14 (`f9734a4`) byte for
-byte, gave the same sign-off figures as those runs, and ran the own checks, and for 3.0 and 2.0 the views and
-their checks, in the same make.
+F23 and F16 are the release runs of 3.0 and 1.3 on clean clones (run record Releases). They rebuilt the layouts
+of their record runs F22 (`f9ed3a5`, the layout of F21) and F14 (`f9734a4`) byte for byte, gave the same sign-off
+figures as those runs, and ran the own checks, and for 3.0 the views and their checks, in the same make. F25 is
+the record run of 2.1 (run record Power recovery of the 133 MHz grade), with its own checks, proofs and views
+(V6) on the same layout.
 The size check of the sign-off command allows synthesized cells up to 1.5 times the locked ceiling (64,000 for
 `pxc`, 36,000 for `pxc_x2`), while the planned size of `pxc` stays the specification's about 32,000. The spares of
-2.0 and 1.3 are counted apart. Power is taken at the typical corner over the stream window of the bench's workload
+2.1 and 1.3 are counted apart. Power is taken at the typical corner over the stream window of the bench's workload
 run.
 
 ## Closed and open
@@ -67,6 +69,13 @@ clean clone, with the die area of the frozen outline as a goal of the locked lim
 release bars and nothing open, every main figure within 2% of the record run F22, and the own checks, the spare
 reach, the proof that the generalized RTL at four lanes equals 1.3's, the generalized bench on 1.3's RTL, and
 the views with their timing-model check and their comparison with those of 2.0 passed in the same run.
+
+**Release 2.1** is the 133 MHz grade with its power recovered: the RTL, ports, outline, pin positions, supply
+pins and SDC of 2.0, laid out anew with 156 clock gates on the line buffers and the register file and a clock
+tree whose leaf buffers are sized to their loads, as a drop-in for 2.0 (architecture plan, section Power recovery
+of the 133 MHz grade). Its record run F25 gave SIGNOFF PASS with the power goal met, 113.0 mW against at most
+114.0 (119.8 mW for 2.0), and the own checks, both proofs against 2.0's RTL, the views with their check and
+their comparison with 2.0's passed on the same layout (run record Power recovery of the 133 MHz grade).
 
 **Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3, laid out anew and
 signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions and
@@ -85,9 +94,11 @@ release notes.
 
 Nothing stands in `signoff/pending`. The block is flat, so the command's timing is its flat timing. The worst
 paths and what limits each are in [runs/signoff.rst](runs/signoff.rst) and
-[runs/worst_paths.rst](runs/worst_paths.rst), and those of `pxc_x2`, class by class, in
+[runs/worst_paths.rst](runs/worst_paths.rst), those of 2.1 against 2.0's, class by class, in
+[runs/grade133lp_worst_paths.rst](runs/grade133lp_worst_paths.rst), and those of `pxc_x2` in
 [runs/x2.rst](runs/x2.rst) (section Worst paths at sign-off (F22)) and
-[runs/x2_worst_paths.rst](runs/x2_worst_paths.rst).
+[runs/x2_worst_paths.rst](runs/x2_worst_paths.rst). The power of 2.0 and 2.1 by group and by unit is in
+[runs/grade133lp_power.rst](runs/grade133lp_power.rst).
 
 Still open:
 
@@ -98,8 +109,11 @@ Still open:
   next steps for margin in [runs/x2.rst](runs/x2.rst), section Worst paths at sign-off (F22), was tried.
 - The pixel pins of `pxc_x2` stand at y 922 to 1,022 um of the west edge, about 900 um north of the link
   receivers at the southwest corner (integration notes, section pxc_x2).
-- The spare reach of 2.0 holds for a fix on a path with at least 0.67 ns of slack at slow (floorplan document,
-  section Speed grade 133), and the block's worst setup slack is below that.
+- The spare reach of 2.0 and 2.1 holds for a fix on a path with at least 0.67 ns of slack at slow (floorplan
+  document, section Speed grade 133), and each block's worst setup slack is below that.
+- The flow's own power report reads the flops about 4% above the sign-off command (run record Power recovery of
+  the 133 MHz grade, section Baseline); the power between frames is that report's figure alone.
+- Skew of 2.1 with the SRAM clock pins in is 0.547 ns at slow against the limit of 0.6 (2.0: 0.500).
 - The new nets of 1.3 had more wire capacitance than the spare plan assumed, so the reach of the spares of 1.2
   is nearer 220 um than 300 um (floorplan document, section Spares used by release 1.3).
 
@@ -112,26 +126,28 @@ command gives SIGNOFF PASS on it. [tools/README.rst](tools/README.rst) gives the
 runs each make step.
 
 Releases after 1.0 are made as patches in `eco/`, `grade133/` and `x2/` that make applies to a copy of the
-sources, and as edits of the released layout, so that the frozen sources still rebuild the released databases.
+sources (release 2.1 reads 2.0's copy with the settings in `grade133lp/`), and as edits of the released layout, so that the frozen sources still rebuild the released databases.
 Each new flow step is a setting whose default leaves the earlier releases as they were.
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks, in two makes side by side: the model's own check; the sign-off command's lock, design, bench, coverage and mutant checks of 1.0, 1.1 (on its patched copy), 1.3, 2.0 and `pxc_x2` (1.2 has the function and bench of 1.1); the flow through placement of 1.0, 2.0 and `pxc_x2`, each with the equivalence of the placed netlist to its RTL, the early sign-off run and the floorplan and placed checks; the proof of 2.0's RTL against 1.3's, and the proof and bench that tie the generalized sources of `pxc_x2` at four lanes to 1.3 |
-| `make signoff` | releases 1.0 to 1.3 and 2.0 and `pxc_x2` from a clean checkout, in two makes side by side; on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3; on `pxc_x2` the sign-off command, the own checks, the spare reach, the proof and bench that tie its sources to 1.3, and its views with their check, compared with those of 2.0; then the layouts of 1.0 to 3.0 against their release checksums (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0 and `pxc_x2` runs) |
+| `make ci` | the landing checks, in two makes side by side: the model's own check; the sign-off command's lock, design, bench, coverage and mutant checks of 1.0, 1.1 (on its patched copy), 1.3, 2.0 and `pxc_x2` (1.2 has the function and bench of 1.1), and the lock and design checks of 2.1 (whose bench is 2.0's); the flow through placement of 1.0, 2.0, 2.1 and `pxc_x2`, each with the equivalence of the placed netlist to its RTL, the early sign-off run and the floorplan check, and the placed checks of 1.0, 2.0 and `pxc_x2`; the proof of 2.0's RTL against 1.3's, and the proof and bench that tie the generalized sources of `pxc_x2` at four lanes to 1.3 |
+| `make signoff` | releases 1.0 to 1.3, 2.0, 2.1 and `pxc_x2` from a clean checkout, in three makes side by side; on release 2.0 the sign-off command, the own checks, the equivalence of the routed netlist to the grade's RTL and of that RTL to 1.3's, and the views with their check, compared with those of 1.3; on release 2.1 the sign-off command, the own checks with the spare reach, the equivalence of its synthesized and routed netlists to 2.0's RTL, and its views with their check, compared with those of 2.0; on `pxc_x2` the sign-off command, the own checks, the spare reach, the proof and bench that tie its sources to 1.3, and its views with their check, compared with those of 2.0; then the layouts of 1.0 to 3.0 against their release checksums (`SIGNOFF_FLAGS=--record` or `--release` are passed to the 2.0, 2.1 and `pxc_x2` runs) |
 | `make x2-src`, `make x2-final`, `make x2-signoff-run` | the derivative: the generalized copy of 1.3's sources and the two-lane copy with its design file, then its layout in `build/x2` (any flow stage as `make x2-STAGE`), and its sign-off |
 | `make x2-general-equivalence`, `make x2-general-bench` | the generalized RTL at four lanes proved equal to 1.3's RTL (`-bad` must refuse the 1.1 RTL), and the generalized bench and model at four lanes on 1.3's RTL |
 | `make x2-own-checks`, `make x2-own-checks-placed`, `make x2-reach` | the own checks on the routed or placed derivative and its spare reach; `x2-own-checks-bad`, `x2-floorplan-bad` and `x2-reach-bad` give them bad inputs that they must refuse |
 | `make x2-views`, `make x2-views-check`, `make x2-views-compare` | the hand-off views of `pxc_x2` in `build/x2/views`, named after the block (`pxc_x2.gds`, `pxc_x2.lef`, `pxc_x2.v`, `pxc_x2_slow.lib` and `pxc_x2_fast.lib`, `pxc_x2_slow.spef` and `pxc_x2_fast.spef`, `pxc_x2_func.sdc` and `pxc_x2_shift.sdc`, `slice/`), their timing models against the layout, and the set against that of 2.0 (pins and supply pins equal; outline, pin places and the SDC values that differ listed); `x2-views-check-bad` and `x2-views-compare-bad` must refuse their bad inputs |
 | `make x2-clock-check-bad` | the bench's `enable_pulses` test must fail a copy of the derivative with lane 0's memory gate on the inverted clock |
 | `make x2-worst-paths RUN=... COMMIT=...` | the derivative's worst-path excerpt of a whole run, every path sorted into a class, into `runs/x2_worst_paths.rst` (`X2_WORST_PATHS_OUT` names another run's folder); `x2-worst-paths-bad` must refuse a read into the wrong capture row; `x2-path-detail` then times the worst path of each class again, stage by stage, on the run's layout and parasitics |
+| `make grade133lp-final`, `make grade133lp-signoff-run`, `make grade133lp-own-checks` | release 2.1 in `build/grade133lp` on 2.0's copy of the sources (any flow stage as `make grade133lp-STAGE`), its sign-off, its own checks with the clock slew at three corners, the scan shift through the new gates and the spare reach, the proofs of its netlists against 2.0's RTL (`grade133lp-synth-equivalence`, `grade133lp-final-equivalence`), and its views with their check and comparison with 2.0's (`grade133lp-views`, `-views-check`, `-views-compare`); each has a `-bad` target |
+| `make grade133lp-gate-list`, `make grade133lp-power-record`, `make grade133lp-worst-paths`, `make power-report`, `make tree-report` | the generated records of 2.1 in `runs/` (its gates, the power of 2.0 and 2.1 side by side, its worst paths against 2.0's), and the flow's power report of any stage with the workload's activity (`power/power.mk`) and its clock tree report |
 | `make grade133-src`, `make grade133-final`, `make grade133-signoff-run` | the 133 MHz grade: its copy of 1.3's sources with its design file at 7.5 ns, then synthesis, floorplan, placement, clock tree, routing, routed repair, GDS and picture of release 2.0 in `build/grade133` (any flow stage as `make grade133-STAGE`), and its sign-off |
 | `make grade133-own-checks`, `make grade133-own-checks-placed`, `make grade133-reach` | the own checks on the routed or placed 2.0 layout (clock tree from the 2.0 sign-off run's parasitics, electromigration from its grid solution, TopMetal2, floorplan, slice placement and names, scan shift, four-state reset) and every register within 135 um of each spare type; `grade133-own-checks-bad`, `grade133-floorplan-bad` and `grade133-reach-bad` give them bad inputs that they must refuse |
 | `make grade133-final-equivalence`, `make grade133-rtl-equivalence` | the routed 2.0 netlist against the grade's RTL, and the grade's synthesis against both the grade's RTL and 1.3's, so that the two RTL trees are equal; the `-bad` targets must refuse the 1.1 RTL |
 | `make x2-pin-places`, `make x2-spare-plan`, `make x2-power-sources`, `make grade133-pin-places`, `make grade133-spare-plan` | the pin lists, spare cluster tables and grid feed points of `pxc_x2` and 2.0, each made from its layout and committed in `x2/`, `grade133/` or `signoff/` |
 | `make detail`, `make final` | synthesis, floorplan, grid, scan, placement and slice placement, then clock tree, routing, routed repair (the stage `eco`), GDS and the final netlist of release 1.0 |
 | `make change1-final`, `make change2-final`, `make change3-final` | releases 1.1, 1.2 and 1.3, each an edit of the routed database of the release before (the targets of each change are in the release notes) |
-| `make released-check` | the DEF and GDS of 1.0 to 1.3, 2.0 and 3.0, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1, 1.3, 2.0 and 3.0 DEF |
+| `make released-check` | the DEF and GDS of 1.0 to 1.3, 2.0, 2.1 and 3.0, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1, 1.3, 2.0, 2.1 and 3.0 DEF |
 | `make views`, `make views-1.3`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 2.0, 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
 | `make views-check`, `make views-check-1.3`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
 | `make grade133-views-compare`, `make change3-views-compare`, `make change2-views-compare`, `make change1-views-compare` | the 2.0 set against that of 1.3 (outline, pins and supply pins equal, the SDC changed only by the period and the bounds that follow it, every Liberty arc listed with its change), and each 1.x set against the one before |
