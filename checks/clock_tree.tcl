@@ -5,27 +5,11 @@ set corner $::env(CLOCK_CORNER)
 set parasitics $::env(CLOCK_PARASITICS)
 set clock clk_core
 
-# libraries of the corner
+# libraries of the corner, the layout with its tree built, as for sign-off, and its parasitics
 source checks/corner_views.tcl
-read_corner_views $corner [list $::env(CLOCK_DEF) $::env(CLOCK_SDC)]
-read_def $::env(CLOCK_DEF)
-
-# the tree counts as built, as for sign-off
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
-
-# parasitics
-if {$parasitics eq "estimate"} {
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
-    estimate_parasitics -placement
-    set origin "placement estimate"
-} else {
-    if {![file readable $parasitics]} { fail "cannot read $parasitics" }
-    read_spef $parasitics
-    set origin $parasitics
-}
+if {$parasitics ne "estimate" && ![file readable $parasitics]} { fail "cannot read $parasitics" }
+read_clocked_layout $corner $::env(CLOCK_DEF) $::env(CLOCK_SDC) $parasitics
+set origin [expr {$parasitics eq "estimate" ? "placement estimate" : $parasitics}]
 
 # every net of the clock network has parasitics
 set clock_ports {}

@@ -19,3 +19,20 @@ proc read_corner_views {corner design_files} {
     read_liberty $cell_lib
     read_liberty $sram_lib
 }
+
+# A layout with the tree counted as built, as for sign-off, and its parasitics: a SPEF, or the placement
+# estimate where parasitics is "estimate". The constraints are read at the global level, as a script would.
+proc read_clocked_layout {corner def sdc parasitics} {
+    read_corner_views $corner [concat [list $def $sdc] [expr {$parasitics eq "estimate" ? {} : [list $parasitics]}]]
+    read_def $def
+    set ::clock_tree_built 1
+    uplevel #0 [list read_sdc $sdc]
+    set_propagated_clock [all_clocks]
+    if {$parasitics eq "estimate"} {
+        set_wire_rc -signal -layers {Metal2 Metal3}
+        set_wire_rc -clock -layers {Metal4 Metal5}
+        estimate_parasitics -placement
+    } else {
+        read_spef $parasitics
+    }
+}

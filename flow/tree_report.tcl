@@ -5,19 +5,7 @@ set corner $::env(TREE_CORNER)
 set parasitics $::env(TREE_PARASITICS)
 
 source checks/corner_views.tcl
-read_corner_views $corner [concat [list $::env(TREE_DEF) $::env(TREE_SDC)] \
-    [expr {$parasitics eq "estimate" ? {} : [list $parasitics]}]]
-read_def $::env(TREE_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC)
-set_propagated_clock [all_clocks]
-if {$parasitics eq "estimate"} {
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
-    estimate_parasitics -placement
-} else {
-    read_spef $parasitics
-}
+read_clocked_layout $corner $::env(TREE_DEF) $::env(TREE_SDC) $parasitics
 
 # every cell of the clock network that drives a net: buffers, gates and the port's own driver
 set rows {}
