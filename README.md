@@ -139,7 +139,7 @@ Each new flow step is a setting whose default leaves the earlier releases as the
 | `make x2-views`, `make x2-views-check`, `make x2-views-compare` | the hand-off views of `pxc_x2` in `build/x2/views`, named after the block (`pxc_x2.gds`, `pxc_x2.lef`, `pxc_x2.v`, `pxc_x2_slow.lib` and `pxc_x2_fast.lib`, `pxc_x2_slow.spef` and `pxc_x2_fast.spef`, `pxc_x2_func.sdc` and `pxc_x2_shift.sdc`, `slice/`), their timing models against the layout, and the set against that of 2.0 (pins and supply pins equal; outline, pin places and the SDC values that differ listed); `x2-views-check-bad` and `x2-views-compare-bad` must refuse their bad inputs |
 | `make x2-clock-check-bad` | the bench's `enable_pulses` test must fail a copy of the derivative with lane 0's memory gate on the inverted clock |
 | `make x2-worst-paths RUN=... COMMIT=...` | the derivative's worst-path excerpt of a whole run, every path sorted into a class, into `runs/x2_worst_paths.rst` (`X2_WORST_PATHS_OUT` names another run's folder); `x2-worst-paths-bad` must refuse a read into the wrong capture row; `x2-path-detail` then times the worst path of each class again, stage by stage, on the run's layout and parasitics |
-| `make grade133lp-final`, `make grade133lp-signoff-run`, `make grade133lp-own-checks` | release 2.1 in `build/grade133lp` on 2.0's copy of the sources (any flow stage as `make grade133lp-STAGE`), its sign-off, its own checks with the clock slew at three corners, the scan shift through the new gates and the spare reach, the proofs of its netlists against 2.0's RTL (`grade133lp-synth-equivalence`, `grade133lp-final-equivalence`), and its views with their check and comparison with 2.0's (`grade133lp-views`, `-views-check`, `-views-compare`); each has a `-bad` target |
+| `make grade133lp-final`, `make grade133lp-signoff-run`, `make grade133lp-own-checks` | release 2.1 in `build/grade133lp` on 2.0's copy of the sources (any flow stage as `make grade133lp-STAGE`), its sign-off, its own checks with the clock slew at three corners, the scan shift through the new gates and the spare reach, the proofs of its netlists against 2.0's RTL (`grade133lp-synth-equivalence`, `grade133lp-final-equivalence`), and its views with their check and comparison with 2.0's (`grade133lp-views`, `-views-check`, `-views-compare`); the checks, the routed proof and the comparison each have a `-bad` target that they must refuse |
 | `make grade133lp-gate-list`, `make grade133lp-power-record`, `make grade133lp-worst-paths`, `make power-report`, `make tree-report` | the generated records of 2.1 in `runs/` (its gates, the power of 2.0 and 2.1 side by side, its worst paths against 2.0's), and the flow's power report of any stage with the workload's activity (`power/power.mk`) and its clock tree report |
 | `make grade133-src`, `make grade133-final`, `make grade133-signoff-run` | the 133 MHz grade: its copy of 1.3's sources with its design file at 7.5 ns, then synthesis, floorplan, placement, clock tree, routing, routed repair, GDS and picture of release 2.0 in `build/grade133` (any flow stage as `make grade133-STAGE`), and its sign-off |
 | `make grade133-own-checks`, `make grade133-own-checks-placed`, `make grade133-reach` | the own checks on the routed or placed 2.0 layout (clock tree from the 2.0 sign-off run's parasitics, electromigration from its grid solution, TopMetal2, floorplan, slice placement and names, scan shift, four-state reset) and every register within 135 um of each spare type; `grade133-own-checks-bad`, `grade133-floorplan-bad` and `grade133-reach-bad` give them bad inputs that they must refuse |
