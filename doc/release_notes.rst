@@ -9,7 +9,7 @@ supply pins and 133 MHz, laid out anew with clock gates on the line buffers and 
 tree built for them, for chips that take 2.0 (architecture plan, section Power recovery of the 133 MHz grade).
 It meets every target of 2.0 and the power goal of at most 114.0 mW at the typical corner while the four lanes
 stream: 113.0 mW against 119.8 mW. Releases 1.0 to 1.3, 2.0 and 3.0 stay buildable and released as they were
-(``make released-check``).
+(``make released-check``). Release 2.1 is commit ``431dbd8``, signed off by the release run F26.
 
 The function, registers, latency (11 cycles) and throughput are 2.0's, cycle for cycle: the synthesized and
 routed netlists are proved equal to 2.0's RTL, and the bench, the gate-level runs of both netlists, power and
@@ -39,6 +39,12 @@ typical, IR drop 0.150%, with the bench, the gate-level runs of both netlists an
 both equivalence proofs, the 2.1 views with their check (largest difference 1.8 ps, run V6) and their
 comparison with 2.0's (outline, pins, supply pins and SDC equal) passed on the same layout.
 
+A clean clone of ``431dbd8`` ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (run F26, 58 minutes, run
+record Releases). It rebuilt releases 1.0 to 1.3, 2.0 and 3.0 with the DEF and GDS of their release runs and 2.1
+with those of F25 (``make released-check``), and the sign-off command gave SIGNOFF PASS (30 checks) with the
+release bars and nothing open on ``signoff/pxc133lp.toml``, with every main figure within 2% of F25's. The own
+checks, both proofs, the 2.1 views with their check and their comparison with 2.0's passed in the same run.
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -50,6 +56,7 @@ The limits of release 2.0 hold, and:
   a long net; the largest at a register clock pin is 0.108 ns. The constraints set no clock-path slew limit.
 - Skew with the SRAM clock pins is 0.547 ns at slow against the limit of 0.6 (2.0: 0.500).
 - Power between frames is the project's own figure (7.57 mW), not a sign-off figure.
+- The kit's extra DRC rules were not run at the release, and ran clean on the same GDS in F25.
 
 Release 3.0
 -----------

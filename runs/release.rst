@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit ``431dbd8``, the 133 MHz grade with its power recovered. A clean clone of it ran
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with an empty home folder (run F26, 58 minutes), with the
+released layouts, release 2.1 and the derivative in three makes side by side. ``make released-check`` found the
+DEF and GDS of 1.0 to 1.3, 2.0 and 3.0, rebuilt from the sources, equal to those of their release runs, and those
+of 2.1 equal to those of its record run F25 (SHA-256 ``db8a144e...`` and ``347dd078...``)::
+
+    build/grade133/final/pxc.gds: OK
+    build/grade133lp/final/pxc.def: OK
+    build/grade133lp/final/pxc.gds: OK
+    build/x2/final/pxc.def: OK
+
+It ran the sign-off command with the release bars on ``signoff/pxc133lp.toml``::
+
+    signoff run signoff/pxc133lp.toml --release --out build/grade133lp/signoff/pxc133lp -j 8
+    PASS  slack        42 of 42 items passed, 275 s
+    PASS  bench        16 of 16 items passed, 280 s
+    PASS  gatesim      24 of 24 items passed, 714 s
+    PASS  power        4 of 4 items passed, 746 s
+    PASS  lvs          10 of 10 items passed, 1027 s
+    PASS  mutants      2 of 2 items passed, 1047 s
+    PASS  drc          3 of 3 items passed, 1143 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 53 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pxc133lp: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Nothing was open. The record check found every main figure within 2% of F25's (power 113.01 mW against the goal
+of 114.0, setup +0.468 ns, hold +0.073 ns). The kit's extra rules, left out at a release of this size, were clean
+in F25 on the same layout. In the same make the own checks passed on the 2.1 layout with the figures of F25
+(insertion 2.005, 1.268 and 0.850 ns, skew 0.547, 0.334 and 0.222 ns, electromigration 0.203 of the limit,
+utilization 54.2%, slice placement and names, scan shift through the eight chains and the 156 new gates,
+four-state reset, clock slew, spare reach 129.4 um), the synthesized and routed netlists were proved equal to
+2.0's RTL, and the views passed their check and their comparison with 2.0's (989 arcs moved by more than 2%).
+Releases 2.0 and 3.0 were signed off again in the same run (``SIGNOFF PASS pxc133`` and ``SIGNOFF PASS
+pxc_x2``, 30 passed each, record 19 of 19), with their own checks, proofs and views. ``make
+released-check-bad`` on the same clone then refused a changed 1.1, 1.3, 2.0, 2.1 and 3.0 DEF.
+
 Release 3.0
 -----------
 

@@ -126,6 +126,7 @@ R13   c1e102c       routed, flow     +0.326    0          +0.065 0          0   
 W6    c1e102c       power            --        --         --     --         --    --              grade133lp
 F25   88bf863       2.1 sign-off     +0.468    0          +0.073 0          0     571,449         grade133lp
 V6    5f8fb95       2.1 views        --        --         --     --         --    --              grade133lp
+F26   431dbd8       2.1 release      +0.468    0          +0.073 0          0     571,449         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -191,5 +192,6 @@ output had failed (skew 0.633 ns, spare reach 149.4 um); its setup figure is fro
 are trees on P15's placement: buffers at most 400 and 250 um apart, register clock pins aimed at 0.2 ns, and
 leaf buffers sized within 0.15 ns at slow. P16 is the placement with the spare table made for 2.1, R13 its
 routed layout with C11's tree, W6 its power check alone (113.01 mW), F25 its whole sign-off with ``--record``,
-and V6 its views with their check and their comparison with those of 2.0.
+and V6 its views with their check and their comparison with those of 2.0. F26 is ``make signoff`` with
+``--release`` on a clean clone of release 2.1.
 

@@ -27,7 +27,7 @@ grade of `pxc` with its power recovered, which replaces 2.0 for new chips) and r
 with change 3). Each column names the run and commit that gave its figures. The figures of 2.0 are in the
 release notes.
 
-| Target (specification) | 3.0 `pxc_x2`: F23 (`9a75378`) | 2.1: F25 (`88bf863`) | 1.3: F16 (`c0f1abf`) |
+| Target (specification) | 3.0 `pxc_x2`: F23 (`9a75378`) | 2.1: F26 (`431dbd8`) | 1.3: F16 (`c0f1abf`) |
 |---|---|---|---|
 | setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.948 ns setup (`res_ready` into the skid buffer), +0.778 ns recovery (core reset at `u_regs.guard[1]`) | +0.468 ns setup (`pix_valid` into the input port), +2.760 ns recovery; the clock-gating checks of the new gates +0.723 ns | +0.555 ns setup (read-back of PEDESTAL_HOLD), +0.488 ns recovery |
 | hold at slow and fast, 50 ps uncertainty | +0.298 ns slow, +0.073 ns fast | +0.226 ns slow, +0.073 ns fast (an SRAM data pin); the gating checks +0.250 ns fast | +0.269 ns slow, +0.103 ns fast |
@@ -42,17 +42,16 @@ release notes.
 | DC electromigration within the technology LEF's limits | worst 0.175 of the limit, Metal1 (own checks) | worst 0.203 of the limit (Metal1) | worst 0.188 of the limit (Metal1) |
 | slice registers within 5 um of their sites, names stable across synthesis runs | 1,874 registers, none beyond 5 um, all matched in the synthesized netlist, the routed netlist and the DEF (own checks) | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched |
 | cell count (about 32,000 with four lanes; locked ceiling 36,000 for `pxc_x2`) | 16,898 synthesized, 23,911 placed and routed with 522 spare and tie cells | 21,657 synthesized; 30,412 placed and routed, of which 1,314 spare and tie cells | 23,680 synthesized; 32,361 of the design placed and routed and 360 spare and tie cells, of which 15 spares carry logic (32,721 in all) |
-| DRC and LVS with no waiver | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F22), LVS clean with the SRAMs as black boxes | 0 markers with the kit's extra rules (density rules not run), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; extra rules clean in F14), LVS clean with the SRAMs as black boxes |
+| DRC and LVS with no waiver | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F22), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; the kit's extra rules not run at the release, clean in F25), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run; extra rules clean in F14), LVS clean with the SRAMs as black boxes |
 | coverage and mutants | 100% of lines, 99.25% of branches; mutants 30 of 30 (the bench's `enable_pulses` test catches lane 0's memory gate on the inverted clock) and 20 of 20; the fault (lane 1 drops its hold term) caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the grade's fault caught | 100% of lines, 99.1% of branches; mutants 30 of 30 and 20 of 20; the fault that drops the hold term from one lane caught |
 | power (typical, workload, over the stream window that the bench prints) | 53.5 mW at 120 MHz, 18.6 mW of it in the SRAMs | 113.0 mW at 133 MHz (goal at most 114.0; 2.0: 119.8), 66.6 mW of it in the SRAMs; 7.57 mW between frames (the flow's own report) | 107.4 mW at 120 MHz, 60.0 mW of it in the SRAMs |
 | timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 1.8 ps at slow and 0.7 ps at fast | 581 arcs, largest difference 1.8 ps (V6, `5f8fb95`); 989 of 1,180 arcs moved over 2% from 2.0's, pins, outline, supply pins and SDC equal | 581 arcs, largest difference 2.0 ps (V3, `c08bf62`) |
 | every register within reach of each spare type (floorplan document, section Spare cells) | 215 um, worst 212.0 um (`xnor2`; 201.8 um to a spare flop), 29 clusters (`make x2-reach`) | 135 um, worst 129.4 um, 73 clusters (`make grade133lp-reach`) | 442 registers lost a type within 300 um (`make change3-inventory`, an inventory, not a target of 1.3) |
 
-F23 and F16 are the release runs of 3.0 and 1.3 on clean clones (run record Releases). They rebuilt the layouts
-of their record runs F22 (`f9ed3a5`, the layout of F21) and F14 (`f9734a4`) byte for byte, gave the same sign-off
-figures as those runs, and ran the own checks, and for 3.0 the views and their checks, in the same make. F25 is
-the record run of 2.1 (run record Power recovery of the 133 MHz grade), with its own checks, proofs and views
-(V6) on the same layout.
+F23, F26 and F16 are the release runs of 3.0, 2.1 and 1.3 on clean clones (run record Releases). They rebuilt
+the layouts of their record runs F22 (`f9ed3a5`, the layout of F21), F25 (`88bf863`) and F14 (`f9734a4`) byte for
+byte, gave the same sign-off figures as those runs, and ran the own checks, and for 3.0 and 2.1 the views and
+their checks, in the same make. The views of 2.1 are also those of run V6 (`5f8fb95`).
 The size check of the sign-off command allows synthesized cells up to 1.5 times the locked ceiling (64,000 for
 `pxc`, 36,000 for `pxc_x2`), while the planned size of `pxc` stays the specification's about 32,000. The spares of
 2.1 and 1.3 are counted apart. Power is taken at the typical corner over the stream window of the bench's workload
@@ -73,9 +72,11 @@ the views with their timing-model check and their comparison with those of 2.0 p
 **Release 2.1** is the 133 MHz grade with its power recovered: the RTL, ports, outline, pin positions, supply
 pins and SDC of 2.0, laid out anew with 156 clock gates on the line buffers and the register file and a clock
 tree whose leaf buffers are sized to their loads, as a drop-in for 2.0 (architecture plan, section Power recovery
-of the 133 MHz grade). Its record run F25 gave SIGNOFF PASS with the power goal met, 113.0 mW against at most
-114.0 (119.8 mW for 2.0), and the own checks, both proofs against 2.0's RTL, the views with their check and
-their comparison with 2.0's passed on the same layout (run record Power recovery of the 133 MHz grade).
+of the 133 MHz grade). Release 2.1 is commit `431dbd8`. Its release run F26 on a clean clone gave SIGNOFF PASS
+with the release bars, nothing open and the power goal met, 113.0 mW against at most 114.0 (119.8 mW for 2.0),
+every main figure within 2% of the record run F25, and the own checks, both proofs against 2.0's RTL, the views
+with their check and their comparison with 2.0's passed in the same run (run record Power recovery of the 133
+MHz grade).
 
 **Release 2.0 is commit `f717f9a`**, the 133 MHz speed grade: the function of release 1.3, laid out anew and
 signed off with `clk_core` at 7.5 ns, as a drop-in for 1.3 with the same ports, outline, pin positions and
