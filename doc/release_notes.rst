@@ -28,6 +28,12 @@ Power recovery of the 133 MHz grade). Every new step of the flow is a setting th
 whose layouts rebuild with their release checksums. Gating saved 5.19 mW and the tree 1.60 mW in the sign-off
 command's figures.
 
+.. image:: pxc133lp_layout.png
+   :alt: release 2.1: the routed block with its clock gates
+
+The picture is made by ``flow/final_picture.tcl`` (``make grade133lp-final``) from the 2.1 DEF of run F25, which
+the release run F26 rebuilt byte for byte.
+
 Figures and release run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
