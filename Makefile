@@ -27,6 +27,7 @@ include grade133lp/paths.mk
 include power/power.mk
 include x2/x2.mk
 include x2/checks.mk
+include compact/compact.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 

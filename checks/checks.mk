@@ -147,7 +147,7 @@ utilization:
 	set -e
 	$(call need,$(CHECK_DEF) $(SCAN_LOG) $(USED_SPARES))
 	python3 checks/floorplan_check.py flow/settings.tcl $(CHECK_DEF) --scan-log $(SCAN_LOG) --used-spares "$(USED_SPARES)" \
-	  $(addprefix --override ,$(FLOW_SETTINGS))$(if $(CHECK_LANES), --lanes $(CHECK_LANES))
+	  $(addprefix --override ,$(FLOW_SETTINGS))$(if $(CHECK_LANES), --lanes $(CHECK_LANES)) $(FLOORPLAN_CHECK_FLAGS)
 
 slice:
 	set -e

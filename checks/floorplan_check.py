@@ -30,7 +30,11 @@ parser.add_argument("--used-spares", default="", help="spares that a fix uses, a
 parser.add_argument("--scan-log", help="log whose line 'scan: N chains of ...' gives the stitched lengths")
 parser.add_argument("--lanes", type=int, choices=(2, 4),
                     help="lanes of the design; without it, two when a bank's upper macro is found, else four")
+parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                    help="a release's own utilization target, for an outline other than the frozen one")
+parser.add_argument("--pin-halo", type=float, default=PIN_HALO, help="a release's own macro pin halo in um")
 args = parser.parse_args()
+UTILIZATION, PIN_HALO = args.utilization, args.pin_halo
 settings_path, def_path = args.settings, args.design
 failures = []
 try:

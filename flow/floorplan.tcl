@@ -154,8 +154,13 @@ if {$pin_places eq ""} {
     }
     set edge_low [expr {$margin_y + 0.15 * $core_height}]
     set edge_high [expr {$margin_y + 0.85 * $core_height}]
-    set_io_pin_constraint -pin_names [ports_like {pix_*}] -region left:$edge_low-$edge_high
-    set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:$edge_low-$edge_high
+    proc pin_span {span} {
+        if {![llength $span]} { return $::edge_low-$::edge_high }
+        lassign $span low high
+        return [expr {$::margin_y + $low}]-[expr {$::margin_y + $high}]
+    }
+    set_io_pin_constraint -pin_names [ports_like {pix_*}] -region left:[pin_span $pixel_pin_span]
+    set_io_pin_constraint -pin_names [ports_like {res_*}] -region right:[pin_span $result_pin_span]
     set_io_pin_constraint -pin_names [ports_like {reg_* clk_reg rst_reg_n}] \
         -region top:[expr {$margin_x + 10.0}]-[expr {$west_end - 10.0}]
     set_io_pin_constraint -pin_names [ports_like {scan_*}] \

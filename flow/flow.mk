@@ -3,6 +3,8 @@ DESIGN_FILE ?= design.json
 FLOW_SETTINGS ?=
 SLICE_REGISTERS ?= flow/slice/registers.txt
 FLOORPLAN_FILES ?=
+# a release's own floorplan targets for checks/floorplan_check.py, such as another utilization and pin halo
+FLOORPLAN_CHECK_FLAGS ?=
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 # top module of the build, pxc for the releases and pxc_x2 for the derivative
@@ -73,7 +75,7 @@ equivalence: $(BUILD)/place/pxc.v $(BUILD)/synth/pxc.v
 	tail -1 $(BUILD)/equivalence.log
 
 floorplan-check: $(BUILD)/detail/pxc.def
-	python3 checks/floorplan_check.py flow/settings.tcl $(BUILD)/detail/pxc.def $(addprefix --override ,$(FLOW_SETTINGS))
+	python3 checks/floorplan_check.py flow/settings.tcl $(BUILD)/detail/pxc.def $(addprefix --override ,$(FLOW_SETTINGS)) $(FLOORPLAN_CHECK_FLAGS)
 
 # timing, a quick global route and pictures of the placed block
 place-report: $(BUILD)/detail/pxc.odb

@@ -46,6 +46,10 @@ set seam_width 60.0
 # a list of signal pins with their layer, centre and size (grade133/pin_places.py) that the floorplan
 # places in place of its own pin plan; empty for the plan
 set pin_places {}
+# the plan's span of the pixel and result pins on their edges, as the lowest and highest place in um above the
+# core's south edge; empty for 15% to 85% of the core height
+set pixel_pin_span {}
+set result_pin_span {}
 set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch 0.48
