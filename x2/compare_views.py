@@ -86,6 +86,8 @@ def buses(names):
 
 
 def compare_lef(old_path, old_top, new_path, new_top, out_folder):
+    """Fails on what must be equal and lists the rest. Returns both outlines, the count of signal pins and each
+    pin that moved, as name, old edge, old centre, new edge and new centre."""
     old, new = grade.read_macro(old_path), grade.read_macro(new_path)
     for path, top in ((old_path, old_top), (new_path, new_top)):
         check_name("lef macro", path, r"\s*MACRO\s+(\S+)", top)
@@ -160,7 +162,7 @@ def compare_lef(old_path, old_top, new_path, new_top, out_folder):
             groups.setdefault((base, old_edge, new_edge), []).append((old_centre, new_centre))
     if not moves:
         print("compare lef: every signal pin in the same place")
-        return
+        return old_size, new_size, len(signals), moves
     edges_changed = sum(len(entries) for (base, old_edge, new_edge), entries in groups.items() if old_edge != new_edge)
     print(f"compare lef: listed: {len(moves)} of {len(signals)} signal pins moved, {edges_changed} of them to "
           f"another edge, each in {listing}")
@@ -173,6 +175,7 @@ def compare_lef(old_path, old_top, new_path, new_top, out_folder):
         print(f"compare lef: listed: {base:<12} {len(entries):>4} {edges:<10} "
               f"{'xy'[axis]} {min(old_span):>9.2f} {max(old_span):>9.2f} {'xy'[axis]} {min(new_span):>9.2f} "
               f"{max(new_span):>9.2f}")
+    return old_size, new_size, len(signals), moves
 
 
 # SDC
