@@ -28,6 +28,7 @@ include power/power.mk
 include x2/x2.mk
 include x2/checks.mk
 include compact/compact.mk
+include compact/checks.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 
