@@ -29,6 +29,7 @@ include x2/x2.mk
 include x2/checks.mk
 include compact/compact.mk
 include compact/checks.mk
+include compact/records.mk
 
 .PHONY: all ci lock-bench early signoff-run signoff clean
 

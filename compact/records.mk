@@ -1,0 +1,66 @@
+# Regions of release 4.0: the layout of 1.3 against the figures that the plan of 4.0 takes from it, and the
+# band table of a 4.0 stage against the plan (make compact-bands STAGE=groute).
+STAGE ?= detail
+COMPACT_REGION_LEFS := $(filter-out %_tech.lef,$(KIT_LEFS))
+COMPACT_REGIONS := python3 compact/regions.py $(addprefix --lef ,$(COMPACT_REGION_LEFS)) \
+	--registers grade133/slice/registers.txt
+COMPACT_BASELINE_DEF := $(CHANGE3)/final/pxc.def
+COMPACT_BASELINE_HALO := $(shell sed -n 's/^set pin_halo \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+COMPACT_HALO := $(shell sed -n 's/^set pin_halo \([0-9.]*\)$$/\1/p' compact/settings.tcl)
+
+compact_need = for file in $(1); do test -s $$file || { echo "compact: no $$file"; exit 1; }; done
+
+.PHONY: compact-baseline compact-bands compact-baseline-bad
+
+# The record names run F14, whose layout the release run F16 rebuilt byte for byte, so the DEF must be the
+# released one.
+compact-baseline:
+	set -e
+	$(call compact_need,$(COMPACT_BASELINE_DEF))
+	grep ' $(COMPACT_BASELINE_DEF)$$' signoff/released.sha256 | sha256sum --check --strict --quiet \
+	  || { echo "compact-baseline: $(COMPACT_BASELINE_DEF) is not the released layout of 1.3"; exit 1; }
+	$(COMPACT_REGIONS) baseline $(COMPACT_BASELINE_DEF) runs/compact_baseline.rst \
+	  --pin-halo $(COMPACT_BASELINE_HALO) --run F14
+
+compact-bands:
+	set -e
+	$(call compact_need,$(COMPACT)/$(STAGE)/pxc.def)
+	$(COMPACT_REGIONS) bands $(COMPACT)/$(STAGE)/pxc.def $(COMPACT)/$(STAGE)/bands.rst \
+	  --pin-halo $(COMPACT_HALO) --stage $(STAGE)
+
+# The baseline must refuse 1.3's layout without lane 1's bank 0 macro, and with macro row 1 (both macros,
+# their pin halo blockages and the seam blockage) moved 20 um south into its own halo. Row 1 stands at
+# y 522.48 um with its halo from 482.48 um and its seam up to 713.82 um. The layout is first read as it is.
+compact-baseline-bad:
+	set -e
+	$(call compact_need,$(COMPACT_BASELINE_DEF))
+	bad=$(COMPACT)/bad/baseline
+	rm -rf $$bad
+	mkdir -p $$bad
+	$(COMPACT_REGIONS) baseline $(COMPACT_BASELINE_DEF) $$bad/unchanged.rst --pin-halo $(COMPACT_BASELINE_HALO) \
+	  > $$bad/unchanged.log || { cat $$bad/unchanged.log; exit 1; }
+	sram='g_lane\\\[1\\\]\.u_lane\.u_bank0\.u_macro'
+	count=$$(sed -n 's/^COMPONENTS \([0-9]*\) ;$$/\1/p' $(COMPACT_BASELINE_DEF))
+	sed -e "/^ *- $$sram RM_/d" -e "s/ ( $$sram [^ ]* )//g" \
+	  -e "s/^COMPONENTS $$count ;$$/COMPONENTS $$((count - 1)) ;/" $(COMPACT_BASELINE_DEF) > $$bad/no_sram.def
+	test $$(grep -c ' RM_IHPSG13_1P_512x64_c2_bm_bist ' $$bad/no_sram.def) -eq 7
+	sed -e '/u_lane\.u_bank[01]\.u_macro RM_/s/^\( *- .* ( [0-9]* \)522480 ) N ;$$/\1502480 ) N ;/' \
+	  -e 's/^\( *- PLACEMENT RECT ( [0-9]* \)482480 ) ( \([0-9]*\) 522480 ) ;$$/\1462480 ) ( \2 502480 ) ;/' \
+	  -e 's/^\( *- PLACEMENT RECT ( [0-9]* \)522480 ) ( \([0-9]*\) 713820 ) ;$$/\1502480 ) ( \2 693820 ) ;/' \
+	  $(COMPACT_BASELINE_DEF) > $$bad/row_moved.def
+	test $$(grep -c ' 502480 ) N ;$$' $$bad/row_moved.def) -eq 2
+	test $$(grep -c '^ *- PLACEMENT RECT .* 502480 )' $$bad/row_moved.def) -eq 3
+	status=0
+	for case in no_sram row_moved; do
+	  if $(COMPACT_REGIONS) baseline $$bad/$$case.def $$bad/$$case.rst --pin-halo $(COMPACT_BASELINE_HALO) \
+	      > $$bad/$$case.log 2>&1; then
+	    echo "compact-baseline-bad: passed $$bad/$$case.def"
+	    status=1
+	  fi
+	done
+	grep -q '^regions: FAIL 7 macros (' $$bad/no_sram.log || { cat $$bad/no_sram.log; status=1; }
+	grep -q '^regions: FAIL band A between macro rows (um) is 299.80' $$bad/row_moved.log \
+	  || { cat $$bad/row_moved.log; status=1; }
+	test $$status -eq 0
+	echo "compact-baseline-bad: refused one SRAM removed: $$(grep -m1 '^regions: FAIL' $$bad/no_sram.log)"
+	echo "compact-baseline-bad: refused row 1 moved 20 um: $$(grep -m1 '^regions: FAIL' $$bad/row_moved.log)"
