@@ -34,3 +34,70 @@ compact-lock-bench: $(COMPACT)/design.json
 
 compact-signoff-run: $(COMPACT)/design.json compact-final
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(COMPACT)/signoff/pxc_compact -j $(THREADS)
+
+# the grid's feed points for the IR-drop check, made anew from the release's final layout
+.PHONY: compact-power-sources
+compact-power-sources: compact-final
+	python3 signoff/power_sources.py $(COMPACT)/final/pxc.def signoff/pxc_compact.power.toml
+
+# Own checks on the routed layout of 4.0, as for 2.1: the clock tree with the SRAM pins and the clock slew at
+# three corners, electromigration, TopMetal2, utilization against 65%, the slice rule and names, scan shift with
+# the inferred gates held open by scan_en, the four-state reset, and the spare reach.
+COMPACT_BAD := $(COMPACT)/bad
+COMPACT_SIGNOFF_OUT ?= $(COMPACT)/signoff/pxc_compact
+COMPACT_CHECK_VARIABLES = SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) RESET_X_RTL="$(GRADE133_RTL)" \
+	OWN_CHECKS="$(OWN_CHECKS) clock-slew" SCAN_GATES='$(GRADE133LP_GATES)'
+
+.PHONY: compact-own-checks compact-own-checks-placed compact-own-checks-bad compact-reach compact-reach-bad \
+	compact-spare-plan compact-synth-equivalence compact-final-equivalence compact-final-equivalence-bad
+
+compact-own-checks: compact-final
+	+$(call grade_own_checks,$(COMPACT_MAKE),$(COMPACT_CHECK_VARIABLES),compact-reach)
+
+compact-own-checks-placed: compact-detail
+	$(COMPACT_MAKE) own-checks-placed $(COMPACT_CHECK_VARIABLES)
+
+compact-own-checks-bad: compact-detail compact-final
+	$(COMPACT_MAKE) own-checks-bad $(COMPACT_CHECK_VARIABLES)
+
+# Spares keep 1.2's mix per cluster. The reach follows from 4.0's worst setup slack (floorplan document,
+# section Area recovery), and the cluster table of compact/settings.tcl comes from the release's global
+# placement.
+COMPACT_REACH_UM := 280
+COMPACT_REACH_DEF ?= $(firstword $(wildcard $(COMPACT)/final/pxc.def) $(COMPACT)/detail/pxc.def)
+COMPACT_REACH_BAD_CLUSTER := lane1combiner0
+# With 2.0's 18 um, an input register stood 281.2 um from the a21oi of its cluster on the routed layout (run R15),
+# since registers move further from their global placement in the narrower end column.
+COMPACT_SPARE_SPREAD_UM := 30
+
+compact-spare-plan: compact-place
+	python3 grade133/spare_clusters.py $(COMPACT)/place/pxc.def $(COMPACT_REACH_UM) $(COMPACT_SPARE_SPREAD_UM) \
+	  $(CELL_LEF) $(GRADE133_SRAM_LEF)
+
+compact-reach:
+	$(call need,$(COMPACT_REACH_DEF))
+	echo "reach: $(COMPACT_REACH_DEF)"
+	python3 eco/change2/reach.py $(COMPACT_REACH_DEF) $(CELL_LEF) $(COMPACT_REACH_UM) $(SPARE_MIX)
+
+compact-reach-bad:
+	$(call reach_refusal,$(COMPACT_REACH_DEF),$(COMPACT_REACH_BAD_CLUSTER),$(COMPACT_REACH_UM),$(COMPACT_BAD))
+
+# synthesized and routed netlists against 1.3's RTL, with the release's synthesis as hints for the gates
+compact-synth-equivalence: compact-synth $(CHANGE3)/design.json
+	$(call netlist_proof,$(COMPACT)/synth/pxc.v,$(COMPACT)/synth/stages,$(COMPACT)/synth-equivalence,$(CHANGE3_RTL))
+
+compact-final-equivalence: compact-final $(CHANGE3)/design.json
+	$(call netlist_proof,$(COMPACT)/final/pxc.v,$(COMPACT)/synth/stages,$(COMPACT)/final-equivalence,$(CHANGE3_RTL))
+
+compact-final-equivalence-bad: compact-final $(CHANGE1)/design.json
+	$(call netlist_proof_refusal,$(COMPACT)/final/pxc.v,$(COMPACT)/synth/stages,$(COMPACT_BAD)/final-equivalence,compact)
+
+# The signal pins stand on 1.3's sides, placed anew by the floorplan's plan with the pixel stream at the
+# south-west corner (compact/pin_plan.tcl). The list is written from that floorplan and committed.
+.PHONY: compact-pin-places
+compact-pin-places: $(COMPACT)/design.json
+	set -e
+	$(MAKE) --no-print-directory BUILD=$(COMPACT)/pin-plan DESIGN_FILE=$(COMPACT)/design.json \
+	  FLOW_SETTINGS='$(COMPACT_SETTINGS) compact/pin_plan.tcl' CORE_PERIOD=$(COMPACT_PERIOD) \
+	  SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS) floorplan
+	python3 grade133/pin_places.py $(COMPACT)/pin-plan/floorplan/pxc.def compact/pin_places.txt compact-pin-places

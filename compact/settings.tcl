@@ -10,9 +10,8 @@ set frozen_core {4384 346}
 # With 40 um a band would hold 47 rows inside its halos, too few for two lanes' 24-row slice layouts.
 set pin_halo 20.0
 
-# pins on 1.3's sides, placed by the plan; the pixel stream starts just above the clock and reset pins
-set pin_places {}
-set pixel_pin_span {60.0 300.0}
+# pins on 1.3's sides, from the list that make compact-pin-places writes with the plan of compact/pin_plan.tcl
+set pin_places compact/pin_places.txt
 
 # placement
 # Global placement left the resolver's threshold compare and the right-neighbour counts of the input at up
@@ -20,5 +19,39 @@ set pixel_pin_span {60.0 300.0}
 # timing judges the floorplan.
 set place_repair_setup 1
 
+# global route
+# As in 2.1, routes from the west end into band A pass the south-west corner of the row 1 macro of bank 0, and the
+# one gcell edge at (238, 461) um needed 22 Metal2 tracks with 21 given at 0.45 after repair (run G16).
+set layer_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+
 # spare cells
-set spare_clusters {}
+# Cluster centres in um, made by make compact-spare-plan (grade133/spare_clusters.py) from this release's global
+# placement for a reach of 280 um, which 4.0's worst setup slack supports (floorplan document, section Area
+# recovery).
+set spare_clusters {
+    lane0linebuffer0      458    275
+    lane0linebuffer1      863    275
+    lane0combiner0       1289    275
+    lane0combiner1       1709    275
+    lane0combiner2       2042    275
+    lane1linebuffer0      458    390
+    lane1linebuffer1      859    390
+    lane1resolver0       1287    390
+    lane1combiner0       1709    390
+    lane1combiner1       2042    390
+    lane2linebuffer0      458    940
+    lane2linebuffer1      848    940
+    lane2resolver0       1271    940
+    lane2combiner0       1691    940
+    lane2output0         2042    940
+    lane3linebuffer0      458   1055
+    lane3linebuffer1      863   1055
+    lane3resolver0       1289   1055
+    lane3combiner0       1708   1055
+    lane3output0         2100   1055
+    input0                180    355
+    register0             180    775
+    register1             180   1189
+    output0              1990    532
+    output1              1990    852
+}
