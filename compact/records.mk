@@ -64,3 +64,49 @@ compact-baseline-bad:
 	test $$status -eq 0
 	echo "compact-baseline-bad: refused one SRAM removed: $$(grep -m1 '^regions: FAIL' $$bad/no_sram.log)"
 	echo "compact-baseline-bad: refused row 1 moved 20 um: $$(grep -m1 '^regions: FAIL' $$bad/row_moved.log)"
+
+# Worst paths of 4.0 class by class against 1.3, with the gating checks of the inferred gates as a class of their
+# own: make compact-worst-paths RUN=F27 COMMIT=abc1234. The base is 1.3's sign-off output on the layout of run F14.
+COMPACT_BASE_SIGNOFF ?= $(CHANGE3)/signoff/pxc_change3
+COMPACT_BASE_RUN := F14
+COMPACT_BASE_COMMIT := f9734a4
+
+.PHONY: compact-worst-paths compact-power-record compact-power-record-bad
+
+compact-worst-paths:
+	set -e
+	test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "worst paths: give RUN and COMMIT"; exit 1; }
+	python3 runs/worst_paths.py --compare $(COMPACT_BASE_SIGNOFF) $(COMPACT_BASE_RUN) $(COMPACT_BASE_COMMIT) \
+	  $(COMPACT_SIGNOFF_OUT) $(RUN) $(COMMIT) runs/compact_worst_paths.rst
+
+# Power of 1.3 and 4.0 by group and by unit, from the sign-off runs alone: runs/compact_power.rst.
+COMPACT_POWER := $(COMPACT)/power
+compact-power-record:
+	set -e
+	python3 power/signoff_units.py $(COMPACT_BASE_SIGNOFF) $(COMPACT_POWER)/1.3
+	python3 power/signoff_units.py $(COMPACT_SIGNOFF_OUT) $(COMPACT_POWER)/4.0
+	python3 power/compare.py runs/compact_power.rst "Power of releases 1.3 and 4.0" \
+	  "Power in mW at the typical corner over the workload's stream window, from the sign-off runs: 1.3 on the layout of run F14 and 4.0 in its record run. The units add up each run's instance power (power/signoff_units.py) and meet its group figures within 0.1%." \
+	  --groups "By group, sign-off" 1.3=$(COMPACT_BASE_SIGNOFF) 4.0=$(COMPACT_SIGNOFF_OUT) \
+	  --units "By unit, sign-off" 1.3=$(COMPACT_POWER)/1.3 4.0=$(COMPACT_POWER)/4.0
+
+# the units must refuse a copy of 4.0's power output with one clock buffer left out of its instances
+compact-power-record-bad:
+	set -e
+	bad=$(COMPACT)/bad/power
+	rm -rf $$bad
+	mkdir -p $$bad/power
+	cp $(COMPACT_SIGNOFF_OUT)/report.json $$bad/
+	cp $(COMPACT_SIGNOFF_OUT)/power/clocks.log $$bad/power/
+	awk '$$2 == "sg13g2_buf_16" && !dropped { dropped = 1; next } { print }' \
+	  $(COMPACT_SIGNOFF_OUT)/power/instances.tsv > $$bad/power/instances.tsv
+	if cmp -s $$bad/power/instances.tsv $(COMPACT_SIGNOFF_OUT)/power/instances.tsv; then
+	  echo "signoff units: the copy was not made"
+	  exit 1
+	fi
+	if python3 power/signoff_units.py $$bad $$bad/units > $$bad/units.log 2>&1; then
+	  echo "signoff units: passed a run with a clock buffer left out"
+	  exit 1
+	fi
+	cat $$bad/units.log
+	grep -q '^signoff units: FAIL instances of group clock add up to' $$bad/units.log

@@ -84,6 +84,8 @@ FOUR_LANE_CLASSES.insert([label for label, _, _, _ in FOUR_LANE_CLASSES].index("
                          ("calibration data into the SRAM data pins", None, r"^u_regs\.cal_data\[\d+\]\$\w+/Q$",
                           MACRO + r"A_DIN\[\d+\]$"))
 FOUR_LANE_CLASSES.insert(0, ("clock-gating checks of the inferred gates", None, None, r"^clockgate\$_\d+/GATE$"))
+# Release 1.3 holds the pedestal in a spare flop that its metal edit wired in, with its enable from the register file.
+FOUR_LANE_CLASSES.append(("spare flop of the pedestal hold", None, None, r"^spare_\w+_flop_\d+/D$"))
 LAYOUTS = {2: (TWO_LANE_CLASSES, TWO_LANE_ROWS), 4: (FOUR_LANE_CLASSES, FOUR_LANE_ROWS)}
 
 
