@@ -101,6 +101,23 @@ pxc_change3,setup_slack_ns,0.487617
 pxc_change3,synth_cells,23680
 pxc_change3,timed_endpoints,29406
 pxc_change3,wire_length_um,3.21959e+06
+pxc_compact,bench_latency_max_cycles,11
+pxc_compact,bench_pixels_per_lane_cycle,1
+pxc_compact,bench_stream_end_ns,66059.5
+pxc_compact,bench_stream_start_ns,31931.7
+pxc_compact,cell_area_um2,554092
+pxc_compact,core_area_um2,2.7522e+06
+pxc_compact,die_area_um2,2.82675e+06
+pxc_compact,excepted_endpoints,164
+pxc_compact,exceptions,12
+pxc_compact,hold_slack_ns,0.044877
+pxc_compact,max_delays_ns,41.666
+pxc_compact,period_ns,8.333
+pxc_compact,power_mw,101.872
+pxc_compact,setup_slack_ns,1.3471
+pxc_compact,synth_cells,21293
+pxc_compact,timed_endpoints,29718
+pxc_compact,wire_length_um,3.06716e+06
 pxc_x2,bench_latency_max_cycles,12
 pxc_x2,bench_pixels_per_lane_cycle,1
 pxc_x2,bench_stream_end_ns,100187
