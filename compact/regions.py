@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "power"))
+from records import table  # noqa: E402
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 FLOP = re.compile(r"dfrbp")
@@ -324,14 +328,6 @@ crossing = columns[0]["width"] + seam + columns[1]["width"]
 
 
 # record
-def table(header, rows):
-    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(value).ljust(width) for value, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
-
-
 def um(value):
     return f"{value:.2f}"
 

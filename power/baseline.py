@@ -4,6 +4,7 @@ import re
 import sys
 from collections import defaultdict
 
+from records import table
 from unit_names import unit_of
 
 signoff_folder, flow_folder, trial_folder, activity, target = sys.argv[1:6]
@@ -119,14 +120,6 @@ for name, (cell, power, _) in signoff.items():
     if group == "clock":
         tree[cell][0] += 1
         tree[cell][1] += power
-
-
-def table(header, rows):
-    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(value).ljust(width) for value, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
 
 
 def sum_units(pattern):

@@ -8,10 +8,10 @@ figure in report.json, and every line must be read.
 """
 import csv
 import json
-import math
 import os
 import sys
 
+from records import figure
 from unit_names import unit_of
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -21,16 +21,6 @@ FIGURES = {"sequential": "sequential_power_mw", "clock": "clock_power_mw",
 
 def fail(message):
     sys.exit(f"signoff units: FAIL {message}")
-
-
-def figure(text, where):
-    try:
-        value = float(text)
-    except ValueError:
-        fail(f"{where}: '{text}' is no figure")
-    if not math.isfinite(value):
-        fail(f"{where}: '{text}' is no figure")
-    return value
 
 
 if len(sys.argv) != 3:
@@ -67,7 +57,7 @@ with open(f"{signoff}/power/instances.tsv") as file:
         if len(row) != 6:
             fail(f"instances.tsv: unparsed line {row}")
         name, cell = row[0].replace("\\", ""), row[1]
-        values = [figure(value, name) for value in row[2:]]
+        values = [figure(value, name, "signoff units") for value in row[2:]]
         group = "macro" if cell == SRAM else grouped.get(name, "combinational")
         unit = unit_of(name, cell, group)
         if unit is None:

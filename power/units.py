@@ -1,7 +1,7 @@
 import csv
-import math
 import sys
 
+from records import figure
 from unit_names import unit_of
 
 folder = sys.argv[1]
@@ -14,16 +14,6 @@ def fail(message):
     sys.exit(f"power-report: FAIL {message}")
 
 
-def figure(text, where):
-    try:
-        value = float(text)
-    except ValueError:
-        fail(f"{where}: '{text}' is no figure")
-    if not math.isfinite(value):
-        fail(f"{where}: '{text}' is no figure")
-    return value
-
-
 groups = {}
 with open(f"{folder}/groups.tsv") as file:
     rows = list(csv.reader(file, delimiter="\t"))
@@ -32,7 +22,7 @@ if rows[0] != ["group", "internal_w", "switching_w", "leakage_w", "total_w"]:
 for row in rows[1:]:
     if len(row) != 5:
         fail(f"{folder}/groups.tsv: unparsed line {row}")
-    groups[row[0]] = [figure(value, f"group {row[0]}") for value in row[1:]]
+    groups[row[0]] = [figure(value, f"group {row[0]}", "power-report") for value in row[1:]]
 for group in ["total", "sequential", "combinational", "macro"]:
     if group not in groups or groups[group][3] <= 0:
         fail(f"group {group} has no power")
@@ -49,7 +39,7 @@ with open(f"{folder}/instances.tsv") as file:
         if len(row) != 7 or row[2] not in sums:
             fail(f"{folder}/instances.tsv: unparsed line {row}")
         name = row[0].replace("\\", "")
-        values = [figure(value, name) for value in row[3:]]
+        values = [figure(value, name, "power-report") for value in row[3:]]
         unit = unit_of(name, row[1], row[2])
         if unit is None:
             others.append(name)
