@@ -101,3 +101,20 @@ compact-pin-places: $(COMPACT)/design.json
 	  FLOW_SETTINGS='$(COMPACT_SETTINGS) compact/pin_plan.tcl' CORE_PERIOD=$(COMPACT_PERIOD) \
 	  SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS) floorplan
 	python3 grade133/pin_places.py $(COMPACT)/pin-plan/floorplan/pxc.def compact/pin_places.txt compact-pin-places
+
+# The floorplan check must hold 4.0 to its own targets: with those of 1.3 (54% and 40 um halos) it must refuse
+# the placed layout, and with its own it must pass it.
+.PHONY: compact-floorplan-bad
+compact-floorplan-bad: compact-detail
+	set -e
+	mkdir -p $(COMPACT_BAD)
+	check="python3 checks/floorplan_check.py flow/settings.tcl $(COMPACT)/detail/pxc.def $(addprefix --override ,$(COMPACT_SETTINGS))"
+	$$check $(COMPACT_FLOORPLAN_CHECK) > $(COMPACT_BAD)/floorplan_own.log || { cat $(COMPACT_BAD)/floorplan_own.log; exit 1; }
+	if $$check > $(COMPACT_BAD)/floorplan.log 2>&1; then
+	  echo "floorplan check: passed 4.0 against the targets of 1.3"
+	  exit 1
+	fi
+	grep FAIL $(COMPACT_BAD)/floorplan.log
+	grep -q 'FAIL setting pin_halo is 20.0, not 40.0' $(COMPACT_BAD)/floorplan.log
+	grep -q 'FAIL utilization .* is not 54% within 2 points' $(COMPACT_BAD)/floorplan.log
+	echo "floorplan check: refused 4.0 against the targets of 1.3 and passed it against its own"

@@ -110,3 +110,28 @@ compact-power-record-bad:
 	fi
 	cat $$bad/units.log
 	grep -q '^signoff units: FAIL instances of group clock add up to' $$bad/units.log
+
+# The band table must refuse a copy of the placed 4.0 layout in which every unnamed cell of synthesis stands twice
+# on its site, which lifts both bands above the placer's target. The layout is first read as it is.
+.PHONY: compact-bands-bad
+compact-bands-bad:
+	set -e
+	$(call compact_need,$(COMPACT)/detail/pxc.def)
+	bad=$(COMPACT)/bad/bands
+	rm -rf $$bad
+	mkdir -p $$bad
+	$(COMPACT_REGIONS) bands $(COMPACT)/detail/pxc.def $$bad/unchanged.rst --pin-halo $(COMPACT_HALO) \
+	  > $$bad/unchanged.log || { cat $$bad/unchanged.log; exit 1; }
+	awk '/^COMPONENTS [0-9]+ ;$$/ { section = 1 } /^END COMPONENTS/ { section = 0 } \
+	  { print } section && /^ *- _[0-9]+_ sg13g2_/ { sub(/- _/, "- _0"); print; copies++ } \
+	  END { if (!copies) exit 1 }' $(COMPACT)/detail/pxc.def > $$bad/doubled.def
+	declared=$$(sed -n 's/^COMPONENTS \([0-9]*\) ;$$/\1/p' $(COMPACT)/detail/pxc.def)
+	copies=$$(grep -c "^ *- _0[0-9]*_ sg13g2_" $$bad/doubled.def)
+	sed -i "s/^COMPONENTS $$declared ;$$/COMPONENTS $$((declared + copies)) ;/" $$bad/doubled.def
+	grep -q "^COMPONENTS $$((declared + copies)) ;$$" $$bad/doubled.def
+	if $(COMPACT_REGIONS) bands $$bad/doubled.def $$bad/doubled.rst --pin-halo $(COMPACT_HALO) > $$bad/doubled.log 2>&1; then
+	  echo "compact-bands-bad: passed the layout with its cells doubled"
+	  exit 1
+	fi
+	grep -m 2 'FAIL' $$bad/doubled.log
+	grep -q '^regions: FAIL .*density at global placement' $$bad/doubled.log
