@@ -10,7 +10,8 @@ findings on the plan of the 133 MHz speed grade (release 2.0), each fixed in tha
 made. X1 and X2 are the findings on the plan of the two-lane derivative ``pxc_x2``, fixed in that plan before its
 specification and RTL were written, and X3 the finding of its mutant check after the RTL freeze, which a test
 covers. P1 to P5 are the findings on the plan of the power recovery of the 133 MHz grade (release 2.1), each fixed
-in that plan before its synthesis and flow settings were made. Bench runs are named by their plusargs. S4 cannot be
+in that plan before its synthesis and flow settings were made. A1 to A3 are the findings on the plan of the area
+recovery of the 120 MHz part (release 4.0), each fixed in that plan before its floorplan was made. Bench runs are named by their plusargs. S4 cannot be
 shown by RTL simulation, in which both synchronizers resolve in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
@@ -165,4 +166,21 @@ P5   Judged at placement with ideal clocks, only  medium   The flops' share judg
      measures can be seen; the tree, the leaf              propagated clocks and the workload's     routed, against the sign-off runs W4 to W6
      saving and measure 2 cannot                           activity, and the first routed pass      and F25 (runs/grade133lp_power.rst); the
                                                            signed off with --only power             flow reads 1.2 to 1.5% above sign-off
+A1   Bands taken as 230 um from the floorplan     high     Pin halos of 20 um: 221.3 um (58 rows) a The slice check on every placed and routed
+     document's 290 um; 1.3's are 319.8 um                 band, 29 rows a lane; the floorplan      layout of 4.0 (3,032 registers within 5
+     between rows and 239.8 um (62 rows) inside            document's band height corrected         um, runs P17 to R17 and the own checks of
+     the 40 um halos, so on the 65% core a band                                                     F27), and the band tables of 1.3
+     keeps 47 rows, a lane 23, and lanes 0 and 1                                                    (runs/compact_baseline.rst) and 4.0
+     meet on one site                                                                               (floorplan document, section Area
+                                                                                                    recovery)
+A2   Band density: 289,400 um2 of band rows with  high     20 um halos give 357,400 um2 a band, 56% Band density at global placement 58.5% and
+     40 um halos against 200,800 um2 of lane               before repair; density at global         57.4% against the placer's 0.62 (make
+     logic, 69% before repair against the                  placement held within the placer's       compact-bands, run R17); global route
+     placer's 0.62                                         target; line buffers to the end columns  without overflow after repair once Metal2
+                                                           before the outline grows                 kept 0.4 of its tracks (G16 to R17); the
+                                                                                                    pins escaped through 20 um
+A3   Outline computed from 4.0's synthesis and    medium   Core fixed from 1.3's measured content:  The floorplan check (die 2124.48 x 1330.56
+     the allowance table: a die near 2,764,950             4,384 sites by 346 rows, a die of        um, 63.8% utilization of the core) and the
+     um2 and bands three rows short of 1.3's               2,826,748 um2 under the goal             sign-off goal on the die area (F27)
+     columns
 ==== ============================================ ======== ======================================== ==========================================

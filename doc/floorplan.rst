@@ -44,8 +44,8 @@ Row     Lane              Position                Pins face
 
 Bank 0 of each lane is the west macro and bank 1 the east one. The two banks of a row stand 60 um apart, a
 seam that is blocked to cells because the only routes between the bands pass through it. Pin edges keep a
-40 um halo and the other edges 10 um. The two bands between the rows are each about 290 um high after their
-halos and run the full core width, so a lane's first stages lie in the west end column and its last in the
+40 um halo and the other edges 10 um. Each band between the rows is 319.8 um high, 239.8 um (62 rows) inside
+its pin halos (``make compact-baseline``, on the layout of run F14), and runs the full core width, so a lane's first stages lie in the west end column and its last in the
 east one. The end columns beside the macro span are about 333 um wide. The west column holds ``pxc_input``,
 ``pxc_control``, the register logic under the north pins and the gates that merge the two bands, and the east
 column holds ``pxc_output``.
@@ -613,3 +613,113 @@ within 215 um of each type, the worst 212.0 um from an output register to the ``
 ``output0``, and 201.8 um from a line buffer register of lane 1 to the flop of the cluster ``lane1linebuffer1``. An earlier table, made before the half-select moved, left ten input registers up to 253
 um from a spare flop (run F20). ``make x2-reach-bad`` takes the cluster ``lane0combiner1`` out and must see the
 check fail.
+
+Area recovery (release 4.0)
+---------------------------
+
+Release 4.0 is the function of release 1.3 at 8.333 ns in an outline of 65% utilization. The macro rows, the
+seam, the bank order and the data flow from west to east are those of 1.3, and the settings of 2.0 and 2.1
+(reset and ``pix_valid`` trees, SRAM clock lead, clock gates and leaf sizing) are read before the release's own
+in ``compact/settings.tcl``. The items below differ, each for a run named in run record Area recovery of the
+120 MHz part.
+
+Outline
+~~~~~~~
+
+The core is fixed from the measured content of 1.3 (``runs/compact_baseline.rst``, from the layout of run
+F14), not from 4.0's synthesis:
+
+==================== ======================== ==============================================
+Item                 Value                    Source
+==================== ======================== ==============================================
+content of 1.3       1,783,993 um2            macros and every placed cell but fill
+core at 65%          2,744,605 um2
+core                 2104.32 x 1307.88 um     4,384 sites by 346 rows, aspect 1.609
+die                  2124.48 x 1330.56 um     1.3's margins of 10.08 and 11.34 um
+die area             2,826,748 um2            under the goal of 2,830,000 um2
+==================== ======================== ==============================================
+
+The routed layout of 4.0 fills 63.8% of its core (floorplan check on the layout of run F27), below 65% because
+the clock gates take the enable multiplexers of the line buffers and the register file out (391,188 um2 of cells
+after synthesis against 407,711 um2 without them) and the spares are fewer.
+
+Bands
+~~~~~
+
+The rows keep their height, so the outline's loss falls on the bands and the end columns. With 1.3's 40 um pin
+halos a band would hold 47 rows, and a lane's half of it 23, one short of its slice layout of 24 rows (two
+capture rows, the write row, a spacer row and register columns of 20 rows). The pin halo is therefore 20 um,
+which the macros' pin stubs allow. Each lane keeps that layout in its 29 rows, with sites made anew by the
+slice script from the macros' places, and the register list of 1.3.
+
+======================================================= =============== ================================
+Region                                                  1.3 (run F14)   4.0 (run R17, global placement)
+======================================================= =============== ================================
+band between its macro rows                             319.8 um        261.4 / 261.0 um
+band inside its pin halos                               239.8 um, 62    221.4 / 221.0 um, 58 rows
+                                                        rows
+band area across the macro span                         381,726 um2     357,098 um2
+band density before repair (A / B)                      54.2% / 54.7%   56.6% / 55.4%
+band density at global placement (A / B)                55.9% / 56.5%   58.5% / 57.4%
+end columns (west / east)                               332.6 / 332.5   237.6 / 237.9 um
+                                                        um
+crossing width between the bands                        725.0 um        535.4 um
+======================================================= =============== ================================
+
+``make compact-bands STAGE=detail`` writes the 4.0 figures from a stage's DEF and fails when a band's density
+at global placement exceeds the placer's target of 0.62. Band B's two heights differ from band A's by a track,
+since rows 1 and 2 snap to the track pitch.
+
+Pins
+~~~~
+
+The pins keep 1.3's sides and layers and are placed anew by the floorplan's own plan, with the pixel stream
+between 60 and 180 um above the core's south edge (``compact/pin_plan.tcl``), just above the clock and reset
+pins, since the chip's link receivers stand at the south-west corner. The placer packs the 100 pins of the
+stream at two tracks a pin from 107.9 to 191.1 um above the die's south edge. ``make compact-pin-places`` writes
+the list ``compact/pin_places.txt`` from that floorplan, and the release's floorplan places every pin from the
+list. The results stay on the east edge between 15% and 85% of the core height, the register port on the
+north edge and the scan ports on the south edge, each over the west end column.
+
+Power grid
+~~~~~~~~~~
+
+The grid is 1.3's on the new outline: TopMetal1 stripes at 90 um, Metal5 stripes at 20 um over the macros,
+nothing on TopMetal2. The feed points of ``signoff/pxc_compact.power.toml`` stand where the chip's TopMetal2
+straps at 200 um a net cross the release's own stripes (``make compact-power-sources``): 161 for ``VDD`` on 23
+stripes and 148 for ``VSS`` on 27.
+
+Placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is repaired at global placement (``place_repair_setup``), so that the placed timing judges the floorplan:
+without it the resolver's threshold compare and the input's right-neighbour counts stood at up to -1.98 ns on
+unbuffered nets of 0.2 pF (run P17). As in 2.1, routes from the west end into band A pass the south-west corner
+of the row 1 macro of bank 0, and one gcell edge there needed 22 Metal2 tracks with 21 given at 0.45 (run G16),
+so Metal2 keeps 0.4 of its tracks.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares keep 1.2's mix per cluster, and the reach is derived by the method of release 2.0 from 4.0's own
+worst setup slack, +0.998 ns at sign-off on the first layout with spares (run T7):
+
+============================================== =========== =====================================================
+Item                                           Value       Source
+============================================== =========== =====================================================
+setup slack that a fix's path must keep        0.94 ns     sum of the three rows below
+one spare gate                                 0.36 ns     ``sg13g2_xor2_1`` into 23 fF, slow Liberty
+margin                                         0.06 ns     as for release 1.2
+wire to the spare and back                     0.52 ns     the worst slack less the two rows above, rounded down
+cost of wire                                   0.92 ps/um  0.21 fF/um x 4.4 ps/fF, as for release 2.0
+wire length                                    565 um      0.52 ns / 0.92 ps per um
+reach                                          280 um      half the wire, rounded down
+============================================== =========== =====================================================
+
+A first table for a reach of 400 um, made from the slack of the layout without spares (+1.254 ns, run T6), left
+the block at +0.998 ns, which supports no more than 314 um. ``make compact-spare-plan`` runs
+``grade133/spare_clusters.py`` on the release's global placement with a spread of 30 um, since with 2.0's 18 um
+an input register stood 281.2 um from an ``a21oi`` on the routed layout (run R16). It gives 25 clusters: five a
+lane, three in the west column and two in the east one, 350 spares and 100 tie cells. ``make compact-reach``
+measures the reach on the routed layout, and ``make compact-reach-bad`` takes the cluster ``lane1combiner0`` out
+and must see the check fail.

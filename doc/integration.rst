@@ -3,8 +3,91 @@ Integration notes
 
 ``pxc`` and ``pxc_x2`` are delivered as hard blocks, each with its GDS, LEF abstract, final netlist, Liberty views
 at the slow and fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and
-time them. Section pxc_x2 covers the two-lane block of release 3.0. The sections from Release 2.1 on cover
-``pxc``, and section pxc_x2 refers to them where the two blocks agree.
+time them. Section Release 4.0 covers the compact ``pxc`` of release 4.0, which has its own outline and pin
+places, and section pxc_x2 the two-lane block of release 3.0. The sections from Release 2.1 on cover ``pxc`` in
+the outline of releases 1.0 to 2.1, and the sections above them refer to them where the blocks agree.
+
+Release 4.0
+-----------
+
+Release 4.0 is the function of release 1.3 at 120 MHz in a smaller die, for chips that cannot give the block
+3.35 mm2. It is not a drop-in for 1.3: the LEF macro keeps the name ``pxc``, the ports, pin names and layers,
+supply nets and SDC files, but the outline and the pin places are new, so a chip takes the views of 1.3 or of
+4.0, never both. The figures below are those of the whole sign-off run F27 and of the own checks and views of its
+layout (V7).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2124.48 x 1330.56 um (2,826,748 um2), against 2314.08 x 1447.74 um (3,350,186 um2) for 1.3. The 296
+signal pins keep 1.3's edges and layers. ``compact/pin_places.txt`` gives every pin's place, and
+``build/compact/views-compare/pins.txt`` each pin's move from 1.3 (289 of the 296 moved).
+
+======== ============================================================ ======================== ========
+Edge     Pins                                                         Place (um)               Layer
+======== ============================================================ ======================== ========
+west     ``clk_core``, ``rst_core_n``                                 y 31.5 and 51.2          Metal3
+west     ``pix_valid``, ``pix_sol``, ``pix_sof``, ``pix_ready``,      y 107.9 to 191.1         Metal3
+         ``pix_data[95:0]``
+east     ``res_valid``, ``res_ready``, ``res_sol``, ``res_sof``,      y 475.9 to 844.6         Metal3
+         ``res_data[95:0]``
+north    ``clk_reg``, ``rst_reg_n`` and the ``reg_*`` port            x 155.0 to 227.0         Metal2
+south    ``scan_in[7:0]``                                             x 20.6 to 27.4           Metal2
+south    ``scan_mode``, ``scan_out[7:0]``, ``scan_en``                x 176.2 to 227.0         Metal2
+======== ============================================================ ======================== ========
+
+The pixel stream stands on the west edge from 107.9 to 191.1 um above the die's south-west corner, two tracks a
+pin, just above the clock and reset pins, beside the chip's link receivers (in 1.3 it stood at y 825 to 1,071
+um). The register port and the scan ports stand above and below the west end column. The supply pins ``VDD``
+and ``VSS`` are the block's vertical TopMetal1 stripes at a 90 um pitch on the new outline (23 ``VDD`` and 27
+``VSS`` shapes against 25 and 29 in 1.3). Signals inside the block route on Metal1 to Metal5, and the block has
+no shape on TopMetal2.
+
+Clocks and timing models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pins, ``clk_core`` at 120 MHz and ``clk_reg`` at 30 MHz, and the port budgets are those of 1.3. The
+arrivals below replace those of section Clocks (own checks on the layout of F27, arrivals midway between early
+and late):
+
+========== ======== ========================= ========================= ==============
+Corner     Clock    Registers (ns)            SRAM clock pins (ns)      Insertion (ns)
+                    earliest / mean / latest  earliest / mean / latest
+========== ======== ========================= ========================= ==============
+slow       clk_core 1.468 / 1.589 / 1.884     1.319 / 1.343 / 1.381     1.996
+typical    clk_core 0.936 / 1.029 / 1.183     0.848 / 0.860 / 0.873     1.258
+fast       clk_core 0.627 / 0.701 / 0.801     0.565 / 0.579 / 0.591     0.854
+slow       clk_reg  0.383 / 0.456 / 0.465     --                        --
+typical    clk_reg  0.239 / 0.287 / 0.293     --                        --
+fast       clk_reg  0.154 / 0.187 / 0.193     --                        --
+========== ======== ========================= ========================= ==============
+
+Skew over all ``clk_core`` sinks, the SRAM clock pins included, is 0.565, 0.336 and 0.236 ns. The Liberty views
+have the same pins and arcs as 1.3's, and 1,006 of the 1,180 arcs of the two corners move by more than 2%
+(``build/compact/views-compare/moved_arcs.txt`` lists each). At slow the minimum period of ``clk_core`` is 7.25
+ns (1.3: 7.99), its latest clock tree path 1.87 ns (1.63); setup of ``pix_data`` rises by up to 1.09 ns and its
+hold by up to 0.85 ns, setup of ``pix_valid`` and ``res_ready`` falls by 0.63 and 0.66 ns, and the clock to
+output of ``res_data`` moves by -0.16 to +0.53 ns. The chip times the block with the 4.0 views and makes its hold
+fixes at the block's inputs with them.
+
+Power and feed
+~~~~~~~~~~~~~~
+
+While the four lanes stream at 120 MHz the block draws 101.9 mW at the typical corner, against 107.4 mW for
+1.3, 60.0 mW of it in the SRAMs as before (run F27; ``runs/compact_power.rst`` by group and unit). The clock gates
+of release 2.1 take 3.7 mW out of the flops and 1.9 mW out of the clock tree. The chip's TopMetal2 straps, at
+200 um a net as in section Power, cross the block's TopMetal1 stripes at 161 ``VDD`` and 148 ``VSS`` points
+(``signoff/pxc_compact.power.toml``), and with that feed the static drop is 0.198% at worst, against 3%.
+
+Scan and hand-off
+~~~~~~~~~~~~~~~~~
+
+Scan holds 593 or 594 flops in each of the eight chains, in a new order, with the 25 spare flops out of the
+chains. Each of the 156 clock gates of the line buffers and the register file takes ``scan_en`` on its test
+enable, as in 2.1, and the scan shift check passes all eight chains at 20 MHz (own checks on F27). Patterns
+must be generated for 4.0. ``make compact-views`` writes the hand-off set into ``build/compact/views`` with the
+file names of 1.3's set, and ``slice/`` holds the slice placement script with 1.3's register list and 4.0's
+sites.
 
 pxc_x2
 ------

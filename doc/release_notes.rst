@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 is the function of release 1.3 at 120 MHz laid out anew in a die of 2124.48 x 1330.56 um
+(2,826,748 um2, 65% of 1.3's measured content in the core) against 1.3's 2314.08 x 1447.74 um, for chips that
+cannot give the block 3.35 mm2 (architecture plan, section Area recovery of the 120 MHz part). Its ports, pin
+names and layers, supply nets and SDC are 1.3's, but its outline and pin places are new, so it is not a drop-in
+for 1.3 (integration notes, section Release 4.0). It meets every target of 1.3 and the die area goal of at most
+2,830,000 um2. Releases 1.0 to 1.3, 2.0, 2.1 and 3.0 stay buildable and released as they were
+(``make released-check``).
+
+The function, registers, latency (11 cycles) and throughput are 1.3's: the RTL is 1.3's in the copy that 2.0
+builds from, with that copy's design file at 8.333 ns, and the synthesized and routed netlists are proved equal
+to 1.3's RTL.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The release has its own make (``make compact-final``), settings (``compact/settings.tcl``, read after those of
+2.0 and 2.1), pin list, spare table and sign-off configuration (``signoff/pxc_compact.toml``). The core is fixed
+at 4,384 sites by 346 rows from the first run. The pin halos of the macros are 20 um, so each band keeps 58 rows
+and each lane 1.3's slice layout in its 29. Synthesis adds the 156 clock gates of 2.1, the pins are placed anew
+with the pixel stream at the south-west corner, setup is repaired at placement, the spares are planned for a
+reach of 280 um that 4.0's own slack supports (25 clusters), and global routing leaves Metal2 0.4 of its tracks
+(floorplan document, section Area recovery; run record Area recovery of the 120 MHz part). Every new step of
+the flow is a setting whose default leaves the other releases as they were.
+
+.. image:: pxc_compact_layout.png
+   :alt: release 4.0: the routed block in its smaller outline
+
+The picture is made by ``flow/final_picture.tcl`` (``make compact-final``) from the 4.0 DEF of run F27.
+
+Figures
+~~~~~~~
+
+The whole sign-off run of 4.0 (``--record``, run F27 on commit ``1b29546`` with the layout of run R17, 45 minutes)
+gave SIGNOFF PASS with 30 checks: die area 2,826,748 um2 against the goal of 2,830,000, setup +1.347 ns at slow
+(``pix_valid`` into the input port; 1.3: +0.555 ns), recovery +3.912 ns, hold +0.162 ns at slow and +0.045 ns at
+fast (an SRAM data pin), the clock-gating checks of the gates +1.627 ns setup and +0.370 ns hold, clock slew 110.1
+ps at typical, IR drop 0.198%, power 101.87 mW against 1.3's 107.44 mW. The own checks (insertion 1.996 ns and
+skew with the SRAM pins 0.565 ns at slow, utilization 63.8%, spare reach 268.9 um of 280), both equivalence
+proofs, and the 4.0 views with their check (largest difference 1.4 ps, run V7) and their comparison with 1.3's
+(pins, supply nets and SDC equal, outline and 289 pin moves listed) passed on the same layout.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.3 hold, and:
+
+- Skew with the SRAM clock pins is 0.565 ns at slow against the limit of 0.6 (1.3: 0.331).
+- Utilization is 63.8% of the core, below the plan's about 65%, since the clock gates take multiplexers out.
+- The largest clock slew at a pin of the tree is 0.194 ns at typical, at the input of a trunk buffer; the largest
+  at a register clock pin is 0.113 ns. The constraints set no clock-path slew limit.
+- Scan patterns, the timing models and every mask are new; the chip cannot take 4.0 in 1.3's place.
+
 Release 2.1
 -----------
 
@@ -72,6 +127,12 @@ release 1.3 built with ``LANES`` = 2 and closed at 120 MHz, as a hard macro of i
 2218.08 x 1387.26 um (specification, section Two-lane derivative; interface document, section Two-lane
 derivative pxc_x2). Releases 1.0 to 1.3 and 2.0 stay buildable and released as they were
 (``make released-check``).
+
+.. image:: pxc_x2_layout.png
+   :alt: pxc_x2: the routed two-lane block, each lane with two macro rows around its band
+
+The picture is made by ``flow/final_picture.tcl`` (``make x2-final``) from the DEF of run F21, which the release
+run F23 rebuilt byte for byte.
 
 The derivative
 ~~~~~~~~~~~~~~

@@ -127,6 +127,18 @@ W6    c1e102c       power            --        --         --     --         --  
 F25   88bf863       2.1 sign-off     +0.468    0          +0.073 0          0     571,449         grade133lp
 V6    5f8fb95       2.1 views        --        --         --     --         --    --              grade133lp
 F26   431dbd8       2.1 release      +0.468    0          +0.073 0          0     571,449         release
+S7    082588f       synthesis        --        --         --     --         --    391,188         compact
+P17   pre-082588f   detailed place.  -1.983    -14.6      --     17         --    --              compact
+P18   082588f       detailed place.  +0.775    0          --     15         --    --              compact
+R14   082588f       routed, flow     +0.980    0          +0.052 0          0     --              compact
+T6    082588f       sign-off timing  +1.254    0          +0.060 --         --    --              compact
+G16   pre-1b29546   global route     --        --         --     1 edge     --    --              compact
+R15   pre-1b29546   routed, flow     +0.729    0          +0.048 0          0     --              compact
+T7    pre-1b29546   sign-off timing  +0.998    0          +0.058 --         --    --              compact
+R16   pre-1b29546   routed, flow     +0.981    0          +0.052 0          0     --              compact
+R17   1b29546       routed, flow     +1.080    0          +0.037 0          0     554,092         compact
+F27   1b29546       4.0 sign-off     +1.347    0          +0.045 0          0     554,092         compact
+V7    c52e588       4.0 views        --        --         --     --         --    --              compact
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -195,3 +207,12 @@ routed layout with C11's tree, W6 its power check alone (113.01 mW), F25 its who
 and V6 its views with their check and their comparison with those of 2.0. F26 is ``make signoff`` with
 ``--release`` on a clean clone of release 2.1.
 
+
+S7 to V7 are runs of release 4.0 with eight threads (run record Area recovery of the 120 MHz part). S7 is the
+synthesis at 8.333 ns with 2.1's gates, P17 its placement without setup repair and P18 with it, and R14 the
+routed layout of P18 with the first pins and no spares, whose sign-off timing alone (``--only timing``) is T6.
+G16 left one gcell edge over with the final pins and the first spare table, R15 is the routed layout with
+Metal2 at 0.4 and T7 its sign-off timing, R16 the layout with the spare table for 280 um and 2.0's spread (its
+reach failed at 281.2 um) and R17 the one with a spread of 30 um. F27 is the whole sign-off of R17 with
+``--record`` under the die area goal, and V7 its views with their check and their comparison with those of 1.3.
+P18's WNS is after the placement's setup repair. From G16 on, the overflow is that of the routes after repair.
