@@ -42,8 +42,8 @@ all: detail
 # their lock and design checks alone.
 CI_FIRST := model-check lock-bench change1-lock-bench flow-ci equivalence early floorplan-check own-checks-placed \
 	grade133-lock-bench grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early \
-	grade133-floorplan-check grade133-own-checks-placed compact-lock compact-place compact-equivalence compact-early \
-	compact-floorplan-check
+	grade133-floorplan-check grade133-own-checks-placed compact-lock compact-place compact-slice-sites-check \
+	compact-equivalence compact-early compact-floorplan-check
 CI_SECOND := change3-lock-bench x2-lock-bench x2-general-equivalence x2-general-bench x2-place x2-equivalence \
 	x2-early x2-floorplan-check x2-own-checks-placed grade133lp-lock grade133lp-place grade133lp-equivalence \
 	grade133lp-early grade133lp-floorplan-check

@@ -118,3 +118,28 @@ compact-floorplan-bad: compact-detail
 	grep -q 'FAIL setting pin_halo is 20.0, not 40.0' $(COMPACT_BAD)/floorplan.log
 	grep -q 'FAIL utilization .* is not 54% within 2 points' $(COMPACT_BAD)/floorplan.log
 	echo "floorplan check: refused 4.0 against the targets of 1.3 and passed it against its own"
+
+# The slice sites of 4.0 are made anew by the slice script from the macros' places on the new outline. Their list
+# is committed, and the placement must set every register on the committed site.
+COMPACT_SITES := compact/slice_sites.txt
+.PHONY: compact-slice-sites compact-slice-sites-check compact-slice-sites-check-bad
+compact-slice-sites: compact-place
+	{ echo "# slice sites of release 4.0 (register, x and y in um), written by make compact-slice-sites from its placement"
+	  cat $(COMPACT)/place/slice_sites.txt; } > $(COMPACT_SITES)
+
+compact_sites_compare = grep -v '^\#' $(1) | cmp -s - $(2)
+compact-slice-sites-check: compact-place
+	$(call compact_sites_compare,$(COMPACT_SITES),$(COMPACT)/place/slice_sites.txt) \
+	  || { echo "slice sites: the placement differs from $(COMPACT_SITES)"; exit 1; }
+	echo "slice sites: $$(grep -vc '^#' $(COMPACT_SITES)) registers on the sites of $(COMPACT_SITES)"
+
+# the comparison must refuse a list with one register's site moved by a row
+compact-slice-sites-check-bad: compact-place
+	set -e
+	mkdir -p $(COMPACT_BAD)
+	awk '!/^#/ && !moved { $$3 = sprintf("%.3f", $$3 + 3.78); moved = 1 } { print }' $(COMPACT_SITES) > $(COMPACT_BAD)/slice_sites.txt
+	if $(call compact_sites_compare,$(COMPACT_BAD)/slice_sites.txt,$(COMPACT)/place/slice_sites.txt); then
+	  echo "slice sites: passed a list with a moved site"
+	  exit 1
+	fi
+	echo "slice sites: refused a list with $$(grep -v '^#' $(COMPACT_BAD)/slice_sites.txt | head -n 1 | cut -d' ' -f1) a row away"

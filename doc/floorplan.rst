@@ -650,7 +650,8 @@ The rows keep their height, so the outline's loss falls on the bands and the end
 halos a band would hold 47 rows, and a lane's half of it 23, one short of its slice layout of 24 rows (two
 capture rows, the write row, a spacer row and register columns of 20 rows). The pin halo is therefore 20 um,
 which the macros' pin stubs allow. Each lane keeps that layout in its 29 rows, with sites made anew by the
-slice script from the macros' places, and the register list of 1.3.
+slice script from the macros' places, and the register list of 1.3. ``compact/slice_sites.txt`` holds the
+3,032 sites (``make compact-slice-sites``), and ``make compact-slice-sites-check`` holds the placement to them.
 
 ======================================================= =============== ================================
 Region                                                  1.3 (run F14)   4.0 (run R17, global placement)

@@ -155,7 +155,7 @@ Each new flow step is a setting whose default leaves the earlier releases as the
 | `make x2-worst-paths RUN=... COMMIT=...` | the derivative's worst-path excerpt of a whole run, every path sorted into a class, into `runs/x2_worst_paths.rst` (`X2_WORST_PATHS_OUT` names another run's folder); `x2-worst-paths-bad` must refuse a read into the wrong capture row; `x2-path-detail` then times the worst path of each class again, stage by stage, on the run's layout and parasitics |
 | `make compact-final`, `make compact-signoff-run`, `make compact-own-checks` | release 4.0 in `build/compact` on 2.0's copy of the sources with its design file at 8.333 ns (any flow stage as `make compact-STAGE`), its sign-off, its own checks with the clock slew at three corners, the scan shift through the gates and the spare reach, the proofs of its netlists against 1.3's RTL (`compact-synth-equivalence`, `compact-final-equivalence`), and its views with their check and comparison with 1.3's (`compact-views`, `-views-check`, `-views-compare`); `compact-own-checks-bad`, `compact-floorplan-bad`, `compact-reach-bad`, `compact-final-equivalence-bad`, `compact-views-check-bad` and `compact-views-compare-bad` give them bad inputs that they must refuse |
 | `make compact-baseline`, `make compact-bands STAGE=...`, `make compact-worst-paths`, `make compact-power-record` | the records of 4.0: 1.3's layout by region against the plan (`runs/compact_baseline.rst`), the band table of a 4.0 stage against the placer's target, the worst paths and the power of 4.0 against 1.3's sign-off (`runs/compact_worst_paths.rst`, `runs/compact_power.rst`); `compact-baseline-bad`, `compact-bands-bad` and `compact-power-record-bad` must refuse their bad inputs |
-| `make compact-pin-places`, `make compact-spare-plan`, `make compact-power-sources` | the pin list, spare cluster table and grid feed points of 4.0, each made from its layout and committed in `compact/` or `signoff/` |
+| `make compact-pin-places`, `make compact-spare-plan`, `make compact-slice-sites`, `make compact-power-sources` | the pin list, spare cluster table, slice sites and grid feed points of 4.0, each made from its layout and committed in `compact/` or `signoff/`; `compact-slice-sites-check` holds the placement to the committed sites and `-bad` must refuse a moved one |
 | `make grade133lp-final`, `make grade133lp-signoff-run`, `make grade133lp-own-checks` | release 2.1 in `build/grade133lp` on 2.0's copy of the sources (any flow stage as `make grade133lp-STAGE`), its sign-off, its own checks with the clock slew at three corners, the scan shift through the new gates and the spare reach, the proofs of its netlists against 2.0's RTL (`grade133lp-synth-equivalence`, `grade133lp-final-equivalence`), and its views with their check and comparison with 2.0's (`grade133lp-views`, `-views-check`, `-views-compare`); the checks, the routed proof and the comparison each have a `-bad` target that they must refuse |
 | `make grade133lp-gate-list`, `make grade133lp-power-record`, `make grade133lp-worst-paths`, `make power-report`, `make tree-report` | the generated records of 2.1 in `runs/` (its gates, the power of 2.0 and 2.1 side by side, its worst paths against 2.0's), and the flow's power report of any stage with the workload's activity (`power/power.mk`) and its clock tree report |
 | `make grade133-src`, `make grade133-final`, `make grade133-signoff-run` | the 133 MHz grade: its copy of 1.3's sources with its design file at 7.5 ns, then synthesis, floorplan, placement, clock tree, routing, routed repair, GDS and picture of release 2.0 in `build/grade133` (any flow stage as `make grade133-STAGE`), and its sign-off |
