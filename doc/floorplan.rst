@@ -639,9 +639,9 @@ die                  2124.48 x 1330.56 um     1.3's margins of 10.08 and 11.34 u
 die area             2,826,748 um2            under the goal of 2,830,000 um2
 ==================== ======================== ==============================================
 
-The routed layout of 4.0 fills 63.8% of its core (floorplan check on the layout of run F27), below 65% because
-the clock gates take the enable multiplexers of the line buffers and the register file out (391,188 um2 of cells
-after synthesis against 407,711 um2 without them) and the spares are fewer.
+The routed layout of 4.0 fills 63.8% of its core (floorplan check on the layout of run F27), below 65% mainly
+because the clock gates take the enable multiplexers of the line buffers and the register file out (391,188 um2
+of cells after synthesis against 407,711 um2 without them).
 
 Bands
 ~~~~~

@@ -10,7 +10,7 @@ cannot give the block 3.35 mm2 (architecture plan, section Area recovery of the 
 names and layers, supply nets and SDC are 1.3's, but its outline and pin places are new, so it is not a drop-in
 for 1.3 (integration notes, section Release 4.0). It meets every target of 1.3 and the die area goal of at most
 2,830,000 um2. Releases 1.0 to 1.3, 2.0, 2.1 and 3.0 stay buildable and released as they were
-(``make released-check``).
+(``make released-check``). Release 4.0 is commit ``1054a82``, signed off by the release run F28.
 
 The function, registers, latency (11 cycles) and throughput are 1.3's: the RTL is 1.3's in the copy that 2.0
 builds from, with that copy's design file at 8.333 ns, and the synthesized and routed netlists are proved equal
@@ -31,7 +31,8 @@ the flow is a setting whose default leaves the other releases as they were.
 .. image:: pxc_compact_layout.png
    :alt: release 4.0: the routed block in its smaller outline
 
-The picture is made by ``flow/final_picture.tcl`` (``make compact-final``) from the 4.0 DEF of run F27.
+The picture is made by ``flow/final_picture.tcl`` (``make compact-final``) from the 4.0 DEF of run F27, which
+the release run F28 rebuilt byte for byte.
 
 Figures
 ~~~~~~~
@@ -45,6 +46,13 @@ skew with the SRAM pins 0.565 ns at slow, utilization 63.8%, spare reach 268.9 u
 proofs, and the 4.0 views with their check (largest difference 1.4 ps, run V7) and their comparison with 1.3's
 (pins, supply nets and SDC equal, outline and 289 pin moves listed) passed on the same layout.
 
+A clean clone of ``1054a82`` ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (run F28, 60 minutes, run
+record Releases). It rebuilt releases 1.0 to 1.3, 2.0, 2.1 and 3.0 with the DEF and GDS of their release runs
+and 4.0 with those of F27 (``make released-check``), and the sign-off command gave SIGNOFF PASS (30 checks) with
+the release bars and nothing open on ``signoff/pxc_compact.toml``, with every main figure within 2% of F27's.
+The own checks, both proofs, the 4.0 views with their check and their comparison with 1.3's passed in the same
+run.
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -54,7 +62,8 @@ The limits of release 1.3 hold, and:
 - Utilization is 63.8% of the core, below the plan's about 65%, since the clock gates take multiplexers out.
 - The largest clock slew at a pin of the tree is 0.194 ns at typical, at the input of a trunk buffer; the largest
   at a register clock pin is 0.113 ns. The constraints set no clock-path slew limit.
-- Scan patterns, the timing models and every mask are new; the chip cannot take 4.0 in 1.3's place.
+- Scan patterns, the timing models and every mask are new, and the chip cannot take 4.0 in 1.3's place.
+- The kit's extra DRC rules were not run at the release, and ran clean on the same GDS in F27.
 
 Release 2.1
 -----------

@@ -198,6 +198,13 @@ removed), ``compact-power-record-bad`` (a clock buffer left out of the instances
 direction, a changed SDC line, a missing arc) and ``compact-own-checks-bad``, and ``grade133lp-worst-paths-bad``
 still refuses a read into another lane's capture row with the new class.
 
+Release run
+-----------
+
+The release run F28 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of ``1054a82``, 60 minutes, run
+record Releases) rebuilt the layout of F27 byte for byte and gave SIGNOFF PASS with the release bars, every main
+figure within 2% of F27's, with the own checks, proofs and views passing in the same make.
+
 Not checked
 -----------
 

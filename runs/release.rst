@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 4.0
+-----------
+
+Release 4.0 is commit ``1054a82``, the function of release 1.3 at 120 MHz in the smaller outline. A clean clone
+of it ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with an empty home folder (run F28, 60 minutes),
+with the released layouts, releases 2.1 and 4.0 and the derivative in four makes side by side. ``make
+released-check`` found the DEF and GDS of 1.0 to 1.3, 2.0, 2.1 and 3.0, rebuilt from the sources, equal to those
+of their release runs, and those of 4.0 equal to those of its record run F27 (SHA-256 ``edc79ad1...`` and
+``91c55034...``)::
+
+    build/x2/final/pxc.gds: OK
+    build/compact/final/pxc.def: OK
+    build/compact/final/pxc.gds: OK
+
+It ran the sign-off command with the release bars on ``signoff/pxc_compact.toml``::
+
+    signoff run signoff/pxc_compact.toml --release --out build/compact/signoff/pxc_compact -j 8
+    PASS  drc          3 of 3 items passed, 1328 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 111 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pxc_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Nothing was open. The record check found every main figure within 2% of F27's (die area 2,826,748 um2 against
+the goal of 2,830,000, setup +1.347 ns, hold +0.045 ns, power 101.87 mW). The kit's extra rules, left out at a
+release of this size, were clean in F27 on the same layout. In the same make the own checks passed on the 4.0
+layout with the figures of F27 (insertion 1.996, 1.258 and 0.854 ns, skew 0.565, 0.336 and 0.236 ns,
+electromigration 0.217 of the limit, utilization 63.8%, slice placement and names, scan shift through the eight
+chains and the 156 gates, four-state reset, clock slew, spare reach within 280 um), the synthesized and routed
+netlists were proved equal to 1.3's RTL, and the views passed their check (1.4 ps at slow, 0.6 ps at fast) and
+their comparison with 1.3's (1,006 arcs moved by more than 2%, 289 pin moves listed). Releases 2.0, 2.1 and 3.0
+were signed off again in the same run (``SIGNOFF PASS pxc133``, ``SIGNOFF PASS pxc133lp`` and ``SIGNOFF PASS
+pxc_x2``, 30 passed each), with their own checks, proofs and views. ``make released-check-bad`` on the same
+clone then refused a changed 1.1, 1.3, 2.0, 2.1, 3.0 and 4.0 DEF.
+
 Release 2.1
 -----------
 

@@ -139,6 +139,7 @@ R16   pre-1b29546   routed, flow     +0.981    0          +0.052 0          0   
 R17   1b29546       routed, flow     +1.080    0          +0.037 0          0     554,092         compact
 F27   1b29546       4.0 sign-off     +1.347    0          +0.045 0          0     554,092         compact
 V7    c52e588       4.0 views        --        --         --     --         --    --              compact
+F28   1054a82       4.0 release      +1.347    0          +0.045 0          0     554,092         release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -215,4 +216,5 @@ G16 left one gcell edge over with the final pins and the first spare table, R15 
 Metal2 at 0.4 and T7 its sign-off timing, R16 the layout with the spare table for 280 um and 2.0's spread (its
 reach failed at 281.2 um) and R17 the one with a spread of 30 um. F27 is the whole sign-off of R17 with
 ``--record`` under the die area goal, and V7 its views with their check and their comparison with those of 1.3.
+F28 is ``make signoff`` with ``--release`` on a clean clone of release 4.0.
 P18's WNS is after the placement's setup repair. From G16 on, the overflow is that of the routes after repair.

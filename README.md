@@ -28,7 +28,7 @@ release 3.0 (`pxc_x2`, the two-lane derivative), release 2.1 (the 133 MHz grade 
 recovered, which replaces 2.0 for new chips) and release 1.3 (`pxc` at 120 MHz with change 3). Each column names
 the run and commit that gave its figures. The figures of 2.0 are in the release notes.
 
-| Target (specification) | 4.0: F27 (`1b29546`) | 3.0 `pxc_x2`: F23 (`9a75378`) | 2.1: F26 (`431dbd8`) | 1.3: F16 (`c0f1abf`) |
+| Target (specification) | 4.0: F28 (`1054a82`) | 3.0 `pxc_x2`: F23 (`9a75378`) | 2.1: F26 (`431dbd8`) | 1.3: F16 (`c0f1abf`) |
 |---|---|---|---|---|
 | setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +1.347 ns setup (`pix_valid` into the input port), +3.912 ns recovery; the clock-gating checks of the gates +1.627 ns | +0.948 ns setup (`res_ready` into the skid buffer), +0.778 ns recovery (core reset at `u_regs.guard[1]`) | +0.468 ns setup (`pix_valid` into the input port), +2.760 ns recovery; the clock-gating checks of the new gates +0.723 ns | +0.555 ns setup (read-back of PEDESTAL_HOLD), +0.488 ns recovery |
 | hold at slow and fast, 50 ps uncertainty | +0.162 ns slow, +0.045 ns fast (an SRAM data pin); the gating checks +0.370 ns fast | +0.298 ns slow, +0.073 ns fast | +0.226 ns slow, +0.073 ns fast (an SRAM data pin); the gating checks +0.250 ns fast | +0.269 ns slow, +0.103 ns fast |
@@ -49,10 +49,10 @@ the run and commit that gave its figures. The figures of 2.0 are in the release 
 | timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 1.4 ps (V7); 1,006 of 1,180 arcs moved over 2% from 1.3's, pins and SDC equal, outline and 289 pin moves listed | 581 arcs, largest difference 1.8 ps at slow and 0.7 ps at fast | 581 arcs, largest difference 1.8 ps (V6, `5f8fb95`); 989 of 1,180 arcs moved over 2% from 2.0's, pins, outline, supply pins and SDC equal | 581 arcs, largest difference 2.0 ps (V3, `c08bf62`) |
 | every register within reach of each spare type (floorplan document, section Spare cells) | 280 um, worst 268.9 um, 25 clusters (`make compact-reach`) | 215 um, worst 212.0 um (`xnor2`; 201.8 um to a spare flop), 29 clusters (`make x2-reach`) | 135 um, worst 129.4 um, 73 clusters (`make grade133lp-reach`) | 442 registers lost a type within 300 um (`make change3-inventory`, an inventory, not a target of 1.3) |
 
-F23, F26 and F16 are the release runs of 3.0, 2.1 and 1.3 on clean clones (run record Releases). They rebuilt
-the layouts of their record runs F22 (`f9ed3a5`, the layout of F21), F25 (`88bf863`) and F14 (`f9734a4`) byte for
-byte, gave the same sign-off figures as those runs, and ran the own checks, and for 3.0 and 2.1 the views and
-their checks, in the same make. The views of 2.1 are also those of run V6 (`5f8fb95`).
+F28, F23, F26 and F16 are the release runs of 4.0, 3.0, 2.1 and 1.3 on clean clones (run record Releases). They
+rebuilt the layouts of their record runs F27 (`1b29546`), F22 (`f9ed3a5`, the layout of F21), F25 (`88bf863`) and
+F14 (`f9734a4`) byte for byte, gave the same sign-off figures as those runs, and ran the own checks, and for 4.0,
+3.0 and 2.1 the views and their checks, in the same make. The views of 4.0 are also those of run V7 (`c52e588`). The views of 2.1 are also those of run V6 (`5f8fb95`).
 The size check of the sign-off command allows synthesized cells up to 1.5 times the locked ceiling (64,000 for
 `pxc`, 36,000 for `pxc_x2`), while the planned size of `pxc` stays the specification's about 32,000. The spares of
 2.1 and 1.3 are counted apart. Power is taken at the typical corner over the stream window of the bench's workload
@@ -63,9 +63,10 @@ run.
 **Release 4.0** is the function of release 1.3 at 120 MHz in a die of 2,826,748 um2 (1.3: 3,350,186), with the
 ports, pin names and layers, supply nets and SDC of 1.3 but a new outline and new pin places, so it is not a
 drop-in for 1.3 (architecture plan, section Area recovery of the 120 MHz part; integration notes, section
-Release 4.0). Its record run F27 (`1b29546`) gave SIGNOFF PASS with the die area goal met, and the own checks,
-both proofs against 1.3's RTL, and the views with their check and their comparison with 1.3's passed on its
-layout (run record Area recovery of the 120 MHz part).
+Release 4.0). Release 4.0 is commit `1054a82`. Its release run F28 on a clean clone gave SIGNOFF PASS with the
+release bars, nothing open and the die area goal met, every main figure within 2% of the record run F27
+(`1b29546`), and the own checks, both proofs against 1.3's RTL, and the views with their check and their
+comparison with 1.3's passed in the same run (run record Area recovery of the 120 MHz part).
 
 **Release 3.0, `pxc_x2`**, is the function of release 1.3 with two lanes, for tiles read at 240 Mpixel/s. It has
 the 296 signal pins and the register map of `pxc`, takes a beat of four pixels at most every other cycle and
@@ -164,7 +165,7 @@ Each new flow step is a setting whose default leaves the earlier releases as the
 | `make x2-pin-places`, `make x2-spare-plan`, `make x2-power-sources`, `make grade133-pin-places`, `make grade133-spare-plan` | the pin lists, spare cluster tables and grid feed points of `pxc_x2` and 2.0, each made from its layout and committed in `x2/`, `grade133/` or `signoff/` |
 | `make detail`, `make final` | synthesis, floorplan, grid, scan, placement and slice placement, then clock tree, routing, routed repair (the stage `eco`), GDS and the final netlist of release 1.0 |
 | `make change1-final`, `make change2-final`, `make change3-final` | releases 1.1, 1.2 and 1.3, each an edit of the routed database of the release before (the targets of each change are in the release notes) |
-| `make released-check` | the DEF and GDS of 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`, 4.0 from its record run F27); `released-check-bad` must refuse a changed 1.1, 1.3, 2.0, 2.1, 3.0 and 4.0 DEF |
+| `make released-check` | the DEF and GDS of 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0, as rebuilt, against the checksums of their release runs (`signoff/released.sha256`); `released-check-bad` must refuse a changed 1.1, 1.3, 2.0, 2.1, 3.0 and 4.0 DEF |
 | `make views`, `make views-1.3`, `make views-1.2`, `make views-1.1`, `make views-1.0` | hand-off views of release 2.0, 1.3, 1.2, 1.1 or 1.0: GDS, LEF, Liberty and SPEF at slow and fast, netlist, an SDC for each mode, slice placement |
 | `make views-check`, `make views-check-1.3`, `make views-check-1.2`, `make views-check-1.1`, `make views-check-1.0` | the timing models of each release against its final layout at slow and fast |
 | `make grade133-views-compare`, `make change3-views-compare`, `make change2-views-compare`, `make change1-views-compare` | the 2.0 set against that of 1.3 (outline, pins and supply pins equal, the SDC changed only by the period and the bounds that follow it, every Liberty arc listed with its change), and each 1.x set against the one before |
