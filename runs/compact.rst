@@ -63,9 +63,11 @@ A2). The band density at global placement is ``make compact-bands`` (``compact/r
 synthesis made and the tie cells, over the band's rows inside its pin halos across the macro span, within the
 placer's target of 0.62 in both bands. Counting every cell of the detailed placement, band A reaches 63.2%.
 
-The placed picture shows each band filled along its slice columns with free patches between the stage columns,
-and the end columns at 14% with the input, control and register logic against the west macro edge. Nothing in
-the 20 um pin halos: the floorplan check counts 0 cells in macro halos on every layout.
+The placed pictures of P17 and R17 (``build/compact/detail/placed.png``, written by ``make
+compact-place-report`` and read there, not committed) show each band filled along its slice columns with free
+patches between the stage columns, and the end columns at 14% with the input, control and register logic against
+the west macro edge. Nothing stands in the 20 um pin halos: the floorplan check counts 0 cells in macro halos on
+every layout. The picture of the routed layout is in the release notes.
 
 Global route
 ------------
