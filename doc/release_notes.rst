@@ -60,8 +60,9 @@ The limits of release 1.3 hold, and:
 
 - Skew with the SRAM clock pins is 0.565 ns at slow against the limit of 0.6 (1.3: 0.331).
 - Utilization is 63.8% of the core, below the plan's about 65%, since the clock gates take multiplexers out.
-- The largest clock slew at a pin of the tree is 0.194 ns at typical, at the input of a trunk buffer; the largest
-  at a register clock pin is 0.113 ns. The constraints set no clock-path slew limit.
+- The largest clock slew at a pin of the tree is 0.194 ns at typical, at the input of ``clkbuf_leaf_0_clk_core``,
+  a ``buf_16`` next to the root of the trunk; the largest at a register clock pin is 0.113 ns. The constraints
+  set no clock-path slew limit.
 - Scan patterns, the timing models and every mask are new, and the chip cannot take 4.0 in 1.3's place.
 - The kit's extra DRC rules were not run at the release, and ran clean on the same GDS in F27.
 
