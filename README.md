@@ -192,7 +192,7 @@ The DRC density rules were not run, the insides of the SRAMs were not checked (b
 out glitches (activity from a simulation without cell delays), and no ATPG was run, so fault coverage is not
 known. The sign-off command's RTL check is not a full proof: it rests some compare points on random cycles, all
 of them multiplier product bits of the combiner, and says so in a note (95 of 16,645 in F14 for 1.3, 79 of
-16,645 in F17 for 2.0, 26 of 13,319 in F22 for `pxc_x2`), while the equivalence checks of each netlist are full
+16,645 in F17 for 2.0, 26 of 13,319 in F22 for `pxc_x2`, 370 of 16,645 in F27 for 4.0), while the equivalence checks of each netlist are full
 proofs. The mutants that the command draws landed neither on the new term of 1.1 nor on the hold logic of 1.3,
 and a fault for each stands in. The formal check of the register handshake (`make formal-handshake`, outside CI,
 about 1.7 hours) proved every property on the 1.0 RTL ([runs/formal_handshake.rst](runs/formal_handshake.rst))
