@@ -11,8 +11,8 @@ four lanes at 120 MHz in a die of 16% less area as release 4.0.
 
 ![release 4.0: the routed block, 2124 x 1331 um, four macro rows with a lane band between each pair](doc/pxc_compact_layout.png)
 
-The picture is made by `flow/final_picture.tcl` (`make compact-final`) from the DEF of run F27. The pictures of
-the earlier releases are in the release notes.
+The picture is made by `flow/final_picture.tcl` (`make compact-final`) from the DEF of run F27, which the release
+run F28 rebuilt byte for byte. The pictures of the earlier releases are in the release notes.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the floorplan and clocking in [doc/floorplan.rst](doc/floorplan.rst),
@@ -52,10 +52,11 @@ the run and commit that gave its figures. The figures of 2.0 are in the release 
 F28, F23, F26 and F16 are the release runs of 4.0, 3.0, 2.1 and 1.3 on clean clones (run record Releases). They
 rebuilt the layouts of their record runs F27 (`1b29546`), F22 (`f9ed3a5`, the layout of F21), F25 (`88bf863`) and
 F14 (`f9734a4`) byte for byte, gave the same sign-off figures as those runs, and ran the own checks, and for 4.0,
-3.0 and 2.1 the views and their checks, in the same make. The views of 4.0 are also those of run V7 (`c52e588`). The views of 2.1 are also those of run V6 (`5f8fb95`).
+3.0 and 2.1 the views and their checks, in the same make. The views of 4.0 are also those of run V7 (`c52e588`),
+and those of 2.1 those of run V6 (`5f8fb95`).
 The size check of the sign-off command allows synthesized cells up to 1.5 times the locked ceiling (64,000 for
 `pxc`, 36,000 for `pxc_x2`), while the planned size of `pxc` stays the specification's about 32,000. The spares of
-2.1 and 1.3 are counted apart. Power is taken at the typical corner over the stream window of the bench's workload
+4.0, 2.1 and 1.3 are counted apart. Power is taken at the typical corner over the stream window of the bench's workload
 run.
 
 ## Closed and open
