@@ -33,10 +33,10 @@ Floorplan and pins
 
 The core is fixed at 4,384 sites by 346 rows (2104.32 x 1307.88 um) from the first run, with 20 um pin halos
 (design review A1) and 10 um elsewhere, the 60 um seam and 1.3's macro rows, centred in x as before (floorplan
-document, section Area recovery). The pins keep 1.3's sides. The first runs (P17 to R14) placed them by the
-plan's own span, which put the pixel stream at 228 to 311 um above the die's south edge. From G16 on the plan's
-span for the pixel stream is 60 to 180 um above the core's south edge (``compact/pin_plan.tcl``), and the
-placer packs its 100 pins from 107.9 to 191.1 um, two tracks a pin, just above ``clk_core`` (31.5 um) and
+document, section Area recovery). The pins keep 1.3's sides and are placed by the floorplan's own plan. The first runs (P17 to R14) gave the
+pixel stream a span of 60 to 300 um above the core's south edge, and the placer put it at 228 to 311 um above
+the die's south edge, at the top of the span. From G16 on the span is 60 to 180 um (``compact/pin_plan.tcl``),
+and the placer packs the 100 pins from 107.9 to 191.1 um, two tracks a pin, just above ``clk_core`` (31.5 um) and
 ``rst_core_n`` (51.2 um). ``make compact-pin-places`` writes the list ``compact/pin_places.txt`` from that
 floorplan, and every later run places the pins from it.
 
