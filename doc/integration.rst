@@ -504,14 +504,14 @@ document (Interface, section Resets).
 Scan
 ----
 
-Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 593 flops each (4,744 in all) up to release
-1.2. From release 1.3 chain 7 has 594, with the PEDESTAL_HOLD register after ``u_regs.command_address[1]``
-(4,745 in all). Chain 7 begins with the 85 ``clk_reg`` flops and passes to its ``clk_core`` flops through one lockup latch
-(``scan_lockup``, an sg13g2_dllrq_1 that is open while ``clk_reg`` is low). No chain ends on the first stage
-of a synchronizer. In shift mode (``scan_mode`` and ``scan_en`` high) both clocks run at 20 MHz, the reset
-pins act directly, and every clock gate is held open. The scan ports then have 20 ns each way, 40% of the
-50 ns period, against the clock that serves each chain. In functional operation ``scan_mode`` and
-``scan_en`` must be held low, and ``scan_in`` is ignored.
+Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 593 flops each (4,744 in all) up to release 1.2.
+From release 1.3 chain 7 has 594, with the PEDESTAL_HOLD register after ``u_regs.command_address[1]`` (4,745 in
+all). Chain 7 begins with the 85 ``clk_reg`` flops and passes to its ``clk_core`` flops through one lockup latch
+(``scan_lockup``, an sg13g2_dllrq_1 that is open while ``clk_reg`` is low). No chain ends on the first stage of a
+synchronizer. In shift mode (``scan_mode`` and ``scan_en`` high) both clocks run at 20 MHz from one source, with
+their rising edges together, the reset pins act directly, and every clock gate is held open. The scan ports then
+have 20 ns each way, 40% of the 50 ns period, against the clock that serves each chain. In functional operation
+``scan_mode`` and ``scan_en`` must be held low, and ``scan_in`` is ignored.
 
 A shift simulation of the final netlist (``make own-checks``) passes 1,202 cycles at 50 ns through every
 chain and checks 610 bits at each chain's output, none wrong; on 1.3 (``make change3-own-checks``) 1,204

@@ -48,11 +48,12 @@ A beat is transferred at a rising edge of ``clk_core`` at which ``pix_valid`` an
 ``{count[13:0], residue[9:0]}`` and pixel 0 holds the lowest column of the beat. A frame is 64 rows of 16 beats,
 sent in raster order, so column group g of row y holds columns 4g to 4g+3.
 
-The block raises ``pix_ready`` only in cycles in which its pipeline advances. It lowers ``pix_ready`` for one
-cycle after accepting a beat whose bank does not match the pipeline's phase (a phase wait, which does not occur
-in a continuous stream), during back-pressure from the result stream, while ``CONTROL.ENABLE`` is 0, during a
-calibration access, and while the core is in reset. Enable and calibration stops only begin at a point where
-they cannot change a result (see Calibration access).
+The block raises ``pix_ready`` only in cycles in which its pipeline advances. It lowers ``pix_ready`` for one cycle
+after accepting a beat whose bank does not match the pipeline's phase (a phase wait, which does not occur in a
+continuous stream), during back-pressure from the result stream, while ``CONTROL.ENABLE`` is 0, during a
+calibration access, and while the core is in reset. Enable and calibration stops only begin at a point where they
+cannot change a result (see Calibration access). A write of ``ENABLE`` = 0 stops the input at the first stop point
+after the core answers it, which can come after ``reg_ack``.
 
 Markers
 ~~~~~~~
@@ -75,14 +76,18 @@ Accepted beat                                     Action
 otherwise                                          processed at the expected position
 ================================================= ========================================================
 
-After a processed beat the expected position moves to the next group, then to the next row, and after row 63,
-group 15 back to row 0, group 0, where a ``pix_sof`` is required. A discarded beat gives no result, reads and
-writes no state word and is no neighbor of any pixel. ``STATUS.FRAMES`` counts processed beats at row 63,
-group 15. ``res_sof`` and ``res_sol`` repeat ``pix_sof`` and ``pix_sol`` of the processed beat as received.
+The first row that matches a beat applies.
+
+After a processed beat the expected position moves to the next group, then to the next row, and after row 63, group
+15 back to row 0, group 0, where a ``pix_sof`` is required. A discarded beat gives no result, reads and writes no
+state word and is no neighbor of any pixel. ``STATUS.FRAMES`` counts processed beats at row 63, group 15, at the
+edge at which each is accepted. ``res_sof`` and ``res_sol`` repeat ``pix_sof`` and ``pix_sol`` of the processed
+beat as received.
 
 A beat can read its state word before an earlier beat of the same pixel has written it back only when a
 ``pix_sof`` restarts the frame within six beats of the previous frame start. The state words of the pixels
-revisited in that way are then not specified, and ``STATUS.SOF_ERR`` shows the fault.
+revisited in that way are then not specified, and ``STATUS.SOF_ERR``, or ``SOL_ERR`` where a discarded beat came
+between, shows the fault.
 
 Right neighbor
 ~~~~~~~~~~~~~~
@@ -108,11 +113,12 @@ Throughput is one beat a cycle, so a frame takes 1,024 cycles when the link and 
 Register port
 -------------
 
-The register port runs on ``clk_reg``. A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr``
-and ``reg_wdata`` stable, and holding all four until ``reg_ack`` is seen. ``reg_ack`` is high for one cycle and
-ends the request. The requester must lower ``reg_req`` in the cycle after ``reg_ack``, and the port takes no new
-request until it has seen ``reg_req`` low. ``reg_rdata`` holds the read data and ``reg_err`` the error flag in
-the ``reg_ack`` cycle, and both are 0 in every other cycle.
+The register port runs on ``clk_reg``. A request is made by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable, and holding all four until ``reg_ack`` is seen. ``reg_ack`` is high for one cycle and ends
+the request. The requester must lower ``reg_req`` in the ``reg_ack`` cycle or in the cycle after it, and the port
+takes no new request until it has seen ``reg_req`` low. ``reg_rdata`` holds the read data and ``reg_err`` the error
+flag in the ``reg_ack`` cycle, and both are 0 in every other cycle. ``reg_rdata`` is 0 for a write and with
+``reg_err``.
 
 The port takes a request at the first rising edge of ``clk_reg`` at which ``reg_req`` is high and the port is
 ready, which it is from the second edge after its reset ends. The core answers the request at a rising edge of
@@ -181,13 +187,16 @@ OP  Name     Effect
 
 The field select of a write or fill: with WHOLE = 1 all 64 bits are written. With WHOLE = 0 only Q (bits 11:0),
 P (bits 27:12), G (bits 37:28) and TRACK (bit 63) are written, and PREV_VALID (bit 62) is also written to 0 when
-CLEAR_PREV = 1. With INCREMENT = 1, ``CAL_ADDR`` increments by one (4,095 wraps to 0) after a read or write.
+CLEAR_PREV = 1. CLEAR_PREV has no effect with WHOLE = 1. With INCREMENT = 1, ``CAL_ADDR`` increments by one (4,095
+wraps to 0) after a read or write, and a fill leaves it unchanged.
 
-The core stops accepting beats before it makes the access. It stops after the last beat of a row, or once three
-cycles with ``pix_ready`` high have passed since the last accepted beat, so that a stop never removes a right
-neighbor. It then waits until every beat whose state word has been read has written it back, makes the access,
-and resumes. Beats frozen by back-pressure after their write-back are not moved. Every beat accepted before the
-stop sees the old word and every beat accepted after it sees the new one.
+The core stops accepting beats before it makes the access. It stops after the last beat of a row or after a
+discarded beat, or once three cycles with ``pix_ready`` high have passed since the last accepted beat (the stop
+points), so that a stop never removes a right neighbor. A link that restarts its frame before a row ends, without a
+pause, gives no stop point, so the stop waits until it pauses. It then waits until every beat whose state word has
+been read has written it back, makes the access, and resumes. Beats frozen by back-pressure after their write-back
+are not moved. Every beat accepted before the stop sees the old word and every beat accepted after it sees the new
+one.
 
 A read or write is made at one ``clk_core`` edge, the second before the core answers the request. A fill writes
 pixels 4k to 4k+3 at its k-th edge, over the 1,024 edges that end at the second edge before the answer.
@@ -223,10 +232,10 @@ Outputs                                  Domain     Power-up, before    Pin low,
 ``reg_ack``, ``reg_err``, ``reg_rdata``  register   unknown             as in operation     0
 ======================================== ========== =================== =================== =====================
 
-Each reset must be held low for at least 8 cycles of ``clk_reg`` (267 ns), which also covers 32 cycles of
-``clk_core``, with both clocks running, because each reset reaches the other domain through a ready flag. At
-power-up the chip must hold both resets low for that time before it uses either stream or the register port, and
-must ignore every output of the block until then.
+Each reset must be held low for at least 8 cycles of ``clk_reg`` and 32 cycles of ``clk_core``, whichever is longer
+(267 ns at the rated clocks), with both clocks running, because each reset reaches the other domain through a ready
+flag. At power-up the chip must hold both resets low for that time before it uses either stream or the register
+port, and must ignore every output of the block until then.
 
 Core reset (``rst_core_n``)
     Clears the pipeline, the input position (the input then waits for ``pix_sof``), the result stream and every
@@ -251,7 +260,10 @@ Core reset (``rst_core_n``)
 Register reset (``rst_reg_n``)
     Clears the register port. A request pending at the reset is
     abandoned without ``reg_ack``: a calibration access not yet started is cancelled and one already started
-    completes. The core, its registers and both streams are not affected.
+    completes. A write that the reset abandons may have taken effect, and ``CAL_CMD`` can keep a value whose access
+    was cancelled. A request taken while the core still completes an access that a register reset abandoned is
+    answered at the third ``clk_core`` edge after the edge at which that access would have been answered, or at
+    its normal edge if that is later. The core, its registers and both streams are not affected.
 
 Both together
     The effects add. No request is replayed or falsely acknowledged after either reset.

@@ -60,11 +60,11 @@ pedestal is then written back as
 
 which moves it a sixteenth of the way to the residue and stays within 0 .. 65535.
 
-The first frame after a calibration write that leaves PREV_VALID at 0 (a write or fill with CLEAR_PREV, or a
-whole-word write with bit 62 at 0) integrates for an undefined time after the sensor's own reset. Its residue
-does not measure the dark level, so the pixel does not track in that frame. Its write-back sets PREV_VALID, so
-the next frame tracks as usual. This rule holds from release 1.1 on. Release 1.0 tracks without the PREV_VALID
-term.
+The first frame after a calibration write that leaves PREV_VALID at 0 (a write or fill with WHOLE = 0 and
+CLEAR_PREV, or a whole-word write with bit 62 at 0) integrates for an undefined time after the sensor's own reset.
+Its residue does not measure the dark level, so the pixel does not track in that frame. Its write-back sets
+PREV_VALID, so the next frame tracks as usual. This rule holds from release 1.1 on. Release 1.0 tracks without the
+PREV_VALID term.
 
 Write-back
 ----------
@@ -155,8 +155,8 @@ sends a ready flag, high while it is out of reset.
 
 - ``pxc_reg_port`` accepts a request only while the core's synchronized ready flag is high and the toggles
   agree. Otherwise it answers with ``reg_err``. On a toggle change from the core it waits one more cycle and
-  answers with the core's error flag only if the core is still ready. If the core's ready flag falls while a
-  request is pending, it answers with ``reg_err`` and returns its request toggle to 0.
+  answers with the core's error flag only if the core is still ready. While the core's ready flag is low, it holds
+  its request toggle at 0 and ends a pending request with ``reg_err``.
 - The core acts on a toggle change only after one more cycle in which the register side is still ready. If the
   register side's ready flag falls, the core returns its acknowledge toggle to 0 and cancels a calibration
   access that has not started.
