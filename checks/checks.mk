@@ -37,10 +37,10 @@ SCAN_CHAINS := 8
 # clock gates, by instance pattern, that shift must open through scan_en with their flops in the chains
 SCAN_GATES ?=
 
-OWN_CHECKS := clock-tree electromigration top-metal2 utilization slice slice-names scan-shift reset-x
+OWN_CHECKS := clock-tree reset-clear electromigration top-metal2 utilization slice slice-names scan-shift reset-x
 PLACED_CHECKS := utilization slice slice-names scan-shift reset-x
 
-.PHONY: own-checks own-checks-placed own-checks-bad clock-slew clock-slew-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-placed own-checks-bad clock-slew clock-slew-bad reset-clear-bad $(OWN_CHECKS)
 
 # a missing input fails its check
 define need
@@ -127,6 +127,41 @@ clock-slew-bad:
 	grep '^clock slew: FAIL' $$bad/slew.log
 	test $$(grep -c '^clock slew: FAIL slow_1p08V_125C .* over their limit$$' $$bad/slew.log) -eq $(words $(CLOCK_SLEW_MODES))
 	echo "clock slew: refused a clock path limit of 0.05 ns in every mode"
+
+# The core reset's clear, timed with the registers' clear arcs from the synchronizer to every macro input, every
+# clock gate enable and every stream output, for the edge after the reset takes effect (setup) and for the edge
+# itself (hold), at the slow and the fast corner, from sign-off's parasitics. Each endpoint's slack is recorded
+# beside the log.
+CLEAR_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+CLEAR_SDC ?= constraints/pxc_func.sdc
+
+reset-clear:
+	$(call need,$(CHECK_DEF) $(CLEAR_SDC))
+	mkdir -p $(CHECKS_BUILD)
+	status=0
+	for corner in $(CLEAR_CORNERS); do
+	  log=$(CHECKS_BUILD)/reset_clear_$$corner.log
+	  CLEAR_CORNER=$$corner CLEAR_DEF=$(CHECK_DEF) CLEAR_PARASITICS=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    CLEAR_SDC=$(CLEAR_SDC) CLEAR_RECORD=$${log%.log}.tsv $(CHECK_TIMER) checks/reset_clear.tcl > $$log 2>&1 || status=1
+	  grep '^reset clear:' $$log || tail -n 5 $$log
+	  grep -qx "reset clear: $$corner pass" $$log || status=1
+	done
+	exit $$status
+
+# With clk_core at 2 ns the clear must miss the next edge somewhere and the step must fail on it.
+reset-clear-bad:
+	$(call need,$(CHECK_DEF) $(CLEAR_SDC))
+	bad=$(CHECKS_BUILD)/bad/clear
+	rm -rf $$bad
+	mkdir -p $$bad
+	{ cat $(CLEAR_SDC); echo 'create_clock -name clk_core -period 2.0 [get_ports clk_core]'; } > $$bad/func.sdc
+	if $(CHECK_MAKE) reset-clear CHECKS_BUILD=$$bad CLEAR_CORNERS=slow_1p08V_125C CLEAR_SDC=$$bad/func.sdc \
+	  > $$bad/clear.log 2>&1; then
+	  echo "reset clear: passed with clk_core at 2 ns"
+	  exit 1
+	fi
+	grep '^reset clear: FAIL slow_1p08V_125C [0-9]* endpoints with negative slack$$' $$bad/clear.log
+	echo "reset clear: refused clk_core at 2 ns"
 
 # DC current density of the supply grid from sign-off's grid solution
 electromigration:
