@@ -66,8 +66,9 @@ proc add_buffer {cell pins site name} {
 
 # A net named by structure is the output of the first gate within a few cells of the source whose
 # loads, counted through the buffers and inverters that synthesis hung below it, pass a bound.
-# Synthesis copies such a gate to keep its fanout low, so copies with one function on the same
-# inputs count as one net, and the tree is rebuilt from one of them.
+# Synthesis copies such a gate to keep its fanout low, sometimes as its complement, so copies with
+# one function or its inverse on the same inputs count as one net, and the tree is rebuilt from one
+# of them.
 proc is_repeater {inst} {
     set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
     expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
@@ -131,7 +132,13 @@ proc traced_function {source through bound} {
                 set out_net [$output getNet]
                 if {$out_net eq "NULL"} continue
                 if {[llength [lindex [cone $out_net 0] 0]] > $bound} {
-                    dict set found [gate_function $inst] $inst 1
+                    lassign [gate_function $inst] nets table
+                    set inverse [lmap value $table {expr {!$value}}]
+                    if {[string compare [join $inverse] [join $table]] < 0} {
+                        dict set found [list $nets $inverse] $inst 1
+                    } else {
+                        dict set found [list $nets $table] $inst 0
+                    }
                 } else {
                     lappend next $out_net
                 }
@@ -142,7 +149,10 @@ proc traced_function {source through bound} {
     if {[dict size $found] != 1} {
         error "trees: [dict size $found] functions within $through cells of [$source getName] drive over $bound loads, not one"
     }
-    dict keys [lindex [dict values $found] 0]
+    # copies of the inverse take the other parity, and the function of the first copy found is the true one
+    set copies [lindex [dict values $found] 0]
+    set first [lindex [dict values $copies] 0]
+    dict map {inst parity} $copies {expr {$parity ^ $first}}
 }
 
 # One copy keeps its place and drives the loads of its own polarity. The other copies and the
@@ -152,11 +162,11 @@ proc split_function {name copies inverter_cell} {
     set leaves {}
     set repeaters {}
     set largest -1
-    foreach copy $copies {
-        lassign [cone [[signal_output $copy] getNet] 0] below passed
+    dict for {copy parity} $copies {
+        lassign [cone [[signal_output $copy] getNet] $parity] below passed
         lappend leaves {*}$below
         lappend repeaters {*}$passed
-        if {[llength $below] > $largest} { set largest [llength $below]; set driver $copy }
+        if {!$parity && [llength $below] > $largest} { set largest [llength $below]; set driver $copy }
     }
     set net [[signal_output $driver] getNet]
     set inverted_net [odb::dbNet_create $::block ${name}_inverted_net_]
@@ -165,7 +175,7 @@ proc split_function {name copies inverter_cell} {
         $iterm disconnect
         $iterm connect [expr {$parity ? $inverted_net : $net}]
     }
-    foreach inst [concat $repeaters [lsearch -all -inline -not -exact $copies $driver]] {
+    foreach inst [concat $repeaters [lsearch -all -inline -not -exact [dict keys $copies] $driver]] {
         set nets [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {$iterm getNet} else continue}]
         odb::dbInst_destroy $inst
         foreach old $nets { if {![llength [$old getITerms]]} { odb::dbNet_destroy $old } }
@@ -177,7 +187,7 @@ proc split_function {name copies inverter_cell} {
     $inverter setPlacementStatus PLACED
     [signal_output $inverter] connect $inverted_net
     puts [format "trees: %s from %d copies of %s, %d loads, %d inverted, %d repeaters removed" $name \
-        [llength $copies] [[$driver getMaster] getName] [llength $leaves] \
+        [dict size $copies] [[$driver getMaster] getName] [llength $leaves] \
         [llength [lsearch -all -index 1 $leaves 1]] [llength $repeaters]]
     list $net $inverted_net $inverter
 }
