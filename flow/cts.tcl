@@ -81,6 +81,29 @@ report_clock_sinks clk_reg $build/cts/clock_tree.rpt
 
 # repair at both corners, in both modes
 # The lane gates moved above, so their scan enables need buffering again where the settings ask for it.
+# The nets below the first scan enable buffer carry a constant under the case analysis, so the repair
+# passes them by. Where the settings ask for it, the buffers below the port go first, and the repair
+# builds the tree again from the port to where the gates now stand.
+if {$scan_tree_rebuild} {
+    set scan_buffers {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+            if {$cell eq "NULL" || ![$cell is_buffer]} continue
+            lappend scan_buffers [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    if {![llength $scan_buffers]} { error "cts: no buffer below scan_en to rebuild" }
+    remove_buffers {*}$scan_buffers
+    puts "cts: [llength $scan_buffers] scan enable buffers removed"
+}
 repair_design -slew_margin $slew_margin {*}[expr {$tree_case_ports ? "-case_ports" : ""}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -112,6 +112,8 @@ set sram_clock_pairs 0
 set sram_register_delay {}
 # 1 buffers the nets of ports under case analysis (scan_en) again after the lane gates move
 set tree_case_ports 0
+# 1 removes the scan enable buffers ahead of that repair, so that it builds their tree anew
+set scan_tree_rebuild 0
 
 # global route
 # Crowding Metal2 slows the detailed router most, so the global router leaves it more room. Metal3
