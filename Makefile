@@ -18,12 +18,14 @@ include eco/change1/change1.mk
 include eco/change2/change2.mk
 include eco/change3/change3.mk
 include grade133/grade133.mk
+include eco/change4/change4.mk
 include grade133/correlation.mk
 include grade133/spares.mk
 include grade133/checks.mk
 include grade133lp/grade133lp.mk
 include grade133lp/checks.mk
 include grade133lp/paths.mk
+include eco/change4/checks.mk
 include power/power.mk
 include x2/x2.mk
 include x2/checks.mk
@@ -36,20 +38,18 @@ include compact/records.mk
 all: detail
 
 # What every landing runs, in about twenty minutes, in two makes side by side that each take about half the
-# time and keep to build folders of their own, once the copies of the sources that both read are made: the
-# released layouts and release 4.0 in the first, and the derivative with the bench of release 1.3 and the layout
-# of release 2.1 in the second. Release 2.1 runs the bench, coverage and mutants of 2.0, and 4.0 those of 1.3, so
-# their lock and design checks alone.
-CI_FIRST := model-check lock-bench change1-lock-bench flow-ci equivalence early floorplan-check own-checks-placed \
-	grade133-lock-bench grade133-place grade133-equivalence grade133-rtl-equivalence grade133-early \
-	grade133-floorplan-check grade133-own-checks-placed compact-lock compact-place compact-slice-sites-check \
-	compact-equivalence compact-early compact-floorplan-check
-CI_SECOND := change3-lock-bench x2-lock-bench x2-general-equivalence x2-general-bench x2-place x2-equivalence \
-	x2-early x2-floorplan-check x2-own-checks-placed grade133lp-lock grade133lp-place grade133lp-equivalence \
-	grade133lp-early grade133lp-floorplan-check
+# time and keep to build folders of their own, once the copies of the sources that both read are made: releases
+# 1.4 and 4.1 in the first, and the derivative with the layout of release 2.2 in the second. Releases 2.2 and 4.1
+# run the bench, coverage and mutants of 1.4, whose RTL they share, so their lock and design checks alone.
+CI_FIRST := model-check change4-lock-bench change4-place change4-equivalence change4-early change4-floorplan-check \
+	change4-own-checks-placed compact-lock compact-place compact-slice-sites-check compact-equivalence compact-early \
+	compact-floorplan-check
+CI_SECOND := x2-lock-bench x2-general-equivalence x2-general-bench x2-place x2-equivalence x2-early \
+	x2-floorplan-check x2-own-checks-placed grade133lp-lock grade133lp-place grade133lp-equivalence grade133lp-early \
+	grade133lp-floorplan-check
 CI_TARGETS := $(CI_FIRST) $(CI_SECOND)
 .PHONY: ci-first ci-second
-ci: $(CHANGE1)/design.json $(CHANGE3)/design.json $(GRADE133)/design.json $(X2)/design.json $(COMPACT)/design.json
+ci: $(CHANGE4)/design.json $(X2)/design.json $(COMPACT)/design.json
 	status=0
 	$(MAKE) --no-print-directory ci-first > $(BUILD)/ci-first.log 2>&1 &
 	first=$$!
@@ -73,22 +73,17 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pxc -j $(THREADS)
 
-# Releases 1.0 to 1.3, 2.0, 2.1 and 4.0 and the derivative pxc_x2 from the sources: 1.0 by the flow, change 1 on
-# its routed database, change 2 on that of 1.1, change 3 on that of 1.2, the 133 MHz grade by the flow on 1.3's
-# function, 2.1 by the flow on the grade's sources with its clock gates, 4.0 by the flow on the grade's sources at
-# 8.333 ns with those gates in its own outline, and pxc_x2 by the flow on the generalized sources. The layouts of
-# 1.0 to 2.1, 3.0 and 4.0 must equal those of their release runs. Release 2.0 gets the sign-off command, the
-# project's own checks, the equivalence of its routed netlist to its RTL and of its RTL to 1.3's, and the
-# hand-off views with their check, which are compared with those of 1.3. Release 2.1 gets the sign-off command,
-# the own checks with the spare reach, the equivalence of its synthesized and routed netlists to 2.0's RTL, and
-# its views with their check, which are compared with those of 2.0. Release 4.0 gets the same, with its netlists
-# proved against 1.3's RTL and its views compared with those of 1.3. pxc_x2 gets the sign-off command, the own
-# checks, the spare reach, the proof and bench that tie its generalized sources at four lanes to release 1.3,
-# and its hand-off views with their check, which are compared with those of 2.0. The released layouts, releases
-# 2.1 and 4.0 and the derivative run in four makes side by side, each with its own build folders, once the
-# copies of the sources that they read are made; the comparisons of views follow.
-.PHONY: signoff-released signoff-power-recovered signoff-area-recovered signoff-derivative
-signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(GRADE133)/design.json $(X2)/design.json $(COMPACT)/design.json
+# The current releases from the sources, each laid out by the flow on a copy of change 3's sources with change 4:
+# 1.4 in 1.3's outline, 2.2 at 7.5 ns with its clock gates in 2.0's outline, 4.1 at 8.333 ns with those gates in
+# its own outline, and the derivative pxc_x2 (3.1) on the generalized sources. The layouts must equal those of
+# their release runs. Each gets the sign-off command, the project's own checks with the spare reach and the
+# reset clear step, the equivalence of its synthesized and routed netlists to its RTL, and its hand-off views
+# with their check. pxc_x2 also gets the proof and bench that tie its generalized sources at four lanes to 1.4,
+# and the views of 4.1 are compared with those of 1.4. The four run in makes side by side, each with its own build
+# folders, once the copies of the sources that they read are made. Releases 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0 and
+# the scripts of changes 1 to 3 on the routed layouts are rebuilt by make signoff at commit 49f66e9.
+.PHONY: signoff-base signoff-power-recovered signoff-area-recovered signoff-derivative
+signoff: $(CHANGE4)/design.json $(X2)/design.json $(COMPACT)/design.json
 	status=0
 	$(MAKE) --no-print-directory signoff-derivative > $(BUILD)/signoff-derivative.log 2>&1 &
 	derivative=$$!
@@ -96,27 +91,23 @@ signoff: $(CHANGE1)/design.json $(CHANGE3)/design.json $(GRADE133)/design.json $
 	power_recovered=$$!
 	$(MAKE) --no-print-directory signoff-area-recovered > $(BUILD)/signoff-area-recovered.log 2>&1 &
 	area_recovered=$$!
-	$(MAKE) --no-print-directory signoff-released || status=1
+	$(MAKE) --no-print-directory signoff-base || status=1
 	wait $$power_recovered || status=1
 	wait $$area_recovered || status=1
 	wait $$derivative || status=1
 	cat $(BUILD)/signoff-power-recovered.log $(BUILD)/signoff-area-recovered.log $(BUILD)/signoff-derivative.log
 	$(MAKE) released-check || status=1
-	$(MAKE) x2-views-compare || status=1
-	$(MAKE) grade133lp-views-compare || status=1
 	$(MAKE) compact-views-compare || status=1
 	exit $$status
 
-signoff-released: final change1-final change2-final change3-final grade133-final
+signoff-base: change4-final
 	status=0
-	$(MAKE) grade133-signoff-run || status=1
-	$(MAKE) grade133-own-checks || status=1
-	$(MAKE) grade133-final-equivalence || status=1
-	$(MAKE) grade133-rtl-equivalence || status=1
-	$(MAKE) views || status=1
-	$(MAKE) views-check || status=1
-	$(MAKE) views-1.3 || status=1
-	$(MAKE) grade133-views-compare || status=1
+	$(MAKE) change4-signoff-run || status=1
+	$(MAKE) change4-own-checks || status=1
+	$(MAKE) change4-synth-equivalence || status=1
+	$(MAKE) change4-final-equivalence || status=1
+	$(MAKE) change4-views || status=1
+	$(MAKE) change4-views-check || status=1
 	exit $$status
 
 signoff-power-recovered: grade133lp-final
@@ -150,19 +141,17 @@ signoff-derivative: x2-final
 	$(MAKE) x2-views-check || status=1
 	exit $$status
 
-# the layouts of releases 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0, rebuilt, against the checksums of their release runs
+# the layouts of releases 1.4, 2.2, 3.1 and 4.1, rebuilt, against the checksums of their release runs
 .PHONY: released-check released-check-bad
-released-check: $(BUILD)/final/pxc.gds $(CHANGE1)/final/pxc.gds $(CHANGE2)/final/pxc.gds $(CHANGE3)/final/pxc.gds \
-		grade133-final grade133lp-final x2-final compact-final
+released-check: change4-final grade133lp-final x2-final compact-final
 	sha256sum --check --strict signoff/released.sha256
 
-# the comparison must refuse a 1.1, a 1.3, a 2.0, a 2.1, a 3.0 and a 4.0 DEF with one line changed
-released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-final grade133lp-final x2-final \
-		compact-final
+# the comparison must refuse a 1.4, a 2.2, a 3.1 and a 4.1 DEF with one line changed
+released-check-bad: change4-final grade133lp-final x2-final compact-final
 	set -e
 	bad=$(BUILD)/bad/released
 	rm -rf $$bad
-	for release in change1 change3 grade133 grade133lp x2 compact; do
+	for release in change4 grade133lp x2 compact; do
 	  mkdir -p $$bad/$$release/build/$$release/final
 	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN pxc_moved ;/' $(BUILD)/$$release/final/pxc.def > $$bad/$$release/build/$$release/final/pxc.def
 	  grep "build/$$release/final/pxc.def" signoff/released.sha256 > $$bad/$$release/released.sha256
@@ -171,7 +160,7 @@ released-check-bad: $(CHANGE1)/final/pxc.def $(CHANGE3)/final/pxc.def grade133-f
 	    exit 1
 	  fi
 	done
-	echo "released: refused a changed 1.1, 1.3, 2.0, 2.1, 3.0 and 4.0 DEF"
+	echo "released: refused a changed 1.4, 2.2, 3.1 and 4.1 DEF"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,4 +1,4 @@
-# Hand-off views of release 4.0, their check and their comparison with those of 1.3.
+# Hand-off views of release 4.1, their check and their comparison with those of 1.4.
 COMPACT_VIEWS := $(COMPACT)/views
 # 4.0 keeps 1.3's pins on a new outline, so the comparison lists the outline and pin positions instead of failing
 COMPACT_COMPARE := grade133lp/compare_views.py --moves
@@ -18,10 +18,10 @@ COMPACT_VIEWS_CHECK_VARIABLES = VIEWS_ROOT=$(COMPACT_VIEWS) VIEWS_LAYOUT=$(COMPA
 compact-views-check compact-views-check-bad: compact-%: $(COMPACT)/design.json
 	$(COMPACT_MAKE) $* $(COMPACT_VIEWS_CHECK_VARIABLES)
 
-# the 4.0 views against those of 1.3: pin names, directions and layers, the supply pins, both SDC files and the
+# the 4.1 views against those of 1.4: pin names, directions and layers, the supply pins, both SDC files and the
 # Liberty arcs equal, with the outline, every pin move and every arc that moves by more than 2% listed
-compact-views-compare: $(CHANGE3_VIEWS)/pxc.lef $(COMPACT_VIEWS)/pxc.lef
-	python3 $(COMPACT_COMPARE) $(CHANGE3_VIEWS) $(COMPACT_VIEWS) $(COMPACT)/views-compare
+compact-views-compare: $(CHANGE4_VIEWS)/pxc.lef $(COMPACT_VIEWS)/pxc.lef
+	python3 $(COMPACT_COMPARE) $(CHANGE4_VIEWS) $(COMPACT_VIEWS) $(COMPACT)/views-compare
 
 # The comparison must pass the 4.0 views against themselves with nothing listed, pass and list a copy with one arc
 # 5% slower and one with clk_core moved 4.2 um along its edge, and refuse a copy with reg_ack on Metal4,

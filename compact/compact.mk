@@ -11,7 +11,8 @@ COMPACT_MAKE := $(MAKE) --no-print-directory BUILD=$(COMPACT) DESIGN_FILE=$(COMP
 	FLOW_SETTINGS='$(COMPACT_SETTINGS)' SLICE_REGISTERS=grade133/slice/registers.txt CORE_PERIOD=$(COMPACT_PERIOD) \
 	CONFIG=$(COMPACT_CONFIG) FLOORPLAN_FILES='$(wildcard compact/pin_places.txt)' \
 	FLOORPLAN_CHECK_FLAGS='$(COMPACT_FLOORPLAN_CHECK)' \
-	SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS)
+	SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS) \
+	SYNTH_UNGATED_REGISTERS='$(GRADE133LP_UNGATED_REGISTERS)'
 COMPACT_STAGES := synth floorplan place detail equivalence place-report floorplan-check cts groute route eco final early
 COMPACT_TARGETS := compact-src compact-lock compact-lock-bench compact-signoff-run $(addprefix compact-,$(COMPACT_STAGES))
 
@@ -19,9 +20,9 @@ COMPACT_TARGETS := compact-src compact-lock compact-lock-bench compact-signoff-r
 
 # the design file of 2.0's copy of the sources, with clk_core at 8.333 ns
 compact-src: $(COMPACT)/design.json
-$(COMPACT)/design.json: $(GRADE133)/design.json grade133/design.py
+$(COMPACT)/design.json: $(CHANGE4)/grade.json grade133/design.py
 	mkdir -p $(@D)
-	python3 grade133/design.py $(GRADE133)/design.copy.json $@ $(COMPACT_PERIOD)
+	python3 grade133/design.py $(CHANGE4)/grade.copy.json $@ $(COMPACT_PERIOD)
 
 $(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(COMPACT)/design.json
 	$(COMPACT_MAKE) $*
@@ -45,7 +46,7 @@ compact-power-sources: compact-final
 # the inferred gates held open by scan_en, the four-state reset, and the spare reach.
 COMPACT_BAD := $(COMPACT)/bad
 COMPACT_SIGNOFF_OUT ?= $(COMPACT)/signoff/pxc_compact
-COMPACT_CHECK_VARIABLES = SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) RESET_X_RTL="$(GRADE133_RTL)" \
+COMPACT_CHECK_VARIABLES = SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) RESET_X_RTL="$(CHANGE4_GRADE_RTL)" \
 	OWN_CHECKS="$(OWN_CHECKS) clock-slew" SCAN_GATES='$(GRADE133LP_GATES)'
 
 .PHONY: compact-own-checks compact-own-checks-placed compact-own-checks-bad compact-reach compact-reach-bad \
@@ -83,11 +84,11 @@ compact-reach-bad:
 	$(call reach_refusal,$(COMPACT_REACH_DEF),$(COMPACT_REACH_BAD_CLUSTER),$(COMPACT_REACH_UM),$(COMPACT_BAD))
 
 # synthesized and routed netlists against 1.3's RTL, with the release's synthesis as hints for the gates
-compact-synth-equivalence: compact-synth $(CHANGE3)/design.json
-	$(call netlist_proof,$(COMPACT)/synth/pxc.v,$(COMPACT)/synth/stages,$(COMPACT)/synth-equivalence,$(CHANGE3_RTL))
+compact-synth-equivalence: compact-synth $(CHANGE4)/design.json
+	$(call netlist_proof,$(COMPACT)/synth/pxc.v,$(COMPACT)/synth/stages,$(COMPACT)/synth-equivalence,$(CHANGE4_RTL))
 
-compact-final-equivalence: compact-final $(CHANGE3)/design.json
-	$(call netlist_proof,$(COMPACT)/final/pxc.v,$(COMPACT)/synth/stages,$(COMPACT)/final-equivalence,$(CHANGE3_RTL))
+compact-final-equivalence: compact-final $(CHANGE4)/design.json
+	$(call netlist_proof,$(COMPACT)/final/pxc.v,$(COMPACT)/synth/stages,$(COMPACT)/final-equivalence,$(CHANGE4_RTL))
 
 compact-final-equivalence-bad: compact-final $(CHANGE1)/design.json
 	$(call netlist_proof_refusal,$(COMPACT)/final/pxc.v,$(COMPACT)/synth/stages,$(COMPACT_BAD)/final-equivalence,compact)

@@ -19,6 +19,12 @@ set pin_places compact/pin_places.txt
 # timing judges the floorplan.
 set place_repair_setup 1
 
+# clock tree
+# The tree moves the memory gates from the control block to their lanes, up to 970 um apart, and one
+# buf_1 that placement had left beside them then drove the scan enables of three of them at 2.8 ns of
+# slew (run T15), so the scan enable tree is built again once the gates stand in their lanes.
+set scan_tree_rebuild 1
+
 # global route
 # As in 2.1, routes from the west end into band A pass the south-west corner of the row 1 macro of bank 0, and the
 # one gcell edge at (238, 461) um needed 22 Metal2 tracks with 21 given at 0.45 after repair (run G16).

@@ -24,7 +24,7 @@ set sram_register_delay sg13g2_buf_16
 # repair buffers and an a22oi_1 driving 87 fF. Synthesis builds the term as copies of one gate with
 # inverter trees below, whose names change from run to run, so the tree is found from pix_valid.
 set fanout_trees {
-    {core_reset u_input.pix_ready/RESET_B {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {root sg13g2_buf_16}}
+    {core_reset u_input.aligned/RESET_B {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {root sg13g2_buf_16}}
     {accept pix_valid {sg13g2_buf_2 sg13g2_buf_4} {through 3 loads 16 root sg13g2_buf_8 inverter sg13g2_inv_8}}
 }
 

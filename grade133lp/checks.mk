@@ -8,7 +8,7 @@ GRADE133LP_SIGNOFF_OUT ?= $(GRADE133LP)/signoff/pxc133lp
 GRADE133LP_GATES := clockgate*
 # The constraints set no clock path slew limit, so the slew check records the slew at every clock pin at slow,
 # typical and fast and judges none. Sign-off holds the tree to its bar at typical.
-GRADE133LP_CHECK_VARIABLES = SIGNOFF_OUT=$(GRADE133LP_SIGNOFF_OUT) RESET_X_RTL="$(GRADE133_RTL)" \
+GRADE133LP_CHECK_VARIABLES = SIGNOFF_OUT=$(GRADE133LP_SIGNOFF_OUT) RESET_X_RTL="$(CHANGE4_GRADE_RTL)" \
 	OWN_CHECKS="$(OWN_CHECKS) clock-slew" SCAN_GATES='$(GRADE133LP_GATES)'
 
 .PHONY: grade133lp-own-checks grade133lp-own-checks-placed grade133lp-own-checks-bad grade133lp-reach \
@@ -65,12 +65,13 @@ grade133lp-reach:
 grade133lp-reach-bad:
 	$(call reach_refusal,$(GRADE133LP_REACH_DEF),$(GRADE133_REACH_BAD_CLUSTER),$(GRADE133_REACH_UM),$(GRADE133LP_BAD))
 
-# The RTL is that of 2.0, and every proof takes the release's synthesis as hints, which the clock gates need.
+# The RTL is that of 2.0 with change 4, and every proof takes the release's synthesis as hints, which the clock
+# gates need.
 grade133lp-synth-equivalence: grade133lp-synth
-	$(call netlist_proof,$(GRADE133LP)/synth/pxc.v,$(GRADE133LP)/synth/stages,$(GRADE133LP)/synth-equivalence,$(GRADE133_RTL))
+	$(call netlist_proof,$(GRADE133LP)/synth/pxc.v,$(GRADE133LP)/synth/stages,$(GRADE133LP)/synth-equivalence,$(CHANGE4_GRADE_RTL))
 
 grade133lp-final-equivalence: grade133lp-final
-	$(call netlist_proof,$(GRADE133LP)/final/pxc.v,$(GRADE133LP)/synth/stages,$(GRADE133LP)/final-equivalence,$(GRADE133_RTL))
+	$(call netlist_proof,$(GRADE133LP)/final/pxc.v,$(GRADE133LP)/synth/stages,$(GRADE133LP)/final-equivalence,$(CHANGE4_GRADE_RTL))
 
 grade133lp-final-equivalence-bad: grade133lp-final $(CHANGE1)/design.json
 	$(call netlist_proof_refusal,$(GRADE133LP)/final/pxc.v,$(GRADE133LP)/synth/stages,$(GRADE133LP_BAD)/final-equivalence,grade133lp)
@@ -85,10 +86,10 @@ grade133lp-views: grade133lp-final
 GRADE133LP_VIEWS_CHECK_VARIABLES = VIEWS_ROOT=$(GRADE133LP_VIEWS) VIEWS_LAYOUT=$(GRADE133LP)/final/pxc.odb \
 	VIEWS_SETTINGS='$(GRADE133LP_SETTINGS)'
 
-grade133lp-views-check: $(GRADE133)/design.json
+grade133lp-views-check: $(CHANGE4)/grade.json
 	$(GRADE133LP_MAKE) views-check $(GRADE133LP_VIEWS_CHECK_VARIABLES)
 
-grade133lp-views-check-bad: $(GRADE133)/design.json
+grade133lp-views-check-bad: $(CHANGE4)/grade.json
 	$(GRADE133LP_MAKE) views-check-bad $(GRADE133LP_VIEWS_CHECK_VARIABLES)
 
 # the 2.1 views against those of 2.0: LEF pins, outline and supply pins and both SDC files equal, the same Liberty

@@ -1,7 +1,7 @@
-# Release 2.1: the function and pins of release 2.0 at 133 MHz, with clock gates in the line buffers and the
-# register file and a clock tree built for them
+# Release 2.2: the function and pins of release 2.0 with change 4 at 133 MHz, with clock gates in the line
+# buffers and the register file and a clock tree built for them
 include = ["signoff/pxc133lp.limits.toml", "signoff/pxc133.block.toml", "$power"]
-design = "build/grade133/design.json"
+design = "build/change4/grade.json"
 patience = 3
 
 [files]
@@ -11,7 +11,7 @@ gds = "build/grade133lp/final/pxc.gds"
 
 # The bench's hold cases must fail when one lane tracks through the hold.
 [[fault]]
-patch = "grade133/faults/hold_dropped_lane.patch"
+patch = "eco/change4/faults/grade_hold_dropped_lane.patch"
 fails = "bench"
 
 [vars]

@@ -3,12 +3,13 @@ TB_TOP := pxc_tb
 # The bench runs the sources of one release, and the runs that its design file lists. Release 1.0 is
 # rtl/, model/ and tb/ with design.json. Release 1.1 is the patched copy that change1-src makes, and 1.2
 # adds only spare cells to it, so it runs the same sources. Release 1.3 is the copy that change3-src
-# makes. The default is 1.1, the release handed off.
+# makes, and 1.4 the copy that change4-src makes. The default is 1.1, the release handed off.
 RELEASE ?= 1.1
 TB_DESIGN_1.0 := design.json
 TB_DESIGN_1.1 := $(BUILD)/change1/design.json
 TB_DESIGN_1.2 := $(TB_DESIGN_1.1)
 TB_DESIGN_1.3 := $(BUILD)/change3/design.json
+TB_DESIGN_1.4 := $(BUILD)/change4/design.json
 TB_DESIGN := $(TB_DESIGN_$(RELEASE))
 TB_SOURCE_RELEASE := $(if $(filter 1.2,$(RELEASE)),1.1,$(RELEASE))
 
@@ -31,7 +32,7 @@ TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
 .PHONY: tb-check-release tb-build tb-run tb-four-state
 
 tb-check-release:
-	@test -n "$(TB_DESIGN)" || { echo "tb: RELEASE must be 1.0, 1.1, 1.2 or 1.3, not '$(RELEASE)'"; exit 1; }
+	@test -n "$(TB_DESIGN)" || { echo "tb: RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4, not '$(RELEASE)'"; exit 1; }
 
 tb-build: tb-check-release $(TB_BINARY)
 

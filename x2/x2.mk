@@ -90,11 +90,11 @@ x2-worst-paths-bad:
 	grep -q 'u_bank0\.u_macro/A_DOUT\[[0-9]*\] -> g_lane\[[01]\]\.u_lane\.capture_bank0_upper\[' $$bad/crossed.log
 
 x2-src: $(X2)/design.json
-$(X2)/design.json $(X2)/general.json &: $(CHANGE3)/design.json $(X2_PATCHES) x2/design.py eco/change1/design.py
+$(X2)/design.json $(X2)/general.json &: $(CHANGE4)/design.json $(X2_PATCHES) x2/design.py eco/change1/design.py
 	set -e
 	rm -rf $(X2_GENERAL) $(X2)/src
 	mkdir -p $(X2_GENERAL) $(X2)/src
-	cp -r $(CHANGE3)/src/. $(X2_GENERAL)/
+	cp -r $(CHANGE4)/src/. $(X2_GENERAL)/
 	for patch in $(X2_PATCHES); do
 	  patch --quiet --forward -p1 -d $(X2_GENERAL) < $$patch || { echo "x2: $$patch does not apply"; exit 1; }
 	done
@@ -102,14 +102,14 @@ $(X2)/design.json $(X2)/general.json &: $(CHANGE3)/design.json $(X2_PATCHES) x2/
 	cp -r $(X2_GENERAL)/. $(X2)/src/
 	python3 x2/design.py $(X2)/general.json $(X2_GENERAL) $(X2)/src $(X2)/design.json
 
-# the generalized bench and model at LANES = 4 on the RTL of release 1.3 (the runs print that release)
-$(X2)/general-bench.json: $(X2)/general.json $(CHANGE3)/design.json
+# the generalized bench and model at LANES = 4 on the RTL of release 1.4 (the runs print that release)
+$(X2)/general-bench.json: $(X2)/general.json $(CHANGE4)/design.json
 	python3 -c 'import json, sys; general = json.load(open(sys.argv[1])); released = json.load(open(sys.argv[2])); \
 	released["bench"] = general["bench"]; released["model"] = general["model"]; \
 	json.dump(released, open(sys.argv[3], "w"), indent=2)' $^ $@
 
 x2-general-bench: $(X2)/general-bench.json
-	$(MAKE) --no-print-directory tb-run RELEASE=1.3 TB_DESIGN=$< TB_BUILD=$(X2)/general-bench TB_LOGS=$(X2)/general-bench/logs
+	$(MAKE) --no-print-directory tb-run RELEASE=1.4 TB_DESIGN=$< TB_BUILD=$(X2)/general-bench TB_LOGS=$(X2)/general-bench/logs
 
 # synthesis of the generalized RTL at LANES = 4, which must equal the RTL of release 1.3
 x2-general-synth: $(X2)/general-synth/pxc.v
@@ -122,10 +122,10 @@ $(X2)/general-synth/pxc.v: $(X2)/general.json tools/synth.tcl constraints/pxc_fu
 	$(LOG_CHECK) $(X2)/general-synth/synth.log
 	cat $(X2)/general-synth/counts.txt
 
-x2-general-equivalence: $(X2)/general-synth/pxc.v $(CHANGE3)/design.json
+x2-general-equivalence: $(X2)/general-synth/pxc.v $(CHANGE4)/design.json
 	set -e
 	$(RTL_EQUIVALENCE) $(X2)/general-equivalence $(X2)/general-synth/pxc.v $(X2)/general-synth/stages \
-	  "$(X2_GENERAL_RTL)" "$(CHANGE3_RTL)" > $(X2)/general-equivalence.log 2>&1 \
+	  "$(X2_GENERAL_RTL)" "$(CHANGE4_RTL)" > $(X2)/general-equivalence.log 2>&1 \
 	  || { tail -5 $(X2)/general-equivalence.log; exit 1; }
 	tail -n 1 $(X2)/general-equivalence.log
 

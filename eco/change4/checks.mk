@@ -1,0 +1,55 @@
+# Own checks, equivalence proofs and hand-off views of release 1.4. The checks of checks/checks.mk run in the
+# release's own make, as for 2.0, whose settings, spare plan and reach 1.4 keeps.
+CHANGE4_VIEWS := $(CHANGE4)/views
+CHANGE4_BAD := $(CHANGE4)/bad
+CHANGE4_SIGNOFF_OUT ?= $(CHANGE4)/signoff/pxc_change4
+CHANGE4_CHECK_VARIABLES = SIGNOFF_OUT=$(CHANGE4_SIGNOFF_OUT) RESET_X_RTL="$(CHANGE4_RTL)"
+
+.PHONY: change4-own-checks change4-own-checks-placed change4-own-checks-bad change4-reach change4-reach-bad \
+	change4-synth-equivalence change4-final-equivalence change4-final-equivalence-bad change4-views \
+	change4-views-check change4-views-check-bad change4-reset-clear-bad
+
+# every own check on the routed layout, and the spare reach
+change4-own-checks: change4-final
+	+$(call grade_own_checks,$(CHANGE4_MAKE),$(CHANGE4_CHECK_VARIABLES),change4-reach)
+
+change4-own-checks-placed: change4-detail
+	$(CHANGE4_MAKE) own-checks-placed $(CHANGE4_CHECK_VARIABLES)
+
+change4-own-checks-bad: change4-detail
+	$(CHANGE4_MAKE) own-checks-bad $(CHANGE4_CHECK_VARIABLES)
+
+# the reset clear step must refuse the routed layout with clk_core at 2 ns
+change4-reset-clear-bad: change4-final
+	$(CHANGE4_MAKE) reset-clear-bad $(CHANGE4_CHECK_VARIABLES)
+
+# the spare reach of 2.0 on the release's layout, and its refusal of the layout without one cluster
+CHANGE4_REACH_DEF ?= $(firstword $(wildcard $(CHANGE4)/final/pxc.def) $(CHANGE4)/detail/pxc.def)
+change4-reach:
+	$(MAKE) --no-print-directory grade133-reach GRADE133_REACH_DEF=$(CHANGE4_REACH_DEF)
+
+change4-reach-bad:
+	$(call reach_refusal,$(CHANGE4_REACH_DEF),$(GRADE133_REACH_BAD_CLUSTER),$(GRADE133_REACH_UM),$(CHANGE4_BAD))
+
+# synthesized and routed netlists against the release's RTL
+change4-synth-equivalence: change4-synth
+	$(call netlist_proof,$(CHANGE4)/synth/pxc.v,$(CHANGE4)/synth/stages,$(CHANGE4)/synth-equivalence,$(CHANGE4_RTL))
+
+change4-final-equivalence: change4-final
+	$(call netlist_proof,$(CHANGE4)/final/pxc.v,$(CHANGE4)/synth/stages,$(CHANGE4)/final-equivalence,$(CHANGE4_RTL))
+
+change4-final-equivalence-bad: change4-final $(CHANGE1)/design.json
+	$(call netlist_proof_refusal,$(CHANGE4)/final/pxc.v,$(CHANGE4)/synth/stages,$(CHANGE4_BAD)/final-equivalence,change4)
+
+# hand-off views of release 1.4, whose top module stays pxc, so that they replace those of 1.3 file for file
+$(eval $(call grade_views,$(CHANGE4),$(CHANGE4_SETTINGS)))
+
+change4-views: change4-final
+	$(MAKE) --no-print-directory $(CHANGE4_VIEWS)/pxc.lef
+
+# each timing model against the layout, by the views check of the latest release
+CHANGE4_VIEWS_CHECK_VARIABLES = VIEWS_ROOT=$(CHANGE4_VIEWS) VIEWS_LAYOUT=$(CHANGE4)/final/pxc.odb \
+	VIEWS_SETTINGS='$(CHANGE4_SETTINGS)'
+
+change4-views-check change4-views-check-bad: change4-%: $(CHANGE4)/design.json
+	$(CHANGE4_MAKE) $* $(CHANGE4_VIEWS_CHECK_VARIABLES)
