@@ -35,8 +35,12 @@ R6   A calibration access under back-pressure     high     Memory gate and pipel
      shifted one frozen lane                               lane, access through the memory gate     ``res_ready`` low in mid-frame)
                                                            alone
 R7   Asynchronous core reset inside the macro     high     SRAM input registers without reset,      ``test=core_reset`` (read-back of all
-     hold window wrote a wrong retained word               memory gates held open and enables       4,096 state words), reset crossing check
-                                                           cleared in reset
+     hold window wrote a wrong retained word               memory gates held open and enables       4,096 state words), ``test=resets`` (a
+                                                           cleared in reset. The registers behind   ``CAL_CMD`` write cut at every edge and a
+                                                           the other bank inputs clear at the next  fill cut, words read back), the own
+                                                           edge, and the synchronizer's output      check reset clear on every release's
+                                                           stage cancels the read and calibration   layout, reset crossing check
+                                                           requests at that edge
 R8   Register handshake replayed or falsely       high     Toggles, ready flags, ``reg_err`` on a   ``test=resets`` with two seeds (each reset
      completed requests across a reset of one              core reset, no action until the toggles  alone and both together in every cycle of
      domain                                                agree                                    a transfer)
@@ -46,10 +50,12 @@ R9   SRAM input hold at the slow corner, about    medium   Macro clock leads its
 R10  Lane bands at 70 to 79% density              medium   End columns cut to their logic, bands    first placement's density and global-route
                                                            run the full die width                   overflow (run record Placement of the
                                                                                                     first netlist)
-S1   ``rst_core_n`` falling at a clock edge can   high     The core reset is asserted and released  timing of the gate enables and recovery
-     cut a memory-gate pulse short during a                at a clock edge through its              and removal at every register, and the
-     write-back                                            synchronizer, so gate enables and bank   reset crossing check
-                                                           inputs change only after an edge
+S1   ``rst_core_n`` falling at a clock edge can   high     The core reset is asserted and released  timing of the gate enables, recovery and
+     cut a memory-gate pulse short during a                at a clock edge through its              removal at every register, the own check
+     write-back                                            synchronizer. Registers that reach a     reset clear (every macro input, gate
+                                                           gate enable or a bank input clear at a   enable and stream output, with the
+                                                           clock edge, so these change only on      registers' clear arcs, at slow and fast),
+                                                           timed paths after an edge                and the reset crossing check
 S2   A write registered before a core reset       high     Memory gates held open during the reset  ``test=core_reset`` (reset with a
      executed after it, against the first new              while the write enables load 0           write-back in flight)
      read

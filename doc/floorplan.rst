@@ -286,19 +286,22 @@ written from the routed 1.3 layout by ``make grade133-pin-places``, with its lay
 Reset and accept trees
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core reset leaves its synchronizer's scan bypass mux for 3,907 pins. In 1.x the placement's repair
-buffered it in chains up to 41 buffers deep, and at 7.5 ns its recovery had +0.38 ns at sign-off. The
-grade builds a tree of four levels in the placement stage (``flow/fanout_tree.tcl``, setting
+The core reset leaves its synchronizer's scan bypass mux for 3,907 pins up to release 1.3 and 3,494 from
+release 1.4, where 3,487 asynchronous clears and the synchronous clears of change 4 take it. In 1.x the
+placement's repair buffered it in chains up to 41 buffers deep, and at 7.5 ns its recovery had +0.38 ns at
+sign-off. The grade builds a tree of four levels in the placement stage (``flow/fanout_tree.tcl``, setting
 ``fanout_trees``): a buf_16 beside the mux, then buf_8, buf_4 and buf_2, at most eight loads a buffer,
-each buffer on the load nearest its group's centroid, 560 buffers in all. No reset register is added, so
-every core register still leaves reset at one edge and the scan bypass acts on all of them.
+each buffer on the load nearest its group's centroid, 500 to 560 buffers in all. No reset register is
+added, so every core register still leaves reset at one edge, and the scan bypass acts on every
+asynchronous clear. The synchronizer's output stage also drives, before the bypass, the gates of the stream
+outputs and of the lanes' bank requests, about 110 pins, on a net that the repair buffers.
 
-The accept term of ``pix_valid`` (with ``pix_ready``) loads 241 enable muxes of the input port. Synthesis
-built it as three copies with their own repeaters, and placement's repair grew those to 54 repeaters at
-up to nine levels. The grade keeps one copy and hangs the loads from a tree of three levels in the west
-column: the true loads from a buf_8 beside the gate, the inverted ones from an inv_8, then buf_4 and
-buf_2. The trees' nets and buffers are marked dont_touch, so that later repair does not rebuild them as
-chains.
+The accept term of ``pix_valid`` (with the ready register) loads 241 enable muxes of the input port. Synthesis
+built it as three copies with their own repeaters, in the releases of change 4 at times as copies of the term and
+of its complement, and placement's repair grew those to 54 repeaters at up to nine levels. The grade keeps one copy
+and hangs the loads from a tree of three levels in the west column: the true loads from a buf_8 beside the gate,
+the inverted ones from an inv_8, then buf_4 and buf_2. The trees' nets and buffers are marked dont_touch, so that
+later repair does not rebuild them as chains.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~

@@ -15,11 +15,11 @@ Port                         Dir   Clock    Function
 ``clk_reg``                  in    --       register clock, 30 MHz, asynchronous to ``clk_core``
 ``rst_reg_n``                in    async    register reset, active low
 ``pix_valid``                in    core     a beat is offered
-``pix_ready``                out   core     the block takes the offered beat, driven by a register
+``pix_ready``                out   core     the block takes the offered beat, a register gated by the reset
 ``pix_data[95:0]``           in    core     four pixels, pixel i in bits ``24*i+23 : 24*i``
 ``pix_sof``                  in    core     first beat of a frame
 ``pix_sol``                  in    core     first beat of a row
-``res_valid``                out   core     a result beat is offered, driven by a register
+``res_valid``                out   core     a result beat is offered, a register gated by the reset
 ``res_ready``                in    core     the sink takes the offered result
 ``res_data[95:0]``           out   core     four results, result i in bits ``24*i+23 : 24*i``
 ``res_sof``                  out   core     result of the first beat of a frame
@@ -212,11 +212,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its pin and acts through its own two-stage synchronizer, so it takes
-effect at the second rising edge of its clock after the pin falls and ends at the second rising edge after the
-pin rises. Until the second edge the domain runs on, so it can still take a beat, offer or hand over a result,
-or raise ``reg_ack``. Just after that edge the synchronized reset clears the outputs of the domain
-asynchronously, and they stay low through the edge at which the reset ends. In ``scan_mode`` the synchronizers
-are bypassed and the pins act directly.
+effect at the second rising edge of its clock after the pin falls and ends at the second rising edge after the pin
+rises. Until the second edge the domain runs on, so it can still take a beat, offer or hand over a result, or raise
+``reg_ack``. Just after that edge the synchronized reset brings the outputs of the domain low, and they stay low
+through the edge at which the reset ends. In ``scan_mode`` the synchronizers are bypassed and the pins act directly
+on the asynchronous clears. The core registers that clear at a clock edge, and the gates that hold the core's
+stream outputs low and cancel its bank requests, still follow the core reset's synchronizer there.
 
 Before the first reset of a domain has acted, its registers hold arbitrary values, so its outputs are unknown and
 can show anything, for example ``res_valid`` high with arbitrary data or ``reg_ack`` high with any ``reg_err`` and

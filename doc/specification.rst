@@ -138,12 +138,21 @@ write registers. The pipeline gate clocks the rest of the lane. Both are open wh
 lane holds or receives a valid beat. A calibration access opens the memory gate alone. The gates' test enable is
 ``scan_en``. ``pxc_input``, ``pxc_output``, ``pxc_control`` and ``pxc_regs`` run on the ungated clock.
 
-The core reset synchronizer gives a reset that is both asserted and released at a clock edge, and every core
-register takes it. The memory gate enables and the bank inputs therefore never change inside a gate latch's or a
-macro's hold window when ``rst_core_n`` falls. The SRAM address, data, mask and write enable registers have no
-reset. While the core reset is active the memory gates are held open and those registers load inactive values,
-so an access presented before the reset completes at its first edge and none is left for later. The register
-clock's synchronizer works the same way for ``pxc_reg_port``.
+The core reset synchronizer gives a reset that is both asserted and released at a clock edge. Most core registers
+take it as an asynchronous clear. The registers whose outputs reach a bank input, a memory gate enable or a stream
+output take it as a synchronous clear instead, so they clear at the edge after the one at which the reset takes
+effect. These are the port valid flag, row and group, the bank phase and the ready register of ``pxc_input``, the
+stage valid shadow, the stall and the calibration sequence of ``pxc_control``, ``CAL_CMD``, ``CAL_ADDR`` and
+``CAL_DATA``, and the result register and skid buffer. In the cycle between, the synchronizer's output stage,
+taken before the scan bypass, cancels each lane's read and calibration requests and holds ``pix_ready`` and the
+``res_*`` outputs low. Every bank input, memory gate enable and stream output therefore follows timed paths from
+clock edges alone when ``rst_core_n`` falls, and never changes inside a gate latch's or a macro's hold window.
+The SRAM address, data, mask and write enable registers have no reset. While the core reset is active the memory
+gates are held open and the write enables load 0, so a write-back presented at the edge at which the reset takes
+effect completes at the next edge and none is left for later. The register clock's synchronizer works the same
+way for ``pxc_reg_port``, whose outputs are cleared asynchronously and reach no macro. The own check reset clear
+times the core reset's clear, with the registers' clear arcs, to every macro input, memory gate enable and
+stream output for the edge after the reset takes effect.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -186,7 +195,7 @@ Module                 Job
 ``pxc_sram``           wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist (BIST inputs inactive, A_DLY high)
 ``pxc_clock_gate``     wrapper of sg13g2_slgcp_1
 ``pxc_sync``           two-flop synchronizer
-``pxc_reset_sync``     reset synchronizer with scan bypass
+``pxc_reset_sync``     reset synchronizer with scan bypass, and its output stage without the bypass
 ====================== ====================================================================================
 
 Only ``LANES`` = 4 is built, and ``pxc`` checks it at elaboration. At the first synthesis the four-lane block
@@ -202,6 +211,7 @@ Port                    Dir   Function
 ======================= ===== ==================================================================================
 ``clk``                 in    ungated core clock
 ``rst_n``               in    synchronized core reset
+``rst_clocked_n``       in    the synchronizer's output stage, which cancels the bank read and calibration requests
 ``scan_en``             in    test enable of both gates
 ``pipe_enable``         in    pipeline gate enable for this cycle
 ``mem_enable``          in    memory gate enable for this cycle
