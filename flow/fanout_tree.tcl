@@ -122,6 +122,7 @@ proc gate_function {inst} {
 proc traced_function {source through bound} {
     set frontier [list $source]
     set found {}
+    set loads {}
     for {set step 0} {$step < $through && ![llength $found]} {incr step} {
         set next {}
         foreach net $frontier {
@@ -131,14 +132,18 @@ proc traced_function {source through bound} {
                 if {[[$inst getMaster] isSequential] || [set output [signal_output $inst]] eq "NULL"} continue
                 set out_net [$output getNet]
                 if {$out_net eq "NULL"} continue
-                if {[llength [lindex [cone $out_net 0] 0]] > $bound} {
+                set count [llength [lindex [cone $out_net 0] 0]]
+                if {$count > $bound} {
                     lassign [gate_function $inst] nets table
                     set inverse [lmap value $table {expr {!$value}}]
                     if {[string compare [join $inverse] [join $table]] < 0} {
-                        dict set found [list $nets $inverse] $inst 1
+                        set key [list $nets $inverse]
+                        dict set found $key $inst 1
                     } else {
-                        dict set found [list $nets $table] $inst 0
+                        set key [list $nets $table]
+                        dict set found $key $inst 0
                     }
+                    dict incr loads $key $count
                 } else {
                     lappend next $out_net
                 }
@@ -146,11 +151,19 @@ proc traced_function {source through bound} {
         }
         set frontier $next
     }
-    if {[dict size $found] != 1} {
-        error "trees: [dict size $found] functions within $through cells of [$source getName] drive over $bound loads, not one"
+    if {![dict size $found]} {
+        error "trees: no function within $through cells of [$source getName] drives over $bound loads"
+    }
+    # Where synthesis also joined the source into a second function of many loads, such as a term with
+    # the reset, the function with the most loads gets the tree and the repair buffers the others.
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $loads]
+    set key [lindex $ranked 0]
+    if {[dict size $found] > 1} {
+        puts [format "trees: %d functions within %d cells of %s drive over %d loads (%s), the largest taken" \
+            [dict size $found] $through [$source getName] $bound [join [lmap {name count} $ranked {set count}] ", "]]
     }
     # copies of the inverse take the other parity, and the function of the first copy found is the true one
-    set copies [lindex [dict values $found] 0]
+    set copies [dict get $found $key]
     set first [lindex [dict values $copies] 0]
     dict map {inst parity} $copies {expr {$parity ^ $first}}
 }
