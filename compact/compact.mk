@@ -11,8 +11,7 @@ COMPACT_MAKE := $(MAKE) --no-print-directory BUILD=$(COMPACT) DESIGN_FILE=$(COMP
 	FLOW_SETTINGS='$(COMPACT_SETTINGS)' SLICE_REGISTERS=grade133/slice/registers.txt CORE_PERIOD=$(COMPACT_PERIOD) \
 	CONFIG=$(COMPACT_CONFIG) FLOORPLAN_FILES='$(wildcard compact/pin_places.txt)' \
 	FLOORPLAN_CHECK_FLAGS='$(COMPACT_FLOORPLAN_CHECK)' \
-	SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS) \
-	SYNTH_UNGATED_REGISTERS='$(GRADE133LP_UNGATED_REGISTERS)'
+	SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS)
 COMPACT_STAGES := synth floorplan place detail equivalence place-report floorplan-check cts groute route eco final early
 COMPACT_TARGETS := compact-src compact-lock compact-lock-bench compact-signoff-run $(addprefix compact-,$(COMPACT_STAGES))
 

@@ -260,7 +260,29 @@
  endmodule
 --- a/rtl/pxc_regs.sv
 +++ b/rtl/pxc_regs.sv
-@@ -191,7 +191,6 @@
+@@ -94,7 +94,9 @@
+   assign pending = request_seen != acknowledge_toggle;
+   assign take = serve_state == SERVE_CONFIRM && core_ready && port_ready_seen && pending;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // The serve state and the held command decide the loads of CAL_CMD, CAL_ADDR and CAL_DATA, so the reset
++  // clears them at a clock edge too, and no enable of those registers reads an asynchronous clear.
++  always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       serve_state <= SERVE_IDLE;
+       lost <= 1'b0;
+@@ -183,15 +185,15 @@
+     end
+   end
+ 
+-  // configuration
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // Configuration. It shares its write decode with CAL_CMD, CAL_ADDR and CAL_DATA, so it clears at a clock edge
++  // as they do, and the enables of its clock gates read no asynchronous clear either.
++  always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       enable <= 1'b0;
+       pedestal_hold <= 1'b0;
        thresh <= '0;
        guard <= '0;
        dark_max <= '0;
@@ -268,7 +290,7 @@
      end else if (write_strobe) begin
        case (command_address)
          REG_CONTROL: begin
-@@ -201,12 +200,21 @@
+@@ -201,12 +203,21 @@
          REG_THRESH: thresh <= command_data[RESIDUE_BITS-1:0];
          REG_GUARD: guard <= command_data[RESIDUE_BITS-1:0];
          REG_DARK_MAX: dark_max <= command_data[RESIDUE_BITS-1:0];
@@ -291,7 +313,7 @@
    // status, an event in the cycle of a clear stays set
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -235,7 +243,7 @@
+@@ -235,7 +246,7 @@
    assign cal_whole = command[CAL_CMD_WHOLE_BIT];
    assign cal_clear_prev = command[CAL_CMD_CLEAR_PREV_BIT];
  
