@@ -15,6 +15,7 @@ ignored, and eco/change2/reach.py judges the layout. With --lane-span each lane'
 between its lowest and highest register, for lanes with capture rows on both sides of their band, whose
 stage columns leave no free centre at their own mean height.
 """
+import math
 import os
 import re
 import sys
@@ -156,7 +157,8 @@ def cover(registers, tracks, spans, limit, site):
         for low, high in sorted(intervals, key=lambda interval: interval[1]):
             if any(low <= point <= high for point in points):
                 continue
-            point = high
+            # whole um, as the table prints them, so that the flow places what was judged free
+            point = math.floor(high)
             while point >= low:
                 if site.free(point, position) if axis == "x" else site.free(position, point):
                     break
