@@ -63,8 +63,10 @@ if {[llength $gated_instances]} {
     foreach pattern $gated_instances {
         lappend gated_registers $pattern.*
     }
+    # registers of those instances that keep their enable multiplexers, from SYNTH_UNGATED_REGISTERS
+    set ungated [expr {[info exists ::env(SYNTH_UNGATED_REGISTERS)] ? $::env(SYNTH_UNGATED_REGISTERS) : ""}]
     set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_BITS) -max_bits $::env(SYNTH_GATE_BITS) \
-        {*}$gated_registers
+        {*}[expr {[llength $ungated] ? [list -except $ungated] : {}}] {*}$gated_registers
     puts "synthesis: clock gates for enables of $::env(SYNTH_GATE_BITS) or more registers in $gated_instances"
 }
 
