@@ -144,16 +144,16 @@ output, and those of the register file that decide its writes or share their dec
 instead, so they clear at the edge after the one at which the reset takes effect. These are the port valid flag,
 row and group, the bank phase and the ready register of ``pxc_input``, the stage valid shadow, the stall and the
 calibration sequence of ``pxc_control``, the serve state, the held command, ``CONTROL``, ``THRESH``, ``GUARD``,
-``DARK_MAX``, ``CAL_CMD``, ``CAL_ADDR`` and ``CAL_DATA`` of ``pxc_regs``, and the result register and skid buffer.
-In the cycle between, the synchronizer's output stage, taken before the scan bypass, cancels each lane's read and
-calibration requests and holds ``pix_ready`` and the ``res_*`` outputs low. Every bank input, memory gate enable
-and stream output therefore follows timed paths from clock edges alone when ``rst_core_n`` falls, and never changes
-inside a gate latch's or a macro's hold window. The SRAM address, data, mask and write enable registers have no
-reset. While the core reset is active the memory gates are held open and the write enables load 0, so a write-back
-presented at the edge at which the reset takes effect completes at the next edge and none is left for later. The
-register clock's synchronizer works the same way for ``pxc_reg_port``, whose outputs are cleared asynchronously and
-reach no macro. The own check reset clear times the core reset's clear, with the registers' clear arcs, to every
-macro input, memory gate enable and stream output for the edge after the reset takes effect.
+``DARK_MAX``, ``CAL_CMD``, ``CAL_ADDR`` and ``CAL_DATA`` of ``pxc_regs``, and the result register. In the cycle
+between, the synchronizer's output stage, taken before the scan bypass, cancels each lane's read and calibration
+requests and holds ``pix_ready`` and the ``res_*`` outputs low. Every bank input, memory gate enable and stream
+output therefore follows timed paths from clock edges alone when ``rst_core_n`` falls, and never changes inside a
+gate latch's or a macro's hold window. The SRAM address, data, mask and write enable registers have no reset. While
+the core reset is active the memory gates are held open and the write enables load 0, so a write-back presented at
+the edge at which the reset takes effect completes at the next edge and none is left for later. The register
+clock's synchronizer works the same way for ``pxc_reg_port``, whose outputs are cleared asynchronously and reach no
+macro. The own check reset clear times the core reset's clear, with the registers' clear arcs, to every macro
+input, memory gate enable and stream output for the edge after the reset takes effect.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~

@@ -235,18 +235,36 @@
    input  logic                                stall,
    output logic [1:0]                          skid_valid,
  
-@@ -59,7 +60,9 @@
+@@ -59,12 +60,25 @@
      end
    end
  
--  always_ff @(posedge clk or negedge rst_n) begin
-+  // The entries drive the result pins, so the reset clears them at a clock edge, and the synchronized
-+  // reset holds the pins low from the edge at which it takes effect, within the output budget.
++  // The result register drives the result pins, so the reset clears it at a clock edge, and the
++  // synchronized reset holds the pins low from the edge at which it takes effect, within the output budget.
 +  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      entry_valid[0] <= 1'b0;
++      entry_beat[0] <= '0;
++    end else begin
++      entry_valid[0] <= shifted_valid[0] || slot[0];
++      entry_beat[0] <= slot[0] ? incoming : shifted_beat[0];
++    end
++  end
++
++  // skid buffer
+   always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       entry_valid <= '0;
-       entry_beat <= '0;
-@@ -72,8 +75,8 @@
+-      entry_valid <= '0;
+-      entry_beat <= '0;
++      entry_valid[ENTRIES-1:1] <= '0;
++      entry_beat[ENTRIES-1:1] <= '0;
+     end else begin
+-      for (int index = 0; index < ENTRIES; index++) begin
++      for (int index = 1; index < ENTRIES; index++) begin
+         entry_valid[index] <= shifted_valid[index] || slot[index];
+         entry_beat[index] <= slot[index] ? incoming : shifted_beat[index];
+       end
+@@ -72,8 +86,8 @@
    end
  
    assign skid_valid = entry_valid[ENTRIES-1:1];
