@@ -28,36 +28,41 @@ set scan_tree_rebuild 1
 # global route
 # As in 2.1, routes from the west end into band A pass the south-west corner of the row 1 macro of bank 0, and the
 # one gcell edge at (238, 461) um needed 22 Metal2 tracks with 21 given at 0.45 after repair (run G16).
-set layer_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+# Beside the east pins, where each result output passes a gate of the synchronized reset from release 4.1 on, one
+# Metal2 edge at (1872, 360) um needed a track more than 0.4 leaves after repair (run G18), and with Metal2 at
+# 0.35 one Metal3 and one Metal4 edge at (1872, 374) um needed one more each (G21), and with Metal4 at 0.05 one
+# Metal4 edge at (1872, 360) um still needed one (G23). With Metal4 keeping every track, one Metal2 and one Metal3
+# edge there needed one more each (G24), so those keep more as well.
+set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0 Metal5 0.1}
 
 # spare cells
 # Cluster centres in um, made by make compact-spare-plan (grade133/spare_clusters.py) from this release's global
 # placement for a reach of 280 um, which 4.0's worst setup slack supports (floorplan document, section Area
 # recovery).
 set spare_clusters {
-    lane0linebuffer0      458    275
-    lane0linebuffer1      863    275
-    lane0combiner0       1289    275
-    lane0combiner1       1709    275
-    lane0combiner2       2042    275
-    lane1linebuffer0      458    390
-    lane1linebuffer1      859    390
-    lane1resolver0       1287    390
-    lane1combiner0       1709    390
+    lane0linebuffer0      467    255
+    lane0linebuffer1      867    255
+    lane0resolver0       1255    255
+    lane0combiner0       1596    255
+    lane0combiner1       1990    255
+    lane1linebuffer0      457    390
+    lane1linebuffer1      872    390
+    lane1resolver0       1289    390
+    lane1combiner0       1708    390
     lane1combiner1       2042    390
     lane2linebuffer0      458    940
-    lane2linebuffer1      848    940
+    lane2linebuffer1      853    940
     lane2resolver0       1271    940
-    lane2combiner0       1691    940
+    lane2combiner0       1690    940
     lane2output0         2042    940
-    lane3linebuffer0      458   1055
-    lane3linebuffer1      863   1055
-    lane3resolver0       1289   1055
+    lane3linebuffer0      457   1055
+    lane3linebuffer1      860   1055
+    lane3resolver0       1288   1055
     lane3combiner0       1708   1055
     lane3output0         2100   1055
-    input0                180    355
-    register0             180    775
-    register1             180   1189
-    output0              1990    532
-    output1              1990    852
+    input0                175    358
+    register0             175    753
+    register1             175   1147
+    output0              1990    505
+    combiner0            1990    944
 }

@@ -727,3 +727,33 @@ an input register stood 281.2 um from an ``a21oi`` on the routed layout (run R16
 lane, three in the west column and two in the east one, 350 spares and 100 tie cells. ``make compact-reach``
 measures the reach on the routed layout, and ``make compact-reach-bad`` takes the cluster ``lane1combiner0`` out
 and must see the check fail.
+
+Spare cells of the releases of change 4
+---------------------------------------
+
+Releases 1.4, 2.2, 3.1 and 4.1 keep the outlines, grids and pin places of 1.3, 2.1, 3.0 and 4.0, and 1.2's mix
+of spares in each cluster. Their cluster tables are made again from each release's own global placement, since
+the registers that clear at a clock edge from change 4 on, the result queue and the register file above all,
+stand elsewhere: on the first layouts of 1.4 and 3.1 with the tables of 2.0 and 3.0, registers of the result
+queue stood 152 um from a spare against 135, and registers of ``u_regs`` 354 um against 215 (runs F29 and F31).
+2.2 keeps 2.0's reach of 135 um with 2.0's spread of 18 um, 3.1 3.0's 215 um and 4.1 4.0's 280 um, for fixes
+on paths that keep 0.94 ns of slack. 1.4, which takes the grade's settings at 8.333 ns, gets its reach by the method of release 2.0
+from its own worst setup slack, +0.894 ns at sign-off on its first layout (run T12):
+
+============================================== =========== =====================================================
+Item                                           Value       Source
+============================================== =========== =====================================================
+setup slack that a fix's path must keep        0.89 ns     sum of the three rows below
+one spare gate                                 0.36 ns     ``sg13g2_xor2_1`` into 23 fF, slow Liberty
+margin                                         0.06 ns     as for release 1.2
+wire to the spare and back                     0.47 ns     the worst slack less the two rows above, rounded down
+cost of wire                                   0.92 ps/um  0.21 fF/um x 4.4 ps/fF, as for release 2.0
+wire length                                    510 um      0.47 ns / 0.92 ps per um
+reach                                          250 um      half the wire, rounded down
+============================================== =========== =====================================================
+
+``make change4-spare-plan`` runs ``grade133/spare_clusters.py`` with 4.0's spread of 30 um and gives 31 clusters,
+whose table stands in ``eco/change4/settings.tcl``; ``make change4-reach`` measures the reach on the routed
+layout, and ``make change4-reach-bad`` takes the cluster ``lane1combiner0`` out and must see the check fail.
+``make grade133lp-spare-plan``, ``make x2-spare-plan`` and ``make compact-spare-plan`` make the tables of 2.2, 3.1
+and 4.1 (80, 29 and 25 clusters).

@@ -6,11 +6,16 @@ GRADE133LP_CONFIG := signoff/pxc133lp.toml
 GRADE133LP_SETTINGS := grade133/settings.tcl grade133lp/settings.tcl
 GRADE133LP_GATED_INSTANCES := g_lane*.u_lane.u_line_buffer u_regs
 GRADE133LP_GATE_BITS := 8
+# The held command loads on the take, which reads the acknowledge toggle and the ready flag. Those cross to
+# clk_reg and keep their asynchronous clears, so a gate's enable there would read them, and the held command
+# keeps its enable multiplexers.
+GRADE133LP_UNGATED_REGISTERS := u_regs.command_write u_regs.command_address u_regs.command_data
 GRADE133LP_MAKE := $(MAKE) --no-print-directory BUILD=$(GRADE133LP) DESIGN_FILE=$(CHANGE4)/grade.json \
 	FLOW_SETTINGS='$(GRADE133LP_SETTINGS)' SLICE_REGISTERS=grade133/slice/registers.txt CORE_PERIOD=$(GRADE133_PERIOD) \
 	CONFIG=$(GRADE133LP_CONFIG) FLOORPLAN_FILES=grade133/pin_places.txt \
 	SYNTH_SPEED_INSTANCES='$(GRADE133_SPEED_INSTANCES)' SYNTH_SPEED_MARGIN=$(GRADE133_SPEED_MARGIN) \
-	SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS)
+	SYNTH_GATED_INSTANCES='$(GRADE133LP_GATED_INSTANCES)' SYNTH_GATE_BITS=$(GRADE133LP_GATE_BITS) \
+	SYNTH_UNGATED_REGISTERS='$(GRADE133LP_UNGATED_REGISTERS)'
 GRADE133LP_STAGES := synth floorplan place detail equivalence place-report floorplan-check cts groute route eco final early
 GRADE133LP_TARGETS := grade133lp-lock grade133lp-lock-bench grade133lp-signoff-run $(addprefix grade133lp-,$(GRADE133LP_STAGES))
 

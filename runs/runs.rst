@@ -140,6 +140,68 @@ R17   1b29546       routed, flow     +1.080    0          +0.037 0          0   
 F27   1b29546       4.0 sign-off     +1.347    0          +0.045 0          0     554,092         compact
 V7    c52e588       4.0 views        --        --         --     --         --    --              compact
 F28   1054a82       4.0 release      +1.347    0          +0.045 0          0     554,092         release
+T8    7e6bbcf       sign-off timing  +0.488    0          +0.103 --         --    --              reset_clear
+T9    7e6bbcf       sign-off timing  +0.468    0          +0.073 --         --    --              reset_clear
+T10   7e6bbcf       sign-off timing  +0.778    0          +0.073 --         --    --              reset_clear
+T11   7e6bbcf       sign-off timing  +1.347    0          +0.045 --         --    --              reset_clear
+K1    pre-7251f7c   reset clear      -5.172    -1265.1    --     --         --    --              reset_clear
+K2    pre-7251f7c   reset clear      -0.603    -5.5       --     --         --    --              reset_clear
+K3    pre-7251f7c   reset clear      -4.509    -1340.8    --     --         --    --              reset_clear
+K4    pre-7251f7c   reset clear      -0.261    -0.9       --     --         --    --              reset_clear
+C12   pre-1e62644   clock tree       -1.258    -32.8      +0.195 --         --    --              reset_clear
+P19   pre-1e62644   global placement --        --         --     --         --    --              reset_clear
+P20   pre-1e62644   global placement --        --         --     --         --    --              reset_clear
+R18   pre-1e62644   routed, flow     +0.733    0          +0.150 0          0     --              reset_clear
+R19   pre-1e62644   routed, flow     +0.400    0          +0.201 0          0     --              reset_clear
+R20   pre-1e62644   routed, flow     +0.601    0          +0.257 0          0     --              reset_clear
+R21   pre-1e62644   routed, flow     +0.333    0          +0.186 0          0     --              reset_clear
+T12   pre-1e62644   sign-off timing  +0.894    0          +0.062 --         --    --              reset_clear
+T14   pre-1e62644   sign-off timing  +0.673    0          +0.085 --         --    --              reset_clear
+T15   pre-1e62644   sign-off timing  --        --         --     --         --    --              reset_clear
+K5    pre-1e62644   reset clear      +1.397    0          --     --         --    --              reset_clear
+K6    pre-1e62644   reset clear      -0.826    -2.6       --     --         --    --              reset_clear
+K7    pre-1e62644   reset clear      +1.242    0          --     --         --    --              reset_clear
+S8    pre-1e62644   synthesis        --        --         --     --         --    396,441         reset_clear
+S9    pre-1e62644   synthesis        --        --         --     --         --    393,970         reset_clear
+G17   pre-1e62644   global route     --        --         --     2 edges    --    --              reset_clear
+R22   pre-1e62644   routed, flow     +0.327    0          +0.192 0          0     --              reset_clear
+R23   pre-1e62644   routed, flow     +0.697    0          +0.147 0          0     --              reset_clear
+T16   pre-1e62644   sign-off timing  +0.353    0          +0.074 --         --    --              reset_clear
+T17   pre-1e62644   sign-off timing  +0.710    0          +0.075 --         --    --              reset_clear
+K8    pre-1e62644   reset clear      +0.191    0          --     --         --    --              reset_clear
+K9    pre-1e62644   reset clear      +0.245    0          --     --         --    --              reset_clear
+F29   1e62644       1.4 sign-off     +0.894    0          +0.062 0          0     590,671         reset_clear
+F30   1e62644       2.2 sign-off     +0.353    0          +0.074 0          0     579,490         reset_clear
+F31   1e62644       3.1 sign-off     +0.673    0          +0.085 0          0     441,723         reset_clear
+F32   1e62644       4.1 sign-off     +0.710    0          +0.075 0          0     562,575         reset_clear
+W7    pre-e632194   timing, power    +0.351    0          +0.084 --         --    --              reset_clear
+G18   pre-e632194   global route     --        --         --     1 edge     --    --              reset_clear
+G19   pre-e632194   global route     --        --         --     1 edge     --    --              reset_clear
+W8    pre-e632194   timing, power    +0.432    0          +0.071 --         --    --              reset_clear
+K10   pre-e632194   reset clear      +0.858    0          --     --         --    --              reset_clear
+G20   pre-e632194   global route     --        --         --     1 edge     --    --              reset_clear
+G21   pre-e632194   global route     --        --         --     2 edges    --    --              reset_clear
+G22   pre-e632194   global route     --        --         --     3 edges    --    --              reset_clear
+T18   pre-e632194   sign-off timing  +1.025    0          +0.063 --         --    --              reset_clear
+K11   pre-e632194   reset clear      +1.310    0          --     --         --    --              reset_clear
+T19   pre-e632194   sign-off timing  +1.002    0          +0.085 --         --    --              reset_clear
+K12   pre-e632194   reset clear      +1.523    0          --     --         --    --              reset_clear
+G23   pre-e632194   global route     --        --         --     1 edge     --    --              reset_clear
+G24   pre-e632194   global route     --        --         --     2 edges    --    --              reset_clear
+P21   pre-1d8e968   global placement --        --         --     --         --    --              reset_clear
+G25   pre-1d8e968   global route     --        --         --     1 edge     --    --              reset_clear
+G26   pre-1d8e968   global route     --        --         --     1 edge     --    --              reset_clear
+T20   pre-1d8e968   sign-off timing  +1.025    0          +0.053 --         --    --              reset_clear
+K13   pre-1d8e968   reset clear      +1.131    0          --     --         --    --              reset_clear
+W9    pre-1d8e968   timing, power    +0.396    0          +0.070 --         --    --              reset_clear
+K14   pre-1d8e968   reset clear      -0.041    -0.04      --     --         --    --              reset_clear
+T21   pre-1d8e968   sign-off timing  +1.275    0          +0.060 --         --    --              reset_clear
+K15   pre-1d8e968   reset clear      +1.166    0          --     --         --    --              reset_clear
+G27   pre-8173a8d   global route     --        --         --     1 edge     --    --              reset_clear
+W10   pre-8173a8d   timing, power    +0.519    0          +0.062 --         --    --              reset_clear
+K16   pre-8173a8d   reset clear      +1.550    0          --     --         --    --              reset_clear
+T22   pre-8173a8d   sign-off timing  +0.712    0          +0.070 --         --    --              reset_clear
+K17   pre-8173a8d   reset clear      +1.609    0          --     --         --    --              reset_clear
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -218,3 +280,26 @@ reach failed at 281.2 um) and R17 the one with a spread of 30 um. F27 is the who
 ``--record`` under the die area goal, and V7 its views with their check and their comparison with those of 1.3.
 F28 is ``make signoff`` with ``--release`` on a clean clone of release 4.0.
 P18's WNS is after the placement's setup repair. From G16 on, the overflow is that of the routes after repair.
+
+T8 to K9 are runs of the mend of the core reset's clear (change 4) with eight threads (run record Core reset
+clear). T8 to T11 are the sign-off command's timing alone on the layouts of 1.3, 2.1, 3.0 and 4.0, rebuilt byte for
+byte from their release checksums, and K1 to K4 the reset clear step on them (worst setup slack at slow over the
+SRAM inputs, clock gate enables and stream outputs, with the sum of the negative slacks). C12 is 1.4's tree stage
+with the stream outputs gated by the reset after the scan bypass. P19 and P20 are the placements of 2.2 and 4.1
+that stopped at the accept tree. R18 to R21 are the first routed layouts of 1.4, 2.2, 3.1 and 4.1, T12 and T14 the
+sign-off timing of 1.4 and 3.1 and T15 that of 4.1, which failed its slew check at nine scan enable pins (worst
+2.803 ns, its other figures not kept), and K5 to K7 the step on 1.4, 2.2 and 3.1. S8 and S9 are the syntheses of
+2.2 and 4.1 with CAL_CMD, CAL_ADDR and CAL_DATA ungated, G17 2.2's global route with Metal2 at 0.45, R22 and R23
+the layouts of 2.2 and 4.1 that followed, T16 and T17 their sign-off timing and K8 and K9 the step on them.
+
+F29 to F32 are the first whole sign-off runs of 1.4, 2.2, 3.1 and 4.1 with ``--record`` and their own checks: the
+spare reach failed on all four, 1.4's views check missed by 14.5 ps, and 2.2 missed its power goal (114.08 mW).
+The later runs are on the register file that clears at the edge. W7 is 2.2's timing and power with the calibration
+registers gated again (113.93 mW), G18 and G19 the global routes of 4.1 and 1.4 with the new spare tables, W8 and
+K10 2.2 with its configuration clearing at the edge too (113.62 mW), G20 to G22 the global routes of 1.4, 4.1 and
+3.1 on the new tables, T18, K11, T19 and K12 the timing and step of 1.4 and 3.1, and G23 and G24 4.1's routes with
+Metal4 at 0.05 and at 0. P21 is 2.2's placement stopped by a spare cluster judged at 1430.6 um and placed at 1431 um.
+G25 and G26 are the routes of 1.4 and 3.1 with the skid buffer cleared asynchronously. T20, K13, W9, K14, T21 and
+K15 are the timing, power and step of 1.4, 2.2 and 4.1 on those layouts (K14 missed at the held command's gate), G27
+3.1's route with Metal2 at 0.3, and W10, K16, T22 and K17 2.2 with its held command ungated and 3.1 with Metal2 at
+0.25. Setup and hold of the W and T runs are the sign-off command's at slow and over both corners.

@@ -24,35 +24,35 @@ set west_issue_gates 1
 # placement, for a reach of 215 um. Each lane has a string of clusters midway across its band, between the
 # capture rows of its lower and upper macros, and each end column one up its height.
 set spare_clusters {
-    lane0entry0           400    350
-    lane0linebuffer0      602    350
-    lane0linebuffer1      815    350
-    lane0linebuffer2     1017    350
-    lane0resolver0       1203    350
-    lane0combiner0       1402    350
-    lane0combiner1       1614    350
-    lane0combiner2       1816    350
-    lane0output0         2063    350
-    lane1entry0           402   1040
+    lane0entry0           399    350
+    lane0entry1           602    350
+    lane0linebuffer0      814    350
+    lane0linebuffer1     1017    350
+    lane0resolver0       1220    350
+    lane0combiner0       1416    350
+    lane0combiner1       1632    350
+    lane0combiner2       1831    350
+    lane0output0         2049    350
+    lane1entry0           401   1040
     lane1entry1           604   1040
     lane1linebuffer0      816   1040
-    lane1linebuffer1     1019   1040
-    lane1linebuffer2     1207   1040
+    lane1linebuffer1     1018   1040
+    lane1linebuffer2     1202   1040
     lane1combiner0       1403   1040
-    lane1combiner1       1616   1040
+    lane1combiner1       1615   1040
     lane1combiner2       1818   1040
-    lane1output0         2096   1040
-    register0             160    335
-    register1             160    502
-    input0                160    666
-    input1                160    833
-    input2                160   1002
-    register2             160   1170
-    register3             160   1334
-    output0              2020    312
-    output1              2020    554
-    output2              2020    801
-    output3              2020   1042
+    lane1output0         2047   1040
+    register0             165    174
+    register1             165    355
+    register2             165    590
+    input0                165    765
+    input1                165    939
+    register3             165   1112
+    register4             165   1295
+    output0              2040    276
+    output1              2040    548
+    output2              2040    853
+    output3              2040   1238
 }
 
 # clock tree
@@ -69,8 +69,10 @@ set tree_case_ports 1
 # global route
 # The end column is narrower than in pxc, and with 2.0's values the routes after repair overflowed by one
 # track on eight gcell edges where lane 1's inputs enter band B from the west column (x 245 to 360 um,
-# y 870 to 1080 um).
-set layer_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+# y 870 to 1080 um). From release 3.1, where each result output passes a gate of the synchronized reset, three
+# Metal2 edges beside the east pins at (1900, 374) um needed a track more than 0.4 leaves (run G22), and one at
+# (1915, 374) um more than 0.35 and then 0.3 leave (G26, G27), where the result queue's multiplexers stand.
+set layer_adjustments {Metal2 0.25 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 
 # parasitics for timing, as release 2.0 correlated them with sign-off
 set estimate_rc {signal 0.0018 0.000176}
