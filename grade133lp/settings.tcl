@@ -5,8 +5,9 @@
 # leaves few Metal2 tracks. There one gcell edge needed 20 tracks at 0.55 (19 given) and, at 0.5, 21 (20 given),
 # after repair. At 0.45 such an edge gives 22. Beside the east pins, where each result output passes a gate of
 # the synchronized reset, one Metal2 and one Metal3 edge at (1973, 360) um needed 2 tracks more than 0.45 and
-# 0.15 leave after repair (run G17), so both layers keep more.
-set layer_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+# 0.15 leave after repair (run G17), so both layers keep more. With the scan enable tree built after the clock
+# tree, one Metal2 edge in lane 2's band at (317, 1066) um needed a track more than 0.4 leaves (G28).
+set layer_adjustments {Metal2 0.35 Metal3 0.1 Metal4 0.1 Metal5 0.1}
 
 # clock tree
 # The tree builder's own slew aim leaves the gated tree's leaf buffers far below the 150 ps bar: at the tree
