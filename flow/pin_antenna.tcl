@@ -109,6 +109,7 @@ foreach line $lines {
 # Areas that the writer gave must agree with the cells', and missing ones are added.
 set added 0
 set checked 0
+set top_added {}
 dict for {name use} $pins {
     if {$use eq "supply"} continue
     if {![dict exists $values $name]} {
@@ -118,7 +119,8 @@ dict for {name use} $pins {
     if {[dict exists $failures $name]} continue
     lassign [dict get $values $name] direction gate diff layer
     # A writer may also give the area that a lower layer already joins, as one entry a layer. The entry
-    # of the net's highest layer must hold the cells' whole area, and no lower one may hold more.
+    # of the net's highest layer must hold the cells' whole area, and no lower one may hold more. Where
+    # the writer stops at a lower layer, the entry of the highest layer is added below.
     foreach kind {gate diff} area [list $gate $diff] {
         if {![dict exists $given [list $name $kind]]} continue
         set entries [dict get $given [list $name $kind]]
@@ -132,7 +134,9 @@ dict for {name use} $pins {
                 set lower_ok 0
             }
         }
-        if {[llength $top_entry] != 1 || abs([lindex $top_entry 0] - $area) >= 0.0005 || !$lower_ok} {
+        if {![llength $top_entry] && $lower_ok} {
+            dict set top_added [list $name $kind] 1
+        } elseif {[llength $top_entry] != 1 || abs([lindex $top_entry 0] - $area) >= 0.0005 || !$lower_ok} {
             dict lappend failures $name "the abstract gives $kind area $entries, the cells [format %.4f $area] on $layer"
         }
         incr checked
@@ -154,11 +158,11 @@ foreach line $lines {
         set pending [expr {[dict get $pins $pin] eq "signal"}]
     } elseif {$pin ne "" && $pending && [regexp {^\s*PORT\s*$} $line]} {
         lassign [dict get $values $pin] direction gate diff layer
-        if {$diff > 0.0 && ![dict exists $given [list $pin diff]]} {
+        if {$diff > 0.0 && (![dict exists $given [list $pin diff]] || [dict exists $top_added [list $pin diff]])} {
             lappend written [format "    ANTENNADIFFAREA %.6f LAYER %s ;" $diff $layer]
             incr added
         }
-        if {$gate > 0.0 && ![dict exists $given [list $pin gate]]} {
+        if {$gate > 0.0 && (![dict exists $given [list $pin gate]] || [dict exists $top_added [list $pin gate]])} {
             if {![dict exists $modelled $pin]} { lappend written "    ANTENNAMODEL OXIDE1 ;" }
             lappend written [format "    ANTENNAGATEAREA %.6f LAYER %s ;" $gate $layer]
             incr added
