@@ -68,6 +68,26 @@ if {[llength $clock_leaf_cells]} {
     estimate_parasitics -placement
 }
 source flow/sram_clock.tcl
+
+# A clock port that the tree leaves driving more leaves than the library's fanout limit of 8 gets a buffer for
+# each group of them, taken in order along the die's width.
+foreach port {clk_core clk_reg} {
+    set port_net [[$block findBTerm $port] getNet]
+    set leaves {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend leaves [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    }
+    if {[llength $leaves] <= 8} continue
+    set leaves [lsort -integer -index 0 $leaves]
+    set groups [expr {([llength $leaves] + 7) / 8}]
+    set size [expr {([llength $leaves] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $leaves [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap member $members {sta::db_to_sta_pin [lindex $member 1]}] \
+            -buffer_name ${port}_split_$group -net_name ${port}_split_$group
+    }
+    puts "cts: $port drove [llength $leaves] leaves, now $groups buffers"
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -71,8 +71,9 @@ set tree_case_ports 1
 # track on eight gcell edges where lane 1's inputs enter band B from the west column (x 245 to 360 um,
 # y 870 to 1080 um). From release 3.1, where each result output passes a gate of the synchronized reset, three
 # Metal2 edges beside the east pins at (1900, 374) um needed a track more than 0.4 leaves (run G22), and one at
-# (1915, 374) um more than 0.35 and then 0.3 leave (G26, G27), where the result queue's multiplexers stand.
-set layer_adjustments {Metal2 0.25 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+# (1915, 374) um more than 0.35 and then 0.3 leave (G26, G27), where the result queue's multiplexers stand, and
+# with the two root buffers of clk_reg one more at (1915, 346) um than 0.25 leaves (G29).
+set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 
 # parasitics for timing, as release 2.0 correlated them with sign-off
 set estimate_rc {signal 0.0018 0.000176}
