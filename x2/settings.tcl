@@ -25,34 +25,32 @@ set west_issue_gates 1
 # capture rows of its lower and upper macros, and each end column one up its height.
 set spare_clusters {
     lane0entry0           399    350
-    lane0entry1           602    350
-    lane0linebuffer0      814    350
-    lane0linebuffer1     1017    350
-    lane0resolver0       1220    350
-    lane0combiner0       1416    350
+    lane0linebuffer0      602    350
+    lane0linebuffer1      814    350
+    lane0linebuffer2     1017    350
+    lane0resolver0       1231    350
+    lane0combiner0       1424    350
     lane0combiner1       1632    350
     lane0combiner2       1831    350
-    lane0output0         2049    350
+    lane0combiner3       2194    350
     lane1entry0           401   1040
     lane1entry1           604   1040
     lane1linebuffer0      816   1040
     lane1linebuffer1     1018   1040
-    lane1linebuffer2     1202   1040
-    lane1combiner0       1403   1040
-    lane1combiner1       1615   1040
-    lane1combiner2       1818   1040
-    lane1output0         2047   1040
-    register0             165    174
-    register1             165    355
-    register2             165    590
-    input0                165    765
-    input1                165    939
-    register3             165   1112
-    register4             165   1295
-    output0              2040    276
-    output1              2040    548
-    output2              2040    853
-    output3              2040   1238
+    lane1linebuffer2     1217   1040
+    lane1combiner0       1418   1040
+    lane1combiner1       1634   1040
+    lane1combiner2       1840   1040
+    lane1combiner3       2194   1040
+    register0             185    375
+    register1             185    602
+    input0                185    827
+    input1                185   1017
+    register2             185   1233
+    output0              2020    328
+    output1              2020    580
+    output2              2020    858
+    output3              2020   1239
 }
 
 # clock tree
