@@ -124,7 +124,7 @@ compact-floorplan-bad: compact-detail
 COMPACT_SITES := compact/slice_sites.txt
 .PHONY: compact-slice-sites compact-slice-sites-check compact-slice-sites-check-bad
 compact-slice-sites: compact-place
-	{ echo "# slice sites of release 4.0 (register, x and y in um), written by make compact-slice-sites from its placement"
+	{ echo "# slice sites of release 4.1 (register, x and y in um), written by make compact-slice-sites from its placement"
 	  cat $(COMPACT)/place/slice_sites.txt; } > $(COMPACT_SITES)
 
 compact_sites_compare = grep -v '^\#' $(1) | cmp -s - $(2)
