@@ -37,19 +37,19 @@ pxc133lp,bench_latency_max_cycles,11
 pxc133lp,bench_pixels_per_lane_cycle,1
 pxc133lp,bench_stream_end_ns,60318.8
 pxc133lp,bench_stream_start_ns,29606.2
-pxc133lp,cell_area_um2,571449
+pxc133lp,cell_area_um2,575056
 pxc133lp,core_area_um2,3.26897e+06
 pxc133lp,die_area_um2,3.35019e+06
 pxc133lp,excepted_endpoints,164
 pxc133lp,exceptions,12
-pxc133lp,hold_slack_ns,0.072562
+pxc133lp,hold_slack_ns,0.074796
 pxc133lp,max_delays_ns,40.833
 pxc133lp,period_ns,7.5
-pxc133lp,power_mw,113.01
-pxc133lp,setup_slack_ns,0.467525
-pxc133lp,synth_cells,21657
-pxc133lp,timed_endpoints,29718
-pxc133lp,wire_length_um,3.15361e+06
+pxc133lp,power_mw,113.824
+pxc133lp,setup_slack_ns,0.435978
+pxc133lp,synth_cells,22092
+pxc133lp,timed_endpoints,29126
+pxc133lp,wire_length_um,3.24615e+06
 pxc_change1,bench_latency_max_cycles,11
 pxc_change1,bench_pixels_per_lane_cycle,1
 pxc_change1,bench_stream_end_ns,66059.5
@@ -101,37 +101,54 @@ pxc_change3,setup_slack_ns,0.487617
 pxc_change3,synth_cells,23680
 pxc_change3,timed_endpoints,29406
 pxc_change3,wire_length_um,3.21959e+06
+pxc_change4,bench_latency_max_cycles,11
+pxc_change4,bench_pixels_per_lane_cycle,1
+pxc_change4,bench_stream_end_ns,66059.5
+pxc_change4,bench_stream_start_ns,31931.7
+pxc_change4,cell_area_um2,582696
+pxc_change4,core_area_um2,3.26897e+06
+pxc_change4,die_area_um2,3.35019e+06
+pxc_change4,excepted_endpoints,164
+pxc_change4,exceptions,12
+pxc_change4,hold_slack_ns,0.053471
+pxc_change4,max_delays_ns,41.666
+pxc_change4,period_ns,8.333
+pxc_change4,power_mw,109.653
+pxc_change4,setup_slack_ns,1.02453
+pxc_change4,synth_cells,23497
+pxc_change4,timed_endpoints,28824
+pxc_change4,wire_length_um,3.51359e+06
 pxc_compact,bench_latency_max_cycles,11
 pxc_compact,bench_pixels_per_lane_cycle,1
 pxc_compact,bench_stream_end_ns,66059.5
 pxc_compact,bench_stream_start_ns,31931.7
-pxc_compact,cell_area_um2,554092
+pxc_compact,cell_area_um2,557688
 pxc_compact,core_area_um2,2.7522e+06
 pxc_compact,die_area_um2,2.82675e+06
 pxc_compact,excepted_endpoints,164
 pxc_compact,exceptions,12
-pxc_compact,hold_slack_ns,0.044877
+pxc_compact,hold_slack_ns,0.059937
 pxc_compact,max_delays_ns,41.666
 pxc_compact,period_ns,8.333
-pxc_compact,power_mw,101.872
-pxc_compact,setup_slack_ns,1.3471
-pxc_compact,synth_cells,21293
-pxc_compact,timed_endpoints,29718
-pxc_compact,wire_length_um,3.06716e+06
+pxc_compact,power_mw,102.019
+pxc_compact,setup_slack_ns,1.2749
+pxc_compact,synth_cells,21296
+pxc_compact,timed_endpoints,29136
+pxc_compact,wire_length_um,3.03995e+06
 pxc_x2,bench_latency_max_cycles,12
 pxc_x2,bench_pixels_per_lane_cycle,1
 pxc_x2,bench_stream_end_ns,100187
 pxc_x2,bench_stream_start_ns,31931.7
-pxc_x2,cell_area_um2,438081
+pxc_x2,cell_area_um2,439188
 pxc_x2,core_area_um2,2.99924e+06
 pxc_x2,die_area_um2,3.07705e+06
 pxc_x2,excepted_endpoints,164
 pxc_x2,exceptions,12
-pxc_x2,hold_slack_ns,0.072694
+pxc_x2,hold_slack_ns,0.089087
 pxc_x2,max_delays_ns,41.666
 pxc_x2,period_ns,8.333
-pxc_x2,power_mw,53.4573
-pxc_x2,setup_slack_ns,0.77769
-pxc_x2,synth_cells,16898
-pxc_x2,timed_endpoints,22950
-pxc_x2,wire_length_um,2.77223e+06
+pxc_x2,power_mw,53.8653
+pxc_x2,setup_slack_ns,0.886589
+pxc_x2,synth_cells,17112
+pxc_x2,timed_endpoints,22366
+pxc_x2,wire_length_um,2.84699e+06
