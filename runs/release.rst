@@ -1,6 +1,19 @@
 Releases
 ========
 
+Releases 1.4, 2.2, 3.1 and 4.1
+------------------------------
+
+No release run was made for these releases, since two misses stand open (``signoff/pending``). Their record runs
+were each one part of ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a clean clone: F33 (1.4, ``8e9bb8f``,
+``make signoff-base``), F34 (2.2, ``3da3295``, ``signoff-power-recovered``), F37 (3.1, ``be28752``,
+``signoff-derivative``) and F36 (4.1, ``8e9bb8f``, ``signoff-area-recovered``), with 4.1's views made again on a
+clean clone of ``8066946``, which rebuilt F36's DEF byte for byte. ``signoff/released.sha256`` holds the
+checksums of their DEF and GDS. At ``54e6152`` the main checkout rebuilt 2.2's DEF equal to that of F34, and
+the layouts R29 and R31 of 1.4 and 4.1, built in it from the settings that ``8e9bb8f`` commits, equal those of F33
+and F36. Releases 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0 keep their release runs below, and ``make
+signoff`` at ``49f66e9`` rebuilds and checks them.
+
 Release 4.0
 -----------
 

@@ -202,6 +202,15 @@ W10   pre-8173a8d   timing, power    +0.519    0          +0.062 --         --  
 K16   pre-8173a8d   reset clear      +1.550    0          --     --         --    --              reset_clear
 T22   pre-8173a8d   sign-off timing  +0.712    0          +0.070 --         --    --              reset_clear
 K17   pre-8173a8d   reset clear      +1.609    0          --     --         --    --              reset_clear
+W11   pre-8e9bb8f   timing, power    +0.352    0          +0.074 --         --    --              reset_clear
+F33   8e9bb8f       1.4 sign-off     +1.024    0          +0.053 0          0     582,696         reset_clear
+G28   8e9bb8f       global route     --        --         --     1 edge     --    --              reset_clear
+F34   3da3295       2.2 sign-off     +0.436    0          +0.075 0          0     575,056         reset_clear
+F35   c5b421b       3.1 sign-off     --        --         --     0          --    --              reset_clear
+F36   8e9bb8f       4.1 sign-off     +1.275    0          +0.060 0          0     557,688         reset_clear
+V8    8066946       4.1 views        --        --         --     --         --    --              reset_clear
+G29   pre-c95f1ca   global route     --        --         --     1 edge     --    --              reset_clear
+F37   be28752       3.1 sign-off     +0.887    0          +0.089 0          0     439,188         reset_clear
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -303,3 +312,11 @@ G25 and G26 are the routes of 1.4 and 3.1 with the skid buffer cleared asynchron
 K15 are the timing, power and step of 1.4, 2.2 and 4.1 on those layouts (K14 missed at the held command's gate), G27
 3.1's route with Metal2 at 0.3, and W10, K16, T22 and K17 2.2 with its held command ungated and 3.1 with Metal2 at
 0.25. Setup and hold of the W and T runs are the sign-off command's at slow and over both corners.
+
+W11 is 2.2's timing and power on the layout with its own spare table, which failed sign-off's slew at two scan
+enables (2.52 ns). F33 to F37 are the whole sign-off runs of the releases with ``--record``, each on a clean clone
+in its part of ``make signoff``: F33 (1.4), F34 (2.2, after G28 on the clone of ``8e9bb8f``) and F36 (4.1) gave
+SIGNOFF PASS; F35 (3.1) failed sign-off's fanout check at ``clk_reg`` (12 leaves on the port) and was stopped in its
+own checks; V8 made 4.1's views with the pin antenna step mended; G29 is 3.1's route after the port split, and F37
+3.1's run on its final spare table. A run of 3.1 at ``54e6152`` shared its folder with a run that had not stopped
+and was discarded.
