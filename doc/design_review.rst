@@ -11,8 +11,10 @@ made. X1 and X2 are the findings on the plan of the two-lane derivative ``pxc_x2
 specification and RTL were written, and X3 the finding of its mutant check after the RTL freeze, which a test
 covers. P1 to P5 are the findings on the plan of the power recovery of the 133 MHz grade (release 2.1), each fixed
 in that plan before its synthesis and flow settings were made. A1 to A3 are the findings on the plan of the area
-recovery of the 120 MHz part (release 4.0), each fixed in that plan before its floorplan was made. Bench runs are named by their plusargs. S4 cannot be
-shown by RTL simulation, in which both synchronizers resolve in the same cycle.
+recovery of the 120 MHz part (release 4.0), each fixed in that plan before its floorplan was made. M1 is the
+finding on change 4 (releases 1.4, 2.2, 3.1 and 4.1), from a reading of its RTL against the interface document.
+Bench runs are named by their plusargs. S4 cannot be shown by RTL simulation, in which both synchronizers resolve
+in the same cycle.
 
 ==== ============================================ ======== ======================================== ==========================================
 ID   Failing case                                 Severity Fix                                      Covered by
@@ -189,4 +191,9 @@ A3   Outline computed from 4.0's synthesis and    medium   Core fixed from 1.3's
      the allowance table: a die near 2,764,950             4,384 sites by 346 rows, a die of        um, 63.8% utilization of the core) and the
      um2 and bands three rows short of 1.3's               2,826,748 um2 under the goal             sign-off goal on the die area (F27)
      columns
+M1   In ``scan_mode`` a fall of ``rst_core_n``    low      The interface document and the           none: documents only (Interface, section
+     leaves ``pix_ready`` and ``res_valid`` high           integration notes say that in scan mode  Resets; integration notes, section
+     at the next edge, since the registers behind          these follow the synchronizer and the    Releases 1.4, 2.2, 3.1 and 4.1)
+     them clear at a clock edge and their gates            clock; functional operation is unchanged
+     take the synchronizer's output stage
 ==== ============================================ ======== ======================================== ==========================================

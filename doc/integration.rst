@@ -3,9 +3,42 @@ Integration notes
 
 ``pxc`` and ``pxc_x2`` are delivered as hard blocks, each with its GDS, LEF abstract, final netlist, Liberty views
 at the slow and fast corners, SPEF and SDC. This document gives what the chip needs to place, feed, clock and
-time them. Section Release 4.0 covers the compact ``pxc`` of release 4.0, which has its own outline and pin
-places, and section pxc_x2 the two-lane block of release 3.0. The sections from Release 2.1 on cover ``pxc`` in
-the outline of releases 1.0 to 2.1, and the sections above them refer to them where the blocks agree.
+time them. The current releases 1.4, 2.2, 3.1 and 4.1 keep the outlines, pins and feed of 1.3, 2.1, 3.0 and 4.0,
+and section Releases 1.4, 2.2, 3.1 and 4.1 gives what differs. Section Release 4.0 covers the compact ``pxc``,
+which has its own outline and pin places, and section pxc_x2 the two-lane block. The sections from Release 2.1 on
+cover ``pxc`` in the outline of releases 1.0 to 2.2, and the sections above them refer to them where the blocks
+agree.
+
+Releases 1.4, 2.2, 3.1 and 4.1
+------------------------------
+
+Each of these releases takes the place of 1.3, 2.1, 3.0 and 4.0 in a chip. Its LEF abstract has the die, the 296
+signal pins with their layers and places, and the supply pins of its predecessor (the DEF pins and die areas of
+the record runs F33, F34, F37 and F36 equal those of F14, F25, F22 and F27 pin for pin), its SDC files are those of its
+predecessor, and the grid's feed points for the chip's straps are unchanged. Every mask is new, so the chip takes
+the new GDS, netlist, SPEF and Liberty views, reruns its timing and its hold fixes at the block's inputs with
+them, and generates its scan patterns again: the chains keep their lengths and the lockup latch, in a new order.
+
+The ports behave as the interface document says, as before. From the edge at which the core reset takes effect
+``pix_ready`` and the ``res_*`` outputs are held low by the synchronizer's output stage through a gate, on a
+timed path inside the output budget, and a request to an SRAM that was still held at the next edge is
+cancelled. In ``scan_mode`` those gates follow the synchronizer and not the pin (Interface, section Resets), so a
+test program that resets the core through ``rst_core_n`` in that mode must clock ``clk_core`` twice before it
+reads those outputs as low.
+
+The clock arrivals change with each layout. The own checks on the record runs give (slow, typical, fast):
+
+======= ============================= ============================= ==========================
+Release Insertion of clk_core (ns)    Skew with the SRAM pins (ns)  SRAM clock lead at slow (ns)
+======= ============================= ============================= ==========================
+1.4     1.820 / 1.171 / 0.796         0.439 / 0.278 / 0.194         0.386 to 0.424
+2.2     2.037 / 1.297 / 0.867         0.505 / 0.311 / 0.212         0.407 to 0.445
+3.1     1.771 / 1.153 / 0.797         0.471 / 0.300 / 0.207         0.393 to 0.413
+4.1     1.983 / 1.264 / 0.862         0.566 / 0.349 / 0.242         0.432 to 0.473
+======= ============================= ============================= ==========================
+
+While the lanes stream, 1.4 draws 109.7 mW (1.3: 107.4), 2.2 113.8 mW at 133 MHz (2.1: 113.0), 3.1 53.9 mW
+(3.0: 53.5) and 4.1 102.0 mW (4.0: 101.9), at the typical corner, with the SRAMs' share unchanged.
 
 Release 4.0
 -----------
