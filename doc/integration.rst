@@ -225,8 +225,8 @@ Resets
 ~~~~~~
 
 The resets, their synchronizers and their minimum length are those of section Resets and power-up. The chip
-must hold ``rst_core_n`` and ``rst_reg_n`` low together, with both clocks running, for at least 8 cycles of
-``clk_reg`` (267 ns, which covers 32 cycles of ``clk_core``), and must ignore the block's outputs until then.
+must hold ``rst_core_n`` and ``rst_reg_n`` low together, with both clocks running, for that length, and must
+ignore the block's outputs until then.
 A core reset that takes effect while the port register holds a beat loses the beat, whichever half is next, and
 no result of it leaves. A half whose write-back was presented to a bank completes it at the first edge of the
 reset, so within one beat the words of half 0 can hold their new values and those of half 1 their old ones,
@@ -528,11 +528,11 @@ Resets and power-up
 
 From power-up until a reset has acted, every output of the block holds an arbitrary value, and
 ``res_valid``, ``pix_ready`` and ``reg_ack`` may be high. The chip must hold ``rst_core_n`` and ``rst_reg_n``
-low together, with both clocks running, for at least 8 cycles of ``clk_reg`` (267 ns, which covers 32 cycles
-of ``clk_core``), and must ignore the block's outputs until then. Each reset acts at the second rising edge
-of its clock after its pin falls and ends at the second rising edge after the pin rises. The ports' state
-in and after each reset, and what a reset of one domain alone does, are specified in the interface
-document (Interface, section Resets).
+low together, with both clocks running, for at least 8 cycles of ``clk_reg`` and 32 cycles of ``clk_core``,
+whichever is longer (267 ns at the rated clocks), and must ignore the block's outputs until then. Each reset
+acts at the second rising edge of its clock after its pin falls and ends at the second rising edge after the
+pin rises. The ports' state in and after each reset, and what a reset of one domain alone does, are specified
+in the interface document (Interface, section Resets).
 
 Scan
 ----

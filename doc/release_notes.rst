@@ -223,9 +223,8 @@ own capture row with no logic in between. The line buffer holds 32 counts a lane
 write-back at W = 5 and the bit-masked calibration writes are those of ``pxc``.
 
 The register map is that of release 1.3, and ``ID`` reads 0x50584302, so its bits 7:0 give ``LANES`` = 2. The
-calibration access, the fill over 1,024 edges, the resets and their minimum length of 8 cycles of ``clk_reg``
-are those of ``pxc``. The two halves of a beat always take the same values of ``THRESH``, ``GUARD``,
-``DARK_MAX`` and ``CONTROL.PEDESTAL_HOLD``.
+calibration access, the fill over 1,024 edges, the resets and their minimum length are those of ``pxc``. The two
+halves of a beat always take the same values of ``THRESH``, ``GUARD``, ``DARK_MAX`` and ``CONTROL.PEDESTAL_HOLD``.
 
 How it was made
 ~~~~~~~~~~~~~~~
