@@ -53,6 +53,7 @@ if {$side eq "model"} {
 # insertion counts in its arcs as it does in the model's.
 read_sdc $constraints
 set_propagated_clock [all_clocks]
+source tools/view_timing.tcl
 
 # ports that carry no arc: clock sources and ports held by case analysis
 set file [open $constraints]

@@ -112,7 +112,7 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/
 KIT_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 FINAL_INPUTS := $(BUILD)/eco/pxc.odb flow/final.tcl flow/gds.py flow/final_picture.tcl flow/settings.tcl
-VIEWS_INPUTS := $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.gds $(BUILD)/final/pxc.v flow/views.tcl \
+VIEWS_INPUTS := $(BUILD)/final/pxc.odb $(BUILD)/final/pxc.gds $(BUILD)/final/pxc.v flow/views.tcl tools/view_timing.tcl \
 	flow/pin_antenna.tcl flow/settings.tcl constraints/pxc_func.sdc constraints/pxc_shift.sdc /opt/signoff/sdc.tcl \
 	flow/slice/slice_placement.tcl flow/slice/registers.txt $(BUILD)/place/slice_sites.txt
 

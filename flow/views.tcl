@@ -50,6 +50,7 @@ if {$step eq "common"} {
     read_sdc $work/pxc_model.sdc
     set_propagated_clock [all_clocks]
     read_spef $views/${top}_$step.spef
+    source tools/view_timing.tcl
     report_checks -path_delay min_max -format end -group_path_count 3
     write_timing_model -library_name ${top}_$step $views/${top}_$step.lib
 }
