@@ -1,6 +1,6 @@
 """Plans the spare clusters of the speed grade on its global placement.
 
-usage: spare_clusters.py [--lane-span] PLACED.def REACH_UM SPREAD_UM LEF...
+usage: spare_clusters.py [--lane-span] [--final FINAL.def] PLACED.def REACH_UM SPREAD_UM LEF...
 
 Every register must lie within REACH_UM of a spare of each type, and a cluster's spares lie up to
 SPREAD_UM from its centre, so a register is planned within REACH_UM - SPREAD_UM of a centre. Centres
@@ -13,7 +13,10 @@ placement has locked. The track positions are moved in steps of 5 um
 while the count falls. It prints the table for the grade's settings; spares already in the DEF are
 ignored, and eco/change2/reach.py judges the layout. With --lane-span each lane's track starts midway
 between its lowest and highest register, for lanes with capture rows on both sides of their band, whose
-stage columns leave no free centre at their own mean height.
+stage columns leave no free centre at their own mean height. Registers still move after the global placement
+(detailed placement, clock tree, repair), up to 64 um in the layouts of change 4. With --final each register
+is planned at its place in FINAL.def too, an earlier final layout of the release, so that the table holds
+where the layout puts the registers as well as where the global placement left them.
 """
 import math
 import os
@@ -171,8 +174,15 @@ def cover(registers, tracks, spans, limit, site):
     return centres
 
 
-def main(def_path, reach, spread, *lef_paths, lane_span=False):
+def main(def_path, reach, spread, *lef_paths, lane_span=False, final_path=None):
     rows, blockages, registers, macros, height = read_layout(def_path, lef_paths)
+    placed = len(registers)
+    if final_path:
+        final = read_layout(final_path, lef_paths)[2]
+        names = {name for name, x, y, fixed in registers}
+        if {name for name, x, y, fixed in final} != names:
+            sys.exit(f"spare plan: the registers of {final_path} are not those of {def_path}")
+        registers = registers + [(name, x, y, False) for name, x, y, fixed in final]
     limit = float(reach) - float(spread)
     site = Site(rows, blockages, registers, height)
     west = min(x for x, width in macros)
@@ -228,7 +238,8 @@ def main(def_path, reach, spread, *lef_paths, lane_span=False):
             table.append((f"{stem}{names[stem]}", x, y))
             names[stem] += 1
     worst = max(min(abs(rx - x) + abs(ry - y) for name, x, y in table) for rname, rx, ry, fixed in registers)
-    print(f"spare plan: {len(table)} clusters for {len(registers)} registers, worst {worst:.1f} um from a "
+    places = " at two places each" if final_path else ""
+    print(f"spare plan: {len(table)} clusters for {placed} registers{places}, worst {worst:.1f} um from a "
           f"centre against {limit:g} um ({reach} um reach less {spread} um spread)")
     print("spare plan: tracks " + ", ".join(f"{key} {axis == 'x' and 'y' or 'x'} {position:g}"
                                             for key, (axis, position) in tracks.items()))
@@ -242,6 +253,13 @@ if __name__ == "__main__":
     arguments = sys.argv[1:]
     lane_span = "--lane-span" in arguments
     arguments = [argument for argument in arguments if argument != "--lane-span"]
+    final_path = None
+    if "--final" in arguments:
+        at = arguments.index("--final")
+        if at + 1 >= len(arguments):
+            sys.exit(__doc__)
+        final_path = arguments[at + 1]
+        del arguments[at:at + 2]
     if len(arguments) < 4:
         sys.exit(__doc__)
-    main(*arguments, lane_span=lane_span)
+    main(*arguments, lane_span=lane_span, final_path=final_path)
