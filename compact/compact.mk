@@ -62,7 +62,7 @@ compact-own-checks-bad: compact-detail compact-final
 
 # Spares keep 1.2's mix per cluster. The reach follows from 4.0's worst setup slack (floorplan document,
 # section Area recovery), and the cluster table of compact/settings.tcl comes from the release's global
-# placement.
+# placement and an earlier final layout.
 COMPACT_REACH_UM := 280
 COMPACT_REACH_DEF ?= $(firstword $(wildcard $(COMPACT)/final/pxc.def) $(COMPACT)/detail/pxc.def)
 COMPACT_REACH_BAD_CLUSTER := lane1combiner0
@@ -70,8 +70,10 @@ COMPACT_REACH_BAD_CLUSTER := lane1combiner0
 # since registers move further from their global placement in the narrower end column.
 COMPACT_SPARE_SPREAD_UM := 30
 
+COMPACT_SPARE_FINAL ?=
 compact-spare-plan: compact-place
-	python3 grade133/spare_clusters.py $(COMPACT)/place/pxc.def $(COMPACT_REACH_UM) $(COMPACT_SPARE_SPREAD_UM) \
+	python3 grade133/spare_clusters.py $(if $(COMPACT_SPARE_FINAL),--final $(COMPACT_SPARE_FINAL)) \
+	  $(COMPACT)/place/pxc.def $(COMPACT_REACH_UM) $(COMPACT_SPARE_SPREAD_UM) \
 	  $(CELL_LEF) $(GRADE133_SRAM_LEF)
 
 compact-reach:

@@ -86,8 +86,11 @@ grade133lp-power-record:
 	  --units "By unit at the tree stage (flow)" 2.0=$(BUILD)/power/grade133-cts/stream 2.1=$(BUILD)/power/grade133lp-cts/stream \
 	  --units "By unit, routed (flow)" 2.0=$(BUILD)/power/grade133-final/stream 2.1=$(BUILD)/power/grade133lp-final/stream
 
-# the cluster table of the spares, made anew from this release's global placement by the grade's planner
+# the cluster table of the spares, made anew from this release's global placement by the grade's planner,
+# with the registers also where an earlier final layout of the release, if one is named, put them
+GRADE133LP_SPARE_FINAL ?=
 .PHONY: grade133lp-spare-plan
 grade133lp-spare-plan: grade133lp-place
-	python3 grade133/spare_clusters.py $(GRADE133LP)/place/pxc.def $(GRADE133_REACH_UM) $(GRADE133_SPARE_SPREAD_UM) \
+	python3 grade133/spare_clusters.py $(if $(GRADE133LP_SPARE_FINAL),--final $(GRADE133LP_SPARE_FINAL)) \
+	  $(GRADE133LP)/place/pxc.def $(GRADE133_REACH_UM) $(GRADE133_SPARE_SPREAD_UM) \
 	  $(CELL_LEF) $(GRADE133_SRAM_LEF)

@@ -6,8 +6,10 @@
 # after repair. At 0.45 such an edge gives 22. Beside the east pins, where each result output passes a gate of
 # the synchronized reset, one Metal2 and one Metal3 edge at (1973, 360) um needed 2 tracks more than 0.45 and
 # 0.15 leave after repair (run G17), so both layers keep more. With the scan enable tree built after the clock
-# tree, one Metal2 edge in lane 2's band at (317, 1066) um needed a track more than 0.4 leaves (G28).
-set layer_adjustments {Metal2 0.35 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+# tree, one Metal2 edge in lane 2's band at (317, 1066) um needed a track more than 0.4 leaves (G28), and with
+# the spare table planned at both places of each register one in the west column at (335, 918) um needed a track
+# more than 0.35 leaves (G30).
+set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.1}
 
 # clock tree
 # The tree builder's own slew aim leaves the gated tree's leaf buffers far below the 150 ps bar: at the tree
@@ -24,17 +26,18 @@ set scan_tree_rebuild 1
 
 # spare cells
 # Cluster centres in um, made by make grade133lp-spare-plan (grade133/spare_clusters.py) from this release's
-# global placement for the reach of 135 um. 2.0's table left registers of the register file, the register
-# port and the output queue up to 149.4 um from their nearest spare of a type on this placement, and 2.1's
-# left the result queue of 2.2 up to 175.0 um from one (run R24).
+# global placement for the reach of 135 um, each register planned also where the final layout of run F34
+# (commit 3da3295) put it (GRADE133LP_SPARE_FINAL). 2.0's table left registers of the register file, the
+# register port and the output queue up to 149.4 um from their nearest spare of a type on this placement,
+# and 2.1's left the result queue of 2.2 up to 175.0 um from one (run R24).
 set spare_clusters {
     lane0entry0           346    300
     lane0entry1           485    300
     lane0linebuffer0      620    300
     lane0linebuffer1      723    300
-    lane0entry2           845    300
+    lane0entry2           843    300
     lane0linebuffer2      960    300
-    lane0resolver0       1081    300
+    lane0resolver0       1078    300
     lane0resolver1       1230    300
     lane0resolver2       1367    300
     lane0combiner0       1509    300
@@ -48,7 +51,7 @@ set spare_clusters {
     lane1linebuffer0      639    430
     lane1linebuffer1      723    430
     lane1entry2           845    430
-    lane1linebuffer2      964    430
+    lane1linebuffer2      962    430
     lane1linebuffer3     1082    430
     lane1resolver0       1235    430
     lane1combiner0       1379    430
@@ -86,26 +89,26 @@ set spare_clusters {
     lane3combiner2       1679   1150
     lane3combiner3       1814   1150
     lane3combiner4       1948   1150
-    lane3combiner5       2073   1150
-    lane3combiner6       2240   1150
-    input0                270    308
+    lane3output0         2072   1150
+    lane3combiner5       2240   1150
+    input0                270    303
     input1                270    435
     register0             270    585
     register1             270    742
     input2                270    878
     register2             270   1005
-    register3             270   1094
-    register4             270   1142
-    register5             270   1221
-    register6             270   1353
-    output0              2080    227
+    register3             270   1087
+    register4             270   1131
+    register5             270   1206
+    register6             270   1341
+    output0              2080    226
     output1              2080    417
     output2              2080    547
     output3              2080    620
     output4              2080    659
     output5              2080    727
     output6              2080    803
-    output7              2080    885
-    output8              2080    999
-    combiner0            2080   1145
+    output7              2080    862
+    output8              2080    929
+    output9              2080   1137
 }

@@ -22,9 +22,12 @@ X2_REACH_BAD_CLUSTER := lane0combiner1
 
 .PHONY: x2-spare-plan x2-reach x2-reach-bad
 
-# the cluster table, made anew from the derivative's global placement
+# the cluster table, made anew from the derivative's global placement and, where one is named, an earlier
+# final layout
+X2_SPARE_FINAL ?=
 x2-spare-plan: $(X2)/place/pxc.def
-	python3 grade133/spare_clusters.py --lane-span $< $(X2_REACH_UM) $(X2_SPARE_SPREAD_UM) $(CELL_LEF) \
+	python3 grade133/spare_clusters.py --lane-span $(if $(X2_SPARE_FINAL),--final $(X2_SPARE_FINAL)) $< \
+	  $(X2_REACH_UM) $(X2_SPARE_SPREAD_UM) $(CELL_LEF) \
 	  $(GRADE133_SRAM_LEF)
 
 # every register within reach of each cell type of the mix

@@ -21,8 +21,9 @@ set west_issue_gates 1
 
 # spare cells
 # Cluster centres in um, made by make x2-spare-plan (grade133/spare_clusters.py) from the derivative's global
-# placement, for a reach of 215 um. Each lane has a string of clusters midway across its band, between the
-# capture rows of its lower and upper macros, and each end column one up its height.
+# placement and the final layout of run F37 (commit be28752, X2_SPARE_FINAL), for a reach of 215 um. Each lane
+# has a string of clusters midway across its band, between the capture rows of its lower and upper macros, and
+# each end column one up its height.
 set spare_clusters {
     lane0entry0           399    350
     lane0linebuffer0      602    350
@@ -42,15 +43,15 @@ set spare_clusters {
     lane1combiner1       1634   1040
     lane1combiner2       1840   1040
     lane1combiner3       2194   1040
-    register0             185    375
-    register1             185    602
-    input0                185    827
-    input1                185   1017
-    register2             185   1233
-    output0              2020    328
-    output1              2020    580
-    output2              2020    858
-    output3              2020   1239
+    register0             190    380
+    register1             190    608
+    input0                190    831
+    input1                190   1010
+    register2             190   1236
+    output0              2015    331
+    output1              2015    591
+    output2              2015    863
+    output3              2015   1238
 }
 
 # clock tree

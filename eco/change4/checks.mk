@@ -25,13 +25,15 @@ change4-reset-clear-bad: change4-final
 
 # Spares keep 1.2's mix per cluster. The reach follows from 1.4's worst setup slack (floorplan document,
 # section Spare cells of the releases of change 4), and the cluster table of eco/change4/settings.tcl comes from
-# the release's own global placement, with 4.0's spread.
+# the release's own global placement and an earlier final layout, with 4.0's spread.
 CHANGE4_REACH_UM := 250
 CHANGE4_SPARE_SPREAD_UM := 30
 CHANGE4_REACH_BAD_CLUSTER := lane1combiner0
 
+CHANGE4_SPARE_FINAL ?=
 change4-spare-plan: change4-place
-	python3 grade133/spare_clusters.py $(CHANGE4)/place/pxc.def $(CHANGE4_REACH_UM) $(CHANGE4_SPARE_SPREAD_UM) \
+	python3 grade133/spare_clusters.py $(if $(CHANGE4_SPARE_FINAL),--final $(CHANGE4_SPARE_FINAL)) \
+	  $(CHANGE4)/place/pxc.def $(CHANGE4_REACH_UM) $(CHANGE4_SPARE_SPREAD_UM) \
 	  $(CELL_LEF) $(GRADE133_SRAM_LEF)
 
 # the spare reach on the release's layout, and its refusal of the layout without one cluster

@@ -14,9 +14,10 @@ set layer_adjustments {Metal2 0.35 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 
 # spare cells
 # Cluster centres in um, made by make change4-spare-plan (grade133/spare_clusters.py) from the release's global
-# placement, for the reach of 250 um that 1.4's worst setup slack supports (floorplan document, section Spare
-# cells of the releases of change 4). With 2.0's table for 135 um, registers of the result queue stood 152 um
-# from a spare (run F29), and 2.0's reach left no free centre on lane 1's track.
+# placement and the final layout of run F33 (commit 8e9bb8f, CHANGE4_SPARE_FINAL), for the reach of 250 um
+# that 1.4's worst setup slack supports (floorplan document, section Spare cells of the releases of change 4).
+# With 2.0's table for 135 um, registers of the result queue stood 152 um from a spare (run F29), and 2.0's
+# reach left no free centre on lane 1's track.
 set spare_clusters {
     lane0entry0           535    285
     lane0linebuffer0      843    285
@@ -24,12 +25,12 @@ set spare_clusters {
     lane0combiner0       1390    285
     lane0combiner1       1691    285
     lane0combiner2       1992    285
-    lane1linebuffer0      530    435
-    lane1linebuffer1      723    435
-    lane1linebuffer2     1027    435
-    lane1combiner0       1389    435
-    lane1combiner1       1691    435
-    lane1combiner2       1992    435
+    lane1linebuffer0      535    440
+    lane1linebuffer1      723    440
+    lane1linebuffer2     1038    440
+    lane1combiner0       1390    440
+    lane1combiner1       1691    440
+    lane1combiner2       1992    440
     lane2entry0           522   1020
     lane2linebuffer0      843   1020
     lane2resolver0       1100   1020
@@ -42,11 +43,11 @@ set spare_clusters {
     lane3combiner0       1390   1150
     lane3combiner1       1691   1150
     lane3combiner2       2044   1150
-    register0             255    345
+    register0             255    342
     register1             255    665
     input0                255    983
     register2             255   1279
-    output0              2085    513
-    output1              2085    786
-    output2              2085   1059
+    output0              2080    505
+    output1              2080    790
+    output2              2080   1071
 }
