@@ -456,8 +456,10 @@ The tree builder runs as for 2.0, bounded to a skew of 0.25 ns and clusters of 8
 gated netlist its own slew aim gave leaf buffers far stronger than their loads need. The tree stage therefore
 sizes each leaf buffer, one that drives register and gate clock pins alone, down to the smallest of buf_2,
 buf_4 and buf_8 that keeps its output and every pin that it drives within 0.15 ns at the slow corner, about
-0.10 ns at typical (``flow/clock_sizing.tcl``, settings ``clock_leaf_cells`` and ``clock_leaf_slew``). The
-trunk and band buffers keep the builder's sizes. The tree report (``make tree-report``) at the tree stage:
+0.10 ns at typical (``flow/clock_sizing.tcl``, settings ``clock_leaf_cells`` and ``clock_leaf_slew``). A gate
+counts as a leaf's load only when it drives register clock pins alone: the buffer in front of a lane's memory
+gate, which heads a buffered branch, keeps the builder's size, since sizing it down delays the whole branch.
+The trunk and band buffers keep the builder's sizes. The tree report (``make tree-report``) at the tree stage:
 
 ======================== ============================= ===================================
 Cells (tree stage)       2.0                           2.1
@@ -736,6 +738,12 @@ of spares in each cluster. Their cluster tables are made again from each release
 the registers that clear at a clock edge from change 4 on, the result queue and the register file above all,
 stand elsewhere: on the first layouts of 1.4 and 3.1 with the tables of 2.0 and 3.0, registers of the result
 queue stood 152 um from a spare against 135, and registers of ``u_regs`` 354 um against 215 (runs F29 and F31).
+Registers still move after the global placement, in detailed placement, the clock tree and repair, by up to 40,
+54, 64 and 45 um in 1.4, 2.2, 3.1 and 4.1, and the spare planner allows only for the spread of a cluster's
+cells. Each table is therefore planned with ``--final`` on an earlier final layout of the release as well, so
+that every register lies within the reach less the spread of a cluster both where the global placement leaves
+it and where the routed layout put it. The global placement comes before the spares, so it does not change with
+the table.
 2.2 keeps 2.0's reach of 135 um with 2.0's spread of 18 um, 3.1 3.0's 215 um and 4.1 4.0's 280 um, for fixes
 on paths that keep 0.94 ns of slack. 1.4, which takes the grade's settings at 8.333 ns, gets its reach by the method of release 2.0
 from its own worst setup slack, +0.894 ns at sign-off on its first layout (run T12):
@@ -756,4 +764,6 @@ reach                                          250 um      half the wire, rounde
 whose table stands in ``eco/change4/settings.tcl``; ``make change4-reach`` measures the reach on the routed
 layout, and ``make change4-reach-bad`` takes the cluster ``lane1combiner0`` out and must see the check fail.
 ``make grade133lp-spare-plan``, ``make x2-spare-plan`` and ``make compact-spare-plan`` make the tables of 2.2, 3.1
-and 4.1 (80, 29 and 25 clusters).
+and 4.1 (80, 27 and 26 clusters). The earlier final layouts are those of runs F33, F34, F37 and F36, named to
+the plan targets by ``CHANGE4_SPARE_FINAL``, ``GRADE133LP_SPARE_FINAL``, ``X2_SPARE_FINAL`` and
+``COMPACT_SPARE_FINAL``.
