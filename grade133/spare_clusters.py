@@ -14,9 +14,11 @@ while the count falls. It prints the table for the grade's settings; spares alre
 ignored, and eco/change2/reach.py judges the layout. With --lane-span each lane's track starts midway
 between its lowest and highest register, for lanes with capture rows on both sides of their band, whose
 stage columns leave no free centre at their own mean height. Registers still move after the global placement
-(detailed placement, clock tree, repair), up to 64 um in the layouts of change 4. With --final each register
-is planned at its place in FINAL.def too, an earlier final layout of the release, so that the table holds
-where the layout puts the registers as well as where the global placement left them.
+(detailed placement, clock tree, repair), up to 64 um in the layouts of change 4. With --final, the table
+planned on the global placement gets further centres on the same tracks for every register whose place in
+FINAL.def, an earlier final layout of the release, lies beyond the radius from every centre, so that the
+table holds where the layout put the registers as well. The other centres stay where they were, and with
+them the rest of the layout.
 """
 import math
 import os
@@ -176,13 +178,11 @@ def cover(registers, tracks, spans, limit, site):
 
 def main(def_path, reach, spread, *lef_paths, lane_span=False, final_path=None):
     rows, blockages, registers, macros, height = read_layout(def_path, lef_paths)
-    placed = len(registers)
+    final = []
     if final_path:
         final = read_layout(final_path, lef_paths)[2]
-        names = {name for name, x, y, fixed in registers}
-        if {name for name, x, y, fixed in final} != names:
+        if {name for name, x, y, fixed in final} != {name for name, x, y, fixed in registers}:
             sys.exit(f"spare plan: the registers of {final_path} are not those of {def_path}")
-        registers = registers + [(name, x, y, False) for name, x, y, fixed in final]
     limit = float(reach) - float(spread)
     site = Site(rows, blockages, registers, height)
     west = min(x for x, width in macros)
@@ -224,6 +224,27 @@ def main(def_path, reach, spread, *lef_paths, lane_span=False, final_path=None):
         sys.exit(f"spare plan: FAIL no cover within {limit:g} um: {cover.failure}")
     centres = cover(registers, tracks, spans, limit, site)
 
+    # registers whose final place no centre serves, and the centres added for them
+    def served(x, y):
+        for key, points in centres.items():
+            axis, position = tracks[key]
+            for point in points:
+                cx, cy = (point, position) if axis == "x" else (position, point)
+                if abs(cx - x) + abs(cy - y) <= limit:
+                    return True
+        return False
+    moved = [register for register in final if not served(register[1], register[2])]
+    if moved:
+        extra = cover(moved, tracks, spans, limit, site)
+        if extra is None:
+            sys.exit(f"spare plan: FAIL no cover of the final places within {limit:g} um: {cover.failure}")
+        for key, points in extra.items():
+            centres[key] = sorted(centres[key] + points)
+    if final_path:
+        print(f"spare plan: {len(moved)} registers of {final_path} beyond {limit:g} um from every centre, "
+              f"{sum(len(points) for points in extra.values()) if moved else 0} centres added for them")
+    registers = registers + final
+
     # names from the registers that each centre serves
     table = []
     names = Counter()
@@ -239,7 +260,8 @@ def main(def_path, reach, spread, *lef_paths, lane_span=False, final_path=None):
             names[stem] += 1
     worst = max(min(abs(rx - x) + abs(ry - y) for name, x, y in table) for rname, rx, ry, fixed in registers)
     places = " at two places each" if final_path else ""
-    print(f"spare plan: {len(table)} clusters for {placed} registers{places}, worst {worst:.1f} um from a "
+    print(f"spare plan: {len(table)} clusters for {len(registers) // (2 if final_path else 1)} registers{places}, "
+          f"worst {worst:.1f} um from a "
           f"centre against {limit:g} um ({reach} um reach less {spread} um spread)")
     print("spare plan: tracks " + ", ".join(f"{key} {axis == 'x' and 'y' or 'x'} {position:g}"
                                             for key, (axis, position) in tracks.items()))
