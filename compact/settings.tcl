@@ -40,11 +40,11 @@ set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0 Metal5 0.1}
 # placement and the final layout of run F36 (commit 8e9bb8f, COMPACT_SPARE_FINAL) for a reach of 280 um, which
 # 4.0's worst setup slack supports (floorplan document, section Area recovery).
 set spare_clusters {
-    lane0linebuffer0      458    275
-    lane0linebuffer1      872    275
-    lane0resolver0       1289    275
-    lane0combiner0       1708    275
-    lane0combiner1       2042    275
+    lane0linebuffer0      467    255
+    lane0linebuffer1      867    255
+    lane0resolver0       1255    255
+    lane0combiner0       1596    255
+    lane0combiner1       1990    255
     lane1linebuffer0      457    390
     lane1linebuffer1      872    390
     lane1resolver0       1289    390
@@ -60,10 +60,10 @@ set spare_clusters {
     lane3resolver0       1288   1055
     lane3combiner0       1708   1055
     lane3output0         2100   1055
-    input0                180    358
-    register0             180    776
-    register1             180   1176
-    combiner0            1990    316
-    output0              1990    642
-    combiner1            1990    962
+    input0                175    353
+    input1                175    358
+    register0             175    753
+    register1             175   1147
+    output0              1990    505
+    combiner0            1990    944
 }

@@ -740,10 +740,11 @@ stand elsewhere: on the first layouts of 1.4 and 3.1 with the tables of 2.0 and 
 queue stood 152 um from a spare against 135, and registers of ``u_regs`` 354 um against 215 (runs F29 and F31).
 Registers still move after the global placement, in detailed placement, the clock tree and repair, by up to 40,
 54, 64 and 45 um in 1.4, 2.2, 3.1 and 4.1, and the spare planner allows only for the spread of a cluster's
-cells. Each table is therefore planned with ``--final`` on an earlier final layout of the release as well, so
-that every register lies within the reach less the spread of a cluster both where the global placement leaves
-it and where the routed layout put it. The global placement comes before the spares, so it does not change with
-the table.
+cells. Each table is therefore planned with ``--final`` on an earlier final layout of the release as well: the
+table planned on the global placement keeps its centres and gets further ones on the same tracks for every
+register that the earlier layout put beyond the reach less the spread from every centre (2, 10, 6 and 2
+registers, served by 2, 8, 4 and 1 added clusters). The global placement comes before the spares, so it does not
+change with the table.
 2.2 keeps 2.0's reach of 135 um with 2.0's spread of 18 um, 3.1 3.0's 215 um and 4.1 4.0's 280 um, for fixes
 on paths that keep 0.94 ns of slack. 1.4, which takes the grade's settings at 8.333 ns, gets its reach by the method of release 2.0
 from its own worst setup slack, +0.894 ns at sign-off on its first layout (run T12):
@@ -760,10 +761,10 @@ wire length                                    510 um      0.47 ns / 0.92 ps per
 reach                                          250 um      half the wire, rounded down
 ============================================== =========== =====================================================
 
-``make change4-spare-plan`` runs ``grade133/spare_clusters.py`` with 4.0's spread of 30 um and gives 31 clusters,
+``make change4-spare-plan`` runs ``grade133/spare_clusters.py`` with 4.0's spread of 30 um and gives 33 clusters,
 whose table stands in ``eco/change4/settings.tcl``; ``make change4-reach`` measures the reach on the routed
 layout, and ``make change4-reach-bad`` takes the cluster ``lane1combiner0`` out and must see the check fail.
 ``make grade133lp-spare-plan``, ``make x2-spare-plan`` and ``make compact-spare-plan`` make the tables of 2.2, 3.1
-and 4.1 (80, 27 and 26 clusters). The earlier final layouts are those of runs F33, F34, F37 and F36, named to
+and 4.1 (88, 31 and 26 clusters). The earlier final layouts are those of runs F33, F34, F37 and F36, named to
 the plan targets by ``CHANGE4_SPARE_FINAL``, ``GRADE133LP_SPARE_FINAL``, ``X2_SPARE_FINAL`` and
 ``COMPACT_SPARE_FINAL``.

@@ -7,8 +7,8 @@
 # the synchronized reset, one Metal2 and one Metal3 edge at (1973, 360) um needed 2 tracks more than 0.45 and
 # 0.15 leave after repair (run G17), so both layers keep more. With the scan enable tree built after the clock
 # tree, one Metal2 edge in lane 2's band at (317, 1066) um needed a track more than 0.4 leaves (G28), and with
-# the spare table planned at both places of each register one in the west column at (335, 918) um needed a track
-# more than 0.35 leaves (G30).
+# the spare table planned for the final places too, one in the west column at (320, 918) um needed a track more
+# than 0.35 leaves (G32).
 set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.1}
 
 # clock tree
@@ -36,10 +36,12 @@ set spare_clusters {
     lane0linebuffer0      620    300
     lane0linebuffer1      723    300
     lane0entry2           843    300
+    lane0entry3           845    300
     lane0linebuffer2      960    300
     lane0resolver0       1078    300
-    lane0resolver1       1230    300
-    lane0resolver2       1367    300
+    lane0resolver1       1081    300
+    lane0resolver2       1230    300
+    lane0resolver3       1367    300
     lane0combiner0       1509    300
     lane0combiner1       1668    300
     lane0combiner2       1811    300
@@ -52,7 +54,8 @@ set spare_clusters {
     lane1linebuffer1      723    430
     lane1entry2           845    430
     lane1linebuffer2      962    430
-    lane1linebuffer3     1082    430
+    lane1linebuffer3      964    430
+    lane1linebuffer4     1082    430
     lane1resolver0       1235    430
     lane1combiner0       1379    430
     lane1combiner1       1528    430
@@ -89,19 +92,23 @@ set spare_clusters {
     lane3combiner2       1679   1150
     lane3combiner3       1814   1150
     lane3combiner4       1948   1150
-    lane3output0         2072   1150
-    lane3combiner5       2240   1150
-    input0                270    303
+    lane3combiner5       2073   1150
+    lane3combiner6       2240   1150
+    input0                270    308
     input1                270    435
     register0             270    585
     register1             270    742
     input2                270    878
     register2             270   1005
     register3             270   1087
-    register4             270   1131
-    register5             270   1206
-    register6             270   1341
-    output0              2080    226
+    register4             270   1094
+    register5             270   1141
+    register6             270   1142
+    register7             270   1217
+    register8             270   1221
+    register9             270   1352
+    register10            270   1353
+    output0              2080    227
     output1              2080    417
     output2              2080    547
     output3              2080    620
@@ -109,6 +116,7 @@ set spare_clusters {
     output5              2080    727
     output6              2080    803
     output7              2080    862
-    output8              2080    929
-    output9              2080   1137
+    output8              2080    885
+    output9              2080    999
+    combiner0            2080   1145
 }

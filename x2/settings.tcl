@@ -43,15 +43,19 @@ set spare_clusters {
     lane1combiner1       1634   1040
     lane1combiner2       1840   1040
     lane1combiner3       2194   1040
-    register0             190    380
-    register1             190    608
-    input0                190    831
-    input1                190   1010
-    register2             190   1236
-    output0              2015    331
-    output1              2015    591
-    output2              2015    863
-    output3              2015   1238
+    register0             185    375
+    register1             185    602
+    input0                185    815
+    input1                185    827
+    input2                185   1015
+    input3                185   1017
+    register2             185   1231
+    register3             185   1233
+    output0              2020    326
+    output1              2020    328
+    output2              2020    580
+    output3              2020    858
+    output4              2020   1239
 }
 
 # clock tree
