@@ -37,19 +37,19 @@ pxc133lp,bench_latency_max_cycles,11
 pxc133lp,bench_pixels_per_lane_cycle,1
 pxc133lp,bench_stream_end_ns,60318.8
 pxc133lp,bench_stream_start_ns,29606.2
-pxc133lp,cell_area_um2,575056
+pxc133lp,cell_area_um2,584233
 pxc133lp,core_area_um2,3.26897e+06
 pxc133lp,die_area_um2,3.35019e+06
 pxc133lp,excepted_endpoints,164
 pxc133lp,exceptions,12
-pxc133lp,hold_slack_ns,0.074796
+pxc133lp,hold_slack_ns,0.07892
 pxc133lp,max_delays_ns,40.833
 pxc133lp,period_ns,7.5
-pxc133lp,power_mw,113.824
-pxc133lp,setup_slack_ns,0.435978
+pxc133lp,power_mw,113.844
+pxc133lp,setup_slack_ns,0.414622
 pxc133lp,synth_cells,22092
 pxc133lp,timed_endpoints,29126
-pxc133lp,wire_length_um,3.24615e+06
+pxc133lp,wire_length_um,3.24597e+06
 pxc_change1,bench_latency_max_cycles,11
 pxc_change1,bench_pixels_per_lane_cycle,1
 pxc_change1,bench_stream_end_ns,66059.5
@@ -105,50 +105,50 @@ pxc_change4,bench_latency_max_cycles,11
 pxc_change4,bench_pixels_per_lane_cycle,1
 pxc_change4,bench_stream_end_ns,66059.5
 pxc_change4,bench_stream_start_ns,31931.7
-pxc_change4,cell_area_um2,582696
+pxc_change4,cell_area_um2,581321
 pxc_change4,core_area_um2,3.26897e+06
 pxc_change4,die_area_um2,3.35019e+06
 pxc_change4,excepted_endpoints,164
 pxc_change4,exceptions,12
-pxc_change4,hold_slack_ns,0.053471
+pxc_change4,hold_slack_ns,0.045709
 pxc_change4,max_delays_ns,41.666
 pxc_change4,period_ns,8.333
-pxc_change4,power_mw,109.653
-pxc_change4,setup_slack_ns,1.02453
+pxc_change4,power_mw,109.789
+pxc_change4,setup_slack_ns,0.413459
 pxc_change4,synth_cells,23497
 pxc_change4,timed_endpoints,28824
-pxc_change4,wire_length_um,3.51359e+06
+pxc_change4,wire_length_um,3.51997e+06
 pxc_compact,bench_latency_max_cycles,11
 pxc_compact,bench_pixels_per_lane_cycle,1
 pxc_compact,bench_stream_end_ns,66059.5
 pxc_compact,bench_stream_start_ns,31931.7
-pxc_compact,cell_area_um2,557688
+pxc_compact,cell_area_um2,556778
 pxc_compact,core_area_um2,2.7522e+06
 pxc_compact,die_area_um2,2.82675e+06
 pxc_compact,excepted_endpoints,164
 pxc_compact,exceptions,12
-pxc_compact,hold_slack_ns,0.059937
+pxc_compact,hold_slack_ns,0.071484
 pxc_compact,max_delays_ns,41.666
 pxc_compact,period_ns,8.333
-pxc_compact,power_mw,102.019
-pxc_compact,setup_slack_ns,1.2749
+pxc_compact,power_mw,101.935
+pxc_compact,setup_slack_ns,0.827512
 pxc_compact,synth_cells,21296
 pxc_compact,timed_endpoints,29136
-pxc_compact,wire_length_um,3.03995e+06
+pxc_compact,wire_length_um,3.0624e+06
 pxc_x2,bench_latency_max_cycles,12
 pxc_x2,bench_pixels_per_lane_cycle,1
 pxc_x2,bench_stream_end_ns,100187
 pxc_x2,bench_stream_start_ns,31931.7
-pxc_x2,cell_area_um2,439188
+pxc_x2,cell_area_um2,441893
 pxc_x2,core_area_um2,2.99924e+06
 pxc_x2,die_area_um2,3.07705e+06
 pxc_x2,excepted_endpoints,164
 pxc_x2,exceptions,12
-pxc_x2,hold_slack_ns,0.089087
+pxc_x2,hold_slack_ns,0.088196
 pxc_x2,max_delays_ns,41.666
 pxc_x2,period_ns,8.333
-pxc_x2,power_mw,53.8653
-pxc_x2,setup_slack_ns,0.886589
+pxc_x2,power_mw,54.3023
+pxc_x2,setup_slack_ns,0.952923
 pxc_x2,synth_cells,17112
 pxc_x2,timed_endpoints,22366
-pxc_x2,wire_length_um,2.84699e+06
+pxc_x2,wire_length_um,2.85198e+06
