@@ -13,11 +13,17 @@ Releases 1.4, 2.2, 3.1 and 4.1
 ------------------------------
 
 Each of these releases takes the place of 1.3, 2.1, 3.0 and 4.0 in a chip. Its LEF abstract has the die, the 296
-signal pins with their layers and places, and the supply pins of its predecessor (the DEF pins and die areas of
-the record runs F33, F34, F37 and F36 equal those of F14, F25, F22 and F27 pin for pin), its SDC files are those of its
+signal pins with their layers and places, and the supply pins of its predecessor (the DEF pins and die areas of the
+record runs F38 to F41 equal those of F14, F25, F22 and F27 pin for pin), its SDC files are those of its
 predecessor, and the grid's feed points for the chip's straps are unchanged. Every mask is new, so the chip takes
-the new GDS, netlist, SPEF and Liberty views, reruns its timing and its hold fixes at the block's inputs with
-them, and generates its scan patterns again: the chains keep their lengths and the lockup latch, in a new order.
+the new GDS, netlist, SPEF and Liberty views, reruns its timing and its hold fixes at the block's inputs with them,
+and generates its scan patterns again: the chains keep their lengths and the lockup latch, in a new order.
+
+The Liberty views time every input of a gate on its own, as sign-off does, and follow the layout within 2.6 ps.
+Where two branches of one input port meet at a gate, both inputs switch together and the gate can be faster than
+either alone. The layout tool counts that effect, and with it the hold arcs at slow rise by up to 30 ps at
+``res_ready`` of 1.4, 39 ps at ``pix_valid`` of 2.2, 15 ps at ``reg_wdata`` of 3.1 and 13 ps at ``reg_wdata`` of
+4.1. A chip that wants that margin adds it to the hold of those inputs.
 
 The ports behave as the interface document says, as before. From the edge at which the core reset takes effect
 ``pix_ready`` and the ``res_*`` outputs are held low by the synchronizer's output stage through a gate, on a
@@ -26,19 +32,20 @@ cancelled. In ``scan_mode`` those gates follow the synchronizer and not the pin 
 test program that resets the core through ``rst_core_n`` in that mode must clock ``clk_core`` twice before it
 reads those outputs as low.
 
-The clock arrivals change with each layout. The own checks on the record runs give (slow, typical, fast):
+The clock arrivals change with each layout. The own checks on the record runs F38 to F41 give (slow, typical,
+fast):
 
 ======= ============================= ============================= ==========================
 Release Insertion of clk_core (ns)    Skew with the SRAM pins (ns)  SRAM clock lead at slow (ns)
 ======= ============================= ============================= ==========================
-1.4     1.820 / 1.171 / 0.796         0.439 / 0.278 / 0.194         0.386 to 0.424
-2.2     2.037 / 1.297 / 0.867         0.505 / 0.311 / 0.212         0.407 to 0.445
-3.1     1.771 / 1.153 / 0.797         0.471 / 0.300 / 0.207         0.393 to 0.413
-4.1     1.983 / 1.264 / 0.862         0.566 / 0.349 / 0.242         0.432 to 0.473
+1.4     1.822 / 1.163 / 0.778         0.482 / 0.299 / 0.193         0.391 to 0.426
+2.2     2.006 / 1.325 / 0.928         0.562 / 0.395 / 0.297         0.418 to 0.444
+3.1     1.788 / 1.151 / 0.789         0.475 / 0.297 / 0.208         0.391 to 0.399
+4.1     2.039 / 1.283 / 0.842         0.580 / 0.348 / 0.215         0.443 to 0.476
 ======= ============================= ============================= ==========================
 
-While the lanes stream, 1.4 draws 109.7 mW (1.3: 107.4), 2.2 113.8 mW at 133 MHz (2.1: 113.0), 3.1 53.9 mW
-(3.0: 53.5) and 4.1 102.0 mW (4.0: 101.9), at the typical corner, with the SRAMs' share unchanged.
+While the lanes stream, 1.4 draws 109.8 mW (1.3: 107.4), 2.2 113.8 mW at 133 MHz (2.1: 113.0), 3.1 54.3 mW
+(3.0: 53.5) and 4.1 101.9 mW (4.0: 101.9), at the typical corner, with the SRAMs' share unchanged.
 
 Release 4.0
 -----------

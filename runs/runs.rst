@@ -211,6 +211,41 @@ F36   8e9bb8f       4.1 sign-off     +1.275    0          +0.060 0          0   
 V8    8066946       4.1 views        --        --         --     --         --    --              reset_clear
 G29   pre-c95f1ca   global route     --        --         --     1 edge     --    --              reset_clear
 F37   be28752       3.1 sign-off     +0.887    0          +0.089 0          0     439,188         reset_clear
+V9    d54a8a0       1.4 views        --        --         --     --         --    --              views_and_spares
+R32   pre-07c4593   routed, flow     --        --         --     0          --    --              views_and_spares
+G30   pre-07c4593   global route     --        --         --     1 edge     --    --              views_and_spares
+R33   pre-07c4593   routed, flow     --        --         --     0          --    --              views_and_spares
+R34   pre-07c4593   routed, flow     --        --         --     0          --    --              views_and_spares
+R35   pre-07c4593   routed, flow     --        --         --     0          --    --              views_and_spares
+T23   pre-07c4593   sign-off timing  +1.052    0          +0.045 --         --    --              views_and_spares
+T24   pre-07c4593   sign-off timing  +0.356    0          +0.054 --         --    --              views_and_spares
+T25   pre-07c4593   sign-off timing  +0.898    0          +0.068 --         --    --              views_and_spares
+T26   pre-07c4593   sign-off timing  +1.133    0          +0.069 --         --    --              views_and_spares
+W12   pre-07c4593   power            --        --         --     --         --    --              views_and_spares
+C13   pre-07c4593   clock tree check --        --         --     --         --    --              views_and_spares
+R36   pre-16e006f   routed, flow     --        --         --     0          --    --              views_and_spares
+R37   pre-16e006f   routed, flow     --        --         --     0          --    --              views_and_spares
+W13   pre-16e006f   power            --        --         --     --         --    --              views_and_spares
+T27   pre-16e006f   sign-off timing  +1.028    0          +0.066 --         --    --              views_and_spares
+R38   pre-17d1a89   routed, flow     --        --         --     0          --    --              views_and_spares
+R39   pre-17d1a89   routed, flow     --        --         --     0          --    --              views_and_spares
+T28   pre-17d1a89   sign-off timing  +1.286    0          +0.061 --         --    --              views_and_spares
+C14   pre-17d1a89   clock tree check --        --         --     --         --    --              views_and_spares
+G31   pre-fc54c66   global route     --        --         --     1 edge     --    --              views_and_spares
+G32   pre-fc54c66   global route     --        --         --     1 edge     --    --              views_and_spares
+R40   b2a516c       routed, flow     --        --         --     0          --    --              views_and_spares
+R41   b2a516c       routed, flow     --        --         --     0          --    --              views_and_spares
+R42   b2a516c       routed, flow     --        --         --     0          --    --              views_and_spares
+R43   b2a516c       routed, flow     --        --         --     0          --    --              views_and_spares
+T29   b2a516c       sign-off timing  +0.413    0          +0.046 --         --    --              views_and_spares
+T30   b2a516c       sign-off timing  +0.415    0          +0.079 --         --    --              views_and_spares
+T31   b2a516c       sign-off timing  +0.953    0          +0.088 --         --    --              views_and_spares
+T32   b2a516c       sign-off timing  +0.828    0          +0.071 --         --    --              views_and_spares
+W14   b2a516c       power            --        --         --     --         --    --              views_and_spares
+F38   777fde5       1.4 sign-off     +0.413    0          +0.046 0          0     581,321         views_and_spares
+F39   777fde5       2.2 sign-off     +0.415    0          +0.079 0          0     584,233         views_and_spares
+F40   777fde5       3.1 sign-off     +0.953    0          +0.088 0          0     441,893         views_and_spares
+F41   777fde5       4.1 sign-off     +0.828    0          +0.071 0          0     556,778         views_and_spares
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -320,3 +355,17 @@ SIGNOFF PASS; F35 (3.1) failed sign-off's fanout check at ``clk_reg`` (12 leaves
 own checks; V8 made 4.1's views with the pin antenna step mended; G29 is 3.1's route after the port split, and F37
 3.1's run on its final spare table. A run of 3.1 at ``54e6152`` shared its folder with a run that had not stopped
 and was discarded.
+
+V9 to W14 are runs on the misses of F33 and F34 with eight threads (run record Views check and spare reach of the
+releases of change 4). V9 is 1.4's views check on F33's layout with each gate input timed on its own (largest
+difference 2.3 ps at slow). R32 to R35 are 1.4, 2.2, 3.1 and 4.1 with spare tables that planned each register
+where F33 to F37 put it as well, R33 after 2.2's route G30; T23 to T26 their sign-off timing (1.4, 2.2, 3.1,
+4.1), W12 2.2's power (114.07 mW) and C13 4.1's own clock tree check (skew 0.601 ns). R36 and R37 are 2.2 and 4.1
+with the first leaf sizing rule (W13: 114.23 mW; T27 and a skew of 0.591 ns for 4.1), R38 and R39 with the second
+(T28 and C14: 4.1's skew 0.612 ns). G31 and G32 are the routes of 1.4 and 2.2 with the tables that keep their
+centres, and R40 to R43 the layouts of 1.4, 2.2, 3.1 and 4.1 that followed, with their sign-off timing T29 to T32
+and 2.2's power W14 (113.84 mW). The routed layouts report no flow timing here; their figures are the T runs'.
+
+F38 to F41 are the whole sign-off runs of 1.4, 2.2, 3.1 and 4.1 with ``--record``, each one part of ``make signoff``
+on a clean clone, on the layouts of R40 to R43 rebuilt byte for byte: SIGNOFF PASS with 30 checks on each, with
+their own checks, proofs and views passing in the same makes.
