@@ -14,7 +14,7 @@ see ``pix_ready`` or ``res_valid`` high in that cycle. With change 4 the registe
 next edge, the synchronizer's output stage cancels the bank requests and holds the stream outputs low in the
 cycle between (specification, section Clocks and resets), and the own check reset clear times what is left. The
 behaviour at the ports is that of the interface document, unchanged. Their figures are those of the record runs
-F33, F34, F36 and F37, and two misses stand open (Known limits), so they are not signed off.
+F38 to F41, and they are signed off.
 
 How they were made
 ~~~~~~~~~~~~~~~~~~
@@ -22,42 +22,46 @@ How they were made
 ``eco/change4/rtl.patch`` applies to change 3's copy of the sources, and the two-lane patch is made again on top
 of it. 1.4 is the flow on that copy with the grade's settings at 8.333 ns in 1.3's outline and pin places
 (``eco/change4/``), 2.2 and 4.1 are the flows of 2.1 and 4.0 on the grade's copy with change 4, and 3.1 that of
-3.0 on the generalized copy. Each spare table is made again from the release's own global placement, 1.4's for a
-reach of 250 um (floorplan document, section Spare cells of the releases of change 4). In 2.2 the held command
-keeps its enable multiplexers, and 2.2 and 4.1 build their scan enable trees again after the clock tree. The
-routes of each keep more tracks where the result outputs' gates stand. Every mask is new.
+3.0 on the generalized copy. Each spare table is made again from the release's own global placement, with
+further clusters for the registers that an earlier final layout of the release put beyond the planning radius,
+1.4's for a reach of 250 um (floorplan document, section Spare cells of the releases of change 4). In 2.2 the
+held command keeps its enable multiplexers, and 2.2 and 4.1 build their scan enable trees again after the clock
+tree; the buffer in front of a lane's memory gate keeps the tree builder's size. The routes of each keep more
+tracks where the result outputs' gates stand and where the west column is crowded. The Liberty views time every
+gate input on its own, as sign-off does. Every mask is new.
 
 Figures
 ~~~~~~~
 
 ============================================ =============== =============== =============== ===============
-Figure (sign-off and own checks)             1.4 (F33)       2.2 (F34)       3.1 (F37)       4.1 (F36)
+Figure (sign-off and own checks)             1.4 (F38)       2.2 (F39)       3.1 (F40)       4.1 (F41)
 ============================================ =============== =============== =============== ===============
-setup at slow (ns)                           +1.024          +0.436          +0.887          +1.275
-recovery at slow (ns)                        +2.532          +2.734          +1.539          +2.513
-hold at slow / fast (ns)                     +0.205 / +0.053 +0.203 / +0.075 +0.345 / +0.089 +0.236 / +0.060
-reset clear step, worst at slow (ns)         +1.131          +1.489          +0.769          +1.166
-power (mW)                                   109.65          113.82          53.87           102.02
-IR drop                                      0.153%          0.198%          0.123%          0.142%
-insertion / skew at slow (ns)                1.820 / 0.439   2.037 / 0.505   1.771 / 0.471   1.983 / 0.566
-spare reach (um)                             243.3 of 250    136.6 of 135    208.9 of 215    272.9 of 280
-timing models, largest difference (ps)       14.2            2.5             2.4             2.0
-synthesized / placed cells                   23,497 / 32,085 22,092 / 30,864 17,112 / 24,041 21,296 / 29,320
+setup at slow (ns)                           +0.413          +0.415          +0.953          +0.828
+recovery at slow (ns)                        +2.603          +2.806          +0.955          +2.259
+hold at slow / fast (ns)                     +0.197 / +0.046 +0.249 / +0.079 +0.306 / +0.088 +0.205 / +0.071
+reset clear step, worst at slow (ns)         +1.096          +1.538          +0.980          +0.825
+power (mW)                                   109.79          113.84          54.30           101.94
+IR drop                                      0.182%          0.195%          0.142%          0.149%
+insertion / skew at slow (ns)                1.822 / 0.482   2.006 / 0.562   1.788 / 0.475   2.039 / 0.580
+spare reach (um)                             241.9 of 250    132.0 of 135    208.1 of 215    261.1 of 280
+timing models, largest difference (ps)       2.3             2.6             2.5             2.2
+synthesized / placed cells                   23,497 / 31,872 22,092 / 31,821 17,112 / 24,372 21,296 / 29,276
 ============================================ =============== =============== =============== ===============
 
-Each run gave SIGNOFF PASS with 30 checks and wrote its record (``--record``): F33 and F36 on clean clones of
-``8e9bb8f``, F34 of ``3da3295`` and F37 of ``be28752``, in the four parts of ``make signoff``. Against their
-predecessors (1.3 F14, 2.1 F25, 3.0 F22, 4.0 F27), setup moved by +0.47, -0.03, -0.06 and -0.07 ns and power by
-+2.2, +0.8, +0.4 and +0.15 mW. Both proofs passed on each.
+Each run gave SIGNOFF PASS with 30 checks and wrote its record (``--record``) on a clean clone of ``777fde5``, in
+the four parts of ``make signoff``, and each rebuilt the layout of ``signoff/released.sha256``. The whole ``make
+signoff`` with ``--release`` on a clean clone of ``3e241d2`` (run F42) gave SIGNOFF PASS with 31 checks on each.
+Against their predecessors (1.3 F14, 2.1 F25, 3.0 F22, 4.0 F27), setup moved by -0.14, -0.05, +0.01 and -0.52 ns
+and power by +2.4, +0.8, +0.8 and +0.1 mW. Both proofs passed on each.
 
 Known limits
 ~~~~~~~~~~~~
 
-- The timing model of 1.4 gives the hold of ``res_ready`` at slow 14.2 ps from the layout, over the bar of 2% or
-  10 ps, and one register of 2.2 stands 136.6 um from a spare against 135 um (``signoff/pending``), so these
-  releases are not signed off.
-- Skew of 4.1 with the SRAM clock pins is 0.566 ns at slow against the limit of 0.6.
-- No run of the whole ``make signoff`` with ``--release`` was made.
+- Skew of 4.1 with the SRAM clock pins is 0.580 ns at slow against the limit of 0.6.
+- The worst setup paths of 1.4 and 2.2 (+0.413 and +0.415 ns) keep less slack than their spare reach assumes for a
+  fix (0.89 and 0.67 ns), so a fix on them needs its own timing check.
+- The views time every gate input on its own; where the branches of one input port meet at a gate, the hold of
+  that input can be up to 39 ps higher (integration notes, section Releases 1.4, 2.2, 3.1 and 4.1).
 - The step reset clear leaves out the data pins of registers without a reset, and in ``scan_mode`` the registers
   that clear at a clock edge follow the synchronizer and the clock, not the pin.
 - Scan patterns, the timing models and every mask are new.

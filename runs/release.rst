@@ -4,15 +4,33 @@ Releases
 Releases 1.4, 2.2, 3.1 and 4.1
 ------------------------------
 
-No release run was made for these releases, since two misses stand open (``signoff/pending``). Their record runs
-were each one part of ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a clean clone: F33 (1.4, ``8e9bb8f``,
-``make signoff-base``), F34 (2.2, ``3da3295``, ``signoff-power-recovered``), F37 (3.1, ``be28752``,
-``signoff-derivative``) and F36 (4.1, ``8e9bb8f``, ``signoff-area-recovered``), with 4.1's views made again on a
-clean clone of ``8066946``, which rebuilt F36's DEF byte for byte. ``signoff/released.sha256`` holds the
-checksums of their DEF and GDS. At ``54e6152`` the main checkout rebuilt 2.2's DEF equal to that of F34, and
-the layouts R29 and R31 of 1.4 and 4.1, built in it from the settings that ``8e9bb8f`` commits, equal those of F33
-and F36. Releases 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0 keep their release runs below, and ``make
-signoff`` at ``49f66e9`` rebuilds and checks them.
+Their record runs were each one part of ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a clean clone of
+``777fde5``: F38 (1.4, ``make signoff-base``), F39 (2.2, ``signoff-power-recovered``), F40 (3.1,
+``signoff-derivative``) and F41 (4.1, ``signoff-area-recovered``), each SIGNOFF PASS with 30 checks and its own
+checks, proofs and views passing, and each rebuilding the DEF and GDS of ``signoff/released.sha256``, which the main
+checkout had committed in ``426e148``. Their figures are committed in ``3e241d2``.
+
+A clean clone of ``3e241d2`` then ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with an empty home folder
+(run F42, 31 minutes), with the four releases in four makes side by side. ``make released-check`` found the four
+layouts equal to their checksums::
+
+    build/change4/final/pxc.def: OK
+    build/grade133lp/final/pxc.def: OK
+    build/x2/final/pxc.def: OK
+    build/compact/final/pxc.def: OK
+
+and the sign-off command gave, with the release bars and nothing open, on each configuration::
+
+    signoff run signoff/pxc_change4.toml --release --out build/change4/signoff/pxc_change4 -j 8
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pxc_change4: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS pxc133lp: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS pxc_x2: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS pxc_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+The own checks, both proofs of each release, the views with their check and the comparison of 4.1's views with
+1.4's passed in the same make (exit 0). Releases 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0 keep their release runs below,
+and ``make signoff`` at ``49f66e9`` rebuilds and checks them.
 
 Release 4.0
 -----------

@@ -246,6 +246,7 @@ F38   777fde5       1.4 sign-off     +0.413    0          +0.046 0          0   
 F39   777fde5       2.2 sign-off     +0.415    0          +0.079 0          0     584,233         views_and_spares
 F40   777fde5       3.1 sign-off     +0.953    0          +0.088 0          0     441,893         views_and_spares
 F41   777fde5       4.1 sign-off     +0.828    0          +0.071 0          0     556,778         views_and_spares
+F42   3e241d2       release run      +0.413    0          +0.046 0          0     --              release
 ===== ============= ================ ========= ========== ====== ========== ===== =============== ===========================
 
 E1 and E2 give the flow's own extraction after the edit of the routed 1.0 database, with hold at the fast
@@ -368,4 +369,5 @@ and 2.2's power W14 (113.84 mW). The routed layouts report no flow timing here; 
 
 F38 to F41 are the whole sign-off runs of 1.4, 2.2, 3.1 and 4.1 with ``--record``, each one part of ``make signoff``
 on a clean clone, on the layouts of R40 to R43 rebuilt byte for byte: SIGNOFF PASS with 30 checks on each, with
-their own checks, proofs and views passing in the same makes.
+their own checks, proofs and views passing in the same makes. F42 is the whole ``make signoff`` with ``--release`` on a clean
+clone of ``3e241d2`` (run record Releases); its WNS and hold are 1.4's.

@@ -13,7 +13,7 @@ replaces the release before it in its line (1.3, 2.1, 3.0 and 4.0) with the same
 
 ![release 4.1: the routed block, 2124 x 1331 um, four macro rows with a lane band between each pair](doc/pxc_compact_4_1_layout.png)
 
-The picture is made by `flow/final_picture.tcl` (`make compact-final`) from the DEF of run F36. The pictures of the
+The picture is made by `flow/final_picture.tcl` (`make compact-final`) from the DEF of run F41. The pictures of the
 earlier releases are in the release notes.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
@@ -30,38 +30,38 @@ the two-lane derivative), release 2.2 (the 133 MHz grade of `pxc` with its power
 at 120 MHz in the outline of 1.0 to 1.3). Each column names the run and commit that gave its figures. The
 figures of the earlier releases are in the release notes.
 
-| Target (specification) | 4.1: F36 (`8e9bb8f`) | 3.1 `pxc_x2`: F35 (`c5b421b`) | 2.2: F34 (`3da3295`) | 1.4: F33 (`8e9bb8f`) |
+| Target (specification) | 4.1: F41 (`3e241d2`) | 3.1 `pxc_x2`: F40 (`3e241d2`) | 2.2: F39 (`3e241d2`) | 1.4: F38 (`3e241d2`) |
 |---|---|---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +1.275 ns setup (`pix_sof` into the input port), +2.513 ns recovery | +0.887 ns setup (the synchronized reset into the gate of `res_data`), +1.539 ns recovery | +0.436 ns setup (`pix_valid` into the input port), +2.734 ns recovery | +1.024 ns setup (the held command's address into the response word), +2.532 ns recovery |
-| hold at slow and fast, 50 ps uncertainty | +0.236 ns slow, +0.060 ns fast (an SRAM data pin) | +0.345 ns slow, +0.089 ns fast (an SRAM data pin) | +0.203 ns slow, +0.075 ns fast (an SRAM data pin) | +0.205 ns slow, +0.053 ns fast (an SRAM data pin) |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | +0.828 ns setup (`res_ready` into the result queue), +2.259 ns recovery | +0.953 ns setup (`res_ready` into the result queue), +0.955 ns recovery | +0.415 ns setup (`pix_valid` into the input port), +2.806 ns recovery | +0.413 ns setup (the held command's address into `CAL_DATA`), +2.603 ns recovery |
+| hold at slow and fast, 50 ps uncertainty | +0.205 ns slow, +0.071 ns fast (an SRAM data pin) | +0.306 ns slow, +0.088 ns fast (an SRAM data pin) | +0.249 ns slow, +0.079 ns fast (an SRAM data pin) | +0.197 ns slow, +0.046 ns fast (an SRAM data pin) |
 | port budgets: pixel input 3.3 ns, result output 4.2 ns, register port 15 ns | constrained as for 1.4, met | constrained as for `pxc`, met | the same absolute budgets at 7.5 ns, scan ports at 3.0 ns in `func`, met | constrained as specified, met |
-| core reset's clear at the edge after it takes effect (reset clear step, own checks) | met at slow and fast; worst at slow +3.132 ns at the SRAM inputs, +1.166 ns at the clock gate enables, +1.511 ns at the stream outputs (4.0: -0.134, -0.261, +0.206) | met at slow and fast; worst at slow +1.421, +1.555 and +0.769 ns (3.0: -4.509, -3.410, -3.897) | met at slow and fast; worst at slow +2.910, +1.942 and +1.489 ns (2.1: -0.603, +0.646, -0.297) | met at slow and fast; worst at slow +3.183, +3.254 and +1.131 ns (1.3: -5.172, -2.942, -3.538) |
-| clock insertion at most 2.7 ns from the pin | 1.983 ns slow, 1.264 typical, 0.862 fast, 4,669 sinks (own checks) | 1.771 ns slow, 1.153 typical, 0.797 fast, 3,561 sinks (own checks) | 2.037 ns slow, 1.297 typical, 0.867 fast, 4,669 sinks (own checks) | 1.820 ns slow, 1.171 typical, 0.796 fast, 4,669 sinks (own checks) |
-| clock skew at most 0.6 ns, SRAM clock pins included | 0.566 ns slow, 0.349 typical, 0.242 fast; SRAM clock lead 0.432 to 0.473 ns at slow (own checks) | 0.471 ns slow, 0.300 typical, 0.207 fast; SRAM clock lead 0.393 to 0.413 ns at slow (own checks) | 0.505 ns slow, 0.311 typical, 0.212 fast; SRAM clock lead 0.407 to 0.445 ns at slow (own checks) | 0.439 ns slow, 0.278 typical, 0.194 fast; SRAM clock lead 0.386 to 0.424 ns at slow (own checks) |
+| core reset's clear at the edge after it takes effect (reset clear step, own checks) | met at slow and fast; worst at slow +3.347 ns at the SRAM inputs, +0.825 ns at the clock gate enables, +1.148 ns at the stream outputs (4.0: -0.134, -0.261, +0.206) | met at slow and fast; worst at slow +2.362, +1.655 and +0.980 ns (3.0: -4.509, -3.410, -3.897) | met at slow and fast; worst at slow +2.099, +1.980 and +1.538 ns (2.1: -0.603, +0.646, -0.297) | met at slow and fast; worst at slow +2.933, +3.009 and +1.096 ns (1.3: -5.172, -2.942, -3.538) |
+| clock insertion at most 2.7 ns from the pin | 2.039 ns slow, 1.283 typical, 0.842 fast, 4,669 sinks (own checks) | 1.788 ns slow, 1.151 typical, 0.789 fast, 3,561 sinks (own checks) | 2.006 ns slow, 1.325 typical, 0.928 fast, 4,669 sinks (own checks) | 1.822 ns slow, 1.163 typical, 0.778 fast, 4,669 sinks (own checks) |
+| clock skew at most 0.6 ns, SRAM clock pins included | 0.580 ns slow, 0.348 typical, 0.215 fast; SRAM clock lead 0.443 to 0.476 ns at slow (own checks) | 0.475 ns slow, 0.297 typical, 0.208 fast; SRAM clock lead 0.391 to 0.399 ns at slow (own checks) | 0.562 ns slow, 0.395 typical, 0.297 fast; SRAM clock lead 0.418 to 0.444 ns at slow (own checks) | 0.482 ns slow, 0.299 typical, 0.193 fast; SRAM clock lead 0.391 to 0.426 ns at slow (own checks) |
 | latency at most 14 cycles without back-pressure | 11 cycles | 12 cycles, 13 after a phase wait | 11 cycles at 7.5 ns | 11 cycles |
 | one pixel per lane per cycle | 1.0 (480 Mpixel/s) | 1.0, a beat every other cycle (240 Mpixel/s) | 1.0 at 7.5 ns (533 Mpixel/s) | 1.0 (480 Mpixel/s) |
-| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 4.0's outline, 2124.48 x 1330.56 um (2,826,748 um2, goal at most 2,830,000), 63.9% with the spares; 4.0's pin places | the outline and pins of 3.0, 2218.08 x 1387.26 um (3,077,054 um2, goal at most 3,077,100), 54.7% with the spares | the outline and pins of 2.1, 54.3% with the spares | the outline and pins of 1.3, 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.6% with the spares |
+| outline 1.6 : 1 at 54% utilization, fixed at RTL freeze | 4.0's outline, 2124.48 x 1330.56 um (2,826,748 um2, goal at most 2,830,000), 63.9% with the spares; 4.0's pin places | the outline and pins of 3.0, 2218.08 x 1387.26 um (3,077,054 um2, goal at most 3,077,100), 54.8% with the spares | the outline and pins of 2.1, 54.6% with the spares | the outline and pins of 1.3, 2314.08 x 1447.74 um (3,350,186 um2, goal at most 3,350,200), 54.5% with the spares |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | met, 0 shapes on TopMetal2; every mask new | met, 0 shapes on TopMetal2; every mask new | met, 0 shapes on TopMetal2; every mask new | met, 0 shapes on TopMetal2; every mask new |
-| static IR drop at most 3% a rail | 0.142% while streaming | 0.123% while streaming | 0.198% at 133 MHz while streaming | 0.153% while streaming |
-| DC electromigration within the technology LEF's limits | worst 0.175 of the limit (Metal1) | worst 0.163 of the limit (Metal1) | worst 0.227 of the limit (Metal1) | worst 0.192 of the limit (Metal1) |
+| static IR drop at most 3% a rail | 0.149% while streaming | 0.142% while streaming | 0.195% at 133 MHz while streaming | 0.182% while streaming |
+| DC electromigration within the technology LEF's limits | worst 0.189 of the limit (Metal1) | worst 0.162 of the limit (Metal1) | worst 0.221 of the limit (Metal1) | worst 0.273 of the limit (Metal1) |
 | slice registers within 5 um of their sites, names stable across synthesis runs | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched | 1,874 registers, none beyond 5 um, 1,874 of 1,874 matched | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched | 3,032 registers, none beyond 5 um, 3,032 of 3,032 matched |
-| cell count (about 32,000 with four lanes; locked ceiling 36,000 for `pxc_x2`) | 21,296 synthesized; 29,320 placed and routed with the spare and tie cells | 17,112 synthesized; 24,041 placed and routed with the spare and tie cells | 22,092 synthesized; 30,864 placed and routed with the spare and tie cells | 23,497 synthesized; 32,085 placed and routed with the spare and tie cells |
+| cell count (about 32,000 with four lanes; locked ceiling 36,000 for `pxc_x2`) | 21,296 synthesized; 29,276 placed and routed with the spare and tie cells | 17,112 synthesized; 24,372 placed and routed with the spare and tie cells | 22,092 synthesized; 31,821 placed and routed with the spare and tie cells | 23,497 synthesized; 31,872 placed and routed with the spare and tie cells |
 | DRC and LVS with no waiver | 0 markers (density rules not run), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run), LVS clean with the SRAMs as black boxes | 0 markers (density rules not run), LVS clean with the SRAMs as black boxes |
 | coverage and mutants | 100% of lines, 99.2% of branches; mutants 100%; the grade's fault caught | 100% of lines, 99.6% of branches; mutants 100%; the fault (lane 1 drops its hold term) caught | 100% of lines, 99.2% of branches; mutants 100%; the grade's fault caught | 100% of lines, 99.2% of branches; mutants 100%; the fault that drops the hold term from one lane caught |
-| power (typical, workload, over the stream window that the bench prints) | 102.0 mW at 120 MHz (4.0: 101.9), 60.0 mW of it in the SRAMs; no goal | 53.9 mW at 120 MHz (3.0: 53.5), 18.6 mW of it in the SRAMs | 113.8 mW at 133 MHz (goal at most 114.0; 2.1: 113.0), 66.6 mW of it in the SRAMs | 109.7 mW at 120 MHz (1.3: 107.4), 60.0 mW of it in the SRAMs |
-| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 2.0 ps | 581 arcs, largest difference 2.4 ps | 581 arcs, largest difference 2.5 ps | 581 arcs: `res_ready` hold 14.2 ps apart at slow, over the bar (signoff/pending); every other arc within 2.3 ps |
-| every register within reach of each spare type (floorplan document, section Spare cells) | 280 um, worst 272.9 um, 25 clusters (`make compact-reach`) | 215 um, worst 208.9 um, 27 clusters (`make x2-reach`) | 135 um: one register at 136.6 um from an xnor2, over (signoff/pending); 80 clusters | 250 um, worst 243.3 um, 31 clusters (`make change4-reach`) |
+| power (typical, workload, over the stream window that the bench prints) | 101.9 mW at 120 MHz (4.0: 101.9), 60.0 mW of it in the SRAMs; no goal | 54.3 mW at 120 MHz (3.0: 53.5), 18.6 mW of it in the SRAMs | 113.8 mW at 133 MHz (goal at most 114.0; 2.1: 113.0), 66.6 mW of it in the SRAMs | 109.8 mW at 120 MHz (1.3: 107.4), 60.0 mW of it in the SRAMs |
+| timing models against the layout, 2% or 10 ps | 581 arcs, largest difference 2.2 ps | 581 arcs, largest difference 2.5 ps | 581 arcs, largest difference 2.6 ps | 581 arcs, largest difference 2.3 ps |
+| every register within reach of each spare type (floorplan document, section Spare cells) | 280 um, worst 261.1 um, 26 clusters (`make compact-reach`) | 215 um, worst 208.1 um, 31 clusters (`make x2-reach`) | 135 um, worst 132.0 um, 88 clusters (`make grade133lp-reach`) | 250 um, worst 241.9 um, 33 clusters (`make change4-reach`) |
 
-F33, F34, F36 and F37 are whole sign-off runs with `--record`, each by `make signoff-base`, `signoff-power-recovered`,
-`signoff-derivative` or `signoff-area-recovered` (the four parts of `make signoff`) on a clean clone of the commit
-named, with the own checks, both proofs and the views with their check in the same make. The views of 4.1 were
-made on a clean clone of `8066946`, which rebuilt F36's layout byte for byte. The later commits leave those
-layouts as they are (2.2's was rebuilt equal at `54e6152`), and `signoff/released.sha256` holds their
-checksums. No run of the whole `make signoff` with
-`--release` was made for these releases. The size check of the sign-off command allows synthesized cells up to 1.5
-times the locked ceiling (64,000 for `pxc`, 36,000 for `pxc_x2`), while the planned size of `pxc` stays the
-specification's about 32,000. Power is taken at the typical corner over the stream window of the bench's workload
-run.
+F38 to F41 are whole sign-off runs with `--record`, each by `make signoff-base`, `signoff-power-recovered`,
+`signoff-derivative` or `signoff-area-recovered` (the four parts of `make signoff`) on a clean clone of `777fde5`,
+with the own checks, both proofs and the views with their check in the same make; their figures are committed in
+`3e241d2`, which leaves the layouts as they are. Each rebuilt its layout equal to `signoff/released.sha256`. The
+whole `make signoff THREADS=8 SIGNOFF_FLAGS=--release` then ran on a clean clone of `3e241d2` with an empty home
+folder (run F42, 31 minutes): SIGNOFF PASS with 31 checks on each release under the release bars, every figure
+within the record's bounds, and the four layouts equal to their checksums. The size check of the sign-off command
+allows synthesized cells up to 1.5 times the locked ceiling (64,000 for `pxc`, 36,000 for `pxc_x2`), while the
+planned size of `pxc` stays the specification's about 32,000. Power is taken at the typical corner over the stream
+window of the bench's workload run.
 
 ## Closed and open
 
@@ -72,19 +72,13 @@ after the reset took effect, on paths that no check timed, so a cancelled `CAL_C
 made with a mixed word, and `pix_ready` or `res_valid` could be seen high in that cycle. The own check reset clear
 failed on every earlier layout (worst -5.172 ns on 1.3) and passes at both corners on each of the four (run
 record Core reset clear). The ports behave as the interface document says, unchanged. Sign-off gave SIGNOFF PASS
-with 30 checks on each of F33, F34, F36 and F37, and the own checks, both proofs and the views with their check passed in
-the same runs, except the two misses below.
+with 30 checks on each of F38 to F41, the own checks, both proofs and the views with their check passed in the same
+runs, and `signoff/pending` is empty, so the four releases are signed off. Their views time every gate input on
+its own, as sign-off does, and follow the layout within 2.6 ps, and their spare tables are planned also where an
+earlier final layout put each register (run record Views check and spare reach of the releases of change 4).
 
 Releases 1.0 to 1.3, 2.0, 2.1, 3.0 and 4.0 are superseded. `make signoff` at commit `49f66e9` rebuilds them with the
 checksums of their release runs and signs them off; their figures and history are in the release notes.
-
-Two misses stand in `signoff/pending`, so these releases are not signed off:
-
-- The timing model of 1.4 gives the hold of `res_ready` at slow 14.2 ps from the layout, against the bar of 2% or
-  10 ps (F33); every other arc lies within 2.3 ps.
-- One register of 2.2, `u_input.aligned`, stands 136.6 um from its nearest `xnor2` spare against the reach of 135 um
-  (F34), since it moved after the global placement from which the spare table was made by more than the
-  planner's 18 um.
 
 The block is flat, so the command's timing is its flat timing. The worst paths of the earlier releases and what
 limits each are in [runs/signoff.rst](runs/signoff.rst), [runs/worst_paths.rst](runs/worst_paths.rst),
@@ -94,9 +88,13 @@ they were not made again for the releases of change 4.
 
 Still open:
 
-- Skew of 4.1 with the SRAM clock pins in is 0.566 ns at slow against the limit of 0.6 (F36, own checks).
+- Skew of 4.1 with the SRAM clock pins in is 0.580 ns at slow against the limit of 0.6 (F41, own checks).
 - The spare reach of 2.2 holds for a fix on a path with at least 0.67 ns of slack at slow (floorplan document,
-  section Speed grade 133), and its worst setup slack is +0.436 ns.
+  section Speed grade 133) and that of 1.4 for one with 0.89 ns; their worst setup slacks are +0.415 and
+  +0.413 ns, so a fix on their worst paths needs its own timing check.
+- The views leave out that the branches of one input port switch together where they meet at a gate, as sign-off
+  does; the layout tool, which counts it, puts the hold of those inputs up to 39 ps higher at slow (integration
+  notes, section Releases 1.4, 2.2, 3.1 and 4.1).
 - The step reset clear does not time the data pins of registers without a reset (the write-back registers and
   the response word), which can take values in transition at the edge after the reset takes effect; the run
   record Core reset clear gives why neither is used before it loads again.
@@ -175,8 +173,8 @@ folder; every result is rebuilt from committed files.
 The DRC density rules were not run, the insides of the SRAMs were not checked (black boxes in LVS), power leaves
 out glitches (activity from a simulation without cell delays), and no ATPG was run, so fault coverage is not
 known. The sign-off command's RTL check is not a full proof: it rests some compare points on random cycles, all
-of them multiplier product bits of the combiner, and says so in a note (177 of 16,645 in F33 for 1.4, 106 of
-16,645 in F34 for 2.2, 33 of 13,319 in F37 for 3.1 and 382 of 16,645 in F36 for 4.1), while the equivalence checks of
+of them multiplier product bits of the combiner, and says so in a note (386 of 16,645 in F38 for 1.4, 371 of
+16,645 in F39 for 2.2, 27 of 13,319 in F40 for 3.1 and 379 of 16,645 in F41 for 4.1), while the equivalence checks of
 each netlist are full proofs. The mutants that the command draws landed neither on the new term of 1.1 nor on the hold logic of 1.3,
 and a fault for each stands in. The formal check of the register handshake (`make formal-handshake`, outside CI,
 about 1.7 hours) proved every property on the 1.0 RTL ([runs/formal_handshake.rst](runs/formal_handshake.rst))
