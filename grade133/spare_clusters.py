@@ -178,6 +178,7 @@ def cover(registers, tracks, spans, limit, site):
 
 def main(def_path, reach, spread, *lef_paths, lane_span=False, final_path=None):
     rows, blockages, registers, macros, height = read_layout(def_path, lef_paths)
+    placed = len(registers)
     final = []
     if final_path:
         final = read_layout(final_path, lef_paths)[2]
@@ -234,15 +235,17 @@ def main(def_path, reach, spread, *lef_paths, lane_span=False, final_path=None):
                     return True
         return False
     moved = [register for register in final if not served(register[1], register[2])]
+    added = 0
     if moved:
         extra = cover(moved, tracks, spans, limit, site)
         if extra is None:
             sys.exit(f"spare plan: FAIL no cover of the final places within {limit:g} um: {cover.failure}")
         for key, points in extra.items():
             centres[key] = sorted(centres[key] + points)
+            added += len(points)
     if final_path:
         print(f"spare plan: {len(moved)} registers of {final_path} beyond {limit:g} um from every centre, "
-              f"{sum(len(points) for points in extra.values()) if moved else 0} centres added for them")
+              f"{added} centres added for them")
     registers = registers + final
 
     # names from the registers that each centre serves
@@ -260,8 +263,7 @@ def main(def_path, reach, spread, *lef_paths, lane_span=False, final_path=None):
             names[stem] += 1
     worst = max(min(abs(rx - x) + abs(ry - y) for name, x, y in table) for rname, rx, ry, fixed in registers)
     places = " at two places each" if final_path else ""
-    print(f"spare plan: {len(table)} clusters for {len(registers) // (2 if final_path else 1)} registers{places}, "
-          f"worst {worst:.1f} um from a "
+    print(f"spare plan: {len(table)} clusters for {placed} registers{places}, worst {worst:.1f} um from a "
           f"centre against {limit:g} um ({reach} um reach less {spread} um spread)")
     print("spare plan: tracks " + ", ".join(f"{key} {axis == 'x' and 'y' or 'x'} {position:g}"
                                             for key, (axis, position) in tracks.items()))
